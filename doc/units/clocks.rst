@@ -1,0 +1,142 @@
+Clocks and resets
+-----------------
+
+``clock_reset`` holds every clock root, the TX_CLK divider, the seven regional
+gates with their enable registers, and one reset synchronizer for each reset
+domain. Everything clocked on the core clock outside the seven regions is on
+the free branch: ``adc_handover``, ``host_fifo_read``, ``packet_decoder``,
+``tach_timestamp``, ``sample_timer``, the sequencer's control and pointers, the
+enable registers and the divider.
+
+Clock roots
+~~~~~~~~~~~
+
+Each pad clock passes a ``clock_mux`` whose select is ``TEST_MODE``, so in test
+mode (scan shift and capture) every root runs on ``SCAN_CLK``. The TX_CLK root
+is muxed too, after the divider. The divider is one register on the free core
+clock that inverts at every rise and is cleared by ``core_rst_n``, so TX_CLK
+rises at every second core rise from the second rise after ``core_rst_n`` is
+released. The muxed divider net drives the output link's TX registers and the
+TX_CLK pad.
+
+============  ====================  ================================================
+Root          Functional source     Loads
+============  ====================  ================================================
+``clk``       ``CORE_CLK``          free branch and the seven gates
+``adc_clk``   ``ADC_DCLK``          ``adc_receiver``, ADC reset synchronizer
+``host_clk``  ``HOST_CLK``          ``host_receiver``, host reset synchronizer
+``tx_clk``    divider on ``clk``    TX port registers, ``TX_CLK`` pad
+============  ====================  ================================================
+
+Regional gates
+~~~~~~~~~~~~~~
+
+The seven gates are ``clock_gate`` wrappers on ``clk`` with ``SCAN_EN`` as the
+test enable, so every gate is open in shift. Each is driven by one bit of the
+enable register ``region_enable``, which loads ``wake | busy`` of its region at
+every rise and is cleared by ``core_rst_n``. A wake that is first high in cycle
+n is loaded at rise n, the latch opens for cycle n + 1, and the first gated
+rise is rise n + 1, two rises after the wake appeared. A wake that is high for
+one cycle gives exactly one gated rise. The enable register is placed beside
+its gate but clocked as a balanced sink, so the register-to-gate path has
+about 5 ns and needs no exception, and the long wire is on the register's
+input.
+
+==============  =======  =====================================================
+Region          Bit      Wake and busy at the top
+==============  =======  =====================================================
+``group_clk``   0 to 3   wake: ``sample_wake``, the sequencer's ``group_wake``
+                         and ``cfg_run``; busy: the copy's ``status_busy``
+``solver_clk``  4        wake: ``cfg_run``; busy: ``solver_busy``
+``bank_clk``    5        wake: the sequencer's ``bank_wake`` and the decoder's
+                         ``coef_wake``; busy: ``bank_busy``
+``link_clk``    6        wake: the sequencer's ``link_wake`` and the decoder's
+                         ``readback_wake``; busy: ``link_busy``
+==============  =======  =====================================================
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously by its source and released through a
+``reset_sync``, two ``sync_2ff`` stages in the domain with the first stage's
+input tied high. The ADC and datapath sources are ``RESET_N`` ANDed with the
+inverse of the decoder's request, a register output, so the source cannot
+glitch. In test mode every synchronizer is bypassed and its output follows the
+``RESET_N`` pin, so the scan controller owns reset. What each reset clears is
+given in the interface document.
+
+===================  ===============================  ============  =====================================
+Reset                Source                           Clock         Users
+===================  ===============================  ============  =====================================
+``core_rst_n``       ``RESET_N``                      ``clk``       packet decoder, host FIFO read side,
+                                                                    ``tach_timestamp``, enable registers,
+                                                                    divider
+``host_rst_n``       ``RESET_N``                      ``host_clk``  ``host_receiver``
+``adc_rst_n``        ``RESET_N``, ADC reset request   ``adc_clk``   ``adc_receiver``
+``adc_core_rst_n``   ``RESET_N``, ADC reset request   ``clk``       ``adc_handover``, ``sample_timer``
+``datapath_rst_n``   ``RESET_N``, datapath reset      ``clk``       copies, ``angle_solver``,
+                     request                                        ``instant_sequencer``,
+                                                                    ``coefficient_bank``, ``output_link``
+===================  ===============================  ============  =====================================
+
+An ADC reset clears both sides of the slot crossing at once. The receiver's
+toggle falls while the handover's synchronizer and toggle history are held at
+0, and both leave reset with the toggle at 0, so no false slot is taken
+whatever the toggle was (R6). The two sides may leave reset a few cycles apart
+in either order. The receiver produces no slot until it sees ``ADC_FS``, and
+the handover takes none until a slot 0 arrives.
+
+Crossings
+~~~~~~~~~
+
+=====================================  ==============================================
+Crossing                               Method
+=====================================  ==============================================
+``slot_toggle`` to the core            ``sync_2ff``
+slot register to the sample bus        qualified by the synchronized toggle, data
+                                       stable for 32 ADC_DCLK cycles
+host write and read pointers           5-bit Gray code, one ``sync_2ff`` per bit
+host storage to ``byte_data``          qualified by the synchronized write pointer
+``read_ready``, ``overflow_toggle``    ``sync_2ff``
+reset sources                          asynchronous assertion, ``reset_sync`` release
+``TACH[3:0]``                          ``sync_2ff`` in ``tach_timestamp``
+=====================================  ==============================================
+
+Every data crossing is bounded by a maximum delay of at most 10 ns without
+clock latency in the constraints, with hold not checked, because its
+destination samples it at least two destination cycles after it last changed.
+
+=============================  ===  =================================================
+``clock_reset`` port           Dir  Meaning
+=============================  ===  =================================================
+``core_clk_in``                in   ``CORE_CLK`` pad
+``adc_clk_in``                 in   ``ADC_DCLK`` pad
+``host_clk_in``                in   ``HOST_CLK`` pad
+``scan_clk``                   in   ``SCAN_CLK`` pad
+``test_mode``                  in   ``TEST_MODE`` pad
+``scan_en``                    in   ``SCAN_EN`` pad
+``reset_n``                    in   ``RESET_N`` pad
+``adc_reset_request``          in   from ``packet_decoder``
+``datapath_reset_request``     in   from ``packet_decoder``
+``group_wake[3:0]``            in   copies' wakes, ORed at the top
+``group_busy[3:0]``            in   each copy's ``status_busy``
+``solver_wake``                in   ``cfg_run``
+``solver_busy``                in   ``angle_solver``
+``bank_wake``                  in   ORed bank wakes
+``bank_busy``                  in   ``coefficient_bank``
+``link_wake``                  in   ORed link wakes
+``link_busy``                  in   ``output_link``
+``clk``                        out  free core clock root
+``adc_clk``                    out  ADC_DCLK root
+``host_clk``                   out  HOST_CLK root
+``tx_clk``                     out  TX_CLK root, also to the ``TX_CLK`` pad
+``group_clk[3:0]``             out  copies' gated clocks
+``solver_clk``                 out  solver region
+``bank_clk``                   out  coefficient bank region
+``link_clk``                   out  output link region
+``core_rst_n``                 out  see the table above
+``adc_rst_n``                  out  see the table above
+``adc_core_rst_n``             out  see the table above
+``datapath_rst_n``             out  see the table above
+``host_rst_n``                 out  see the table above
+=============================  ===  =================================================

@@ -1,0 +1,101 @@
+// Eight TDM line deserializers on ADC_DCLK.
+// We register the pins, count bit positions within the 128-bit frame and shift the
+// first 24 bits of each slot in. At the last bit of a slot the eight samples and the
+// slot number go to the slot register, which holds them for the next 32 cycles while
+// a toggle tells the core. An ADC_FS off the frame boundary is taken only when it is
+// seen again at the same position one frame later.
+module adc_receiver
+  import tuberose_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [7:0]                     adc_d,
+  input  logic                           adc_fs,
+  output logic [8*SAMPLE_WIDTH-1:0]      slot_samples,
+  output logic [1:0]                     slot_number,
+  output logic                           slot_toggle
+);
+
+  logic [7:0] line_bits;
+  logic       frame_sync;
+  logic       framed;
+  logic [6:0] bit_position;
+  logic       candidate_valid;
+  logic [6:0] candidate_offset;
+  logic [SAMPLE_WIDTH-1:0] shift [8];
+
+  logic       off_boundary;
+  logic       repeat_seen;
+  logic       frame_start;
+  logic       active;
+  logic [6:0] position;
+
+  // Pin registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_bits <= '0;
+      frame_sync <= 1'b0;
+    end else begin
+      line_bits <= adc_d;
+      frame_sync <= adc_fs;
+    end
+  end
+
+  // Framing decision
+  assign off_boundary = framed && bit_position != 7'd0;
+  assign repeat_seen = candidate_valid && candidate_offset == bit_position;
+  assign frame_start = frame_sync && (!framed || (off_boundary && repeat_seen));
+  assign active = framed || frame_start;
+  assign position = frame_start ? 7'd0 : bit_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framed <= 1'b0;
+      bit_position <= '0;
+      candidate_valid <= 1'b0;
+      candidate_offset <= '0;
+    end else begin
+      if (frame_start) begin
+        framed <= 1'b1;
+      end
+
+      if (active) begin
+        bit_position <= position + 7'd1;
+      end
+
+      if (frame_start) begin
+        candidate_valid <= 1'b0;
+      end else if (frame_sync && off_boundary) begin
+        candidate_valid <= 1'b1;
+        candidate_offset <= bit_position;
+      end else if (repeat_seen) begin
+        candidate_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Sample shift registers, no reset
+  for (genvar line = 0; line < 8; line++) begin : g_line
+    always_ff @(posedge clk) begin
+      if (active && position[4:0] < 5'd24) begin
+        shift[line] <= {shift[line][SAMPLE_WIDTH-2:0], line_bits[line]};
+      end
+    end
+  end
+
+  // Slot register and toggle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_samples <= '0;
+      slot_number <= '0;
+      slot_toggle <= 1'b0;
+    end else if (active && position[4:0] == 5'd31) begin
+      for (int line = 0; line < 8; line++) begin
+        slot_samples[line*SAMPLE_WIDTH +: SAMPLE_WIDTH] <= shift[line];
+      end
+      slot_number <= position[6:5];
+      slot_toggle <= ~slot_toggle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+// Behavioural model of the kit cell sg13g2_mux2_2 for the project's own simulations
+module sg13g2_mux2_2 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule

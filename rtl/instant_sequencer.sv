@@ -1,0 +1,250 @@
+// Instant sequencer: queues solved instants and issues each one when its rows are in every ring.
+// Entries are checked as they arrive (unsettled rows, overwritten window, too far ahead, full) and again at the
+// head, where a window that was overwritten while waiting is dropped. An issue takes four cycles from the
+// decision to instant_start, during which the copies', bank's and link's wakes are raised, and the next decision
+// waits for the 264 cycles of the instant. Queue storage is clocked by the solver's region, everything else here
+// by the free clock.
+module instant_sequencer
+  import tuberose_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      queue_clk,
+  input  logic                      rst_n,
+  input  logic                      run,
+  input  logic                      restart,
+
+  input  logic                      solved_valid,
+  input  logic [WIDE_ROW_WIDTH-1:0] solved_row,
+  input  logic [PHASE_WIDTH-1:0]    solved_phase,
+  input  logic [FRACTION_WIDTH-1:0] solved_fraction,
+
+  input  logic [GROUPS-1:0]         row_advance,
+
+  input  logic                      coef_request,
+  input  logic                      readback_request,
+
+  output logic                      issue_valid,
+  output logic [PHASE_WIDTH-1:0]    issue_phase,
+  output logic [FRACTION_WIDTH-1:0] issue_fraction,
+  output logic                      instant_start,
+  output logic [ROW_WIDTH-1:0]      instant_row,
+  output logic [11:0]               instant_number,
+
+  output logic                      group_wake,
+  output logic                      bank_wake,
+  output logic                      link_wake,
+  output logic                      queue_busy,
+
+  output logic [31:0]               dropped_count,
+  output logic [31:0]               issued_count,
+  output logic                      instant_dropped
+);
+
+  localparam int ENTRY_ROW_WIDTH = 10;
+  localparam int ENTRY_WIDTH = ENTRY_ROW_WIDTH + PHASE_WIDTH + FRACTION_WIDTH;
+  localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int OVERWRITE_LIMIT = 512 - TAPS - 8;
+  localparam int LEAD_LIMIT = 256;
+  localparam int UNSETTLED_ROW_LIMIT = TAPS - 1 + 16;
+  localparam int LAUNCH_STAGES = 5;
+
+  // Row counts
+  logic [WIDE_ROW_WIDTH-1:0] rows_written;
+  logic [2:0]                ahead [GROUPS];
+  logic [3:0]                pending [GROUPS];
+  logic                      row_step;
+  logic                      settled;
+
+  always_comb begin
+    row_step = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      pending[g] = {1'b0, ahead[g]} + {3'b000, row_advance[g]};
+      if (pending[g] == 4'd0) begin
+        row_step = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_written <= '0;
+      settled <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        ahead[g] <= '0;
+      end
+    end else if (restart) begin
+      rows_written <= '0;
+      settled <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        ahead[g] <= '0;
+      end
+    end else begin
+      rows_written <= rows_written + WIDE_ROW_WIDTH'(row_step);
+      if (rows_written[10]) begin
+        settled <= 1'b1;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        ahead[g] <= 3'(pending[g] - 4'(row_step));
+      end
+    end
+  end
+
+  // Queue pointers
+  logic [INDEX_WIDTH:0]  head;
+  logic [INDEX_WIDTH:0]  tail;
+  logic                  queue_empty;
+  logic                  queue_full;
+
+  assign queue_empty = (head == tail);
+  assign queue_full = (head[INDEX_WIDTH-1:0] == tail[INDEX_WIDTH-1:0]) && (head[INDEX_WIDTH] != tail[INDEX_WIDTH]);
+
+  // Enqueue checks
+  logic [WIDE_ROW_WIDTH-1:0] lag;
+  logic                      lag_negative;
+  logic                      arrival;
+  logic                      unsettled;
+  logic                      overwritten;
+  logic                      too_far_ahead;
+  logic                      push;
+  logic                      arrival_drop;
+
+  assign lag = rows_written - WIDE_ROW_WIDTH'(1) - solved_row;
+  assign lag_negative = lag[WIDE_ROW_WIDTH-1];
+  assign arrival = solved_valid && run && !restart;
+  assign unsettled = !settled && (solved_row < WIDE_ROW_WIDTH'(UNSETTLED_ROW_LIMIT));
+  assign overwritten = !lag_negative && (lag > WIDE_ROW_WIDTH'(OVERWRITE_LIMIT));
+  assign too_far_ahead = lag_negative && (lag < WIDE_ROW_WIDTH'(-LEAD_LIMIT));
+  assign arrival_drop = arrival && !unsettled && (overwritten || too_far_ahead || queue_full);
+  assign push = arrival && !unsettled && !overwritten && !too_far_ahead && !queue_full;
+
+  // Queue storage on the solver clock
+  // A slot is written whenever the queue has room, and only a push makes it count, so the wide
+  // checks stay off the storage enables.
+  logic [ENTRY_WIDTH-1:0] storage [QUEUE_DEPTH];
+
+  always_ff @(posedge queue_clk) begin
+    if (arrival && !queue_full) begin
+      storage[tail[INDEX_WIDTH-1:0]] <= {solved_row[ENTRY_ROW_WIDTH-1:0], solved_phase, solved_fraction};
+    end
+  end
+
+  // Head entry register
+  logic [ENTRY_WIDTH-1:0]     head_entry;
+  logic                       head_valid;
+  logic [ENTRY_ROW_WIDTH-1:0] head_row;
+  logic [ENTRY_ROW_WIDTH-1:0] distance;
+  logic                       clear;
+  logic                       head_drop;
+  logic                       decide;
+  logic                       pop;
+  logic [8:0]                 gap;
+
+  assign clear = restart || !run;
+  assign head_row = head_entry[ENTRY_WIDTH-1 -: ENTRY_ROW_WIDTH];
+  assign distance = rows_written[ENTRY_ROW_WIDTH-1:0] - ENTRY_ROW_WIDTH'(1) - head_row;
+  assign head_drop = head_valid && !clear && (distance > ENTRY_ROW_WIDTH'(OVERWRITE_LIMIT)) && (distance < ENTRY_ROW_WIDTH'(1024 - LEAD_LIMIT));
+  assign decide = head_valid && !clear && (distance <= ENTRY_ROW_WIDTH'(OVERWRITE_LIMIT)) && (gap == '0);
+  assign pop = head_drop || decide;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_entry <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      head_entry <= storage[head[INDEX_WIDTH-1:0]];
+      head_valid <= !queue_empty && !pop && !clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else if (restart) begin
+      head <= '0;
+      tail <= '0;
+    end else if (!run) begin
+      head <= tail;
+    end else begin
+      head <= head + (INDEX_WIDTH+1)'(pop);
+      tail <= tail + (INDEX_WIDTH+1)'(push);
+    end
+  end
+
+  // Issue launch
+  // Stage 2 is issue_valid and stage 3 instant_start; stage 4 only holds the wakes.
+  logic [LAUNCH_STAGES-1:0]   launch;
+  logic [ENTRY_WIDTH-1:0]     launch_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch <= '0;
+      launch_entry <= '0;
+      gap <= '0;
+    end else begin
+      launch <= {launch[LAUNCH_STAGES-2:0], decide};
+      if (restart) begin
+        launch[2:1] <= 2'b00;
+      end
+      if (decide) begin
+        launch_entry <= head_entry;
+        gap <= 9'(INSTANT_CYCLES - 1);
+      end else if (gap != '0) begin
+        gap <= gap - 9'd1;
+      end
+    end
+  end
+
+  assign issue_valid = launch[2];
+  assign instant_start = launch[3];
+  assign issue_phase = launch_entry[FRACTION_WIDTH +: PHASE_WIDTH];
+  assign issue_fraction = launch_entry[FRACTION_WIDTH-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instant_row <= '0;
+      instant_number <= '0;
+    end else if (launch[2]) begin
+      instant_row <= launch_entry[ENTRY_WIDTH-2 -: ROW_WIDTH];
+      instant_number <= issued_count[11:0];
+    end
+  end
+
+  // Wakes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_wake <= 1'b0;
+      bank_wake <= 1'b0;
+      link_wake <= 1'b0;
+    end else begin
+      group_wake <= decide || (|launch);
+      bank_wake <= decide || (|launch) || coef_request;
+      link_wake <= decide || (|launch) || readback_request;
+    end
+  end
+
+  assign queue_busy = !queue_empty || (|launch[3:0]) || (gap != '0);
+
+  // Counters
+  logic [1:0] drops;
+
+  assign drops = 2'(arrival_drop) + 2'(head_drop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+      issued_count <= '0;
+      instant_dropped <= 1'b0;
+    end else begin
+      instant_dropped <= (drops != 2'd0);
+      if (restart) begin
+        dropped_count <= '0;
+        issued_count <= '0;
+      end else begin
+        dropped_count <= dropped_count + 32'(drops);
+        issued_count <= issued_count + 32'(launch[3]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,215 @@
+// Unit bench of output_link: result frames and read-back responses as TX words against the model
+`timescale 1ns/1ps
+module output_link_tb;
+  import tuberose_pkg::*;
+
+  logic clk = 1'b0;
+  logic link_clk;
+  logic tx_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic wake = 1'b0;
+
+  logic instant_start = 1'b0;
+  logic [11:0] instant_number = '0;
+  logic [GROUPS-1:0] result_valid = '0;
+  logic [2*GROUPS-1:0] result_data = '0;
+  logic readback_request = 1'b0;
+  logic readback_kind = 1'b0;
+  logic [10:0] readback_address = '0;
+  logic [63:0] readback_data = '0;
+  logic readback_accept;
+  logic [15:0] tx_data;
+  logic tx_valid;
+  logic link_busy;
+  logic results_pending;
+
+  always #5 clk = !clk;
+
+  // TX_CLK divider on the free clock, starting in either phase
+  initial begin
+    if (!$value$plusargs("tx_phase=%b", tx_clk)) tx_clk = 1'b0;
+  end
+
+  always @(posedge clk) tx_clk <= !tx_clk;
+
+  region_gate u_gate (
+    .clk      (clk),
+    .wake     (wake || readback_request),
+    .busy     (link_busy),
+    .gated_clk(link_clk)
+  );
+
+  output_link dut (
+    .clk             (link_clk),
+    .tx_clk          (tx_clk),
+    .rst_n           (rst_n),
+    .instant_start   (instant_start),
+    .instant_number  (instant_number),
+    .result_valid    (result_valid),
+    .result_data     (result_data),
+    .readback_request(readback_request),
+    .readback_kind   (readback_kind),
+    .readback_address(readback_address),
+    .readback_data   (readback_data),
+    .readback_accept (readback_accept),
+    .tx_data         (tx_data),
+    .tx_valid        (tx_valid),
+    .link_busy       (link_busy),
+    .results_pending (results_pending)
+  );
+
+  logic [63:0] stimulus [8192];
+  logic [31:0] expected [8192];
+  int errors = 0;
+
+  // Receiver: a packet is one run of TX_VLD high, taken on TX_CLK rising edges
+  int packet = 0;
+  int packet_count;
+  int expected_pointer = 1;
+  int word_in_packet = 0;
+  logic previous_valid = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (rst_n) begin
+      if (tx_valid) begin
+        if (word_in_packet >= int'(expected[expected_pointer]) ||
+            tx_data !== expected[expected_pointer + 1 + word_in_packet][15:0]) begin
+          if (errors < 20) begin
+            $display("ERROR packet %0d word %0d: TX %h, expected %h", packet, word_in_packet, tx_data,
+                     expected[expected_pointer + 1 + word_in_packet][15:0]);
+          end
+          errors++;
+        end
+        word_in_packet++;
+      end else if (previous_valid) begin
+        if (word_in_packet != int'(expected[expected_pointer])) begin
+          $display("ERROR packet %0d: %0d words, expected %0d", packet, word_in_packet, expected[expected_pointer]);
+          errors++;
+        end
+        expected_pointer += 1 + int'(expected[expected_pointer]);
+        packet++;
+        word_in_packet = 0;
+      end
+      previous_valid <= tx_valid;
+    end
+  end
+
+  // No valid output while the link's clock is stopped with a word still marked valid
+  always @(posedge clk) begin
+    if (rst_n && !u_gate.held && (dut.word_valid || readback_accept)) begin
+      $display("ERROR: link valid output high while its clock is stopped");
+      errors++;
+    end
+  end
+
+  // Result streams, all copies in the same cycle
+  task automatic send_results(input int pointer);
+    logic [23:0] values [32];
+    for (int c = 0; c < 32; c++) values[c] = stimulus[pointer + c][23:0];
+    for (int i = 0; i < RESULT_CYCLES; i++) begin
+      result_valid = '1;
+      for (int g = 0; g < GROUPS; g++) begin
+        result_data[2*g +: 2] = values[8 * g + i / 12][23 - 2 * (i % 12) -: 2];
+      end
+      @(negedge clk);
+    end
+    result_valid = '0;
+    result_data = '0;
+  endtask
+
+  task automatic send_read(input logic kind, input logic [10:0] address, input logic [63:0] data);
+    int waited = 0;
+    readback_request = 1'b1;
+    readback_kind = kind;
+    readback_address = address;
+    readback_data = data;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!readback_accept && waited < 400);
+    readback_request = 1'b0;
+    if (waited >= 400) begin
+      $display("ERROR: read-back never accepted");
+      errors++;
+    end
+  endtask
+
+  task automatic start_instant(input logic [11:0] number);
+    wake = 1'b1;
+    repeat (3) @(negedge clk);
+    instant_start = 1'b1;
+    instant_number = number;
+    @(negedge clk);
+    instant_start = 1'b0;
+    repeat (2) @(negedge clk);
+    wake = 1'b0;
+  endtask
+
+  initial begin
+    $readmemh("tests/cases/datapath_link_stimulus.hex", stimulus);
+    $readmemh("tests/cases/datapath_link_expected.hex", expected);
+    packet_count = expected[0];
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+  end
+
+  // Each stimulus event runs in its own thread at its cycle
+  longint cycle = 0;
+
+  always @(negedge clk) if (rst_n) cycle <= cycle + 1;
+
+  initial begin
+    int pointer;
+    logic [3:0] kind;
+    longint at;
+    @(posedge rst_n);
+    pointer = 0;
+    forever begin
+      at = stimulus[pointer][63:40];
+      kind = stimulus[pointer][39:36];
+      if (kind == 4'd15) break;
+      while (cycle < at - (kind == 4'd1 ? 3 : 0)) @(negedge clk);
+      case (kind)
+        4'd1: begin
+          automatic logic [11:0] number = stimulus[pointer][11:0];
+          fork
+            start_instant(number);
+          join_none
+          pointer += 1;
+        end
+        4'd2: begin
+          automatic int values_at = pointer + 1;
+          fork
+            send_results(values_at);
+          join_none
+          pointer += 33;
+        end
+        default: begin
+          send_read(stimulus[pointer][11], stimulus[pointer][10:0], stimulus[pointer + 1]);
+          pointer += 2;
+        end
+      endcase
+    end
+    while (cycle < at) @(negedge clk);
+    if (packet != packet_count) begin
+      $display("ERROR: %0d packets received, expected %0d", packet, packet_count);
+      errors++;
+    end
+    if (link_busy || results_pending || u_gate.held) begin
+      $display("ERROR: link still busy at the end");
+      errors++;
+    end
+    $display("link: %0d packets, %0d errors", packet, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,341 @@
+Angle solver
+------------
+
+Three units turn the tach pulses into output instants. ``tach_timestamp`` keeps
+the chip's time base ``now`` and stamps the edges of the chosen tach input.
+``sample_timer`` follows the ADC frames and gives the anchor of the map from
+time to decimated rows. ``angle_solver`` fits a cubic angle(t) through the last
+four edges, solves the time of each angle step by Newton iteration, and sends
+the step to the instant sequencer as a wide row, a phase and a fraction. The
+first two units run on the free core clock, so they see every edge and frame
+while acquisition is stopped. The solver runs on ``solver_clk``.
+
+The solver works on one step at a time. Whenever the fit changes or the
+previous step has gone out, it solves the next step with the current fit. It
+then waits until ``now`` minus the ADC latency has passed the solved time, and
+only then maps the time to a row and emits the instant. A new edge in the
+meantime refits and solves the step again, so every instant is computed from
+the newest fit that existed when it became due. The queue wait is therefore 64
+decimated periods whatever the latency, and the cubic is never used more than
+about one interval away from its newest edge.
+
+Time base and tach edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``now`` counts core cycles from 0 after ``core_rst_n`` is released. In what
+follows, "cycle c" is the cycle in which ``now`` equals c.
+
+Each tach pin passes a ``sync_2ff`` and a previous-level register. A rising edge
+of the chosen pin (``cfg_tach_select``) is detected in the cycle in which the
+synchronized level is first seen high, and its timestamp T is ``now`` in that
+cycle. A pin first sampled high by the clock edge that ends cycle T - 2 is
+stamped T, so the stamp is two to three cycles after the pin edge. The other
+pins are synchronized but ignored.
+
+An edge stamped T shifts the history at the end of cycle T, so in cycle T + 1
+``edge_time[3]`` is T (older edges at indices 2 to 0), ``edge_count`` has
+counted it and ``edge_strobe`` is high for that one cycle. ``edge_count``
+saturates at 7. ``tach_loss`` rises in cycle E + ``cfg_timeout`` + 2, where E
+is the cycle of the last chosen edge or the last restart, and falls in the cycle
+after the next edge. A timeout of 0 disables it. The flag is a status only and
+does not change what the solver does.
+
+A restart in cycle R clears the history, the count, the strobe and the quiet
+counter at the end of cycle R. An edge stamped R or earlier is discarded.
+
+Frame tracking and the time-to-row map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sample_timer`` anchors at the first frame strobe with ``frame_count`` 0 after
+a reset or restart and counts frames itself from there in a 26-bit index, so
+the wrap of the handover's count never moves the origin. At frame index n it
+measures the period P, a Q10.10 number of core cycles:
+
+* for n = 1, 2, 4 ... 1024, P = (frame_time(n) - frame_time(0)) x 2^(10 - log2 n),
+* for every later multiple of 1024, P = frame_time(n) - frame_time(n - 1024).
+
+P saturates at 2^20 - 1, so frame periods above 1024 cycles are out of range.
+Every frame becomes the map anchor: ``map_time`` is the frame's ``frame_time``
+minus ``cfg_adc_latency``, the time at which its samples were taken, and
+``map_frame`` is its index. ``map_valid`` rises with the first period, at frame
+1. ``map_early`` is 1 until the index reaches 65,536. All map outputs change
+together at the end of the strobe cycle.
+
+Input frame position x corresponds to a time t by x = n + (t - map_time) / P.
+Row r of the copies represents input frame position (r - 4) x 2^S + 4, which
+takes the chain's group delay of 5 x (2^S - 1) input frames into account. The
+fractional row of t is therefore (x - 4) / 2^S + 4, and the instant sent for t
+is:
+
+=====================  =====================================================
+Field                  Value
+=====================  =====================================================
+``solved_row``         floor(row) + 64, modulo 2^20
+``solved_phase``       floor(64 x frac(row))
+``solved_fraction``    the next 10 bits of frac(row)
+=====================  =====================================================
+
+Angle units and the cubic fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count angle in tach intervals. The four fitted edges are at angles 0, 1, 2
+and 3, and angle step j lies at 3 + w edges, where w is held as an exact
+rational (a Q15.24 number and a residue modulo ``cfg_spacing``). Each step adds
+``cfg_pulses / cfg_spacing`` to w, and each new edge subtracts 1. After a
+restart the steps are anchored at the newest edge of the first fit (the fourth
+edge), which is step 0 with w = 0.
+
+Time is taken relative to the newest edge t3 in units of 2^k cycles, where k
+is the bit length of the last interval h3, so that h3 / 2^k lies in [0.5, 1).
+Intervals are normalized to Q.24 by a shift (right shifts drop bits when k >
+24). The cubic through the four edges is built from divided differences:
+
+==============  ======================================================
+Value           Definition (Q7.24, 32 bits, wrapping)
+==============  ======================================================
+c1, b, e        2^48 / h3n, 2^48 / h2n, 2^48 / h1n
+c2              (c1 - b) x 2^24 / (h3n + h2n)
+d2              (b - e) x 2^24 / (h2n + h1n)
+c3              (c2 - d2) x 2^24 / (h3n + h2n + h1n)
+a1              c1 + c2 h3n + c3 (h3n + h2n) h3n
+a2              c2 + c3 (2 h3n + h2n)
+a3              c3
+==============  ======================================================
+
+Every quotient is floor(n x 2^24 / d) for a numerator n of 0 or more. A
+negative numerator is handled in one's complement, which saves an incrementer
+on each side: the quotient is -1 - floor((-1 - n) x 2^24 / d). Every product
+above and below is the solver's multiply-add, floor(a x b / 2^24) + c wrapped
+to 32 bits, taken in the order written. The fit is u(z) = 3 + a1 z + a2 z^2 +
+a3 z^3. A fit is valid only when all three intervals are below 2^31 cycles, h3 is at least 1,024 cycles, each of h1 and h2 lies between
+h3 / 2 and 2 h3, and ``cfg_pulses`` and ``cfg_spacing`` are not zero. Steps are
+held while the fit is not valid.
+
+Solving a step
+~~~~~~~~~~~~~~
+
+A step with w of 2 or more is held without solving, and a step with w below -3
+(before the oldest fitted edge) is skipped. Otherwise we start at z = w x h3n
+and take three Newton iterations. Each evaluates the residual e = u(z) - 3 - w
+and the slope u'(z) by Horner's rule, then moves z by e / u'(z) (truncated, 24
+fraction bits), clamped to half a time unit. For a negative e the divider takes
+-1 - e. A non-positive slope also gives the clamped step, against the sign of
+e, and e = 0 leaves z alone. After the iterations the residual and slope are
+evaluated once more, and the step is held when any of these is true:
+
+* z is beyond h3n + h3n / 2, that is more than 1.5 last intervals past the newest edge,
+* the slope is not positive, or slope x 2^16 is below ``cfg_slope_floor`` x 2^k,
+* the residual exceeds 64 (2^-18 of an interval, with -1 - e for a negative e).
+
+``cfg_slope_floor`` is therefore in units of 2^-40 edges per core cycle. A held
+step waits for the next fit. ``held`` rises in the cycle after the first cycle in
+which a step is held and ``now`` has reached t3 + h3 + floor(h3 / 2) +
+``cfg_adc_latency``, so it shows a hold that actually stops an instant that
+would otherwise be due. Its last high cycle is two cycles after the decision to
+refit.
+
+The solved time is t = t3 + z x 2^k with 8 fraction bits (z shifted by k - 16),
+and the step becomes due in the first cycle with ``now`` at least
+ceil(t) + ``cfg_adc_latency``. The time resolution is 2^(k - 24) cycles, which
+is below 1/16 cycle for intervals shorter than 2^20 cycles (10.5 ms).
+
+Emitting an instant
+~~~~~~~~~~~~~~~~~~~
+
+When a ready step is due and ``map_valid`` is 1, the solver latches the map and
+computes d = t - ``map_time`` in cycles with 8 fraction bits. The frame offset
+has 22 fraction bits and is floor(d x 2^24 / P), or -1 - floor((-1 - d) x 2^24
+/ P) for a negative d, and the row follows the map above. The instant is
+dropped without a count when d lies outside -2^24 to 2^24 cycles, or when
+``map_early`` is 1 and the row is below 79 (its oldest tap row would be below
+16). Either way the step advances. ``solved_valid`` is high for
+one cycle with the row, phase and fraction, which hold their values until the
+next instant.
+
+Decision order and cycle counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver takes one decision in each cycle in which it is idle, in this order:
+
+#. fit, when a strobe has been seen since the last fit and ``edge_count`` is at least 4,
+#. solve, when a fit exists and the current step is not yet solved,
+#. map and emit, when the step is ready, ``map_valid`` is 1 and it is due.
+
+A strobe in cycle s is seen from cycle s + 1. The fit reads the history one
+cycle after its decision and counts as consumed every strobe up to and
+including that cycle. The map is also read one cycle after its decision. From a
+decision in cycle c the solver is next idle in:
+
+======================================  ==========================================
+Work                                    Next idle cycle
+======================================  ==========================================
+fit                                     c + 275
+solve with Newton iterations            c + 142
+solve held or skipped without Newton    c + 2
+map and emit                            c + 47, with ``solved_valid`` high in c + 47
+======================================  ==========================================
+
+So a step takes 189 cycles from the decision to solve until it is sent. The
+reference model reproduces every emitted instant, its cycle, every drop and
+every cycle of ``held`` from the edge stamps, the frame strobes and these rules.
+
+Supported range
+~~~~~~~~~~~~~~~
+
+========================================  ==========================================
+Quantity                                  Supported
+========================================  ==========================================
+last tach interval                        1,024 to 2^31 - 1 cycles (10.24 us to 21.5 s)
+earlier two intervals                     between half and twice the last
+shaft speed                               6 x 10^9 / (pulses x interval) rpm within
+                                          the interval range
+instant rate                              at most one per 264 cycles (datapath)
+pulses per revolution                     1 to 65,535
+instants per revolution                   1 to 65,535
+``cfg_pulses`` / ``cfg_spacing``          below 32,766 pulses per instant
+stage count                               0 to 6
+ADC latency                               0 to 65,535 cycles
+frame period                              below 1,024 cycles
+========================================  ==========================================
+
+Outside this range the chip keeps running and stays deterministic. An interval
+pattern outside the fit rule holds the steps, with ``held`` set once they are
+due, until a valid fit arrives. A tach that stops leaves the step held and sets
+``tach_loss`` after the timeout. Steps that come faster than one per 189 cycles
+are sent late, one per 189 cycles. Once the step in hand lies more than three
+intervals before the newest edge it is skipped, two cycles per step, until the
+solver has caught up, and the sequencer drops the late instants whose window
+is overwritten. Intervals above 2^24 cycles lose time resolution as given
+above. With interval ratios near the limits of the fit rule, a Newton iterate
+far from the edges can wrap the Q7.24 range. The result stays deterministic,
+and the hold checks on the final residual, slope and position decide whether
+it is sent.
+
+Resets and restart
+~~~~~~~~~~~~~~~~~~
+
+=====================  ==============================  ===================================
+Event                  Clears                          Keeps
+=====================  ==============================  ===================================
+``core_rst_n``         ``now``, edge history, count,
+                       strobe, tach loss
+``adc_core_rst_n``     anchor, index, period, map
+``datapath_rst_n``     all solver state and outputs
+restart                edge history, count, quiet      ``now``, the period register and
+                       counter, anchor, map valid,     map values (hidden by
+                       solver state and outputs        ``map_valid``), fit registers
+``run`` low            solver state and outputs        tach and frame tracking
+=====================  ==============================  ===================================
+
+The solver clears on ``restart`` or on ``run`` low. Its clock runs while run is
+set, and ``solver_busy`` stays high while it holds a fit, pending edges, work in
+progress or a valid output, so the solver always receives the edge in which it
+sees run low and clears. It is then idle and clean before the next start, whose
+restart pulse may come before its first gated edge.
+
+Ports
+~~~~~
+
+``tach_timestamp`` (free ``clk``, ``core_rst_n``):
+
+=========================  =====  =====  ==============================================
+Port                       Dir    Bits   Meaning
+=========================  =====  =====  ==============================================
+``clk``, ``rst_n``         in     1      core clock, ``core_rst_n``
+``tach``                   in     4      raw tach pins
+``cfg_tach_select``        in     2      chosen tach input
+``cfg_timeout``            in     32     tach-loss timeout in cycles, 0 disables
+``restart``                in     1      one-cycle pulse
+``now``                    out    48     core cycle count
+``edge_time``              out    4x48   packed [3:0][47:0], newest at index 3
+``edge_count``             out    3      edges since restart, saturating at 7
+``edge_strobe``            out    1      one cycle after each new edge
+``tach_loss``              out    1      level
+=========================  =====  =====  ==============================================
+
+``sample_timer`` (free ``clk``, ``adc_core_rst_n``):
+
+=========================  =====  =====  ==============================================
+Port                       Dir    Bits   Meaning
+=========================  =====  =====  ==============================================
+``clk``, ``rst_n``         in     1      core clock, ``adc_core_rst_n``
+``frame_strobe``           in     1      one cycle per frame
+``frame_time``             in     48     valid with the strobe
+``frame_count``            in     32     valid with the strobe, 0 at the anchor
+``restart``                in     1      one-cycle pulse
+``cfg_stages``             in     3      S, passed on as ``map_stages``
+``cfg_adc_latency``        in     16     subtracted from ``map_time``
+``map_valid``              out    1      a period is known
+``map_early``              out    1      anchor index below 65,536
+``map_time``               out    48     anchor frame time minus the ADC latency
+``map_frame``              out    26     anchor frame index
+``map_period``             out    20     Q10.10 core cycles per frame
+``map_stages``             out    3      registered ``cfg_stages``
+=========================  =====  =====  ==============================================
+
+``angle_solver`` (``solver_clk``, ``datapath_rst_n``):
+
+=========================  =====  =====  ==============================================
+Port                       Dir    Bits   Meaning
+=========================  =====  =====  ==============================================
+``clk``, ``rst_n``         in     1      ``solver_clk``, ``datapath_rst_n``
+``run``, ``restart``       in     1      run register, one-cycle restart pulse
+``now``                    in     48     from ``tach_timestamp``
+``edge_time``              in     4x48   from ``tach_timestamp``
+``edge_count``             in     3      from ``tach_timestamp``
+``edge_strobe``            in     1      from ``tach_timestamp``
+``cfg_spacing``            in     16     instants per revolution
+``cfg_pulses``             in     16     tach pulses per revolution
+``cfg_slope_floor``        in     32     2^-40 edges per cycle
+``cfg_adc_latency``        in     16     core cycles
+``map_*``                  in            the six map outputs of ``sample_timer``
+``solved_valid``           out    1      one cycle per instant
+``solved_row``             out    20     newest tap row since restart, modulo 2^20
+``solved_phase``           out    6      phase 0 to 63
+``solved_fraction``        out    10     fraction
+``held``                   out    1      a due step is held (status bit 7)
+``solver_busy``            out    1      register, gate busy for ``solver_clk``
+=========================  =====  =====  ==============================================
+
+The configuration inputs must be static while run is set, which the packet
+decoder's refusal of writes while busy provides.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The solver has one multiply-add (``solver_multiplier``) and one restoring
+divider (``solver_divider``), shared by the fit, the Newton iterations and the
+map. The multiply-add is signed 32 x 32. Its start register and operand
+registers are loaded in the issue cycle. In the next cycle two 32 x 9 arrays
+take the low half of b and in the cycle after that the high half, and a second
+stage sums the partial products and the addend, so the result is valid for
+exactly one cycle, four cycles after the issue. Issues are therefore at least
+two cycles apart. The divider produces one quotient bit a cycle from a 33-bit
+remainder, a 32-bit divisor and 16 further dividend bits followed by zeros,
+which lets each caller scale its dividend without a shifter. The additions of times
+share one 57-bit adder whose operand registers are loaded a cycle ahead, the
+interval sums and the Newton update share one 33-bit adder, and a single
+comparator checks ``now`` against either the due time or the hold limit. The
+residue carry of the step advance is registered every cycle, so the 40-bit
+step add sees only a carry-in.
+
+A synthesis of ``angle_solver`` with the Kogge-Stone adder map of the flow,
+mapped to the slow corner library and repaired with a 2.5 ns setup margin and
+no wire load, has a worst slack of 1.4 ns at 100 MHz (the interval overflow
+check). It maps to about 16,500 kit cells (239,000 um2), of which the two-pass
+multiplier is about 4,200 and the divider about 900. ``sample_timer`` is about
+1,400 cells with 2.2 ns of slack and ``tach_timestamp`` about 1,000 cells with
+3.2 ns. These are estimates before placement.
+
+Verification
+~~~~~~~~~~~~
+
+The unit bench drives all three units with model vectors of steady,
+accelerating, braking, slow and stopping shafts, a cubic that peaks, a dense
+wheel at S = 6, steps faster than the solver and a run with a mid-run restart,
+a stop and a new start. It gates the solver's clock the way the clock unit does and
+compares every instant and its cycle, every ``tach_loss`` rise and every cycle
+of ``held`` with the model. The generator also checks that no instant is sent
+before its time plus the ADC latency, that none lies beyond the hold limit, and
+that each instant is within 0.01 row of the exact cubic root mapped through a
+straight-line fit of the frame times.

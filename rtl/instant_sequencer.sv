@@ -2,14 +2,15 @@
 // Entries are checked as they arrive (unsettled rows, overwritten window, too far ahead, full) and again at the
 // head, where a window that was overwritten while waiting is dropped. An issue takes four cycles from the
 // decision to instant_start, during which the copies', bank's and link's wakes are raised, and the next decision
-// waits for the 264 cycles of the instant. Queue storage is clocked by the solver's region, everything else here
-// by the free clock.
+// waits for the 264 cycles of the instant. Each queue entry has its own clock gate on the solver's region clock, so
+// the storage needs no enable muxes, and everything else here runs on the free clock.
 module instant_sequencer
   import tuberose_pkg::*;
 (
   input  logic                      clk,
   input  logic                      queue_clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      run,
   input  logic                      restart,
 
@@ -118,14 +119,40 @@ module instant_sequencer
   assign push = arrival && !unsettled && !overwritten && !too_far_ahead && !queue_full;
 
   // Queue storage on the solver clock
-  // A slot is written whenever the queue has room, and only a push makes it count, so the wide
-  // checks stay off the storage enables.
+  // A slot is written whenever the queue has room, and only a push makes it count, so the wide checks stay off
+  // the gate enables. Each enable is the tail decode, split in two halves, ANDed with the arrival.
+  logic                   write_ready;
+  logic [7:0]             write_low;
+  logic [15:0]            write_high;
   logic [ENTRY_WIDTH-1:0] storage [QUEUE_DEPTH];
 
-  always_ff @(posedge queue_clk) begin
-    if (arrival && !queue_full) begin
-      storage[tail[INDEX_WIDTH-1:0]] <= {solved_row[ENTRY_ROW_WIDTH-1:0], solved_phase, solved_fraction};
+  assign write_ready = arrival && !queue_full;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      write_low[i] = write_ready && (tail[2:0] == 3'(i));
     end
+    for (int i = 0; i < 16; i++) begin
+      write_high[i] = (tail[INDEX_WIDTH-1:3] == 4'(i));
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] value;
+
+    clock_gate u_gate (
+      .clk        (queue_clk),
+      .enable     (write_low[entry % 8] && write_high[entry / 8]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {solved_row[ENTRY_ROW_WIDTH-1:0], solved_phase, solved_fraction};
+    end
+
+    assign storage[entry] = value;
   end
 
   // Head entry register

@@ -9,6 +9,7 @@ module output_link
   input  logic                     clk,
   input  logic                     tx_clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     instant_start,
   input  logic [11:0]              instant_number,
@@ -78,19 +79,46 @@ module output_link
   end
 
   // Result collection
-  logic [15:0] collector [GROUPS];
-  logic [2:0]  symbol_count [GROUPS];
-  logic [3:0]  word_count [GROUPS];
+  logic [15:0]       collector [GROUPS];
+  logic [2:0]        symbol_count [GROUPS];
+  logic [3:0]        word_count [GROUPS];
   logic [GROUPS-1:0] copy_done;
   logic [GROUPS-1:0] word_complete;
-  logic [15:0] buffer [FRAME_WORDS];
-  logic        frame_ready;
-  logic        frame_take;
+  logic [15:0]       buffer [FRAME_WORDS];
+  logic              frame_ready;
+  logic              frame_take;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       word_complete[g] = result_valid[g] && (symbol_count[g] == 3'd7);
     end
+  end
+
+  // Collectors, gated by each copy's result_valid
+  for (genvar g = 0; g < GROUPS; g++) begin : g_collector
+    logic        collector_clk;
+    logic [15:0] shift;
+    logic [2:0]  count;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (result_valid[g]),
+      .test_enable(scan_en),
+      .gated_clk  (collector_clk)
+    );
+
+    always_ff @(posedge collector_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift <= '0;
+        count <= '0;
+      end else begin
+        shift <= {shift[13:0], result_data[2*g+1 -: 2]};
+        count <= count + 3'd1;
+      end
+    end
+
+    assign collector[g] = shift;
+    assign symbol_count[g] = count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,8 +127,6 @@ module output_link
       copy_done <= '0;
       frame_ready <= 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
-        collector[g] <= '0;
-        symbol_count[g] <= '0;
         word_count[g] <= '0;
       end
     end else begin
@@ -108,12 +134,8 @@ module output_link
         collecting <= 1'b1;
       end
       for (int g = 0; g < GROUPS; g++) begin
-        if (result_valid[g]) begin
-          collector[g] <= {collector[g][13:0], result_data[2*g+1 -: 2]};
-          symbol_count[g] <= symbol_count[g] + 3'd1;
-          if (word_complete[g]) begin
-            word_count[g] <= (word_count[g] == 4'(COPY_WORDS - 1)) ? 4'd0 : word_count[g] + 4'd1;
-          end
+        if (word_complete[g]) begin
+          word_count[g] <= (word_count[g] == 4'(COPY_WORDS - 1)) ? 4'd0 : word_count[g] + 4'd1;
         end
       end
       if (&copy_done) begin
@@ -133,44 +155,84 @@ module output_link
     end
   end
 
-  // Frame buffer, copy g's word w at 12 g + w
-  always_ff @(posedge clk) begin
+  // Frame buffer, copy g's word w at 12 g + w, one clock gate per word
+  // The decode of the two counts comes from registers, so result_valid is the only late input of each enable.
+  logic [COPY_WORDS-1:0] word_last [GROUPS];
+
+  always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (word_complete[g]) begin
-        buffer[g * COPY_WORDS + int'(word_count[g])] <= {collector[g][13:0], result_data[2*g+1 -: 2]};
+      for (int w = 0; w < COPY_WORDS; w++) begin
+        word_last[g][w] = (symbol_count[g] == 3'd7) && (word_count[g] == 4'(w));
       end
     end
   end
 
+  for (genvar word = 0; word < FRAME_WORDS; word++) begin : g_word
+    localparam int COPY = word / COPY_WORDS;
+    logic        word_clk;
+    logic [15:0] value;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (result_valid[COPY] && word_last[COPY][word % COPY_WORDS]),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= {collector[COPY][13:0], result_data[2*COPY+1 -: 2]};
+    end
+
+    assign buffer[word] = value;
+  end
+
   // Read-back holding register
-  logic              response_held;
-  logic [15:0]       response_header;
+  // Header, data and length are loaded together under one clock gate.
+  logic                  response_held;
+  logic [15:0]           response_header;
   logic [WORD_WIDTH-1:0] response_data;
-  logic              response_long;
-  logic              response_take;
-  logic              response_done;
+  logic                  response_long;
+  logic                  response_load;
+  logic                  response_clk;
+  logic                  response_take;
+  logic                  response_done;
+
+  assign response_load = readback_request && !response_held && !readback_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_held <= 1'b0;
+      readback_accept <= 1'b0;
+    end else begin
+      readback_accept <= response_load;
+      if (response_load) begin
+        response_held <= 1'b1;
+      end else if (response_done) begin
+        response_held <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
       response_header <= '0;
       response_data <= '0;
       response_long <= 1'b0;
-      readback_accept <= 1'b0;
     end else begin
-      readback_accept <= readback_request && !response_held && !readback_accept;
-      if (readback_request && !response_held && !readback_accept) begin
-        response_held <= 1'b1;
-        response_long <= readback_kind;
-        if (readback_kind) begin
-          response_header <= {TX_READ_HEADER, 1'b1, readback_address};
-          response_data <= readback_data;
-        end else begin
-          response_header <= {TX_READ_HEADER, 4'h0, readback_address[7:0]};
-          response_data <= {readback_data[31:0], 32'h0};
-        end
-      end else if (response_done) begin
-        response_held <= 1'b0;
+      response_long <= readback_kind;
+      if (readback_kind) begin
+        response_header <= {TX_READ_HEADER, 1'b1, readback_address};
+        response_data <= readback_data;
+      end else begin
+        response_header <= {TX_READ_HEADER, 4'h0, readback_address[7:0]};
+        response_data <= {readback_data[31:0], 32'h0};
       end
     end
   end

@@ -100,12 +100,16 @@ Instant queue
 ~~~~~~~~~~~~~
 
 The queue holds 128 instants of 26 bits: the stored row (10 bits), the phase
-and the fraction. Its storage registers are clocked by ``solver_clk``, the
+and the fraction. Each entry has its own clock gate on ``solver_clk``, the
 solver's regional clock, which has an edge at the end of every cycle in which
-``solved_valid`` is high. The read and write pointers, the head entry register,
-the row counts and all decisions run on the free clock. A slot is written
-whenever the queue has room, and only a push advances the write pointer, so the
-wide checks below stay off the storage enables.
+``solved_valid`` is high, so the storage registers load without enable muxes.
+The read and write pointers, the head entry register, the row counts and all
+decisions run on the free clock. A slot is written whenever the queue has room,
+and only a push advances the write pointer, so the wide checks below stay off
+the gate enables. An entry's enable is the arrival (``solved_valid`` and run,
+without restart) and not full, ANDed with the decode of the write pointer. The
+pointer decode and the full compare come from registers, and the arrival inputs
+pass three gates before the latch of the clock gate.
 
 The sequencer counts the rows that every copy has written since the last
 restart. Each copy's ``row_advance`` pulse adds to a three-bit count of rows
@@ -203,6 +207,13 @@ word into a 48-word frame buffer at ``12g + w`` (copy ``g``, word ``w``), which
 is the order of the TX frame. A frame is ready when all four copies have
 written their twelfth word.
 
+Each buffer word, each collector and the read-back holding register sits behind
+its own clock gate on ``link_clk``, so none of them needs an enable mux. A
+word's enable is the decode of its copy's symbol and word counts, which are
+registers, ANDed with that copy's ``result_valid``. A collector's enable is its
+copy's ``result_valid``. The holding register's enable is ``readback_request``
+while the register is free and no accept is out, one gate after the port.
+
 Each TX word is held for two core cycles in the link's word register. The TX
 port registers load ``tx_data`` and ``tx_valid`` from it on the falling edge of
 ``tx_clk``, so TX_D changes midway between TX_CLK rising edges. Every word
@@ -282,6 +293,7 @@ Port                      Dir    Meaning
 ``clk``                   in     free core clock
 ``queue_clk``             in     ``solver_clk``, clocks the queue storage
 ``rst_n``                 in     ``datapath_rst_n``
+``scan_en``               in     SCAN_EN, forces the entry clock gates open
 ``run``, ``restart``      in     run level and one-cycle restart pulse
 ``solved_valid``          in     one cycle per solved instant
 ``solved_row[19:0]``      in     wide row of the newest tap
@@ -336,6 +348,7 @@ Port                           Dir    Meaning
 ``clk``                        in     ``link_clk``
 ``tx_clk``                     in     free CORE_CLK / 2 from the divider
 ``rst_n``                      in     ``datapath_rst_n``
+``scan_en``                    in     SCAN_EN, forces the link's clock gates open
 ``instant_start``,             in     from the sequencer
 ``instant_number[11:0]``
 ``result_valid[3:0]``          in     each copy's ``result_valid``
@@ -380,3 +393,8 @@ flags any valid output that is high while the gate is closed.
   coefficient read queued behind a register read, and the receiver's check of
   every word and every TX_VLD gap on the TX_CLK rising edge. It runs once for
   each phase of the divider.
+
+The sequencer and link benches use the kit's clock gate model for the queue and
+link gates, with ``scan_en`` held low, so the forced-open path of those gates is
+not exercised here. ``tests/unit/datapath/synth_check.sh`` synthesizes each unit
+alone to the slow-corner cells and prints its cell count.

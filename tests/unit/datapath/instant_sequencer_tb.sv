@@ -47,6 +47,7 @@ module instant_sequencer_tb;
     .clk             (clk),
     .queue_clk       (queue_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .run             (run),
     .restart         (restart),
     .solved_valid    (solved_valid),

@@ -43,6 +43,7 @@ module output_link_tb;
     .clk             (link_clk),
     .tx_clk          (tx_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .instant_start   (instant_start),
     .instant_number  (instant_number),
     .result_valid    (result_valid),

@@ -28,6 +28,9 @@ done
 benches=${*:-"coefficient_bank instant_sequencer output_link"}
 for bench in $benches; do
   sources=(rtl/tuberose_pkg.sv "rtl/$bench.sv" tests/unit/datapath/region_gate.sv "tests/unit/datapath/${bench}_tb.sv")
+  if [ "$bench" != coefficient_bank ]; then
+    sources+=(rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.v)
+  fi
   if [ "$bench" = coefficient_bank ]; then
     sources+=(rtl/sram_1024x64.sv "$sram_models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
               "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")

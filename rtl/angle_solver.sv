@@ -9,6 +9,7 @@ module angle_solver
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          run,
   input  logic                          restart,
   input  logic [TIME_WIDTH-1:0]         now,
@@ -81,34 +82,21 @@ module angle_solver
   logic [3:0] pending;
   logic [4:0] consumed;
 
-  // fit
+  // fit; the intervals are scaled in place
   logic [TIME_WIDTH-1:0] newest;
   logic [31:0] interval1;
   logic [31:0] interval2;
   logic [31:0] interval3;
   logic        interval_overflow;
   logic [5:0]  shift;
-  logic [31:0] scaled1;
-  logic [31:0] scaled2;
-  logic [31:0] scaled3;
+  logic [5:0]  shift_back;
   logic [31:0] sum32;
-  logic [31:0] sum21;
-  logic [31:0] sum321;
-  logic [31:0] sum332;
   logic [32:0] limit;
   logic [TIME_WIDTH-1:0] hold_at;
   logic [2:0]  division;
   logic [3:0]  step_count;
   logic [31:0] numerator_magnitude;
-  logic signed [31:0] c1;
-  logic signed [31:0] recip2;
-  logic signed [31:0] recip1;
-  logic signed [31:0] c2;
-  logic signed [31:0] d2;
-  logic signed [31:0] c3;
-  logic signed [31:0] c3x3;
-  logic signed [31:0] a1;
-  logic signed [31:0] a2;
+  logic signed [31:0] coefficient [4];
   logic [39:0] step_whole;
   logic [15:0] step_residue;
 
@@ -125,7 +113,6 @@ module angle_solver
   logic        newton_divide;
   logic        newton_clamp;
   logic        newton_up;
-  logic [47:0] slope_scaled;
   logic        hold;
   logic [55:0] solved_time;
   logic [TIME_WIDTH-1:0] due_at;
@@ -134,7 +121,6 @@ module angle_solver
   logic [19:0] anchor_period;
   logic [2:0]  anchor_stages;
   logic        anchor_early;
-  logic signed [56:0] delta;
   logic        delta_negative;
   logic        in_range;
   logic [26:0] base;
@@ -157,18 +143,20 @@ module angle_solver
   logic        divide_negative;
 
   solver_multiplier u_multiplier (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (multiply_start),
-    .a     (multiply_a),
-    .b     (multiply_b),
-    .c     (multiply_c),
-    .result(product)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .start  (multiply_start),
+    .a      (multiply_a),
+    .b      (multiply_b),
+    .c      (multiply_c),
+    .result (product)
   );
 
   solver_divider u_divider (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .start          (divide_start),
     .start_remainder(divide_remainder),
@@ -187,6 +175,9 @@ module angle_solver
   logic [47:0] raw2;
   logic [47:0] raw3;
   logic [5:0]  length3;
+  logic signed [31:0] scale_in;
+  logic [5:0]  scale_amount;
+  logic signed [55:0] scale_out;
   logic [31:0] minuend;
   logic [31:0] subtrahend;
   logic [32:0] fit_a;
@@ -200,6 +191,7 @@ module angle_solver
   logic        error_twice_slope;
   logic        slope_positive;
   logic [31:0] newton_step;
+  logic [56:0] delta;
   logic [56:0] delta_magnitude;
   logic signed [31:0] quotient_signed;
   logic [16:0] residue_sum;
@@ -227,20 +219,38 @@ module angle_solver
     end
   end
 
+  // One right shifter scales the three intervals in turn, the slope for its floor check and
+  // z for the solved time. Only z is shifted arithmetically, by 40 - k, which gives z x 2^(k - 16).
+  always_comb begin
+    scale_amount = shift;
+    case (state)
+      ST_SCALE: scale_in = interval3;
+      ST_SUMS: scale_in = interval2;
+      ST_SUMS2: scale_in = interval1;
+      ST_CHECK1: begin
+        scale_in = z;
+        scale_amount = shift_back;
+      end
+      default: scale_in = slope;
+    endcase
+  end
+
+  assign scale_out = $signed({scale_in[31] && state == ST_CHECK1, scale_in, 24'd0}) >>> scale_amount;
+
   // divided-difference numerator, one subtractor for the three
   always_comb begin
     case (division)
       3'd3: begin
-        minuend = c1;
-        subtrahend = recip2;
+        minuend = coefficient[0];
+        subtrahend = coefficient[2];
       end
       3'd4: begin
-        minuend = recip2;
-        subtrahend = recip1;
+        minuend = coefficient[2];
+        subtrahend = coefficient[3];
       end
       default: begin
-        minuend = c2;
-        subtrahend = d2;
+        minuend = coefficient[1];
+        subtrahend = coefficient[2];
       end
     endcase
   end
@@ -265,6 +275,9 @@ module angle_solver
   assign residue_next = residue_carry ? 16'(residue_sum - {1'b0, cfg_spacing}) : residue_sum[15:0];
   assign target_next = target + $signed(step_whole) + 40'(advance_carry);
 
+  // The time operands and carry stay unchanged from the map latch to the divider start, so
+  // the offset is read straight off the time adder.
+  assign delta = {~time_sum[56], time_sum[55:0]};
   assign delta_magnitude = delta ^ {57{delta[56]}};
   assign fit_request = pending != 4'd0 && edge_count >= 3'd4;
 
@@ -274,29 +287,26 @@ module angle_solver
 
   // shared fit adder
   always_comb begin
-    fit_a = {1'b0, scaled3};
-    fit_b = {1'b0, scaled2};
+    fit_a = {1'b0, interval3};
+    fit_b = {1'b0, interval2};
     fit_carry = 1'b0;
     case (state)
-      ST_SUMS2: begin
-        fit_a = {1'b0, scaled2};
-        fit_b = {1'b0, scaled1};
-      end
-      ST_SUMS3: begin
-        fit_a = {1'b0, sum32};
-        fit_b = {1'b0, scaled1};
-      end
-      ST_SUMS4: begin
-        fit_a = {1'b0, sum32};
-        fit_b = {1'b0, scaled3};
-      end
       ST_SUMS5: begin
-        fit_b = {2'b0, scaled3[31:1]};
+        fit_b = {2'b0, interval3[31:1]};
       end
       ST_FIT_PREPARE: begin
         fit_a = {1'b0, minuend};
         fit_b = {1'b0, ~subtrahend};
         fit_carry = 1'b1;
+      end
+      ST_FIT_DIVIDE: begin
+        fit_a = {1'b0, interval1};
+        if (division != 3'd4) begin
+          fit_b = {1'b0, sum32};
+        end
+      end
+      ST_POWER: begin
+        fit_b = {1'b0, sum32};
       end
       ST_NEWTON_STORE: begin
         fit_a = {1'b0, z};
@@ -326,30 +336,25 @@ module angle_solver
         case (division)
           3'd0: begin
             divide_remainder = 33'd1 << 16;
-            divide_divisor = scaled3;
+            divide_divisor = interval3;
           end
           3'd1: begin
             divide_remainder = 33'd1 << 16;
-            divide_divisor = scaled2;
+            divide_divisor = interval2;
           end
           3'd2: begin
             divide_remainder = 33'd1 << 16;
-            divide_divisor = scaled1;
+            divide_divisor = interval1;
           end
           3'd3: begin
             divide_remainder = 33'(numerator_magnitude[31:8]);
             divide_stream = {numerator_magnitude[7:0], 8'd0};
             divide_divisor = sum32;
           end
-          3'd4: begin
+          3'd4, 3'd5: begin
             divide_remainder = 33'(numerator_magnitude[31:8]);
             divide_stream = {numerator_magnitude[7:0], 8'd0};
-            divide_divisor = sum21;
-          end
-          3'd5: begin
-            divide_remainder = 33'(numerator_magnitude[31:8]);
-            divide_stream = {numerator_magnitude[7:0], 8'd0};
-            divide_divisor = sum321;
+            divide_divisor = fit_sum[31:0];
           end
           default: begin
             divide_stream = cfg_pulses;
@@ -389,6 +394,386 @@ module angle_solver
 
   assign consumed = (pending == 4'd15) ? 5'd15 : 5'(pending) + 5'(edge_strobe);
 
+  // register load enables
+  // The kit's flip-flops have no enable, so each group of registers that loads together
+  // sits behind its own clock gate instead of a hold multiplexer on every bit.
+  logic fit_stored;
+  logic multiply_next;
+  logic step_advance;
+  logic map_store;
+  logic emit;
+  logic [3:0] coefficient_load;
+
+  assign fit_stored = state == ST_FIT_STORE && !divide_busy;
+  assign step_advance = state == ST_SOLVE_START && fit_valid && $signed(target[39:24]) < -16'sd3;
+  assign map_store = (state == ST_MAP_STORE && !divide_busy) || state == ST_MAP_ROW;
+  assign emit = state == ST_MAP_EMIT && in_range && !(anchor_early && $signed(position[51:16]) < SETTLED_ROW);
+
+  always_comb begin
+    multiply_next = 1'b0;
+    case (state)
+      ST_POWER: multiply_next = step_count <= 4'd8 && !step_count[0];
+      ST_SOLVE_START: multiply_next = fit_valid && $signed(target[39:24]) < 16'sd2 && $signed(target[39:24]) >= -16'sd3;
+      ST_INIT: multiply_next = step_count == 4'd2;
+      ST_EVAL: multiply_next = step_count <= 4'd8 && !step_count[0];
+      default: begin
+      end
+    endcase
+  end
+
+  // The four coefficient registers are reused as the fit proceeds: c1 then a1, c2 then a2,
+  // the first reciprocal then d2 then 3 c3, and the second reciprocal then c3.
+  assign coefficient_load[0] = (fit_stored && division == 3'd0)
+                               || (state == ST_POWER && (step_count == 4'd4 || step_count == 4'd10));
+  assign coefficient_load[1] = (fit_stored && division == 3'd3) || (state == ST_POWER && step_count == 4'd8);
+  assign coefficient_load[2] = (fit_stored && (division == 3'd1 || division == 3'd4))
+                               || (state == ST_POWER && step_count == 4'd12);
+  assign coefficient_load[3] = fit_stored && (division == 3'd2 || division == 3'd5);
+
+  localparam int GATES = 22;
+
+  logic [GATES-1:0] load;
+  logic [GATES-1:0] load_clk;
+
+  assign load[0] = state == ST_CAPTURE;
+  assign load[1] = state == ST_CAPTURE || state == ST_SCALE;
+  assign load[2] = state == ST_CAPTURE || state == ST_SUMS;
+  assign load[3] = state == ST_CAPTURE || state == ST_SUMS2;
+  assign load[4] = state == ST_NORMALIZE;
+  assign load[5] = state == ST_NORMALIZE || state == ST_SCALE || state == ST_SUMS || state == ST_CHECK1
+                   || state == ST_CHECK2 || state == ST_MAP_LATCH;
+  assign load[6] = state == ST_SCALE || state == ST_SUMS || state == ST_SUMS2;
+  assign load[7] = state == ST_SUMS2;
+  assign load[8] = state == ST_SUMS5;
+  assign load[9] = state == ST_FIT_PREPARE;
+  assign load[13:10] = coefficient_load;
+  assign load[14] = fit_stored && division == 3'd6;
+  assign load[15] = multiply_next;
+  assign load[16] = state == ST_CAPTURE || step_advance || state == ST_MAP_EMIT;
+  assign load[17] = (state == ST_INIT && step_count == 4'd6) || (state == ST_NEWTON_STORE && !divide_busy);
+  assign load[18] = state == ST_EVAL && (step_count == 4'd10 || step_count == 4'd12);
+  assign load[19] = state == ST_CHECK2 || state == ST_CHECK3 || (state == ST_INIT && step_count == 4'd4);
+  assign load[20] = state == ST_MAP_LATCH || map_store;
+  assign load[21] = emit;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_load
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load[g] && !clear),
+      .test_enable(scan_en),
+      .gated_clk  (load_clk[g])
+    );
+  end
+
+  // edge capture and scaling
+  always_ff @(posedge load_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      newest <= '0;
+      interval_overflow <= 1'b0;
+    end else begin
+      newest <= edge_time[3];
+      interval_overflow <= raw1[47:31] != '0 || raw2[47:31] != '0 || raw3[47:31] != '0;
+    end
+  end
+
+  always_ff @(posedge load_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      interval3 <= '0;
+    end else begin
+      interval3 <= (state == ST_CAPTURE) ? raw3[31:0] : scale_out[31:0];
+    end
+  end
+
+  always_ff @(posedge load_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      interval2 <= '0;
+    end else begin
+      interval2 <= (state == ST_CAPTURE) ? raw2[31:0] : scale_out[31:0];
+    end
+  end
+
+  always_ff @(posedge load_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      interval1 <= '0;
+    end else begin
+      interval1 <= (state == ST_CAPTURE) ? raw1[31:0] : scale_out[31:0];
+    end
+  end
+
+  always_ff @(posedge load_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+      shift_back <= '0;
+    end else begin
+      shift <= length3;
+      shift_back <= 6'd40 - length3;
+    end
+  end
+
+  // time adder operands
+  always_ff @(posedge load_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      time_left <= '0;
+      time_right <= '0;
+    end else begin
+      case (state)
+        ST_NORMALIZE: begin
+          time_left <= {newest, 8'd0};
+          time_right <= {16'd0, interval3, 8'd0};
+        end
+        ST_SCALE: begin
+          time_left <= time_sum[55:0];
+          time_right <= {17'd0, interval3[31:1], 8'd0};
+        end
+        ST_SUMS: begin
+          time_left <= time_sum[55:0];
+          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd0};
+        end
+        ST_CHECK1: begin
+          time_left <= {newest, 8'd0};
+          time_right <= scale_out;
+        end
+        ST_CHECK2: begin
+          time_left <= time_sum[55:0];
+          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd255};
+        end
+        default: begin
+          time_left <= solved_time;
+          time_right <= ~{map_time, 8'd0};
+        end
+      endcase
+    end
+  end
+
+  // fit sums, divider numerator, coefficients and step
+  always_ff @(posedge load_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_at <= '0;
+    end else begin
+      hold_at <= time_sum[55:8];
+    end
+  end
+
+  always_ff @(posedge load_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      sum32 <= '0;
+    end else begin
+      sum32 <= fit_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge load_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      limit <= '0;
+    end else begin
+      limit <= fit_sum;
+    end
+  end
+
+  always_ff @(posedge load_clk[9] or negedge rst_n) begin
+    if (!rst_n) begin
+      numerator_magnitude <= '0;
+      divide_negative <= 1'b0;
+    end else begin
+      numerator_magnitude <= fit_magnitude;
+      divide_negative <= fit_numerator[31] && division >= 3'd3;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_coefficient
+    always_ff @(posedge load_clk[10 + i] or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient[i] <= '0;
+      end else begin
+        coefficient[i] <= (state == ST_POWER) ? product : quotient_signed;
+      end
+    end
+  end
+
+  always_ff @(posedge load_clk[14] or negedge rst_n) begin
+    if (!rst_n) begin
+      step_whole <= '0;
+      step_residue <= '0;
+    end else begin
+      step_whole <= quotient;
+      step_residue <= remainder[15:0];
+    end
+  end
+
+  // multiply operands
+  // A product issued at step n is read at step n + 4.
+  always_ff @(posedge load_clk[15] or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_a <= '0;
+      multiply_b <= '0;
+      multiply_c <= '0;
+    end else begin
+      case (state)
+        ST_POWER: begin
+          case (step_count)
+            4'd0: begin
+              multiply_a <= coefficient[1];
+              multiply_b <= interval3;
+              multiply_c <= coefficient[0];
+            end
+            4'd2: begin
+              multiply_a <= sum32;
+              multiply_b <= interval3;
+              multiply_c <= '0;
+            end
+            4'd4: begin
+              multiply_a <= coefficient[3];
+              multiply_b <= fit_sum[31:0];
+              multiply_c <= coefficient[1];
+            end
+            4'd6: begin
+              multiply_a <= coefficient[3];
+              multiply_b <= product;
+              multiply_c <= coefficient[0];
+            end
+            default: begin
+              multiply_a <= coefficient[3];
+              multiply_b <= ONE <<< 1;
+              multiply_c <= coefficient[3];
+            end
+          endcase
+        end
+        ST_SOLVE_START: begin
+          multiply_a <= target[31:0];
+          multiply_b <= -ONE;
+          multiply_c <= '0;
+        end
+        ST_INIT: begin
+          multiply_a <= target[31:0];
+          multiply_b <= interval3;
+          multiply_c <= '0;
+        end
+        default: begin
+          multiply_b <= z;
+          case (step_count)
+            4'd0: begin
+              multiply_a <= coefficient[3];
+              multiply_c <= coefficient[1];
+            end
+            4'd2: begin
+              multiply_a <= coefficient[2];
+              multiply_c <= coefficient[1] <<< 1;
+            end
+            4'd8: begin
+              multiply_a <= product;
+              multiply_c <= negative_target;
+            end
+            default: begin
+              multiply_a <= product;
+              multiply_c <= coefficient[0];
+            end
+          endcase
+        end
+      endcase
+    end
+  end
+
+  // step position
+  always_ff @(posedge load_clk[16] or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+      residue <= '0;
+    end else if (state == ST_CAPTURE) begin
+      if (fitted) begin
+        target <= {target[39:24] - 16'(consumed), target[23:0]};
+      end else begin
+        target <= '0;
+        residue <= '0;
+      end
+    end else begin
+      residue <= advance_residue;
+      target <= target_next;
+    end
+  end
+
+  // Newton state
+  always_ff @(posedge load_clk[17] or negedge rst_n) begin
+    if (!rst_n) begin
+      z <= '0;
+    end else begin
+      z <= (state == ST_INIT) ? product : fit_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge load_clk[18] or negedge rst_n) begin
+    if (!rst_n) begin
+      slope <= '0;
+      error <= '0;
+    end else if (step_count == 4'd10) begin
+      slope <= product;
+    end else begin
+      error <= product;
+    end
+  end
+
+  always_ff @(posedge load_clk[19] or negedge rst_n) begin
+    if (!rst_n) begin
+      negative_target <= '0;
+      hold <= 1'b0;
+      solved_time <= '0;
+      due_at <= '0;
+    end else begin
+      case (state)
+        ST_INIT: begin
+          negative_target <= product;
+        end
+        ST_CHECK2: begin
+          hold <= 33'(z) > $signed(limit) || !slope_positive
+                  || scale_out[55:8] < 48'(cfg_slope_floor) || error_large;
+          solved_time <= time_sum[55:0];
+        end
+        default: begin
+          due_at <= time_sum[55:8];
+        end
+      endcase
+    end
+  end
+
+  // map
+  // We add the 4-row origin and the 64-row lead as 68 x 2^S frames before the
+  // shift, so the shifted position is already the newest tap row with 16 fraction bits.
+  always_ff @(posedge load_clk[20] or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      anchor_period <= '0;
+      anchor_stages <= '0;
+      anchor_early <= 1'b0;
+      position <= '0;
+    end else begin
+      case (state)
+        ST_MAP_LATCH: begin
+          base <= {1'b0, map_frame} - 27'd4 + (27'd68 << map_stages);
+          anchor_period <= map_period;
+          anchor_stages <= map_stages;
+          anchor_early <= map_early;
+        end
+        ST_MAP_STORE: begin
+          position <= $signed({3'd0, base, 22'd0}) + $signed(52'(quotient) ^ {52{delta_negative}});
+        end
+        default: begin
+          position <= position >>> (4'(anchor_stages) + 4'd6);
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge load_clk[21] or negedge rst_n) begin
+    if (!rst_n) begin
+      solved_row <= '0;
+      solved_phase <= '0;
+      solved_fraction <= '0;
+    end else begin
+      solved_row <= position[35:16];
+      solved_phase <= position[15:10];
+      solved_fraction <= position[9:0];
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,71 +781,19 @@ module angle_solver
       solution <= SOL_NONE;
       fitted <= 1'b0;
       fit_valid <= 1'b0;
-      newest <= '0;
-      interval1 <= '0;
-      interval2 <= '0;
-      interval3 <= '0;
-      interval_overflow <= 1'b0;
-      shift <= '0;
-      scaled1 <= '0;
-      scaled2 <= '0;
-      scaled3 <= '0;
-      sum32 <= '0;
-      sum21 <= '0;
-      sum321 <= '0;
-      sum332 <= '0;
-      limit <= '0;
-      hold_at <= '0;
       division <= '0;
       step_count <= '0;
-      c1 <= '0;
-      recip2 <= '0;
-      recip1 <= '0;
-      c2 <= '0;
-      d2 <= '0;
-      c3 <= '0;
-      c3x3 <= '0;
-      a1 <= '0;
-      a2 <= '0;
-      step_whole <= '0;
-      step_residue <= '0;
-      target <= '0;
-      residue <= '0;
       advance_carry <= 1'b0;
       advance_residue <= '0;
-      negative_target <= '0;
-      z <= '0;
-      slope <= '0;
-      error <= '0;
       iteration <= '0;
       newton_divide <= 1'b0;
       newton_clamp <= 1'b0;
       newton_up <= 1'b0;
-      time_left <= '0;
-      time_right <= '0;
       time_carry <= 1'b0;
-      numerator_magnitude <= '0;
-      slope_scaled <= '0;
-      hold <= 1'b0;
-      solved_time <= '0;
-      due_at <= '0;
-      anchor_period <= '0;
-      anchor_stages <= '0;
-      anchor_early <= 1'b0;
-      delta <= '0;
       delta_negative <= 1'b0;
       in_range <= 1'b0;
-      base <= '0;
-      position <= '0;
       multiply_start <= 1'b0;
-      multiply_a <= '0;
-      multiply_b <= '0;
-      multiply_c <= '0;
-      divide_negative <= 1'b0;
       solved_valid <= 1'b0;
-      solved_row <= '0;
-      solved_phase <= '0;
-      solved_fraction <= '0;
     end else if (clear) begin
       multiply_start <= 1'b0;
       state <= ST_WAIT;
@@ -469,11 +802,11 @@ module angle_solver
       fit_valid <= 1'b0;
       solved_valid <= 1'b0;
     end else begin
-      solved_valid <= 1'b0;
-      multiply_start <= 1'b0;
+      solved_valid <= emit;
+      multiply_start <= multiply_next;
       advance_carry <= residue_carry;
       advance_residue <= residue_next;
-      time_carry <= 1'b0;
+      time_carry <= state == ST_MAP_LATCH || state == ST_MAP_DELTA;
       case (state)
 
         // decisions
@@ -489,87 +822,30 @@ module angle_solver
 
         // fit
         ST_CAPTURE: begin
-          newest <= edge_time[3];
-          interval1 <= raw1[31:0];
-          interval2 <= raw2[31:0];
-          interval3 <= raw3[31:0];
-          interval_overflow <= raw1[47:31] != '0 || raw2[47:31] != '0 || raw3[47:31] != '0;
-          if (fitted) begin
-            target <= {target[39:24] - 16'(consumed), target[23:0]};
-          end else begin
-            target <= '0;
-            residue <= '0;
-          end
           fitted <= 1'b1;
           solution <= SOL_NONE;
           state <= ST_NORMALIZE;
         end
         ST_NORMALIZE: begin
-          shift <= length3;
-          time_left <= {newest, 8'd0};
-          time_right <= {16'd0, interval3, 8'd0};
           fit_valid <= !interval_overflow && interval3[31:10] != '0
                        && {interval1, 1'b0} >= {1'b0, interval3} && {1'b0, interval1} <= {interval3, 1'b0}
                        && {interval2, 1'b0} >= {1'b0, interval3} && {1'b0, interval2} <= {interval3, 1'b0}
                        && cfg_pulses != 16'd0 && cfg_spacing != 16'd0;
           state <= ST_SCALE;
         end
-        ST_SCALE: begin
-          scaled1 <= 32'({interval1, 24'd0} >> shift);
-          scaled2 <= 32'({interval2, 24'd0} >> shift);
-          scaled3 <= 32'({interval3, 24'd0} >> shift);
-          hold_at <= time_sum[55:8];
-          time_left <= time_sum[55:0];
-          time_right <= {17'd0, interval3[31:1], 8'd0};
-          state <= ST_SUMS;
-        end
-        ST_SUMS: begin
-          sum32 <= fit_sum[31:0];
-          hold_at <= time_sum[55:8];
-          time_left <= time_sum[55:0];
-          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd0};
-          state <= ST_SUMS2;
-        end
-        ST_SUMS2: begin
-          sum21 <= fit_sum[31:0];
-          hold_at <= time_sum[55:8];
-          state <= ST_SUMS3;
-        end
-        ST_SUMS3: begin
-          sum321 <= fit_sum[31:0];
-          state <= ST_SUMS4;
-        end
-        ST_SUMS4: begin
-          sum332 <= fit_sum[31:0];
-          state <= ST_SUMS5;
-        end
+        ST_SCALE: state <= ST_SUMS;
+        ST_SUMS: state <= ST_SUMS2;
+        ST_SUMS2: state <= ST_SUMS3;
+        ST_SUMS3: state <= ST_SUMS4;
+        ST_SUMS4: state <= ST_SUMS5;
         ST_SUMS5: begin
-          limit <= fit_sum;
           division <= '0;
           state <= ST_FIT_PREPARE;
         end
-        ST_FIT_PREPARE: begin
-          numerator_magnitude <= fit_magnitude;
-          divide_negative <= fit_numerator[31];
-          state <= ST_FIT_DIVIDE;
-        end
-        ST_FIT_DIVIDE: begin
-          state <= ST_FIT_STORE;
-        end
+        ST_FIT_PREPARE: state <= ST_FIT_DIVIDE;
+        ST_FIT_DIVIDE: state <= ST_FIT_STORE;
         ST_FIT_STORE: begin
           if (!divide_busy) begin
-            case (division)
-              3'd0: c1 <= quotient[31:0];
-              3'd1: recip2 <= quotient[31:0];
-              3'd2: recip1 <= quotient[31:0];
-              3'd3: c2 <= quotient_signed;
-              3'd4: d2 <= quotient_signed;
-              3'd5: c3 <= quotient_signed;
-              default: begin
-                step_whole <= quotient;
-                step_residue <= remainder[15:0];
-              end
-            endcase
             division <= division + 3'd1;
             step_count <= '0;
             if (division == 3'd6) begin
@@ -580,53 +856,12 @@ module angle_solver
           end
         end
 
-        // power form about the newest edge; the other nodes lie at -scaled3 and -sum32.
-        // A product issued at step n is read at step n + 4.
+        // power form about the newest edge; the other nodes lie at -scaled3 and -sum32
         ST_POWER: begin
           step_count <= step_count + 4'd1;
-          case (step_count)
-            4'd0: begin
-              multiply_start <= 1'b1;
-              multiply_a <= c2;
-              multiply_b <= scaled3;
-              multiply_c <= c1;
-            end
-            4'd2: begin
-              multiply_start <= 1'b1;
-              multiply_a <= sum32;
-              multiply_b <= scaled3;
-              multiply_c <= '0;
-            end
-            4'd4: begin
-              a1 <= product;
-              multiply_start <= 1'b1;
-              multiply_a <= c3;
-              multiply_b <= sum332;
-              multiply_c <= c2;
-            end
-            4'd6: begin
-              multiply_start <= 1'b1;
-              multiply_a <= c3;
-              multiply_b <= product;
-              multiply_c <= a1;
-            end
-            4'd8: begin
-              a2 <= product;
-              multiply_start <= 1'b1;
-              multiply_a <= c3;
-              multiply_b <= ONE <<< 1;
-              multiply_c <= c3;
-            end
-            4'd10: begin
-              a1 <= product;
-            end
-            4'd12: begin
-              c3x3 <= product;
-              state <= ST_WAIT;
-            end
-            default: begin
-            end
-          endcase
+          if (step_count == 4'd12) begin
+            state <= ST_WAIT;
+          end
         end
 
         // solve the next step
@@ -635,85 +870,27 @@ module angle_solver
             solution <= SOL_HELD;
             state <= ST_WAIT;
           end else if ($signed(target[39:24]) < -16'sd3) begin
-            residue <= advance_residue;
-            target <= target_next;
             state <= ST_WAIT;
           end else begin
-            multiply_start <= 1'b1;
-            multiply_a <= target[31:0];
-            multiply_b <= -ONE;
-            multiply_c <= '0;
             step_count <= 4'd1;
             state <= ST_INIT;
           end
         end
         ST_INIT: begin
           step_count <= step_count + 4'd1;
-          case (step_count)
-            4'd2: begin
-              multiply_start <= 1'b1;
-              multiply_a <= target[31:0];
-              multiply_b <= scaled3;
-              multiply_c <= '0;
-            end
-            4'd4: begin
-              negative_target <= product;
-            end
-            4'd6: begin
-              z <= product;
-              iteration <= '0;
-              step_count <= '0;
-              state <= ST_EVAL;
-            end
-            default: begin
-            end
-          endcase
+          if (step_count == 4'd6) begin
+            iteration <= '0;
+            step_count <= '0;
+            state <= ST_EVAL;
+          end
         end
 
         // residual and slope at z, by Horner's rule
         ST_EVAL: begin
           step_count <= step_count + 4'd1;
-          case (step_count)
-            4'd0: begin
-              multiply_start <= 1'b1;
-              multiply_a <= c3;
-              multiply_b <= z;
-              multiply_c <= a2;
-            end
-            4'd2: begin
-              multiply_start <= 1'b1;
-              multiply_a <= c3x3;
-              multiply_b <= z;
-              multiply_c <= a2 <<< 1;
-            end
-            4'd4: begin
-              multiply_start <= 1'b1;
-              multiply_a <= product;
-              multiply_b <= z;
-              multiply_c <= a1;
-            end
-            4'd6: begin
-              multiply_start <= 1'b1;
-              multiply_a <= product;
-              multiply_b <= z;
-              multiply_c <= a1;
-            end
-            4'd8: begin
-              multiply_start <= 1'b1;
-              multiply_a <= product;
-              multiply_b <= z;
-              multiply_c <= negative_target;
-            end
-            4'd10: begin
-              slope <= product;
-            end
-            4'd12: begin
-              error <= product;
-              state <= ST_NEWTON_DECIDE;
-            end
-            default: begin
-            end
-          endcase
+          if (step_count == 4'd12) begin
+            state <= ST_NEWTON_DECIDE;
+          end
         end
         ST_NEWTON_DECIDE: begin
           newton_up <= error[31];
@@ -727,28 +904,14 @@ module angle_solver
         end
         ST_NEWTON_STORE: begin
           if (!divide_busy) begin
-            z <= fit_sum[31:0];
             iteration <= iteration + 2'd1;
             step_count <= '0;
             state <= ST_EVAL;
           end
         end
-        ST_CHECK1: begin
-          time_left <= {newest, 8'd0};
-          time_right <= 56'((64'(z) <<< shift) >>> 16);
-          slope_scaled <= 48'({slope, 16'd0} >> shift);
-          state <= ST_CHECK2;
-        end
-        ST_CHECK2: begin
-          hold <= 33'(z) > $signed(limit) || !slope_positive
-                  || slope_scaled < 48'(cfg_slope_floor) || error_large;
-          solved_time <= time_sum[55:0];
-          time_left <= time_sum[55:0];
-          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd255};
-          state <= ST_CHECK3;
-        end
+        ST_CHECK1: state <= ST_CHECK2;
+        ST_CHECK2: state <= ST_CHECK3;
         ST_CHECK3: begin
-          due_at <= time_sum[55:8];
           if (hold) begin
             solution <= SOL_HELD;
           end else begin
@@ -758,22 +921,8 @@ module angle_solver
         end
 
         // map the solved time to a row
-        // We add the 4-row origin and the 64-row lead as 68 x 2^S frames before the
-        // shift, so the shifted position is already the newest tap row with 16 fraction bits.
-        ST_MAP_LATCH: begin
-          time_left <= solved_time;
-          time_right <= ~{map_time, 8'd0};
-          time_carry <= 1'b1;
-          base <= {1'b0, map_frame} - 27'd4 + (27'd68 << map_stages);
-          anchor_period <= map_period;
-          anchor_stages <= map_stages;
-          anchor_early <= map_early;
-          state <= ST_MAP_DELTA;
-        end
-        ST_MAP_DELTA: begin
-          delta <= {~time_sum[56], time_sum[55:0]};
-          state <= ST_MAP_START;
-        end
+        ST_MAP_LATCH: state <= ST_MAP_DELTA;
+        ST_MAP_DELTA: state <= ST_MAP_START;
         ST_MAP_START: begin
           in_range <= delta_magnitude[56:32] == '0;
           delta_negative <= delta[56];
@@ -781,23 +930,11 @@ module angle_solver
         end
         ST_MAP_STORE: begin
           if (!divide_busy) begin
-            position <= $signed({3'd0, base, 22'd0}) + $signed(52'(quotient) ^ {52{delta_negative}});
             state <= ST_MAP_ROW;
           end
         end
-        ST_MAP_ROW: begin
-          position <= position >>> (4'(anchor_stages) + 4'd6);
-          state <= ST_MAP_EMIT;
-        end
+        ST_MAP_ROW: state <= ST_MAP_EMIT;
         ST_MAP_EMIT: begin
-          if (in_range && !(anchor_early && $signed(position[51:16]) < SETTLED_ROW)) begin
-            solved_valid <= 1'b1;
-            solved_row <= position[35:16];
-            solved_phase <= position[15:10];
-            solved_fraction <= position[9:0];
-          end
-          residue <= advance_residue;
-          target <= target_next;
           solution <= SOL_NONE;
           state <= ST_WAIT;
         end

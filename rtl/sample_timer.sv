@@ -9,6 +9,7 @@ module sample_timer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  frame_strobe,
   input  logic [TIME_WIDTH-1:0] frame_time,
   input  logic [31:0]           frame_count,
@@ -64,42 +65,86 @@ module sample_timer
   end
 
   // anchor and map
+  // The frame registers load only on a strobe, so they sit behind clock gates rather than
+  // hold multiplexers.
+  logic start;
+  logic step;
+  logic frame_clk;
+  logic origin_clk;
+  logic period_clk;
+
+  assign start = !restart && frame_strobe && !anchored && frame_count == 32'd0;
+  assign step = !restart && frame_strobe && anchored;
+
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (start || step),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  clock_gate u_origin_gate (
+    .clk        (clk),
+    .enable     (start || (step && block_end)),
+    .test_enable(scan_en),
+    .gated_clk  (origin_clk)
+  );
+
+  clock_gate u_period_gate (
+    .clk        (clk),
+    .enable     (step && measure),
+    .test_enable(scan_en),
+    .gated_clk  (period_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       anchored <= 1'b0;
-      next_index <= '0;
-      origin <= '0;
       map_valid <= 1'b0;
       map_early <= 1'b1;
-      map_time <= '0;
-      map_frame <= '0;
-      map_period <= '0;
     end else if (restart) begin
       anchored <= 1'b0;
       map_valid <= 1'b0;
       map_early <= 1'b1;
-    end else if (frame_strobe && !anchored && frame_count == 32'd0) begin
+    end else if (start) begin
       anchored <= 1'b1;
-      next_index <= 26'd1;
-      origin <= frame_time;
       map_valid <= 1'b0;
       map_early <= 1'b1;
-      map_time <= frame_time - TIME_WIDTH'(cfg_adc_latency);
-      map_frame <= '0;
-    end else if (frame_strobe && anchored) begin
-      next_index <= next_index + 26'd1;
-      map_time <= frame_time - TIME_WIDTH'(cfg_adc_latency);
-      map_frame <= next_index;
+    end else if (step) begin
       if (next_index[25:16] != '0) begin
         map_early <= 1'b0;
       end
       if (measure) begin
         map_valid <= 1'b1;
-        map_period <= scaled[TIME_WIDTH+9:20] != '0 ? 20'hFFFFF : scaled[19:0];
       end
-      if (block_end) begin
-        origin <= frame_time;
-      end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_index <= '0;
+      map_time <= '0;
+      map_frame <= '0;
+    end else begin
+      next_index <= anchored ? next_index + 26'd1 : 26'd1;
+      map_time <= frame_time - TIME_WIDTH'(cfg_adc_latency);
+      map_frame <= anchored ? next_index : 26'd0;
+    end
+  end
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin <= '0;
+    end else begin
+      origin <= frame_time;
+    end
+  end
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_period <= '0;
+    end else begin
+      map_period <= scaled[TIME_WIDTH+9:20] != '0 ? 20'hFFFFF : scaled[19:0];
     end
   end
 

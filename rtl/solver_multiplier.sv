@@ -6,6 +6,7 @@
 module solver_multiplier (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [31:0] a,
   input  logic signed [31:0] b,
@@ -23,6 +24,8 @@ module solver_multiplier (
   logic               partial_high;
   logic signed [55:0] pass_sum;
   logic signed [55:0] sum;
+  logic signed [55:0] addend;
+  logic signed [55:0] pass_shifted;
 
   // stage 1: one half of b a cycle, as two partial products
   assign b_half = start ? {1'b0, b[15:0]} : {b[31], b[31:16]};
@@ -41,22 +44,37 @@ module solver_multiplier (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start || high_pass) begin
-      partial_lower <= a * b_lower;
-      partial_upper <= a * b_upper;
-    end
+  logic partial_clk;
+  logic sum_clk;
+
+  clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (start || high_pass),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_lower <= a * b_lower;
+    partial_upper <= a * b_upper;
   end
 
   // stage 2: the low pass starts the sum with the addend at the binary point
   assign pass_sum = 56'(partial_lower) + (56'(partial_upper) <<< 8);
 
-  always_ff @(posedge clk) begin
-    if (partial_low) begin
-      sum <= pass_sum + (56'(c) <<< 24);
-    end else if (partial_high) begin
-      sum <= sum + (pass_sum <<< 16);
-    end
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (partial_low || partial_high),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  // one adder for both passes
+  assign addend = partial_low ? (56'(c) <<< 24) : sum;
+  assign pass_shifted = partial_low ? pass_sum : (pass_sum <<< 16);
+
+  always_ff @(posedge sum_clk) begin
+    sum <= addend + pass_shifted;
   end
 
   assign result = sum[55:24];

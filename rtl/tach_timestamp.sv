@@ -8,6 +8,7 @@ module tach_timestamp
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [3:0]            tach,
   input  logic [1:0]            cfg_tach_select,
   input  logic [31:0]           cfg_timeout,
@@ -56,26 +57,38 @@ module tach_timestamp
   assign chosen_edge = rising[cfg_tach_select];
 
   // edge history
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk        (clk),
+    .enable     (restart || chosen_edge),
+    .test_enable(scan_en),
+    .gated_clk  (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_time <= '0;
       edge_count <= '0;
-      edge_strobe <= 1'b0;
     end else if (restart) begin
       edge_time <= '0;
       edge_count <= '0;
+    end else begin
+      edge_time[0] <= edge_time[1];
+      edge_time[1] <= edge_time[2];
+      edge_time[2] <= edge_time[3];
+      edge_time[3] <= now;
+      if (edge_count != 3'd7) begin
+        edge_count <= edge_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       edge_strobe <= 1'b0;
     end else begin
-      edge_strobe <= chosen_edge;
-      if (chosen_edge) begin
-        edge_time[0] <= edge_time[1];
-        edge_time[1] <= edge_time[2];
-        edge_time[2] <= edge_time[3];
-        edge_time[3] <= now;
-        if (edge_count != 3'd7) begin
-          edge_count <= edge_count + 3'd1;
-        end
-      end
+      edge_strobe <= !restart && chosen_edge;
     end
   end
 

@@ -339,6 +339,7 @@ module tuberose
   tach_timestamp u_tach_timestamp (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en_pad),
     .tach           (tach_pad),
     .cfg_tach_select(cfg_tach_select),
     .cfg_timeout    (cfg_tach_timeout),
@@ -361,6 +362,7 @@ module tuberose
   sample_timer u_sample_timer (
     .clk            (clk),
     .rst_n          (adc_core_rst_n),
+    .scan_en        (scan_en_pad),
     .frame_strobe   (frame_strobe),
     .frame_time     (frame_time),
     .frame_count    (frame_count),
@@ -384,6 +386,7 @@ module tuberose
   angle_solver u_angle_solver (
     .clk            (solver_clk),
     .rst_n          (datapath_rst_n),
+    .scan_en        (scan_en_pad),
     .run            (cfg_run),
     .restart        (restart),
     .now            (now),

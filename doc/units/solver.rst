@@ -242,6 +242,7 @@ Ports
 Port                       Dir    Bits   Meaning
 =========================  =====  =====  ==============================================
 ``clk``, ``rst_n``         in     1      core clock, ``core_rst_n``
+``scan_en``                in     1      test enable of the clock gates
 ``tach``                   in     4      raw tach pins
 ``cfg_tach_select``        in     2      chosen tach input
 ``cfg_timeout``            in     32     tach-loss timeout in cycles, 0 disables
@@ -259,6 +260,7 @@ Port                       Dir    Bits   Meaning
 Port                       Dir    Bits   Meaning
 =========================  =====  =====  ==============================================
 ``clk``, ``rst_n``         in     1      core clock, ``adc_core_rst_n``
+``scan_en``                in     1      test enable of the clock gates
 ``frame_strobe``           in     1      one cycle per frame
 ``frame_time``             in     48     valid with the strobe
 ``frame_count``            in     32     valid with the strobe, 0 at the anchor
@@ -279,6 +281,7 @@ Port                       Dir    Bits   Meaning
 Port                       Dir    Bits   Meaning
 =========================  =====  =====  ==============================================
 ``clk``, ``rst_n``         in     1      ``solver_clk``, ``datapath_rst_n``
+``scan_en``                in     1      test enable of the clock gates
 ``run``, ``restart``       in     1      run register, one-cycle restart pulse
 ``now``                    in     48     from ``tach_timestamp``
 ``edge_time``              in     4x48   from ``tach_timestamp``
@@ -308,24 +311,59 @@ divider (``solver_divider``), shared by the fit, the Newton iterations and the
 map. The multiply-add is signed 32 x 32. Its start register and operand
 registers are loaded in the issue cycle. In the next cycle two 32 x 9 arrays
 take the low half of b and in the cycle after that the high half, and a second
-stage sums the partial products and the addend, so the result is valid for
-exactly one cycle, four cycles after the issue. Issues are therefore at least
-two cycles apart. The divider produces one quotient bit a cycle from a 33-bit
-remainder, a 32-bit divisor and 16 further dividend bits followed by zeros,
-which lets each caller scale its dividend without a shifter. The additions of times
-share one 57-bit adder whose operand registers are loaded a cycle ahead, the
-interval sums and the Newton update share one 33-bit adder, and a single
-comparator checks ``now`` against either the due time or the hold limit. The
-residue carry of the step advance is registered every cycle, so the 40-bit
-step add sees only a carry-in.
+stage adds the partial products to the addend or to the low pass in one adder,
+so the result is valid for exactly one cycle, four cycles after the issue.
+Issues are therefore at least two cycles apart. The divider produces one
+quotient bit a cycle from a 33-bit remainder, a 32-bit divisor and 16 further
+dividend bits followed by zeros, which lets each caller scale its dividend
+without a shifter.
 
-A synthesis of ``angle_solver`` with the Kogge-Stone adder map of the flow,
-mapped to the slow corner library and repaired with a 2.5 ns setup margin and
-no wire load, has a worst slack of 1.4 ns at 100 MHz (the interval overflow
-check). It maps to about 16,500 kit cells (239,000 um2), of which the two-pass
-multiplier is about 4,200 and the divider about 900. ``sample_timer`` is about
-1,400 cells with 2.2 ns of slack and ``tach_timestamp`` about 1,000 cells with
-3.2 ns. These are estimates before placement.
+The additions of times share one 57-bit adder whose operand registers are
+loaded a cycle ahead. The map reads its time offset straight from this adder,
+whose operands stay unchanged until the divider starts. The interval sums, the
+numerators and the Newton update share one 33-bit adder, and the sums that feed
+only one division or one product are formed by it in the cycle in which they
+are used. One right shifter by k scales the three intervals in place, one per
+cycle, and serves the slope floor check. It also shifts z arithmetically by
+40 - k for the solved time. A single comparator checks ``now`` against either
+the due time or the hold limit. The residue carry of the step advance is
+registered every cycle, so the 40-bit step add sees only a carry-in.
+
+Four coefficient registers hold the fit as it proceeds:
+
+========  ===================================================
+Register  Contents in turn
+========  ===================================================
+0         c1, then a1
+1         c2, then a2
+2         2^48 / h2n, then d2, then 3 c3
+3         2^48 / h1n, then c3
+========  ===================================================
+
+The kit's flip-flops have no enable. Every group of registers that loads
+together therefore sits behind its own clock gate (``clock_gate``), with the
+same load condition a hold multiplexer would have used, so no register changes
+on a cycle in which it did not change before. The gate enables are decoded
+from the state and counters and are sampled at the rising edge. The solver has
+22 such gates, the multiply-add two, the divider two, ``sample_timer`` three
+and ``tach_timestamp`` one. Each unit has a ``scan_en`` input that the top
+wires to ``SCAN_EN`` and that opens all its gates in test.
+
+A synthesis of each unit alone, mapped to the slow corner library (the unit's
+synthesis check), gives these cell counts. They include the flip-flops and
+clock gates and are estimates before placement.
+
+======================  ===========  ============
+Module                  Cells        Flip-flops
+======================  ===========  ============
+``angle_solver``        12,049       1,421
+``solver_multiplier``   3,645        122
+``solver_divider``      521          128
+``sample_timer``        952          174
+``tach_timestamp``      822          289
+======================  ===========  ============
+
+The multiply-add and the divider are part of the ``angle_solver`` figure.
 
 Verification
 ~~~~~~~~~~~~

@@ -6,7 +6,8 @@ build=build/solver/unit
 mkdir -p "$build"
 timeout 600 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module solver_tb -Mdir "$build" -o solver_tb \
-  rtl/tuberose_pkg.sv rtl/sync_2ff.sv rtl/tach_timestamp.sv rtl/sample_timer.sv \
+  rtl/tuberose_pkg.sv rtl/sync_2ff.sv tb/cells/sg13g2_slgcp_1.v rtl/clock_gate.sv \
+  rtl/tach_timestamp.sv rtl/sample_timer.sv \
   rtl/solver_multiplier.sv rtl/solver_divider.sv rtl/angle_solver.sv \
   tests/unit/solver/solver_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 

@@ -63,6 +63,7 @@ module solver_tb;
 
   tach_timestamp u_tach (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .tach           (tach),
     .cfg_tach_select(cfg_tach_select),
@@ -77,6 +78,7 @@ module solver_tb;
 
   sample_timer u_timer (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .frame_strobe   (frame_strobe),
     .frame_time     (frame_time),
@@ -94,6 +96,7 @@ module solver_tb;
 
   angle_solver u_solver (
     .clk            (solver_clk),
+    .scan_en        (1'b0),
     .rst_n          (datapath_rst_n),
     .run            (run),
     .restart        (restart),

@@ -1,0 +1,97 @@
+{
+  "top": "channel_group",
+  "files": [
+    "rtl/tuberose_pkg.sv",
+    "rtl/channel_group.sv",
+    "rtl/halfband_chain.sv",
+    "rtl/history_ring.sv",
+    "rtl/group_control.sv",
+    "rtl/mac_lane.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/sram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tuberose_tb",
+    "files": [
+      "rtl/tuberose_pkg.sv",
+      "rtl/adc_handover.sv",
+      "rtl/adc_receiver.sv",
+      "rtl/angle_solver.sv",
+      "rtl/clock_gate.sv",
+      "rtl/clock_mux.sv",
+      "rtl/clock_reset.sv",
+      "rtl/coefficient_bank.sv",
+      "rtl/host_fifo_read.sv",
+      "rtl/host_receiver.sv",
+      "rtl/instant_sequencer.sv",
+      "rtl/output_link.sv",
+      "rtl/packet_decoder.sv",
+      "rtl/pad_in.sv",
+      "rtl/pad_iovdd.sv",
+      "rtl/pad_iovss.sv",
+      "rtl/pad_out.sv",
+      "rtl/pad_vdd.sv",
+      "rtl/pad_vss.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sample_timer.sv",
+      "rtl/solver_divider.sv",
+      "rtl/solver_multiplier.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/tach_timestamp.sv",
+      "rtl/tuberose.sv",
+      "tb/tuberose_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_pin",
+      "+test=reset_adc",
+      "+test=reset_datapath",
+      "+test=config_busy",
+      "+test=phase63",
+      "+test=slow_brake",
+      "+test=queue_full",
+      "+test=reframe"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/partition.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/channel_group/config.mk",
+    "sdc": [
+      "constraints/channel_group_func.sdc",
+      "constraints/channel_group_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_instant",
+    "claimed": 264
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

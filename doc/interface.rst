@@ -63,7 +63,10 @@ no ``ADC_FS`` on a boundary       framing continues from the bit count
 A reframe, or an ADC reset, loses the frame state. The chip then ignores the
 ADC stream until the next frame start. If this happens during a run, the chip
 restarts the run's rows and instants as a start does (see Resets), so no result
-mixes samples from both sides of the gap. Note that when the ADCs move their
+mixes samples from both sides of the gap. Every reframe loses the frame state,
+whichever slot of the old framing the new boundary falls in. The first slot 0
+of the new framing is dropped, and frame 0 of the restarted run is the frame
+after it. Note that when the ADCs move their
 frame, the one frame between the first moved ``ADC_FS`` and its repeat is still
 taken with the old framing, so its samples are misaligned. The restart that
 follows the repeat discards every row that holds them.
@@ -227,7 +230,10 @@ Run, stop and the host's wait
 
 A start (run from 0 to 1) clears the run state of every unit, which is the tach
 edge history, the frame count, the instant queue and row counts, the rows of
-every copy, and the instant sequence number. Samples are taken from the next ADC
+every copy, and the instant sequence number. It takes effect two core cycles
+later than other writes, because the decoder first wakes the copies and the
+solver for two cycles. The cycle timing is in the packet decoder part of the
+front end section of the specification. Samples are taken from the next ADC
 frame start. No instant is issued until four new tach edges and 128 settled
 rows exist.
 
@@ -293,7 +299,8 @@ result frames.
 Resets
 ------
 
-All resets are active low and asserted at once. Each clock domain leaves reset
+All resets are active low and asserted at once, except that a datapath reset
+reaches the TX pins at a TX_CLK edge (see below). Each clock domain leaves reset
 through its own synchronizer, two of its clock edges after the source rises.
 An ADC reset or a datapath reset is held for 32 core cycles.
 
@@ -310,7 +317,8 @@ datapath reset            run, copies (rows, chain state, rings'   configuration
 (CONTROL bit 2)           pointers), solver, instant queue,        SRAM contents, ADC framing,
                           DROPPED, INSTANTS, sequence number,      FRAMES, host link, sticky
                           output link (a frame in progress is      flags
-                          cut, ``TX_VLD`` falls)
+                          cut, ``TX_VLD`` falls at the next
+                          falling edge of ``TX_CLK``)
 ========================  =======================================  ==============================
 
 An ADC reset during a run restarts the run's rows and instants as a start does,
@@ -327,8 +335,11 @@ its clock edges have passed.
 No port accepts a transfer while the logic behind it is in reset. The host link
 ignores ``HOST_VLD`` until both FIFO sides are out of reset. During a datapath
 reset and for 4 core cycles after it, the decoder holds the next packet in the
-FIFO and serves it once the reset has ended. ``TX_VLD`` stays low while the
-output link is in reset. The ADC lines are ignored during an ADC reset and until
+FIFO and serves it once the reset has ended. ``TX_VLD`` and ``TX_D`` go low at
+once when ``RESET_N`` falls. A datapath reset clears them at the next falling
+edge of ``TX_CLK``, like any other change of the TX pins, and they stay low
+while it lasts. A frame cut by a datapath reset appears as a burst shorter than
+49 words, which the receiver discards. The ADC lines are ignored during an ADC reset and until
 the next ``ADC_FS``.
 
 Requests that meet

@@ -92,6 +92,7 @@ class SlotLoad:
     edge: int
     slot: int
     samples: list
+    reframe: bool = False
 
 
 def receive(words):
@@ -99,10 +100,12 @@ def receive(words):
 
     words[i] is at the pins at ADC_DCLK rise i, counted from the first rise at which
     the receiver is out of reset. Returns the slot register loads, each with the rise
-    at which it happens (one after the rise that samples the slot's bit 31).
+    at which it happens (one after the rise that samples the slot's bit 31). The first
+    load after a reframe (an off-boundary ADC_FS taken on its repeat) is marked.
     """
     loads = []
     framed = False
+    reframed = False
     bit_position = 0
     candidate = None
     shift = [0] * LINES
@@ -126,9 +129,12 @@ def receive(words):
                 for line in range(LINES):
                     shift[line] = ((shift[line] << 1) | ((word >> line) & 1)) & 0xFFFFFF
             if position % SLOT_BITS == SLOT_BITS - 1:
-                loads.append(SlotLoad(index + 1, position // SLOT_BITS, [to_signed(v, SAMPLE_BITS) for v in shift]))
+                loads.append(SlotLoad(index + 1, position // SLOT_BITS, [to_signed(v, SAMPLE_BITS) for v in shift],
+                                      reframed))
+                reframed = False
             bit_position = (position + 1) % FRAME_BITS
         if frame_start:
+            reframed = framed
             framed = True
     return loads
 
@@ -161,7 +167,9 @@ def hand_over(loads, take_rises, run_rises=None):
     take_rises[i] is the take cycle of loads[i] (see take_cycle). Returns the frame
     starts (take rise, frame count) and the transfers (take rise of their slot; the
     transfer with index j is on the bus in the cycle that begins at rise take + 3 + j).
-    A slot out of sequence gives a restart, and the next slot 0 anchors frame 0.
+    A slot out of sequence, or the first slot after a reframe, loses the frame and gives
+    a restart, and the next slot 0 anchors frame 0. An unframed handover anchors on a
+    marked slot 0 like any other.
     """
     frames = []
     transfers = []
@@ -174,7 +182,7 @@ def hand_over(loads, take_rises, run_rises=None):
                 continue
             framed = True
             frame_count = 0
-        elif load.slot != expected:
+        elif load.slot != expected or load.reframe:
             framed = False
             continue
         elif load.slot == 0:

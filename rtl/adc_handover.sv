@@ -4,7 +4,8 @@
 // cycles (qualified crossing). Slots are taken only in sequence and only after a frame
 // start seen since the last reset or restart, which also anchors the frame count and
 // timestamps the frame. Each taken slot is sent as a burst of 16 half-sample transfers
-// while run is set, and a slot out of sequence during a run raises adc_resync.
+// while run is set, and a slot out of sequence or marked as the first after a reframe
+// loses the frame, which during a run raises adc_resync.
 module adc_handover
   import tuberose_pkg::*;
 (
@@ -12,6 +13,7 @@ module adc_handover
   input  logic                       rst_n,
   input  logic [8*SAMPLE_WIDTH-1:0]  slot_samples,
   input  logic [1:0]                 slot_number,
+  input  logic                       slot_reframe,
   input  logic                       slot_toggle,
   input  logic [TIME_WIDTH-1:0]      now,
   input  logic                       run,
@@ -69,7 +71,7 @@ module adc_handover
   assign take = (toggle_synced != toggle_seen) && !restart;
 
   // Slot sequence
-  assign in_sequence = slot_number == expected_slot;
+  assign in_sequence = slot_number == expected_slot && !slot_reframe;
   assign anchor = take && !framed && slot_number == 2'd0;
   assign accept = take && (anchor || (framed && in_sequence));
   assign lost = take && framed && !in_sequence;

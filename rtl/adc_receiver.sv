@@ -3,7 +3,8 @@
 // first 24 bits of each slot in. At the last bit of a slot the eight samples and the
 // slot number go to the slot register, which holds them for the next 32 cycles while
 // a toggle tells the core. An ADC_FS off the frame boundary is taken only when it is
-// seen again at the same position one frame later.
+// seen again at the same position one frame later (a reframe), and the first slot held
+// after a reframe carries a mark so the core drops its frame state.
 module adc_receiver
   import tuberose_pkg::*;
 (
@@ -13,6 +14,7 @@ module adc_receiver
   input  logic                           adc_fs,
   output logic [8*SAMPLE_WIDTH-1:0]      slot_samples,
   output logic [1:0]                     slot_number,
+  output logic                           slot_reframe,
   output logic                           slot_toggle
 );
 
@@ -22,11 +24,13 @@ module adc_receiver
   logic [6:0] bit_position;
   logic       candidate_valid;
   logic [6:0] candidate_offset;
+  logic       reframed;
   logic [SAMPLE_WIDTH-1:0] shift [8];
 
   logic       off_boundary;
   logic       repeat_seen;
   logic       frame_start;
+  logic       slot_end;
   logic       active;
   logic [6:0] position;
 
@@ -47,6 +51,7 @@ module adc_receiver
   assign frame_start = frame_sync && (!framed || (off_boundary && repeat_seen));
   assign active = framed || frame_start;
   assign position = frame_start ? 7'd0 : bit_position;
+  assign slot_end = active && position[4:0] == 5'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,6 +59,7 @@ module adc_receiver
       bit_position <= '0;
       candidate_valid <= 1'b0;
       candidate_offset <= '0;
+      reframed <= 1'b0;
     end else begin
       if (frame_start) begin
         framed <= 1'b1;
@@ -70,6 +76,14 @@ module adc_receiver
         candidate_offset <= bit_position;
       end else if (repeat_seen) begin
         candidate_valid <= 1'b0;
+      end
+
+      // A reframe always loses the slot in progress, even when the next slot number
+      // looks in sequence (new boundary in slot 0), so the core must be told.
+      if (frame_start && framed) begin
+        reframed <= 1'b1;
+      end else if (slot_end) begin
+        reframed <= 1'b0;
       end
     end
   end
@@ -88,12 +102,14 @@ module adc_receiver
     if (!rst_n) begin
       slot_samples <= '0;
       slot_number <= '0;
+      slot_reframe <= 1'b0;
       slot_toggle <= 1'b0;
-    end else if (active && position[4:0] == 5'd31) begin
+    end else if (slot_end) begin
       for (int line = 0; line < 8; line++) begin
         slot_samples[line*SAMPLE_WIDTH +: SAMPLE_WIDTH] <= shift[line];
       end
       slot_number <= position[6:5];
+      slot_reframe <= reframed;
       slot_toggle <= ~slot_toggle;
     end
   end

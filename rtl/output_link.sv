@@ -8,6 +8,7 @@ module output_link
 (
   input  logic                     clk,
   input  logic                     tx_clk,
+  input  logic                     core_rst_n,
   input  logic                     rst_n,
   input  logic                     scan_en,
 
@@ -316,8 +317,13 @@ module output_link
   end
 
   // TX port registers on the falling edge of tx_clk
-  always_ff @(negedge tx_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only the chip reset clears them at once. The datapath reset clears them at their own edge, so TX_D
+  // and TX_VLD never change close to a TX_CLK rise.
+  always_ff @(negedge tx_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tx_data <= '0;
+      tx_valid <= 1'b0;
+    end else if (!rst_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
     end else begin

@@ -3,8 +3,9 @@
 // register until the packet is complete, and then the packet is executed in one cycle.
 // Register writes are checked against the busy and range rules there, and coefficient
 // accesses and read-backs wake their region for two cycles before a request is held
-// until it is accepted. The decoder also makes run, the restart pulse and the 32-cycle
-// ADC and datapath reset requests.
+// until it is accepted. An accepted start likewise wakes the copies and the solver for
+// two cycles before run and the restart pulse reach them. The decoder also makes the
+// 32-cycle ADC and datapath reset requests.
 module packet_decoder
   import tuberose_pkg::*;
 (
@@ -40,6 +41,7 @@ module packet_decoder
   output logic [31:0]            cfg_tach_timeout,
   output logic [31:0]            cfg_slope_floor,
   output logic                   busy,
+  output logic                   start_wake,
   output logic                   restart,
   output logic                   adc_reset_request,
   output logic                   datapath_reset_request,
@@ -101,6 +103,7 @@ module packet_decoder
   logic        control_accept;
   logic        start_request;
   logic        start_accept;
+  logic [1:0]  start_pending;
   logic        config_refused;
   logic        write_refused;
   logic        write_accept;
@@ -292,7 +295,6 @@ module packet_decoder
   // Register writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_run <= 1'b0;
       cfg_stages <= '0;
       cfg_spacing <= 16'd64;
       cfg_tach_select <= '0;
@@ -302,13 +304,6 @@ module packet_decoder
       cfg_slope_floor <= '0;
     end else if (write_accept) begin
       case (write_address)
-        REG_CONTROL: begin
-          if (write_value[2]) begin
-            cfg_run <= 1'b0;
-          end else if (!write_value[0] || start_accept) begin
-            cfg_run <= write_value[0];
-          end
-        end
         REG_STAGES: cfg_stages <= write_value[STAGE_WIDTH-1:0];
         REG_SPACING: cfg_spacing <= write_value[15:0];
         REG_TACH_SELECT: cfg_tach_select <= write_value[1:0];
@@ -321,6 +316,25 @@ module packet_decoder
     end
   end
 
+  // Start and run
+  // The copies' and the solver's gates open two edges after their wake rises, so an accepted
+  // start raises start_wake for two cycles and only then sets run and pulses restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= '0;
+      cfg_run <= 1'b0;
+    end else begin
+      start_pending <= {start_pending[0], start_accept};
+      if (control_accept && (write_value[2] || !write_value[0])) begin
+        cfg_run <= 1'b0;
+      end else if (start_pending[1]) begin
+        cfg_run <= 1'b1;
+      end
+    end
+  end
+
+  assign start_wake = |start_pending;
+
   // Restart and domain reset requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,7 +344,7 @@ module packet_decoder
       datapath_reset_request <= 1'b0;
       datapath_reset_timer <= '0;
     end else begin
-      restart <= start_accept || adc_resync;
+      restart <= start_pending[1] || adc_resync;
 
       if (control_accept && write_value[1]) begin
         adc_reset_request <= 1'b1;

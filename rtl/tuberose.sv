@@ -168,6 +168,7 @@ module tuberose
   // ADC link
   logic [8*SAMPLE_WIDTH-1:0] slot_samples;
   logic [1:0]                slot_number;
+  logic                      slot_reframe;
   logic                      slot_toggle;
   logic [TIME_WIDTH-1:0]     now;
   logic                      cfg_run;
@@ -191,6 +192,7 @@ module tuberose
     .adc_fs      (adc_fs_pad),
     .slot_samples(slot_samples),
     .slot_number (slot_number),
+    .slot_reframe(slot_reframe),
     .slot_toggle (slot_toggle)
   );
 
@@ -199,6 +201,7 @@ module tuberose
     .rst_n         (adc_core_rst_n),
     .slot_samples  (slot_samples),
     .slot_number   (slot_number),
+    .slot_reframe  (slot_reframe),
     .slot_toggle   (slot_toggle),
     .now           (now),
     .run           (cfg_run),
@@ -270,6 +273,7 @@ module tuberose
   logic [31:0]            cfg_tach_timeout;
   logic [31:0]            cfg_slope_floor;
   logic                   datapath_busy;
+  logic                   start_wake;
   logic                   coef_wake;
   logic                   coef_request;
   logic                   coef_write;
@@ -312,6 +316,7 @@ module tuberose
     .cfg_tach_timeout      (cfg_tach_timeout),
     .cfg_slope_floor       (cfg_slope_floor),
     .busy                  (datapath_busy),
+    .start_wake            (start_wake),
     .restart               (restart),
     .adc_reset_request     (adc_reset_request),
     .datapath_reset_request(datapath_reset_request),
@@ -599,6 +604,7 @@ module tuberose
   output_link u_output_link (
     .clk             (link_clk),
     .tx_clk          (tx_clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (datapath_rst_n),
     .scan_en         (scan_en_pad),
     .instant_start   (instant_start),
@@ -617,8 +623,8 @@ module tuberose
   );
 
   // Region wakes
-  assign group_wake = {GROUPS{sample_wake | sequencer_group_wake | cfg_run}};
-  assign solver_wake = cfg_run;
+  assign group_wake = {GROUPS{sample_wake | sequencer_group_wake | start_wake | cfg_run}};
+  assign solver_wake = start_wake | cfg_run;
   assign bank_wake = sequencer_bank_wake | coef_wake;
   assign link_wake = sequencer_link_wake | readback_wake;
 

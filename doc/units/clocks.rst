@@ -45,14 +45,27 @@ input.
 ==============  =======  =====================================================
 Region          Bit      Wake and busy at the top
 ==============  =======  =====================================================
-``group_clk``   0 to 3   wake: ``sample_wake``, the sequencer's ``group_wake``
-                         and ``cfg_run``; busy: the copy's ``status_busy``
-``solver_clk``  4        wake: ``cfg_run``; busy: ``solver_busy``
+``group_clk``   0 to 3   wake: ``sample_wake``, the sequencer's ``group_wake``,
+                         the decoder's ``start_wake`` and ``cfg_run``; busy:
+                         the copy's ``status_busy``
+``solver_clk``  4        wake: ``start_wake`` and ``cfg_run``; busy:
+                         ``solver_busy``
 ``bank_clk``    5        wake: the sequencer's ``bank_wake`` and the decoder's
                          ``coef_wake``; busy: ``bank_busy``
 ``link_clk``    6        wake: the sequencer's ``link_wake`` and the decoder's
                          ``readback_wake``; busy: ``link_busy``
 ==============  =======  =====================================================
+
+Every ``restart`` must find the copies' and the solver's gates open at the edge
+that captures it and at the two edges after it. A restart in cycle c therefore
+needs their wake in cycles c - 1 to c + 1. For a start the decoder's
+``start_wake`` covers cycles c - 2 and c - 1 and ``cfg_run`` covers c on. For an
+``adc_resync`` in a run, ``cfg_run`` has been 1 since before the lost slot was
+taken, unless a stop executes in the same cycles (see the packet decoder in the
+front end section). A datapath reset needs no edge, because it clears the copies, the solver
+and their busy flags asynchronously and also clears run, so their gates are
+closed when ``datapath_rst_n`` is released, and their next edge comes with the
+next start's ``start_wake``.
 
 Resets
 ~~~~~~
@@ -65,18 +78,28 @@ glitch. In test mode every synchronizer is bypassed and its output follows the
 ``RESET_N`` pin, so the scan controller owns reset. What each reset clears is
 given in the interface document.
 
+The output link's TX port registers are the one exception to asynchronous
+assertion. They are cleared at once only by ``core_rst_n``, so ``TX_VLD`` is
+defined while ``RESET_N`` is low. While ``datapath_rst_n`` is low they clear at
+their own falling ``tx_clk`` edge, so a datapath reset never moves ``TX_D`` or
+``TX_VLD`` close to a TX_CLK rise. ``datapath_rst_n`` reaches them as data, an
+ordinary timed path from the core clock to the falling edge of ``tx_clk``.
+
 ===================  ===============================  ============  =====================================
 Reset                Source                           Clock         Users
 ===================  ===============================  ============  =====================================
 ``core_rst_n``       ``RESET_N``                      ``clk``       packet decoder, host FIFO read side,
                                                                     ``tach_timestamp``, enable registers,
-                                                                    divider
+                                                                    divider, output link's TX port
+                                                                    registers
 ``host_rst_n``       ``RESET_N``                      ``host_clk``  ``host_receiver``
 ``adc_rst_n``        ``RESET_N``, ADC reset request   ``adc_clk``   ``adc_receiver``
 ``adc_core_rst_n``   ``RESET_N``, ADC reset request   ``clk``       ``adc_handover``, ``sample_timer``
 ``datapath_rst_n``   ``RESET_N``, datapath reset      ``clk``       copies, ``angle_solver``,
                      request                                        ``instant_sequencer``,
                                                                     ``coefficient_bank``, ``output_link``
+                                                                    (its TX port registers
+                                                                    synchronously)
 ===================  ===============================  ============  =====================================
 
 An ADC reset clears both sides of the slot crossing at once. The receiver's
@@ -120,7 +143,7 @@ destination samples it at least two destination cycles after it last changed.
 ``datapath_reset_request``     in   from ``packet_decoder``
 ``group_wake[3:0]``            in   copies' wakes, ORed at the top
 ``group_busy[3:0]``            in   each copy's ``status_busy``
-``solver_wake``                in   ``cfg_run``
+``solver_wake``                in   ``start_wake | cfg_run``
 ``solver_busy``                in   ``angle_solver``
 ``bank_wake``                  in   ORed bank wakes
 ``bank_busy``                  in   ``coefficient_bank``

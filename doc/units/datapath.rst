@@ -222,6 +222,14 @@ the link needs no knowledge of that phase. When a falling edge coincides with
 the core edge that replaces the word, the TX register must take the old word,
 which is a same-edge hold check for the flow to repair.
 
+The TX port registers are reset asynchronously by ``core_rst_n`` only, so
+``TX_VLD`` is low while ``RESET_N`` is low. The datapath reset clears them
+synchronously. While ``rst_n`` is low they load zero at each falling edge of
+``tx_clk``, so after the datapath reset asserts, ``TX_VLD`` and ``TX_D`` fall
+at the next falling edge, at most two core cycles later, and never between
+edges. A frame cut this way ends with a short burst that the receiver must
+discard.
+
 ======================  ==================================================
 Packet                  Words
 ======================  ==================================================
@@ -347,7 +355,10 @@ Port                           Dir    Meaning
 =============================  =====  ==========================================
 ``clk``                        in     ``link_clk``
 ``tx_clk``                     in     free CORE_CLK / 2 from the divider
-``rst_n``                      in     ``datapath_rst_n``
+``core_rst_n``                 in     chip reset, clears the TX port registers
+                                      at once
+``rst_n``                      in     ``datapath_rst_n``, clears the TX port
+                                      registers at their falling ``tx_clk`` edge
 ``scan_en``                    in     SCAN_EN, forces the link's clock gates open
 ``instant_start``,             in     from the sequencer
 ``instant_number[11:0]``
@@ -392,7 +403,11 @@ flags any valid output that is high while the gate is closed.
   collection (sent first), reads that meet a complete frame (sent after it), a
   coefficient read queued behind a register read, and the receiver's check of
   every word and every TX_VLD gap on the TX_CLK rising edge. It runs once for
-  each phase of the divider.
+  each phase of the divider. It then applies a datapath reset in the middle of
+  a frame, 3 ns after a core edge, and checks that ``TX_D`` and ``TX_VLD``
+  change only at falling edges of ``tx_clk``, that ``TX_VLD`` is low two core
+  cycles into the reset and through it, and that a read-back is sent correctly
+  after it. ``TX_VLD`` must also be low during the chip reset.
 
 The sequencer and link benches use the kit's clock gate model for the queue and
 link gates, with ``scan_en`` held low, so the forced-open path of those gates is

@@ -27,7 +27,12 @@ candidate. If ``ADC_FS`` is high again when the counter next reads p, that bit
 becomes bit 0 of slot 0 and the counter restarts there, which loses the slot in
 progress. If it is low then, or another off-boundary ``ADC_FS`` comes first, the
 candidate is replaced or dropped. The frame-start bit of the plan is slot
-number 0, so the slot register carries only the number.
+number 0, so the slot register carries the number and one more bit,
+``slot_reframe``. This bit is 1 in the first slot loaded after a reframe and 0
+in every other slot. We need it because the slot numbers alone cannot show
+every reframe. When the new boundary falls in slot 0 of the old framing, the
+slot lost is slot 0, and the new slot 0 follows the old slot 3 as if nothing
+had happened.
 
 ========================  ===  ==================================================
 Port                      Dir  Meaning
@@ -38,6 +43,7 @@ Port                      Dir  Meaning
 ``adc_fs``                in   ``ADC_FS`` pad
 ``slot_samples[191:0]``   out  line l's sample in ``[24l+23:24l]``, signed
 ``slot_number[1:0]``      out  slot of the held samples
+``slot_reframe``          out  held slot is the first after a reframe
 ``slot_toggle``           out  inverted at every slot register load
 ========================  ===  ==================================================
 
@@ -55,11 +61,15 @@ The slot and the samples are read straight from the held slot register during
 the burst, which ends 21 cycles after the toggle changed, well inside the 32
 ADC_DCLK cycles (122 core cycles) for which the register is stable.
 
-A taken slot is accepted when the handover is framed and the slot number is
-the expected one, or when the handover is unframed and the slot number is 0
-(the anchor). An unframed handover ignores other slots. A framed handover that
-sees a slot out of sequence drops it, becomes unframed, and raises
-``adc_resync`` in cycle T + 1 if run is set. A restart makes the handover
+A taken slot is accepted when the handover is framed, the slot number is the
+expected one and ``slot_reframe`` is 0, or when the handover is unframed and the
+slot number is 0 (the anchor, whatever ``slot_reframe`` says). An unframed
+handover ignores other slots. A framed handover that takes a slot out of
+sequence, or any slot with ``slot_reframe`` set, drops it, becomes unframed,
+and raises ``adc_resync`` in cycle T + 1 if run is set. So every reframe
+during a run gives exactly one ``adc_resync``, in cycle T + 1 of the new
+framing's first slot 0, and frame 0 of the restarted run is the next slot 0,
+one frame later. A restart makes the handover
 unframed, and a slot taken in the restart cycle is dropped. The reset value of
 the handover is unframed, and in its first cycle after reset it raises
 ``adc_resync`` if run is set, because that reset can only be an ADC reset
@@ -93,6 +103,7 @@ Port                       Dir  Meaning
 ``rst_n``                  in   ``adc_core_rst_n``
 ``slot_samples[191:0]``    in   held slot register (ADC_DCLK domain)
 ``slot_number[1:0]``       in   held slot number (ADC_DCLK domain)
+``slot_reframe``           in   held reframe mark (ADC_DCLK domain)
 ``slot_toggle``            in   slot toggle (ADC_DCLK domain)
 ``now[47:0]``              in   core time from ``tach_timestamp``
 ``run``                    in   ``cfg_run``
@@ -166,11 +177,39 @@ Packet decoder
 The decoder pops at most one byte per cycle. A first byte with a known opcode
 sets the number of bytes that follow, and those bytes are shifted into an
 80-bit payload register. In the cycle after the last byte (EXECUTE) the packet
-takes effect. A register write lands at the end of that cycle, and a start
-gives ``restart`` in the next cycle, the same cycle in which ``cfg_run`` is
-first 1. An ``adc_resync`` gives ``restart`` one cycle later, in cycle T + 2 of
-the handover's table, and a start and a resync together give one pulse. The refusal rules are those of the interface document. ``busy`` is
+takes effect. A register write lands at the end of that cycle. The refusal
+rules are those of the interface document. ``busy`` is
 ``cfg_run | queue_busy | results_pending``, a combination of registers.
+
+A start is slower than other writes, because the copies and the solver sit
+behind gates that open two edges after their wake rises, and ``restart`` and
+the first cycles of run must reach them. An accepted start therefore raises
+``start_wake`` for two cycles, and only then sets ``cfg_run`` and pulses
+``restart`` together. The top ORs ``start_wake`` into the wakes of the four
+copies and of the solver. Let cycle L be the cycle in which the decoder pops
+the packet's last byte.
+
+=====================  ==========  ===============================================
+Signal                 Cycle       Value
+=====================  ==========  ===============================================
+EXECUTE                L + 1       the start is accepted or refused
+written register       L + 2 on    new value, for every write but a start
+``start_wake``         L + 2,      1, for an accepted start only
+                       L + 3
+``cfg_run``            L + 4 on    1 after an accepted start
+``restart``            L + 4       one cycle, for an accepted start
+=====================  ==========  ===============================================
+
+So a start's ``cfg_run`` and ``restart`` come two cycles after the cycle in
+which any other write's value appears, and a stop's ``cfg_run`` falls in
+L + 2 like any other write. No other packet can execute between a start's
+EXECUTE and its ``restart``, since the shortest packet needs two more pops and
+an EXECUTE. An ``adc_resync`` gives ``restart`` one cycle later, in cycle
+T + 2 of the handover's table. It needs no wake of its own, because the
+handover raises it only while ``cfg_run`` is 1, which keeps the copies' and the
+solver's gates open. A stop executed in the same cycle can close them before
+the restart arrives, and the copies may then miss it, which is harmless since
+every start restarts them again. A start and a resync together give one pulse.
 
 Coefficient accesses and read-backs use the regions' gated clocks, so the
 decoder raises ``coef_wake`` or ``readback_wake`` for two cycles before it
@@ -219,7 +258,10 @@ Port                           Dir  Meaning
 ``cfg_tach_timeout[31:0]``     out  TACH_TIMEOUT
 ``cfg_slope_floor[31:0]``      out  SLOPE_FLOOR
 ``busy``                       out  STATUS bit 0
-``restart``                    out  one cycle: accepted start or ``adc_resync``
+``start_wake``                 out  two cycles from an accepted start's EXECUTE,
+                                    ORed into the copies' and the solver's wakes
+``restart``                    out  one cycle: accepted start (after the two
+                                    ``start_wake`` cycles) or ``adc_resync``
 ``adc_reset_request``          out  to ``clock_reset``, 32 cycles
 ``datapath_reset_request``     out  to ``clock_reset``, 32 cycles
 ``coef_wake``                  out  ORed into the bank wake
@@ -253,6 +295,13 @@ Run             Checks
                 latency above, ``sample_wake`` two cycles ahead, FRAMES, stop
 ``stray``       a single stray ``ADC_FS`` changes nothing; a moved frame is taken on
                 its repeat with one restart, and transfers are exact after it
+``reframe``     the ADC moves its frame with the slot lost being slot 0, 3 and 2
+                in turn, one restart each and exact transfers from frame 0 after
+                it; a reframe while stopped gives no restart and the next start
+                works
+``start_wake``  a start, and a start after a stop with every gate closed:
+                ``start_wake`` in L + 2 and L + 3, ``cfg_run`` and ``restart`` in
+                L + 4
 ``adc_reset``   ADC reset during a run with ``slot_toggle`` at 1 (R6): both sides
                 reset, one restart, frame 0 re-anchored; ``ADC_FS`` in the first
                 ADC_DCLK cycle after an ADC reset is taken
@@ -265,6 +314,11 @@ Run             Checks
                 packet whose first byte is in the first ready HOST_CLK cycle
 ``clocks``      TX_CLK divider, one wake cycle giving one gated edge, busy holding
                 a gate, scan enable, test mode clock and reset bypass
-``vectors``     656 transfers against ``model/links.py`` (serializer, receiver and
-                handover models) for a stream with a stray and a moved ``ADC_FS``
+``vectors``     784 transfers against ``model/links.py`` (serializer, receiver and
+                handover models) for a stream with a stray ``ADC_FS`` and two moved
+                frames, the second losing slot 0
 ==============  =====================================================================
+
+In every run the bench wires the copies' and the solver's wakes as the top
+does and checks that both gated clocks rise at the edge that captures each
+``restart`` and at the two edges after it.

@@ -6,6 +6,7 @@ module output_link_tb;
   logic clk = 1'b0;
   logic link_clk;
   logic tx_clk = 1'b0;
+  logic core_rst_n = 1'b0;
   logic rst_n = 1'b0;
   logic wake = 1'b0;
 
@@ -42,6 +43,7 @@ module output_link_tb;
   output_link dut (
     .clk             (link_clk),
     .tx_clk          (tx_clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .instant_start   (instant_start),
@@ -69,9 +71,10 @@ module output_link_tb;
   int expected_pointer = 1;
   int word_in_packet = 0;
   logic previous_valid = 1'b0;
+  bit receiving = 1'b1;
 
   always @(posedge tx_clk) begin
-    if (rst_n) begin
+    if (rst_n && receiving) begin
       if (tx_valid) begin
         if (word_in_packet >= int'(expected[expected_pointer]) ||
             tx_data !== expected[expected_pointer + 1 + word_in_packet][15:0]) begin
@@ -92,6 +95,18 @@ module output_link_tb;
         word_in_packet = 0;
       end
       previous_valid <= tx_valid;
+    end
+  end
+
+  // TX outputs change only at a falling edge of tx_clk once the chip reset is released
+  realtime last_tx_fall = -1.0;
+
+  always @(negedge tx_clk) last_tx_fall = $realtime;
+
+  always @(tx_data or tx_valid) begin
+    if (core_rst_n && $realtime != last_tx_fall) begin
+      $display("ERROR: TX outputs changed at %0t, away from a falling edge of tx_clk", $realtime);
+      errors++;
     end
   end
 
@@ -150,9 +165,70 @@ module output_link_tb;
     $readmemh("tests/cases/datapath_link_stimulus.hex", stimulus);
     $readmemh("tests/cases/datapath_link_expected.hex", expected);
     packet_count = expected[0];
+    #1;
+    if (tx_valid !== 1'b0) begin
+      $display("ERROR: TX_VLD undefined or high during the chip reset");
+      errors++;
+    end
     repeat (3) @(negedge clk);
+    core_rst_n = 1'b1;
     rst_n = 1'b1;
   end
+
+  // Datapath reset in the middle of a frame, 3 ns after a core edge and so away from any tx_clk edge. TX_VLD
+  // must fall at the next falling edge of tx_clk and stay low, and a read-back must be sent after the reset.
+  task automatic datapath_reset_in_frame();
+    logic [15:0] words [$];
+    receiving = 1'b0;
+    fork
+      start_instant(12'h5A5);
+    join_none
+    repeat (4) @(negedge clk);
+    send_results(1);
+    while (!tx_valid) @(negedge clk);
+    repeat (9) @(posedge clk);
+    #3;
+    if (tx_valid !== 1'b1) begin
+      $display("ERROR: no frame on TX when the datapath reset is applied");
+      errors++;
+    end
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    if (tx_valid !== 1'b0) begin
+      $display("ERROR: TX_VLD still high two core cycles into the datapath reset");
+      errors++;
+    end
+    repeat (32) begin
+      @(posedge clk);
+      if (tx_valid !== 1'b0) begin
+        $display("ERROR: TX_VLD high during the datapath reset");
+        errors++;
+      end
+    end
+    #1;
+    rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+    if (tx_valid !== 1'b0 || link_busy || results_pending) begin
+      $display("ERROR: link not idle after the datapath reset");
+      errors++;
+    end
+
+    fork
+      send_read(1'b0, 11'h013, 64'h0000_0000_1234_ABCD);
+      begin
+        while (!tx_valid) @(posedge tx_clk);
+        while (tx_valid) begin
+          words.push_back(tx_data);
+          @(posedge tx_clk);
+        end
+      end
+    join
+    if (words.size() != 3 || words[0] != 16'hC013 || words[1] != 16'h1234 || words[2] != 16'hABCD) begin
+      $display("ERROR: read-back after the datapath reset sent %p", words);
+      errors++;
+    end
+  endtask
 
   // Each stimulus event runs in its own thread at its cycle
   longint cycle = 0;
@@ -200,6 +276,7 @@ module output_link_tb;
       $display("ERROR: link still busy at the end");
       errors++;
     end
+    datapath_reset_in_frame();
     $display("link: %0d packets, %0d errors", packet, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -58,6 +58,7 @@ module front_end_tb;
   // Internal nets
   logic [191:0] slot_samples;
   logic [1:0]   slot_number;
+  logic         slot_reframe;
   logic         slot_toggle;
   logic         sample_wake;
   logic         sample_valid;
@@ -88,6 +89,7 @@ module front_end_tb;
   logic [31:0]  cfg_tach_timeout;
   logic [31:0]  cfg_slope_floor;
   logic         busy;
+  logic         start_wake;
   logic         restart;
   logic         adc_reset_request;
   logic         datapath_reset_request;
@@ -116,9 +118,9 @@ module front_end_tb;
     .reset_n               (reset_n),
     .adc_reset_request     (adc_reset_request),
     .datapath_reset_request(datapath_reset_request),
-    .group_wake            (group_wake),
+    .group_wake            (group_wake | {4{sample_wake | start_wake | cfg_run}}),
     .group_busy            (group_busy),
-    .solver_wake           (solver_wake),
+    .solver_wake           (solver_wake | start_wake | cfg_run),
     .solver_busy           (solver_busy),
     .bank_wake             (coef_wake),
     .bank_busy             (bank_busy),
@@ -146,6 +148,7 @@ module front_end_tb;
     .adc_fs      (adc_fs),
     .slot_samples(slot_samples),
     .slot_number (slot_number),
+    .slot_reframe(slot_reframe),
     .slot_toggle (slot_toggle)
   );
 
@@ -154,6 +157,7 @@ module front_end_tb;
     .rst_n         (adc_core_rst_n),
     .slot_samples  (slot_samples),
     .slot_number   (slot_number),
+    .slot_reframe  (slot_reframe),
     .slot_toggle   (slot_toggle),
     .now           (now),
     .run           (cfg_run),
@@ -224,6 +228,7 @@ module front_end_tb;
     .cfg_tach_timeout      (cfg_tach_timeout),
     .cfg_slope_floor       (cfg_slope_floor),
     .busy                  (busy),
+    .start_wake            (start_wake),
     .restart               (restart),
     .adc_reset_request     (adc_reset_request),
     .datapath_reset_request(datapath_reset_request),
@@ -376,6 +381,18 @@ module front_end_tb;
     if (restart) begin
       expect_any = 1'b1;
       restarts_seen++;
+    end
+  end
+
+  // The copies and the solver need gated edges at the rise that captures a restart and the two after it
+  logic [2:0] restart_edges = '0;
+
+  always @(posedge clk) restart_edges <= {restart_edges[1:0], restart};
+
+  always @(posedge clk) begin
+    #1;
+    if (restart_edges != 3'd0 && !(group_clk[0] && solver_clk)) begin
+      fail("restart without gated edges of the copies and the solver");
     end
   end
 
@@ -696,6 +713,89 @@ module front_end_tb;
     expect_status_bits(32'h0000_1002, 32'h0000_1002);
   endtask
 
+  task automatic expect_start(input string label);
+    int waited = 0;
+    int restarts = restarts_seen;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!u_packet_decoder.start_accept && waited < 2000);
+    if (waited >= 2000) begin
+      fail({label, ": start not accepted"});
+      return;
+    end
+
+    // EXECUTE is cycle E: start_wake in E + 1 and E + 2, run and restart from E + 3
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      @(posedge clk);
+      #1;
+      if (start_wake !== (cycle <= 2) || restart !== (cycle == 3) || cfg_run !== (cycle >= 3)) begin
+        fail($sformatf("%s: cycle E + %0d has start_wake %b restart %b run %b", label, cycle, start_wake, restart,
+                       cfg_run));
+      end
+    end
+    drain();
+    if (restarts_seen != restarts + 1) fail($sformatf("%s gave %0d restarts", label, restarts_seen - restarts));
+  endtask
+
+  task automatic test_start_wake();
+    power_up();
+    send('{8'h10, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h01});
+    expect_start("first start");
+    wait_frames(3);
+
+    // Stop with nothing busy closes the gates, and the next start must open them before its restart
+    write_register(REG_CONTROL, 32'h0);
+    repeat (50) @(posedge clk);
+    if (group_clk[0] !== 1'b0 || u_clock_reset.region_enable[4:0] !== 5'd0) fail("gates open while stopped");
+    samples_seen = 0;
+    send('{8'h10, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h01});
+    expect_start("start after a stop");
+    wait_frames(3);
+    if (samples_seen < 2 * 64) fail("no transfers after the second start");
+    expect_status_bits(32'h0000_1003, 32'h0000_1003);
+  endtask
+
+  // The ADC moves its frame so that the new boundary falls at old_position of the current framing.
+  // Transfers are checked again from the frame after the repeat, once the misaligned slots are out.
+  task automatic move_frame(input int old_position, input int expected_restarts);
+    int restarts = restarts_seen;
+    samples_seen = 0;
+    gen_cut_position = old_position;
+    gen_cut = 1'b1;
+    tolerate = 1'b1;
+    wait_frames(3);
+    tolerate = 1'b0;
+    wait_frames(3);
+    if (restarts_seen != restarts + expected_restarts) begin
+      fail($sformatf("reframe at old position %0d gave %0d restarts", old_position, restarts_seen - restarts));
+    end
+  endtask
+
+  task automatic test_reframe();
+    power_up();
+    write_register(REG_CONTROL, 32'h1);
+    wait_frames(3);
+
+    // The lost slot is slot 0, slot 3 and slot 2 in turn
+    move_frame(10, 1);
+    if (samples_seen < 2 * 64) fail("no transfers after the reframe in slot 0");
+    move_frame(100, 1);
+    move_frame(64, 1);
+    if (frame_count > 4) fail($sformatf("frame count %0d not re-anchored", frame_count));
+    expect_status_bits(32'h0000_1002, 32'h0000_1002);
+
+    // No restart while stopped, and framing is back for the next start
+    write_register(REG_CONTROL, 32'h0);
+    move_frame(5, 0);
+    if (!adc_framed) fail("not framed after a reframe while stopped");
+    send('{8'h10, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h01});
+    expect_start("start after a reframe while stopped");
+    wait_frames(3);
+    if (samples_seen == 0) fail("no transfers after the start");
+  endtask
+
   task automatic test_host();
     logic [31:0] value;
     power_up();
@@ -993,6 +1093,8 @@ module front_end_tb;
     case (test_name)
       "adc": test_adc();
       "stray": test_stray();
+      "start_wake": test_start_wake();
+      "reframe": test_reframe();
       "adc_reset": test_adc_reset();
       "host": test_host();
       "overflow": test_overflow();

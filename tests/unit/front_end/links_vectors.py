@@ -52,21 +52,25 @@ check([i.kind for i in items] == ["frame", "register", "coefficient"], "TX items
 check(items[0].results == results and items[1].value == 0xDEADBEEF and items[2].value == 0x0123456789ABCDEF,
       "TX values")
 
-# ADC vectors: a stray ADC_FS, then the ADC moves its frame by 45 bits
+# ADC vectors: a stray ADC_FS, then the ADC moves its frame by 45 bits (the slot lost is slot 1)
+# and later by 10 bits (the slot lost is slot 0, and the next slot number looks in sequence)
 rng = random.Random(7)
-frames = [[rng.randrange(-2**23, 2**23) for _ in range(32)] for _ in range(12)]
+frames = [[rng.randrange(-2**23, 2**23) for _ in range(32)] for _ in range(16)]
 idle = [0x5A] * 40
 stream = idle + links.serialize_frames(frames[:5], fill=0xA5, stray={(2, 77)})
 stream += links.serialize_frames(frames[5:6], fill=0xA5)[:45]
-stream += links.serialize_frames(frames[6:], fill=0xA5)
+stream += links.serialize_frames(frames[6:10], fill=0xA5)
+stream += links.serialize_frames(frames[10:11], fill=0xA5)[:10]
+stream += links.serialize_frames(frames[11:], fill=0xA5)
 
 loads = links.receive(stream)
 check([load.slot for load in loads[:4]] == [0, 1, 2, 3], "first slots")
 check(loads[0].samples == [frames[0][4 * line] for line in range(8)], "slot 0 samples")
 frame_starts, transfers = links.hand_over(loads, [0] * len(loads))
 check(len(frame_starts) >= 9 and frame_starts[0][1] == 0, "frame starts")
+check([load.slot for load in loads if load.reframe] == [0, 0], "first slots after the two reframes not marked")
 anchored = [f for _, f in frame_starts]
-check(anchored.count(0) == 2, "the reframe did not re-anchor the frame count once")
+check(anchored.count(0) == 3, "the two reframes did not each re-anchor the frame count")
 
 if len(sys.argv) > 1:
     out = Path(sys.argv[1])

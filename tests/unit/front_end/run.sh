@@ -22,7 +22,7 @@ fi
 status=0
 python3 tests/unit/front_end/links_vectors.py "$build/vectors" || status=1
 
-for test in adc stray adc_reset host overflow resets clocks vectors; do
+for test in adc stray reframe start_wake adc_reset host overflow resets clocks vectors; do
   log="$build/$test.log"
   timeout 300 "$build/front_end_tb" +test=$test +vectors="$build/vectors" > "$log" 2>&1
   if grep -q "^UNIT PASS $test" "$log" && ! grep -q "MISMATCH" "$log"; then

@@ -220,6 +220,12 @@ class Map:
 
 def track_frames(frames, restart, config):
     """sample_timer: map snapshots after each frame strobe, visible the next cycle."""
+    for strobe, frame_time, _ in frames:
+        # The handover registers the stamp and the strobe together. A strobe in the take
+        # cycle itself would move every anchor change one cycle early.
+        if strobe != frame_time + 1:
+            raise ValueError("frame stamped %d has its strobe in cycle %d, not %d"
+                             % (frame_time, strobe, frame_time + 1))
     snapshots = []
     anchored = False
     index = 0
@@ -278,7 +284,8 @@ def run(config, edges, frames, restart, end):
 
     edges: list per tach input of edge detection cycles (the `now` value recorded).
     frames: list of (strobe cycle, frame_time, frame_count), frame_count 0 at the first
-    frame after the restart. Returns a Result with instants (emit cycle, wide row, phase,
+    frame after the restart. frame_time is `now` in the take of slot 0 and the strobe is in
+    the next cycle, frame_time + 1. Returns a Result with instants (emit cycle, wide row, phase,
     fraction), the cycles of dropped instants and the intervals in which held is high.
     """
     result = Result()

@@ -61,6 +61,13 @@ minus ``cfg_adc_latency``, the time at which its samples were taken, and
 1. ``map_early`` is 1 until the index reaches 65,536. All map outputs change
 together at the end of the strobe cycle.
 
+The handover registers a frame's stamp and its strobe together, so the strobe
+of a frame stamped f is high in cycle f + 1 and its map is in use from cycle
+f + 2. A map decision taken in cycle f or earlier therefore still reads the
+frame before. Because the stamps are whole cycles, the two anchors can place
+the same time up to about one core cycle apart, so this cycle is part of the
+rule that the model follows.
+
 Input frame position x corresponds to a time t by x = n + (t - map_time) / P.
 Row r of the copies represents input frame position (r - 4) x 2^S + 4, which
 takes the chain's group delay of 5 x (2^S - 1) input frames into account. The
@@ -262,7 +269,7 @@ Port                       Dir    Bits   Meaning
 ``clk``, ``rst_n``         in     1      core clock, ``adc_core_rst_n``
 ``scan_en``                in     1      test enable of the clock gates
 ``frame_strobe``           in     1      one cycle per frame
-``frame_time``             in     48     valid with the strobe
+``frame_time``             in     48     ``now`` of the cycle before the strobe
 ``frame_count``            in     32     valid with the strobe, 0 at the anchor
 ``restart``                in     1      one-cycle pulse
 ``cfg_stages``             in     3      S, passed on as ``map_stages``
@@ -370,8 +377,9 @@ Verification
 
 The unit bench drives all three units with model vectors of steady,
 accelerating, braking, slow and stopping shafts, a cubic that peaks, a dense
-wheel at S = 6, steps faster than the solver and a run with a mid-run restart,
-a stop and a new start. It gates the solver's clock the way the clock unit does and
+wheel at S = 6, steps faster than the solver, a run with a mid-run restart,
+a stop and a new start, and a steady wheel whose steps fall due in the cycles
+in which frames are taken. It gates the solver's clock the way the clock unit does and
 compares every instant and its cycle, every ``tach_loss`` rise and every cycle
 of ``held`` with the model. The generator also checks that no instant is sent
 before its time plus the ADC latency, that none lies beyond the hold limit, and

@@ -2,7 +2,7 @@
 # Builds the solver unit bench and runs it on every solver case; exits non-zero on any mismatch.
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/solver/unit
+build=${SOLVER_BUILD:-build/solver/unit}
 mkdir -p "$build"
 timeout 600 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module solver_tb -Mdir "$build" -o solver_tb \

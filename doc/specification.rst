@@ -190,3 +190,4 @@ The sections below are kept beside this document, one per area.
 .. include:: units/datapath.rst
 .. include:: units/partition.rst
 .. include:: units/clocks.rst
+.. include:: units/physical.rst

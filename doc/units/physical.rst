@@ -1,0 +1,231 @@
+Floorplan, power grid and constraints
+-------------------------------------
+
+The chip is built in two levels. ``channel_group`` is synthesized, placed and
+abstracted once, and the top ``tuberose`` places four copies of that abstract
+around a 60 um spine, with its own logic in a band along the south edge and the
+pad ring around everything. ORFS does the synthesis of each level, and the
+project's own OpenROAD scripts do the floorplan, the power grid and the
+placement.
+
+Copy floorplan
+~~~~~~~~~~~~~~
+
+The copy is drawn as ``u_group0`` sees it: lower left of the cluster, with the
+spine to the east. Its width is set by the two history SRAMs side by side
+(2 x 784.48 um plus margins, 1,640.16 um). Its height follows from the area: the
+floorplan script sums the copy's cells with every flop counted as its scan twin,
+leaves out the buffers that Yosys inserts, adds the three SRAMs and sizes the
+core for 53% of that area, but no lower than 600 um. With the RTL of this
+writing (24,639 logic cells, 2,002 flops) the sum is 960,208 um2, so the outline
+is 1,640.16 x 1,118.88 um (296 rows), close to the plan's 1,640 x 1,120 um.
+
+==================  ===========  ===============================================
+Macro               Orientation  Place
+==================  ===========  ===============================================
+history SRAM A      MX           south edge, west end, pins facing north
+history SRAM B      MX           beside A, 9.6 um to its east
+state SRAM          R0           north edge, west end, pins facing south
+==================  ===========  ===============================================
+
+Rows stop 20 um short of every SRAM edge. Every port is on Metal3 on the east
+edge within 300 um of mid-height, so the copies' ports meet the spine near the
+middle of each copy. Signals route on Metal2 to Metal5, and TopMetal1 is left to
+the grid.
+
+Copy power grid
+~~~~~~~~~~~~~~~
+
+The cells' Metal1 rails join upright TopMetal1 straps (2.2 um wide, 75.6 um
+pitch) through the via stack. The straps run to the outline and become the
+copy's VDD and VSS pins, which the top reaches from TopMetal2. The SRAMs bring
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on upright Metal4 bars. A macro grid of
+horizontal Metal5 straps (2.0 um wide, 20.16 um pitch) crosses those bars and
+joins the TopMetal1 straps above.
+
+Scan in the copy
+~~~~~~~~~~~~~~~~
+
+Every flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) at the end of the
+floorplan, before the power grid, because ``scan_replace`` fails on this kit once
+the grid exists. After global placement the flops are ordered in a serpentine
+over 40 um bands of the core and cut into two chains of equal length, from
+``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` drives every SCE pin. The
+RTL's tie on ``scan_out`` is removed. The first full copy has 2,002 flops, so each
+chain is 1,001 long.
+
+Scan at the top
+~~~~~~~~~~~~~~~
+
+The top's flops are replaced in the same way. Chain k (0 to 7) enters on
+``HOST_D[k]``, passes one eighth of the top's flops and then enters scan input
+k mod 2 of copy k / 2, whose chain leaves on ``TX_D[k]`` through the RTL's test
+mux. The flow finds each flop's clock root by walking back from its clock pin
+through buffers, inverters and clock gates to a root mux of ``clock_reset``.
+Each segment holds, in serpentine order within each group, host receiver flops
+first, then core flops, then ADC flops last. So the pin's path stays on
+HOST_CLK in ``func``, and every boundary between roots is a host, ADC or core
+crossing that the SDC bounds. The 17 TX port registers, clocked through an
+inverter, sit in the middle of the last segment's core flops. Because the first
+of them follows a rising-edge flop, it takes its bit in the same shift cycle,
+and that segment shifts one cycle short of its flop count. No segment ends on
+the first stage of a synchronizer.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The core is two copy widths and the spine wide. From south to north it holds the
+band, the lower copies, a 60 um channel, the upper copies and a 60 um strip
+under the north pads for the host receiver. The band is sized like the copy:
+the top's own cells, with scan twins and without Yosys buffers, plus the two
+coefficient SRAMs, at 53% of the band. The pad ring takes 356.16 um on every
+side: 140 um of seal ring and bond pads, 180 um of pad cell and the core ring.
+With the RTL of this writing the top has 38,570 logic cells, almost three times
+the plan's 14,000, and the sum is 1,310,425 um2 with the SRAMs. So the band is
+740.88 um high instead of the plan's 460 um, the core 3,340.80 x 3,099.60 um and
+the die 4,053.12 x 3,811.92 um (1.06 : 1) instead of about 3,780 x 3,260 um. Besides the
+band, the plan's die left only 220 um a side for the pad ring, which needs 356
+um with the kit's pads and bond pads outside them.
+
+=============  ===========  ====================================================
+Instance       Orientation  Place
+=============  ===========  ====================================================
+copy 0         R0           lower left, pins on the spine
+copy 1         MY           lower right, mirrored, pins on the spine
+copy 2         MX           upper left, history SRAMs on its north edge
+copy 3         R180         upper right
+bank SRAMs     MX           middle of the band on its south edge, pins north
+=============  ===========  ====================================================
+
+The copies are taken in the order of their instance names. The RTL names them
+``g_group[0].u_group`` to ``g_group[3].u_group`` after flattening, which sorts
+in group order.
+
+Pads are placed evenly along each side in the order below. Supply pads are in
+the RTL and are found by their instance names, and signal pads through their
+ports.
+
+=====  =========================================================================
+Side   Order (west and east from south to north, north and south from west)
+=====  =========================================================================
+West   VDD, VSS, IOVDD, ADC_D[3:0], ADC_DCLK, ADC_FS, ADC_D[7:4], IOVSS, VSS, VDD
+North  VDD, VSS, IOVDD, HOST_D[3:0], HOST_CLK, HOST_VLD, HOST_D[7:4], IOVSS, VSS,
+       VDD
+East   VDD, VSS, five groups of an IOVDD, four outputs and an IOVSS (TX_D[3:0],
+       TX_D[7:4], TX_CLK and TX_D[10:8], TX_D[14:11], TX_D[15] and TX_VLD), VSS,
+       VDD
+South  VDD, VSS, IOVDD, TACH[3:0], RESET_N, CORE_CLK, SCAN_CLK, SCAN_EN,
+       TEST_MODE, IOVSS, VSS, VDD
+=====  =========================================================================
+
+Top power grid
+~~~~~~~~~~~~~~
+
+A core ring on TopMetal1 and TopMetal2 (10 um wide) takes the supply pads' core
+pins. TopMetal2 straps (5 um wide, 50 um pitch) run east to west over the whole
+core and land on the copies' TopMetal1 pins. The top's cells get Metal1 rails
+and TopMetal1 straps, which the copies' obstructions stop at their outlines, and
+the coefficient SRAMs get the same Metal5 macro grid as the copy's.
+
+Constraints
+~~~~~~~~~~~
+
+Each level has one SDC per mode. ``func`` holds ``TEST_MODE`` and ``SCAN_EN``
+(at the copy ``scan_test_mode`` and ``scan_en``) at 0 by case analysis, and
+``shift`` holds them at 1. Every SDC sets the specification's uncertainty (0.3
+ns setup, 0.05 ns hold), 5% early and late derates on cells and nets, a
+``sg13g2_buf_4`` driver on every input and a fanout limit of 8.
+
+===============  =======  =========================================================
+Clock            Period   Source
+===============  =======  =========================================================
+``CORE_CLK``     10 ns    port ``CORE_CLK`` (copy: port ``clk``)
+``TX_CLK``       20 ns    divided by two from ``CORE_CLK``, on the output of the
+                          TX_CLK root mux, which drives the TX registers and pad
+``TX_CLK_PIN``   20 ns    ``TX_CLK`` as it leaves the chip on port ``TX_CLK``
+``ADC_DCLK``     38.147   port ``ADC_DCLK``
+``HOST_CLK``     20 ns    port ``HOST_CLK``
+``SCAN_CLK``     40 ns    port ``SCAN_CLK`` in shift (copy: port ``clk``), and in shift
+                          ``TX_CLK_PIN`` is SCAN_CLK forwarded on the TX_CLK pin
+===============  =======  =========================================================
+
+The top's budgets are those of the pin table, at the pins: ADC inputs 2.0 to
+17.0 ns on ``ADC_DCLK``, host inputs 2.0 to 9.0 ns on ``HOST_CLK``, TX outputs
+-1.0 to 8.0 ns against ``TX_CLK_PIN`` with 10 pF, and in shift 0 to 16 ns on
+``SCAN_CLK`` for ``HOST_D`` and ``TX_D[7:0]``. ``TX_D[15:8]`` and ``TX_VLD`` must
+be constant in shift, and the RTL holds them low under ``TEST_MODE``.
+
+The copy's ports are registered on both sides. The top may spend 6.0 ns of the
+period on a path between its register and a copy pin: about 0.5 ns of
+clock-to-output and 5 ns for 1.8 mm of buffered spine wire to an upper copy. The
+copy keeps the other 4.0 ns, less uncertainty and setup, for the path between
+its pin and its port register. So every copy input has 0.5 to 6.0 ns and every
+output 0.0 to 6.0 ns against the mean clock arrival, with a 20 fF load, in both
+modes.
+
+========================================  ========================================
+Exception                                 Reason
+========================================  ========================================
+``TACH``, ``RESET_N``: max delay 10 ns,   asynchronous inputs into synchronizers,
+no hold                                   which carry a zero input delay only so
+                                          that OpenSTA has an arrival to bound
+``ADC_DCLK`` and ``CORE_CLK`` both ways:  held slot taken after a synchronized
+max delay 10 ns, no hold                  toggle, and the ADC reset request
+``HOST_CLK`` and ``CORE_CLK`` both ways:  Gray pointers and FIFO storage of the
+max delay 10 ns, no hold                  host FIFO
+functional inputs in shift: max delay     nothing is captured from them in shift
+10 ns, no hold
+========================================  ========================================
+
+The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a
+library whose unit is the picofarad. The flow reads run-time copies with 0.064
+pF, on our reading that the value was written in farads. Sign-off must list
+these pins under ``[[timing.macro_pin]]``.
+
+Flow
+~~~~
+
+``make -f flow.mk place-channel_group`` and ``place-tuberose`` run the stages
+below for each level under ``build/flow/LEVEL``, each on four pinned cores.
+Each stage writes a database, and a stage reruns only when the hash of its
+inputs (scripts, constraints, the previous database, the level's source files)
+changes.
+
+=============  ================================================================
+Stage          Work
+=============  ================================================================
+synth          ORFS synthesis from the design JSON's files with the ABC area
+               script, the top with ``channel_group`` as a black box
+floorplan      outline, tracks, removal of Yosys buffers, macros, keep-outs,
+               pins or pad ring, scan flops
+pdn            grids as above
+place          timing-driven global placement, scan stitching, electrical
+               repair, a short setup repair, legalization
+abstract       the copy's LEF and one Liberty view a session at slow, typical
+               and fast
+=============  ================================================================
+
+The place stage stops when an SDC name matches nothing, when a supply shape or
+instance is unconnected, when legalization fails, or when ``check_setup`` finds
+an unconstrained endpoint, an unclocked register, a loop or a bad generated
+clock (a clock's own source port aside). ``scripts/check_floorplan.tcl`` then
+holds the placed database to these targets: utilization of the level's logic
+region between 45% and 62%, no cell within 20 um of an SRAM, macro and copy
+orientations as in the tables above, ports on the spine edge (copy) or pads on
+the side of the pin table (top), supply pins on TopMetal1 (copy) or TopMetal2
+(top), signal pins at or below Metal5 in the copy, and scan chains (two in the
+copy, eight segments at the top) that hold every scan flop of the level once
+and differ in length by two at most.
+
+Open items
+~~~~~~~~~~
+
+The flow ends at placement. Clocks are ideal there, so the TX outputs, whose
+forwarded clock carries 4.6 ns of pad delay at the slow corner, miss by about
+4.6 ns until the clock tree exists, and hold is not repaired yet (about -0.5 ns
+at the fast corner, mostly at SRAM inputs). The copy's timing views come from a
+clock tree that the abstract session builds for itself, not from the copy's own
+clock tree stage, and its abstract obstructs every layer up to TopMetal1 over
+the whole outline. Only 11 of the 348 pins of each SRAM fall on the routing
+tracks. The scan chains are traced structurally by the floorplan check, but no
+shift simulation has run on them.

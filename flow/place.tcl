@@ -1,0 +1,168 @@
+# Placement of either level
+
+source flow/setup.tcl
+read_db $out/3_pdn.odb
+source $platform/setRC.tcl
+
+# Constraints
+# An SDC name that matches nothing would leave its paths on a weaker constraint, so any such warning stops the run.
+utl::teeStringBegin
+read_sdc constraints/${level}_func.sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^.*(not found|matched no|no objects).*$} $sdc_log line]} {
+  error "constraint matches nothing: $line"
+}
+
+# Cells kept out of synthesis stay out of repair too
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Scan chains
+# The copy's two chains run from scan_in[k] to scan_out[k], each through half of the flops in serpentine order.
+# At the top, chain k enters on HOST_D[k] and passes one eighth of the top's flops before it enters its copy's
+# scan input. Each segment takes its flops grouped by clock root: host receiver flops first, so that the pin's
+# path in func stays on HOST_CLK, then core flops, then ADC flops, whose path into the copy is a bounded crossing.
+# The TX port registers, clocked through an inverter, sit amid the last segment's core flops, so that every
+# boundary between roots is a crossing that the SDC bounds or a path between CORE_CLK and TX_CLK. No segment ends
+# on the first stage of a synchronizer.
+source flow/scan_stitch.tcl
+set block [ord::get_db_block]
+set groups [dict create host {} core {} adc {} inverted {}]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  lassign [clock_root $inst] root inverted
+  if {$inverted} {
+    dict lappend groups inverted $inst
+  } elseif {[string match "*host*" $root]} {
+    dict lappend groups host $inst
+  } elseif {[string match "*adc*" $root]} {
+    dict lappend groups adc $inst
+  } else {
+    dict lappend groups core $inst
+  }
+}
+dict for {name flops} $groups {
+  dict set groups $name [serpentine $flops]
+  puts "scan flops on the $name root: [llength $flops]"
+}
+if {$level eq "channel_group"} {
+  set ordered [concat {*}[dict values $groups]]
+  set half [expr {[llength $ordered] / 2}]
+  set enable [port_net $block scan_en]
+  set last [stitch_flops $block $enable [port_net $block {scan_in[0]}] [lrange $ordered 0 [expr {$half - 1}]]]
+  connect_output $block {scan_out[0]} $last
+  set last [stitch_flops $block $enable [port_net $block {scan_in[1]}] [lrange $ordered $half end]]
+  connect_output $block {scan_out[1]} $last
+  puts "scan chains: [llength $ordered] flops in two chains of $half and [expr {[llength $ordered] - $half}]"
+} else {
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "channel_group"} {
+      lappend copies $inst
+    }
+  }
+  set copies [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $copies]
+  foreach iterm [[[$block findBTerm SCAN_EN] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+      set enable [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  set total 0
+  dict for {name flops} $groups {
+    incr total [llength $flops]
+  }
+  set taken 0
+  set count 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set parts [dict create]
+    foreach name {host adc} {
+      set flops [dict get $groups $name]
+      dict set parts $name [lrange $flops [expr {$chain * [llength $flops] / 8}] [expr {($chain + 1) * [llength $flops] / 8 - 1}]]
+    }
+    set inverted {}
+    if {$chain == 7} {
+      set inverted [dict get $groups inverted]
+    }
+    set size [expr {($chain + 1) * $total / 8 - $chain * $total / 8}]
+    set core_size [expr {$size - [llength [dict get $parts host]] - [llength [dict get $parts adc]] - [llength $inverted]}]
+    set last_core [expr {$taken + $core_size - 1}]
+    if {$chain == 7} {
+      set last_core end
+    }
+    set core [lrange [dict get $groups core] $taken $last_core]
+    incr taken $core_size
+    set middle [expr {[llength $core] / 2}]
+    set segment [concat [dict get $parts host] [lrange $core 0 [expr {$middle - 1}]] $inverted \
+      [lrange $core $middle end] [dict get $parts adc]]
+    if {[string match "*stage1*" [[lindex $segment end] getName]]} {
+      set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
+    }
+    set copy_input [[lindex $copies [expr {$chain / 2}]] findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set last [stitch_flops $block $enable [$copy_input getNet] $segment]
+    $copy_input disconnect
+    $copy_input connect $last
+    incr count [llength $segment]
+  }
+  puts "scan segments: $count top flops ahead of the copies in eight segments"
+}
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Setup repair
+# repair_design leaves long nets on small drivers, so a short setup pass resizes the few that then miss. It may
+# only remove buffers, size cells up and swap pins: with buffering allowed it strung chains of 30 buffers on the
+# top's solver paths and made them worse.
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap"
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply check
+# Every cell's supply pins must reach the grid, so an unconnected shape or instance stops the run.
+global_connect
+utl::teeStringBegin
+check_power_grid -net VDD
+check_power_grid -net VSS
+set grid_log [utl::teeStringEnd]
+if {[regexp -line {^.*PSM-00(38|39).*$} $grid_log line]} {
+  error "supply not connected: $line"
+}
+
+# Timing
+estimate_parasitics -placement
+# A clock's own source port counts as an endpoint for OpenSTA, so the forwarded TX_CLK pin is left out here.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+set problems 0
+foreach line [split $setup_log "\n"] {
+  set item [string trim $line]
+  if {$item ne "" && ![string match "Warning:*" $item] && $item ni $sources} {
+    incr problems
+  }
+}
+if {$problems > 0} {
+  error "timing setup is incomplete: $problems items above"
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 1 -format end -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 2 -format full_clock_expanded -digits 3
+report_design_area
+
+write_db $out/4_place.odb

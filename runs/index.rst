@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow through placement. Clocks are ideal at this
+stage, nothing is routed, so overflow and DRC counts do not exist yet. Setup is
+at the slow corner and hold at the fast corner, both in ``func``. The record
+named in the last column gives the cause and the decision.
+
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)     Record
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+1      channel_group   place   +1.042     0         -0.613     n/a       n/a  958,332        flow_channel_group_first_placement
+2      channel_group   place   +0.919     0         -0.369     n/a       n/a  988,721        flow_channel_group_scan
+3      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_channel_group_scan
+4      tuberose        place   -4.064     -96.154   -5.778     n/a       n/a  8,798,605      flow_tuberose_first_placement
+5      tuberose        place   -5.337     -67.979   -0.456     n/a       n/a  8,905,828      flow_tuberose_scan
+6      tuberose        place   -4.593     -208.392  -0.519     n/a       n/a  8,751,381      flow_tuberose_repair_chains
+7      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_tuberose_repair_chains
+8      tuberose        place   -4.604     -153.096  -0.519     n/a       n/a  8,750,894      flow_tuberose_repair_chains
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+
+Runs 7 and 8 were repeated once more with the scripts as they stand, from one
+``make -f flow.mk flow-all`` (both levels, 786 s on four cores each), with the
+same figures. The flow for CI, ``make -f flow.mk flow-ci`` (the copy through
+placement and its floorplan check), took 301 s including synthesis.
+
+Area is the placed cell and macro area of the level, as ``report_design_area``
+gives it. At the top the worst setup path is a TX output, which misses with
+ideal clocks because the TX_CLK pad delay is on the data side only, so each
+record gives the CORE_CLK figure beside it. The checks of the flow were also run once each on bad input, as
+``flow_checks_on_bad_input`` describes.

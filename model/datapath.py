@@ -139,6 +139,7 @@ class Sequencer:
         self.rows = 0
         self.ahead = [0, 0, 0, 0]
         self.settled = False
+        self.arrival = None
         self.head_entry = (0, 0, 0)
         self.head_valid = False
         self.launch = [False] * 5
@@ -146,6 +147,7 @@ class Sequencer:
         self.gap = 0
         self.issued = 0
         self.dropped = 0
+        self.drops = 0
         self.dropped_pulse = False
         self.instant_row = 0
         self.number = 0
@@ -176,13 +178,13 @@ class Sequencer:
         pending = [self.ahead[g] + ((advance >> g) & 1) for g in range(4)]
         row_step = all(n > 0 for n in pending)
 
-        # Arrival checks
+        # Arrival checks, a cycle after solved_valid
         full = self.occupancy() == QUEUE_DEPTH
-        arrival = solved is not None and run and not restart
+        arrival = self.arrival is not None and run and not restart
         push = False
         arrival_drop = False
         if arrival:
-            row, phase, fraction = solved
+            row, phase, fraction = self.arrival
             lag = to_signed(self.rows - 1 - row, WIDE_ROW_BITS)
             unsettled = not self.settled and row < TAPS - 1 + UNSETTLED_ROWS
             if not unsettled:
@@ -206,7 +208,8 @@ class Sequencer:
         # Clock edge
         head_entry = self.storage[self.head % QUEUE_DEPTH]
         if arrival and not full:
-            self.storage[self.tail % QUEUE_DEPTH] = (solved[0] % 1024, solved[1], solved[2])
+            self.storage[self.tail % QUEUE_DEPTH] = (self.arrival[0] % 1024, self.arrival[1], self.arrival[2])
+        self.arrival = solved if solved is not None and run and not restart else None
         self.head_valid = self.occupancy() != 0 and not pop and not clear
         if restart:
             self.head = 0
@@ -230,13 +233,15 @@ class Sequencer:
         elif self.gap:
             self.gap -= 1
         self.head_entry = head_entry
-        self.dropped_pulse = drops > 0
+        # Drops are counted a cycle after the decision
+        self.dropped_pulse = self.drops > 0
         if restart:
             self.dropped = 0
             self.issued = 0
         else:
-            self.dropped = (self.dropped + drops) % (1 << 32)
+            self.dropped = (self.dropped + self.drops) % (1 << 32)
             self.issued = (self.issued + int(self.launch[3])) % (1 << 32)
+        self.drops = drops
         self.launch = launch
 
         if restart:

@@ -1,9 +1,9 @@
 // Instant sequencer: queues solved instants and issues each one when its rows are in every ring.
-// Entries are checked as they arrive (unsettled rows, overwritten window, too far ahead, full) and again at the
-// head, where a window that was overwritten while waiting is dropped. An issue takes four cycles from the
-// decision to instant_start, during which the copies', bank's and link's wakes are raised, and the next decision
-// waits for the 264 cycles of the instant. Each queue entry has its own clock gate on the solver's region clock, so
-// the storage needs no enable muxes, and everything else here runs on the free clock.
+// The solver's outputs are registered on arrival, and each instant is checked in the next cycle (unsettled rows,
+// overwritten window, too far ahead, full) and again at the head, where a window that was overwritten while
+// waiting is dropped. An issue takes four cycles from the decision to instant_start, during which the copies',
+// bank's and link's wakes are raised, and the next decision waits for the 264 cycles of the instant. Each queue
+// entry has its own clock gate on the solver's region clock, so the storage needs no enable muxes.
 module instant_sequencer
   import tuberose_pkg::*;
 (
@@ -99,6 +99,30 @@ module instant_sequencer
   assign queue_empty = (head == tail);
   assign queue_full = (head[INDEX_WIDTH-1:0] == tail[INDEX_WIDTH-1:0]) && (head[INDEX_WIDTH] != tail[INDEX_WIDTH]);
 
+  // Arrival registers
+  // We register the solver's outputs, so the checks below start from flops here. The instant's fields load on
+  // the solver's region clock, which has an edge at the end of the cycle with solved_valid because the solver
+  // must register its valid low. The valid flag runs on the free clock and discards an instant met by a stop
+  // or a restart.
+  logic                      arrival_valid;
+  logic [WIDE_ROW_WIDTH-1:0] arrival_row;
+  logic [PHASE_WIDTH-1:0]    arrival_phase;
+  logic [FRACTION_WIDTH-1:0] arrival_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= solved_valid && run && !restart;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    arrival_row <= solved_row;
+    arrival_phase <= solved_phase;
+    arrival_fraction <= solved_fraction;
+  end
+
   // Enqueue checks
   logic [WIDE_ROW_WIDTH-1:0] lag;
   logic                      lag_negative;
@@ -109,10 +133,10 @@ module instant_sequencer
   logic                      push;
   logic                      arrival_drop;
 
-  assign lag = rows_written - WIDE_ROW_WIDTH'(1) - solved_row;
+  assign lag = rows_written - WIDE_ROW_WIDTH'(1) - arrival_row;
   assign lag_negative = lag[WIDE_ROW_WIDTH-1];
-  assign arrival = solved_valid && run && !restart;
-  assign unsettled = !settled && (solved_row < WIDE_ROW_WIDTH'(UNSETTLED_ROW_LIMIT));
+  assign arrival = arrival_valid && run && !restart;
+  assign unsettled = !settled && (arrival_row < WIDE_ROW_WIDTH'(UNSETTLED_ROW_LIMIT));
   assign overwritten = !lag_negative && (lag > WIDE_ROW_WIDTH'(OVERWRITE_LIMIT));
   assign too_far_ahead = lag_negative && (lag < WIDE_ROW_WIDTH'(-LEAD_LIMIT));
   assign arrival_drop = arrival && !unsettled && (overwritten || too_far_ahead || queue_full);
@@ -120,7 +144,9 @@ module instant_sequencer
 
   // Queue storage on the solver clock
   // A slot is written whenever the queue has room, and only a push makes it count, so the wide checks stay off
-  // the gate enables. Each enable is the tail decode, split in two halves, ANDed with the arrival.
+  // the gate enables. Each enable is the tail decode, split in two halves, ANDed with the arrival. The write
+  // comes a cycle after solved_valid, and the region clock has that edge too, because the solver's busy is
+  // still high in the cycle with solved_valid and its gate enable register lags busy by one edge.
   logic                   write_ready;
   logic [7:0]             write_low;
   logic [15:0]            write_high;
@@ -149,7 +175,7 @@ module instant_sequencer
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {solved_row[ENTRY_ROW_WIDTH-1:0], solved_phase, solved_fraction};
+      value <= {arrival_row[ENTRY_ROW_WIDTH-1:0], arrival_phase, arrival_fraction};
     end
 
     assign storage[entry] = value;
@@ -253,16 +279,24 @@ module instant_sequencer
   assign queue_busy = !queue_empty || (|launch[3:0]) || (gap != '0);
 
   // Counters
+  // We register the drop decisions and count them a cycle later, because the wide row checks and the 32-bit
+  // increment together do not fit one cycle at the slow corner. A restart clears the count in any case.
+  logic       arrival_dropped;
+  logic       head_dropped;
   logic [1:0] drops;
 
-  assign drops = 2'(arrival_drop) + 2'(head_drop);
+  assign drops = 2'(arrival_dropped) + 2'(head_dropped);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      arrival_dropped <= 1'b0;
+      head_dropped <= 1'b0;
       dropped_count <= '0;
       issued_count <= '0;
       instant_dropped <= 1'b0;
     end else begin
+      arrival_dropped <= arrival_drop;
+      head_dropped <= head_drop;
       instant_dropped <= (drops != 2'd0);
       if (restart) begin
         dropped_count <= '0;

@@ -101,23 +101,34 @@ Instant queue
 
 The queue holds 128 instants of 26 bits: the stored row (10 bits), the phase
 and the fraction. Each entry has its own clock gate on ``solver_clk``, the
-solver's regional clock, which has an edge at the end of every cycle in which
-``solved_valid`` is high, so the storage registers load without enable muxes.
+solver's regional clock, so the storage registers load without enable muxes.
 The read and write pointers, the head entry register, the row counts and all
-decisions run on the free clock. A slot is written whenever the queue has room,
-and only a push advances the write pointer, so the wide checks below stay off
-the gate enables. An entry's enable is the arrival (``solved_valid`` and run,
-without restart) and not full, ANDed with the decode of the write pointer. The
-pointer decode and the full compare come from registers, and the arrival inputs
-pass three gates before the latch of the clock gate.
+decisions run on the free clock.
+
+The sequencer registers the solver's outputs before it checks them, so the
+wide row checks start from its own flops. The arrival flag loads
+``solved_valid`` with run set and no restart on the free clock. The row, phase
+and fraction load on ``solver_clk``, which has an edge at the end of the cycle
+with ``solved_valid`` because the solver must register its valid low. The entry
+is written at the end of the next cycle. ``solver_clk`` has that edge too,
+because the solver's busy is still high in the cycle with ``solved_valid`` and
+the gate's enable register follows busy one edge later.
+
+A slot is written whenever the queue has room, and only a push advances the
+write pointer, so the wide checks below stay off the gate enables. An entry's
+enable is the arrival (the arrival flag and run, without restart) and not full,
+ANDed with the decode of the write pointer. The arrival flag, the pointer
+decode and the full compare come from registers, and run and restart pass three
+gates before the latch of the clock gate.
 
 The sequencer counts the rows that every copy has written since the last
 restart. Each copy's ``row_advance`` pulse adds to a three-bit count of rows
 that copy is ahead, and the common count ``rows`` steps when every copy has a
 row in hand. The newest row in every ring is ``rows - 1``.
 
-An arriving instant (``solved_valid`` while run is set) is checked in this
-order, with ``lag = rows - 1 - solved_row`` taken as a signed 20-bit value:
+An arriving instant is checked in the cycle after ``solved_valid``, against
+the row count of that cycle, in this order, with ``lag = rows - 1 - solved_row``
+taken as a signed 20-bit value:
 
 =================================================  ==================  ========
 Condition                                          Action              Counted
@@ -132,6 +143,23 @@ otherwise                                          stored              no
 
 The limit 376 is 512 - 128 - 8, which leaves eight rows for writes during the
 wait at the head and during the instant.
+
+Each drop decision is registered and added to ``dropped_count`` one cycle
+later, so the wide checks and the 32-bit increment lie in different cycles.
+``instant_dropped`` is high in the cycle in which the new count appears.
+
+===================================================  =========
+Event                                                Cycle
+===================================================  =========
+``solved_valid``                                     a
+checks, entry written, write pointer advanced        a + 1
+``queue_busy`` high for a stored instant             a + 2
+earliest decision                                    a + 3
+earliest ``instant_start``                           a + 7
+``instant_dropped`` and new count, drop at arrival   a + 3
+``instant_dropped`` and new count, drop at the head  h + 2
+decided in cycle h
+===================================================  =========
 
 Issue rule
 ~~~~~~~~~~
@@ -189,10 +217,13 @@ Stop and restart
 
 While run is 0 the queue is emptied every cycle and arrivals are ignored, so a
 stop discards every queued instant at once without counting it. An instant
+whose ``solved_valid`` or check cycle sees a stop or a restart is discarded in
+the same way. An instant
 whose decision has been taken is in flight and completes with its results. A
 restart empties the queue, zeroes ``rows``, the ahead counts, the issued and
 dropped counts, and cancels an issue whose ``issue_valid`` has not yet been
-sent. An issue whose ``issue_valid`` is already out completes. ``queue_busy`` is
+sent. A drop decided in the cycle before a restart is not counted, but its
+``instant_dropped`` pulse still comes, one cycle after the restart. An issue whose ``issue_valid`` is already out completes. ``queue_busy`` is
 high while the queue holds an entry, an issue is being launched, or fewer than
 264 cycles have passed since the last decision. The output link's
 ``results_pending`` covers the instant from ``instant_start`` until its frame is
@@ -303,7 +334,7 @@ Port                      Dir    Meaning
 ``rst_n``                 in     ``datapath_rst_n``
 ``scan_en``               in     SCAN_EN, forces the entry clock gates open
 ``run``, ``restart``      in     run level and one-cycle restart pulse
-``solved_valid``          in     one cycle per solved instant
+``solved_valid``          in     one cycle per solved instant, registered here
 ``solved_row[19:0]``      in     wide row of the newest tap
 ``solved_phase[5:0]``,    in     phase and fraction
 ``solved_fraction[9:0]``
@@ -369,7 +400,8 @@ Port                           Dir    Meaning
 ``readback_address[10:0]``     in     ``{sram, address[9:0]}`` or ``{3'b0, address[7:0]}``
 ``readback_data[63:0]``        in     register data in ``[31:0]``
 ``readback_accept``            out    one cycle, request taken
-``tx_data[15:0]``, ``tx_valid``  out  TX port registers, falling edge of ``tx_clk``
+``tx_data[15:0]``,             out    TX port registers, falling edge of
+``tx_valid``                          ``tx_clk``
 ``link_busy``                  out    region busy register
 ``results_pending``            out    results of an issued instant not yet sent
 =============================  =====  ==========================================
@@ -397,8 +429,10 @@ flags any valid output that is high while the gate is closed.
   at lags 376, 377, 500, -256 and -257, a full queue, a stop with 122 instants
   queued, instants that age past the limit at the head, the wrap of the stored
   row, copies that write rows up to three cycles apart, and a restart during a
-  launch. The queue clock has an edge only after a cycle with
-  ``solved_valid``.
+  launch. The queue clock has an edge only at the end of a cycle with
+  ``solved_valid`` and of the next cycle, the least the solver's busy
+  guarantees. The arrival limits are set against the row count in the check
+  cycle.
 * The link bench sends twelve frames and eleven read-backs, with reads during
   collection (sent first), reads that meet a complete frame (sent after it), a
   coefficient read queued behind a register read, and the receiver's check of

@@ -110,7 +110,7 @@ def sequencer_stimulus(rng):
     at(9000)["run"] = 0
     at(9400)["run"] = 1
     at(9400)["restart"] = 1
-    at(52504)["restart"] = 1
+    at(52505)["restart"] = 1
 
     # Rows written by every copy in each cycle, as the sequencer counts them
     counter = model.Sequencer()
@@ -137,10 +137,11 @@ def sequencer_stimulus(rng):
     for i in range(150):
         solve(c + 2 * i, rows_at(c) + 200 + i // 4)
 
-    # Boundaries of the arrival checks, once 143 + 376 rows exist after the second start
+    # Boundaries of the arrival checks, once 143 + 376 rows exist after the second start, taken in the cycle
+    # after solved_valid when the sequencer checks them
     c = 20000
     for lag in (376, 377, 500, -256, -257, 0, 370):
-        solve(c, rows_at(c) - 1 - lag)
+        solve(c, rows_at(c + 1) - 1 - lag)
         c += 7
 
     # Late instants pile up and age past the limit at the head
@@ -154,7 +155,7 @@ def sequencer_stimulus(rng):
         solve(c, rows_at(c) + 64 + rng.randrange(-2, 3))
         c += rng.randrange(150, 400)
 
-    # Restart while an issue is being launched: the instant is decided two cycles after it arrives
+    # Restart while an issue is being launched: the instant is decided three cycles after it arrives
     c = 52500
     solve(c, rows_at(c) - 1 - 10)
     solve(c + 300, rows_at(c + 300) + 5)

@@ -32,12 +32,18 @@ module instant_sequencer_tb;
 
   always #5 clk = !clk;
 
-  // The solver's region gives an edge only at the end of a cycle with solved_valid high
+  // The solver's region gives edges only at the end of a cycle with solved_valid high and of the next cycle,
+  // the least its busy rule guarantees
   logic queue_enable = 1'b0;
+  logic solved_previous = 1'b0;
 
-  always @(clk or solved_valid) begin
+  always @(posedge clk) begin
+    solved_previous <= solved_valid;
+  end
+
+  always @(clk or solved_valid or solved_previous) begin
     if (!clk) begin
-      queue_enable = solved_valid;
+      queue_enable = solved_valid || solved_previous;
     end
   end
 

@@ -73,6 +73,7 @@ module angle_solver
   localparam logic signed [31:0] ONE = 32'sh0100_0000;
   localparam logic [31:0] NEWTON_CLAMP = 32'h0080_0000;
   localparam logic signed [35:0] SETTLED_ROW = 36'sd143;
+  localparam int TIME_SPLIT = 28;
 
   state_t    state;
   solution_t solution;
@@ -128,8 +129,10 @@ module angle_solver
 
   // shared arithmetic
   logic        multiply_start;
+  logic        multiply_next;
   logic signed [31:0] multiply_a;
   logic signed [31:0] multiply_b;
+  logic [15:0] multiply_b_high;
   logic signed [31:0] multiply_c;
   logic signed [31:0] product;
   logic        divide_start;
@@ -146,9 +149,11 @@ module angle_solver
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
+    .issue  (multiply_next && !clear),
     .start  (multiply_start),
     .a      (multiply_a),
-    .b      (multiply_b),
+    .b_low  (multiply_b[15:0]),
+    .b_high (multiply_b_high),
     .c      (multiply_c),
     .result (product)
   );
@@ -203,7 +208,11 @@ module angle_solver
   logic        passed;
   logic [55:0] time_left;
   logic [55:0] time_right;
-  logic        time_carry;
+  logic [TIME_SPLIT:0] time_low_sum;
+  logic [TIME_SPLIT-1:0] time_low;
+  logic        time_low_carry;
+  logic [55:TIME_SPLIT] time_left_high;
+  logic [55:TIME_SPLIT] time_right_high;
   logic [56:0] time_sum;
 
   assign raw1 = edge_time[1] - edge_time[0];
@@ -221,13 +230,15 @@ module angle_solver
 
   // One right shifter scales the three intervals in turn, the slope for its floor check and
   // z for the solved time. Only z is shifted arithmetically, by 40 - k, which gives z x 2^(k - 16).
+  // We shift z in the last Newton decision and park it in solved_time, so the shifter and the
+  // time adder never sit in one cycle.
   always_comb begin
     scale_amount = shift;
     case (state)
       ST_SCALE: scale_in = interval3;
       ST_SUMS: scale_in = interval2;
       ST_SUMS2: scale_in = interval1;
-      ST_CHECK1: begin
+      ST_NEWTON_DECIDE: begin
         scale_in = z;
         scale_amount = shift_back;
       end
@@ -235,7 +246,7 @@ module angle_solver
     endcase
   end
 
-  assign scale_out = $signed({scale_in[31] && state == ST_CHECK1, scale_in, 24'd0}) >>> scale_amount;
+  assign scale_out = $signed({scale_in[31] && state == ST_NEWTON_DECIDE, scale_in, 24'd0}) >>> scale_amount;
 
   // divided-difference numerator, one subtractor for the three
   always_comb begin
@@ -320,8 +331,13 @@ module angle_solver
 
   assign fit_sum = fit_a + fit_b + 33'(fit_carry);
 
-  // shared time adder, 8 fraction bits, on operand registers loaded a cycle ahead
-  assign time_sum = {1'b0, time_left} + {1'b0, time_right} + 57'(time_carry);
+  // Shared time adder, 8 fraction bits. We add the low 28 bits as the operands are loaded
+  // and register that sum and its carry, so the cycle that reads the sum only adds the high bits.
+  assign time_low_sum = {1'b0, time_left[TIME_SPLIT-1:0]} + {1'b0, time_right[TIME_SPLIT-1:0]}
+                        + (TIME_SPLIT + 1)'(state == ST_MAP_LATCH);
+  assign time_sum[56:TIME_SPLIT] = {1'b0, time_left_high} + {1'b0, time_right_high}
+                                   + (57 - TIME_SPLIT)'(time_low_carry);
+  assign time_sum[TIME_SPLIT-1:0] = time_low;
 
   // divider operands
   always_comb begin
@@ -398,7 +414,6 @@ module angle_solver
   // The kit's flip-flops have no enable, so each group of registers that loads together
   // sits behind its own clock gate instead of a hold multiplexer on every bit.
   logic fit_stored;
-  logic multiply_next;
   logic step_advance;
   logic map_store;
   logic emit;
@@ -452,7 +467,8 @@ module angle_solver
   assign load[16] = state == ST_CAPTURE || step_advance || state == ST_MAP_EMIT;
   assign load[17] = (state == ST_INIT && step_count == 4'd6) || (state == ST_NEWTON_STORE && !divide_busy);
   assign load[18] = state == ST_EVAL && (step_count == 4'd10 || step_count == 4'd12);
-  assign load[19] = state == ST_CHECK2 || state == ST_CHECK3 || (state == ST_INIT && step_count == 4'd4);
+  assign load[19] = state == ST_CHECK2 || state == ST_CHECK3 || (state == ST_INIT && step_count == 4'd4)
+                    || (state == ST_NEWTON_DECIDE && iteration == 2'd3);
   assign load[20] = state == ST_MAP_LATCH || map_store;
   assign load[21] = emit;
 
@@ -511,37 +527,46 @@ module angle_solver
   end
 
   // time adder operands
+  always_comb begin
+    case (state)
+      ST_NORMALIZE: begin
+        time_left = {newest, 8'd0};
+        time_right = {16'd0, interval3, 8'd0};
+      end
+      ST_SCALE: begin
+        time_left = time_sum[55:0];
+        time_right = {17'd0, interval3[31:1], 8'd0};
+      end
+      ST_SUMS: begin
+        time_left = time_sum[55:0];
+        time_right = {TIME_WIDTH'(cfg_adc_latency), 8'd0};
+      end
+      ST_CHECK1: begin
+        time_left = {newest, 8'd0};
+        time_right = solved_time;
+      end
+      ST_CHECK2: begin
+        time_left = time_sum[55:0];
+        time_right = {TIME_WIDTH'(cfg_adc_latency), 8'd255};
+      end
+      default: begin
+        time_left = solved_time;
+        time_right = ~{map_time, 8'd0};
+      end
+    endcase
+  end
+
   always_ff @(posedge load_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      time_left <= '0;
-      time_right <= '0;
+      time_left_high <= '0;
+      time_right_high <= '0;
+      time_low <= '0;
+      time_low_carry <= 1'b0;
     end else begin
-      case (state)
-        ST_NORMALIZE: begin
-          time_left <= {newest, 8'd0};
-          time_right <= {16'd0, interval3, 8'd0};
-        end
-        ST_SCALE: begin
-          time_left <= time_sum[55:0];
-          time_right <= {17'd0, interval3[31:1], 8'd0};
-        end
-        ST_SUMS: begin
-          time_left <= time_sum[55:0];
-          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd0};
-        end
-        ST_CHECK1: begin
-          time_left <= {newest, 8'd0};
-          time_right <= scale_out;
-        end
-        ST_CHECK2: begin
-          time_left <= time_sum[55:0];
-          time_right <= {TIME_WIDTH'(cfg_adc_latency), 8'd255};
-        end
-        default: begin
-          time_left <= solved_time;
-          time_right <= ~{map_time, 8'd0};
-        end
-      endcase
+      time_left_high <= time_left[55:TIME_SPLIT];
+      time_right_high <= time_right[55:TIME_SPLIT];
+      time_low <= time_low_sum[TIME_SPLIT-1:0];
+      time_low_carry <= time_low_sum[TIME_SPLIT];
     end
   end
 
@@ -601,55 +626,65 @@ module angle_solver
   end
 
   // multiply operands
-  // A product issued at step n is read at step n + 4.
+  // A product issued at step n is read at step n + 4. The low half of b goes straight into
+  // the multiplier's half register at the issue, and only the high half waits a cycle for it.
+  always_comb begin
+    case (state)
+      ST_POWER: begin
+        case (step_count)
+          4'd0, 4'd2: multiply_b = interval3;
+          4'd4: multiply_b = fit_sum[31:0];
+          4'd6: multiply_b = product;
+          default: multiply_b = ONE <<< 1;
+        endcase
+      end
+      ST_SOLVE_START: multiply_b = -ONE;
+      ST_INIT: multiply_b = interval3;
+      default: multiply_b = z;
+    endcase
+  end
+
   always_ff @(posedge load_clk[15] or negedge rst_n) begin
     if (!rst_n) begin
       multiply_a <= '0;
-      multiply_b <= '0;
       multiply_c <= '0;
+      multiply_b_high <= '0;
     end else begin
+      multiply_b_high <= multiply_b[31:16];
       case (state)
         ST_POWER: begin
           case (step_count)
             4'd0: begin
               multiply_a <= coefficient[1];
-              multiply_b <= interval3;
               multiply_c <= coefficient[0];
             end
             4'd2: begin
               multiply_a <= sum32;
-              multiply_b <= interval3;
               multiply_c <= '0;
             end
             4'd4: begin
               multiply_a <= coefficient[3];
-              multiply_b <= fit_sum[31:0];
               multiply_c <= coefficient[1];
             end
             4'd6: begin
               multiply_a <= coefficient[3];
-              multiply_b <= product;
               multiply_c <= coefficient[0];
             end
             default: begin
               multiply_a <= coefficient[3];
-              multiply_b <= ONE <<< 1;
               multiply_c <= coefficient[3];
             end
           endcase
         end
         ST_SOLVE_START: begin
           multiply_a <= target[31:0];
-          multiply_b <= -ONE;
           multiply_c <= '0;
         end
         ST_INIT: begin
           multiply_a <= target[31:0];
-          multiply_b <= interval3;
           multiply_c <= '0;
         end
         default: begin
-          multiply_b <= z;
           case (step_count)
             4'd0: begin
               multiply_a <= coefficient[3];
@@ -722,6 +757,9 @@ module angle_solver
         ST_INIT: begin
           negative_target <= product;
         end
+        ST_NEWTON_DECIDE: begin
+          solved_time <= scale_out;
+        end
         ST_CHECK2: begin
           hold <= 33'(z) > $signed(limit) || !slope_positive
                   || scale_out[55:8] < 48'(cfg_slope_floor) || error_large;
@@ -789,7 +827,6 @@ module angle_solver
       newton_divide <= 1'b0;
       newton_clamp <= 1'b0;
       newton_up <= 1'b0;
-      time_carry <= 1'b0;
       delta_negative <= 1'b0;
       in_range <= 1'b0;
       multiply_start <= 1'b0;
@@ -806,7 +843,6 @@ module angle_solver
       multiply_start <= multiply_next;
       advance_carry <= residue_carry;
       advance_residue <= residue_next;
-      time_carry <= state == ST_MAP_LATCH || state == ST_MAP_DELTA;
       case (state)
 
         // decisions

@@ -316,25 +316,30 @@ Implementation
 The solver has one multiply-add (``solver_multiplier``) and one restoring
 divider (``solver_divider``), shared by the fit, the Newton iterations and the
 map. The multiply-add is signed 32 x 32. Its start register and operand
-registers are loaded in the issue cycle. In the next cycle two 32 x 9 arrays
-take the low half of b and in the cycle after that the high half, and a second
-stage adds the partial products to the addend or to the low pass in one adder,
-so the result is valid for exactly one cycle, four cycles after the issue.
-Issues are therefore at least two cycles apart. The divider produces one
-quotient bit a cycle from a 33-bit remainder, a 32-bit divisor and 16 further
-dividend bits followed by zeros, which lets each caller scale its dividend
-without a shifter.
+registers are loaded in the issue cycle, and the low half of b goes straight
+into the multiplier's half register then. In the next cycle four 16 x 9 arrays
+take the low half of b, one for each half of a and each part of the half of b,
+and in the cycle after that the high half. A second stage adds the four
+products to the addend or to the low pass in one carry-save tree and keeps the
+upper 40 bits of the sum, so the result is valid for exactly one cycle, four
+cycles after the issue. Issues are therefore at least two cycles apart. The
+divider produces one quotient bit a cycle from a 33-bit remainder, a 32-bit
+divisor and 16 further dividend bits followed by zeros, which lets each caller
+scale its dividend without a shifter.
 
-The additions of times share one 57-bit adder whose operand registers are
-loaded a cycle ahead. The map reads its time offset straight from this adder,
-whose operands stay unchanged until the divider starts. The interval sums, the
-numerators and the Newton update share one 33-bit adder, and the sums that feed
-only one division or one product are formed by it in the cycle in which they
-are used. One right shifter by k scales the three intervals in place, one per
-cycle, and serves the slope floor check. It also shifts z arithmetically by
-40 - k for the solved time. A single comparator checks ``now`` against either
-the due time or the hold limit. The residue carry of the step advance is
-registered every cycle, so the 40-bit step add sees only a carry-in.
+The additions of times share one 57-bit adder. Its low 28 bits are added as its
+operands are loaded, and that sum and its carry are registered with the upper
+operand bits, so the cycle that reads the adder only adds the upper 29 bits.
+The map reads its time offset straight from this adder, whose registers stay
+unchanged until the divider starts. The interval sums, the numerators and the
+Newton update share one 33-bit adder, and the sums that feed only one division
+or one product are formed by it in the cycle in which they are used. One right
+shifter by k scales the three intervals in place, one per cycle, and serves the
+slope floor check. It also shifts z arithmetically by 40 - k for the solved
+time, in the last Newton decision, and the solved-time register holds the
+result until the time adder loads it. A single comparator checks ``now``
+against either the due time or the hold limit. The residue carry of the step
+advance is registered every cycle, so the 40-bit step add sees only a carry-in.
 
 Four coefficient registers hold the fit as it proceeds:
 
@@ -352,7 +357,7 @@ together therefore sits behind its own clock gate (``clock_gate``), with the
 same load condition a hold multiplexer would have used, so no register changes
 on a cycle in which it did not change before. The gate enables are decoded
 from the state and counters and are sampled at the rising edge. The solver has
-22 such gates, the multiply-add two, the divider two, ``sample_timer`` three
+22 such gates, the multiply-add three, the divider two, ``sample_timer`` three
 and ``tach_timestamp`` one. Each unit has a ``scan_en`` input that the top
 wires to ``SCAN_EN`` and that opens all its gates in test.
 
@@ -363,8 +368,8 @@ clock gates and are estimates before placement.
 ======================  ===========  ============
 Module                  Cells        Flip-flops
 ======================  ===========  ============
-``angle_solver``        12,049       1,421
-``solver_multiplier``   3,645        122
+``angle_solver``        12,452       1,412
+``solver_multiplier``   4,072        157
 ``solver_divider``      521          128
 ``sample_timer``        952          174
 ``tach_timestamp``      822          289

@@ -20,3 +20,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets that the top gives the copy, against the mean clock arrival
+[[timing.port]]
+name = ["rst_n", "cfg_*", "sample_*", "instant_*", "coef_*", "scan_in"]
+input_ns = [0.5, 6.0]
+
+[[timing.port]]
+name = ["result_*", "status_*", "scan_out"]
+output_ns = [0.0, 6.0]
+load_ff = 20

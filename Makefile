@@ -1,0 +1,54 @@
+# Tuberose-OTR: unit benches, sign-off subsets and the physical flow (flow.mk)
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff
+MUTANT_CORES ?= 8
+
+.PHONY: pictures all test test-units test-long cases bench mutants early ci clean
+all: test
+
+# Unit benches, each against its area's model
+test-units:
+	bash tests/unit/front_end/run.sh
+	bash tests/unit/solver/run.sh
+	bash tests/unit/partition/run.sh
+	bash tests/unit/datapath/run.sh
+
+# Chip bench runs that do not fit the sign-off bench's time
+test-long:
+	bash tests/long/run.sh
+
+# Chip bench cases, written by the chip model
+cases:
+	$(PYTHON) model/chip.py
+
+# Sign-off subsets, each in a folder of its own
+bench:
+	$(SIGNOFF) run signoff/tuberose.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tuberose.bench
+	$(SIGNOFF) run signoff/channel_group.toml --only lock,design,bench --out $(SIGNOFF_OUT)/channel_group.bench
+
+mutants:
+	$(SIGNOFF) run signoff/tuberose.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/tuberose.mutants
+
+early: place-channel_group synth-tuberose
+	$(SIGNOFF) run signoff/channel_group.toml --early build/flow/channel_group/4_place.odb --out $(SIGNOFF_OUT)/channel_group.early
+	$(SIGNOFF) run signoff/tuberose.toml --early build/flow/tuberose/1_synth.v --out $(SIGNOFF_OUT)/tuberose.early
+
+test: test-units bench
+
+# Layout pictures for runs/
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+  RM_IHPSG13_1P_1024x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) build/flow/channel_group/channel_group.lef
+runs/%_place.png: build/flow/%/4_place.odb scripts/layout_picture.py
+	DATABASE=$< DEF=build/flow/$*/4_place.def openroad -no_init -no_splash -exit scripts/write_def.tcl > /dev/null
+	$(PYTHON) scripts/layout_picture.py $@ build/flow/$*/4_place.def $(PICTURE_LEFS)
+pictures: runs/tuberose_place.png runs/channel_group_place.png
+
+# Continuous integration: benches, mutants, the copy through placement with the floorplan check, early sign-off
+ci: test-units bench mutants flow-ci early
+
+include flow.mk
+
+clean:
+	rm -rf build/*

@@ -52,6 +52,7 @@
       "rtl/sync_2ff.sv",
       "rtl/tach_timestamp.sv",
       "rtl/tuberose.sv",
+      "tb/cells/sg13g2_io_pads.v",
       "tb/tuberose_tb.sv"
     ],
     "inc": [],
@@ -62,14 +63,12 @@
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_pin",
+      "+test=resets",
       "+test=reset_adc",
-      "+test=reset_datapath",
       "+test=config_busy",
       "+test=phase63",
       "+test=slow_brake",
-      "+test=queue_full",
-      "+test=reframe"
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",

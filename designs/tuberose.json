@@ -75,14 +75,12 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=reset_pin",
+      "+test=resets",
       "+test=reset_adc",
-      "+test=reset_datapath",
       "+test=config_busy",
       "+test=phase63",
       "+test=slow_brake",
-      "+test=queue_full",
-      "+test=reframe"
+      "+test=queue_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,7 @@ LANES = package_lanes()
 TAP_CYCLES = 128 * 8 // LANES
 INSTANT_CYCLES = TAP_CYCLES + 8
 TAPS = 128
+QUEUE_ENTRIES = 128
 FRAME_BITS = 128
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -259,6 +260,7 @@ COMMAND_RESET_CYCLES = 32
 # stops on a write that meets the end of busy or a start that meets a frame start.
 DECODE_LATENCY = 7          # CORE_CLK rises from the capture of a packet's last byte to its effect
 DECODE_SLACK = 4
+START_DELAY = 2             # an accepted start sets run and restart after two cycles of start_wake
 RESYNC_LATENCY = 4          # from the end of an ADC reset to the restart it causes in a run
 WRITE_LATENCY = 9           # from a slot's take to the ring write of a copy's first line at S = 0
 CHAIN_LATENCY_PER_STAGE = 24
@@ -280,6 +282,7 @@ class AdcTiming:
 
     def __init__(self, start_edge):
         self.starts = [start_edge]
+        self.suppressed = set()
 
     @property
     def start_edge(self):
@@ -314,6 +317,14 @@ class AdcTiming:
             frame += 1
         if stream + 1 < len(self.starts) and self.bit_edge(frame, 0) >= self.starts[stream + 1]:
             frame = (stream + 1) * REANCHORED
+        return frame
+
+    def first_framing_after(self, time_ps):
+        """First frame on which a receiver that is unframed at time_ps frames: a frame whose ADC_FS
+        is held low is taken only by a framed receiver."""
+        frame = self.first_frame_after(time_ps)
+        while frame in self.suppressed:
+            frame += 1
         return frame
 
     def clear_of_frames(self, cycle, margin=12):
@@ -380,34 +391,59 @@ class Chip:
     def coef_read(self, sram, address):
         return self.send(packet_coef_read(sram, address), "coef_read", sram, address)
 
-    def load_bank(self, images):
-        """All 2048 words by COEF_LOAD, streamed by the testbench from tests/cases/bank.hex."""
-        self.case.op(OP_LOAD_BANK, 2048 << 16)
+    def load_bank(self, images, phases=None):
+        """Bank words by COEF_LOAD, streamed by the testbench from tests/cases/bank.hex: all 2048,
+        or the 64 words of each stored phase in `phases` (32 in SRAM A, then 32 in SRAM B)."""
+        if phases is None:
+            ranges = [(0, 2048)]
+        else:
+            ranges = [(sram * 1024 + 32 * phase, 32) for phase in phases for sram in (0, 1)]
         words = images[0] + images[1]
-        for index, word in enumerate(words):
-            for byte in packet_coef_load(index // 1024, index % 1024, word):
-                fall = self.case.next_host_fall()
-                self.case.time_ps = fall
-                capture = fall + HOST_PERIOD_PS // 2
-            self.action(core_edge_after(capture) + DECODE_LATENCY, "coef_load", index // 1024, index % 1024, word)
+        for first, count in ranges:
+            self.case.op(OP_LOAD_BANK, (count << 16) | first)
+            for index in range(first, first + count):
+                for byte in packet_coef_load(index // 1024, index % 1024, words[index]):
+                    fall = self.case.next_host_fall()
+                    self.case.time_ps = fall
+                    capture = fall + HOST_PERIOD_PS // 2
+                self.action(core_edge_after(capture) + DECODE_LATENCY, "coef_load", index // 1024, index % 1024,
+                            words[index])
         self.case.time_ps = self.case.next_host_fall()
         return core_edge_after(capture) + DECODE_LATENCY
 
     def reframe(self, edge):
         """Restart the ADC stream at ADC_DCLK rise `edge`, off the current frame boundary.
 
-        The receiver takes the new boundary when ADC_FS repeats 128 rises later and loses the slot
-        in progress. The handover then sees slot 0 out of sequence, drops it and raises adc_resync,
-        and the decoder restarts the run two cycles after that slot's take. Frame 0 of the new run
-        is the next frame.
+        The receiver takes the new boundary when ADC_FS repeats 128 rises later, loses the slot in
+        progress and marks the next slot it loads, which is slot 0 of the new framing. The handover
+        drops that slot whichever old slot was lost, raises adc_resync, and the decoder restarts the
+        run two cycles after that slot's take. Frame 0 of the new run is the next frame.
         """
         if (edge - self.adc.starts[-1]) % 32 == 0:
             raise RuntimeError("%s: a reframe on a slot boundary" % self.case.name)
+        previous = self.adc.starts[-1]
         first = self.adc.reanchor(edge)
+        marked = self.marked_load(previous, edge)
+        if marked != (self.adc.bit_edge(first + 1, SLOT_LOAD_BIT) + SLOT_LOAD_EXTRA_EDGES, 0):
+            raise RuntimeError("%s: the receiver model marks load %s after the reframe at %d"
+                               % (self.case.name, marked, edge))
         self.case.adc_events.append((edge, 3))
         taken = self.adc.take_cycle(first + 1, 0)
         self.action(taken + 2, "reframe", self.adc.fs_time(first + 1))
         return taken + 2
+
+    @staticmethod
+    def marked_load(previous, edge):
+        """(rise, slot) of the first load that the receiver model marks after a reframe at `edge`."""
+        origin = previous + FRAME_BITS * max(0, (edge - previous) // FRAME_BITS - 1)
+        words = []
+        for rise in range(origin, edge + 3 * FRAME_BITS):
+            start = edge if rise >= edge else previous
+            words.append(((rise - start) % FRAME_BITS == 0) << 8)
+        for load in links.receive(words):
+            if load.reframe:
+                return origin + load.edge, load.slot
+        return None
 
     def resync(self):
         """Segment boundary after a reset that can cut a frame."""
@@ -428,6 +464,7 @@ class Chip:
         self.framed_since = None
         self.adc_release_ps = 0
         self.interval = None
+        self.pending_start = None
         self.reset_datapath_state()
 
     @property
@@ -471,7 +508,7 @@ class Chip:
             frame += 1
             count += 1
         config = self.config()
-        strobes = [(self.adc.take_cycle(f, 0), self.adc.take_cycle(f, 0), n) for f, n in frames]
+        strobes = [(self.adc.take_cycle(f, 0) + 1, self.adc.take_cycle(f, 0), n) for f, n in frames]
         edges = [self.detected_edges(line) for line in range(4)]
         outcome = solver.run(config, edges, strobes, cycle, end)
         self.solver_outcome = outcome
@@ -510,6 +547,7 @@ class Chip:
         return self.adc.clear_of_frames(cycle, margin=DECODE_SLACK + 8)
 
     def coefficients(self, phase, fraction):
+        self.used_phases.add(phase if phase < 32 else 62 - phase if phase < 63 else 0)
         key = (phase, fraction)
         if key not in self.coefficient_cache:
             images = self.bank_images
@@ -558,14 +596,16 @@ class Chip:
         if outcome.adc_reset:
             self.adc_reset(cycle)
         if outcome.start:
-            self.pending_restart = (cycle, core_edge_time(cycle), True)
+            self.regs.run = False
+            self.pending_start = cycle + START_DELAY
+            self.pending_restart = (cycle + START_DELAY, core_edge_time(cycle + START_DELAY), True)
         if register == REG_STAGES and not outcome.refused:
             self.copies = [partition.ChannelGroupModel(self.registers[REG_STAGES]) for _ in range(GROUPS)]
 
     def adc_reset(self, cycle):
         release = adc_edge_after(core_edge_time(cycle + COMMAND_RESET_CYCLES))
         self.adc_release_ps = adc_edge_time(release + 1)
-        first = self.adc.first_frame_after(self.adc_release_ps)
+        first = self.adc.first_framing_after(self.adc_release_ps)
         self.framed_since = self.adc.take_cycle(first, 0)
         if self.run:
             self.pending_restart = (cycle + COMMAND_RESET_CYCLES + RESYNC_LATENCY, self.adc_release_ps, False)
@@ -574,6 +614,7 @@ class Chip:
         self.end_cycle = end_cycle
         self.case.reads = []
         self.coefficient_cache = {}
+        self.used_phases = set()
         self.bank_images = [[0] * 1024, [0] * 1024]
         self.reset_release_cycle = 0
         self.in_pin_reset = True
@@ -603,6 +644,10 @@ class Chip:
         action_index = 0
         cycle = 0
         while cycle < end_cycle:
+            if self.pending_start is not None and self.pending_start <= cycle:
+                self.pending_start = None
+                self.run = True
+
             # actions of this cycle
             while action_index < len(self.actions) and self.actions[action_index][0] <= cycle:
                 _, order, kind, data = self.actions[action_index]
@@ -615,7 +660,7 @@ class Chip:
                     self.in_pin_reset = False
                     self.reset_release_cycle = cycle
                     self.adc_release_ps = core_edge_time(cycle + 2)
-                    self.framed_since = self.adc.take_cycle(self.adc.first_frame_after(self.adc_release_ps), 0)
+                    self.framed_since = self.adc.take_cycle(self.adc.first_framing_after(self.adc_release_ps), 0)
                 elif self.in_pin_reset:
                     continue
                 elif kind == "resync":
@@ -713,7 +758,8 @@ class Chip:
                 self.link_until = (cycle + TX_FRAME_START[0] + TX_FRAME_CYCLES,
                                    cycle + TX_FRAME_START[1] + TX_FRAME_CYCLES + 8)
             cycle += 1
-            if not self.run and not self.sequencer_busy and cycle > self.link_until[1]:
+            idle = not self.run and self.pending_start is None and not self.sequencer_busy
+            if idle and cycle > self.link_until[1]:
                 following = [a[0] for a in self.actions[action_index:]]
                 following += [w for w, _, _ in windows if w + READ_WINDOW >= cycle]
                 target = min(following) - READ_WINDOW if following else end_cycle
@@ -776,10 +822,19 @@ def effect_of_packet(case, edge, length):
 
 
 def clear_edge(chip, edge, length=6):
-    """First AT edge from `edge` on whose packet takes effect clear of every frame start."""
-    while not chip.adc.clear_of_frames(effect_of_packet(chip.case, edge, length), margin=DECODE_SLACK + 12):
+    """First AT edge from `edge` on whose start restarts the run clear of every frame start."""
+    while not chip.adc.clear_of_frames(effect_of_packet(chip.case, edge, length) + START_DELAY,
+                                       margin=DECODE_SLACK + 12):
         edge += 5
     return edge
+
+
+# A case whose instants stay on a few phases loads only their stored phases, and a few spare ones
+# so that the length of the load, and with it the case's timing, settles
+BANK_PHASE_COUNT = 8
+BANK_PHASE_SPARE = 4
+BANK_PHASES = {}
+SHORT_BANK = {"phase63": {0}, "resets": {0}, "reset_adc": set(), "config_busy": {0, 31}}
 
 
 def prologue(chip, images, settings):
@@ -789,7 +844,7 @@ def prologue(chip, images, settings):
     case.reset_pin(1)
     chip.action(RELEASE_EDGE + 1, "pin_release")
     case.at(RELEASE_EDGE + 110)
-    chip.load_bank(images)
+    chip.load_bank(images, BANK_PHASES.get(case.name))
     for register, value in settings:
         chip.write(register, value)
 
@@ -904,8 +959,12 @@ def case_workload(images):
     issues = probe.issues
     if len(issues) < 60:
         raise RuntimeError("workload: only %d instants issued" % len(issues))
-    plan = {"first": issues[0], "stop": issues[min(len(issues) - 1, 100)] + INSTANT_CYCLES // 2}
-    return build_workload(images, plan)
+    # the stop lands while the previous instant still streams its results
+    plan = {"first": issues[0], "stop": issues[min(len(issues) - 1, QUEUE_ENTRIES + 4)] + 40}
+    chip = build_workload(images, plan)
+    if len(chip.issues) < QUEUE_ENTRIES + 4:
+        raise RuntimeError("workload: %d instants do not pass through every queue entry" % len(chip.issues))
+    return chip
 
 
 def grid_edges(first_cycle, interval, count):
@@ -964,11 +1023,21 @@ def first_ready_capture(release_edge):
 def build_reset_pin(images, plan):
     """RESET_N in mid-traffic, bytes in the first host cycles after it, then a new run on the kept bank."""
     chip, case = standard_run("reset_pin", "RESET_N alone in mid-traffic and the first access after it",
-                              images, 330000, interval=1900, seed=21)
+                              images, 330000, interval=1955, seed=21)
     start(chip, core_edge_after(case.time_ps) + 100)
     if plan is None:
         return epilogue(chip, 130000)
-    assert_edge = plan["reset"]
+    pin_reset_and_access(chip, plan["reset"])
+    for register, value in ((REG_SPACING, 8), (REG_PULSES, 2), (REG_TACH_TIMEOUT, 1000000)):
+        chip.write(register, value)
+    start(chip, core_edge_after(case.time_ps) + 50)
+    return epilogue(chip, plan["end"])
+
+
+def pin_reset_and_access(chip, assert_edge):
+    """RESET_N from `assert_edge` for 60 cycles, the first host access after it, and reads of the
+    ADC framing and of the registers' reset values."""
+    case = chip.case
     release = assert_edge + 60
     chip.pin_reset(assert_edge, release)
 
@@ -978,15 +1047,24 @@ def build_reset_pin(images, plan):
     capture = chip.case.next_host_fall() + HOST_PERIOD_PS // 2
     fill = (host_edge_time(first) - capture) // HOST_PERIOD_PS
     if fill < 1:
-        raise RuntimeError("reset_pin: no host cycle before the link is ready")
+        raise RuntimeError("%s: no host cycle before the link is ready" % case.name)
     chip.send([0x50] * fill + packet_read(REG_ID), "read", REG_ID)
     chip.resync()
+
+    # ADC_FS is held low around the release and at the first frame after it, so the chip must not
+    # show ADC framed before the frame after that: the reset cleared the receiver's framing too.
+    release_ps = core_edge_time(release)
+    frame = chip.adc.first_frame_after(release_ps - 200000)
+    while True:
+        chip.adc.suppressed.add(frame)
+        case.adc_events.append((FRAME_BITS * frame, 2))
+        frame += 1
+        if chip.adc.fs_time(frame - 1) >= release_ps + 400000:
+            break
+    case.at(packet_at(chip, chip.adc.take_cycle(frame - 1, 0) + 244, 2))
+    chip.read(REG_STATUS)
     for register in (REG_STATUS, REG_STAGES, REG_SPACING, REG_PULSES, REG_TACH_TIMEOUT, REG_INSTANTS):
         chip.read(register)
-    for register, value in ((REG_SPACING, 8), (REG_PULSES, 2), (REG_TACH_TIMEOUT, 1000000)):
-        chip.write(register, value)
-    start(chip, core_edge_after(case.time_ps) + 50)
-    return epilogue(chip, plan["end"])
 
 
 def case_reset_pin(images):
@@ -1008,35 +1086,41 @@ def adc_reset_edge(chip, earliest):
     while True:
         command = effect_of_packet(chip.case, edge, 6)
         release = adc_edge_after(core_edge_time(command + COMMAND_RESET_CYCLES)) + 1
-        if (release + 1 - chip.adc.start_edge) % FRAME_BITS == 0 and slot_toggle(chip, command):
+        if (release + 1 - chip.adc.starts[-1]) % FRAME_BITS == 0 and slot_toggle(chip, command):
             return edge, command, release + 1
         edge += 1
 
 
 def slot_toggle(chip, cycle):
-    """Level of the ADC receiver's slot toggle in a cycle: it inverts at every slot load since the
-    first ADC_FS after RESET_N, and the test wants it at 1."""
-    first = chip.adc.first_frame_after(core_edge_time(RELEASE_EDGE + 1))
-    time = core_edge_time(cycle)
-    loads = 0
-    frame = first
-    while chip.adc.fs_time(frame) < time:
-        for slot in range(4):
-            load = chip.adc.bit_edge(frame, 32 * slot + SLOT_LOAD_BIT) + SLOT_LOAD_EXTRA_EDGES
-            loads += adc_edge_time(load) < time
-        frame += 1
-    return loads % 2 == 1
+    """Level of the ADC receiver's slot toggle in a cycle: it inverts at every slot load since
+    RESET_N, as the receiver model loads slots from the frame starts of the stream and its
+    reframes, and the test wants it at 1."""
+    first = adc_edge_after(core_edge_time(RELEASE_EDGE + 1)) + 2
+    last = adc_edge_after(core_edge_time(cycle))
+    words = []
+    for rise in range(first, last):
+        start = max(edge for edge in chip.adc.starts if edge <= rise) if rise >= chip.adc.starts[0] else None
+        words.append(int(start is not None and (rise - start) % FRAME_BITS == 0) << 8)
+    loads = [load for load in links.receive(words) if adc_edge_time(first + load.edge) < core_edge_time(cycle)]
+    return len(loads) % 2 == 1
 
 
 def build_reset_adc(images, plan):
-    """ADC reset in mid-run with the toggle at 1, a stray ADC_FS, and a frame start right after."""
-    chip, case = standard_run("reset_adc", "ADC reset alone in mid-traffic, stray ADC_FS, first frame after",
-                              images, 330000, interval=2010, seed=22, line=3)
+    """A reframe while the run waits for its first settled rows, then an ADC reset in mid-run with
+    the toggle at 1, a stray ADC_FS before it, and a frame start right after it."""
+    chip, case = standard_run("reset_adc", "reframe, ADC reset in mid-traffic, stray ADC_FS, first frame after",
+                              images, 330000, interval=1955, seed=22, line=3)
     start(chip, core_edge_after(case.time_ps) + 100)
-    if plan is None:
-        return epilogue(chip, 130000)
+    plan = plan or {}
+    if "reframe" in plan:
+        restart = chip.reframe(plan["reframe"])
+        case.at(restart + 3000)
+        chip.read(REG_FRAMES)
+        chip.read(REG_STATUS)
+    if "reset" not in plan:
+        return epilogue(chip, plan.get("probe_end", 130000))
     stray_frame = chip.adc.first_frame_after(core_edge_time(plan["stray"]))
-    case.adc_events.append((FRAME_BITS * stray_frame + 70, 1))
+    case.adc_events.append((FRAME_BITS * chip.adc.table_index(stray_frame) + 70, 1))
     edge, command, first_edge = adc_reset_edge(chip, plan["reset"] - 60)
     case.at(edge)
     chip.write(REG_CONTROL, 3)
@@ -1046,12 +1130,56 @@ def build_reset_adc(images, plan):
     return epilogue(chip, plan["end"])
 
 
+def reframe_in_settle(probe, slot):
+    """A reframe edge in `slot` of the current framing, while the last started run still waits for
+    its first settled rows. Its instants are queued then, but none is issued."""
+    restart = probe.restarts[-1]
+    edge = adc_edge_after(core_edge_time(restart + 50000))
+    while (edge - probe.adc.starts[-1]) % FRAME_BITS not in range(32 * slot + 8, 32 * slot + 25):
+        edge += 1
+    if any(restart < issue < core_edge_after(adc_edge_time(edge)) + 2000 for issue in probe.issues):
+        raise RuntimeError("%s: an instant is issued before the reframe" % probe.case.name)
+    return edge
+
+
 def case_reset_adc(images):
-    probe = probe_issues(build_reset_adc, images)
-    issues = probe.issues
-    plan = {"stray": issues[1], "reset": issues[5] + 100}
-    plan["end"] = plan["reset"] + (issues[0] - probe.restart_cycle) + 8 * 490 + 3000
+    probe = build_reset_adc(images, None)
+    edge = reframe_in_settle(probe, 0)
+    probe = build_reset_adc(images, {"reframe": edge, "probe_end": 240000})
+    issues = [issue for issue in probe.issues if issue > probe.restarts[-1]]
+    if len(issues) < 8:
+        raise RuntimeError("reset_adc: only %d instants after the reframe" % len(issues))
+    plan = {"reframe": edge, "stray": issues[1], "reset": issues[5] + 100}
+    plan["end"] = plan["reset"] + (issues[0] - probe.restarts[-1]) + 8 * 490 + 3000
     return build_reset_adc(images, plan)
+
+
+def datapath_reset(chip, edge):
+    """Datapath reset sent at AT `edge`, with a start queued right behind it and reads after it."""
+    case = chip.case
+    case.at(edge)
+    command = chip.write(REG_CONTROL, 4)
+    chip.write(REG_CONTROL, 1, not_before=command + COMMAND_RESET_CYCLES + 10)
+    case.at(command + 60)
+    chip.resync()
+    case.at(command + 300)
+    for register in (REG_STATUS, REG_DROPPED, REG_INSTANTS, REG_STAGES, REG_SPACING):
+        chip.read(register)
+    return command
+
+
+def datapath_reset_plan(probe, issues, settle, after_ps):
+    """A reset that lands while a frame is on TX, with the start behind it clear of frame starts."""
+    probe.case.time_ps = after_ps
+    for index in range(3, len(issues) - 1):
+        for offset in range(TX_FRAME_START[0] + 12, TX_FRAME_START[0] + 90, 2):
+            edge = packet_at(probe, issues[index] + offset)
+            command = effect_of_packet(probe.case, edge, 6)
+            if issues[index] + offset + 6 < command:
+                continue
+            if probe.adc.clear_of_frames(command + COMMAND_RESET_CYCLES + 10, margin=24):
+                return {"edge": edge, "end": command + settle + 8 * 490 + 3000}
+    raise RuntimeError("%s: no reset time inside a TX frame and clear of frame starts" % probe.case.name)
 
 
 def build_reset_datapath(images, plan):
@@ -1061,38 +1189,50 @@ def build_reset_datapath(images, plan):
     start(chip, core_edge_after(case.time_ps) + 100)
     if plan is None:
         return epilogue(chip, 130000)
-    case.at(plan["edge"])
-    command = chip.write(REG_CONTROL, 4)
-    chip.write(REG_CONTROL, 1, not_before=command + COMMAND_RESET_CYCLES + 10)
-    case.at(command + 60)
-    chip.resync()
-    case.at(command + 300)
-    for register in (REG_STATUS, REG_DROPPED, REG_INSTANTS, REG_STAGES, REG_SPACING):
-        chip.read(register)
+    datapath_reset(chip, plan["edge"])
     return epilogue(chip, plan["end"])
 
 
 def case_reset_datapath(images):
-    """The reset lands while a frame is on TX and the start behind it lands clear of frame starts."""
     probe = probe_issues(build_reset_datapath, images)
     issues = probe.issues
-    probe.case.time_ps = 0
-    for index in range(3, len(issues) - 1):
-        for offset in range(TX_FRAME_START[0] + 12, TX_FRAME_START[0] + 90, 2):
-            edge = packet_at(probe, issues[index] + offset)
-            command = effect_of_packet(probe.case, edge, 6)
-            if issues[index] + offset + 6 < command:
-                continue
-            if probe.adc.clear_of_frames(command + COMMAND_RESET_CYCLES + 10, margin=24):
-                plan = {"edge": edge, "end": command + (issues[0] - probe.restart_cycle) + 8 * 490 + 3000}
-                return build_reset_datapath(images, plan)
-    raise RuntimeError("reset_datapath: no reset time inside a TX frame and clear of frame starts")
+    plan = datapath_reset_plan(probe, issues, issues[0] - probe.restart_cycle, 0)
+    return build_reset_datapath(images, plan)
+
+
+def build_resets(images, plan):
+    """A datapath reset in the middle of a frame on TX with a start right behind it, then RESET_N in
+    the new run, the first host access after it and a read of the kept bank."""
+    chip, case = standard_run("resets", "datapath reset, then RESET_N, each alone in mid-traffic", images, 330000,
+                              interval=1955, seed=21)
+    start(chip, core_edge_after(case.time_ps) + 100)
+    if plan is None:
+        return epilogue(chip, 130000)
+    datapath_reset(chip, plan["datapath"]["edge"])
+    if "reset" not in plan:
+        return epilogue(chip, plan["datapath"]["end"] + 10000)
+    pin_reset_and_access(chip, plan["reset"])
+    chip.coef_read(0, 5)
+    return epilogue(chip, core_edge_after(case.time_ps) + 500)
+
+
+def case_resets(images):
+    probe = probe_issues(build_resets, images)
+    issues = probe.issues
+    settle = issues[0] - probe.restart_cycle
+    plan = {"datapath": datapath_reset_plan(probe, issues, settle, 0)}
+    second = build_resets(images, plan)
+    later = [issue for issue in second.issues if issue > second.restarts[-1]]
+    if len(later) < 8:
+        raise RuntimeError("resets: only %d instants after the datapath reset" % len(later))
+    plan["reset"] = later[5] + 400
+    return build_resets(images, plan)
 
 
 def build_config_busy(images, plan):
     """Writes while busy, read-back between frames, stop then load and start, FIFO overflow."""
     chip, case = standard_run("config_busy", "configuration while busy, read-back, stop, FIFO overflow",
-                              images, 200000, interval=2300, seed=24, line=1)
+                              images, 200000, interval=1955, seed=24, line=1)
     start(chip, core_edge_after(case.time_ps) + 100)
     if plan is None:
         return epilogue(chip, 130000)
@@ -1153,11 +1293,14 @@ def build_config_busy(images, plan):
     chip.write(REG_STATUS, 0xFFFF)
     chip.read(REG_STATUS)
 
-    # a start once busy has fallen is taken, and the new run's rows begin at 0 in every copy
+    # A start once busy has fallen is taken, and the new run's rows begin at 0 in every copy. The new
+    # run decimates once, which doubles its wait for settled rows.
+    chip.write(REG_STAGES, 1)
     case.at(clear_edge(chip, core_edge_after(case.time_ps) + 20))
     restart = chip.write(REG_CONTROL, 1)
+    case.at(restart + START_DELAY + READ_WINDOW + 2)
     chip.read(REG_STATUS)
-    return epilogue(chip, restart + plan["settle"] + 3 * 600, tail=overflow)
+    return epilogue(chip, restart + 2 * plan["settle"] + 4 * 600, tail=overflow)
 
 
 def overflow(chip):
@@ -1178,7 +1321,11 @@ def case_config_busy(images):
     probe = probe_issues(build_config_busy, images)
     issues = probe.issues
     plan = {"busy": issues[1] + 20, "stop": issues[10] + 132, "settle": issues[0] - probe.restart_cycle}
-    return build_config_busy(images, plan)
+    chip = build_config_busy(images, plan)
+    later = [issue for issue in chip.issues if issue > chip.restarts[-1]]
+    if len(later) < 3:
+        raise RuntimeError("config_busy: only %d instants in the run at S = 1" % len(later))
+    return chip
 
 
 def build_phase63(images, plan):
@@ -1197,7 +1344,7 @@ def case_phase63(images):
     _, row, phase, fraction = probe.issue_details[0]
     position = phase / 64 + fraction / 65536
     shift = (63.0 / 64 + 0.002 - position) % 1.0
-    plan = {"offset": int(round(shift * 488.256)), "end": probe.issues[0] + 24 * 489 + 3000}
+    plan = {"offset": int(round(shift * 488.256)), "end": probe.issues[0] + 18 * 489 + 3000}
     chip = build_phase63(images, plan)
     sweep = [fraction for _, _, phase, fraction in chip.issue_details if phase == 63]
     if len(sweep) < 10 or max(sweep) - min(sweep) < 600:
@@ -1209,7 +1356,7 @@ def build_slow_brake(images, plan):
     """Slow shaft with long gaps between instants, then braking and a stopped tach."""
     interval = 12000
     case = Case("slow_brake", "slow shaft, braking, stopping tach: gates, held instants, tach loss")
-    steady = 12
+    steady = 10
     edges = grid_edges(3000, interval, steady)
     last = 3000 + (steady - 1) * interval
     for gap in (13200, 18000):
@@ -1310,7 +1457,8 @@ def case_restage(images):
 def build_reframe(images, plans):
     """The ADC stream moves its frame boundary twice in mid-run, each time followed by a restart
     and exact results. The first new boundary lies in slot 1 of the old framing, the second in
-    slot 0, where the slot lost at the reframe is slot 0 and the next slot 0 looks in sequence."""
+    slot 0, where the slot lost at the reframe is slot 0 and the next slot 0 looks in sequence,
+    so only the receiver's reframe mark shows the loss."""
     chip, case = standard_run("reframe", "ADC reframes during a run", images, 420000, interval=4000, pulses=2,
                               spacing=8, seed=28)
     start(chip, core_edge_after(case.time_ps) + 100)
@@ -1415,8 +1563,29 @@ def case_overwritten(images):
 CASES = {"workload": case_workload, "reset_pin": case_reset_pin, "reset_adc": case_reset_adc,
          "reset_datapath": case_reset_datapath, "config_busy": case_config_busy, "phase63": case_phase63,
          "slow_brake": case_slow_brake, "queue_full": case_queue_full, "tone_s3": case_tone(3, 700000), "restage": case_restage,
-         "reframe": case_reframe,
+         "reframe": case_reframe, "resets": case_resets,
          "dense_s6": case_dense_s6, "overwritten": case_overwritten}
+
+
+def build_case(name, images):
+    """Build a case, and for a short one settle the stored phases it loads: every phase that its
+    instants use, read back or overwrite must be among them. A longer load moves the instants, so
+    the list grows with some spare phases until it holds."""
+    if name not in SHORT_BANK:
+        return CASES[name](images)
+    needed = set(SHORT_BANK[name])
+    count = BANK_PHASE_COUNT
+    for _ in range(8):
+        count = min(32, max(count, len(needed) + BANK_PHASE_SPARE))
+        phases = sorted(needed)
+        phases += [phase for phase in range(32) if phase not in needed][:count - len(phases)]
+        BANK_PHASES[name] = phases
+        chip = CASES[name](images)
+        if chip.used_phases <= set(phases):
+            print("%s: %d stored phases loaded" % (name, len(phases)))
+            return chip
+        needed |= chip.used_phases
+    raise RuntimeError("%s: the stored phases in use do not settle" % name)
 
 
 def main():
@@ -1426,7 +1595,7 @@ def main():
     images = datapath.default_images()
     bank_file(images)
     for name in arguments.cases or sorted(CASES):
-        chip = CASES[name](images)
+        chip = build_case(name, images)
         chip.case.write()
         counts = ["%d-%d" % (minimum, maximum) for minimum, maximum, _ in chip.case.segments]
         reads = sum(1 for kind, _, _ in chip.case.reads if kind == 2)

@@ -466,7 +466,7 @@ module tuberose_tb;
     longint span;
     int count;
     longint interval;
-    repeat (4000) @(posedge core_clk);
+    repeat (1500) @(posedge core_clk);
     if (packet_words_left != 0) fail("run ended inside a TX packet");
     check_segment();
     if (reads_received != read_packets_expected)

@@ -73,7 +73,8 @@ $(FLOW_OUT)/%/pdn.stamp: $(FLOW_OUT)/%/2_floorplan.odb flow/%/pdn.tcl $(SETUP) F
 $(FLOW_OUT)/%/3_pdn.odb: $(FLOW_OUT)/%/pdn.stamp
 	$(call RUN_STAGE,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) constraints/%_func.sdc FORCE
+$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/tx_clock.tcl $(SETUP) \
+  constraints/%_func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY_$*))
 $(FLOW_OUT)/%/4_place.odb: $(FLOW_OUT)/%/place.stamp
 	$(call RUN_STAGE,$*,flow/place.tcl,4_place)
@@ -97,6 +98,11 @@ floorplan-%: $(FLOW_OUT)/%/2_floorplan.odb ; @true
 pdn-%: $(FLOW_OUT)/%/3_pdn.odb ; @true
 place-%: $(FLOW_OUT)/%/4_place.odb ; @grep -E "^worst slack|^tns" $(FLOW_OUT)/$*/logs/4_place.log
 abstract-channel_group: $(FLOW_OUT)/channel_group/channel_group.lef ; @true
+
+# Placed timing by clock and by unit
+report-%: $(FLOW_OUT)/%/4_place.odb
+	$(call RUN_STAGE,$*,flow/report_timing.tcl,4_report)
+	@grep -E "^(setup|hold|unit) " $(FLOW_OUT)/$*/logs/4_report.log
 
 # Floorplan targets on the placed database
 check-floorplan-%: $(FLOW_OUT)/%/4_place.odb

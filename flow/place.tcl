@@ -13,6 +13,10 @@ if {[regexp -line {^.*(not found|matched no|no objects).*$} $sdc_log line]} {
   error "constraint matches nothing: $line"
 }
 
+# Forwarded TX clock
+source flow/tx_clock.tcl
+set_tx_clock_latency
+
 # Cells kept out of synthesis stay out of repair too
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
 
@@ -111,6 +115,7 @@ if {$level eq "channel_group"} {
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+set_tx_clock_latency
 
 # Setup repair
 # repair_design leaves long nets on small drivers, so a short setup pass resizes the few that then miss. It may
@@ -136,6 +141,7 @@ if {[regexp -line {^.*PSM-00(38|39).*$} $grid_log line]} {
 
 # Timing
 estimate_parasitics -placement
+set_tx_clock_latency
 # A clock's own source port counts as an endpoint for OpenSTA, so the forwarded TX_CLK pin is left out here.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

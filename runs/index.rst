@@ -4,11 +4,14 @@ Runs
 Each row is one run of the flow through placement. Clocks are ideal at this
 stage, nothing is routed, so overflow and DRC counts do not exist yet. Setup is
 at the slow corner and hold at the fast corner, both in ``func``. The record
-named in the last column gives the cause and the decision.
+named in the last column gives the cause and the decision. Up to run 8 the hold
+column holds the worst of both corners, as the place log's summary gives it, and
+that was the slow corner (the copy's -0.448 ns is -0.185 ns at the fast corner).
+From run 9 on it is the fast corner's, from ``make -f flow.mk report-LEVEL``.
 
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)     Record
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 1      channel_group   place   +1.042     0         -0.613     n/a       n/a  958,332        flow_channel_group_first_placement
 2      channel_group   place   +0.919     0         -0.369     n/a       n/a  988,721        flow_channel_group_scan
 3      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_channel_group_scan
@@ -17,7 +20,9 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 6      tuberose        place   -4.593     -208.392  -0.519     n/a       n/a  8,751,381      flow_tuberose_repair_chains
 7      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_tuberose_repair_chains
 8      tuberose        place   -4.604     -153.096  -0.519     n/a       n/a  8,750,894      flow_tuberose_repair_chains
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ==============================
+9      channel_group   place   +0.039     0         -0.185     n/a       n/a  987,934        flow_tuberose_tx_estimate_and_rtl_fixes
+10     tuberose        place   -0.701     -7.085    -0.242     n/a       n/a  8,744,290      flow_tuberose_tx_estimate_and_rtl_fixes
+=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
 ``make -f flow.mk flow-all`` (both levels, 786 s on four cores each), with the
@@ -25,7 +30,17 @@ same figures. The flow for CI, ``make -f flow.mk flow-ci`` (the copy through
 placement and its floorplan check), took 301 s including synthesis.
 
 Area is the placed cell and macro area of the level, as ``report_design_area``
-gives it. At the top the worst setup path is a TX output, which misses with
-ideal clocks because the TX_CLK pad delay is on the data side only, so each
-record gives the CORE_CLK figure beside it. The checks of the flow were also run once each on bad input, as
+gives it. Up to run 8 the top's worst setup path is a TX output, which missed
+with ideal clocks because the TX_CLK pad delay was on the data side only, so
+each record gives the CORE_CLK figure beside it. From run 10 on the place stage
+gives the forwarded clock an estimate of its pad delay, and the TX outputs show
+their real margin. In run 10 the worst path is still a TX output (-0.701 ns),
+and CORE_CLK's worst is -0.297 ns.
+
+Run 9 is the copy's place stage run again for the new script. It wrote a
+database identical to the one that the copy's abstract was made from, and its
+log gives 987,934 um2 where runs 3 and 7 give 987,926 um2. Run 10 was placed
+with ``NUM_CORES=8`` on eight cores (640 s for the place stage), and the stage
+then ran again on the same inputs after its TX clock estimate moved into a file
+of its own, with the same figures. The checks of the flow were also run once each on bad input, as
 ``flow_checks_on_bad_input`` describes.

@@ -80,10 +80,10 @@ under the north pads for the host receiver. The band is sized like the copy:
 the top's own cells, with scan twins and without Yosys buffers, plus the two
 coefficient SRAMs, at 53% of the band. The pad ring takes 356.16 um on every
 side: 140 um of seal ring and bond pads, 180 um of pad cell and the core ring.
-With the RTL of this writing the top has 38,570 logic cells, almost three times
-the plan's 14,000, and the sum is 1,310,425 um2 with the SRAMs. So the band is
-740.88 um high instead of the plan's 460 um, the core 3,340.80 x 3,099.60 um and
-the die 4,053.12 x 3,811.92 um (1.06 : 1) instead of about 3,780 x 3,260 um. Besides the
+With the RTL of this writing the top has 39,465 logic cells, almost three times
+the plan's 14,000, and the sum is 1,319,573 um2 with the SRAMs. So the band is
+748.44 um high instead of the plan's 460 um, the core 3,340.80 x 3,107.16 um and
+the die 4,053.12 x 3,819.48 um (1.06 : 1) instead of about 3,780 x 3,260 um. Besides the
 band, the plan's die left only 220 um a side for the pad ring, which needs 356
 um with the kit's pads and bond pads outside them.
 
@@ -200,10 +200,20 @@ floorplan      outline, tracks, removal of Yosys buffers, macros, keep-outs,
                pins or pad ring, scan flops
 pdn            grids as above
 place          timing-driven global placement, scan stitching, electrical
-               repair, a short setup repair, legalization
+               repair, a short setup repair, legalization, with an estimate
+               of the forwarded TX clock's latency at the top
 abstract       the copy's LEF and one Liberty view a session at slow, typical
                and fast
 =============  ================================================================
+
+Clocks are ideal through placement, so the top's place stage gives
+``TX_CLK_PIN`` a source latency equal to the delay that the timer finds from
+the TX_CLK root mux through the TX_CLK pad, about 4.1 ns early at the slow
+corner for setup and 2.0 ns late at the fast corner for hold. It is measured
+again after each new parasitic estimate, and it is not part of the SDC, which
+sign-off times with propagated clocks. ``make -f flow.mk report-LEVEL`` gives
+the placed setup and hold slack of each clock and the worst failing endpoints
+of each unit, with the same estimate.
 
 The place stage stops when an SDC name matches nothing, when a supply shape or
 instance is unconnected, when legalization fails, or when ``check_setup`` finds
@@ -220,12 +230,12 @@ and differ in length by two at most.
 Open items
 ~~~~~~~~~~
 
-The flow ends at placement. Clocks are ideal there, so the TX outputs, whose
-forwarded clock carries 4.6 ns of pad delay at the slow corner, miss by about
-4.6 ns until the clock tree exists, and hold is not repaired yet (about -0.5 ns
-at the fast corner, mostly at SRAM inputs). The copy's timing views come from a
-clock tree that the abstract session builds for itself, not from the copy's own
-clock tree stage, and its abstract obstructs every layer up to TopMetal1 over
-the whole outline. Only 11 of the 348 pins of each SRAM fall on the routing
-tracks. The scan chains are traced structurally by the floorplan check, but no
-shift simulation has run on them.
+The flow ends at placement. With the estimate above, six of the 17 TX outputs
+still miss setup by up to 0.7 ns, before the launching registers' own clock
+latency is counted, and hold is not repaired yet (about -0.25 ns at the fast
+corner and -0.6 ns at the slow one, mostly at SRAM inputs). The copy's timing
+views come from a clock tree that the abstract session builds for itself, not
+from the copy's own clock tree stage, and its abstract obstructs every layer up
+to TopMetal1 over the whole outline. Only 11 of the 348 pins of each SRAM fall
+on the routing tracks. The scan chains are traced structurally by the floorplan
+check, but no shift simulation has run on them.

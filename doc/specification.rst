@@ -70,6 +70,27 @@ Time                   48        unsigned core cycles (10 ns)
 MAC result             24        signed, round(sum >> 17), saturated
 =====================  ========  =============================================
 
+Lanes and sizes
+~~~~~~~~~~~~~~~
+
+``LANES`` is 4. At the first synthesis the copy came to 24,657 logic cells
+(buffers and ties aside) with four lanes, and a trial with two lanes gave
+16,678, which is nearer the planned 17,000. We keep four lanes because two
+would take 520 cycles an instant (1024/2 + 8), half the required rate of one
+instant for all 32 channels every 264 cycles. The copy's planned size is
+corrected to about 24,600 cells instead, within the specification's limit of
+34,000. Three lanes are not offered, because one ring read gives four channels
+of one group and three lanes would need 392 cycles.
+
+The top's own logic came to 53,739 cells at its first synthesis against the
+planned 14,000, most of it in the angle solver (about 22,800 with its
+multiplier and divider) and the instant sequencer (17,183, of which 3,532 are
+the queue's flops). Clock gates on the queue entries, the output link's frame
+words and the solver's registers, and fewer fit registers in the solver, bring
+it to 39,465 in the latest synthesis. That is above the specification's 28,000
+but within the 42,000 (1.5 times) that sign-off's size check allows.
+The split by unit is kept with the run records.
+
 Internal interfaces
 -------------------
 

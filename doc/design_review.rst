@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of fault: ordinary
+operation, limits and mode changes, and budgets. A second reading of the plan
+added cases C1 to C6, and design work found F1 to F4. Every finding below changed the plan or the
+specification, and each names the test or run that covers it. Run names are
+the chip bench's ``+test=`` runs (``tb/tuberose_tb.sv``) and the project's own
+unit benches under ``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An instant solved only when its samples were in used the cubic 1.5 to
+       2.5 edge intervals outside its four edges (60-tooth wheel, 300 rpm,
+       S = 6).
+     - high
+     - Solve when real time passes each angle step, with the current fit, and
+       queue (row, phase, fraction) for up to 128 entries.
+     - chip bench ``queue_full`` (drops counted); long run ``dense_s6``; solver unit case ``solver_dense``
+   * - R2
+     - The time-to-row map left out the chain's group delay (315 input samples
+       at S = 6) and each stage's decimation phase depended on its start.
+     - high
+     - Stage j emits when the frame count modulo 2^j is 2^j - 1; the sample
+       timer subtracts 5 x (2^S - 1) input frames and the ADC latency.
+     - every sign-off run at S = 0, ``config_busy`` at S = 1; long runs ``tone_s3`` and ``dense_s6``
+   * - R3
+     - Configuration writes while running corrupted held state (tach switch
+       mid-run, stage change).
+     - high
+     - Every write but run/stop and the resets is refused and flagged while
+       busy; a start clears the edge history and re-anchors the rows.
+     - chip bench ``config_busy``; long run ``restage``
+   * - R4
+     - Gate enables from the sequencer alone deadlocked a slow shaft and could
+       repeat a held valid.
+     - high
+     - Each enable is the region's wake OR its registered busy, and a gate
+       closes only after the region's valid outputs are low.
+     - chip bench ``slow_brake``; the valid-while-gate-closed assertion runs in the partition, datapath and solver unit benches only
+   * - R5
+     - A braking or stopping tach gave a cubic with no root or a slope near
+       zero, and about 1,700 instants for a shaft at rest.
+     - high
+     - Hold beyond the newest edge plus 1.5 intervals or under a slope floor,
+       clamp each Newton step, flag tach loss after a timeout.
+     - chip bench ``slow_brake``; solver unit cases ``solver_braking``, ``solver_stopping``, ``solver_peak``
+   * - R6
+     - An ADC reset with the toggle at 1, or a stray ADC_FS, put the handover
+       one slot ahead for good.
+     - medium
+     - The held slot carries its number and a frame-start bit; slots are
+       ignored until a frame start; an off-boundary ADC_FS is taken only when
+       it repeats.
+     - chip bench ``reset_adc`` and ``resets``; front end unit runs ``adc_reset`` and ``stray``
+   * - R7
+     - A coefficient load just after stop collided with the instant still in
+       flight; the host link had no back-pressure.
+     - medium
+     - Busy covers queued and in-flight instants and unsent results; loads and
+       reads are refused while busy; the host's wait and the FIFO depth are
+       specified; a sticky flag reports overflow.
+     - chip bench ``config_busy``; front end unit run ``overflow``
+   * - R8
+     - Three lanes cannot meet 1024/LANES + 8 cycles.
+     - medium
+     - LANES is 2 or 4.
+     - chip bench ``workload`` (``cycles_per_instant`` 264, ``lanes`` 4) and the throughput goal of the top
+   * - R9
+     - The spine carried 145 to 185 signals against its cap of 120.
+     - high
+     - One row-advance pulse per copy, results as valid and two serial bits,
+       samples in two 12-bit halves, a listed count of spine nets.
+     - open: the spine count from the top netlist and the top's global route come with routing
+   * - R10
+     - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
+       corner.
+     - medium
+     - The TX port registers load on the falling edge of TX_CLK, so data
+       changes midway between rising edges.
+     - every chip bench run checks that TX_D and TX_VLD change midway between TX_CLK rises; output_link unit bench; the output hold at the fast corner is open until sign-off timing runs
+   * - R11
+     - Domain skew rested on about 3.5 ns of padding that drifts between
+       corners.
+     - medium
+     - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
+       of clock buffer; skew is measured at both corners.
+     - open: the clock trunk script on the routed design
+   * - R12
+     - The top cannot show 53% utilization as signoff measures it.
+     - medium
+     - 53% applies to each level's logic region (copy core, south band).
+     - ``scripts/check_floorplan.tcl`` measures the band (54.3% in the last top placement)
+   * - R13
+     - Enable registers clocked at the root would sit 3.8 ns ahead of every
+       other sink.
+     - medium
+     - Each enable register is placed beside its gate and clocked as a
+       balanced sink.
+     - open: the clock trunk script, with the enable registers counted
+   * - R14
+     - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
+       corner.
+     - medium
+     - Budget delay cells and repair hold at both corners.
+     - open: hold repair and sign-off hold at both corners
+   * - R15
+     - Phase 63 of the half-symmetric store had no single entry.
+     - medium
+     - SRAM A holds taps 0 to 63 and SRAM B taps 64 to 127, so phase 63 reads
+       one entry from each.
+     - chip bench ``phase63``; datapath unit bench sweeps every phase, phase 63 over 16 fractions
+   * - C1
+     - An ADC reset or reframe during a run let queued instants join samples
+       from both sides of the gap and leave as valid results.
+     - high
+     - A loss of frame during a run is a restart: unissued instants are
+       discarded, the top and all copies restart their row counts, and new
+       instants wait for settled rows.
+     - chip bench ``reset_adc`` (reframe and ADC reset in a run); long run ``reframe``
+   * - C2
+     - A nine-bit row made an overwritten window look complete (an instant
+       614 rows old).
+     - high
+     - The solver passes a 20-bit row and the sequencer drops an overwritten
+       window before cutting it to nine bits.
+     - long run ``overwritten``; sequencer unit bench at lags 376, 377 and 500
+   * - C3
+     - Stop left queued instants waiting for rows that never came, so the
+       datapath stayed busy and refused every later write.
+     - high
+     - Stop discards unissued instants and finishes only the one in flight; a
+       start is accepted only when the datapath is idle.
+     - chip bench ``config_busy`` (stop, then a refused load and start), ``queue_full``, ``workload``
+   * - C4
+     - With an ADC latency of 10 periods at S = 0 the queue needed 137
+       entries.
+     - medium
+     - A step is solved only when real time minus the ADC latency has passed
+       it, so the wait stays about 64 rows.
+     - chip bench ``workload`` with an ADC latency of about ten frame periods and no drop
+   * - C5
+     - The partition ports and spine count left out the frame count and busy
+       flags (127 signals against 120).
+     - medium
+     - Six frame bits and a busy output were added, and samples cross in two
+       12-bit halves.
+     - the partition ports; chip bench ``config_busy`` at S = 1, long runs ``tone_s3``, ``dense_s6``; the spine count is open with R9
+   * - C6
+     - The 3,200 queue registers on the free branch used up the idle power
+       budget.
+     - medium
+     - The queue's storage is clocked from the solver's gate; only pointers and
+       control stay on the free branch.
+     - the queue storage is on the solver clock behind a gate per entry; the idle power figure is open until the power run
+   * - F1
+     - A start after a stop reached the copies while their gates were still
+       closed, so their write rows ran on from the previous run.
+     - high
+     - An accepted start raises a wake two cycles before run and restart.
+     - front end unit run ``start_wake``; chip bench ``config_busy``
+   * - F2
+     - A reframe whose new boundary fell in slot 0 of the old framing gave no
+       restart.
+     - medium
+     - The first slot after a reframe is marked and taken as a loss of frame.
+     - front end unit run ``reframe``; chip bench ``reset_adc``
+   * - F3
+     - A datapath reset cleared the TX registers between TX_CLK edges.
+     - medium
+     - The TX registers reset asynchronously on RESET_N only and clear on
+       their own edge during a datapath reset.
+     - output_link unit bench
+   * - F4
+     - With two lanes, ring writes only in the eight free cycles could not
+       keep up at S = 0 (8.5 samples per 520-cycle instant).
+     - medium
+     - With two lanes a write may use the ring SRAM that is not being read.
+     - partition unit bench with ``LANES=2``

@@ -31,12 +31,12 @@ flow-ci: place-channel_group check-floorplan-channel_group
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched. The stamp is rewritten
-# only on a new hash, so make sees it as newer only then.
+# only on a new hash, so make sees it as newer only then. Each make writes its own temporary file, because two
+# makes that shared one rewrote a stamp with a blank line and reran synthesis.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |' > $@.new
-	@echo "$(1)" >> $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; echo "$(1)"; } > $$new; \
+	  if cmp -s $@ $$new; then rm $$new; else mv $$new $@; fi
 endef
 
 # Synthesis

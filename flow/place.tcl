@@ -20,8 +20,93 @@ set_tx_clock_latency
 # Cells kept out of synthesis stay out of repair too
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
 
+# TX port registers at their pads
+# The TX outputs leave 1.7 ns beside their pads' 4.5 to 4.9 ns, and a pad is slower the slower the edge at its
+# input. Left to global placement, the 17 port registers stay with the output link in the band, up to 2 mm from
+# pads that spread along the whole east side. We put each register and its test mux at the east end of a free
+# core row next to its pad, in the band, the channel or the north strip, with a sg13g2_buf_8 that drives the pad,
+# and hold them there through global placement.
+set block [ord::get_db_block]
+set tx_registers {}
+set tx_cells {}
+if {$level eq "tuberose"} {
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    error "net [$net getName] has no driver"
+  }
+
+  set core_right [[$block getCoreArea] xMax]
+  set east_rows {}
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] >= $core_right - 1000} {
+      lappend east_rows $row
+    }
+  }
+  foreach port [get_ports {TX_D[*] TX_VLD}] {
+    set name [get_full_name $port]
+    set label [string tolower [regsub -all {[][]} $name ""]]
+    set port_net [[$block findBTerm $name] getNet]
+    set pad ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match "PAD*" [[[$iterm getInst] getMaster] getType]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set mux ""
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne $port_net} {
+        set pad_input $iterm
+        set mux [driver_of [$iterm getNet]]
+      }
+    }
+    set register ""
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [driver_of [$iterm getNet]]
+        if {[[$source getMaster] isCore] && [[$source getMaster] isSequential]} {
+          set register $source
+        }
+      }
+    }
+    if {$pad eq "" || $mux eq "" || $register eq ""} {
+      error "no pad, test mux or port register found for $name"
+    }
+
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${label}_pad_driver]
+    set wire [odb::dbNet_create $block ${label}_pad_input]
+    [$driver findITerm A] connect [$pad_input getNet]
+    $pad_input disconnect
+    $pad_input connect $wire
+    [$driver findITerm X] connect $wire
+
+    set pad_y [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]
+    set row [lindex [lsort -integer -index 0 [lmap row $east_rows {
+      list [expr {abs([[$row getBBox] yMin] - $pad_y)}] $row
+    }]] 0 1]
+    set east_rows [lsearch -all -inline -not -exact $east_rows $row]
+    set x $core_right
+    foreach inst [list $driver $mux $register] {
+      set x [expr {$x - [[$inst getMaster] getWidth]}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend tx_cells $inst
+    }
+    dict set tx_registers $label [list $register $mux]
+    puts [format "%s: port register at (%.2f, %.2f), pad at y %.2f" $name [expr {$x / 1000.0}] \
+      [expr {[[$row getBBox] yMin] / 1000.0}] [expr {$pad_y / 1000.0}]]
+  }
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach inst $tx_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains
 # The copy's two chains run from scan_in[k] to scan_out[k], each through half of the flops in serpentine order.
@@ -32,7 +117,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # boundary between roots is a crossing that the SDC bounds or a path between CORE_CLK and TX_CLK. No segment ends
 # on the first stage of a synchronizer.
 source flow/scan_stitch.tcl
-set block [ord::get_db_block]
 set groups [dict create host {} core {} adc {} inverted {}]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
@@ -110,6 +194,35 @@ if {$level eq "channel_group"} {
     incr count [llength $segment]
   }
   puts "scan segments: $count top flops ahead of the copies in eight segments"
+}
+
+# Other loads of the TX port registers
+# A TX port register also drives the scan input of its successor on the chain, and TX_VLD's register the output
+# link's own logic, both up to 2 mm away in another of the three places. Those wires slow the register's edge
+# towards its pad by 0.4 ns or more, so a sg13g2_buf_2 beside the register takes every load but the test mux.
+dict for {label cells} $tx_registers {
+  lassign $cells register mux
+  set q_net [[$register findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $mux} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${label}_register_branch]
+  set wire [odb::dbNet_create $block ${label}_register_branch]
+  [$branch findITerm A] connect $q_net
+  [$branch findITerm X] connect $wire
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  $branch setOrient [$register getOrient]
+  $branch setLocation {*}[$register getLocation]
+  $branch setPlacementStatus PLACED
 }
 
 # Electrical repair

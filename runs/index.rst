@@ -22,6 +22,7 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 8      tuberose        place   -4.604     -153.096  -0.519     n/a       n/a  8,750,894      flow_tuberose_repair_chains
 9      channel_group   place   +0.039     0         -0.185     n/a       n/a  987,934        flow_tuberose_tx_estimate_and_rtl_fixes
 10     tuberose        place   -0.701     -7.085    -0.242     n/a       n/a  8,744,290      flow_tuberose_tx_estimate_and_rtl_fixes
+11     tuberose        place   -0.283     -0.568    -0.181     n/a       n/a  8,747,848      flow_tuberose_tx_port_registers
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -42,5 +43,8 @@ database identical to the one that the copy's abstract was made from, and its
 log gives 987,934 um2 where runs 3 and 7 give 987,926 um2. Run 10 was placed
 with ``NUM_CORES=8`` on eight cores (640 s for the place stage), and the stage
 then ran again on the same inputs after its TX clock estimate moved into a file
-of its own, with the same figures. The checks of the flow were also run once each on bad input, as
+of its own, with the same figures. Run 11 places the TX port registers at their pads and
+meets all 17 TX outputs (+0.199 ns at worst), so its worst path is CORE_CLK's.
+The copy's place stage ran again for the changed script and wrote the same
+database. The checks of the flow were also run once each on bad input, as
 ``flow_checks_on_bad_input`` describes.

@@ -199,12 +199,22 @@ synth          ORFS synthesis from the design JSON's files with the ABC area
 floorplan      outline, tracks, removal of Yosys buffers, macros, keep-outs,
                pins or pad ring, scan flops
 pdn            grids as above
-place          timing-driven global placement, scan stitching, electrical
-               repair, a short setup repair, legalization, with an estimate
-               of the forwarded TX clock's latency at the top
+place          TX port registers to their pads at the top, timing-driven
+               global placement, scan stitching, electrical repair, a short
+               setup repair, legalization, with an estimate of the forwarded
+               TX clock's latency at the top
 abstract       the copy's LEF and one Liberty view a session at slow, typical
                and fast
 =============  ================================================================
+
+The TX outputs leave only 1.7 ns beside their pads, and a pad is slower the
+slower the edge at its input. So before global placement the top's place stage
+puts each of the 17 TX port registers and its test mux at the east end of the
+free core row nearest its pad, in the band, the horizontal channel or the north
+strip, with a ``sg13g2_buf_8`` that drives the pad. No TX data pad is then more
+than 420 um from its driver. After scan stitching a ``sg13g2_buf_2`` beside
+each register takes its other loads, its successor's scan input and, for
+``TX_VLD``, the output link's logic.
 
 Clocks are ideal through placement, so the top's place stage gives
 ``TX_CLK_PIN`` a source latency equal to the delay that the timer finds from
@@ -230,10 +240,12 @@ and differ in length by two at most.
 Open items
 ~~~~~~~~~~
 
-The flow ends at placement. With the estimate above, six of the 17 TX outputs
-still miss setup by up to 0.7 ns, before the launching registers' own clock
-latency is counted, and hold is not repaired yet (about -0.25 ns at the fast
-corner and -0.6 ns at the slow one, mostly at SRAM inputs). The copy's timing
+The flow ends at placement. With the estimate above, the TX outputs meet setup
+by 0.199 ns at worst, before the launching registers' own clock latency is
+counted. The estimate also leaves out the clock wire from the TX_CLK root mux
+to its pad, and the port registers now lie in three places up to 2.7 mm apart
+under one clock inverter. Hold is not repaired yet (about -0.2 ns at the fast
+corner and -0.5 ns at the slow one, mostly at SRAM inputs). The copy's timing
 views come from a clock tree that the abstract session builds for itself, not
 from the copy's own clock tree stage, and its abstract obstructs every layer up
 to TopMetal1 over the whole outline. Only 11 of the 348 pins of each SRAM fall

@@ -99,7 +99,7 @@ unit benches under ``tests/unit``.
      - The top cannot show 53% utilization as signoff measures it.
      - medium
      - 53% applies to each level's logic region (copy core, south band).
-     - ``scripts/check_floorplan.tcl`` measures the band (54.3% in the last top placement)
+     - ``scripts/check_floorplan.tcl`` measures the band (53.7% in the last top placement)
    * - R13
      - Enable registers clocked at the root would sit 3.8 ns ahead of every
        other sink.

@@ -21,20 +21,23 @@ band with the two coefficient SRAMs (dark blue), and the pad ring.
 The design is **not signed off**. RTL, unit benches, the chip bench, both
 levels' constraints and the flow through placement are in place; clock trees,
 routing, GDS and the full `signoff` runs are not done yet. The figures below
-come from commit FIGURES_COMMIT and the runs that `runs/index.rst` lists.
+come from commit ac36ca2 and the runs that `runs/index.rst` lists (runs 9
+and 11 for the placed figures). Placed timing is with ideal clocks and
+placement parasitics, before the clock tree, with the forwarded TX_CLK's pad
+delay estimated by the place stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
 | Chip bench, sign-off subset | every run passes | 7 of 7 at both levels, 24.6 s | `make bench` |
-| Mutants, top | 26 of 30 and 14 of 20 | MUTANTS_FIGURE | `make mutants` |
-| Copy setup, placed, slow, `func` | WNS at least -0.5 ns | +0.039 ns | `runs/` run 7 |
-| Top setup, placed, slow, `func` | WNS at least -0.5 ns | TOP_WNS | `runs/` TOP_RUN |
-| Hold, fast | met after repair | not repaired yet (-0.45 to -0.59 ns placed) | `runs/` |
+| Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 14 of 20 | `make mutants` |
+| Copy setup, placed, slow, `func` | WNS at least -0.5 ns | +0.039 ns | `runs/` run 9 |
+| Top setup, placed, slow, `func` | WNS at least -0.5 ns | -0.283 ns on CORE_CLK, +0.199 ns at the TX outputs | `runs/` run 11 |
+| Hold, slow and fast | met after repair | not repaired yet: copy -0.185 ns, top -0.181 ns at fast, -0.469 ns at slow | `runs/` runs 9 and 11 |
 | Copy size | about 17,000 cells planned | 24,639 logic cells | ORFS synthesis |
-| Top size | about 14,000 cells planned | TOP_CELLS logic cells | ORFS synthesis |
-| Starting utilization | 53% of each logic region | 54.5% copy, 54.3% south band | `scripts/check_floorplan.tcl` |
-| Die aspect | at most 1.2 | DIE_FIGURE | floorplan |
+| Top size | about 14,000 cells planned, 28,000 in the limits | 39,465 logic cells | ORFS synthesis |
+| Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
+| Die aspect | at most 1.2 | 4,053 x 3,819 um, 1.06 : 1 | floorplan |
 | Channels between copies | at most 60 um | 60 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
 | CORE_CLK insertion, skew | 6.0 ns, 0.7 ns domain, 0.5 ns a copy | not measured (no clock tree yet) | |
@@ -50,6 +53,9 @@ come from commit FIGURES_COMMIT and the runs that `runs/index.rst` lists.
   and floorplan scripts that stand beside `signoff`.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage.
+- `LANES` stays 4 although two lanes (16,678 cells) come nearer the planned
+  17,000 than four (24,639): two lanes would halve the required rate of one
+  instant every 264 cycles. The specification gives the reasoning.
 - Mutants of the top: the survivors are listed in `signoff/pending` with their
   reasons.
 - Review findings R9, R11, R13 and R14 and the power side of C6 need runs that

@@ -21,7 +21,7 @@ PLACE_DENSITY_tuberose = 0.60
 # A level's sources are the files its design JSON lists
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: flow-all flow-ci $(LEVELS) abstract-channel_group flow-clean FORCE
+.PHONY: flow-all flow-ci $(LEVELS) abstract-channel_group cts-channel_group flow-clean FORCE
 flow-all: $(LEVELS)
 channel_group: place-channel_group abstract-channel_group
 tuberose: place-tuberose
@@ -93,11 +93,20 @@ $(FLOW_OUT)/channel_group/channel_group.lef: $(FLOW_OUT)/channel_group/abstract.
 	$(call RUN_STAGE,channel_group,flow/abstract.tcl,5_abstract_typ,CORNERS=typ)
 	$(call RUN_STAGE,channel_group,flow/abstract.tcl,5_abstract_slow,CORNERS=slow)
 
+# Clock tree of the copy
+$(FLOW_OUT)/channel_group/cts.stamp: $(FLOW_OUT)/channel_group/4_place.odb flow/cts.tcl $(SETUP) \
+  constraints/channel_group_func.sdc FORCE
+	$(call stamp,)
+$(FLOW_OUT)/channel_group/5_cts.odb: $(FLOW_OUT)/channel_group/cts.stamp
+	$(call RUN_STAGE,channel_group,flow/cts.tcl,5_cts)
+
 synth-%: $(FLOW_OUT)/%/1_synth.v ; @grep -E "Chip area|cells$$" $(FLOW_OUT)/$*/synth_stat.txt | head -3
 floorplan-%: $(FLOW_OUT)/%/2_floorplan.odb ; @true
 pdn-%: $(FLOW_OUT)/%/3_pdn.odb ; @true
 place-%: $(FLOW_OUT)/%/4_place.odb ; @grep -E "^worst slack|^tns" $(FLOW_OUT)/$*/logs/4_place.log
 abstract-channel_group: $(FLOW_OUT)/channel_group/channel_group.lef ; @true
+cts-channel_group: $(FLOW_OUT)/channel_group/5_cts.odb
+	@grep -E "^(insertion|setup|hold) " $(FLOW_OUT)/channel_group/logs/5_cts.log
 
 # Placed timing by clock and by unit
 report-%: $(FLOW_OUT)/%/4_place.odb

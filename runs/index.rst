@@ -23,6 +23,8 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 9      channel_group   place   +0.039     0         -0.185     n/a       n/a  987,934        flow_tuberose_tx_estimate_and_rtl_fixes
 10     tuberose        place   -0.701     -7.085    -0.242     n/a       n/a  8,744,290      flow_tuberose_tx_estimate_and_rtl_fixes
 11     tuberose        place   -0.283     -0.568    -0.181     n/a       n/a  8,747,848      flow_tuberose_tx_port_registers
+12     channel_group   cts     +0.131     0         +0.058     n/a       n/a  1,000,092      flow_channel_group_cts
+13     channel_group   cts     +0.159     0         +0.053     n/a       n/a  999,076        flow_channel_group_cts
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -48,3 +50,9 @@ meets all 17 TX outputs (+0.199 ns at worst), so its worst path is CORE_CLK's.
 The copy's place stage ran again for the changed script and wrote the same
 database. The checks of the flow were also run once each on bad input, as
 ``flow_checks_on_bad_input`` describes.
+
+Runs 12 and 13 are the copy's clock tree stage, ``make -f flow.mk
+cts-channel_group``, on the copy's placed database of run 9, with propagated
+clocks and the timing repaired after the tree. They differ only in the
+distance between tree buffers, 150 um and 200 um, and the stage keeps 200 um.
+Each took about 46 s on four cores.

@@ -54,6 +54,32 @@ over 40 um bands of the core and cut into two chains of equal length, from
 RTL's tie on ``scan_out`` is removed. The first full copy has 2,002 flops, so each
 chain is 1,001 long.
 
+Copy clock tree
+~~~~~~~~~~~~~~~
+
+The copy's tree starts at its ``clk`` pin and reaches the 2,002 flops and the
+three SRAMs' ``A_CLK`` pins. It is built of ``sg13g2_buf_8`` alone, so that the
+top's trunk can use the same cell and track the copy's delay from corner to
+corner. Leaf clusters hold eight sinks at most, so that no tree net drives more
+than the kit's fanout limit of 8, and branches get a buffer every 200 um. The
+SRAMs have a short tree of their own, balanced against the registers' tree.
+Once the tree exists the SDC is read again, so that the port budgets count from
+the registers' mean clock arrival, and setup and then hold are repaired at both
+corners with a hold margin of 0.05 ns.
+
+==========================================  ==============  ==============
+Figure                                      Slow corner     Fast corner
+==========================================  ==============  ==============
+Insertion delay, mean (ns)                  1.804           0.919
+Insertion delay, range (ns)                 1.565 to 1.875  0.728 to 0.970
+Skew, spread of late arrivals (ns)          0.310           0.242
+SRAM clock pins (ns)                        1.565 to 1.600  0.728 to 0.752
+==========================================  ==============  ==============
+
+Insertion delay is counted from ``clk`` to each register and SRAM clock pin,
+with the late derate. The SRAMs are clocked about 0.2 ns ahead of the mean
+flop, which gives their read paths time and takes it from their input paths.
+
 Scan at the top
 ~~~~~~~~~~~~~~~
 
@@ -205,6 +231,8 @@ place          TX port registers to their pads at the top, timing-driven
                TX clock's latency at the top
 abstract       the copy's LEF and one Liberty view a session at slow, typical
                and fast
+cts            the copy's clock tree, port budgets from the tree, setup and
+               hold repair at both corners, legalization
 =============  ================================================================
 
 The TX outputs leave only 1.7 ns beside their pads, and a pad is slower the
@@ -240,14 +268,15 @@ and differ in length by two at most.
 Open items
 ~~~~~~~~~~
 
-The flow ends at placement. With the estimate above, the TX outputs meet setup
-by 0.199 ns at worst, before the launching registers' own clock latency is
-counted. The estimate also leaves out the clock wire from the TX_CLK root mux
-to its pad, and the port registers now lie in three places up to 2.7 mm apart
-under one clock inverter. Hold is not repaired yet (about -0.2 ns at the fast
-corner and -0.5 ns at the slow one, mostly at SRAM inputs). The copy's timing
-views come from a clock tree that the abstract session builds for itself, not
-from the copy's own clock tree stage, and its abstract obstructs every layer up
-to TopMetal1 over the whole outline. Only 11 of the 348 pins of each SRAM fall
-on the routing tracks. The scan chains are traced structurally by the floorplan
-check, but no shift simulation has run on them.
+The top's flow ends at placement and the copy's at its clock tree. With the
+estimate above, the TX outputs meet setup by 0.199 ns at worst, before the
+launching registers' own clock latency is counted. The estimate also leaves out
+the clock wire from the TX_CLK root mux to its pad, and the port registers now
+lie in three places up to 2.7 mm apart under one clock inverter. Hold is
+repaired only in the copy's clock tree stage. At placement it misses by about
+0.2 ns at the fast corner and 0.5 ns at the slow one, mostly at SRAM inputs.
+The copy's timing views come from a clock tree that the abstract session builds
+for itself, not from the copy's own clock tree stage, and its abstract
+obstructs every layer up to TopMetal1 over the whole outline. Only 11 of the
+348 pins of each SRAM fall on the routing tracks. The scan chains are traced
+structurally by the floorplan check, but no shift simulation has run on them.

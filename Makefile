@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 MUTANT_CORES ?= 8
 
-.PHONY: pictures all test test-units test-long cases bench mutants early ci clean
+.PHONY: xcheck pictures all test test-units test-long cases bench mutants early ci clean
 all: test
 
 # Unit benches, each against its area's model
@@ -14,6 +14,10 @@ test-units:
 	bash tests/unit/solver/run.sh
 	bash tests/unit/partition/run.sh
 	bash tests/unit/datapath/run.sh
+
+# Four-state check of the control outputs after reset (Icarus)
+xcheck:
+	bash tests/xcheck/run.sh
 
 # Chip bench runs that do not fit the sign-off bench's time
 test-long:
@@ -45,8 +49,8 @@ runs/%_place.png: build/flow/%/4_place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $@ build/flow/$*/4_place.def $(PICTURE_LEFS)
 pictures: runs/tuberose_place.png runs/channel_group_place.png
 
-# Continuous integration: benches, mutants, the copy through placement with the floorplan check, early sign-off
-ci: test-units bench mutants flow-ci early
+# Continuous integration: benches, the four-state check, mutants, the copy through placement with the floorplan check, early sign-off
+ci: test-units xcheck bench mutants flow-ci early
 
 include flow.mk
 

@@ -166,7 +166,7 @@ module packet_decoder
 
   // Parser
   assign pop = byte_valid && !datapath_hold && (state == OPCODE || state == PAYLOAD || state == DISCARD);
-  assign idle_state = discard_pending ? DISCARD : OPCODE;
+  assign idle_state = state_t'(discard_pending ? DISCARD : OPCODE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +224,7 @@ module packet_decoder
 
         BANK_REQUEST: begin
           if (coef_accept) begin
-            state <= coef_write ? idle_state : BANK_DATA;
+            state <= state_t'(coef_write ? idle_state : BANK_DATA);
           end
         end
 

@@ -49,7 +49,7 @@ delay estimated by the place stage.
 
 - Clock tree synthesis, hold repair, routing, GDS, views and full `signoff`
   runs of both levels in `func` and `shift`, with the trunk script, the flat
-  timing, the scan shift simulation, the four-state simulation and the power
+  timing, the scan shift simulation, the four-state simulation on the netlists and the power
   and floorplan scripts that stand beside `signoff`.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage.
@@ -73,8 +73,9 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit benches, the chip bench at both levels, mutants of the top, the copy through placement with its floorplan check, and early sign-off of both levels (`.ci/run` calls it) |
+| `make ci` | the test command: unit benches, the four-state check, the chip bench at both levels, mutants of the top, the copy through placement with its floorplan check, and early sign-off of both levels (`.ci/run` calls it) |
 | `make test-units` | unit benches of the front end, solver, partition and datapath against their models |
+| `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |

@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 MUTANT_CORES ?= 8
 
-.PHONY: xcheck pictures all test test-units test-long cases bench mutants early ci clean
+.PHONY: coverage xcheck pictures all test test-units test-long cases bench mutants early ci clean
 all: test
 
 # Unit benches, each against its area's model
@@ -31,6 +31,9 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/tuberose.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tuberose.bench
 	$(SIGNOFF) run signoff/channel_group.toml --only lock,design,bench --out $(SIGNOFF_OUT)/channel_group.bench
+
+coverage:
+	$(SIGNOFF) run signoff/tuberose.toml --only coverage --out $(SIGNOFF_OUT)/tuberose.coverage
 
 mutants:
 	$(SIGNOFF) run signoff/tuberose.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/tuberose.mutants

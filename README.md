@@ -30,6 +30,7 @@ delay estimated by the place stage.
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
 | Chip bench, sign-off subset | every run passes | 7 of 7 at both levels, 24.6 s | `make bench` |
+| Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches | `make coverage` |
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 14 of 20 | `make mutants` |
 | Copy setup, placed, slow, `func` | WNS at least -0.5 ns | +0.039 ns | `runs/` run 9 |
 | Top setup, placed, slow, `func` | WNS at least -0.5 ns | -0.283 ns on CORE_CLK, +0.199 ns at the TX outputs | `runs/` run 11 |

@@ -28,7 +28,7 @@ PERIOD_BLOCK = 1024
 
 # Cycle latencies, counted from the idle cycle that takes the decision to the
 # next idle cycle (map and emit: to the cycle in which solved_valid is high)
-FIT_CYCLES = 275
+FIT_CYCLES = 276
 SOLVE_CYCLES = 142
 SOLVE_EARLY_CYCLES = 2
 MAP_CYCLES = 47

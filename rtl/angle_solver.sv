@@ -37,6 +37,7 @@ module angle_solver
   typedef enum logic [5:0] {
     ST_WAIT,
     ST_CAPTURE,
+    ST_BORROW,
     ST_NORMALIZE,
     ST_SCALE,
     ST_SUMS,
@@ -88,6 +89,10 @@ module angle_solver
   logic [31:0] interval1;
   logic [31:0] interval2;
   logic [31:0] interval3;
+  logic [2:0]  lower_borrow;
+  logic [2:0]  middle_below;
+  logic [2:0]  top_equal;
+  logic [2:0]  top_one_apart;
   logic        interval_overflow;
   logic [5:0]  shift;
   logic [5:0]  shift_back;
@@ -176,9 +181,15 @@ module angle_solver
   assign clear = restart || !run;
 
   // combinational terms
-  logic [47:0] raw1;
-  logic [47:0] raw2;
-  logic [47:0] raw3;
+  logic [2:0][31:0] raw;
+  logic [2:0][16:0] raw_lower;
+  logic [2:0]  middle_below_next;
+  logic [2:0]  top_equal_next;
+  logic [2:0]  top_one_apart_next;
+  logic [31:0] settled1;
+  logic [31:0] settled2;
+  logic [31:0] settled3;
+  logic [2:0]  high_nonzero;
   logic [5:0]  length3;
   logic signed [31:0] scale_in;
   logic [5:0]  scale_amount;
@@ -215,9 +226,34 @@ module angle_solver
   logic [55:TIME_SPLIT] time_right_high;
   logic [56:0] time_sum;
 
-  assign raw1 = edge_time[1] - edge_time[0];
-  assign raw2 = edge_time[2] - edge_time[1];
-  assign raw3 = edge_time[3] - edge_time[2];
+  // Intervals
+  // The capture subtracts the edges in 16-bit halves and keeps the borrow out of the
+  // lower half, and ST_BORROW takes it from the upper half. A 32-bit carry chain from the
+  // tach registers left too little of the capture cycle, and synthesis merged a
+  // carry-select form back into one chain.
+  for (genvar i = 0; i < 3; i++) begin : g_interval
+    assign raw_lower[i] = {1'b0, edge_time[i + 1][15:0]} - {1'b0, edge_time[i][15:0]};
+    assign raw[i] = {edge_time[i + 1][31:16] - edge_time[i][31:16], raw_lower[i][15:0]};
+    assign middle_below_next[i] = edge_time[i + 1][31:16] < edge_time[i][31:16];
+    assign top_equal_next[i] = edge_time[i + 1][47:32] == edge_time[i][47:32];
+    assign top_one_apart_next[i] = edge_time[i + 1][47:32] == edge_time[i][47:32] + 16'd1;
+  end
+
+  assign settled1 = {interval1[31:16] - 16'(lower_borrow[0]), interval1[15:0]};
+  assign settled2 = {interval2[31:16] - 16'(lower_borrow[1]), interval2[15:0]};
+  assign settled3 = {interval3[31:16] - 16'(lower_borrow[2]), interval3[15:0]};
+
+  // Interval overflow
+  // An interval overflows when bits 47:31 of its 48-bit difference are not all zero. The
+  // capture registers the 16-bit compares above, and we combine them with bit 31 of
+  // the settled intervals in ST_NORMALIZE. While bit 31 is clear, the borrow into bit 32
+  // is the borrow out of bits 31:16 alone, because a borrow that ripples up from bits
+  // 15:0 through equal bits 31:16 leaves bit 31 set.
+  for (genvar i = 0; i < 3; i++) begin : g_overflow
+    assign high_nonzero[i] = middle_below[i] ? !top_one_apart[i] : !top_equal[i];
+  end
+
+  assign interval_overflow = |high_nonzero || interval1[31] || interval2[31] || interval3[31];
 
   always_comb begin
     length3 = 6'd0;
@@ -451,9 +487,9 @@ module angle_solver
   logic [GATES-1:0] load_clk;
 
   assign load[0] = state == ST_CAPTURE;
-  assign load[1] = state == ST_CAPTURE || state == ST_SCALE;
-  assign load[2] = state == ST_CAPTURE || state == ST_SUMS;
-  assign load[3] = state == ST_CAPTURE || state == ST_SUMS2;
+  assign load[1] = state == ST_CAPTURE || state == ST_BORROW || state == ST_SCALE;
+  assign load[2] = state == ST_CAPTURE || state == ST_BORROW || state == ST_SUMS;
+  assign load[3] = state == ST_CAPTURE || state == ST_BORROW || state == ST_SUMS2;
   assign load[4] = state == ST_NORMALIZE;
   assign load[5] = state == ST_NORMALIZE || state == ST_SCALE || state == ST_SUMS || state == ST_CHECK1
                    || state == ST_CHECK2 || state == ST_MAP_LATCH;
@@ -485,10 +521,16 @@ module angle_solver
   always_ff @(posedge load_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       newest <= '0;
-      interval_overflow <= 1'b0;
+      lower_borrow <= '0;
+      middle_below <= '0;
+      top_equal <= '0;
+      top_one_apart <= '0;
     end else begin
       newest <= edge_time[3];
-      interval_overflow <= raw1[47:31] != '0 || raw2[47:31] != '0 || raw3[47:31] != '0;
+      lower_borrow <= {raw_lower[2][16], raw_lower[1][16], raw_lower[0][16]};
+      middle_below <= middle_below_next;
+      top_equal <= top_equal_next;
+      top_one_apart <= top_one_apart_next;
     end
   end
 
@@ -496,7 +538,11 @@ module angle_solver
     if (!rst_n) begin
       interval3 <= '0;
     end else begin
-      interval3 <= (state == ST_CAPTURE) ? raw3[31:0] : scale_out[31:0];
+      case (state)
+        ST_CAPTURE: interval3 <= raw[2];
+        ST_BORROW: interval3 <= settled3;
+        default: interval3 <= scale_out[31:0];
+      endcase
     end
   end
 
@@ -504,7 +550,11 @@ module angle_solver
     if (!rst_n) begin
       interval2 <= '0;
     end else begin
-      interval2 <= (state == ST_CAPTURE) ? raw2[31:0] : scale_out[31:0];
+      case (state)
+        ST_CAPTURE: interval2 <= raw[1];
+        ST_BORROW: interval2 <= settled2;
+        default: interval2 <= scale_out[31:0];
+      endcase
     end
   end
 
@@ -512,7 +562,11 @@ module angle_solver
     if (!rst_n) begin
       interval1 <= '0;
     end else begin
-      interval1 <= (state == ST_CAPTURE) ? raw1[31:0] : scale_out[31:0];
+      case (state)
+        ST_CAPTURE: interval1 <= raw[0];
+        ST_BORROW: interval1 <= settled1;
+        default: interval1 <= scale_out[31:0];
+      endcase
     end
   end
 
@@ -860,8 +914,9 @@ module angle_solver
         ST_CAPTURE: begin
           fitted <= 1'b1;
           solution <= SOL_NONE;
-          state <= ST_NORMALIZE;
+          state <= ST_BORROW;
         end
+        ST_BORROW: state <= ST_NORMALIZE;
         ST_NORMALIZE: begin
           fit_valid <= !interval_overflow && interval3[31:10] != '0
                        && {interval1, 1'b0} >= {1'b0, interval3} && {1'b0, interval1} <= {interval3, 1'b0}

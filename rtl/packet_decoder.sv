@@ -1,6 +1,7 @@
 // Host packet decoder and register file.
-// Bytes are popped from the host FIFO one per cycle and shifted into a payload
-// register until the packet is complete, and then the packet is executed in one cycle.
+// Bytes are popped from the host FIFO one per cycle. The first byte of a packet is held
+// as its header and decoded from there, the rest are shifted into a payload register
+// until the packet is complete, and then the packet is executed in one cycle.
 // Register writes are checked against the busy and range rules there, and coefficient
 // accesses and read-backs wake their region for two cycles before a request is held
 // until it is accepted. An accepted start likewise wakes the copies and the solver for
@@ -82,8 +83,9 @@ module packet_decoder
 
   state_t      state;
   state_t      idle_state;
+  logic [7:0]  header;
   logic [3:0]  opcode;
-  logic [3:0]  remaining;
+  logic [3:0]  received;
   logic [79:0] payload;
   logic        wake_count;
   logic        discard_pending;
@@ -120,10 +122,12 @@ module packet_decoder
   logic        status_clear;
 
   // Packet lengths
+  // We decode the registered header rather than the FIFO's read data, which arrive late in
+  // the cycle from the north edge. An unknown header costs one idle cycle in PAYLOAD.
   always_comb begin
-    known_opcode = byte_data[3:0] == 4'h0;
+    known_opcode = header[3:0] == 4'h0;
     payload_bytes = 4'd0;
-    case (byte_data[7:4])
+    case (header[7:4])
       OP_WRITE: payload_bytes = 4'd5;
       OP_READ: payload_bytes = 4'd1;
       OP_COEF_LOAD: payload_bytes = 4'd10;
@@ -133,6 +137,7 @@ module packet_decoder
   end
 
   // Fields of the collected packet
+  assign opcode = header[7:4];
   assign write_address = payload[39:32];
   assign write_value = payload[31:0];
   assign read_address = payload[7:0];
@@ -165,14 +170,15 @@ module packet_decoder
   assign control_accept = write_accept && write_address == REG_CONTROL;
 
   // Parser
-  assign pop = byte_valid && !datapath_hold && (state == OPCODE || state == PAYLOAD || state == DISCARD);
+  assign pop = byte_valid && !datapath_hold
+               && (state == OPCODE || (state == PAYLOAD && known_opcode) || state == DISCARD);
   assign idle_state = state_t'(discard_pending ? DISCARD : OPCODE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= OPCODE;
-      opcode <= '0;
-      remaining <= '0;
+      header <= '0;
+      received <= '0;
       payload <= '0;
       wake_count <= 1'b0;
       discard_pending <= 1'b0;
@@ -183,11 +189,11 @@ module packet_decoder
 
       case (state)
         OPCODE: begin
+          received <= '0;
           if (overflow_pulse) begin
             state <= DISCARD;
-          end else if (pop && known_opcode) begin
-            opcode <= byte_data[7:4];
-            remaining <= payload_bytes;
+          end else if (pop) begin
+            header <= byte_data;
             state <= PAYLOAD;
           end
         end
@@ -195,10 +201,12 @@ module packet_decoder
         PAYLOAD: begin
           if (overflow_pulse) begin
             state <= DISCARD;
+          end else if (!known_opcode) begin
+            state <= OPCODE;
           end else if (pop) begin
             payload <= {payload[71:0], byte_data};
-            remaining <= remaining - 4'd1;
-            if (remaining == 4'd1) begin
+            received <= received + 4'd1;
+            if (received == payload_bytes - 4'd1) begin
               state <= EXECUTE;
             end
           end
@@ -401,7 +409,7 @@ module packet_decoder
         sticky_dropped <= 1'b0;
       end
 
-      if (state == OPCODE && pop && !known_opcode && !overflow_pulse) begin
+      if (state == PAYLOAD && !known_opcode) begin
         sticky_unknown <= 1'b1;
       end else if (status_clear && write_value[6]) begin
         sticky_unknown <= 1'b0;

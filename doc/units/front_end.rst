@@ -174,12 +174,17 @@ cycle for each dropped byte, three core cycles after the drop.
 Packet decoder
 ~~~~~~~~~~~~~~
 
-The decoder pops at most one byte per cycle. A first byte with a known opcode
-sets the number of bytes that follow, and those bytes are shifted into an
-80-bit payload register. In the cycle after the last byte (EXECUTE) the packet
-takes effect. A register write lands at the end of that cycle. The refusal
-rules are those of the interface document. ``busy`` is
-``cfg_run | queue_busy | results_pending``, a combination of registers.
+The decoder pops at most one byte per cycle. The first byte of a packet is
+held in a header register, and the opcode and the number of bytes that follow
+are decoded from that register rather than from ``byte_data``, which arrives
+late in the cycle from the FIFO storage at the north edge. The following bytes
+are shifted into an 80-bit payload register. In the cycle after the last byte
+(EXECUTE) the packet takes effect. A register write lands at the end of that
+cycle. The refusal rules are those of the interface document. ``busy`` is
+``cfg_run | queue_busy | results_pending``, a combination of registers. An
+unknown first byte is dropped in the cycle after its pop, in which STATUS bit 6
+is set and no byte is popped, so the next byte is popped two cycles after it at
+the earliest.
 
 A start is slower than other writes, because the copies and the solver sit
 behind gates that open two edges after their wake rises, and ``restart`` and

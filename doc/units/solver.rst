@@ -176,7 +176,7 @@ decision in cycle c the solver is next idle in:
 ======================================  ==========================================
 Work                                    Next idle cycle
 ======================================  ==========================================
-fit                                     c + 275
+fit                                     c + 276
 solve with Newton iterations            c + 142
 solve held or skipped without Newton    c + 2
 map and emit                            c + 47, with ``solved_valid`` high in c + 47
@@ -340,6 +340,19 @@ time, in the last Newton decision, and the solved-time register holds the
 result until the time adder loads it. A single comparator checks ``now``
 against either the due time or the hold limit. The residue carry of the step
 advance is registered every cycle, so the 40-bit step add sees only a carry-in.
+
+The fit's capture reads the edge history straight from ``tach_timestamp``'s
+registers, some distance away, so the capture cycle holds no carry chain longer
+than 16 bits. It subtracts each pair of edges in 16-bit halves and registers
+the borrow out of the lower half, and the next cycle (the borrow state) takes
+that borrow from the upper half. For the 2^31 limit the capture also registers
+three compares for each interval: bits 31:16 of the later edge below those of
+the earlier one, and bits 47:32 of the two edges equal or one apart. An
+interval is too long when bit 31 of its settled difference is set, or when
+bits 47:32 of the two edges differ by other than the borrow out of bits 31:16.
+While bit 31 is clear that borrow is the whole borrow into bit 32, because a
+borrow that ripples up from bits 15:0 through equal bits 31:16 leaves bit 31
+set. The borrow state is why a fit takes 276 cycles.
 
 Four coefficient registers hold the fit as it proceeds:
 

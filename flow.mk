@@ -21,10 +21,10 @@ PLACE_DENSITY_tuberose = 0.60
 # A level's sources are the files its design JSON lists
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: flow-all flow-ci $(LEVELS) abstract-channel_group cts-channel_group flow-clean FORCE
+.PHONY: flow-all flow-ci $(LEVELS) abstract-channel_group flow-clean FORCE
 flow-all: $(LEVELS)
-channel_group: place-channel_group abstract-channel_group
-tuberose: place-tuberose
+channel_group: final-channel_group abstract-channel_group
+tuberose: final-tuberose
 
 # CI: the copy through placement, then its floorplan targets
 flow-ci: place-channel_group check-floorplan-channel_group
@@ -73,40 +73,105 @@ $(FLOW_OUT)/%/pdn.stamp: $(FLOW_OUT)/%/2_floorplan.odb flow/%/pdn.tcl $(SETUP) F
 $(FLOW_OUT)/%/3_pdn.odb: $(FLOW_OUT)/%/pdn.stamp
 	$(call RUN_STAGE,$*,flow/$*/pdn.tcl,3_pdn)
 
-$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/tx_clock.tcl $(SETUP) \
+$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/tx_clock.tcl flow/constraints.tcl $(SETUP) \
   constraints/%_func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY_$*))
 $(FLOW_OUT)/%/4_place.odb: $(FLOW_OUT)/%/place.stamp
 	$(call RUN_STAGE,$*,flow/place.tcl,4_place)
 
-# The top needs the placed copy's abstract and timing views
+# Abstract of the copy
+# The top's floorplan needs only the copy's physical view, whose outline, pins and blocked layers are fixed once
+# the copy is placed, so the top can start while the copy is routed. The final stage writes the view again from
+# the routed copy and stops if it differs.
+$(FLOW_OUT)/channel_group/lef.stamp: $(FLOW_OUT)/channel_group/4_place.odb flow/abstract_lef.tcl FORCE
+	$(call stamp,)
+COPY_LEF_SOURCE ?= $(FLOW_OUT)/channel_group/lef.stamp
+$(FLOW_OUT)/channel_group/channel_group.lef: $(COPY_LEF_SOURCE)
+	$(call RUN_STAGE,channel_group,flow/abstract_lef.tcl,5_abstract_lef)
 $(FLOW_OUT)/tuberose/floorplan.stamp: $(FLOW_OUT)/channel_group/channel_group.lef
 
-# Abstract views of the copy
-# Each timing view is written in a session of its own, because with both corners loaded the fast view would get
-# the slow corner's clock-to-output.
-$(FLOW_OUT)/channel_group/abstract.stamp: $(FLOW_OUT)/channel_group/4_place.odb flow/abstract.tcl \
+# Timing views of the routed copy
+# Each view is written in a session of its own, because with several corners loaded the fast view would get the
+# slow corner's clock-to-output.
+CHANNEL_GROUP_VIEWS = $(foreach corner,slow typ fast,$(FLOW_OUT)/channel_group/channel_group_$(corner).lib)
+$(FLOW_OUT)/channel_group/views.stamp: $(FLOW_OUT)/channel_group/6_final.odb flow/abstract.tcl \
   constraints/channel_group_func.sdc FORCE
 	$(call stamp,)
-$(FLOW_OUT)/channel_group/channel_group.lef: $(FLOW_OUT)/channel_group/abstract.stamp
-	$(call RUN_STAGE,channel_group,flow/abstract.tcl,5_abstract_fast,CORNERS=fast)
-	$(call RUN_STAGE,channel_group,flow/abstract.tcl,5_abstract_typ,CORNERS=typ)
-	$(call RUN_STAGE,channel_group,flow/abstract.tcl,5_abstract_slow,CORNERS=slow)
+$(CHANNEL_GROUP_VIEWS) &: $(FLOW_OUT)/channel_group/views.stamp
+	$(call RUN_STAGE,channel_group,flow/abstract.tcl,6_view_fast,CORNERS=fast)
+	$(call RUN_STAGE,channel_group,flow/abstract.tcl,6_view_typ,CORNERS=typ)
+	$(call RUN_STAGE,channel_group,flow/abstract.tcl,6_view_slow,CORNERS=slow)
 
-# Clock tree of the copy
-$(FLOW_OUT)/channel_group/cts.stamp: $(FLOW_OUT)/channel_group/4_place.odb flow/cts.tcl $(SETUP) \
-  constraints/channel_group_func.sdc FORCE
+# The top is placed against whatever views exist, and its clock tree against the routed copy's. PLACE_VIEWS= and
+# COPY_LEF_SOURCE= on the command line place the top against the copy's views at hand while the copy is being
+# routed, without a second make touching the copy's stages.
+PLACE_VIEWS ?= $(CHANNEL_GROUP_VIEWS)
+$(FLOW_OUT)/tuberose/4_place.odb: | $(PLACE_VIEWS)
+$(FLOW_OUT)/tuberose/cts.stamp: $(CHANNEL_GROUP_VIEWS)
+
+# Clock trees
+CTS_SCRIPT_channel_group = flow/cts.tcl
+CTS_SCRIPT_tuberose = flow/tuberose/cts.tcl
+$(FLOW_OUT)/%/cts.stamp: $(FLOW_OUT)/%/4_place.odb $$(CTS_SCRIPT_$$*) flow/constraints.tcl $(SETUP) constraints/%_func.sdc FORCE
 	$(call stamp,)
-$(FLOW_OUT)/channel_group/5_cts.odb: $(FLOW_OUT)/channel_group/cts.stamp
-	$(call RUN_STAGE,channel_group,flow/cts.tcl,5_cts)
+$(FLOW_OUT)/%/5_cts.odb: $(FLOW_OUT)/%/cts.stamp
+	$(call RUN_STAGE,$*,$(CTS_SCRIPT_$*),5_cts)
+
+# Routing
+# Global routing and its repairs are judged before the detailed router starts, which takes most of the time.
+$(FLOW_OUT)/%/grt.stamp: $(FLOW_OUT)/%/5_cts.odb flow/route.tcl flow/constraints.tcl $(SETUP) \
+  constraints/%_func.sdc FORCE
+	$(call stamp,)
+$(FLOW_OUT)/%/5_grt.odb: $(FLOW_OUT)/%/grt.stamp
+	$(call RUN_STAGE,$*,flow/route.tcl,5_grt)
+$(FLOW_OUT)/%/route.stamp: $(FLOW_OUT)/%/5_grt.odb flow/detail_route.tcl flow/constraints.tcl $(SETUP) FORCE
+	$(call stamp,)
+$(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.stamp
+	$(call RUN_STAGE,$*,flow/detail_route.tcl,5_route)
+
+# Final database, netlist and parasitics
+$(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/5_route.odb flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
+	$(call stamp,)
+$(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/final.stamp
+	$(call RUN_STAGE,$*,flow/final.tcl,6_final)
+
+# GDS
+# KLayout reads the DEF with the LEFs that a technology file names, and with every LEF beside the DEF, so the DEF
+# is copied into a folder of its own. Each level gets its own technology file with absolute LEF paths, and the
+# cells' layouts are merged in. The SRAMs' bit-cell kit has cells that are empty in the kit's layout, which the
+# platform allows as well.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAMES = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LEFS_channel_group = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+LEFS_tuberose = $(LEFS_channel_group) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(FLOW_OUT)/channel_group/channel_group.lef
+GDS_channel_group = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(m).gds)
+GDS_tuberose = $(GDS_channel_group) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(FLOW_OUT)/channel_group/6_final.gds
+
+$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(GDS_$$*))
+	rm -rf $(FLOW_OUT)/$*/gds && mkdir -p $(FLOW_OUT)/$*/gds && cp $(FLOW_OUT)/$*/6_final.def $(FLOW_OUT)/$*/gds/
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_OUT)/$*/gds/klayout.lyt --lef-files $(abspath $(LEFS_$*)) \
+	  --reference-dir $(abspath $(FLOW_OUT)/$*/gds) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  > $(FLOW_OUT)/$*/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=$* -rd in_def=$(abspath $(FLOW_OUT)/$*/gds/6_final.def) \
+	  -rd in_files="$(abspath $(GDS_$*))" -rd seal_file="" -rd out_file=$(abspath $@).new \
+	  -rd tech_file=$(abspath $(FLOW_OUT)/$*/gds/klayout.lyt) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/$*/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_gds.log; exit 1; }
+	mv $@.new $@
 
 synth-%: $(FLOW_OUT)/%/1_synth.v ; @grep -E "Chip area|cells$$" $(FLOW_OUT)/$*/synth_stat.txt | head -3
 floorplan-%: $(FLOW_OUT)/%/2_floorplan.odb ; @true
 pdn-%: $(FLOW_OUT)/%/3_pdn.odb ; @true
 place-%: $(FLOW_OUT)/%/4_place.odb ; @grep -E "^worst slack|^tns" $(FLOW_OUT)/$*/logs/4_place.log
-abstract-channel_group: $(FLOW_OUT)/channel_group/channel_group.lef ; @true
-cts-channel_group: $(FLOW_OUT)/channel_group/5_cts.odb
-	@grep -E "^(insertion|setup|hold) " $(FLOW_OUT)/channel_group/logs/5_cts.log
+abstract-channel_group: $(FLOW_OUT)/channel_group/channel_group.lef $(CHANNEL_GROUP_VIEWS) ; @true
+cts-%: $(FLOW_OUT)/%/5_cts.odb
+	@grep -E "^(insertion|setup|hold) " $(FLOW_OUT)/$*/logs/5_cts.log
+grt-%: $(FLOW_OUT)/%/5_grt.odb ; @true
+route-%: $(FLOW_OUT)/%/5_route.odb ; @true
+final-%: $(FLOW_OUT)/%/6_final.gds ; @true
 
 # Placed timing by clock and by unit
 report-%: $(FLOW_OUT)/%/4_place.odb

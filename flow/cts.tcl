@@ -5,16 +5,7 @@ read_db $out/4_place.odb
 source $platform/setRC.tcl
 
 # Constraints
-# An SDC name that matches nothing would leave its paths on a weaker constraint, so any such warning stops the run.
-proc read_constraints {} {
-  global level
-  utl::teeStringBegin
-  read_sdc constraints/${level}_func.sdc
-  set sdc_log [utl::teeStringEnd]
-  if {[regexp -line {^.*(not found|matched no|no objects).*$} $sdc_log line]} {
-    error "constraint matches nothing: $line"
-  }
-}
+source flow/constraints.tcl
 read_constraints
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
 

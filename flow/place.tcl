@@ -5,13 +5,8 @@ read_db $out/3_pdn.odb
 source $platform/setRC.tcl
 
 # Constraints
-# An SDC name that matches nothing would leave its paths on a weaker constraint, so any such warning stops the run.
-utl::teeStringBegin
-read_sdc constraints/${level}_func.sdc
-set sdc_log [utl::teeStringEnd]
-if {[regexp -line {^.*(not found|matched no|no objects).*$} $sdc_log line]} {
-  error "constraint matches nothing: $line"
-}
+source flow/constraints.tcl
+read_constraints
 
 # Forwarded TX clock
 source flow/tx_clock.tcl
@@ -102,6 +97,22 @@ if {$level eq "tuberose"} {
   }
 }
 
+# Scan enable at its pad
+# The resizer stops with RSZ-2008 when it tries to buffer the SCAN_EN pad's core output. We put a sg13g2_buf_8
+# beside the pad for every load and keep the resizer off the pad's own short net. It buffers the rest.
+if {$level eq "tuberose"} {
+  set enable_net [get_nets -of_objects [get_pins u_pad_scan_en.u_cell/p2c]]
+  set enable_loads [get_pins -of_objects $enable_net -filter "direction == input"]
+  set pad_box [[[ord::get_db_block] findInst u_pad_scan_en.u_cell] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2000.0}]
+  set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0 + 2}]
+  set enable_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $enable_loads \
+    -location [list $pad_x $core_y] -buffer_name scan_enable_pad_buffer -net_name scan_enable_pad]]
+  $enable_buffer setPlacementStatus FIRM
+  lappend tx_cells $enable_buffer
+  set_dont_touch $enable_net
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 foreach inst $tx_cells {
@@ -152,11 +163,7 @@ if {$level eq "channel_group"} {
     }
   }
   set copies [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $copies]
-  foreach iterm [[[$block findBTerm SCAN_EN] getNet] getITerms] {
-    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
-      set enable [[[$iterm getInst] findITerm p2c] getNet]
-    }
-  }
+  set enable [[$enable_buffer findITerm X] getNet]
   set total 0
   dict for {name flops} $groups {
     incr total [llength $flops]
@@ -182,16 +189,30 @@ if {$level eq "channel_group"} {
     set core [lrange [dict get $groups core] $taken $last_core]
     incr taken $core_size
     set middle [expr {[llength $core] / 2}]
-    set segment [concat [dict get $parts host] [lrange $core 0 [expr {$middle - 1}]] $inverted \
-      [lrange $core $middle end] [dict get $parts adc]]
-    if {[string match "*stage1*" [[lindex $segment end] getName]]} {
-      set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
+    set core [concat [lrange $core 0 [expr {$middle - 1}]] $inverted [lrange $core $middle end]]
+    set adc [dict get $parts adc]
+    if {[string match "*stage1*" [[lindex $adc end] getName]]} {
+      set adc [concat [lrange $adc 0 end-2] [lindex $adc end] [lindex $adc end-1]]
     }
+    set host [dict get $parts host]
+
+    # The host and ADC roots have short trees, while the core flops and the copies take their clock some 2 ns
+    # later, after the regional gates and the copies' own trees. A lock-up latch therefore follows the host
+    # flops and the ADC flops of each segment.
     set copy_input [[lindex $copies [expr {$chain / 2}]] findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    set last [stitch_flops $block $enable [$copy_input getNet] $segment]
+    set last [$copy_input getNet]
+    if {[llength $host] > 0} {
+      set last [stitch_flops $block $enable $last $host]
+      set last [lockup_latch $block $last [lindex $host end] scan_lockup_host_$chain]
+    }
+    set last [stitch_flops $block $enable $last $core]
+    if {[llength $adc] > 0} {
+      set last [stitch_flops $block $enable $last $adc]
+      set last [lockup_latch $block $last [lindex $adc end] scan_lockup_adc_$chain]
+    }
     $copy_input disconnect
     $copy_input connect $last
-    incr count [llength $segment]
+    incr count [expr {[llength $host] + [llength $core] + [llength $adc]}]
   }
   puts "scan segments: $count top flops ahead of the copies in eight segments"
 }
@@ -213,7 +234,7 @@ dict for {label cells} $tx_registers {
     continue
   }
   set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${label}_register_branch]
-  set wire [odb::dbNet_create $block ${label}_register_branch]
+  set wire [odb::dbNet_create $block ${label}_register_loads]
   [$branch findITerm A] connect $q_net
   [$branch findITerm X] connect $wire
   foreach iterm $loads {

@@ -88,3 +88,23 @@ proc clock_root {inst} {
   }
   return [list "" $inverted]
 }
+
+# Lock-up latch after a chain's last flop on one clock root
+# A latch that is open while the launching clock is low holds the bit for half a cycle, so the next flop may take
+# its clock up to half a period later than the launching flop. The latch has no reset: RESET_B is tied high.
+proc lockup_latch {block input flop name} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $input
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm Q] connect $output
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}[$flop getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  return $output
+}

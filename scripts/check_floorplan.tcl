@@ -119,6 +119,30 @@ if {$level eq "tuberose"} {
       fail "copy [$inst getName] is [$inst getOrient], expected $orient"
     }
   }
+
+  # Die aspect and channels
+  # The die may be 1.2 times as long as it is wide, and the spine and the channel between the rows of copies may
+  # be 60 um wide.
+  set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+  set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+  set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+  puts [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
+  if {$aspect > 1.2} {
+    fail [format "die aspect %.3f is over 1.2" $aspect]
+  }
+  if {[llength $copies] == 4} {
+    lassign [lmap inst $copies {$inst getBBox}] lower_left lower_right upper_left upper_right
+    set spine [microns [expr {[$lower_right xMin] - [$lower_left xMax]}]]
+    set spine_upper [microns [expr {[$upper_right xMin] - [$upper_left xMax]}]]
+    set channel [microns [expr {[$upper_left yMin] - [$lower_left yMax]}]]
+    set channel_east [microns [expr {[$upper_right yMin] - [$lower_right yMax]}]]
+    puts [format "spine %.2f and %.2f um, channel %.2f and %.2f um" $spine $spine_upper $channel $channel_east]
+    foreach {name width} [list spine $spine "upper spine" $spine_upper channel $channel "east channel" $channel_east] {
+      if {$width > 60.0 || $width <= 0} {
+        fail [format "%s is %.2f um wide, allowed up to 60 um" $name $width]
+      }
+    }
+  }
 }
 
 # Keep-outs
@@ -228,6 +252,8 @@ proc next_on_chain {net} {
         lappend found "[$inst getName]/$pin"
       } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+        lappend nets [[$inst findITerm Q] getNet]
       }
     }
     foreach bterm [$net getBTerms] {

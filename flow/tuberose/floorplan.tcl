@@ -25,15 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 # Sizes
-# The copy's outline comes from its abstract. The spine between the columns and the channel between the rows are
-# 60 um, and a 60 um strip under the north pads takes the host receiver. The pad ring needs 140 um for seal ring
+# The copy's outline comes from its abstract. The channels between copies may be 60 um wide at most: the spine
+# between the columns is 60.00 um (125 Metal2 pitches) and the channel between the rows 56.70 um (15 rows). A
+# 60.48 um strip under the north pads takes the host receiver. The pad ring needs 140 um for seal ring
 # and bond pads, 180 um of pad cell and 35 um for the core ring, rounded to a common multiple of the Metal1 and
 # Metal2 pitches.
 set copy [[ord::get_db] findMaster channel_group]
 set copy_width [expr {[$copy getWidth] / 1000.0}]
 set copy_height [expr {[$copy getHeight] / 1000.0}]
-set spine 60.48
-set channel 60.48
+set spine 60.00
+set channel 56.70
 set north_strip 60.48
 set ring 356.16
 set core_width [expr {2 * $copy_width + $spine}]

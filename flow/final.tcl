@@ -1,0 +1,38 @@
+# Final database, netlist and parasitics of either level
+
+source flow/setup.tcl
+read_db $out/5_route.odb
+source $platform/setRC.tcl
+source flow/constraints.tcl
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Databases
+# They are written ahead of extraction, which drops the router's patches.
+global_connect
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v
+
+# Extraction
+# The kit's extraction rules have one nominal model. We scale it by 11% for the slow and the fast corner, near
+# what sign-off applies, so these files serve the views and the flat timing as estimates.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final_typ.spef
+foreach {corner factor} {slow 1.11 fast 0.89} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $out/6_final_$corner.spef
+}
+
+# Timing on extracted parasitics
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 3
+report_design_area

@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 MUTANT_CORES ?= 8
 
-.PHONY: coverage xcheck pictures all test test-units test-long cases bench mutants early ci clean
+.PHONY: coverage xcheck pictures all test test-units test-long cases bench mutants early ci clean signoff \
+  signoff-levels check-final
 all: test
 
 # Unit benches, each against its area's model
@@ -57,5 +58,27 @@ ci: test-units xcheck bench mutants flow-ci early
 
 include flow.mk
 
+# Floorplan and scan targets on the final databases
+check-final: final-channel_group final-tuberose
+	LEVEL=channel_group ODB=build/flow/channel_group/6_final.odb $(call OPENROAD,channel_group) scripts/check_floorplan.tcl
+	LEVEL=tuberose ODB=build/flow/tuberose/6_final.odb $(call OPENROAD,tuberose) scripts/check_floorplan.tcl
+
+# Full sign-off
+# Both levels are built to GDS and judged by the command, the copy first, since the top's run needs the copy's.
+# Then the project's own scripts run on the final databases. Every step runs, and the target fails at the end if
+# any of them failed.
+signoff-levels: final-channel_group abstract-channel_group final-tuberose
+
+signoff: signoff-levels
+	@status=0; \
+	for config in channel_group tuberose; do \
+	  $(SIGNOFF) run signoff/$$config.toml || status=1; \
+	done; \
+	for target in check-final scan flat-timing clock-trunk power xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf build/*
+-include $(wildcard mk/*.mk)

@@ -212,3 +212,4 @@ The sections below are kept beside this document, one per area.
 .. include:: units/partition.rst
 .. include:: units/clocks.rst
 .. include:: units/physical.rst
+.. include:: units/scan.rst

@@ -1,0 +1,399 @@
+# Clock trees of the top
+
+source flow/setup.tcl
+read_db $out/4_place.odb
+source $platform/setRC.tcl
+source flow/constraints.tcl
+read_constraints
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
+set block [ord::get_db_block]
+set buffer sg13g2_buf_8
+
+proc instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "instance $name is missing"
+  }
+  return $inst
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+# Driver cell of a net, through buffers that repair put in
+proc source_cell {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Buffer ahead of some loads of a net, returned as a database instance
+proc buffer_loads {pins x y name} {
+  set inst [insert_buffer -buffer_cell $::buffer -load_pins $pins -location [list $x $y] -buffer_name $name \
+    -net_name $name]
+  return [sta::sta_to_db_inst $inst]
+}
+
+# Latest rising arrival at a pin, at one corner
+# OpenSTA keeps a path for each corner at a pin and names the corner only in its tag's text.
+# Arrivals exist once the timer has searched, which a path query makes it do after each edit.
+proc search {} {
+  find_timing_paths -path_delay max -group_path_count 1
+  return
+}
+
+proc arrival {pin scene} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $scene} {
+      set arrival [expr {[$path arrival] * 1e9}]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "no clock arrival at [get_full_name $pin] at $scene"
+  }
+  return $arrival
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Root at the spine's mouth
+# The core clock mux, the seven regional gates and their enable registers sit together below the mouth of the
+# spine, at the top edge of the band. Each copy's gate then starts a trunk up the spine, and the top's own sinks
+# are fed from the same point.
+set copies [lmap index {0 1 2 3} {instance u_group$index}]
+set spine_left [expr {[[[lindex $copies 0] getBBox] xMax] / 1000.0}]
+set spine_right [expr {[[[lindex $copies 1] getBBox] xMin] / 1000.0}]
+set mouth_x [expr {($spine_left + $spine_right) / 2}]
+set mouth_y [expr {[[[lindex $copies 0] getBBox] yMin] / 1000.0}]
+set root [instance u_clock_reset.u_core_mux.u_cell]
+place_at $root $mouth_x [expr {$mouth_y - 20}]
+set gates {}
+set enables {}
+for {set region 0} {$region < 7} {incr region} {
+  set gate [instance "u_clock_reset.g_gate\\\[$region\\\].u_gate.u_cell"]
+  set enable [source_cell [[$gate findITerm GATE] getNet]]
+  set x [expr {$mouth_x - 24 + 8 * $region}]
+  place_at $gate $x [expr {$mouth_y - 12}]
+  place_at $enable $x [expr {$mouth_y - 30}]
+  lappend gates $gate
+  lappend enables $enable
+}
+puts [format "root at (%.1f, %.1f), spine from x %.1f to %.1f" $mouth_x [expr {$mouth_y - 20}] $spine_left $spine_right]
+
+# Trunk from the pad
+# The pad's core output runs some 1 mm north to the root, with a buffer every 350 um.
+set pad_net [[$root findITerm A0] getNet]
+lassign [center [source_cell $pad_net]] pad_x pad_y
+set pad_pin [get_pins u_clock_reset.u_core_mux.u_cell/A0]
+set length [expr {abs($mouth_y - 20 - $pad_y) + abs($mouth_x - $pad_x)}]
+set stages [expr {int(ceil($length / 350.0))}]
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  set x [expr {$mouth_x + ($pad_x - $mouth_x) * $fraction}]
+  set y [expr {$mouth_y - 20 + ($pad_y - $mouth_y + 20) * $fraction}]
+  set inst [buffer_loads $pad_pin $x $y clock_pad_trunk_$stage]
+  set pad_pin [get_pins [$inst getName]/A]
+}
+puts "pad trunk: [expr {$stages - 1}] buffers over [format %.0f $length] um"
+
+# Copies off the tree
+# The tree builder would hang each copy's clock pin on a tree of its own below its gate, balanced only coarsely
+# against the rest. The pins come off their gates' nets until the top's trees are built, and get trunks of their
+# own afterwards.
+set copy_nets {}
+foreach copy $copies {
+  set pin [$copy findITerm clk]
+  lappend copy_nets [$pin getNet]
+  $pin disconnect
+}
+
+# Trees of the top's sinks
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
+# Level balancing keeps the registers behind the solver's, the sequencer's and the link's own gates as deep in
+# buffers as those on the free branch.
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer -balance_levels \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
+
+# Copies' gates at the root
+# The four copies' gates take their clock straight from the root mux beside them, ahead of any tree buffer.
+set root_net [[$root findITerm X] getNet]
+foreach gate [lrange $gates 0 3] {
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] ne $root_net} {
+    $pin disconnect
+    $pin connect $root_net
+  }
+}
+
+# Trunks to the copies
+# Each copy's gate drives a chain of buffers up the spine to the copy's clock pin, one every 350 um. The lower
+# copies are near the mouth, so their chains get the same number of buffers as the upper ones, closer together,
+# and are balanced below against the upper ones.
+foreach copy $copies net $copy_nets {
+  [$copy findITerm clk] connect $net
+}
+set trunk_stages 0
+foreach copy $copies {
+  set pin_box [[$copy findITerm clk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+  set trunk_stages [expr {max($trunk_stages, int(ceil(($pin_y - $mouth_y) / 350.0)))}]
+}
+set trunk_ends {}
+foreach copy $copies {
+  set name [$copy getName]
+  set pin_box [[$copy findITerm clk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+  set lane_x [expr {$pin_x < $mouth_x ? $spine_left + 12 : $spine_right - 12}]
+  set load [get_pins $name/clk]
+  for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
+    set y [expr {$mouth_y + ($pin_y - $mouth_y) * ($stage - 0.5) / $trunk_stages}]
+    set inst [buffer_loads $load $lane_x $y clock_trunk_${name}_$stage]
+    set load [get_pins [$inst getName]/A]
+  }
+  lappend trunk_ends [get_pins $name/clk]
+}
+
+# Buffers at the gates' outputs
+# The kit has one clock gate, sg13g2_slgcp_1, whose output is too weak for the wire to its branch's first tree
+# buffer. The tach history's gate took 0.8 ns and its first buffer 1.4 ns at the fast corner for that reason. Every
+# gate of the top therefore drives one sg13g2_buf_8 beside it, which drives the branch.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  if {[llength $loads] == 0} continue
+  lassign [center $inst] x y
+  buffer_loads $loads $x [expr {$y + 4}] clock_gate_drive_$gate_buffers
+  incr gate_buffers
+}
+puts "buffers at gate outputs: $gate_buffers"
+
+# Late root
+# Every other load of the root, the first buffers of the top's trees and the other gates, hangs on one buffer
+# beside the root. The delay that brings the top's sinks level with the copies' registers is added ahead of it.
+set late_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact [lrange $gates 0 3] [$iterm getInst]] < 0} {
+    lappend late_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set late_root [buffer_loads $late_loads [expr {$mouth_x + 20}] [expr {$mouth_y - 20}] clock_late_root]
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $out/5_cts_tree.odb
+
+# Copy insertion from the copy's timing view
+# The view gives the copy's own tree as the clock pin's min and max clock tree path. We take their mean.
+set view [open $::env(FLOW_OUT)/channel_group/channel_group_slow.lib]
+set text [read $view]
+close $view
+set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach kind {min max} {
+  if {![regexp [string map [list KIND $kind] $pattern] $text - path($kind)]} {
+    error "the copy's slow view has no $kind clock tree path"
+  }
+}
+set copy_insertion [expr {($path(min) + $path(max)) / 2}]
+
+# Balance of the copies' trunks
+# A buffer goes ahead of the earliest copy's trunk until all four clock pins are within one stage.
+proc copy_arrivals {} {
+  search
+  lmap pin $::trunk_ends {arrival $pin slow}
+}
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [copy_arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set index [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+  if {$latest - [lindex $arrivals $index] < 0.06} break
+  set gate [lindex $gates $index]
+  lassign [center $gate] x y
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  buffer_loads $loads $x [expr {$y + 6}] clock_trunk_balance_$round
+  estimate_parasitics -placement
+}
+puts "copy clock pins at slow: [lmap value [copy_arrivals] {format %.3f $value}] ns"
+
+# Balance of the top's branches
+# The tree builder leaves the top's gated branches far apart: the sample timer's registers take their clock near
+# 2.8 ns and the tach history's near 6.3 ns at the slow corner, while a gate's own registers lie within 0.1 ns.
+# Every register of the top is therefore counted to its balance point, the nearest clock gate above it or, on the
+# free branch, the leaf buffer that drives it. A point whose registers are early on average gets delay cells in
+# front of its clock input, so that they reach the copies' registers. Points are taken gate level by gate level
+# from the root, so that delay added at a gate is seen below it. A late point is left as it is.
+set copy_target [expr {[mean [copy_arrivals]] + $copy_insertion}]
+set top_pins {}
+foreach pin [all_registers -clock [get_clocks CORE_CLK] -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne "channel_group"} {
+    lappend top_pins $pin
+  }
+}
+
+proc is_gate {inst} {
+  string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]
+}
+
+# Balance point and gate depth of a register clock pin
+proc balance_point {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set leaf ""
+  set gate ""
+  set depth 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      if {$gate eq ""} {
+        set gate $inst
+      } else {
+        incr depth
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {$leaf eq ""} {
+        set leaf $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  list [expr {$gate ne "" ? $gate : $leaf}] $depth
+}
+
+proc point_input {inst} {
+  if {[is_gate $inst]} {
+    return [get_pins [$inst getName]/CLK]
+  }
+  get_pins [$inst getName]/A
+}
+
+set points [dict create]
+foreach pin $top_pins {
+  lassign [balance_point $pin] point depth
+  if {$point ne ""} {
+    dict lappend points [list $point $depth] $pin
+  }
+}
+set padded 0
+set pad_cells 0
+for {set level 0} {$level < 4} {incr level} {
+  # Two passes at each level: delay cells first, then buffers for the rest of the gap.
+  foreach {cell step} {sg13g2_dlygate4sd3_1 0.75 sg13g2_buf_2 0.14} {
+    search
+    dict for {key pins} $points {
+      lassign $key point depth
+      if {$depth != $level} continue
+      set gap [expr {$copy_target - [mean [lmap pin $pins {arrival $pin slow}]]}]
+      set count [expr {int(floor($gap / $step))}]
+      if {$count < 1} continue
+      incr padded
+      lassign [center $point] x y
+      set load [point_input $point]
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $load \
+          -location [list $x [expr {$y + 4}]] -buffer_name clock_pad_$pad_cells -net_name clock_pad_$pad_cells]]
+        set load [get_pins [$inst getName]/A]
+        incr pad_cells
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+search
+set top_arrivals [lmap pin $top_pins {arrival $pin slow}]
+puts [format "balance: %d cells at %d of %d points; top sinks at slow min %.3f max %.3f mean %.3f ns, copies' registers at %.3f ns" \
+  $pad_cells $padded [dict size $points] [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+  [mean $top_arrivals] $copy_target]
+
+# Legalization of the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair
+# Setup first, then hold at both corners with a small margin, which must not cost setup.
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply check
+global_connect
+utl::teeStringBegin
+check_power_grid -net VDD
+check_power_grid -net VSS
+set grid_log [utl::teeStringEnd]
+if {[regexp -line {^.*PSM-00(38|39).*$} $grid_log line]} {
+  error "supply not connected: $line"
+}
+
+# Slack by corner
+estimate_parasitics -placement
+foreach {check kind scene} {setup max slow hold min slow hold min fast} {
+  set ends [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1000000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no timed endpoint for $check at $scene"
+  }
+  set worst 1e9
+  set total 0.0
+  set failing 0
+  foreach path_end $ends {
+    set slack [expr {[$path_end slack] * 1e9}]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  puts [format "%-5s %-4s WNS %.3f  TNS %.3f  failing %d of %d" $check $scene $worst $total $failing [llength $ends]]
+}
+
+# Tree figures
+# Copies count with their own insertion from the view, the rest at their clock pins.
+search
+foreach scene {slow fast} {
+  set copy_arrival [mean [lmap pin $trunk_ends {arrival $pin $scene}]]
+  set top_arrivals [lmap pin $top_pins {arrival $pin $scene}]
+  puts [format "insertion %-4s copy clock pins mean %.3f ns; top sinks min %.3f max %.3f mean %.3f ns over %d pins" \
+    $scene $copy_arrival [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+    [mean $top_arrivals] [llength $top_arrivals]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 2 -format full_clock_expanded -digits 3
+report_design_area
+
+write_db $out/5_cts.odb

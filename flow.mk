@@ -157,10 +157,10 @@ $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(
 	  --reference-dir $(abspath $(FLOW_OUT)/$*/gds) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  > $(FLOW_OUT)/$*/logs/6_gds.log 2>&1
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=$* -rd in_def=$(abspath $(FLOW_OUT)/$*/gds/6_final.def) \
-	  -rd in_files="$(abspath $(GDS_$*))" -rd seal_file="" -rd out_file=$(abspath $@).new \
+	  -rd in_files="$(abspath $(GDS_$*))" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
 	  -rd tech_file=$(abspath $(FLOW_OUT)/$*/gds/klayout.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/$*/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_gds.log; exit 1; }
-	mv $@.new $@
+	mv $(@:.gds=.new.gds) $@
 
 synth-%: $(FLOW_OUT)/%/1_synth.v ; @grep -E "Chip area|cells$$" $(FLOW_OUT)/$*/synth_stat.txt | head -3
 floorplan-%: $(FLOW_OUT)/%/2_floorplan.odb ; @true

@@ -31,9 +31,16 @@ set_max_fanout 8 [current_design]
 # Every port is registered on both sides and the top spends up to 6.0 ns of the period on the spine, which is about
 # 1.8 mm to the upper copies. The copy keeps the other 4.0 ns, so its port registers sit near the pins.
 set outside [at_mean_arrival CORE_CLK]
-set inputs [get_ports {rst_n cfg_* sample_* instant_* coef_* scan_in[*]}]
+set inputs [get_ports {cfg_* sample_* instant_* coef_* scan_in[*]}]
 set_input_delay {*}$outside -max 6.0 $inputs
 set_input_delay {*}$outside -min 0.5 $inputs
+
 set outputs [get_ports {result_* status_* scan_out[*]}]
 set_output_delay {*}$outside -max 6.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# Reset
+# The datapath reset leaves its synchronizer at the spine's mouth and reaches every copy's pin within 3.0 ns, so
+# the copy keeps 7.0 ns for its own reset tree of some 2,000 flops.
+set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.5 [get_ports rst_n]

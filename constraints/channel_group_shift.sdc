@@ -29,9 +29,16 @@ set_max_fanout 8 [current_design]
 # The top's registers are on SCAN_CLK too in shift, so the functional ports keep their functional budgets. The
 # chains enter and leave on scan_in and scan_out and get the same split of the period.
 set outside [at_mean_arrival SCAN_CLK]
-set inputs [get_ports {rst_n cfg_* sample_* instant_* coef_* scan_in[*]}]
+set inputs [get_ports {cfg_* sample_* instant_* coef_* scan_in[*]}]
 set_input_delay {*}$outside -max 6.0 $inputs
 set_input_delay {*}$outside -min 0.5 $inputs
+
 set outputs [get_ports {result_* status_* scan_out[*]}]
 set_output_delay {*}$outside -max 6.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# Reset
+# The datapath reset leaves its synchronizer at the spine's mouth and reaches every copy's pin within 3.0 ns, so
+# the copy keeps 7.0 ns for its own reset tree of some 2,000 flops.
+set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.5 [get_ports rst_n]

@@ -4,6 +4,9 @@ source flow/setup.tcl
 read_db $out/6_final.odb
 source $platform/setRC.tcl
 source flow/constraints.tcl
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
 read_constraints
 
 # Clock port drive

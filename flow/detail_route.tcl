@@ -4,6 +4,9 @@ source flow/setup.tcl
 read_db $out/5_grt.odb
 source $platform/setRC.tcl
 source flow/constraints.tcl
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -4,6 +4,9 @@ source flow/setup.tcl
 read_db $out/5_route.odb
 source $platform/setRC.tcl
 source flow/constraints.tcl
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -15,14 +18,14 @@ write_def $out/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v
 
 # Extraction
-# The kit's extraction rules have one nominal model. We scale it by 11% for the slow and the fast corner, near
-# what sign-off applies, so these files serve the views and the flat timing as estimates.
+# The kit's extraction rules have one nominal model. As sign-off does, we take its capacitance times 1.12 for the
+# slow corner and times 0.88 for the fast one, with the nominal resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final_typ.spef
-foreach {corner factor} {slow 1.11 fast 0.89} {
+foreach {corner factor} {slow 1.12 fast 0.88} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $out/6_final_$corner.spef
 }
 

@@ -246,6 +246,13 @@ dict for {label cells} $tx_registers {
   $branch setPlacementStatus PLACED
 }
 
+# Port buffers
+# Each port of the copy that switches gets a buffer of its own, so the top sees one known pin load and the copy's
+# logic one known driver.
+if {$level eq "channel_group"} {
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

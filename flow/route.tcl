@@ -4,6 +4,9 @@ source flow/setup.tcl
 read_db $out/5_cts.odb
 source $platform/setRC.tcl
 source flow/constraints.tcl
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
@@ -60,8 +63,15 @@ if {$level eq "tuberose"} {
 # Global routing
 # Crowding Metal2 slows the detailed router most, so Metal2 and Metal3 keep more of their tracks free than the
 # upper layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# The top gives Metal2 and Metal3 more of their tracks, since the spine's 60 um carry every net between the band
+# and the upper copies.
+if {$level eq "channel_group"} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+} else {
+  set_global_routing_layer_adjustment Metal2 0.4
+  set_global_routing_layer_adjustment Metal3 0.3
+}
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 if {$level eq "tuberose"} {
@@ -71,7 +81,8 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/5_congestion.rpt -verbose
 
 # Repair on global routes
-# Hold is repaired at both corners with a margin, because the figures here are estimates from the global routes.
+# Hold is repaired at both corners with a margin of 0.12 ns, because the figures here are estimates from the
+# global routes. With 0.08 ns the first routed copy missed hold at its SRAMs' data pins by up to 0.044 ns.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -79,7 +90,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
+
+# Slew after hold repair
+# Hold repair ends many paths at SRAM data pins in delay cells, whose output edge broke the SRAMs' slew limit in the
+# first routed copy (1.1 ns at A_DIN against 0.6 ns). A second electrical repair sizes or buffers them.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair_timing.rpt

@@ -129,8 +129,16 @@ $(FLOW_OUT)/%/route.stamp: $(FLOW_OUT)/%/5_grt.odb flow/detail_route.tcl flow/co
 $(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.stamp
 	$(call RUN_STAGE,$*,flow/detail_route.tcl,5_route)
 
+# Timing ECO on the routed database
+# Hold, setup and the SRAM pins' slew are repaired once more on extracted parasitics, and the changed nets routed
+# again.
+$(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl flow/constraints.tcl $(SETUP) FORCE
+	$(call stamp,)
+$(FLOW_OUT)/%/5_eco.odb: $(FLOW_OUT)/%/eco.stamp
+	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco)
+
 # Final database, netlist and parasitics
-$(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/5_route.odb flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
+$(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/5_eco.odb flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/final.stamp
 	$(call RUN_STAGE,$*,flow/final.tcl,6_final)

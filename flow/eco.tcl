@@ -1,0 +1,121 @@
+# Timing ECO on the routed database of either level
+
+source flow/setup.tcl
+read_db $out/5_route.odb
+source $platform/setRC.tcl
+source flow/constraints.tcl
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# The routed database is extracted in a session of its own, since extraction drops the router's patches.
+set ::env(DATABASE) $out/5_route.odb
+set ::env(SPEF_PREFIX) $out/5_eco
+exec openroad -no_init -no_splash -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $out/5_eco_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Connections before the repair
+proc connections {} {
+  set result [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+    dict set result [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $result
+}
+set before [connections]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# Slew at macro pins
+# Nets that fan out along an SRAM's edge, such as the state SRAM's sign bits on six data pins, reach its slew limit
+# once extracted. Each macro input pin over its limit gets a buffer of its own beside it.
+proc macro_slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 4
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Repair
+# Hold first with a margin, then setup, then the macro pins' slew.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -skip_last_gasp -verbose
+set slew_buffers 0
+foreach pin [macro_slew_violators] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers
+  incr slew_buffers
+}
+puts "ECO: $slew_buffers buffers at macro pins over their slew limit"
+detailed_placement
+check_placement -verbose
+
+# Wires of changed nets
+# Every net whose pins changed or moved loses its wires, so the router draws it again.
+set after [connections]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas, filler and supply
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $out/5_eco_antenna.rpt] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp
+  check_placement -verbose
+  detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $out/5_eco.odb

@@ -53,8 +53,8 @@ runs/%_place.png: build/flow/%/4_place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $@ build/flow/$*/4_place.def $(PICTURE_LEFS)
 pictures: runs/tuberose_place.png runs/channel_group_place.png
 
-# Continuous integration: benches, the four-state check, mutants, the copy through placement with the floorplan check, early sign-off
-ci: test-units xcheck bench mutants flow-ci early
+# Continuous integration: benches, the four-state check, coverage, mutants, the copy through placement with the floorplan check, early sign-off
+ci: test-units xcheck bench coverage mutants flow-ci early
 
 include flow.mk
 

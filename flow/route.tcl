@@ -90,7 +90,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.12 -verbose
+# At the top the hold repair on global routes found a 3.2 ns miss at the host receiver's inputs that placement
+# parasitics had not shown, and made no progress in 25 minutes. The top's hold is repaired after the tree and
+# again by the ECO on extracted parasitics instead.
+if {$level eq "channel_group"} {
+  repair_timing -hold -hold_margin 0.12 -verbose
+}
 
 # Slew after hold repair
 # Hold repair ends many paths at SRAM data pins in delay cells, whose output edge broke the SRAMs' slew limit in the

@@ -44,6 +44,32 @@ lef = "build/flow/channel_group/channel_group.lef"
 gds = "build/flow/channel_group/6_final.gds"
 lib = { slow = "build/flow/channel_group/channel_group_slow.lib", typical = "build/flow/channel_group/channel_group_typ.lib", fast = "build/flow/channel_group/channel_group_fast.lib" }
 
+# Supply feed points at the pads
+# Written by scripts/pad_sources.tcl from the top's database: the TopMetal2 strap nearest each supply pad.
+[power]
+sources.VDD = [["TopMetal2", 3724.48, 404.10], ["TopMetal2", 3658.46, 3404.10], ["TopMetal2", 485.00, 3482.70], ["TopMetal2", 3560.00, 3482.70], ["TopMetal2", 498.00, 335.10], ["TopMetal2", 3550.00, 335.10], ["TopMetal2", 407.46, 454.10], ["TopMetal2", 328.16, 3354.10]]
+sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], ["TopMetal2", 690.00, 3469.70], ["TopMetal2", 3355.00, 3469.70], ["TopMetal2", 716.00, 348.10], ["TopMetal2", 3332.00, 348.10], ["TopMetal2", 369.66, 679.10], ["TopMetal2", 341.16, 3129.10]]
+
+# Scan
+[[inserted]]
+hold = { SCAN_EN = 0 }
+stage = "layout"
+reason = "the top's flops become scan flops at the floorplan and are stitched into eight segments ahead of the copies' chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan segment passes from the host or ADC clock root to the later core root"
+
+# Pins with limits that nothing meets
+[[timing.macro_pin]]
+name = ["u_coefficient_bank.u_sram_a.u_macro/A_DOUT", "u_coefficient_bank.u_sram_b.u_macro/A_DOUT"]
+reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, which no wire meets"
+
+[[timing.macro_pin]]
+name = ["g_tx_d*.u_pad.u_cell/pad", "u_pad_tx_*.u_cell/pad"]
+reason = "the TX pads drive the board's 10 pF, above the output pad's own capacitance limit but within its delay tables"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -101,17 +101,30 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The core is two copy widths and the spine wide. From south to north it holds the
-band, the lower copies, a 60 um channel, the upper copies and a 60 um strip
-under the north pads for the host receiver. The band is sized like the copy:
-the top's own cells, with scan twins and without Yosys buffers, plus the two
-coefficient SRAMs, at 53% of the band. The pad ring takes 356.16 um on every
-side: 140 um of seal ring and bond pads, 180 um of pad cell and the core ring.
-With the RTL of this writing the top has 39,465 logic cells, almost three times
-the plan's 14,000, and the sum is 1,319,573 um2 with the SRAMs. So the band is
-748.44 um high instead of the plan's 460 um, the core 3,340.80 x 3,107.16 um and
-the die 4,053.12 x 3,819.48 um (1.06 : 1) instead of about 3,780 x 3,260 um. Besides the
-band, the plan's die left only 220 um a side for the pad ring, which needs 356
-um with the kit's pads and bond pads outside them.
+band, the lower copies, a 56.70 um channel, the upper copies and a 60.48 um strip
+under the north pads for the host receiver. The spine is 60.00 um (125 Metal2
+pitches) and the channel 15 rows, both within the 60 um that the requirements
+allow between copies. The band is sized like the copy: the top's own cells,
+with scan twins and without Yosys buffers, plus the two coefficient SRAMs, at
+53% of the band. The pad ring takes 356.16 um on every side: 140 um of seal
+ring and bond pads, 180 um of pad cell and the core ring.
+
+The top's logic area with the RTL of this writing is 1,318,780 um2 (48,249
+cells after synthesis, buffers included), so the band is
+
+   ceil(1,318,780 / 0.53 / 3,340.32 / 3.78) x 3.78 = 198 rows = 748.44 um
+
+high instead of the plan's 460 um. The core is 3,340.32 um wide (two copies of
+1,640.16 um and the spine) and 748.44 + 2 x 1,118.88 + 56.70 + 60.48 =
+3,103.38 um high, and the die 4,052.64 x 3,815.70 um, which is 15,463,658 um2
+at an aspect of 1.06 : 1. The plan's die of about 3,780 x 3,260 um left only
+220 um a side for the pad ring, which needs 356 um with the kit's pads and bond
+pads outside them.
+
+The placer spread the band's logic into the spine and the channel in the first
+routed attempt, where the nets between the band and the upper copies need
+every track, so both carry soft placement blockages: only repair buffers,
+clock trunk buffers and antenna diodes go there.
 
 =============  ===========  ====================================================
 Instance       Orientation  Place

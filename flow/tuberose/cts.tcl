@@ -101,6 +101,24 @@ for {set region 0} {$region < 7} {incr region} {
 }
 puts [format "root at (%.1f, %.1f), spine from x %.1f to %.1f" $mouth_x [expr {$mouth_y - 20}] $spine_left $spine_right]
 
+# Roots of the other clocks at their pads
+# The ADC, host and TX roots would otherwise stay where the placer left them, up to 3 mm from their pads and
+# registers: the host clock then reached the host receiver 5 ns after its data pins. Each mux goes to the core's
+# edge in front of its clock pad, within the rows of the band or the north strip.
+set core [$block getCoreArea]
+set band_top [expr {[[[lindex $copies 0] getBBox] yMin] / 1000.0 - 12}]
+set north_bottom [expr {[[[lindex $copies 2] getBBox] yMax] / 1000.0 + 12}]
+foreach {mux pad} {u_adc_mux u_pad_adc_dclk u_host_mux u_pad_host_clk u_tx_mux u_pad_tx_clk} {
+  lassign [center [instance $pad.u_cell]] pad_x pad_y
+  set x [expr {min(max($pad_x, [$core xMin] / 1000.0 + 15), [$core xMax] / 1000.0 - 15)}]
+  set y [expr {min(max($pad_y, [$core yMin] / 1000.0 + 15), [$core yMax] / 1000.0 - 15)}]
+  if {$y > $band_top && $y < $north_bottom} {
+    set y [expr {$y - $band_top < $north_bottom - $y ? $band_top : $north_bottom}]
+  }
+  place_at [instance u_clock_reset.$mux.u_cell] $x $y
+  puts [format "%s at (%.1f, %.1f)" $mux $x $y]
+}
+
 # Trunk from the pad
 # The pad's core output runs some 1 mm north to the root, with a buffer every 350 um.
 set pad_net [[$root findITerm A0] getNet]

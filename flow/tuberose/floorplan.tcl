@@ -215,6 +215,18 @@ foreach inst $bank {
   create_blockage -region [list $x_min $y_min $x_max $y_max]
 }
 
+# Spine and channel
+# The first global route of the top overflowed in the spine: the placer had spread the band's logic into the spine
+# and the channel, so 432 nets crossed the channel's line where the spine has about 170 vertical tracks. Soft
+# blockages keep global placement out of both. Repair buffers, clock trunks and diodes may still go there.
+set lower_left [[lindex $copies 0] getBBox]
+set lower_right [[lindex $copies 1] getBBox]
+set upper_left [[lindex $copies 2] getBBox]
+create_blockage -soft -region [list [expr {[$lower_left xMax] / 1000.0}] [expr {[$lower_left yMin] / 1000.0}] \
+  [expr {[$lower_right xMin] / 1000.0}] [expr {[$upper_left yMax] / 1000.0}]]
+create_blockage -soft -region [list $core_x0 [expr {[$lower_left yMax] / 1000.0}] \
+  [expr {$core_x0 + $core_width}] [expr {[$upper_left yMin] / 1000.0}]]
+
 # Scan flops
 # Every flop of the top becomes its scan twin before the power grid, as in the copy. The segments are stitched
 # after global placement.

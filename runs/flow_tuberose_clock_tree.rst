@@ -1,0 +1,64 @@
+Chip top: clock trees and the first global route
+================================================
+
+The top's clock stage (``flow/tuberose/cts.tcl``) builds CORE_CLK as the plan
+draws it: a buffered trunk from the south pad to the core clock mux at the
+spine's mouth, the seven regional gates and their enable registers beside it,
+the copies' gates fed straight from the root, and one trunk up the spine to each
+copy's ``clk`` pin. The tool builds the trees of the top's own sinks, and the
+ADC, host and TX roots, with the copies' pins taken off their nets. The runs
+below were made by hand on the top's placed database, four and later eight
+pinned cores, each about 15 minutes.
+
+Attempts
+--------
+
+``clock_tree_synthesis -clk_nets``, which the closing notes suggest to keep
+the tool off an own trunk, first failed to find the nets (a Tcl list passed
+as one string), and then stopped right after the tree with ``STA-0341
+incomplete command at end of file``. The cause was in our own script: an
+escaped brace in a regular expression inside a braced body left the Tcl
+command incomplete. The stage now runs the tool without ``-clk_nets`` and with
+the copies' pins off the tree instead.
+
+With the tree built, the top's registers took their clock between 2.91 and
+6.47 ns at the slow corner (mean 5.12 ns), while a gate's own registers lay
+within 0.1 ns of each other. The tach history's branch shows why::
+
+   0.791    1.709 ^ u_tach_timestamp.u_history_gate.u_cell/GCLK (sg13g2_slgcp_1)
+   1.393    3.101 ^ clkbuf_0_u_tach_timestamp.history_clk/X (sg13g2_buf_8)
+
+The kit has one clock gate, ``sg13g2_slgcp_1``, too weak for the wire to its
+branch's first buffer. Every gate of the top now drives a ``sg13g2_buf_8``
+beside it (219 buffers), and branches whose registers are early on average get
+delay cells in front of their gate or leaf buffer (153 cells at 93 of 377
+points).
+
+=================================  ==============  ==============
+Slow corner, before repair (ns)    Tree only       Gate buffers
+                                                   and padding
+=================================  ==============  ==============
+Copies' ``clk`` pins from the pad  2.75 to 2.80    2.73 to 2.75
+Top registers: min, max, mean      3.41, 6.36,     2.97, 5.59,
+                                   5.05            4.56
+Copies' registers (view)           4.14            4.11
+Setup after repair                 -0.046          -0.045
+Hold after repair, fast            -0.832 (52)     -0.623 (24)
+=================================  ==============  ==============
+
+The copies' pins meet the 3.0 ns target from the pad. The top's own
+registers still spread over 2.5 ns, so the domain's 0.7 ns skew is missed,
+and the hold repair stops with ``RSZ-0064`` on scan paths between branches.
+
+Global route
+------------
+
+The first global route of the top on that database (Metal2 to TopMetal1,
+adjustments 0.65, 0.5 and 0.15) ran its extra iterations at up to 40 s each.
+A probe with five iterations left 13,538 overflowed edges, nearly all with no
+capacity: over the copies next to the spine, between x = 1,500 and 2,500 um
+and y = 1,500 and 3,000 um. A count of the placed nets gave 432 that cross the
+channel's line and 212 across the middle of the lower copies, where the spine
+has about 170 vertical tracks. The placer had spread the band's logic into the
+spine and the channel. Soft blockages now keep global placement out of both,
+and the top's Metal2 and Metal3 keep more of their tracks (0.4 and 0.3).

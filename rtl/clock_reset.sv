@@ -133,9 +133,11 @@ module clock_reset
                           solver_wake || solver_busy,
                           group_wake | group_busy};
 
+  // Every gate is open during core reset, so each region's registers are clocked while their reset is low. Behind
+  // a closed gate they would need a falling edge of the reset, which a simulation that starts in reset never has.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      region_enable <= '0;
+      region_enable <= '1;
     end else begin
       region_enable <= region_demand;
     end

@@ -96,6 +96,8 @@ module output_link
   end
 
   // Collectors, gated by each copy's result_valid
+  // The gate also opens during reset, so the symbol count is cleared even without a falling edge of rst_n. A count
+  // left at its power-up value would shift every word of that copy.
   for (genvar g = 0; g < GROUPS; g++) begin : g_collector
     logic        collector_clk;
     logic [15:0] shift;
@@ -103,7 +105,7 @@ module output_link
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (result_valid[g]),
+      .enable     (result_valid[g] || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (collector_clk)
     );

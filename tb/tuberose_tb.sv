@@ -44,7 +44,7 @@ module tuberose_tb;
   logic adc_dclk = 1'b0;
   logic host_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic reset_n = 1'b0;
+  logic reset_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [7:0] adc_d = '0;
@@ -317,6 +317,16 @@ module tuberose_tb;
                      packet_words_done, word, entry[31:16], entry[15:0]));
   endtask
 
+  // Power-up: RESET_N falls after two core clock edges
+  bit reset_seen = 1'b0;
+
+  initial begin
+    repeat (2) @(posedge core_clk);
+    #1.0 reset_n = 1'b0;
+  end
+
+  always @(negedge reset_n) reset_seen = 1'b1;
+
   always @(posedge tx_clk or negedge reset_n) begin
     bit first;
     if (!reset_n) begin
@@ -326,7 +336,7 @@ module tuberose_tb;
       end
       packet_words_left = 0;
       words_since_packet = 1000;
-    end else if (tx_vld === 1'b1) begin
+    end else if (reset_seen && tx_vld === 1'b1) begin
       first = packet_words_left == 0;
       if (first && words_since_packet == 0) fail("a TX packet follows the previous one with TX_VLD still high");
       if (first) begin
@@ -384,15 +394,15 @@ module tuberose_tb;
   endfunction
 
   always @(posedge tx_clk) begin
-    if (reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps != 2 * CORE_PERIOD_PS)
+    if (reset_seen && reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps != 2 * CORE_PERIOD_PS)
       fail($sformatf("TX_CLK rises %0d ps after its previous rise", now_ps() - tx_rise_ps));
-    if (reset_n && tx_change_ps >= 0 && now_ps() - tx_change_ps < CORE_PERIOD_PS / 2 && !reset_fall())
+    if (reset_seen && reset_n && tx_change_ps >= 0 && now_ps() - tx_change_ps < CORE_PERIOD_PS / 2 && !reset_fall())
       fail("TX_D or TX_VLD changed less than 5 ns before a TX_CLK rise");
     tx_rise_ps = now_ps();
   end
 
   always @(tx_d or tx_vld) begin
-    if (reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps < CORE_PERIOD_PS / 2 && !reset_fall())
+    if (reset_seen && reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps < CORE_PERIOD_PS / 2 && !reset_fall())
       fail("TX_D or TX_VLD changed less than 5 ns after a TX_CLK rise");
     tx_change_ps = now_ps();
   end

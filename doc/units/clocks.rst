@@ -34,13 +34,15 @@ Regional gates
 The seven gates are ``clock_gate`` wrappers on ``clk`` with ``SCAN_EN`` as the
 test enable, so every gate is open in shift. Each is driven by one bit of the
 enable register ``region_enable``, which loads ``wake | busy`` of its region at
-every rise and is cleared by ``core_rst_n``. A wake that is first high in cycle
-n is loaded at rise n, the latch opens for cycle n + 1, and the first gated
-rise is rise n + 1, two rises after the wake appeared. A wake that is high for
-one cycle gives exactly one gated rise. The enable register is placed beside
-its gate but clocked as a balanced sink, so the register-to-gate path has
-about 5 ns and needs no exception, and the long wire is on the register's
-input.
+every rise and is set by ``core_rst_n``. Every region is therefore clocked
+during a chip reset, and its registers take their reset values even when their
+reset never falls, as in a simulation that starts with RESET_N already low. A
+wake that is first high in cycle n is loaded at rise n, the latch opens for
+cycle n + 1, and the first gated rise is rise n + 1, two rises after the wake
+appeared. A wake that is high for one cycle gives exactly one gated rise. The
+enable register is placed beside its gate but clocked as a balanced sink, so
+the register-to-gate path has about 5 ns and needs no exception, and the long
+wire is on the register's input.
 
 ==============  =======  =====================================================
 Region          Bit      Wake and busy at the top
@@ -66,6 +68,39 @@ front end section). A datapath reset needs no edge, because it clears the copies
 and their busy flags asynchronously and also clears run, so their gates are
 closed when ``datapath_rst_n`` is released, and their next edge comes with the
 next start's ``start_wake``.
+
+Clock trees
+~~~~~~~~~~~
+
+The copy builds its own tree of ``sg13g2_buf_8`` from its ``clk`` pin, with
+leaf clusters of eight sinks at most, since the kit's fanout limit of 8 holds
+on clock nets too. Its registers and SRAMs take the clock 1.57 to 1.88 ns after
+the pin at the slow corner.
+
+At the top the core clock mux sits at the spine's mouth, fed from the south pad
+over three ``sg13g2_buf_8`` about 350 um apart. The seven regional gates and
+their enable registers sit beside it. The four copies' gates take the root
+directly, and each drives a trunk of buffers up the spine to its copy's
+``clk`` pin, balanced to within 20 ps. The top's own sinks hang on one buffer
+beside the root, under trees that the tool builds with the copies' pins
+removed. The kit's one clock gate cell, ``sg13g2_slgcp_1``, is too weak for
+the wire to its branch, so every gate drives a ``sg13g2_buf_8`` beside it.
+Branches whose registers are early on average get delay cells in front of
+their gate or leaf buffer, towards the copies' registers. The ADC, host and TX
+muxes sit at the core's edge in front of their clock pads.
+
+The figures below are from the clock tree stage at the slow corner with
+placement parasitics (run 20 in ``runs/``). The copies' pins meet the 3.0 ns
+limit from the pad, but the top's own registers still spread over 2.4 ns, so
+the domain skew of 0.7 ns is not met.
+
+==========================================  =============
+Figure (slow, ns)                           Value
+==========================================  =============
+Pad to each copy's ``clk`` pin              2.75 to 2.81
+Copy's pin to its registers                 1.57 to 1.88
+Top's registers and SRAMs                   3.15 to 5.55
+==========================================  =============
 
 Resets
 ~~~~~~

@@ -242,8 +242,10 @@ Each buffer word, each collector and the read-back holding register sits behind
 its own clock gate on ``link_clk``, so none of them needs an enable mux. A
 word's enable is the decode of its copy's symbol and word counts, which are
 registers, ANDed with that copy's ``result_valid``. A collector's enable is its
-copy's ``result_valid``. The holding register's enable is ``readback_request``
-while the register is free and no accept is out, one gate after the port.
+copy's ``result_valid`` or the datapath reset, so its symbol count is cleared
+in every reset, not only at a falling edge of the reset. The holding register's
+enable is ``readback_request`` while the register is free and no accept is out,
+one gate after the port.
 
 Each TX word is held for two core cycles in the link's word register. The TX
 port registers load ``tx_data`` and ``tx_valid`` from it on the falling edge of

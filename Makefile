@@ -51,7 +51,10 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell
 runs/%_place.png: build/flow/%/4_place.odb scripts/layout_picture.py
 	DATABASE=$< DEF=build/flow/$*/4_place.def openroad -no_init -no_splash -exit scripts/write_def.tcl > /dev/null
 	$(PYTHON) scripts/layout_picture.py $@ build/flow/$*/4_place.def $(PICTURE_LEFS)
+runs/%_route.png: build/flow/%/6_final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $@ $< $(PICTURE_LEFS)
 pictures: runs/tuberose_place.png runs/channel_group_place.png
+route-pictures: runs/tuberose_route.png runs/channel_group_route.png
 
 # Continuous integration: benches, the four-state check, coverage, mutants, the copy through placement with the floorplan check, early sign-off
 ci: test-units xcheck bench coverage mutants flow-ci early

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of fault: ordinary
 operation, limits and mode changes, and budgets. A second reading of the plan
-added cases C1 to C6, and design work found F1 to F4. Every finding below changed the plan or the
+added cases C1 to C6, and design work found F1 to F6. Every finding below changed the plan or the
 specification, and each names the test or run that covers it. Run names are
 the chip bench's ``+test=`` runs (``tb/tuberose_tb.sv``) and the project's own
 unit benches under ``tests/unit``.
@@ -80,7 +80,7 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - open: the spine count from the top netlist and the top's global route come with routing
+     - open: in the top's second placement (run 20) 196 net segments cross the middle of the lower copies' spine, repair buffers included, against the plan's 120; the global route has no overflow there
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.
@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - open: the clock trunk script on the routed design
+     - open: the clock stage puts the copies' registers at about 4.2 ns and the top's registers at 3.15 to 5.55 ns at slow (run 20), so the 0.7 ns domain skew is missed; the trunk script has not run on the routed top
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -106,13 +106,13 @@ unit benches under ``tests/unit``.
      - medium
      - Each enable register is placed beside its gate and clocked as a
        balanced sink.
-     - open: the clock trunk script, with the enable registers counted
+     - the enable registers sit beside the gates at the spine's mouth and are clocked from the late root with the top's sinks (``flow/tuberose/cts.tcl``); open: the trunk script on the routed top
    * - R14
      - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - open: hold repair and sign-off hold at both corners
+     - the copy's ECO stage buffers hold at SRAM pins on extracted parasitics; the copy's sign-off slack passes at every corner (run 17); the top is open
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium
@@ -161,7 +161,7 @@ unit benches under ``tests/unit``.
      - medium
      - The queue's storage is clocked from the solver's gate; only pointers and
        control stay on the free branch.
-     - the queue storage is on the solver clock behind a gate per entry; the idle power figure is open until the power run
+     - the queue storage is on the solver clock behind a gate per entry; ``make power`` on the placed views gives idle 10.0 mW against 114.0 mW at load (8.8%)
    * - F1
      - A start after a stop reached the copies while their gates were still
        closed, so their write rows ran on from the previous run.
@@ -186,3 +186,18 @@ unit benches under ``tests/unit``.
      - medium
      - With two lanes a write may use the ring SRAM that is not being read.
      - partition unit bench with ``LANES=2``
+   * - F5
+     - Registers behind closed clock gates kept their power-up values in
+       simulations that start with RESET_N low, because their asynchronous
+       reset never falls; sign-off's gate-level runs from random starts
+       failed every test of the copy.
+     - high
+     - Every region gate and the output link's collector gates open during
+       reset, and the bench's RESET_N falls after power-up.
+     - sign-off gate-level runs of the copy (run 17); all-RTL chip bench from random starts in the investigation
+   * - F6
+     - The placer spread the band's logic into the spine and the channel, and
+       the top's first global route overflowed beside the spine.
+     - high
+     - Soft placement blockages over the spine and the channel.
+     - global route of run 20 without overflow

@@ -25,6 +25,12 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 11     tuberose        place   -0.283     -0.568    -0.181     n/a       n/a  8,747,848      flow_tuberose_tx_port_registers
 12     channel_group   cts     +0.131     0         +0.058     n/a       n/a  1,000,092      flow_channel_group_cts
 13     channel_group   cts     +0.159     0         +0.053     n/a       n/a  999,076        flow_channel_group_cts
+14     channel_group   route   +0.116     0         +0.000     0         n/a  n/a            flow_channel_group_routing
+15     channel_group   signoff -0.566     n/a       -0.044     0         0    1,004,477      flow_channel_group_routing
+16     channel_group   signoff +0.000     0         -0.051     0         0    n/a            flow_channel_group_routing
+18     tuberose        cts     -0.046     -0.046    -0.832     n/a       n/a  n/a            flow_tuberose_clock_tree
+19     tuberose        grt     -0.045     -0.090    -0.623     13,538    n/a  n/a            flow_tuberose_clock_tree
+20     tuberose        grt     +0.002     0         n/a        0         n/a  n/a            flow_tuberose_clock_tree
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -56,3 +62,22 @@ cts-channel_group``, on the copy's placed database of run 9, with propagated
 clocks and the timing repaired after the tree. They differ only in the
 distance between tree buffers, 150 um and 200 um, and the stage keeps 200 um.
 Each took about 46 s on four cores.
+
+From run 14 on the table also takes routed runs. Run 14 is the copy's global
+route (figures at global route, where hold is repaired with a 0.12 ns margin
+and reads 0.000 at an SRAM pin); its detailed route stopped in the antenna
+round. Runs 15 and 16 are full ``signoff`` runs of the routed copy: WNS there
+is the worst of setup and recovery at the slow corner in ``func``, hold the
+worst at the fast corner, DRC the kit's deck, and area the placed cells and
+SRAMs. Run 16 places the copy again with port buffers and routes it with the
+fixes of run 15; its setup and recovery pass, and its open misses are slew at
+ten state-SRAM data pins and hold at 14 SRAM pins (-0.051 ns).
+
+Runs 18 to 20 are the top's clock tree stage by hand on eight cores, and the
+global route after it: run 18 with the tool's tree alone, run 19 with a buffer
+at every gate's output and delay at early branches (figures after the tree;
+the overflow is from a global-route probe of five iterations), and run 20 on a
+new placement with soft blockages over the spine and the channel and the ADC,
+host and TX roots at their pads (setup after repair on global routes; hold was
+-0.189 ns at slow and met at fast after the tree). Run 17 is the copy after
+the ECO stage; its sign-off is in the record once it has run.

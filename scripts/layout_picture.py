@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draws a small PNG of a placed or routed level from its DEF and LEF files.
 
-Macros and pads are filled boxes, standard cells are shaded by their density.
+Macros and pads are filled boxes, standard cells are shaded by their density; filler cells are left out.
 Usage: layout_picture.py OUT.png DEF LEF [LEF ...]
 """
 import re
@@ -95,7 +95,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height_um = height_um, width
         if master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad") \
-                and not master.startswith("sg13g2_Filler") and not master.startswith("sg13g2_Corner"):
+                and not master.startswith("sg13g2_Filler") and not master.startswith("sg13g2_Corner") \
+                and not master.startswith("sg13g2_fill_"):
             column = int((x + width / 2 - die[0]) * scale)
             row = int((die[3] - y - height_um / 2) * scale)
             if 0 <= column < WIDTH and 0 <= row < height:

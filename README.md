@@ -18,49 +18,55 @@ band with the two coefficient SRAMs (dark blue), and the pad ring.
 
 ## Status
 
-The design is **not signed off**. RTL, unit benches, the chip bench, both
-levels' constraints and the flow through placement are in place; clock trees,
-routing, GDS and the full `signoff` runs are not done yet. The figures below
-come from commit ac36ca2 and the runs that `runs/index.rst` lists (runs 9
-and 11 for the placed figures). Placed timing is with ideal clocks and
-placement parasitics, before the clock tree, with the forwarded TX_CLK's pad
-delay estimated by the place stage.
+The design is **not signed off**. Both levels now go from RTL to GDS with the
+project's own stages, and the copy has had full `signoff` runs; the top's
+clock trees and routing are in their first pass. The table gives the state at
+the commit that carries this README, from the runs that `runs/index.rst` lists.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
-| Chip bench, sign-off subset | every run passes | 7 of 7 at both levels, 24.6 s | `make bench` |
-| Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches | `make coverage` |
-| Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 14 of 20 | `make mutants` |
-| Copy setup, placed, slow, `func` | WNS at least -0.5 ns | +0.039 ns | `runs/` run 9 |
-| Top setup, placed, slow, `func` | WNS at least -0.5 ns | -0.283 ns on CORE_CLK, +0.199 ns at the TX outputs | `runs/` run 11 |
-| Hold, slow and fast | met after repair | not repaired yet: copy -0.185 ns, top -0.181 ns at fast, -0.469 ns at slow | `runs/` runs 9 and 11 |
-| Copy size | about 17,000 cells planned | 24,639 logic cells | ORFS synthesis |
-| Top size | about 14,000 cells planned, 28,000 in the limits | 39,465 logic cells | ORFS synthesis |
+| Chip bench, sign-off subset | every run passes | 7 of 7 at both levels | `make bench` |
+| Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches (RTL freeze not declared) | `make coverage` |
+| Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
+| Copy, full sign-off | SIGNOFF PASS | FAIL: gatesim and rtl (netlist against RTL), slew at 10 SRAM pins, hold -0.051 ns at 14 SRAM pins; the rest passes | run 16 |
+| Copy after the ECO stage | hold and slew met | see run 17 | run 17 |
+| Top, full sign-off | SIGNOFF PASS | not run yet | |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 19 |
+| Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 19 |
+| Idle power | at most 15% of full load | 8.8% (10.0 of 114.0 mW), placed views | `make power` |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
-| Die aspect | at most 1.2 | 4,053 x 3,819 um, 1.06 : 1 | floorplan |
-| Channels between copies | at most 60 um | 60 um | floorplan |
+| Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
-| CORE_CLK insertion, skew | 6.0 ns, 0.7 ns domain, 0.5 ns a copy | not measured (no clock tree yet) | |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | 3% per rail (1.0% copy, 2.0% top) | not measured | |
-| DRC, LVS | clean | not run (no GDS yet) | |
 
 ## What is open
 
-- Clock tree synthesis, hold repair, routing, GDS, views and full `signoff`
-  runs of both levels in `func` and `shift`, with the trunk script, the flat
-  timing, the scan shift simulation, the four-state simulation on the netlists and the power
-  and floorplan scripts that stand beside `signoff`.
+- The top is routed for the first time in this pass, by hand from the
+  project's stages, on RTL from before the last change to `clock_reset` and
+  `output_link` (commit 0bbcd2c). Its ECO, GDS and `signoff` runs, and the
+  project's own scripts on the final views (trunk plan, flat timing, scan shift,
+  power, floorplan check of the final databases) have not run on the routed
+  top; `runs/index.rst` says how far each got.
+- `make signoff` from a clean checkout has not been run end to end. Every stage
+  has run on its own, the copy through GDS and views by hand, so their content
+  stamps do not yet reflect one make run.
+- The top's clock domain skew is missed: the top's own registers spread over
+  about 2.4 ns at the slow corner (3.15 to 5.55 ns), against the 0.7 ns target,
+  although the copies' clock pins are within 2.75 to 2.81 ns of the pad.
+- Signals through the spine's south half: 196 net segments in the top's placed
+  design against the plan's 120.
+- The copy's sign-off: gate-level runs and the netlist-against-RTL check failed
+  in runs 15 to 17 (see `runs/flow_channel_group_routing.rst`); the gate-level
+  failure came from the power-up reset in the bench and RTL and is fixed in
+  0bbcd2c, but the sign-off run with the fix is not in yet.
+- RTL freeze is not declared: the top has not been through sign-off on the
+  current RTL.
+- Fill for the kit's density rules and the seal ring are not in the GDS yet.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
-  solver and the instant queue's 128 x 26-bit storage.
-- `LANES` stays 4 although two lanes (16,678 cells) come nearer the planned
-  17,000 than four (24,639): two lanes would halve the required rate of one
-  instant every 264 cycles. The specification gives the reasoning.
-- Mutants of the top: the survivors are listed in `signoff/pending` with their
-  reasons.
-- Review findings R9, R11, R13 and R14 and the power side of C6 need runs that
-  come with routing (`doc/design_review.rst`).
+  solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4 although
+  two lanes would come nearer the planned 17,000 cells a copy; two lanes would
+  halve the required rate of one instant every 264 cycles.
+- Mutants of the top: the survivors are listed in `signoff/pending`.
 
 ## Tools
 
@@ -74,14 +80,16 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit benches, the four-state check, the chip bench at both levels, mutants of the top, the copy through placement with its floorplan check, and early sign-off of both levels (`.ci/run` calls it) |
+| `make ci` | the test command: unit benches, the four-state check, the chip bench at both levels, coverage of the top bench, mutants of the top, the copy through placement with its floorplan check, and early sign-off of both levels (`.ci/run` calls it) |
 | `make test-units` | unit benches of the front end, solver, partition and datapath against their models |
 | `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |
-| `make -f flow.mk flow-all` | both levels from synthesis through placement |
-| `make pictures` | the layout pictures in `runs/` |
+| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (floorplan on the final databases, scan shift, flat timing, clock trunk, power, four-state) |
+| `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
+| `make scan`, `make flat-timing`, `make clock-trunk`, `make power` | the project's own checks on the final views |
+| `make pictures`, `make route-pictures` | the layout pictures in `runs/` |
 
 ## Layout
 
@@ -92,7 +100,8 @@ signed off.
 | `model/` | the bit-accurate reference model by area, and `chip.py`, which writes the chip bench cases |
 | `tests/` | unit benches, long runs and the generated cases |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `flow.mk` | ORFS synthesis settings and the project's own floorplan, power grid, scan and placement stages |
+| `flow/`, `flow.mk` | ORFS synthesis settings and the project's own floorplan, power grid, scan, placement, clock tree, routing, ECO, extraction and view stages |
+| `scripts/` | floorplan check, clock trunk plan, flat timing, power ratio, pad feed points, layout pictures |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | the specification, the interface, the design review |
 | `runs/` | the table of runs, their records and the layout pictures |

@@ -71,3 +71,54 @@ Causes and fixes, all in the next copy run:
 - The place stage gives every port of the copy a buffer (``buffer_ports``).
 - ``scan_test_mode`` stays in the port table of the plan and is listed under
   ``[[allow]]`` with its reason.
+
+Second placement and the ECO stage (runs 16 and 17)
+---------------------------------------------------
+
+Run 16 placed the copy again with the fixes above and routed it. Sign-off then
+passed structure, setup, recovery and the ports, and missed slew at ten state
+SRAM data pins (1.09 ns against 0.595 ns) and hold at 14 SRAM pins
+(-0.051 ns at the fast corner). The second ``repair_design`` at global route
+had not seen the slew, because the nets that fan out along the SRAM's edge
+(the state's sign bits drive six data pins each) only reach it once
+extracted.
+
+The ECO stage (``flow/eco.tcl``) now follows detailed routing. It extracts
+the routed copy in a session of its own, repairs hold and setup on those
+parasitics, puts a buffer beside each SRAM input over its slew limit, removes
+the wires of every changed or moved net and routes them again. A first
+attempt extracted inside the ECO session and the router then stopped::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(48.825, 340.11) end=(48.96, 340.62), layer Metal2 on net net186
+
+because extraction drops the router's patches from the wires. On the copy the
+stage added 36 hold buffers and 10 slew buffers and routed 143 nets again in
+about 10 minutes (run 17).
+
+=========================  ==============  ==============
+Sign-off figure            Run 16          Run 17 (ECO)
+=========================  ==============  ==============
+Setup slack, slow (ns)     +0.000 or more  +0.728
+Hold slack (ns)            -0.051          +0.068
+Slew misses                10 pins         none
+Clock latency, skew (ns)   n/a             1.454, 0.191
+Port skew (ns)             n/a             0.049
+Power (mW)                 n/a             14.08
+Static IR drop             n/a             0.035%
+DRC, router markers        0, 0            0, 0
+=========================  ==============  ==============
+
+Run 17 (``signoff run signoff/channel_group.toml --record``) passes 26 checks
+and fails two: ``gatesim`` and ``rtl``. The gate-level runs failed every test
+from random starts. The cause was not the netlist: the bench held RESET_N low
+from time zero, so a reset synchronizer that started at 0 never gave a falling
+edge, and registers behind closed clock gates kept their power-up values. The
+all-RTL bench fails the same way from random starts, while the copy's netlist
+passes the partition bench from random starts and matched the RTL over
+1.4 M random cycles after reset in a lockstep run (with a 1-bit fault planted
+in the netlist, that comparison reported 9,988 mismatches). The regional and
+collector gates now open during reset and the bench lets RESET_N fall after
+power-up (commit 0bbcd2c); run 17 was built before that commit. The ``rtl``
+misses come from registers that synthesis merges: the four lanes' equal pipe
+registers, and three tag registers of the half-band chain that drive the state
+SRAM's enables. They are in ``signoff/pending`` with that reason.

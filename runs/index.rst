@@ -28,6 +28,7 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 14     channel_group   route   +0.116     0         +0.000     0         n/a  n/a            flow_channel_group_routing
 15     channel_group   signoff -0.566     n/a       -0.044     0         0    1,004,477      flow_channel_group_routing
 16     channel_group   signoff +0.000     0         -0.051     0         0    n/a            flow_channel_group_routing
+17     channel_group   signoff +0.728     0         +0.068     0         0    1,003,726      flow_channel_group_routing
 18     tuberose        cts     -0.046     -0.046    -0.832     n/a       n/a  n/a            flow_tuberose_clock_tree
 19     tuberose        grt     -0.045     -0.090    -0.623     13,538    n/a  n/a            flow_tuberose_clock_tree
 20     tuberose        grt     +0.002     0         n/a        0         n/a  n/a            flow_tuberose_clock_tree
@@ -80,4 +81,5 @@ the overflow is from a global-route probe of five iterations), and run 20 on a
 new placement with soft blockages over the spine and the channel and the ADC,
 host and TX roots at their pads (setup after repair on global routes; hold was
 -0.189 ns at slow and met at fast after the tree). Run 17 is the copy after
-the ECO stage; its sign-off is in the record once it has run.
+the ECO stage, the first run recorded in ``runs/signoff.csv``; it fails only
+``gatesim`` and ``rtl``.

@@ -29,12 +29,13 @@ the commit that carries this README, from the runs that `runs/index.rst` lists.
 | Chip bench, sign-off subset | every run passes | 7 of 7 at both levels | `make bench` |
 | Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches (RTL freeze not declared) | `make coverage` |
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
-| Copy, full sign-off | SIGNOFF PASS | FAIL: gatesim and rtl (netlist against RTL), slew at 10 SRAM pins, hold -0.051 ns at 14 SRAM pins; the rest passes | run 16 |
-| Copy after the ECO stage | hold and slew met | see run 17 | run 17 |
+| Copy, full sign-off | SIGNOFF PASS | FAIL on `gatesim` (run built before the reset fix of 0bbcd2c) and `rtl` (merged registers, in `signoff/pending`); the other 26 checks pass, among them slack +0.728 ns setup and +0.068 ns hold at every corner and mode, DRC, LVS, antenna, IR 0.035% | run 17, `runs/signoff.csv` |
+| Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.454 ns, skew 0.191 ns (sign-off's figures) | run 17 |
 | Top, full sign-off | SIGNOFF PASS | not run yet | |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 19 |
-| Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 19 |
-| Idle power | at most 15% of full load | 8.8% (10.0 of 114.0 mW), placed views | `make power` |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 20 |
+| Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 20 |
+| Top global route | no overflow | 0 overflow, setup +0.002 ns after repair | run 20 |
+| Idle power | at most 15% of full load | 8.8% (10.0 of 114.0 mW), estimate on placed views | `make power` |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |

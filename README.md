@@ -20,8 +20,11 @@ band with the two coefficient SRAMs (dark blue), and the pad ring.
 
 The design is **not signed off**. Both levels now go from RTL to GDS with the
 project's own stages, and the copy has had full `signoff` runs; the top's
-clock trees and routing are in their first pass. The table gives the state at
-the commit that carries this README, from the runs that `runs/index.rst` lists.
+clock trees and routing are in their first pass, and its detailed route was
+still running when this README was written. The figures come from commit
+017966c (the copy's layout, run 17) and from the top's stages of runs 18 to 20
+on commit 6839ddd, as `runs/index.rst` lists them. `make ci` passed on
+commit 0bbcd2c in a fresh clone with an empty HOME.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

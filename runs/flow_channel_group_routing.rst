@@ -122,3 +122,7 @@ power-up (commit 0bbcd2c); run 17 was built before that commit. The ``rtl``
 misses come from registers that synthesis merges: the four lanes' equal pipe
 registers, and three tag registers of the half-band chain that drive the state
 SRAM's enables. They are in ``signoff/pending`` with that reason.
+
+After that commit, ``signoff run signoff/channel_group.toml --only gatesim``
+on the same layout passed all 14 gate-level runs, on the synthesized and the
+final netlist, from three random starts and from all ones.

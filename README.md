@@ -32,7 +32,7 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 | Chip bench, sign-off subset | every run passes | 7 of 7 at both levels | `make bench` |
 | Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches (RTL freeze not declared) | `make coverage` |
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
-| Copy, full sign-off | SIGNOFF PASS | FAIL on `gatesim` (run built before the reset fix of 0bbcd2c) and `rtl` (merged registers, in `signoff/pending`); the other 26 checks pass, among them slack +0.728 ns setup and +0.068 ns hold at every corner and mode, DRC, LVS, antenna, IR 0.035% | run 17, `runs/signoff.csv` |
+| Copy, full sign-off | SIGNOFF PASS | FAIL on `gatesim` (run built before the reset fix of 0bbcd2c; `--only gatesim` on that commit then passed 14 of 14) and `rtl` (merged registers, in `signoff/pending`); the other 26 checks pass, among them slack +0.728 ns setup and +0.068 ns hold at every corner and mode, DRC, LVS, antenna, IR 0.035% | run 17, `runs/signoff.csv` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.454 ns, skew 0.191 ns (sign-off's figures) | run 17 |
 | Top, full sign-off | SIGNOFF PASS | not run yet | |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 20 |
@@ -62,7 +62,8 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 - The copy's sign-off: gate-level runs and the netlist-against-RTL check failed
   in runs 15 to 17 (see `runs/flow_channel_group_routing.rst`); the gate-level
   failure came from the power-up reset in the bench and RTL and is fixed in
-  0bbcd2c, but the sign-off run with the fix is not in yet.
+  0bbcd2c, after which `signoff run --only gatesim` passed all 14 runs; a full
+  recorded run on that commit is not in yet.
 - RTL freeze is not declared: the top has not been through sign-off on the
   current RTL.
 - Fill for the kit's density rules and the seal ring are not in the GDS yet.

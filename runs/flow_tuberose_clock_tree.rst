@@ -62,3 +62,26 @@ channel's line and 212 across the middle of the lower copies, where the spine
 has about 170 vertical tracks. The placer had spread the band's logic into the
 spine and the channel. Soft blockages now keep global placement out of both,
 and the top's Metal2 and Metal3 keep more of their tracks (0.4 and 0.3).
+
+Second placement, tree and route (runs 20 and 21)
+-------------------------------------------------
+
+With the soft blockages and the clock roots at their pads, the tree stage gave
+setup -0.331 ns on three endpoints, hold -0.189 ns at slow on two and hold met
+at fast. The copies' clock pins stayed at 2.75 to 2.81 ns from the pad, and the
+top's registers at 3.15 to 5.55 ns (mean 4.76 ns) against the copies'
+registers at about 4.17 ns.
+
+Global routing (run 20, adjustments 0.4, 0.3 and 0.15) ended with no
+overflow, 13.9% of the derated tracks in use and 5.40 m of wire. Setup repair
+on the global routes reached +0.002 ns. The hold repair on global routes then
+reported a miss of 3.2 ns at the host receiver's data inputs that placement
+parasitics had not shown (the placed estimate of the same database gives +0.08
+ns at worst), and made no progress in 25 minutes, so the top no longer repairs
+hold at this stage. At the end of the stage the estimate read setup -0.091 ns
+and hold -1.281 ns, both from the global routes.
+
+Detailed routing (run 21, eight cores) started with 28,230 violations, fell to
+8,996 and 7,968 in the first two passes and reached none after 12 passes in
+64 minutes. The antenna rounds then found 35 nets (72 diodes) and 2 nets, and
+each round routed again.

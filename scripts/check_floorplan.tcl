@@ -70,8 +70,10 @@ proc box_of {inst} {
 }
 
 # Utilization
+# Filler cells take the rows that nothing else uses, so they do not count.
 set used 0.0
 foreach inst [concat $cells $macros] {
+  if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} continue
   set used [expr {$used + [overlap [box_of $inst] $region]}]
 }
 set region_area [expr {double($region_x1 - $region_x0) * ($region_y1 - $region_y0)}]

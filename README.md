@@ -10,11 +10,13 @@ channel in SRAM history rings, and compute a 128-tap polyphase dot product at
 each solved instant. Results leave on a 16-bit source-synchronous link, and a
 byte-wide host link carries configuration, coefficient loads and read-back.
 
-![Placed chip top: four copies of channel_group above the south band, coefficient SRAMs at the south edge, pad ring](runs/tuberose_place.png)
+![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the top after placement (`make pictures`): the four copies
-(light blue) around the 60 um spine, the top's own cells (red) in the south
-band with the two coefficient SRAMs (dark blue), and the pad ring.
+The picture is the routed top (`make route-pictures`, run 21): the four copies
+(light blue) around the 60 um spine and the 56.7 um channel, with the clock
+trunk buffers and the antenna diodes in them, the top's own cells (red) in the
+south band with the two coefficient SRAMs (dark blue), the host receiver in
+the strip under the north pads, and the pad ring. Filler cells are left out.
 
 ## Status
 

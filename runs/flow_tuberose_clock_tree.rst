@@ -85,3 +85,42 @@ Detailed routing (run 21, eight cores) started with 28,230 violations, fell to
 8,996 and 7,968 in the first two passes and reached none after 12 passes in
 64 minutes. The antenna rounds then found 35 nets (72 diodes) and 2 nets, and
 each round routed again.
+
+First sign-off checks of the routed top (run 22)
+------------------------------------------------
+
+The final stage wrote the top's database, netlist, SPEFs and GDS (145 MB,
+copies' GDS merged) straight from the route, without the ECO stage. At the
+slow corner the flow's own extracted timing gave setup -0.216 ns and hold
+-0.232 ns. A subset of sign-off ran on it::
+
+   signoff run signoff/tuberose.toml --only structure,crossings,placement,macros,grid,routing,
+     antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+
+Nine checks passed: placement, structure, grid, antenna, macros, parasitics,
+corners, exceptions and sdc. Six failed:
+
+- slack: setup -0.216 ns on five endpoints (coefficient bank products); hold
+  -0.232 ns in ``func`` on a scan path, and -2.40 ns in ``shift`` on 46
+  endpoints, all functional inputs of crossings (host FIFO pointers into their
+  synchronizers), which shift mode times on one clock.
+- electrical: slew at the TEST_MODE pad's output (4.48 ns), which case
+  analysis kept from the flow's repair, capacitance at the host clock pad and
+  at lock-up latch outputs, and two tree buffers with a fanout of 16.
+- clocks: clock slew at the host receiver (534 ps at typical) and the host
+  registers' port skew in shift (3.0 ns).
+- crossings and constrained: the 17 TX port registers take no clock, because
+  the SDC finds TX_CLK's root as the driver of the TX_CLK pad's input, which is
+  now a tree buffer; and the scan paths between the host or ADC root and the
+  core root have no ``[[crossing]]`` entry.
+- routing: the 47 port nets end on the bond pads' TopMetal2 pins, above the
+  top signal layer.
+
+The project's checks on the final views: ``make scan`` passed (all eight
+chains shift their pattern in their traced lengths, 1,999 cycles and 1,998 on
+chain 7, and the check fails on the cut chain), and the floorplan check
+passed on both final databases. ``make flat-timing`` and ``make clock-trunk``
+did not run to a result: they stop on 18 output pad nets without parasitics,
+the nets between each output pad's pad pin and its port. The same nets on the
+input side are now taken as what they are, a port on its pad's pin; the
+output side is still open.

@@ -32,6 +32,8 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 18     tuberose        cts     -0.046     -0.046    -0.832     n/a       n/a  n/a            flow_tuberose_clock_tree
 19     tuberose        grt     -0.045     -0.090    -0.623     13,538    n/a  n/a            flow_tuberose_clock_tree
 20     tuberose        grt     +0.002     0         n/a        0         n/a  n/a            flow_tuberose_clock_tree
+21     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_clock_tree
+22     tuberose        signoff -0.216     -0.632    -2.403     0         n/a  987,030        flow_tuberose_clock_tree
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -83,3 +85,8 @@ host and TX roots at their pads (setup after repair on global routes; hold was
 -0.189 ns at slow and met at fast after the tree). Run 17 is the copy after
 the ECO stage, the first run recorded in ``runs/signoff.csv``; it fails only
 ``gatesim`` and ``rtl``.
+
+Run 21 is the top's detailed route (router markers in the DRC column), and run
+22 a subset of sign-off on its final database without the ECO stage: hold is
+the worst over both modes (``shift``, crossings timed on one clock), the area
+is the top's own placed cells, and DRC was not run.

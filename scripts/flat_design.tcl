@@ -173,6 +173,7 @@ proc timed_load {pin} {
 }
 
 set unloaded_drivers 0
+set port_pad_drivers 0
 set unannotated_drivers {}
 set partial_loads [dict create]
 if {$parasitics eq "extracted"} {
@@ -202,7 +203,22 @@ if {$parasitics eq "extracted"} {
         }
         $edges finish
       }
-      if {$loaded} {
+      # A chip port lies on its pad's pad pin, so the net between them has no wire to extract.
+      set pad_net 1
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        set pad_net 0
+      } else {
+        foreach net_pin [get_pins -quiet -of_objects $net] {
+          if {[get_property $net_pin lib_pin_name] ne "pad"
+              || ![string match "sg13g2_IOPad*" [get_property [get_cells -of_objects $net_pin] ref_name]]} {
+            set pad_net 0
+          }
+        }
+      }
+      if {$loaded && $pad_net} {
+        incr port_pad_drivers
+      } elseif {$loaded} {
         lappend unannotated_drivers $name
       } else {
         incr unloaded_drivers
@@ -218,7 +234,8 @@ if {$parasitics eq "extracted"} {
       error "report_parasitic_annotation: unexpected line: $line"
     }
   }
-  if {$unloaded_drivers + [llength $unannotated_drivers] != [dict get $counted unannotated]
+  puts "ports on their pads' pad pins, without wires: $port_pad_drivers"
+  if {$unloaded_drivers + $port_pad_drivers + [llength $unannotated_drivers] != [dict get $counted unannotated]
       || [dict size $partial_loads] != [dict get $counted partial]} {
     error "report_parasitic_annotation: the listed drivers do not match the counts $counted"
   }

@@ -22,10 +22,10 @@ the strip under the north pads, and the pad ring. Filler cells are left out.
 
 The design is **not signed off**. Both levels now go from RTL to GDS with the
 project's own stages, and the copy has had full `signoff` runs; the top's
-clock trees and routing are in their first pass, and its detailed route was
-still running when this README was written. The figures come from commit
-017966c (the copy's layout, run 17) and from the top's stages of runs 18 to 20
-on commit 6839ddd, as `runs/index.rst` lists them. `make ci` passed on
+clock trees and routing are in their first pass: it is routed without a
+violation and has a GDS, and a subset of sign-off has run on it. The figures
+come from commit 017966c (the copy's layout, run 17) and from the top's stages
+of runs 18 to 22 on commit 6839ddd, as `runs/index.rst` lists them. `make ci` passed on
 commit 0bbcd2c in a fresh clone with an empty HOME.
 
 | Target | Required | Measured | Source |
@@ -36,7 +36,10 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | FAIL on `gatesim` (run built before the reset fix of 0bbcd2c; `--only gatesim` on that commit then passed 14 of 14) and `rtl` (merged registers, in `signoff/pending`); the other 26 checks pass, among them slack +0.728 ns setup and +0.068 ns hold at every corner and mode, DRC, LVS, antenna, IR 0.035% | run 17, `runs/signoff.csv` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.454 ns, skew 0.191 ns (sign-off's figures) | run 17 |
-| Top, full sign-off | SIGNOFF PASS | not run yet | |
+| Top, sign-off | SIGNOFF PASS | subset only (run 22): 9 checks pass (placement, structure, grid, antenna, macros, parasitics, corners, exceptions, sdc); slack (setup -0.216 ns, hold -2.40 ns in shift), electrical, clocks, crossings, constrained and routing fail, each in `signoff/pending`; drc, lvs, gatesim, rtl, power and ir not run | run 22 |
+| Top route | no overflow, no router marker | 0 overflow, 0 markers, no antenna net | runs 20, 21 |
+| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths; the cut chain fails | `make scan` |
+| Flat timing, trunk plan | run on final views | not run to a result (18 output pad nets without parasitics) | `make flat-timing`, `make clock-trunk` |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 20 |
 | Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 20 |
 | Top global route | no overflow | 0 overflow, setup +0.002 ns after repair | run 20 |
@@ -49,10 +52,10 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 
 - The top is routed for the first time in this pass, by hand from the
   project's stages, on RTL from before the last change to `clock_reset` and
-  `output_link` (commit 0bbcd2c). Its ECO, GDS and `signoff` runs, and the
-  project's own scripts on the final views (trunk plan, flat timing, scan shift,
-  power, floorplan check of the final databases) have not run on the routed
-  top; `runs/index.rst` says how far each got.
+  `output_link` (commit 0bbcd2c). Its GDS exists; its ECO stage, a full
+  `signoff` run (drc, lvs, gatesim, rtl, power, ir), the flat timing, the trunk
+  plan and the power check on its final views have not run. The misses of the
+  sign-off subset (run 22) are in `signoff/pending` with their causes.
 - `make signoff` from a clean checkout has not been run end to end. Every stage
   has run on its own, the copy through GDS and views by hand, so their content
   stamps do not yet reflect one make run.

@@ -124,3 +124,10 @@ did not run to a result: they stop on 18 output pad nets without parasitics,
 the nets between each output pad's pad pin and its port. The same nets on the
 input side are now taken as what they are, a port on its pad's pin; the
 output side is still open.
+
+``make power`` on the final views of both levels, with their extracted SPEFs
+and the activity of the chip bench's windows replayed on the netlists, gave
+10.243 mW of standard-cell power idle and 112.705 mW at full load, 9.1%
+against the 15% limit. The bench's activity came from the RTL with the reset
+change of commit 0bbcd2c, which the top's netlist predates; the replay's
+comparison of the TX pins with the RTL run passed.

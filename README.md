@@ -43,7 +43,7 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 20 |
 | Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 20 |
 | Top global route | no overflow | 0 overflow, setup +0.002 ns after repair | run 20 |
-| Idle power | at most 15% of full load | 8.8% (10.0 of 114.0 mW), estimate on placed views | `make power` |
+| Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of both levels' final views) | `make power`, run 22 |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
@@ -53,8 +53,9 @@ commit 0bbcd2c in a fresh clone with an empty HOME.
 - The top is routed for the first time in this pass, by hand from the
   project's stages, on RTL from before the last change to `clock_reset` and
   `output_link` (commit 0bbcd2c). Its GDS exists; its ECO stage, a full
-  `signoff` run (drc, lvs, gatesim, rtl, power, ir), the flat timing, the trunk
-  plan and the power check on its final views have not run. The misses of the
+  `signoff` run (drc, lvs, gatesim, rtl, power, ir), the flat timing and the
+  trunk plan on its final views have not run; the project's power check has
+  (9.1%). The misses of the
   sign-off subset (run 22) are in `signoff/pending` with their causes.
 - `make signoff` from a clean checkout has not been run end to end. Every stage
   has run on its own, the copy through GDS and views by hand, so their content

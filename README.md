@@ -26,7 +26,7 @@ clock trees and routing are in their first pass: it is routed without a
 violation and has a GDS, and a subset of sign-off has run on it. The figures
 come from commit 017966c (the copy's layout, run 17) and from the top's stages
 of runs 18 to 22 on commit 6839ddd, as `runs/index.rst` lists them. `make ci` passed on
-commit 0bbcd2c in a fresh clone with an empty HOME.
+commit 721c235 in a fresh clone with an empty HOME, in 1,450 s.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -16,12 +16,23 @@ set_clock_uncertainty -hold 0.05 [get_clocks CORE_CLK]
 
 # TX clock
 # The TX_CLK root mux in clock_reset passes the divider register's output to the TX_CLK pad and to the output
-# link's port registers. We put the divided clock on the mux output, found as the driver of the pad's core input,
-# so that the constraint follows the netlist rather than an instance name. A generated clock on the divider's own
-# output would stop the clock tree builder.
-set tx_pad [get_cells -of_objects [get_pins -of_objects [get_nets TX_CLK]] -filter "ref_name =~ sg13g2_IOPad*"]
-set tx_pad_input [get_pins -of_objects $tx_pad -filter "direction == input"]
-set tx_root [get_pins -of_objects [get_nets -of_objects $tx_pad_input] -filter "direction == output"]
+# link's port registers. We put the divided clock on the mux output, so that it reaches both branches. The mux is
+# found from the pad's core input, back through the buffers and delay cells that the clock tree puts in front of
+# the pad, so that the constraint follows the netlist rather than an instance name. A generated clock on the
+# divider's own output would stop the clock tree builder.
+proc tx_clock_root {} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets TX_CLK]] -filter "ref_name =~ sg13g2_IOPad*"]
+  set load [get_pins -of_objects $pad -filter "direction == input"]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+      return $driver
+    }
+    set load [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set tx_root [tx_clock_root]
 create_generated_clock -name TX_CLK -source [get_ports CORE_CLK] -divide_by 2 $tx_root
 set_clock_uncertainty -setup 0.3 [get_clocks TX_CLK]
 set_clock_uncertainty -hold 0.05 [get_clocks TX_CLK]

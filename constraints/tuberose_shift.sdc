@@ -17,10 +17,20 @@ set_clock_uncertainty -hold 0.05 [get_clocks SCAN_CLK]
 
 # Forwarded scan clock
 # The TX_CLK root mux selects SCAN_CLK in test mode, so the TX_CLK pin carries SCAN_CLK in shift. We declare it as a
-# clock there, found as the driver of the pad's core input like the functional TX_CLK.
-set tx_pad [get_cells -of_objects [get_pins -of_objects [get_nets TX_CLK]] -filter "ref_name =~ sg13g2_IOPad*"]
-set tx_pad_input [get_pins -of_objects $tx_pad -filter "direction == input"]
-set tx_root [get_pins -of_objects [get_nets -of_objects $tx_pad_input] -filter "direction == output"]
+# clock there, from the mux output, found from the pad back through the tree's buffers like the functional TX_CLK.
+proc tx_clock_root {} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets TX_CLK]] -filter "ref_name =~ sg13g2_IOPad*"]
+  set load [get_pins -of_objects $pad -filter "direction == input"]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+      return $driver
+    }
+    set load [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set tx_root [tx_clock_root]
 create_generated_clock -name TX_CLK_PIN -source $tx_root -master_clock SCAN_CLK -combinational [get_ports TX_CLK]
 
 # Variation
@@ -52,3 +62,15 @@ set idle_inputs [get_ports {ADC_D[*] ADC_FS HOST_VLD TACH[*] RESET_N}]
 set_input_delay -clock SCAN_CLK 0.0 $idle_inputs
 set_max_delay 10.0 -ignore_clock_latency -from $idle_inputs
 set_false_path -hold -from $idle_inputs
+
+# Functional paths between clock roots
+# In shift every register's scan enable selects its scan input, so the functional paths from the host and ADC
+# receivers' registers into the core root's host FIFO reader, packet decoder and ADC handover carry nothing that
+# is captured. The host and ADC roots are built at their pads for their own clocks and take SCAN_CLK up to 3 ns
+# before the core root's registers, which such a short path would read as a hold miss. We drop the hold check of
+# these paths at the registers' functional D pins, in this mode only; their setup check stays. The scan shift
+# simulation of the final netlists (make scan) flushes a pseudo-random pattern through every chain and compares
+# every bit that comes out, so each register on a chain is seen to take its scan input in shift. The chains' own
+# steps between roots pass through lock-up latches and keep their hold checks.
+set_false_path -hold -from [get_pins {u_host_receiver.*/CLK u_adc_receiver.*/CLK}] \
+  -to [get_pins {u_host_fifo_read.*/D u_packet_decoder.*/D u_adc_handover.*/D}]

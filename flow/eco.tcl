@@ -60,9 +60,17 @@ proc macro_slew_violators {} {
 }
 
 # Repair
-# Hold first with a margin, then setup, then the macro pins' slew.
+# Slew and capacitance first, with the top's test mode free as at placement, then hold with a margin, setup, and
+# the macro pins' slew.
 remove_fillers
 global_route -start_incremental
+if {$level eq "tuberose"} {
+  unset_case_analysis [get_ports TEST_MODE]
+}
+repair_design -slew_margin 10 -cap_margin 10
+if {$level eq "tuberose"} {
+  set_case_analysis 0 [get_ports TEST_MODE]
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -skip_last_gasp -verbose
 set slew_buffers 0

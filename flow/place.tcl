@@ -113,6 +113,23 @@ if {$level eq "tuberose"} {
   set_dont_touch $enable_net
 }
 
+# Test mode at its pad
+# TEST_MODE selects the scan clock at every root mux and opens the regional gates, 33 loads across the die, and
+# the resizer leaves it alone while case analysis holds it. We give it a sg13g2_buf_8 beside its pad like the scan
+# enable, and free it from case analysis for the electrical repair below.
+if {$level eq "tuberose"} {
+  set test_net [get_nets -of_objects [get_pins u_pad_test_mode.u_cell/p2c]]
+  set test_loads [get_pins -of_objects $test_net -filter "direction == input"]
+  set pad_box [[[ord::get_db_block] findInst u_pad_test_mode.u_cell] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2000.0}]
+  set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0 + 2}]
+  set test_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $test_loads \
+    -location [list $pad_x $core_y] -buffer_name test_mode_pad_buffer -net_name test_mode_buffered]]
+  $test_buffer setPlacementStatus FIRM
+  lappend tx_cells $test_buffer
+  set_dont_touch $test_net
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 foreach inst $tx_cells {
@@ -255,7 +272,13 @@ if {$level eq "channel_group"} {
 
 # Electrical repair
 estimate_parasitics -placement
+if {$level eq "tuberose"} {
+  unset_case_analysis [get_ports TEST_MODE]
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {$level eq "tuberose"} {
+  set_case_analysis 0 [get_ports TEST_MODE]
+}
 set_tx_clock_latency
 
 # Setup repair

@@ -12,7 +12,8 @@ FLAT_STA = timeout $(FLATSTA_TIMEOUT) sta -no_init -no_splash -exit -threads $(F
 # runs, and the target fails at the end if any of them failed. Both scripts were seen to fail on a SPEF left out
 # (missing file), on a copy netlist holding a cell that the kit lacks (link warning) and on a top SPEF without the
 # TX register branch nets (loaded drivers without parasitics). Flat timing also failed on a copy SPEF without its
-# clk net (drivers annotated in part), and the trunk plan on LIMIT_COPY_SKEW=0.1 and on LIMIT_DOMAIN_SKEW=1.0.
+# clk net (drivers annotated in part) and on a top netlist with an extra load on a TX output pad net, and the trunk
+# plan on LIMIT_COPY_SKEW=0.1 and on LIMIT_DOMAIN_SKEW=1.0.
 flat-timing:
 	@mkdir -p $(FLATSTA_OUT)
 	@status=0; \

@@ -173,7 +173,8 @@ proc timed_load {pin} {
 }
 
 set unloaded_drivers 0
-set port_pad_drivers 0
+set input_pad_nets 0
+set output_pad_nets 0
 set unannotated_drivers {}
 set partial_loads [dict create]
 if {$parasitics eq "extracted"} {
@@ -203,21 +204,31 @@ if {$parasitics eq "extracted"} {
         }
         $edges finish
       }
-      # A chip port lies on its pad's pad pin, so the net between them has no wire to extract.
-      set pad_net 1
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
-        set pad_net 0
-      } else {
-        foreach net_pin [get_pins -quiet -of_objects $net] {
-          if {[get_property $net_pin lib_pin_name] ne "pad"
-              || ![string match "sg13g2_IOPad*" [get_property [get_cells -of_objects $net_pin] ref_name]]} {
-            set pad_net 0
+      # A chip port lies on its pad's pad pin, so the net between them has no wire to extract. Such a net may join
+      # exactly one port and one pad pin, and otherwise only the bond pad, which has no timing view.
+      set ports 0
+      set pads 0
+      set others 0
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        set net_pin [$connected next]
+        if {[$net_pin is_top_level_port]} {
+          incr ports
+        } elseif {[$net_pin is_leaf] && [timed_load $net_pin]} {
+          set cell_name [[[$net_pin instance] liberty_cell] name]
+          if {[get_name [$net_pin port]] eq "pad" && [string match "sg13g2_IOPad*" $cell_name]} {
+            incr pads
+          } else {
+            incr others
           }
         }
       }
-      if {$loaded && $pad_net} {
-        incr port_pad_drivers
+      $connected finish
+      set pad_net [expr {$ports == 1 && $pads == 1 && $others == 0}]
+      if {$loaded && $pad_net && [$pin is_top_level_port]} {
+        incr input_pad_nets
+      } elseif {$loaded && $pad_net} {
+        incr output_pad_nets
       } elseif {$loaded} {
         lappend unannotated_drivers $name
       } else {
@@ -234,8 +245,9 @@ if {$parasitics eq "extracted"} {
       error "report_parasitic_annotation: unexpected line: $line"
     }
   }
-  puts "ports on their pads' pad pins, without wires: $port_pad_drivers"
-  if {$unloaded_drivers + $port_pad_drivers + [llength $unannotated_drivers] != [dict get $counted unannotated]
+  puts "pad nets without wires: $input_pad_nets from input ports, $output_pad_nets to output ports"
+  set listed [expr {$unloaded_drivers + $input_pad_nets + $output_pad_nets + [llength $unannotated_drivers]}]
+  if {$listed != [dict get $counted unannotated]
       || [dict size $partial_loads] != [dict get $counted partial]} {
     error "report_parasitic_annotation: the listed drivers do not match the counts $counted"
   }
@@ -257,7 +269,8 @@ set session_lines [list \
   "physical-only black boxes: $black_box_text"]
 if {$parasitics eq "extracted"} {
   lappend session_lines "parasitics [join $spef_files {, }]"
-  lappend session_lines "every loaded driver annotated, $unloaded_drivers drivers without load or parasitics"
+  lappend session_lines "pad nets without wires: $input_pad_nets from input ports, $output_pad_nets to output ports"
+  lappend session_lines "every other loaded driver annotated, $unloaded_drivers drivers without load or parasitics"
 } else {
   lappend session_lines "parasitics NONE: development run on unextracted netlists, no sign-off figure"
 }

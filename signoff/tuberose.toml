@@ -81,3 +81,40 @@ scheme = "reset"
 from = ["RESET_N"]
 modes = ["func"]
 reason = "RESET_N is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_receiver.write_pointer", "u_host_receiver.write_count[4]", "u_host_fifo_read.read_pointer", "u_host_fifo_read.read_count[4]"]
+reason = "the host FIFO's Gray write and read pointers, with their wrap bits, each cross into the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_receiver.overflow_toggle", "u_host_fifo_read.read_ready", "u_adc_receiver.slot_toggle"]
+reason = "the host overflow toggle, the reader's ready level and the ADC slot toggle are single bits, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_packet_decoder.adc_reset_request"]
+modes = ["func"]
+reason = "the decoder's ADC reset request joins RESET_N ahead of the ADC domain's reset synchronizer, which asserts at once and releases through its two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_receiver.storage"]
+reason = "host FIFO words, read by the core only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_receiver.slot_samples", "u_adc_receiver.slot_number", "u_adc_receiver.slot_reframe"]
+reason = "the ADC slot is held from one slot toggle to the next, and the handover takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_adc_*"]
+modes = ["func"]
+reason = "scan path from the ADC segments' lock-up latches into the copies' scan inputs, which the copies take only with SCAN_EN high; functional mode holds SCAN_EN low"
+
+# Port registers of the shift mode
+[[timing.offset]]
+name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*"]
+reason = "in shift the chains enter at host receiver registers on the host root beside the north pads and leave through the TX port registers on the TX root beside the east pads; both roots are built for their functional clocks' pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets"

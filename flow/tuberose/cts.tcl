@@ -211,6 +211,73 @@ foreach inst [$block getInsts] {
 }
 puts "buffers at gate outputs: $gate_buffers"
 
+# Trunks from the ADC and host clock pads
+# The tree builder moves each clock mux to the middle of its registers, which left the host clock pad driving 3.5 mm
+# of wire (725 fF, over its 512 fF limit). Each input pad's core output gets a buffer every 350 um on the way to
+# its mux, like the core clock's trunk.
+foreach {mux pad} {u_adc_mux u_pad_adc_dclk u_host_mux u_pad_host_clk} {
+  lassign [center [instance $pad.u_cell]] pad_x pad_y
+  lassign [center [instance u_clock_reset.$mux.u_cell]] mux_x mux_y
+  set load [get_pins u_clock_reset.$mux.u_cell/A0]
+  set length [expr {abs($pad_x - $mux_x) + abs($pad_y - $mux_y)}]
+  set stages [expr {int(ceil($length / 350.0))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set inst [buffer_loads $load [expr {$mux_x + ($pad_x - $mux_x) * $fraction}] \
+      [expr {$mux_y + ($pad_y - $mux_y) * $fraction}] clock_${mux}_trunk_$stage]
+    set load [get_pins [$inst getName]/A]
+  }
+  puts [format "%s trunk: %d buffers over %.0f um" $mux [expr {max($stages - 1, 0)}] $length]
+}
+
+# Wide and crowded tree nets
+# The builder left two tree buffers with 16 loads, over the kit's fanout limit of 8, and leaf nets of the host
+# root whose eight registers lay up to 1.6 mm apart (534 ps of slew at typical). The loads of such a net, or of a
+# leaf net that spreads over 300 um, are split by position, at the median of the longer side, into groups of at
+# most eight within 300 um, and each group gets a buffer at its centre. Branch nets of the tree are long by design
+# and are left alone.
+proc load_groups {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 8 && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [load_groups [lrange $sorted $half end] $span]
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [center $inst] x y
+    lappend loads [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+  }
+  if {[llength $loads] <= 8 && !$leaf} continue
+  set groups [load_groups $loads [expr {$leaf ? 300 : 1e9}]]
+  if {[llength $groups] < 2} continue
+  incr split_nets
+  foreach group $groups {
+    set x [mean [lmap load $group {lindex $load 1}]]
+    set y [mean [lmap load $group {lindex $load 2}]]
+    buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$split_buffers
+    incr split_buffers
+  }
+}
+puts "split tree nets: $split_buffers buffers on $split_nets nets"
+
 # Late root
 # Every other load of the root, the first buffers of the top's trees and the other gates, hangs on one buffer
 # beside the root. The delay that brings the top's sinks level with the copies' registers is added ahead of it.
@@ -356,6 +423,29 @@ set top_arrivals [lmap pin $top_pins {arrival $pin slow}]
 puts [format "balance: %d cells at %d of %d points; top sinks at slow min %.3f max %.3f mean %.3f ns, copies' registers at %.3f ns" \
   $pad_cells $padded [dict size $points] [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
   [mean $top_arrivals] $copy_target]
+
+# Forwarded TX clock
+# The TX port registers launch on the falling edge through pads of 4.5 ns, so the host's 8 ns output budget holds
+# only if the TX_CLK pin reaches the host some 4 ns after the registers' own clock at the slow corner. The tree
+# gives 1.7 ns. Delay cells go in front of the TX_CLK pad until every TX output meets setup at the slow corner
+# with 0.3 ns to spare. The output hold check has half a period of margin, so the later pin costs nothing there.
+set tx_outputs [get_ports {TX_D[*] TX_VLD}]
+set tx_pad_pin [get_pins u_pad_tx_clk.u_cell/c2p]
+lassign [center [instance u_pad_tx_clk.u_cell]] pad_x pad_y
+set delay_x [expr {min(max($pad_x, [$core xMin] / 1000.0 + 15), [$core xMax] / 1000.0 - 15)}]
+set delay_y [expr {min(max($pad_y, [$core yMin] / 1000.0 + 15), [$core yMax] / 1000.0 - 15)}]
+set tx_delay_cells 0
+while {1} {
+  estimate_parasitics -placement
+  set tx_slack [expr {[[find_timing_paths -to $tx_outputs -path_delay max -scenes slow] slack] * 1e9}]
+  if {$tx_slack >= 0.3 || $tx_delay_cells == 8} break
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $tx_pad_pin \
+    -location [list $delay_x $delay_y] -buffer_name clock_tx_delay_$tx_delay_cells \
+    -net_name clock_tx_delay_$tx_delay_cells]]
+  set tx_pad_pin [get_pins [$inst getName]/A]
+  incr tx_delay_cells
+}
+puts [format "TX_CLK pad: %d delay cells, TX output setup slack %.3f ns at slow" $tx_delay_cells $tx_slack]
 
 # Legalization of the tree
 detailed_placement

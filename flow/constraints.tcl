@@ -15,4 +15,12 @@ proc read_constraints {} {
   unset_case_analysis $scan_enable
   set_input_delay -clock CORE_CLK -max 2.0 $scan_enable
   set_input_delay -clock CORE_CLK -min 0.5 $scan_enable
+
+  # With both corners loaded, the timer takes the forwarded TX_CLK pin's latency from the fast corner into the
+  # slow corner's setup check, some 3 ns early, so the flow would repair TX outputs that sign-off, one corner at
+  # a time, finds met. Once the tree is built, the TX outputs are left out of the flow's repairs. The top's clock
+  # stage sets the TX_CLK pin's delay from one corner's arrivals, and sign-off times the outputs.
+  if {$::level eq "tuberose" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_false_path -to [get_ports {TX_D[*] TX_VLD}]
+  }
 }

@@ -249,11 +249,33 @@ proc load_groups {loads span} {
   concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [load_groups [lrange $sorted $half end] $span]
 }
 
+# The tree builder also stops at an inverter, such as the one that clocks the TX port registers on the falling
+# edge. Its net, which runs along the whole east side, is split the same way, and the inverter then drives the
+# groups' buffers through one more buffer beside it.
+proc tree_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[string match clkbuf_* [$inst getName]]} {
+    return buffer
+  }
+  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"
+        && [string match clkbuf_* [[[$input getFirstOutput] getInst] getName]]} {
+      return inverter
+    }
+  }
+  return ""
+}
+
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set kind [tree_driver $net]
+  if {$kind eq ""} continue
   set loads {}
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -265,14 +287,21 @@ foreach net [$block getNets] {
     lassign [center $inst] x y
     lappend loads [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
   }
-  if {[llength $loads] <= 8 && !$leaf} continue
+  if {[llength $loads] < 2 || ([llength $loads] <= 8 && !$leaf)} continue
   set groups [load_groups $loads [expr {$leaf ? 300 : 1e9}]]
   if {[llength $groups] < 2} continue
   incr split_nets
+  set group_inputs {}
   foreach group $groups {
     set x [mean [lmap load $group {lindex $load 1}]]
     set y [mean [lmap load $group {lindex $load 2}]]
-    buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$split_buffers
+    set inst [buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$split_buffers]
+    lappend group_inputs [get_pins [$inst getName]/A]
+    incr split_buffers
+  }
+  if {$kind eq "inverter"} {
+    lassign [center [[$net getFirstOutput] getInst]] x y
+    buffer_loads $group_inputs $x $y clock_split_$split_buffers
     incr split_buffers
   }
 }
@@ -427,9 +456,44 @@ puts [format "balance: %d cells at %d of %d points; top sinks at slow min %.3f m
 # Forwarded TX clock
 # The TX port registers launch on the falling edge through pads of 4.5 ns, so the host's 8 ns output budget holds
 # only if the TX_CLK pin reaches the host some 4 ns after the registers' own clock at the slow corner. The tree
-# gives 1.7 ns. Delay cells go in front of the TX_CLK pad until every TX output meets setup at the slow corner
-# with 0.3 ns to spare. The output hold check has half a period of margin, so the later pin costs nothing there.
-set tx_outputs [get_ports {TX_D[*] TX_VLD}]
+# gives about 1.7 ns. Delay cells go in front of the TX_CLK pad until every TX output meets setup at the slow
+# corner with 0.3 ns to spare. The slack is worked out from the slow corner's late arrivals of the pin's rising
+# edge and of the data at the ports, since the timer mixes the corners for the forwarded clock, and its early
+# arrival at the slow corner reads the fast one's. The pin's early arrival is taken as the late one scaled by the
+# derates (0.95 over 1.05), which leaves out the common path's credit and so errs on the safe side. The output
+# hold check has half a period of margin, so the later pin costs nothing there.
+proc tx_output_slack {} {
+  search
+  set pad_pin [get_pins -of_objects [get_nets TX_CLK] -filter "direction == output"]
+  utl::teeStringBegin
+  report_arrival $pad_pin -scene slow -digits 4
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^\(TX_CLK \^\) r [-0-9.]+:([-0-9.]+)} $text - clock_late]} {
+    error "no rising TX_CLK arrival at [get_full_name $pad_pin] at slow"
+  }
+  set clock_early [expr {$clock_late * 0.95 / 1.05}]
+  set latest ""
+  foreach port [get_ports {TX_D[*] TX_VLD}] {
+    foreach transition {rise fall} {
+      set paths [[lindex [[sta::get_port_pin $port] vertices] 0] path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq "slow"} {
+          set value [expr {[$path arrival] * 1e9}]
+          if {$latest eq "" || $value > $latest} {
+            set latest $value
+          }
+        }
+      }
+      $paths finish
+    }
+  }
+  if {$latest eq ""} {
+    error "no data arrival at the TX outputs at slow"
+  }
+  expr {$clock_early + 20.0 - 0.3 - 8.0 - $latest}
+}
+
 set tx_pad_pin [get_pins u_pad_tx_clk.u_cell/c2p]
 lassign [center [instance u_pad_tx_clk.u_cell]] pad_x pad_y
 set delay_x [expr {min(max($pad_x, [$core xMin] / 1000.0 + 15), [$core xMax] / 1000.0 - 15)}]
@@ -437,8 +501,8 @@ set delay_y [expr {min(max($pad_y, [$core yMin] / 1000.0 + 15), [$core yMax] / 1
 set tx_delay_cells 0
 while {1} {
   estimate_parasitics -placement
-  set tx_slack [expr {[[find_timing_paths -to $tx_outputs -path_delay max -scenes slow] slack] * 1e9}]
-  if {$tx_slack >= 0.3 || $tx_delay_cells == 8} break
+  set tx_slack [tx_output_slack]
+  if {$tx_slack >= 0.3 || $tx_delay_cells == 10} break
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $tx_pad_pin \
     -location [list $delay_x $delay_y] -buffer_name clock_tx_delay_$tx_delay_cells \
     -net_name clock_tx_delay_$tx_delay_cells]]

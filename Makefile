@@ -67,18 +67,32 @@ check-final: final-channel_group final-tuberose
 	LEVEL=tuberose ODB=build/flow/tuberose/6_final.odb $(call OPENROAD,tuberose) scripts/check_floorplan.tcl
 
 # Full sign-off
-# Both levels are built to GDS and judged by the command, the copy first, since the top's run needs the copy's.
-# Then the project's own scripts run on the final databases. Every step runs, and the target fails at the end if
-# any of them failed.
+# Both levels are built to GDS and judged by the command, and the project's own scripts then run on the final
+# databases. The copy's sign-off needs only the copy, so with make -j3 it runs beside the top's flow; the top's
+# needs the copy's, whose drc and lvs it reads for the copies. Every step runs and leaves its exit status in
+# build/signoff-status, and the target fails at the end if any of them failed.
+SIGNOFF_CORES ?= 6
+SIGNOFF_STATUS = build/signoff-status
+SIGNOFF_SCRIPTS = check-final scan flat-timing clock-trunk power xcheck
+.PHONY: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 signoff-levels: final-channel_group abstract-channel_group final-tuberose
 
-signoff: signoff-levels
+signoff-run-channel_group: final-channel_group abstract-channel_group
+signoff-run-tuberose: final-tuberose signoff-run-channel_group
+$(addprefix signoff-run-,channel_group tuberose): signoff-run-%:
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/$*
+
+$(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)): signoff-script-%: signoff-levels
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*
+	$(MAKE) --no-print-directory $*; echo $$? > $(SIGNOFF_STATUS)/$*
+
+signoff: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 	@status=0; \
-	for config in channel_group tuberose; do \
-	  $(SIGNOFF) run signoff/$$config.toml || status=1; \
-	done; \
-	for target in check-final scan flat-timing clock-trunk power xcheck; do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	for step in channel_group tuberose $(SIGNOFF_SCRIPTS); do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2> /dev/null || echo missing); \
+	  echo "signoff: $$step exit status $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status
 

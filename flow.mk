@@ -158,7 +158,10 @@ GDS_channel_group = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_NA
 GDS_tuberose = $(GDS_channel_group) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(FLOW_OUT)/channel_group/6_final.gds
 
-$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(GDS_$$*))
+# The top alone is filled for the kit's density rules, in its own top cell, from a stream without fill.
+FILL_tuberose = scripts/fill_gds.py
+
+$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(GDS_$$*)) $$(FILL_$$*)
 	rm -rf $(FLOW_OUT)/$*/gds && mkdir -p $(FLOW_OUT)/$*/gds && cp $(FLOW_OUT)/$*/6_final.def $(FLOW_OUT)/$*/gds/
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_OUT)/$*/gds/klayout.lyt --lef-files $(abspath $(LEFS_$*)) \
@@ -168,6 +171,10 @@ $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(
 	  -rd in_files="$(abspath $(GDS_$*))" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
 	  -rd tech_file=$(abspath $(FLOW_OUT)/$*/gds/klayout.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/$*/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_gds.log; exit 1; }
+	$(if $(FILL_$*),mv $(@:.gds=.new.gds) $(@:.gds=_unfilled.gds))
+	$(if $(FILL_$*),timeout $(STAGE_TIMEOUT) klayout -zz -r $(FILL_$*) -rd in_gds=$(abspath $(@:.gds=_unfilled.gds)) \
+	  -rd out_gds=$(abspath $(@:.gds=.new.gds)) -rd top=$* -rd threads=$(NUM_CORES) \
+	  > $(FLOW_OUT)/$*/logs/6_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_fill.log; exit 1; })
 	mv $(@:.gds=.new.gds) $@
 
 synth-%: $(FLOW_OUT)/%/1_synth.v ; @grep -E "Chip area|cells$$" $(FLOW_OUT)/$*/synth_stat.txt | head -3

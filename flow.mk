@@ -10,7 +10,11 @@ PYTHON_EXE ?= python3
 NUM_CORES ?= 4
 CPUS_channel_group ?= 7-10
 CPUS_tuberose ?= 11-14
+# A stage is stopped after its level's time-out. The top's detailed route took 64 minutes on eight cores in its
+# first pass and was stopped at one hour in the next, so the top gets four hours a stage.
 STAGE_TIMEOUT ?= 3600
+STAGE_TIMEOUT_channel_group ?= $(STAGE_TIMEOUT)
+STAGE_TIMEOUT_tuberose ?= 14400
 
 SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
 export SIGNOFF_SDC_HELPER FLOW_OUT FLOW_HOME
@@ -57,7 +61,7 @@ $(FLOW_OUT)/%/1_synth.v: $(FLOW_OUT)/%/synth.stamp
 	cp $(FLOW_OUT)/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $@
 
 # OpenROAD stages
-OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT_$(1)) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 RUN_STAGE = mkdir -p $(FLOW_OUT)/$(1)/logs && $(4) LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call OPENROAD,$(1)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; exit 1; }
 

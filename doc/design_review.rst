@@ -87,14 +87,14 @@ unit benches under ``tests/unit``.
      - medium
      - The TX port registers load on the falling edge of TX_CLK, so data
        changes midway between rising edges.
-     - every chip bench run checks that TX_D and TX_VLD change midway between TX_CLK rises; output_link unit bench; the output hold at the fast corner is open until sign-off timing runs
+     - every chip bench run checks that TX_D and TX_VLD change midway between TX_CLK rises; output_link unit bench; sign-off has timed the TX outputs since the TX_CLK root fix: on run 21's layout setup missed by 1.554 ns at slow (run 23), which the clock stage's delay in front of the TX_CLK pad now addresses; open until the top's sign-off on the frozen RTL
    * - R11
      - Domain skew rested on about 3.5 ns of padding that drifts between
        corners.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - open: the clock stage puts the copies' registers at about 4.2 ns and the top's registers at 3.15 to 5.55 ns at slow (run 20), so the 0.7 ns domain skew is missed; the trunk script has not run on the routed top
+     - open: the trunk script on run 21's routed views measures a domain skew of 2.332 ns at slow and 0.959 ns at fast against 0.7 ns (run 23), and the clean run's tree puts the top's sinks at 2.95 to 5.81 ns against the copies' registers at 4.13 ns (run 26)
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -194,7 +194,7 @@ unit benches under ``tests/unit``.
      - high
      - Every region gate and the output link's collector gates open during
        reset, and the bench's RESET_N falls after power-up.
-     - sign-off gate-level runs of the copy (run 17); all-RTL chip bench from random starts in the investigation
+     - sign-off gate-level runs of the copy, 14 of 14 in the clean make signoff (run 25); all-RTL chip bench from random starts in the investigation
    * - F6
      - The placer spread the band's logic into the spine and the channel, and
        the top's first global route overflowed beside the spine.

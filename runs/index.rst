@@ -34,6 +34,12 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 20     tuberose        grt     +0.002     0         n/a        0         n/a  n/a            flow_tuberose_clock_tree
 21     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_clock_tree
 22     tuberose        signoff -0.216     -0.632    -2.403     0         n/a  987,030        flow_tuberose_clock_tree
+23     tuberose        signoff -1.554     -16.85    -2.783     0         n/a  n/a            flow_tuberose_make_signoff
+24     tuberose        cts     -0.587     -1.250    -3.455     n/a       n/a  8,890,324      flow_tuberose_make_signoff
+25     channel_group   signoff +0.364     0         +0.068     0         0    1,003,724      flow_tuberose_make_signoff
+26     tuberose        cts     -1.459     -99.456   -4.145     n/a       n/a  8,879,846      flow_tuberose_make_signoff
+27     tuberose        grt     -1.216     -18.793   -6.652     0         n/a  n/a            flow_tuberose_make_signoff
+28     tuberose        route   n/a        n/a       n/a        0         n/a  n/a            flow_tuberose_make_signoff
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -90,3 +96,14 @@ Run 21 is the top's detailed route (router markers in the DRC column), and run
 22 a subset of sign-off on its final database without the ECO stage: hold is
 the worst over both modes (``shift``, crossings timed on one clock), the area
 is the top's own placed cells, and DRC was not run.
+
+Runs 23 to 28 are in ``flow_tuberose_make_signoff``. Run 23 is a subset of
+sign-off on run 21's final views with the constraints that time the TX
+registers again (WNS is the TX outputs' setup, TNS theirs, hold the worst at
+the slow corner, into the TX registers). Run 24 is the top's clock stage on a
+copy of the build, with the TX clock changes (hold at the fast corner, on the
+TX registers' scan enable pins, which sign-off does not time). Runs 25 to 28
+are the first ``make signoff`` from a clean checkout: the copy's full sign-off
+(area is its placed cells and SRAMs), and the top's clock stage, global route
+(figures after repair on global routes) and detailed route, which the
+one-hour stage time-out stopped in its fourth pass with 8,608 markers left.

@@ -20,64 +20,77 @@ the strip under the north pads, and the pad ring. Filler cells are left out.
 
 ## Status
 
-The design is **not signed off**. Both levels now go from RTL to GDS with the
-project's own stages, and the copy has had full `signoff` runs; the top's
-clock trees and routing are in their first pass: it is routed without a
-violation and has a GDS, and a subset of sign-off has run on it. The figures
-come from commit 017966c (the copy's layout, run 17) and from the top's stages
-of runs 18 to 22 on commit 6839ddd, as `runs/index.rst` lists them. `make ci` passed on
-commit 721c235 in a fresh clone with an empty HOME, in 1,450 s.
+The design is **not signed off**. The first `make signoff` from a clean
+checkout (runs 25 to 28) built the copy to GDS and judged it, and took the top
+through placement, its clock trees and global routing; its detailed route was
+stopped by the one-hour stage time-out and is running again with four hours
+(commit 5624901). The copy's figures below come from that run, on commit
+90ad607, whose copy stages are the same as those of the later commits. The
+top's signed-off figures still come from run 22 on commit 6839ddd, a layout
+older than the RTL freeze. `make ci` passed on commit dbe81fd in a fresh clone
+with an empty HOME, in 2,797 s on a loaded machine with three cores for the
+mutants.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
 | Chip bench, sign-off subset | every run passes | 7 of 7 at both levels | `make bench` |
-| Coverage, top bench | 90% of lines and of branches | 98.5% of lines, 96.9% of branches (RTL freeze not declared) | `make coverage` |
+| Coverage | 90% of lines and of branches | top bench 98.5% of lines, 96.9% of branches; copy 98.3% and 97.4% | `make coverage`, run 25 |
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
-| Copy, full sign-off | SIGNOFF PASS | FAIL on `gatesim` (run built before the reset fix of 0bbcd2c; `--only gatesim` on that commit then passed 14 of 14) and `rtl` (merged registers, in `signoff/pending`); the other 26 checks pass, among them slack +0.728 ns setup and +0.068 ns hold at every corner and mode, DRC, LVS, antenna, IR 0.035% | run 17, `runs/signoff.csv` |
-| Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.454 ns, skew 0.191 ns (sign-off's figures) | run 17 |
-| Top, sign-off | SIGNOFF PASS | subset only (run 22): 9 checks pass (placement, structure, grid, antenna, macros, parasitics, corners, exceptions, sdc); slack (setup -0.216 ns, hold -2.40 ns in shift), electrical, clocks, crossings, constrained and routing fail, each in `signoff/pending`; drc, lvs, gatesim, rtl, power and ir not run | run 22 |
-| Top route | no overflow, no router marker | 0 overflow, 0 markers, no antenna net | runs 20, 21 |
-| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths; the cut chain fails | `make scan` |
-| Flat timing, trunk plan | run on final views | not run to a result (18 output pad nets without parasitics) | `make flat-timing`, `make clock-trunk` |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.75 to 2.81 ns at slow (placement parasitics) | run 20 |
-| Top clock: domain skew | at most 0.7 ns | missed: top registers 3.15 to 5.55 ns, copies' registers about 4.17 ns at slow | run 20 |
-| Top global route | no overflow | 0 overflow, setup +0.002 ns after repair | run 20 |
-| Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of both levels' final views) | `make power`, run 22 |
+| Copy, full sign-off | SIGNOFF PASS | FAIL on `electrical` (two state-SRAM data pins at 0.676 and 0.618 ns against their 0.595 ns slew limit) and `record` (setup slack +0.364 ns against +0.728 ns recorded), with `rtl` open (merged registers); the other 25 checks pass, among them `gatesim` (14 of 14), slack at every corner and mode (setup +0.364 ns, hold +0.068 ns), DRC, LVS, antenna and IR (0.035%) | run 25, `make signoff` |
+| Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 25 |
+| Top, sign-off | SIGNOFF PASS | not run on the current RTL; on run 21's layout, a subset with the current constraints (run 23) passes crossings, constrained, sdc and exceptions, and misses the TX outputs' setup (-1.554 ns), hold and removal into the TX registers (-2.783 and -1.211 ns), the host clock's slew and the shift port skew | runs 22, 23 |
+| Top route | no overflow, no router marker | clean run: 0 overflow at global route (setup -1.216 ns after repair); detailed route running again | runs 27, 28 |
+| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths on run 21's netlists; the cut chain fails | `make scan` |
+| Flat timing | both modes, slow and fast | on run 21's views: setup -0.216 ns (CORE_CLK) and -1.554 ns (TX outputs), hold -2.783 ns into the TX registers; every path across the copies' edges met | `make flat-timing`, run 23 |
+| Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.87 to 2.90 ns and 1.36 to 1.37 ns at slow (run 21's views); 2.71 to 2.73 ns after the clean run's tree (placement parasitics) | `make clock-trunk`, run 26 |
+| Top clock: domain skew | at most 0.7 ns | missed: 2.332 ns at slow, 0.959 ns at fast (run 21's views); top sinks 2.95 to 5.81 ns against the copies' registers at 4.13 ns after the clean run's tree | `make clock-trunk`, run 26 |
+| Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of run 21's and run 17's final views) | `make power`, run 22 |
+| Density fill | the kit's density rules | on run 21's GDS with fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%); 20 windows of 800 um under 25% on Metal1, 2, 3 and 5 | `signoff run --only drc` on run 21's filled GDS |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
 
+## RTL freeze
+
+The RTL is frozen at commit 0bbcd2c, the last change to `rtl/`, and the clean
+`make signoff` run implements it. From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. Two findings
+stand against the frozen RTL, both listed in `signoff/pending`: sign-off's
+`rtl` check of the copy, which fails because synthesis merges the four lanes'
+equal pipe registers (the netlist matches the RTL from reset), and the top's
+mutants at 24 of 30.
+
 ## What is open
 
-- The top is routed for the first time in this pass, by hand from the
-  project's stages, on RTL from before the last change to `clock_reset` and
-  `output_link` (commit 0bbcd2c). Its GDS exists; its ECO stage, a full
-  `signoff` run (drc, lvs, gatesim, rtl, power, ir), the flat timing and the
-  trunk plan on its final views have not run; the project's power check has
-  (9.1%). The misses of the
-  sign-off subset (run 22) are in `signoff/pending` with their causes.
-- `make signoff` from a clean checkout has not been run end to end. Every stage
-  has run on its own, the copy through GDS and views by hand, so their content
-  stamps do not yet reflect one make run.
-- The top's clock domain skew is missed: the top's own registers spread over
-  about 2.4 ns at the slow corner (3.15 to 5.55 ns), against the 0.7 ns target,
-  although the copies' clock pins are within 2.75 to 2.81 ns of the pad.
-- Signals through the spine's south half: 196 net segments in the top's placed
-  design against the plan's 120.
-- The copy's sign-off: gate-level runs and the netlist-against-RTL check failed
-  in runs 15 to 17 (see `runs/flow_channel_group_routing.rst`); the gate-level
-  failure came from the power-up reset in the bench and RTL and is fixed in
-  0bbcd2c, after which `signoff run --only gatesim` passed all 14 runs; a full
-  recorded run on that commit is not in yet.
-- RTL freeze is not declared: the top has not been through sign-off on the
-  current RTL.
-- Fill for the kit's density rules and the seal ring are not in the GDS yet.
+- The top has not been judged on the frozen RTL. The clean run's detailed
+  route of the top is running again after the one-hour time-out; its ECO,
+  final and GDS stages, the top's `signoff` run and the project's scripts on
+  its final views follow in the same `make signoff`. With fill, the kit's
+  density deck alone took 107 minutes on run 21's GDS, so the top's sign-off
+  run takes some hours.
+- The top's timing after the clean run's tree: setup -1.459 ns with 197
+  endpoints missing after the tree's repair, where hold delay cells sit on
+  setup paths into the solver, and -1.216 ns after global route. The hold
+  repair after the tree also spends most of its effort on the TX registers'
+  scan enable pins, which the flow times against CORE_CLK and sign-off does
+  not time.
+- The top's clock domain skew is missed (2.332 ns against 0.7 ns on run 21's
+  views), between the coefficient SRAMs' clock pins and the solver gate's
+  registers.
+- The copy: two state-SRAM data pins over their slew limit, and a setup slack
+  below its recorded figure (run 25); the `rtl` check as above.
+- Density windows: 20 windows of 800 um under their 25% minimum on Metal1,
+  Metal2, Metal3 and Metal5 in run 21's filled GDS, and 3,082 markers of the
+  extra rules' minimum metal area (M2.d, M3.d, M4.d) in the same run, not yet
+  traced to their cause. No seal ring is drawn.
+- Port nets on the bond pads' TopMetal2 pins count against the top signal
+  layer TopMetal1 (`routing:top_layer`); the limit is held open in
+  `signoff/pending` rather than the pins moved.
+- Signals through the spine's south half: 196 net segments in the top's
+  second placement against the plan's 120.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
-  solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4 although
-  two lanes would come nearer the planned 17,000 cells a copy; two lanes would
-  halve the required rate of one instant every 264 cycles.
-- Mutants of the top: the survivors are listed in `signoff/pending`.
+  solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 
 ## Tools
 
@@ -97,7 +110,7 @@ signed off.
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |
-| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (floorplan on the final databases, scan shift, flat timing, clock trunk, power, four-state) |
+| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power` | the project's own checks on the final views |
 | `make pictures`, `make route-pictures` | the layout pictures in `runs/` |

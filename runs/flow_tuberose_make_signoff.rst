@@ -148,8 +148,13 @@ gave every global density within its limits::
 
 and 20 windows of 800 um below their 25% minimum (M1Fil.h 7, M2Fil.h 2,
 M3Fil.h 8, M5Fil.h 3). The extra rules found 3,082 shapes under the minimum
-metal area (M2.d 3,007, M3.d 72, M4.d 3), which are not yet traced to their
-cause. The density deck took 107 minutes on that GDS, most of it on the
+metal area (M2.d 3,007, M3.d 72, M4.d 3). The first one looked at lies inside
+a copy: a Metal2 stub of 0.2 x 0.57 um (0.114 um2) that ends in a via pad of
+the copy's ``VIA_Via2_YX`` and ``VIA_Via1_YY`` cells. Together they make one
+polygon of about 0.146 um2, over the 0.144 um2 limit, and the copy's own drc
+passes the same GDS. In the top's run the stub is marked on its own, as if
+the via cells' pads two levels down were not merged with it. The other
+markers have not been looked at. The density deck took 107 minutes on that GDS, most of it on the
 windows of the metal layers, so a fill with fewer and larger boxes would
 shorten every top drc run.
 

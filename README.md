@@ -82,8 +82,9 @@ mutants at 24 of 30.
   below its recorded figure (run 25); the `rtl` check as above.
 - Density windows: 20 windows of 800 um under their 25% minimum on Metal1,
   Metal2, Metal3 and Metal5 in run 21's filled GDS, and 3,082 markers of the
-  extra rules' minimum metal area (M2.d, M3.d, M4.d) in the same run, not yet
-  traced to their cause. No seal ring is drawn.
+  extra rules' minimum metal area (M2.d, M3.d, M4.d) in the same run. The one
+  looked at is a wire stub inside a copy that, merged with its via pads, meets
+  the limit and passes the copy's own drc; the rest are not traced yet. No seal ring is drawn.
 - Port nets on the bond pads' TopMetal2 pins count against the top signal
   layer TopMetal1 (`routing:top_layer`); the limit is held open in
   `signoff/pending` rather than the pins moved.

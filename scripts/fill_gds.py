@@ -72,6 +72,18 @@ for instance in top_cell.each_inst():
         if matches(instance.cell.name, patterns):
             outlines[kind].insert(instance.bbox())
             cells[kind].add(instance.cell_index)
+
+# SRAMs inside the copies
+# Their shapes are left out of the spacing like those of the top's own SRAMs, so their outlines must be kept out
+# at every depth. Without this, metal fill went over the copies' SRAMs.
+nested = pya.RecursiveInstanceIterator(layout, top_cell)
+nested.min_depth = 1
+nested.max_depth = 1
+while not nested.at_end():
+    if matches(nested.inst_cell().name, MACROS):
+        outlines["macros"].insert(nested.inst_cell().bbox().transformed(nested.trans() * nested.inst_trans()))
+        cells["macros"].add(nested.inst_cell().cell_index())
+    nested.next()
 for region in outlines.values():
     region.merge()
 log(f"{len(cells['blocks'])} block, {len(cells['macros'])} macro and {len(cells['pads'])} pad ring cells")

@@ -158,6 +158,24 @@ markers have not been looked at. The density deck took 107 minutes on that GDS, 
 windows of the metal layers, so a fill with fewer and larger boxes would
 shorten every top drc run.
 
+The main and extra rules of the same run failed on the fill itself::
+
+   fail rule/M1Fil.c: 1964975 of '5.18. M1Fil.c : Min. Metal1:filler space to Metal1 is 0.42 um'
+   fail rule/M2Fil.c: 548685 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um'
+   fail rule/M3Fil.c: 255834 of '5.18. M3Fil.c : Min. Metal3:filler space to Metal3 is 0.42 um'
+   fail rule/M4Fil.c: 32129 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um'
+
+The first marker looked at is a Metal1 fill box of 2.6 um over the bit-line
+driver of an SRAM inside a copy. The script kept fill off the outlines of the
+top's own SRAMs only, and left every SRAM cell's shapes out of its spacing,
+so the copies' SRAMs were open to fill. It now keeps the SRAMs inside the
+copies out as well: on the same GDS no metal fill box overlaps any of the 14
+SRAM outlines, and the metal fill per layer fell from 17.9, 28.4, 15.9, 22.8
+and 25.2% of the die (Metal1 to Metal5) to 10.8, 21.3, 10.8, 18.6 and 21.5%.
+Part of the removed fill lay on the SRAMs' own metal and added no density, so
+the global densities fall by less than that; whether Metal2 stays above its
+35% has not been measured by the deck.
+
 Not run
 -------
 

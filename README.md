@@ -46,7 +46,7 @@ mutants.
 | Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.87 to 2.90 ns and 1.36 to 1.37 ns at slow (run 21's views); 2.71 to 2.73 ns after the clean run's tree (placement parasitics) | `make clock-trunk`, run 26 |
 | Top clock: domain skew | at most 0.7 ns | missed: 2.332 ns at slow, 0.959 ns at fast (run 21's views); top sinks 2.95 to 5.81 ns against the copies' registers at 4.13 ns after the clean run's tree | `make clock-trunk`, run 26 |
 | Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of run 21's and run 17's final views) | `make power`, run 22 |
-| Density fill | the kit's density rules | on run 21's GDS with fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%); 20 windows of 800 um under 25% on Metal1, 2, 3 and 5 | `signoff run --only drc` on run 21's filled GDS |
+| Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
@@ -80,8 +80,11 @@ mutants at 24 of 30.
   registers.
 - The copy: two state-SRAM data pins over their slew limit, and a setup slack
   below its recorded figure (run 25); the `rtl` check as above.
-- Density windows: 20 windows of 800 um under their 25% minimum on Metal1,
-  Metal2, Metal3 and Metal5 in run 21's filled GDS, and 3,082 markers of the
+- Fill: on run 21's filled GDS the deck found 2.8 million fill-to-metal
+  spacing markers, from fill over the copies' SRAMs; the script now keeps
+  those out, and the fixed fill has not been through the deck. The same run
+  had 20 windows of 800 um under their 25% minimum on Metal1, Metal2, Metal3
+  and Metal5, and 3,082 markers of the
   extra rules' minimum metal area (M2.d, M3.d, M4.d) in the same run. The one
   looked at is a wire stub inside a copy that, merged with its via pads, meets
   the limit and passes the copy's own drc; the rest are not traced yet. No seal ring is drawn.

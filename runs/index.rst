@@ -40,6 +40,8 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 26     tuberose        cts     -1.459     -99.456   -4.145     n/a       n/a  8,879,846      flow_tuberose_make_signoff
 27     tuberose        grt     -1.216     -18.793   -6.652     0         n/a  n/a            flow_tuberose_make_signoff
 28     tuberose        route   n/a        n/a       n/a        0         n/a  n/a            flow_tuberose_make_signoff
+29     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_make_signoff
+30     tuberose        eco     -0.181     -0.9      n/a        0         n/a  n/a            flow_tuberose_make_signoff
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -107,3 +109,6 @@ are the first ``make signoff`` from a clean checkout: the copy's full sign-off
 (area is its placed cells and SRAMs), and the top's clock stage, global route
 (figures after repair on global routes) and detailed route, which the
 one-hour stage time-out stopped in its fourth pass with 8,608 markers left.
+Run 29 is that route again with four hours on 14 cores (81 minutes, no
+router marker after the antenna rounds), and run 30 the ECO stage on it
+(setup after its repair on extracted parasitics, as the flow times it).

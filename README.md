@@ -21,10 +21,11 @@ the strip under the north pads, and the pad ring. Filler cells are left out.
 ## Status
 
 The design is **not signed off**. The first `make signoff` from a clean
-checkout (runs 25 to 28) built the copy to GDS and judged it, and took the top
-through placement, its clock trees and global routing; its detailed route was
-stopped by the one-hour stage time-out and is running again with four hours
-(commit 5624901). The copy's figures below come from that run, on commit
+checkout (runs 25 to 30) built the copy to GDS and judged it, and took the top
+through placement, its clock trees, global routing, detailed routing (no
+router marker, no antenna net, after the one-hour stage time-out had stopped
+the first attempt) and into its ECO stage (setup -0.181 ns on the flow's
+extracted parasitics), on commit 643a0d6. The copy's figures below come from that run, on commit
 90ad607, whose copy stages are the same as those of the later commits. The
 top's signed-off figures still come from run 22 on commit 6839ddd, a layout
 older than the RTL freeze. `make ci` passed on commit dbe81fd in a fresh clone
@@ -40,7 +41,7 @@ mutants.
 | Copy, full sign-off | SIGNOFF PASS | FAIL on `electrical` (two state-SRAM data pins at 0.676 and 0.618 ns against their 0.595 ns slew limit) and `record` (setup slack +0.364 ns against +0.728 ns recorded), with `rtl` open (merged registers); the other 25 checks pass, among them `gatesim` (14 of 14), slack at every corner and mode (setup +0.364 ns, hold +0.068 ns), DRC, LVS, antenna and IR (0.035%) | run 25, `make signoff` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 25 |
 | Top, sign-off | SIGNOFF PASS | not run on the current RTL; on run 21's layout, a subset with the current constraints (run 23) passes crossings, constrained, sdc and exceptions, and misses the TX outputs' setup (-1.554 ns), hold and removal into the TX registers (-2.783 and -1.211 ns), the host clock's slew and the shift port skew | runs 22, 23 |
-| Top route | no overflow, no router marker | clean run: 0 overflow at global route (setup -1.216 ns after repair); detailed route running again | runs 27, 28 |
+| Top route | no overflow, no router marker | clean run: 0 overflow at global route (setup -1.216 ns after repair), 0 router markers and no antenna net after detailed routing (81 minutes on 14 cores) | runs 27 to 29 |
 | Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths on run 21's netlists; the cut chain fails | `make scan` |
 | Flat timing | both modes, slow and fast | on run 21's views: setup -0.216 ns (CORE_CLK) and -1.554 ns (TX outputs), hold -2.783 ns into the TX registers; every path across the copies' edges met | `make flat-timing`, run 23 |
 | Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.87 to 2.90 ns and 1.36 to 1.37 ns at slow (run 21's views); 2.71 to 2.73 ns after the clean run's tree (placement parasitics) | `make clock-trunk`, run 26 |
@@ -63,10 +64,10 @@ mutants at 24 of 30.
 
 ## What is open
 
-- The top has not been judged on the frozen RTL. The clean run's detailed
-  route of the top is running again after the one-hour time-out; its ECO,
-  final and GDS stages, the top's `signoff` run and the project's scripts on
-  its final views follow in the same `make signoff`. With fill, the kit's
+- The top has not been judged on the frozen RTL. The clean run's ECO stage
+  of the top was in its antenna rounds at the last record; its final and GDS
+  stages, the top's `signoff` run and the project's scripts on its final
+  views follow in the same `make signoff`. With fill, the kit's
   density deck alone took 107 minutes on run 21's GDS, so the top's sign-off
   run takes some hours.
 - The top's timing after the clean run's tree: setup -1.459 ns with 197

@@ -21,11 +21,13 @@ the strip under the north pads, and the pad ring. Filler cells are left out.
 ## Status
 
 The design is **not signed off**. The first `make signoff` from a clean
-checkout (runs 25 to 30) built the copy to GDS and judged it, and took the top
-through placement, its clock trees, global routing, detailed routing (no
-router marker, no antenna net, after the one-hour stage time-out had stopped
-the first attempt) and into its ECO stage (setup -0.181 ns on the flow's
-extracted parasitics), on commit 643a0d6. The copy's figures below come from that run, on commit
+checkout (runs 25 to 30) built both levels to GDS on commit 643a0d6: the copy
+was judged by `signoff`, and the top went through placement, its clock trees,
+global routing, detailed routing (no router marker, no antenna net, after the
+one-hour stage time-out had stopped the first attempt), its ECO stage and the
+final stage, and its GDS was streamed and filled. The project's scan, flat
+timing and trunk scripts then ran on its final views. The top's own `signoff`
+run had started and had not finished when this was written. The copy's figures below come from that run, on commit
 90ad607, whose copy stages are the same as those of the later commits. The
 top's signed-off figures still come from run 22 on commit 6839ddd, a layout
 older than the RTL freeze. `make ci` passed on commit dbe81fd in a fresh clone
@@ -42,10 +44,10 @@ mutants.
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 25 |
 | Top, sign-off | SIGNOFF PASS | not run on the current RTL; on run 21's layout, a subset with the current constraints (run 23) passes crossings, constrained, sdc and exceptions, and misses the TX outputs' setup (-1.554 ns), hold and removal into the TX registers (-2.783 and -1.211 ns), the host clock's slew and the shift port skew | runs 22, 23 |
 | Top route | no overflow, no router marker | clean run: 0 overflow at global route (setup -1.216 ns after repair), 0 router markers and no antenna net after detailed routing (81 minutes on 14 cores) | runs 27 to 29 |
-| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths on run 21's netlists; the cut chain fails | `make scan` |
-| Flat timing | both modes, slow and fast | on run 21's views: setup -0.216 ns (CORE_CLK) and -1.554 ns (TX outputs), hold -2.783 ns into the TX registers; every path across the copies' edges met | `make flat-timing`, run 23 |
-| Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.87 to 2.90 ns and 1.36 to 1.37 ns at slow (run 21's views); 2.71 to 2.73 ns after the clean run's tree (placement parasitics) | `make clock-trunk`, run 26 |
-| Top clock: domain skew | at most 0.7 ns | missed: 2.332 ns at slow, 0.959 ns at fast (run 21's views); top sinks 2.95 to 5.81 ns against the copies' registers at 4.13 ns after the clean run's tree | `make clock-trunk`, run 26 |
+| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on the clean run's netlists; the cut chain fails | `make scan`, clean run |
+| Flat timing | both modes, slow and fast | on the clean run's final views: func setup -0.418 ns at slow (9 CORE_CLK endpoints), func hold -0.155 ns at fast, shift setup -0.652 ns and hold -4.711 ns at slow; the TX outputs meet setup by 2.888 ns (-1.554 ns on run 21's views) and every path across the copies' edges meets | `make flat-timing`, clean run |
+| Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.948 to 2.967 ns to the pins at slow on the clean run's final views, each copy's sinks within 0.200 ns | `make clock-trunk`, clean run |
+| Top clock: domain skew | at most 0.7 ns | missed: 2.691 ns at slow, 1.229 ns at fast on the clean run's final views (coefficient SRAM clock pins at 2.993 ns, solver gate's registers up to 5.684 ns) | `make clock-trunk`, clean run |
 | Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of run 21's and run 17's final views) | `make power`, run 22 |
 | Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
@@ -64,10 +66,11 @@ mutants at 24 of 30.
 
 ## What is open
 
-- The top has not been judged on the frozen RTL. The clean run's ECO stage
-  of the top was in its antenna rounds at the last record; its final and GDS
-  stages, the top's `signoff` run and the project's scripts on its final
-  views follow in the same `make signoff`. With fill, the kit's
+- The top has not been judged by `signoff` on the frozen RTL: its run on the
+  clean run's final views had passed design, size, placement, bench,
+  structure and antenna when this was written, and the rest (drc on the
+  filled GDS takes hours) had not finished. The power and four-state scripts
+  had not run on those views either. With fill, the kit's
   density deck alone took 107 minutes on run 21's GDS, so the top's sign-off
   run takes some hours.
 - The top's timing after the clean run's tree: setup -1.459 ns with 197

@@ -176,9 +176,38 @@ Part of the removed fill lay on the SRAMs' own metal and added no density, so
 the global densities fall by less than that; whether Metal2 stays above its
 35% has not been measured by the deck.
 
+The top's route, ECO and final stages (runs 29 and 30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With four hours and 14 cores the detailed route reached no marker in 81
+minutes, and two antenna rounds left no antenna net. The ECO stage repaired
+on extracted parasitics (setup from -0.755 to -0.181 ns as the flow times it,
+52 hold buffers, one buffer at an SRAM pin over its slew limit), routed 494
+nets again and needed three antenna rounds (61 minutes). The final stage's
+worst paths as the flow times them start at ``SCAN_EN``, which the flow
+leaves free and sign-off holds by case analysis. The GDS was filled with the
+fixed fill script.
+
+The project's scripts on these views gave::
+
+   scan PASS: every chain shifts its pattern in exactly its traced length
+   scan FAIL on the cut chain 3, in the trace and in the simulation, as it must
+   u_group0 pad to clk pin   2.959    limit 3.000 met
+   domain skew             2.691    limit 0.700 MISSED
+   setup all            CORE_CLK   WNS   -0.418  TNS     -1.277  failing      9 of  37476
+   setup all            TX_CLK_PIN WNS    2.888  TNS      0.000  failing      0 of     17
+
+The TX outputs, which missed by 1.554 ns on run 21's views, now meet by
+2.888 ns at slow and 2.043 ns at fast with 5 delay cells ahead of the TX_CLK
+pad. The CORE_CLK setup misses (9 endpoints, -0.418 ns) and the shift mode's
+hold misses (-4.711 ns at slow on 16 endpoints) are open, as is the domain
+skew, whose spread comes from the free branch (3.92 to 5.51 ns), the solver's
+gated branch (3.96 to 5.68 ns) and the coefficient bank's (2.99 to 4.29 ns).
+
 Not run
 -------
 
-The top's ECO, final and GDS stages of the clean run, its sign-off, and the
-project's scripts on its final views had not run when this record was
-written. The seal ring is not drawn.
+The top's ``signoff`` run on these views had started and had not finished
+when this record was written, and neither had the power and four-state
+scripts. The fixed fill has not been through the kit's deck. The seal ring is
+not drawn.

@@ -42,7 +42,7 @@ mutants.
 | Mutants, top | 26 of 30 and 14 of 20 | 24 of 30 (open, `signoff/pending`) and 15 of 20 | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | FAIL on `electrical` (two state-SRAM data pins at 0.676 and 0.618 ns against their 0.595 ns slew limit) and `record` (setup slack +0.364 ns against +0.728 ns recorded), with `rtl` open (merged registers); the other 25 checks pass, among them `gatesim` (14 of 14), slack at every corner and mode (setup +0.364 ns, hold +0.068 ns), DRC, LVS, antenna and IR (0.035%) | run 25, `make signoff` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 25 |
-| Top, sign-off | SIGNOFF PASS | on the clean run's final views, unfinished when recorded: design, size, placement, bench, structure, antenna, grid, parasitics, corners, coverage, macros, constrained, exceptions and sdc pass; slack (setup -0.418 ns on 9 endpoints, hold -4.711 ns on HOST_D scan inputs in shift), electrical (coefficient SRAM address slew 2.3 ns), crossings (a scan segment ends on the host reset synchronizer's first stage) and clocks (1551 ps clock slew at the packet decoder) fail, each in `signoff/pending`; drc, lvs, gatesim, rtl, equiv, mutants, power and ir had not reported | `signoff run signoff/tuberose.toml` in the clean run |
+| Top, sign-off | SIGNOFF PASS | on the clean run's final views, unfinished when recorded: design, size, placement, bench, structure, antenna, grid, parasitics, corners, coverage, macros, constrained, exceptions and sdc pass; routing is open only on the bond pads' TopMetal2 port pins; slack (setup -0.418 ns on 9 endpoints, hold -4.711 ns on HOST_D scan inputs in shift), electrical (coefficient SRAM address slew 2.3 ns), crossings (a scan segment ends on the host reset synchronizer's first stage) and clocks (1551 ps clock slew at the packet decoder) fail, each in `signoff/pending`; drc, lvs, gatesim, rtl, equiv, mutants, power and ir had not reported | `signoff run signoff/tuberose.toml` in the clean run |
 | Top route | no overflow, no router marker | clean run: 0 overflow at global route (setup -1.216 ns after repair), 0 router markers and no antenna net after detailed routing (81 minutes on 14 cores) | runs 27 to 29 |
 | Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on the clean run's netlists; the cut chain fails | `make scan`, clean run |
 | Flat timing | both modes, slow and fast | on the clean run's final views: func setup -0.418 ns at slow (9 CORE_CLK endpoints), func hold -0.155 ns at fast, shift setup -0.652 ns and hold -4.711 ns at slow; the TX outputs meet setup by 2.888 ns (-1.554 ns on run 21's views) and every path across the copies' edges meets | `make flat-timing`, clean run |

@@ -48,7 +48,8 @@ mutants.
 | Flat timing | both modes, slow and fast | on the clean run's final views: func setup -0.418 ns at slow (9 CORE_CLK endpoints), func hold -0.155 ns at fast, shift setup -0.652 ns and hold -4.711 ns at slow; the TX outputs meet setup by 2.888 ns (-1.554 ns on run 21's views) and every path across the copies' edges meets | `make flat-timing`, clean run |
 | Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.948 to 2.967 ns to the pins at slow on the clean run's final views, each copy's sinks within 0.200 ns | `make clock-trunk`, clean run |
 | Top clock: domain skew | at most 0.7 ns | missed: 2.691 ns at slow, 1.229 ns at fast on the clean run's final views (coefficient SRAM clock pins at 2.993 ns, solver gate's registers up to 5.684 ns) | `make clock-trunk`, clean run |
-| Idle power | at most 15% of full load | 9.1% (10.24 of 112.71 mW standard-cell power, typical corner, extracted parasitics of run 21's and run 17's final views) | `make power`, run 22 |
+| Idle power | at most 15% of full load | 10.1% (11.621 of 114.913 mW standard-cell power, typical corner, extracted parasitics of the clean run's final views of both levels) | `make power`, clean run |
+| Four-state check | no control output unknown after reset | pass (880 checks after release, TX_CLK 229 rises) on the RTL | `make xcheck`, clean run |
 | Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
@@ -74,8 +75,8 @@ mutants at 24 of 30.
   in func); the coefficient SRAMs' address slew (2.3 ns); repair buffers over
   their capacitance limit; a 1551 ps clock slew at the packet decoder; the
   host reset synchronizer's first stage ending a scan segment; the port skew
-  of one register in shift. The power and four-state scripts had not
-  reported on those views either. With fill, the kit's
+  of one register in shift. The power check (10.1%) and the four-state
+  check pass. With fill, the kit's
   density deck alone took 107 minutes on run 21's GDS, so the top's sign-off
   run takes some hours.
 - The top's timing after the clean run's tree: setup -1.459 ns with 197

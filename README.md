@@ -51,7 +51,7 @@ mutants.
 | Idle power | at most 15% of full load | 10.1% (11.621 of 114.913 mW standard-cell power, typical corner, extracted parasitics of the clean run's final views of both levels) | `make power`, clean run |
 | Four-state check | no control output unknown after reset | pass (880 checks after release, TX_CLK 229 rises) on the RTL | `make xcheck`, clean run |
 | Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
-| Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band | `scripts/check_floorplan.tcl` |
+| Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band at placement; the floorplan check passes on the clean run's final databases of both levels (band 60.9% with the tree and repairs) | `scripts/check_floorplan.tcl`, `make check-final` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
 

@@ -72,6 +72,8 @@ check-final: final-channel_group final-tuberose
 # needs the copy's, whose drc and lvs it reads for the copies. Every step runs and leaves its exit status in
 # build/signoff-status, and the target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 6
+SIGNOFF_CORES_channel_group ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_tuberose ?= $(SIGNOFF_CORES)
 SIGNOFF_STATUS = build/signoff-status
 SIGNOFF_SCRIPTS = check-final scan flat-timing clock-trunk power xcheck
 .PHONY: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
@@ -81,7 +83,7 @@ signoff-run-channel_group: final-channel_group abstract-channel_group
 signoff-run-tuberose: final-tuberose signoff-run-channel_group
 $(addprefix signoff-run-,channel_group tuberose): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*); echo $$? > $(SIGNOFF_STATUS)/$*
 
 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)): signoff-script-%: signoff-levels
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*

@@ -8,6 +8,8 @@ PYTHON_EXE ?= python3
 # Threads and cores
 # Each level runs on its own four cores, so both can run side by side within eight.
 NUM_CORES ?= 4
+NUM_CORES_channel_group ?= $(NUM_CORES)
+NUM_CORES_tuberose ?= $(NUM_CORES)
 CPUS_channel_group ?= 7-10
 CPUS_tuberose ?= 11-14
 # A stage is stopped after its level's time-out. The top's detailed route took 64 minutes on eight cores in its
@@ -47,7 +49,7 @@ endef
 # ORFS synthesizes the level from its design JSON's files. Its own results live under orfs/.
 ORFS_MAKE = taskset -c $(CPUS_$(1)) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_ROOT=$(CURDIR) \
-  WORK_HOME=$(abspath $(FLOW_OUT))/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(abspath $(FLOW_OUT))/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES_$(1))
 
 .SECONDEXPANSION:
 $(FLOW_OUT)/%/synth.stamp: $$(call DESIGN_FILES,$$*) $$(wildcard flow/$$*/canonicalize.tcl) flow/%/config.mk FORCE
@@ -61,7 +63,7 @@ $(FLOW_OUT)/%/1_synth.v: $(FLOW_OUT)/%/synth.stamp
 	cp $(FLOW_OUT)/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $@
 
 # OpenROAD stages
-OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT_$(1)) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT_$(1)) openroad -no_init -no_splash -exit -threads $(NUM_CORES_$(1))
 RUN_STAGE = mkdir -p $(FLOW_OUT)/$(1)/logs && $(4) LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call OPENROAD,$(1)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; exit 1; }
 
@@ -177,7 +179,7 @@ $(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/$*/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_gds.log; exit 1; }
 	$(if $(FILL_$*),mv $(@:.gds=.new.gds) $(@:.gds=_unfilled.gds))
 	$(if $(FILL_$*),timeout $(STAGE_TIMEOUT) klayout -zz -r $(FILL_$*) -rd in_gds=$(abspath $(@:.gds=_unfilled.gds)) \
-	  -rd out_gds=$(abspath $(@:.gds=.new.gds)) -rd top=$* -rd threads=$(NUM_CORES) \
+	  -rd out_gds=$(abspath $(@:.gds=.new.gds)) -rd top=$* -rd threads=$(NUM_CORES_$*) \
 	  > $(FLOW_OUT)/$*/logs/6_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_fill.log; exit 1; })
 	mv $(@:.gds=.new.gds) $@
 

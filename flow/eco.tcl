@@ -34,11 +34,6 @@ proc connections {} {
   }
   return $result
 }
-set before [connections]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
 
 # Slew at macro pins
 # Nets that fan out along an SRAM's edge, such as the state SRAM's sign bits on six data pins, reach its slew limit
@@ -59,59 +54,135 @@ proc macro_slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Repair
-# Slew and capacitance first, with the top's test mode free as at placement, then hold with a margin, setup, and
-# the macro pins' slew.
-remove_fillers
-global_route -start_incremental
-if {$level eq "tuberose"} {
-  unset_case_analysis [get_ports TEST_MODE]
-}
-repair_design -slew_margin 10 -cap_margin 10
-if {$level eq "tuberose"} {
-  set_case_analysis 0 [get_ports TEST_MODE]
-}
-repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -skip_last_gasp -verbose
-set slew_buffers 0
-foreach pin [macro_slew_violators] {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
-    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers
-  incr slew_buffers
-}
-puts "ECO: $slew_buffers buffers at macro pins over their slew limit"
-detailed_placement
-check_placement -verbose
-
 # Wires of changed nets
-# Every net whose pins changed or moved loses its wires, so the router draws it again.
-set after [connections]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+# Every net whose pins changed or moved since the snapshot loses its wires, so the router draws it again.
+proc snapshot {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
+  return [list [connections] $places]
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_changed {snapshot} {
+  lassign $snapshot before places
+  set after [connections]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr changed
     }
   }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+  puts "ECO: $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $::out/5_eco_congestion.rpt
+  detailed_route -output_drc $::out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
-detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A buffer of its own beside each macro input pin over its slew limit
+set slew_buffers 0
+proc buffer_macro_pins {pins} {
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+      -buffer_name eco_slew_$::slew_buffers -net_name eco_slew_$::slew_buffers
+    incr ::slew_buffers
+  }
+  puts "ECO: [llength $pins] buffers at macro pins over their slew limit"
+}
+
+# Cell pins over a slew or capacitance limit
+# Pads are left out: their output pins drive the board's load, which lies above their Liberty limits, and sign-off
+# judges them against the specification's pad limits.
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && ![string match "sg13g2_IOPad*" [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+        lappend pins $name
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Electrical repair, with the top's test mode free as at placement
+proc electrical_repair {} {
+  if {$::level eq "tuberose"} {
+    unset_case_analysis [get_ports TEST_MODE]
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$::level eq "tuberose"} {
+    set_case_analysis 0 [get_ports TEST_MODE]
+  }
+}
+
+# Repair
+# Slew and capacitance first, with the top's test mode free as at placement, then hold with a margin, setup, and
+# the macro pins' slew.
+set snapshot [snapshot]
+remove_fillers
+global_route -start_incremental
+electrical_repair
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -skip_last_gasp -verbose
+buffer_macro_pins [macro_slew_violators]
+detailed_placement
+check_placement -verbose
+route_changed $snapshot
+
+# Slew and capacitance on the new wires
+# The repairs above read estimated wires on the nets that they changed, so a macro pin or a new buffer's load can go
+# over its limit once those nets are routed. The routed database is extracted again; while any pin is over its slew
+# or capacitance limit, electrical repair runs on the extracted wires, each macro pin over its limit gets its
+# buffer, and the changed nets are routed again, up to three rounds.
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $out/5_eco_check.odb
+  set ::env(DATABASE) $out/5_eco_check.odb
+  set ::env(SPEF_PREFIX) $out/5_eco_check
+  exec openroad -no_init -no_splash -exit -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $out/5_eco_check_${corner}.spef
+  }
+  set pins [macro_slew_violators]
+  set others [electrical_violators]
+  puts "ECO: after routing round $round, [llength $pins] macro pins over their slew limit, [llength $others] cell\
+    pins over a slew or capacitance limit"
+  if {[llength $pins] + [llength $others] == 0} {
+    break
+  }
+  if {$round == 4} {
+    puts "ECO: pins still over their limits after three rounds; macro pins: [lmap pin $pins {get_full_name $pin}]"
+    report_check_types -max_slew -max_capacitance -violators -digits 4
+    break
+  }
+  set snapshot [snapshot]
+  global_route -start_incremental
+  electrical_repair
+  buffer_macro_pins $pins
+  detailed_placement
+  check_placement -verbose
+  route_changed $snapshot
+}
+file delete $out/5_eco_check.odb
 
 # Antennas, filler and supply
 for {set round 0} {$round < 3} {incr round} {

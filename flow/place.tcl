@@ -167,9 +167,9 @@ if {$level eq "channel_group"} {
   set ordered [concat {*}[dict values $groups]]
   set half [expr {[llength $ordered] / 2}]
   set enable [port_net $block scan_en]
-  set last [stitch_flops $block $enable [port_net $block {scan_in[0]}] [lrange $ordered 0 [expr {$half - 1}]]]
+  set last [stitch_flops $block $enable [port_net $block {scan_in[0]}] [end_off_first_stage [lrange $ordered 0 [expr {$half - 1}]]]]
   connect_output $block {scan_out[0]} $last
-  set last [stitch_flops $block $enable [port_net $block {scan_in[1]}] [lrange $ordered $half end]]
+  set last [stitch_flops $block $enable [port_net $block {scan_in[1]}] [end_off_first_stage [lrange $ordered $half end]]]
   connect_output $block {scan_out[1]} $last
   puts "scan chains: [llength $ordered] flops in two chains of $half and [expr {[llength $ordered] - $half}]"
 } else {
@@ -207,11 +207,17 @@ if {$level eq "channel_group"} {
     incr taken $core_size
     set middle [expr {[llength $core] / 2}]
     set core [concat [lrange $core 0 [expr {$middle - 1}]] $inverted [lrange $core $middle end]]
+    if {[llength $core] > 0} {
+      set core [end_off_first_stage $core]
+    }
     set adc [dict get $parts adc]
-    if {[string match "*stage1*" [[lindex $adc end] getName]]} {
-      set adc [concat [lrange $adc 0 end-2] [lindex $adc end] [lindex $adc end-1]]
+    if {[llength $adc] > 0} {
+      set adc [end_off_first_stage $adc]
     }
     set host [dict get $parts host]
+    if {[llength $host] > 0} {
+      set host [end_off_first_stage $host]
+    }
 
     # The host and ADC roots have short trees, while the core flops and the copies take their clock some 2 ns
     # later, after the regional gates and the copies' own trees. A lock-up latch therefore follows the host

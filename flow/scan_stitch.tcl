@@ -18,6 +18,21 @@ proc serpentine {flops} {
   return $ordered
 }
 
+# Flops reordered so that the last is not a synchronizer's first stage
+# A segment's last flop feeds a lock-up latch, another root's flop or a copy's scan input, and a first stage may
+# feed nothing but its second stage across a crossing. The last flop that is no first stage moves to the end.
+proc end_off_first_stage {flops} {
+  if {![string match "*stage1*" [[lindex $flops end] getName]]} {
+    return $flops
+  }
+  for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
+    if {![string match "*stage1*" [[lindex $flops $i] getName]]} {
+      return [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+    }
+  }
+  error "scan: every flop of a segment is a synchronizer's first stage"
+}
+
 # Net of an input port, made when the RTL left the port unread
 proc port_net {block name} {
   set port [$block findBTerm $name]

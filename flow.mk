@@ -118,7 +118,9 @@ $(FLOW_OUT)/tuberose/cts.stamp: $(CHANNEL_GROUP_VIEWS)
 # Clock trees
 CTS_SCRIPT_channel_group = flow/cts.tcl
 CTS_SCRIPT_tuberose = flow/tuberose/cts.tcl
-$(FLOW_OUT)/%/cts.stamp: $(FLOW_OUT)/%/4_place.odb $$(CTS_SCRIPT_$$*) flow/constraints.tcl $(SETUP) constraints/%_func.sdc FORCE
+CTS_EXTRA_tuberose = flow/tuberose/cts_shift.tcl flow/tuberose/flow_constraints.tcl constraints/tuberose_shift.sdc
+$(FLOW_OUT)/%/cts.stamp: $(FLOW_OUT)/%/4_place.odb $$(CTS_SCRIPT_$$*) $$(CTS_EXTRA_$$*) flow/constraints.tcl $(SETUP) \
+  constraints/%_func.sdc FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/5_cts.odb: $(FLOW_OUT)/%/cts.stamp
 	$(call RUN_STAGE,$*,$(CTS_SCRIPT_$*),5_cts)
@@ -138,7 +140,8 @@ $(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.stamp
 # Timing ECO on the routed database
 # Hold, setup and the SRAM pins' slew are repaired once more on extracted parasitics, and the changed nets routed
 # again.
-$(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl flow/constraints.tcl $(SETUP) FORCE
+$(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl flow/constraints.tcl $(SETUP) \
+  $$(wildcard flow/$$*/flow_constraints.tcl) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/5_eco.odb: $(FLOW_OUT)/%/eco.stamp
 	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco)

@@ -320,6 +320,7 @@ set late_root [buffer_loads $late_loads [expr {$mouth_x + 20}] [expr {$mouth_y -
 
 set ::clock_tree_built 1
 read_constraints
+source flow/tuberose/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $out/5_cts_tree.odb
@@ -568,4 +569,9 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 2 -format full_clock_expanded -digits 3
 report_design_area
 
-write_db $out/5_cts.odb
+# Scan shift repair
+# The shift mode's hold and bounds are repaired in a session of its own with the shift SDC, which writes the stage's
+# database.
+write_db $out/5_cts_func.odb
+exec openroad -no_init -no_splash -exit -threads [thread_count] flow/tuberose/cts_shift.tcl >@ stdout 2>@ stderr
+file delete $out/5_cts_func.odb

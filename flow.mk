@@ -111,8 +111,9 @@ $(CHANNEL_GROUP_VIEWS) &: $(FLOW_OUT)/channel_group/views.stamp
 # The top is placed against whatever views exist, and its clock tree against the routed copy's. PLACE_VIEWS= and
 # COPY_LEF_SOURCE= on the command line place the top against the copy's views at hand while the copy is being
 # routed, without a second make touching the copy's stages.
+# Every stage of the top reads the copy's views, so its floorplan waits for them as well.
 PLACE_VIEWS ?= $(CHANNEL_GROUP_VIEWS)
-$(FLOW_OUT)/tuberose/4_place.odb: | $(PLACE_VIEWS)
+$(FLOW_OUT)/tuberose/2_floorplan.odb $(FLOW_OUT)/tuberose/4_place.odb: | $(PLACE_VIEWS)
 $(FLOW_OUT)/tuberose/cts.stamp: $(CHANNEL_GROUP_VIEWS)
 
 # Clock trees

@@ -216,7 +216,7 @@ if {$level eq "channel_group"} {
     }
     set host [dict get $parts host]
     if {[llength $host] > 0} {
-      set host [end_off_first_stage $host]
+      set host [end_off_first_stage [start_on_port_register $host]]
     }
 
     # The host and ADC roots have short trees, while the core flops and the copies take their clock some 2 ns

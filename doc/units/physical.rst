@@ -94,8 +94,14 @@ HOST_CLK in ``func``, and every boundary between roots is a host, ADC or core
 crossing that the SDC bounds. The 17 TX port registers, clocked through an
 inverter, sit in the middle of the last segment's core flops. Because the first
 of them follows a rising-edge flop, it takes its bit in the same shift cycle,
-and that segment shifts one cycle short of its flop count. No segment ends on
-the first stage of a synchronizer.
+and that segment shifts one cycle short of its flop count.
+
+Two rules then reorder a group. A host group starts on a byte or FIFO register
+of the host link, so that each chain's first flop, which is a port register of
+``HOST_D`` in ``shift``, is one of the registers that sign-off lists as offsets
+for that mode. No group or copy chain ends on the first stage of a
+synchronizer, since that stage may feed only its second stage: the last flop
+that is no first stage moves to the end.
 
 Top floorplan
 ~~~~~~~~~~~~~

@@ -230,12 +230,68 @@ foreach {mux pad} {u_adc_mux u_pad_adc_dclk u_host_mux u_pad_host_clk} {
   puts [format "%s trunk: %d buffers over %.0f um" $mux [expr {max($stages - 1, 0)}] $length]
 }
 
+# Scan clock trunks
+# SCAN_CLK is no clock in the functional SDC, so placement's repair buffered its net to the four root muxes like a
+# signal, and one sg13g2_buf_2 drove 1.5 mm of it to the host mux. The scan clock then reached the host registers
+# late, and the final views missed hold from the HOST_D scan inputs by 4.7 ns in shift. Each mux's test input now
+# gets a chain of the tree's buffer from the SCAN_CLK pad, one every 350 um, held from later repair, and the
+# repair buffers that fed the muxes go.
+set scan_pad [instance u_pad_scan_clk.u_cell]
+set scan_net [[$scan_pad findITerm p2c] getNet]
+lassign [center $scan_pad] pad_x pad_y
+set old_nets {}
+set scan_trunk_buffers 0
+foreach mux {u_core_mux u_adc_mux u_host_mux u_tx_mux} {
+  set cell [instance u_clock_reset.$mux.u_cell]
+  set input [$cell findITerm A1]
+  lappend old_nets [$input getNet]
+  $input disconnect
+  lassign [center $cell] mux_x mux_y
+  set stages [expr {int(ceil((abs($pad_x - $mux_x) + abs($pad_y - $mux_y)) / 350.0))}]
+  set previous $scan_net
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {min(max($pad_x + ($mux_x - $pad_x) * $fraction, [$core xMin] / 1000.0 + 15), [$core xMax] / 1000.0 - 15)}]
+    set y [expr {min(max($pad_y + ($mux_y - $pad_y) * $fraction, [$core yMin] / 1000.0 + 15), [$core yMax] / 1000.0 - 15)}]
+    set name clock_scan_${mux}_$stage
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    place_at $inst $x $y
+    set next [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $previous
+    [$inst findITerm X] connect $next
+    $next setDoNotTouch 1
+    set previous $next
+    incr scan_trunk_buffers
+  }
+  $input connect $previous
+}
+$scan_net setDoNotTouch 1
+set removed 0
+while {[llength $old_nets] > 0} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  if {$net eq "NULL" || $net eq $scan_net || [llength [$net getBTerms]] > 0} continue
+  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      error "scan clock: [$net getName] is driven by [$inst getName], not by a repair buffer"
+    }
+    lappend old_nets [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan clock trunks: $scan_trunk_buffers buffers, $removed repair buffers removed"
+
 # Wide and crowded tree nets
 # The builder left two tree buffers with 16 loads, over the kit's fanout limit of 8, and leaf nets of the host
 # root whose eight registers lay up to 1.6 mm apart (534 ps of slew at typical). The loads of such a net, or of a
 # leaf net that spreads over 300 um, are split by position, at the median of the longer side, into groups of at
 # most eight within 300 um, and each group gets a buffer at its centre. Branch nets of the tree are long by design
-# and are left alone.
+# and keep their buffer loads.
 proc load_groups {loads span} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -271,34 +327,61 @@ proc tree_driver {net} {
   return ""
 }
 
+# Loads of a tree net with their centres, and whether each is a buffer
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [center $inst] x y
+    lappend loads [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y \
+      [string match sg13g2_buf_* [[$inst getMaster] getName]]]
+  }
+  return $loads
+}
+
+proc buffer_groups {groups} {
+  set inputs {}
+  foreach group $groups {
+    set x [mean [lmap load $group {lindex $load 1}]]
+    set y [mean [lmap load $group {lindex $load 2}]]
+    set inst [buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$::split_buffers]
+    lappend inputs [get_pins [$inst getName]/A]
+    incr ::split_buffers
+  }
+  return $inputs
+}
+
+# A branch net can also take registers directly. The builder left one branch buffer in the channel between the
+# copies driving six packet decoder registers 1.7 mm south in the band, with 1551 ps of clock slew at typical.
+# Registers and gates on a branch net more than 200 um from its driver are grouped like a leaf net's loads, and
+# each group gets a buffer at its centre.
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {
   set kind [tree_driver $net]
   if {$kind eq ""} continue
-  set loads {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set leaf 0
+  set loads [tree_loads $net]
+  set leaf [expr {[llength [lsearch -all -index 3 $loads 1]] == 0}]
+  if {!$leaf && $kind eq "buffer"} {
+    lassign [center [[$net getFirstOutput] getInst]] driver_x driver_y
+    set far {}
+    foreach load $loads {
+      if {![lindex $load 3] && abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > 200} {
+        lappend far $load
+      }
     }
-    lassign [center $inst] x y
-    lappend loads [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
+    if {[llength $far] > 0} {
+      buffer_groups [load_groups $far 300]
+      incr split_nets
+      set loads [tree_loads $net]
+    }
   }
   if {[llength $loads] < 2 || ([llength $loads] <= 8 && !$leaf)} continue
   set groups [load_groups $loads [expr {$leaf ? 300 : 1e9}]]
   if {[llength $groups] < 2} continue
   incr split_nets
-  set group_inputs {}
-  foreach group $groups {
-    set x [mean [lmap load $group {lindex $load 1}]]
-    set y [mean [lmap load $group {lindex $load 2}]]
-    set inst [buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$split_buffers]
-    lappend group_inputs [get_pins [$inst getName]/A]
-    incr split_buffers
-  }
+  set group_inputs [buffer_groups $groups]
   if {$kind eq "inverter"} {
     lassign [center [[$net getFirstOutput] getInst]] x y
     buffer_loads $group_inputs $x $y clock_split_$split_buffers

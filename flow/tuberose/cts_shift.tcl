@@ -4,8 +4,8 @@
 # 4 to 5 ns later at the slow corner, while the chains' scan inputs on HOST_D come in at the north pads from 0 ns
 # after the SCAN_CLK pin's edge. The final views missed hold from HOST_D into the chains' first flops by 4.7 ns at
 # slow, and the reset pin's bound into the ADC receiver by 0.65 ns. The flow's other stages time the functional
-# mode only, so this session reads the shift SDC on the database that the clock stage wrote, repairs hold with a
-# margin and then setup, and writes the stage's database. The repairs add delay on scan paths, which the
+# mode only, so this session reads the shift SDC on the database that the clock stage wrote, repairs hold and then
+# setup, and writes the stage's database. The repairs add delay on scan paths, which the
 # functional mode times against HOST_CLK's 20 ns period with the host link's 9 ns input budget, or not at all.
 
 source flow/setup.tcl
@@ -44,8 +44,11 @@ proc shift_slack {label} {
 shift_slack before
 report_checks -path_delay min -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
 
-# The placed estimate reads the long scan input wires shorter than the routes, so hold gets 0.3 ns of margin.
-repair_timing -hold -hold_margin 0.3 -verbose
+# Hold gets the functional repair's margin of 0.05 ns, since a wider one puts buffers on thousands of scan paths
+# that already meet. The scan inputs get 1 ns more through a lower input delay in this session only, because the
+# placed estimate of this build read their hold at -0.56 ns where the previous build's routed views read -4.71 ns.
+set_input_delay -clock SCAN_CLK -min -1.0 [get_ports {HOST_D[*]}]
+repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -skip_last_gasp -verbose
 detailed_placement
 check_placement -verbose

@@ -240,11 +240,14 @@ set scan_pad [instance u_pad_scan_clk.u_cell]
 set scan_net [[$scan_pad findITerm p2c] getNet]
 lassign [center $scan_pad] pad_x pad_y
 set old_nets {}
+set trunk_nets [list $scan_net]
 set scan_trunk_buffers 0
 foreach mux {u_core_mux u_adc_mux u_host_mux u_tx_mux} {
   set cell [instance u_clock_reset.$mux.u_cell]
   set input [$cell findITerm A1]
-  lappend old_nets [$input getNet]
+  if {[$input getNet] ne "NULL"} {
+    lappend old_nets [[$input getNet] getName]
+  }
   $input disconnect
   lassign [center $cell] mux_x mux_y
   set stages [expr {int(ceil((abs($pad_x - $mux_x) + abs($pad_y - $mux_y)) / 350.0))}]
@@ -259,30 +262,38 @@ foreach mux {u_core_mux u_adc_mux u_host_mux u_tx_mux} {
     set next [odb::dbNet_create $block $name]
     [$inst findITerm A] connect $previous
     [$inst findITerm X] connect $next
-    $next setDoNotTouch 1
+    lappend trunk_nets $next
     set previous $next
     incr scan_trunk_buffers
   }
   $input connect $previous
 }
-$scan_net setDoNotTouch 1
 set removed 0
 while {[llength $old_nets] > 0} {
-  set net [lindex $old_nets 0]
+  set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
   if {$net eq "NULL" || $net eq $scan_net || [llength [$net getBTerms]] > 0} continue
-  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} continue
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
     if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
       error "scan clock: [$net getName] is driven by [$inst getName], not by a repair buffer"
     }
-    lappend old_nets [[$inst findITerm A] getNet]
+    lappend old_nets [[[$inst findITerm A] getNet] getName]
     odb::dbInst_destroy $inst
     incr removed
   }
   odb::dbNet_destroy $net
+}
+foreach net $trunk_nets {
+  $net setDoNotTouch 1
 }
 puts "scan clock trunks: $scan_trunk_buffers buffers, $removed repair buffers removed"
 

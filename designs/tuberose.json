@@ -54,7 +54,7 @@
     },
     {
       "port": "SCAN_CLK",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -80,7 +80,9 @@
       "+test=config_busy",
       "+test=phase63",
       "+test=slow_brake",
-      "+test=queue_full"
+      "+test=queue_full",
+      "+test=settle_s2",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,17 @@ module tuberose_tb;
   localparam logic [7:0] OP_RESET_WINDOW = 8'h07;
   localparam logic [7:0] OP_RESYNC = 8'h10;
   localparam logic [7:0] OP_LOAD_BANK = 8'h11;
+  localparam logic [7:0] OP_TEST_MODE = 8'h12;
+  localparam logic [7:0] OP_CAPTURE = 8'h13;
+
+  // Register addresses of the built-in cases
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_STAGES = 8'h01;
+  localparam logic [7:0] REG_SPACING = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_DROPPED = 8'h11;
+  localparam logic [7:0] REG_FRAMES = 8'h12;
+  localparam logic [7:0] REG_INSTANTS = 8'h13;
 
   // Pins
   logic core_clk = 1'b0;
@@ -100,6 +111,8 @@ module tuberose_tb;
   longint adc_start_edge = 64'h7FFF_FFFF_FFFF;
   int adc_fs_bit = 0;
   longint watchdog_cycle = 200000;
+  bit adc_clock_stopped = 0;
+  longint mode_change_ps = -1;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0 + 0.5);
@@ -151,7 +164,7 @@ module tuberose_tb;
   initial begin
     #(ADC_OFFSET_PS / 1000.0);
     forever begin
-      adc_dclk = 1'b1;
+      adc_dclk = !adc_clock_stopped;
       #(ADC_HIGH_PS / 1000.0);
       adc_dclk = 1'b0;
       #((ADC_PERIOD_PS - ADC_HIGH_PS) / 1000.0);
@@ -168,6 +181,88 @@ module tuberose_tb;
     end
   end
 
+  // Built-in cases, written into the same tables as the model's
+  int script_length = 0;
+  int read_length = 0;
+
+  function automatic void add_op(input logic [7:0] op, input longint arg);
+    script[script_length] = {op, 56'(arg)};
+    script_length++;
+  endfunction
+
+  function automatic void add_write(input logic [7:0] address, input logic [31:0] value);
+    add_op(OP_HOST, 64'h10);
+    add_op(OP_HOST, longint'(address));
+    for (int b = 3; b >= 0; b--) add_op(OP_HOST, longint'(value[8 * b +: 8]));
+  endfunction
+
+  // READ packet and its response: header, data[31:16], data[15:0], each word with its own mask
+  function automatic void add_read(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask);
+    add_op(OP_HOST, 64'h20);
+    add_op(OP_HOST, longint'(address));
+    read_words[read_length] = {4'h2, 8'hC0, address, 16'hFFFF};
+    read_words[read_length + 1] = {4'h1, value[31:16], mask[31:16]};
+    read_words[read_length + 2] = {4'h1, value[15:0], mask[15:0]};
+    read_length += 3;
+  endfunction
+
+  // Tach input 0 rises every period_ps from first_ps, high for half the period
+  function automatic void add_tach(input longint first_ps, input longint period_ps, input int edges);
+    for (int i = 0; i < edges; i++) begin
+      tach_events[2 * i] = {4'h1, 44'(first_ps + i * period_ps)};
+      tach_events[2 * i + 1] = {4'h0, 44'(first_ps + i * period_ps + period_ps / 2)};
+    end
+  endfunction
+
+  // Capture in test mode. With TEST_MODE at 1 and SCAN_EN at 0 every clock root runs on SCAN_CLK,
+  // so the ADC receiver must frame on ADC_FS taken at the SCAN_CLK rises. ADC_DCLK stays low
+  // throughout. After four frame starts the chip returns to functional mode and STATUS and FRAMES
+  // are read back: framed, and three frames counted after the anchor.
+  function automatic void build_scan_capture();
+    adc_clock_stopped = 1;
+    result_words[0] = {4'h4, 16'd0, 16'd0};
+    add_op(OP_WATCHDOG, 10000);
+    add_op(OP_ADC_FS_BIT, 16);
+    add_op(OP_TEST_MODE, 1);
+    add_op(OP_AT, 20);
+    add_op(OP_RESET, 1);
+    add_op(OP_AT, 25);
+    add_op(OP_CAPTURE, 3 * 128 + 80);
+    add_op(OP_TEST_MODE, 0);
+    add_op(OP_AT, 2000);
+    add_read(REG_STATUS, 32'h0000_1000, 32'hFFFF_FFFF);
+    add_read(REG_FRAMES, 32'd3, 32'hFFFF_FFFF);
+    add_op(OP_HOST_IDLE, 1);
+    add_op(OP_END, 0);
+  endfunction
+
+  // A run at S = 2 before its rows settle. A row needs four frames, so the first instant whose
+  // oldest tap row exists comes after about 304 frames, and every instant solved before that is
+  // discarded without a count. At 1 ms (FRAMES 192 to 223) nothing may be dropped or issued.
+  function automatic void build_settle_s2();
+    for (int i = 0; i < 32; i++) adc_samples[i] = 24'(i * 24'h04_1A3B);
+    result_words[0] = {4'h4, 16'd0, 16'd0};
+    add_tach(10_000_000, 20_000_000, 56);
+    add_op(OP_ADC_TABLE, 1);
+    add_op(OP_ADC_START, 7);
+    add_op(OP_ADC_FS_BIT, 0);
+    add_op(OP_WATCHDOG, 110000);
+    add_op(OP_AT, 20);
+    add_op(OP_RESET, 1);
+    add_op(OP_AT, 130);
+    add_write(REG_STAGES, 32'd2);
+    add_write(REG_SPACING, 32'd8);
+    add_write(REG_CONTROL, 32'd1);
+    add_op(OP_HOST_IDLE, 1);
+    add_op(OP_AT, 100000);
+    add_read(REG_DROPPED, 32'd0, 32'hFFFF_FFFF);
+    add_read(REG_INSTANTS, 32'd0, 32'hFFFF_FFFF);
+    add_read(REG_STATUS, 32'h0000_1003, 32'hFFFF_FF7F);
+    add_read(REG_FRAMES, 32'd192, 32'hFFFF_FFE0);
+    add_op(OP_HOST_IDLE, 1);
+    add_op(OP_END, 0);
+  endfunction
+
   // Case loading
   initial begin
     verbose = $test$plusargs("verbose");
@@ -180,13 +275,19 @@ module tuberose_tb;
     for (int i = 0; i < EVENT_SIZE; i++) adc_events[i] = '1;
     for (int i = 0; i < RESULT_SIZE; i++) result_words[i] = '1;
     for (int i = 0; i < READ_SIZE; i++) read_words[i] = '1;
-    $readmemh({"tests/cases/", test_name, ".script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, ".tach.hex"}, tach_events);
-    $readmemh({"tests/cases/", test_name, ".adc.hex"}, adc_samples);
-    $readmemh({"tests/cases/", test_name, ".adcevents.hex"}, adc_events);
-    $readmemh({"tests/cases/", test_name, ".results.hex"}, result_words);
-    $readmemh({"tests/cases/", test_name, ".reads.hex"}, read_words);
-    $readmemh("tests/cases/bank.hex", bank_words);
+    if (test_name == "scan_capture") begin
+      build_scan_capture();
+    end else if (test_name == "settle_s2") begin
+      build_settle_s2();
+    end else begin
+      $readmemh({"tests/cases/", test_name, ".script.hex"}, script);
+      $readmemh({"tests/cases/", test_name, ".tach.hex"}, tach_events);
+      $readmemh({"tests/cases/", test_name, ".adc.hex"}, adc_samples);
+      $readmemh({"tests/cases/", test_name, ".adcevents.hex"}, adc_events);
+      $readmemh({"tests/cases/", test_name, ".results.hex"}, result_words);
+      $readmemh({"tests/cases/", test_name, ".reads.hex"}, read_words);
+      $readmemh("tests/cases/bank.hex", bank_words);
+    end
     for (int i = 0; i < RESULT_SIZE && result_words[i][35:32] != 4'hF; i++)
       if (result_words[i][35:32] == 4'h2) result_frames_expected++;
     if (result_words[0][35:32] != 4'h4) begin
@@ -393,16 +494,21 @@ module tuberose_tb;
     return core_edge_now() <= reset_window_end && tx_vld === 1'b0;
   endfunction
 
+  // In test mode TX_CLK is SCAN_CLK, and the first rises after a change of TEST_MODE are not timed
+  function automatic bit tx_timed();
+    return reset_seen && reset_n && !test_mode && (mode_change_ps < 0 || now_ps() - mode_change_ps >= 2 * CORE_PERIOD_PS);
+  endfunction
+
   always @(posedge tx_clk) begin
-    if (reset_seen && reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps != 2 * CORE_PERIOD_PS)
+    if (tx_timed() && tx_rise_ps >= 0 && now_ps() - tx_rise_ps != 2 * CORE_PERIOD_PS)
       fail($sformatf("TX_CLK rises %0d ps after its previous rise", now_ps() - tx_rise_ps));
-    if (reset_seen && reset_n && tx_change_ps >= 0 && now_ps() - tx_change_ps < CORE_PERIOD_PS / 2 && !reset_fall())
+    if (tx_timed() && tx_change_ps >= 0 && now_ps() - tx_change_ps < CORE_PERIOD_PS / 2 && !reset_fall())
       fail("TX_D or TX_VLD changed less than 5 ns before a TX_CLK rise");
     tx_rise_ps = now_ps();
   end
 
   always @(tx_d or tx_vld) begin
-    if (reset_seen && reset_n && tx_rise_ps >= 0 && now_ps() - tx_rise_ps < CORE_PERIOD_PS / 2 && !reset_fall())
+    if (tx_timed() && tx_rise_ps >= 0 && now_ps() - tx_rise_ps < CORE_PERIOD_PS / 2 && !reset_fall())
       fail("TX_D or TX_VLD changed less than 5 ns after a TX_CLK rise");
     tx_change_ps = now_ps();
   end
@@ -436,6 +542,26 @@ module tuberose_tb;
       for (int b = 7; b >= 0; b--) host_byte(bank_words[i][8 * b +: 8]);
     end
     host_idle(1);
+  endtask
+
+  // TEST_MODE changes while CORE_CLK, HOST_CLK and SCAN_CLK are low, so no root gets an extra edge
+  task automatic set_test_mode(input logic level);
+    @(negedge host_clk);
+    #1.0;
+    test_mode = level;
+    mode_change_ps = now_ps();
+  endtask
+
+  // SCAN_CLK at 25 MHz. ADC_FS is valid for 10 ns on either side of each rise and low across
+  // the fall, and it is high at the rise of every cycle k with k mod 128 equal to the FS bit.
+  task automatic capture(input int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      adc_fs = (k % 128) == adc_fs_bit;
+      #10.0 scan_clk = 1'b1;
+      #10.0 adc_fs = 1'b0;
+      #10.0 scan_clk = 1'b0;
+      #10.0;
+    end
   endtask
 
   task automatic print_mark(input int id);
@@ -530,6 +656,8 @@ module tuberose_tb;
         OP_RESET_WINDOW: reset_window_end = core_edge_now() + longint'(arg);
         OP_RESYNC: resync();
         OP_LOAD_BANK: load_bank(int'(arg[15:0]), int'(arg[31:16]));
+        OP_TEST_MODE: set_test_mode(arg[0]);
+        OP_CAPTURE: capture(int'(arg));
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at %0d", op, pc);
           stop_run();

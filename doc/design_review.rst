@@ -32,7 +32,7 @@ unit benches under ``tests/unit``.
      - high
      - Stage j emits when the frame count modulo 2^j is 2^j - 1; the sample
        timer subtracts 5 x (2^S - 1) input frames and the ADC latency.
-     - every sign-off run at S = 0, ``config_busy`` at S = 1; long runs ``tone_s3`` and ``dense_s6``
+     - every sign-off run at S = 0, ``config_busy`` at S = 1, ``settle_s2`` at S = 2 (no instant dropped or issued before the rows fill); long runs ``tone_s3`` and ``dense_s6``
    * - R3
      - Configuration writes while running corrupted held state (tach switch
        mid-run, stage change).

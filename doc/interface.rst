@@ -35,6 +35,9 @@ In scan shift (``TEST_MODE`` = 1, ``SCAN_EN`` = 1) every clock root takes
 and leave on ``TX_D[7:0]`` with 16 ns budgets against ``SCAN_CLK``, and
 ``RESET_N`` drives every internal reset directly. ``TX_D[15:8]``, ``TX_VLD``
 and ``TX_CLK`` keep defined levels. ``TEST_MODE`` must be 0 in functional use.
+In capture (``TEST_MODE`` = 1, ``SCAN_EN`` = 0) every root still takes
+``SCAN_CLK`` and every register takes its functional input, so the ADC receiver
+samples ``ADC_FS`` and ``ADC_D`` at the rises of ``SCAN_CLK``.
 
 ADC lines
 ---------

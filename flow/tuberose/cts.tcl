@@ -77,6 +77,31 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# Enable register of a clock gate
+# Synthesis drives a gate's enable from its register through an inverter or a buffer. The walk back from the
+# gate's GATE pin places each such cell at the given point and returns the register. With the inverter alone
+# moved, the placer's spot for the upper copies' enable registers under the north pads stayed, and the top's
+# register tree took its centre in the channel between the copies, with 1.2 mm branches back into the band.
+proc enable_register {gate x y} {
+  set net [[$gate findITerm GATE] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "the enable of [$gate getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_inv_*" $master] || [string match "sg13g2_buf_*" $master]} {
+      place_at $inst $x $y
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    } else {
+      error "the enable of [$gate getName] comes from [$inst getName] ($master), not from a register"
+    }
+  }
+}
+
 # Root at the spine's mouth
 # The core clock mux, the seven regional gates and their enable registers sit together below the mouth of the
 # spine, at the top edge of the band. Each copy's gate then starts a trunk up the spine, and the top's own sinks
@@ -92,9 +117,9 @@ set gates {}
 set enables {}
 for {set region 0} {$region < 7} {incr region} {
   set gate [instance "u_clock_reset.g_gate\\\[$region\\\].u_gate.u_cell"]
-  set enable [source_cell [[$gate findITerm GATE] getNet]]
   set x [expr {$mouth_x - 24 + 8 * $region}]
   place_at $gate $x [expr {$mouth_y - 12}]
+  set enable [enable_register $gate $x [expr {$mouth_y - 21}]]
   place_at $enable $x [expr {$mouth_y - 30}]
   lappend gates $gate
   lappend enables $enable

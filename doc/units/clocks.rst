@@ -89,6 +89,19 @@ Branches whose registers are early on average get delay cells in front of
 their gate or leaf buffer, towards the copies' registers. The ADC, host and TX
 muxes sit at the core's edge in front of their clock pads.
 
+Each regional gate's enable register goes to the root with the inverter that
+synthesis puts between it and the gate. While only the inverter moved, the
+upper copies' enable registers stayed under the north pads, and those two
+sinks put the register tree's centre in the channel between the copies, with
+1.2 mm branches back into the band (run 34). Registers that a tree builder's
+branch net drives more than 200 um away get a buffer of their own group.
+
+``SCAN_CLK`` is no clock in the functional SDC, so the stage draws its nets to
+the four root muxes itself: a chain of ``sg13g2_buf_8`` from the pad to each
+mux, one every 350 um, held from later repair. The stage ends with a session
+that reads the shift SDC and repairs hold and setup in that mode, since the
+scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
+
 The figures below are from the clock tree stage at the slow corner with
 placement parasitics (run 20 in ``runs/``). The copies' pins meet the 3.0 ns
 limit from the pad, but the top's own registers still spread over 2.4 ns, so

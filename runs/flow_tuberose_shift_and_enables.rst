@@ -1,0 +1,111 @@
+Shift repair, scan clock trunks and the regional enables
+========================================================
+
+The previous build's sign-off of the top failed slack in ``shift`` (hold
+-4.711 ns from ``HOST_D`` into the chains' first flops), crossings (a scan
+segment ending on the host reset synchronizer's first stage) and clocks (1551
+ps of clock slew at the packet decoder, and the port skew of one shift port
+register), and the copy failed electrical on two state-SRAM data pins. This
+record covers the build that followed, from an empty build folder, on eight
+cores for the copy and ten for the top.
+
+The copy (run 31)
+-----------------
+
+The ECO stage now extracts the routed result again after its repair and, while
+any macro pin or cell pin is over its slew or capacitance limit, repairs on the
+extracted wires and routes the changed nets once more. On this build the first
+pass buffered five macro pins, and the extraction after routing found two more::
+
+   ECO: 5 buffers at macro pins over their slew limit
+   ECO: after routing round 1, 2 macro pins over their slew limit, 2 cell pins over a slew or capacitance limit
+   ECO: 2 buffers at macro pins over their slew limit
+   ECO: after routing round 2, 0 macro pins over their slew limit, 0 cell pins over a slew or capacitance limit
+
+The copy's sign-off then passed electrical and failed only on its pending rows
+for the two pins, which nothing failed under any more. Its setup slack is that
+of run 25 and was recorded in ``runs/signoff.csv`` from a slack-only run on the
+same views::
+
+   fail pending/slew/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   OPEN  record       19 of 20 items passed
+   SIGNOFF FAIL channel_group (not signed off): 26 passed; failed: electrical; open: rtl, record
+
+=======================  ===========  ===========
+Copy                     Run 25       Run 31
+=======================  ===========  ===========
+Setup, slow (ns)         +0.364       +0.364
+Hold, fast (ns)          +0.068       +0.068
+SRAM data pins' slew     2 over       met
+Power (mW)               14.07        14.07
+IR drop                  0.035%       0.035%
+Mutants                  n/a          86.7%
+=======================  ===========  ===========
+
+The top's clock stage (runs 32 to 35)
+-------------------------------------
+
+The clock stage now ends in a session of its own that reads the shift SDC and
+repairs hold and then setup. Its first trial (run 32) used a hold margin of
+0.3 ns, found 9,760 endpoints under it and put in 8,017 hold buffers, nearly
+all on scan paths that met; it was stopped. The same trial showed why the scan
+inputs had missed: ``SCAN_CLK`` reached the host mux through one
+``sg13g2_buf_2`` that placement's repair had put on the net, 0.968 ns at the
+placed estimate::
+
+   0.381    0.679 ^ u_pad_scan_clk.u_cell/p2c (sg13g2_IOPadIn)
+   0.968    1.647 ^ place24469/X (sg13g2_buf_2)
+   0.619    2.266 ^ u_clock_reset.u_host_mux.u_cell/X (sg13g2_mux2_2)
+
+Each root mux's test input now gets a chain of ``sg13g2_buf_8`` from the pad,
+one every 350 um, held from repair (18 buffers). The shift session repairs at
+the functional margin of 0.05 ns, with 1 ns more on the ``HOST_D`` inputs
+through a lower input delay in that session only. In run 33 it put in 43 hold
+buffers and left shift at setup +0.193 ns and hold +0.058 ns.
+
+A query of run 32's database found the cause of the packet decoder's clock
+slew: a branch buffer of the register tree in the channel between the copies,
+at y = 2234 um, drove six leaf buffers and registers in the band 1.7 mm south.
+Registers on a branch net more than 200 um from its driver are now grouped and
+buffered like a leaf net's (308 split buffers on 146 nets, against 272 on
+116).
+
+Run 33's functional hold repair still put in 3,071 hold buffers, and setup
+after the tree was -1.568 ns on a path from the sample timer into the solver
+that carried nine ``dlygate4sd3_1``. A session with the fast corner alone on
+the tree's database found 1,680 endpoints under the 0.05 ns margin, 802 of them
+in the solver, so the misses were real skew and not the timer's mixing of
+corners. The global route (run 34) had no overflow but left setup at -2.573
+ns, with one tree buffer at 1.77 ns::
+
+   1.768    5.220 ^ clkbuf_3_3_0_clk_regs/X (sg13g2_buf_8)
+
+The register tree's branch buffers stood in the channel because two of its 800
+sinks, the upper copies' regional enable registers, were still under the north
+pads: the stage placed each regional gate and the cell that drives its enable
+beside the root, and that cell was the inverter that synthesis puts after the
+register, not the register. The walk now passes inverters and buffers. The
+detailed route on run 34 was stopped at its start.
+
+==========================================  ===========  ===========  ===========
+Top clock stage                             Run 26       Run 33       Run 35
+==========================================  ===========  ===========  ===========
+Functional hold buffers                     n/a          3,071        1,087
+Setup after the stage, slow (ns)            -1.459       -1.568       -0.767
+Setup TNS (ns)                              -99.456      -25.729      -11.315
+Balance cells                               21           21           385
+Top sinks at slow, mean (ns)                4.688        4.689        4.583
+Shift hold buffers                          n/a          43           36
+Shift setup / hold after repair (ns)        n/a          +0.193/+0.058  +0.019/+0.054
+==========================================  ===========  ===========  ===========
+
+Run 26 is the previous build's clock stage. The hold figure at the fast corner
+after the stage (-2.614 ns in run 35) is the TX port registers' D pins, where
+the timer takes the divided TX clock's latency up to its divider from the slow
+corner; sign-off times one corner at a time.
+
+Not run
+-------
+
+The bench's two new runs (``scan_capture``, ``settle_s2``) have run on the RTL
+(bench, coverage, mutants) but not yet on the netlists (``gatesim``).

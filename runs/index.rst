@@ -42,6 +42,12 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 28     tuberose        route   n/a        n/a       n/a        0         n/a  n/a            flow_tuberose_make_signoff
 29     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_make_signoff
 30     tuberose        eco     -0.181     -0.9      n/a        0         n/a  n/a            flow_tuberose_make_signoff
+31     channel_group   signoff +0.364     0         +0.068     0         0    1,003,775      flow_tuberose_shift_and_enables
+32     tuberose        cts     n/a        n/a       n/a        n/a       n/a  n/a            flow_tuberose_shift_and_enables
+33     tuberose        cts     -1.568     -25.729   -3.993     n/a       n/a  n/a            flow_tuberose_shift_and_enables
+34     tuberose        grt     -2.573     -22.818   -8.433     0         n/a  n/a            flow_tuberose_shift_and_enables
+35     tuberose        cts     -0.767     -11.315   -2.614     n/a       n/a  8,873,854      flow_tuberose_shift_and_enables
+36     tuberose        grt     -0.177     -0.268    -4.983     0         n/a  n/a            flow_tuberose_shift_and_enables
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -112,3 +118,14 @@ one-hour stage time-out stopped in its fourth pass with 8,608 markers left.
 Run 29 is that route again with four hours on 14 cores (81 minutes, no
 router marker after the antenna rounds), and run 30 the ECO stage on it
 (setup after its repair on extracted parasitics, as the flow times it).
+
+Runs 31 to 36 are in ``flow_tuberose_shift_and_enables``, a build from an
+empty build folder. Run 31 is the copy's full sign-off (area as in run 25).
+Run 32 is the top's clock stage with the first shift repair, stopped after it
+had put 8,017 hold buffers on scan paths. Runs 33 and 35 are the clock stage
+with the scan clock trunks, before and after the regional enable registers
+were moved to the root (hold at the fast corner, on the TX port registers'
+D pins, where the timer mixes the corners), and runs 34 and 36 the global
+routes on them (figures after repair on global routes; hold from paths that
+start at ``SCAN_EN`` or end at the TX port registers). The detailed route on
+run 34 was stopped at its start.

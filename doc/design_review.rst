@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - open: the trunk script on run 21's routed views measures a domain skew of 2.332 ns at slow and 0.959 ns at fast against 0.7 ns (run 23), and the clean run's tree puts the top's sinks at 2.95 to 5.81 ns against the copies' registers at 4.13 ns (run 26)
+     - open: the trunk script on run 21's routed views measures a domain skew of 2.332 ns at slow and 0.959 ns at fast against 0.7 ns (run 23), and the clean run's tree puts the top's sinks at 2.95 to 5.81 ns against the copies' registers at 4.13 ns (run 26); with the regional enable registers at the root (run 35) the solver's registers still take the clock at 3.99 to 5.94 ns (mean 5.23) and the instant sequencer's at 3.95 to 5.64 ns, behind a regional gate and the solver's own load gates, each with a tree of four levels under it
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium

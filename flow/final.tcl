@@ -10,6 +10,20 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Nets named like an instance
+# A net that carries an instance's name makes the netlist invalid Verilog, and the SPEF ambiguous, since NAME:NODE
+# reads as a pin of the instance. The top's scan clock trunks had 18 such nets, which stopped sign-off's netlist
+# reader and the flat timing scripts. Such a net takes the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Databases
 # They are written ahead of extraction, which drops the router's patches.
 global_connect

@@ -104,8 +104,68 @@ after the stage (-2.614 ns in run 35) is the TX port registers' D pins, where
 the timer takes the divided TX clock's latency up to its divider from the slow
 corner; sign-off times one corner at a time.
 
+The top's route and first sign-off (runs 36 and 37)
+---------------------------------------------------
+
+Global route on run 35 had no overflow and left setup at -0.177 ns after its
+repair (-2.573 ns in run 34). The detailed route reached no marker after 42
+minutes on ten cores, with no antenna net. The ECO stage buffered six macro
+pins over two rounds, and then 28 pins stayed over a slew or capacitance limit
+through its last two rounds: 22 are the TX pads' output pins, which the SDC
+loads with 10 pF, and six are a chain of repair buffers on copy 3's
+``result_data`` nets along the channel, which electrical repair did not mend::
+
+   ECO: after routing round 4, 0 macro pins over their slew limit, 28 cell pins over a slew or capacitance limit
+   place22611/A                            2.5074    4.4473   -1.9399 (VIOLATED)
+   wire30308/X                             2.5074    4.1318   -1.6244 (VIOLATED)
+
+The stage's pad filter left the TX pads in that count, so the rounds ran on. The
+ECO's incremental global route also wrote three congestion reports under garbled
+file names into the working folder.
+
+Sign-off of the top on the final views (run 37) was stopped after its netlist
+reader had failed: the scan clock trunk's nets carried their buffers' names,
+which is invalid Verilog, and its SPEF nodes read as pins of those buffers::
+
+   ERROR rtl  ... ERROR: Cannot add cell `\clock_scan_u_adc_mux_1' because a signal with the same name was already created
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 18 of 57348 loaded nets have no or partial parasitics
+
+The checks that need no netlist had reported by then. Hold met in both modes at
+every corner, and the port skew in shift no longer failed::
+
+   fail setup/func/slow_1p08V_125C: -0.26249 ns (at least 0), u_angle_solver.time_right_high[28]$_DFF_PN0_/Q to u_angle_solver.in_range$_DFFE_PN0P_/D; 2 of 16603 endpoints miss
+   fail recovery/shift/slow_1p08V_125C: -0.088964 ns (at least 0), RESET_N to u_coefficient_bank.word_a[7]$_DFF_PN0_/RESET_B; 7 of 3394 endpoints miss
+   fail slew/func/slow_1p08V_125C: 8 pins over; worst place22611/A 4.146 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 24 pins over; worst wire30308/X 617.5 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 276.27 ps (at most 150), u_adc_receiver.slot_samples[144]$_DFFE_PN0P_/CLK; 2 of 8000 pins over
+
+=============================================  ===============  ===============
+Top sign-off                                   Previous build   Run 37
+=============================================  ===============  ===============
+Setup, func slow (ns)                          -0.418 (9)       -0.262 (2)
+Hold, shift slow (ns)                          -4.711 (16)      met
+Hold, func fast (ns)                           -0.191 (4)       met
+Recovery, shift slow (ns)                      -0.652 (6)       -0.089 (7)
+Worst slew over its limit                      2.299 ns (SRAM)  4.146 ns (repair chain)
+Clock slew at typical, worst (ps)              1551             276
+Port skew in shift                             1.932 ns         met
+=============================================  ===============  ===============
+
+The final stage now renames every net that carries an instance's name, which
+changes no wire. The clock stage's own fix, naming the trunk nets apart from
+their buffers, was committed and reverted, since it would have run the top's
+layout again from its tree, and the content stamp of the tree stage was set
+back to the inputs that built run 35. On the renamed views the project's scan
+(8 of 8 chains), power (idle 9.5% of full load), four-state and floorplan checks
+pass, and the top's sign-off was started again.
+
 Not run
 -------
+
+The flat timing and clock trunk scripts stopped on the first final views
+(1,780 read_spef warnings), and were not run on the renamed ones by the time
+of this record.
 
 The bench's two new runs (``scan_capture``, ``settle_s2``) have run on the RTL
 (bench, coverage, mutants) but not yet on the netlists (``gatesim``).

@@ -48,6 +48,7 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 34     tuberose        grt     -2.573     -22.818   -8.433     0         n/a  n/a            flow_tuberose_shift_and_enables
 35     tuberose        cts     -0.767     -11.315   -2.614     n/a       n/a  8,873,854      flow_tuberose_shift_and_enables
 36     tuberose        grt     -0.177     -0.268    -4.983     0         n/a  n/a            flow_tuberose_shift_and_enables
+37     tuberose        signoff -0.262     -0.300    met        0         0    n/a            flow_tuberose_shift_and_enables
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -128,4 +129,6 @@ were moved to the root (hold at the fast corner, on the TX port registers'
 D pins, where the timer mixes the corners), and runs 34 and 36 the global
 routes on them (figures after repair on global routes; hold from paths that
 start at ``SCAN_EN`` or end at the TX port registers). The detailed route on
-run 34 was stopped at its start.
+run 34 was stopped at its start. Run 37 is the top's route and the first sign-off run on
+its final views, stopped once its netlist reader had failed (router markers in
+the DRC column; slack as sign-off read it before the stop).

@@ -110,18 +110,17 @@ The top's route and first sign-off (runs 36 and 37)
 Global route on run 35 had no overflow and left setup at -0.177 ns after its
 repair (-2.573 ns in run 34). The detailed route reached no marker after 42
 minutes on ten cores, with no antenna net. The ECO stage buffered six macro
-pins over two rounds, and then 28 pins stayed over a slew or capacitance limit
-through its last two rounds: 22 are the TX pads' output pins, which the SDC
-loads with 10 pF, and six are a chain of repair buffers on copy 3's
-``result_data`` nets along the channel, which electrical repair did not mend::
+pins over two rounds, and then 28 pins, the TX pads left out, stayed over a
+slew or capacitance limit through its last two rounds. They belong to chains of
+repair buffers on copy 3's ``result_data`` nets along the channel, which
+electrical repair on the extracted wires did not mend::
 
    ECO: after routing round 4, 0 macro pins over their slew limit, 28 cell pins over a slew or capacitance limit
    place22611/A                            2.5074    4.4473   -1.9399 (VIOLATED)
    wire30308/X                             2.5074    4.1318   -1.6244 (VIOLATED)
 
-The stage's pad filter left the TX pads in that count, so the rounds ran on. The
-ECO's incremental global route also wrote three congestion reports under garbled
-file names into the working folder.
+The ECO's incremental global route also wrote three congestion reports under
+garbled file names into the working folder.
 
 Sign-off of the top on the final views (run 37) was stopped after its netlist
 reader had failed: the scan clock trunk's nets carried their buffers' names,

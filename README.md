@@ -46,12 +46,12 @@ empty HOME, in 1,504 s with four cores for the mutants.
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 31 |
 | Top, sign-off | SIGNOFF PASS | run 37, stopped: design, size, bench, placement, antenna, grid, coverage, corners, macros and constrained pass; hold meets in both modes at every corner; slack fails on setup (-0.262 ns on 2 solver endpoints) and recovery in shift (-0.089 ns), electrical on a chain of repair buffers along the channel (4.146 ns of slew, 617.5 fF), clocks on 2 of 8,000 clock pins (276 ps at typical against 150 ps), each in `signoff/pending`; the netlist checks could not read the final netlist (since renamed) | `signoff run signoff/tuberose.toml`, run 37 |
 | Top route | no overflow, no router marker | 0 overflow at global route (setup -0.177 ns after repair), 0 router markers and no antenna net after detailed routing (42 minutes on ten cores) | runs 36 and 37 |
-| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on this build's netlists; the cut chain fails | `make scan`, run 37 |
-| Flat timing | both modes, slow and fast | could not run on this build's first final views (1,780 read_spef warnings on the trunk nets' names); the previous build's views gave func setup -0.418 ns and shift hold -4.711 ns | `make flat-timing` |
-| Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | could not run on this build's first final views (same cause); the previous build's views gave 2.948 to 2.967 ns to the pins and 0.200 ns of skew in each copy | `make clock-trunk` |
-| Top clock: domain skew | at most 0.7 ns | missed on the previous build's views (2.691 ns at slow); this build's clock stage puts the top's sinks at 3.05 to 5.92 ns at slow against the copies' registers at 4.13 ns (placed estimate) | `make clock-trunk`, run 35 |
-| Idle power | at most 15% of full load | 9.5% (10.794 of 114.132 mW standard-cell power, typical corner, extracted parasitics of this build's final views) | `make power`, run 37 |
-| Four-state check | no control output unknown after reset | pass (880 checks after release, TX_CLK 229 rises) on the RTL | `make xcheck`, run 37 |
+| Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on this build's renamed netlists; the cut chain fails | `make scan`, run 38 |
+| Flat timing | both modes, slow and fast | on this build's renamed final views: func setup -0.262 ns at slow on 2 CORE_CLK endpoints, func hold met at both corners, shift setup (recovery) -0.089 ns and hold -0.079 ns (one HOST_D scan input) at slow, everything at fast met; the TX outputs meet setup by 2.427 ns and every path across the copies' edges meets | `make flat-timing`, run 38 |
+| Top clock: pad to each copy's `clk`, copy pin to sinks | at most 3.0 ns each | 2.953 to 2.984 ns to the pins and 1.359 to 1.372 ns inside at slow, each copy's sinks within 0.200 ns | `make clock-trunk`, run 38 |
+| Top clock: domain skew | at most 0.7 ns | missed: 2.721 ns at slow, 1.111 ns at fast (coefficient bank registers from 3.096 ns, solver gate's registers up to 5.817 ns) | `make clock-trunk`, run 38 |
+| Idle power | at most 15% of full load | 9.5% (10.794 of 114.132 mW standard-cell power, typical corner, extracted parasitics of this build's final views) | `make power`, run 38 |
+| Four-state check | no control output unknown after reset | pass (880 checks after release, TX_CLK 229 rises) on the RTL | `make xcheck`, run 38 |
 | Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band at placement; the floorplan check passes on this build's final databases of both levels | `scripts/check_floorplan.tcl`, `make check-final` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
@@ -77,9 +77,10 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
   channel at 4.146 ns of slew and 617.5 fF (the ECO's electrical rounds found
   them and did not mend them), and 276 ps of clock slew at two ADC receiver
   registers. The netlist checks (rtl, structure, crossings, equiv, power, ir,
-  gatesim) and the flat timing and trunk scripts could not read that
-  build's first final netlist and SPEF, whose 18 scan clock trunk nets carried
-  their buffers' names; the final stage now renames such nets.
+  gatesim) could not read that first final netlist, whose 18 scan clock trunk
+  nets carried their buffers' names; the final stage now renames such nets.
+  On the renamed views (run 38) flat timing adds one hold miss in shift at
+  slow, -0.079 ns from `HOST_D[3]` into a host FIFO register's scan input.
 - The top's clock domain skew (0.7 ns) is missed: after this build's tree the
   solver's registers take their clock at 3.99 to 5.94 ns at slow and the
   instant sequencer's at 3.95 to 5.64 ns, behind a regional gate and their own

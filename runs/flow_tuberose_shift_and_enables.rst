@@ -159,12 +159,38 @@ back to the inputs that built run 35. On the renamed views the project's scan
 (8 of 8 chains), power (idle 9.5% of full load), four-state and floorplan checks
 pass, and the top's sign-off was started again.
 
-Not run
--------
+Sign-off on the renamed views (run 38)
+--------------------------------------
 
-The flat timing and clock trunk scripts stopped on the first final views
-(1,780 read_spef warnings), and were not run on the renamed ones by the time
-of this record.
+``make -j3 signoff`` ran the final stage again (18 nets renamed, the copy's
+final database byte for byte the same), streamed the top's GDS with fill, and
+ran both sign-offs and the project's scripts. The copy gives SIGNOFF OPEN, with
+``rtl`` its one open check. The project's scripts on the top's views::
+
+   setup all            CORE_CLK   WNS   -0.262  TNS     -0.300  failing      2 of  37476   (func, slow)
+   hold  all            CORE_CLK   WNS    0.062  TNS      0.000  failing      0 of  37322   (func, slow)
+   hold  all            SCAN_CLK   WNS   -0.079  TNS     -0.079  failing      1 of  34036   (shift, slow)
+   domain skew             2.721    limit 0.700 MISSED
+   POWER PASS: idle is 9.5% of full load (limit 15%)
+   scan PASS: every chain shifts its pattern in exactly its traced length
+
+The top's sign-off had every check but drc reported at the time of this record.
+21 checks pass, gatesim (18 of 18, the two new bench runs included), crossings,
+lvs, ir, power and mutants among them. Slack, electrical, clocks and routing
+are open on their pending rows, with the figures of run 37 and one more hold
+miss in shift, -0.079 ns from a ``HOST_D`` scan input, which the partial
+parasitics of run 37 had hidden. Two checks fail and were listed afterwards::
+
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 8 of 848 macro inputs differ from the synthesised netlist: u_group3/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 25 of 8001 registers' next states differ from the RTL: u_adc_receiver.shift[1][0], u_adc_receiver.slot_samples[24], ...
+
+The copies' ``scan_in`` pins are rewired by the stitch at layout and are not
+named in the top's ``[[inserted]]`` entry. The ADC receiver's
+``slot_samples[24]`` to ``[47]`` have no partner in the netlist, and the equiv
+check, netlist against netlist, passes its registers, so the difference comes
+from synthesis; it has not been traced further.
 
 The bench's two new runs (``scan_capture``, ``settle_s2``) have run on the RTL
 (bench, coverage, mutants) but not yet on the netlists (``gatesim``).

@@ -22,18 +22,18 @@ strip under the north pads that the plan gives it. Filler cells are left out.
 ## Status
 
 The design is **not signed off**. This build ran from an empty build folder
-(runs 31 to 37, `runs/flow_tuberose_shift_and_enables.rst`), with the flow of
-commit 54ba45d for the top's layout and commit cdf0a65 for its final stage,
-which renames 18 nets of the scan clock trunks that shared their buffers' names.
-The copy's sign-off on it gives SIGNOFF OPEN: every check passes but `rtl`,
-which is in `signoff/pending` (merged registers). The top went through its
-clock trees, global routing with no overflow, detailed routing with no router
-marker (42 minutes on ten cores), its ECO stage and GDS with fill. Its first
-sign-off run (run 37) stopped in its netlist reader on the trunk nets' names
-once slack, electrical, clocks and the other checks that need no netlist had
-reported; those misses are in `signoff/pending`. Hold now meets in both modes
-at every corner. The top's sign-off on the renamed final views was running when
-this was written. `make ci` passed on commit f141a6e in a fresh clone with an
+(runs 31 to 38, `runs/flow_tuberose_shift_and_enables.rst`) through `make
+-j3 signoff`, stopped and started again between stages as fixes went in, with
+the flow of commit 54ba45d for the top's layout and commit cdf0a65 for its
+final stage, which renames 18 nets of the scan clock trunks that shared their
+buffers' names. The copy's sign-off on it gives SIGNOFF OPEN: every check
+passes but `rtl`, which is in `signoff/pending` (merged registers). The top
+went through its clock trees, global routing with no overflow, detailed
+routing with no router marker (42 minutes on ten cores), its ECO stage and GDS
+with fill. Its first sign-off run (run 37) stopped in its netlist reader on the
+trunk nets' names. Its sign-off on the renamed final views (run 38) had
+reported every check but drc when this was written, with the misses in
+`signoff/pending`. `make ci` passed on commit f141a6e in a fresh clone with an
 empty HOME, in 1,504 s with four cores for the mutants.
 
 | Target | Required | Measured | Source |
@@ -44,7 +44,7 @@ empty HOME, in 1,504 s with four cores for the mutants.
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `make mutants` in CI on f141a6e |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them `electrical`, `gatesim` (14 of 14), `mutants`, slack at every corner and mode (setup +0.364 ns, hold +0.068 ns), DRC, LVS, antenna and IR (0.035%); `rtl` is open (merged registers) | run 31, `make signoff` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 31 |
-| Top, sign-off | SIGNOFF PASS | run 37, stopped: design, size, bench, placement, antenna, grid, coverage, corners, macros and constrained pass; hold meets in both modes at every corner; slack fails on setup (-0.262 ns on 2 solver endpoints) and recovery in shift (-0.089 ns), electrical on a chain of repair buffers along the channel (4.146 ns of slew, 617.5 fF), clocks on 2 of 8,000 clock pins (276 ps at typical against 150 ps), each in `signoff/pending`; the netlist checks could not read the final netlist (since renamed) | `signoff run signoff/tuberose.toml`, run 37 |
+| Top, sign-off | SIGNOFF PASS | run 38 on the renamed final views, drc still running when recorded: 21 checks pass, among them gatesim (18 of 18), crossings (10 of 10), lvs (25 of 25), ir, power, mutants and parasitics; slack (setup -0.262 ns on 2 solver endpoints, recovery -0.089 ns and hold -0.079 ns in shift), electrical (a repair-buffer chain along the channel, 4.146 ns and 617.5 fF), clocks (276 ps on 2 of 8,000 clock pins) and routing (bond-pad pins) are open in `signoff/pending`; equiv and rtl fail on the copies' scan_in pins, which the stitch rewires, and rtl on 25 merged ADC receiver registers, both listed since | `signoff run signoff/tuberose.toml`, run 38 |
 | Top route | no overflow, no router marker | 0 overflow at global route (setup -0.177 ns after repair), 0 router markers and no antenna net after detailed routing (42 minutes on ten cores) | runs 36 and 37 |
 | Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on this build's renamed netlists; the cut chain fails | `make scan`, run 38 |
 | Flat timing | both modes, slow and fast | on this build's renamed final views: func setup -0.262 ns at slow on 2 CORE_CLK endpoints, func hold met at both corners, shift setup (recovery) -0.089 ns and hold -0.079 ns (one HOST_D scan input) at slow, everything at fast met; the TX outputs meet setup by 2.427 ns and every path across the copies' edges meets | `make flat-timing`, run 38 |
@@ -69,18 +69,18 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
 
 ## What is open
 
-- The top's sign-off on this build's renamed final views was still running
-  when this was written; drc on the filled GDS takes hours. What the stopped
-  run 37 had found is in `signoff/pending`: setup -0.262 ns on two solver
-  endpoints, recovery in shift -0.089 ns from `RESET_N` into the coefficient
-  bank, a chain of repair buffers on copy 3's `result_data` nets along the
-  channel at 4.146 ns of slew and 617.5 fF (the ECO's electrical rounds found
-  them and did not mend them), and 276 ps of clock slew at two ADC receiver
-  registers. The netlist checks (rtl, structure, crossings, equiv, power, ir,
-  gatesim) could not read that first final netlist, whose 18 scan clock trunk
-  nets carried their buffers' names; the final stage now renames such nets.
-  On the renamed views (run 38) flat timing adds one hold miss in shift at
-  slow, -0.079 ns from `HOST_D[3]` into a host FIFO register's scan input.
+- The top's sign-off on this build's renamed final views (run 38) had every
+  check but drc reported when this was written. Its misses are in
+  `signoff/pending`: setup -0.262 ns on two solver endpoints; recovery in
+  shift -0.089 ns from `RESET_N` into the coefficient bank; hold in shift
+  -0.079 ns on one `HOST_D` scan input; a chain of repair buffers on copy 3's
+  `result_data` nets along the channel at 4.146 ns of slew and 617.5 fF (the
+  ECO's electrical rounds found them and did not mend them); 276 ps of clock
+  slew at two ADC receiver registers; equiv and rtl on the copies' `scan_in`
+  pins, which the stitch rewires and `[[inserted]]` does not list; rtl on 25
+  ADC receiver registers that synthesis merges. The first run on these views
+  (run 37) had stopped in its netlist reader on 18 scan clock trunk nets that
+  carried their buffers' names; the final stage now renames such nets.
 - The top's clock domain skew (0.7 ns) is missed: after this build's tree the
   solver's registers take their clock at 3.99 to 5.94 ns at slow and the
   instant sequencer's at 3.95 to 5.64 ns, behind a regional gate and their own
@@ -113,8 +113,6 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
 - Mutants 1, 19 and 26 act only inside the chip (a copy's gate held open, an
   SRAM output following its written word), and 28 only after 2^20 cycles, so
   the bench does not see them; the top's bar of 26 of 30 is met without them.
-- The two new bench runs have run on the RTL (bench, coverage, mutants) and
-  not yet on the netlists (`gatesim` of the top).
 
 ## Tools
 

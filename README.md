@@ -77,8 +77,8 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
   `result_data` nets along the channel at 4.146 ns of slew and 617.5 fF (the
   ECO's electrical rounds found them and did not mend them); 276 ps of clock
   slew at two ADC receiver registers; equiv and rtl on the copies' `scan_in`
-  pins, which the stitch rewires and `[[inserted]]` does not list; rtl on 25
-  ADC receiver registers that synthesis merges. The first run on these views
+  pins, which the stitch rewires and `[[inserted]]` cannot list (a `tool:`
+  row); rtl on 25 ADC receiver registers that synthesis merges. The first run on these views
   (run 37) had stopped in its netlist reader on 18 scan clock trunk nets that
   carried their buffers' names; the final stage now renames such nets.
 - The top's clock domain skew (0.7 ns) is missed: after this build's tree the
@@ -120,7 +120,11 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2
 kit with its SRAM and I/O libraries (`$PDK_ROOT`). Sign-off is the installed
 `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts as
-signed off.
+signed off. One item is held open as a limit of the command itself (a `tool:` row
+in `signoff/pending`): its `[[inserted]]` entry takes only ports, so the copies'
+`scan_in` pins, which the scan stitch rewires, fail `equiv` and `rtl` at the
+top. The copy's own `equiv` check (its outputs do not depend on `scan_in` with
+`scan_en` at 0) and `make scan` stand in for them.
 
 ## Use
 

@@ -91,7 +91,7 @@ proc route_changed {snapshot} {
     }
   }
   puts "ECO: $changed nets to route again"
-  global_route -end_incremental -congestion_report_file $::out/5_eco_congestion.rpt
+  global_route -end_incremental
   detailed_route -output_drc $::out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 

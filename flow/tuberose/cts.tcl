@@ -260,7 +260,8 @@ foreach {mux pad} {u_adc_mux u_pad_adc_dclk u_host_mux u_pad_host_clk} {
 # signal, and one sg13g2_buf_2 drove 1.5 mm of it to the host mux. The scan clock then reached the host registers
 # late, and the final views missed hold from the HOST_D scan inputs by 4.7 ns in shift. Each mux's test input now
 # gets a chain of the tree's buffer from the SCAN_CLK pad, one every 350 um, held from later repair, and the
-# repair buffers that fed the muxes go.
+# repair buffers that fed the muxes go. A net takes another name than its buffer, since a parasitics reader takes
+# NAME:NODE of a net for a pin of an instance with the same name.
 set scan_pad [instance u_pad_scan_clk.u_cell]
 set scan_net [[$scan_pad findITerm p2c] getNet]
 lassign [center $scan_pad] pad_x pad_y
@@ -284,7 +285,7 @@ foreach mux {u_core_mux u_adc_mux u_host_mux u_tx_mux} {
     set name clock_scan_${mux}_$stage
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
     place_at $inst $x $y
-    set next [odb::dbNet_create $block $name]
+    set next [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $previous
     [$inst findITerm X] connect $next
     lappend trunk_nets $next

@@ -90,11 +90,12 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
 - The host receiver is placed in the band's east end, some 3 mm from its pads,
   instead of the strip under the north pads; its clock pad drives a trunk of
   12 buffers to its mux.
-- The clock stage's trunk nets should take names apart from their buffers at
-  the source; that change waits for the next run of the top's clock stage.
-- The ECO stage's incremental global route writes its congestion reports under
-  garbled file names in the working folder when the top's changed nets meet
-  congestion (three such files in this build's top ECO, deleted by hand).
+- Since this build, the clock stage names its trunk nets apart from their
+  buffers, and the ECO's incremental global route no longer writes congestion
+  reports, which it had written under garbled file names (three in this
+  build's top ECO, deleted by hand). Both change the stages' inputs, so the
+  next `make` runs the top again from its clock stage, and the ECO stages of
+  both levels.
 - Fill: on run 21's filled GDS the deck found 2.8 million fill-to-metal
   spacing markers, from fill over the copies' SRAMs; the script now keeps
   those out, and the fixed fill has not been through the deck. The same run

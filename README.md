@@ -75,7 +75,9 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
   shift -0.089 ns from `RESET_N` into the coefficient bank; hold in shift
   -0.079 ns on one `HOST_D` scan input; a chain of repair buffers on copy 3's
   `result_data` nets along the channel at 4.146 ns of slew and 617.5 fF (the
-  ECO's electrical rounds found them and did not mend them); 276 ps of clock
+  repair buffers run east along the channel and the last one drives 1.8 mm
+  across the lower right copy, where no buffer can stand, to its load in the
+  band, so the ECO's electrical rounds could not mend them); 276 ps of clock
   slew at two ADC receiver registers; equiv and rtl on the copies' `scan_in`
   pins, which the stitch rewires and `[[inserted]]` cannot list (a `tool:`
   row); rtl on 25 ADC receiver registers that synthesis merges. The first run on these views

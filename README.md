@@ -31,9 +31,14 @@ passes but `rtl`, which is in `signoff/pending` (merged registers). The top
 went through its clock trees, global routing with no overflow, detailed
 routing with no router marker (42 minutes on ten cores), its ECO stage and GDS
 with fill. Its first sign-off run (run 37) stopped in its netlist reader on the
-trunk nets' names. Its sign-off on the renamed final views (run 38) had
-reported every check but drc when this was written, with the misses in
-`signoff/pending`. `make ci` passed on commit f141a6e in a fresh clone with an
+trunk nets' names. On the renamed final views (run 38) the top's sign-off gives
+SIGNOFF FAIL: 22 checks pass; slack, electrical, clocks, routing and levels
+are open on rows of `signoff/pending`; equiv, rtl and drc failed on misses that
+were listed after the run (the copies' `scan_in` pins, merged ADC receiver
+registers, short density windows and one TopMetal2 spacing marker), and record
+had no figures of the top yet. The make ended with both verdicts and the
+project's scan, power, four-state and floorplan checks passing, and flat
+timing and the trunk plan failing on their figures. `make ci` passed on commit f141a6e in a fresh clone with an
 empty HOME, in 1,504 s with four cores for the mutants.
 
 | Target | Required | Measured | Source |
@@ -44,7 +49,7 @@ empty HOME, in 1,504 s with four cores for the mutants.
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `make mutants` in CI on f141a6e |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them `electrical`, `gatesim` (14 of 14), `mutants`, slack at every corner and mode (setup +0.364 ns, hold +0.068 ns), DRC, LVS, antenna and IR (0.035%); `rtl` is open (merged registers) | run 31, `make signoff` |
 | Copy clock | 1.5 to 2.0 ns inside, skew at most 0.5 ns | latency 1.453 ns, skew 0.191 ns (sign-off's figures) | run 31 |
-| Top, sign-off | SIGNOFF PASS | run 38 on the renamed final views, drc still running when recorded: 21 checks pass, among them gatesim (18 of 18), crossings (10 of 10), lvs (25 of 25), ir, power, mutants and parasitics; slack (setup -0.262 ns on 2 solver endpoints, recovery -0.089 ns and hold -0.079 ns in shift), electrical (a repair-buffer chain along the channel, 4.146 ns and 617.5 fF), clocks (276 ps on 2 of 8,000 clock pins) and routing (bond-pad pins) are open in `signoff/pending`; equiv and rtl fail on the copies' scan_in pins, which the stitch rewires, and rtl on 25 merged ADC receiver registers, both listed since | `signoff run signoff/tuberose.toml`, run 38 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 38): 22 checks pass, among them gatesim (18 of 18), crossings (10 of 10), lvs (25 of 25), ir, power, mutants and parasitics; open on pending rows: slack (setup -0.262 ns on 2 solver endpoints, recovery -0.089 ns and hold -0.079 ns in shift), electrical (a repair-buffer chain along the channel, 4.146 ns and 617.5 fF), clocks (276 ps on 2 of 8,000 clock pins), routing (bond-pad pins), levels (the copy's OPEN); failed, listed since: equiv and rtl on the copies' `scan_in` pins (a `tool:` row), rtl on 25 merged ADC receiver registers, drc on 45 density windows and one TopMetal2 spacing marker; record had no figures of the top | `make signoff`, run 38 |
 | Top route | no overflow, no router marker | 0 overflow at global route (setup -0.177 ns after repair), 0 router markers and no antenna net after detailed routing (42 minutes on ten cores) | runs 36 and 37 |
 | Scan shift, final netlists | every chain | 8 of 8 chains shift in their traced lengths (1,999 cycles, 1,998 on chain 7) on this build's renamed netlists; the cut chain fails | `make scan`, run 38 |
 | Flat timing | both modes, slow and fast | on this build's renamed final views: func setup -0.262 ns at slow on 2 CORE_CLK endpoints, func hold met at both corners, shift setup (recovery) -0.089 ns and hold -0.079 ns (one HOST_D scan input) at slow, everything at fast met; the TX outputs meet setup by 2.427 ns and every path across the copies' edges meets | `make flat-timing`, run 38 |
@@ -52,7 +57,7 @@ empty HOME, in 1,504 s with four cores for the mutants.
 | Top clock: domain skew | at most 0.7 ns | missed: 2.721 ns at slow, 1.111 ns at fast (coefficient bank registers from 3.096 ns, solver gate's registers up to 5.817 ns) | `make clock-trunk`, run 38 |
 | Idle power | at most 15% of full load | 9.5% (10.794 of 114.132 mW standard-cell power, typical corner, extracted parasitics of this build's final views) | `make power`, run 38 |
 | Four-state check | no control output unknown after reset | pass (880 checks after release, TX_CLK 229 rises) on the RTL | `make xcheck`, run 38 |
-| Density fill | the kit's density rules | on run 21's GDS with the first fill: every global density within its limits (Activ 39.3%, GatPoly 16.3%, Metal1 to Metal5 41.1 to 47.0%, top metals 28.6 and 31.9%), 20 windows of 800 um under 25% on Metal1, 2, 3 and 5, and 2.8 million fill spacing markers over the copies' SRAMs, which the fixed fill keeps out; the fixed fill is not judged yet | `signoff run --only drc` on run 21's filled GDS |
+| Density fill | the kit's density rules | every global density within its limits on this build's filled GDS (Activ 39.1%, GatPoly 16.2%, Metal1 to Metal5 36.7 to 44.6%); 45 windows of 800 um under 25% (Metal1 7, Metal2 13, Metal3 16, Metal5 9) over the copies and the band's SRAMs; the fill-to-metal spacing markers of run 21 are gone | `make signoff`, run 38 |
 | Starting utilization | 53% of each logic region | 54.5% copy, 53.7% south band at placement; the floorplan check passes on this build's final databases of both levels | `scripts/check_floorplan.tcl`, `make check-final` |
 | Die | aspect at most 1.2, channels at most 60 um | 4,052.64 x 3,815.70 um (1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan |
 | SRAM macros | 14 | 14 | netlists |
@@ -69,20 +74,23 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
 
 ## What is open
 
-- The top's sign-off on this build's renamed final views (run 38) had every
-  check but drc reported when this was written. Its misses are in
-  `signoff/pending`: setup -0.262 ns on two solver endpoints; recovery in
-  shift -0.089 ns from `RESET_N` into the coefficient bank; hold in shift
-  -0.079 ns on one `HOST_D` scan input; a chain of repair buffers on copy 3's
-  `result_data` nets along the channel at 4.146 ns of slew and 617.5 fF (the
-  repair buffers run east along the channel and the last one drives 1.8 mm
-  across the lower right copy, where no buffer can stand, to its load in the
-  band, so the ECO's electrical rounds could not mend them); 276 ps of clock
-  slew at two ADC receiver registers; equiv and rtl on the copies' `scan_in`
-  pins, which the stitch rewires and `[[inserted]]` cannot list (a `tool:`
-  row); rtl on 25 ADC receiver registers that synthesis merges. The first run on these views
-  (run 37) had stopped in its netlist reader on 18 scan clock trunk nets that
-  carried their buffers' names; the final stage now renames such nets.
+- The top's sign-off on this build's renamed final views (run 38) gives
+  SIGNOFF FAIL, with every miss now in `signoff/pending`: setup -0.262 ns on
+  two solver endpoints; recovery in shift -0.089 ns from `RESET_N` into the
+  coefficient bank; hold in shift -0.079 ns on one `HOST_D` scan input; a
+  chain of repair buffers on copy 3's `result_data` nets at 4.146 ns of slew
+  and 617.5 fF (the repair buffers run east along the channel and the last one
+  drives 1.8 mm across the lower right copy, where no buffer can stand, to its
+  load in the band, so the ECO's electrical rounds could not mend them); 276
+  ps of clock slew at two ADC receiver registers; equiv and rtl on the copies'
+  `scan_in` pins, which the stitch rewires and `[[inserted]]` cannot list (a
+  `tool:` row); rtl on 25 ADC receiver registers that synthesis merges; drc on
+  45 density windows under 25% and one TopMetal2 spacing marker under the
+  north pads. The top's figures are recorded in `runs/signoff.csv` from a
+  subset run on the same views, so record has a baseline from the next run on.
+  The first run on these views (run 37) had stopped in its netlist reader on
+  18 scan clock trunk nets that carried their buffers' names; the final stage
+  now renames such nets.
 - The top's clock domain skew (0.7 ns) is missed: after this build's tree the
   solver's registers take their clock at 3.99 to 5.94 ns at slow and the
   instant sequencer's at 3.95 to 5.64 ns, behind a regional gate and their own
@@ -98,14 +106,13 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
   build's top ECO, deleted by hand). Both change the stages' inputs, so the
   next `make` runs the top again from its clock stage, and the ECO stages of
   both levels.
-- Fill: on run 21's filled GDS the deck found 2.8 million fill-to-metal
-  spacing markers, from fill over the copies' SRAMs; the script now keeps
-  those out, and the fixed fill has not been through the deck. The same run
-  had 20 windows of 800 um under their 25% minimum on Metal1, Metal2, Metal3
-  and Metal5, and 3,082 markers of the extra rules' minimum metal area (M2.d,
-  M3.d, M4.d). The one looked at is a wire stub inside a copy that, merged with
-  its via pads, meets the limit and passes the copy's own drc; the rest are not
-  traced yet. No seal ring is drawn.
+- Fill: the fixed fill passed the deck's fill spacing and every global density
+  on this build's GDS, and leaves 45 windows of 800 um under their 25% minimum
+  (Metal1, Metal2, Metal3 and Metal5) over the copies and the band's SRAMs. The
+  density deck took 60 minutes. The extra rules also mark 3,203 shapes under
+  the minimum metal area (M2.d, M3.d, M4.d), all inside the copies, which the
+  top's drc takes as black boxes and does not count; the one traced passes the
+  copy's own drc. No seal ring is drawn.
 - Port nets on the bond pads' TopMetal2 pins count against the top signal
   layer TopMetal1 (`routing:top_layer`); the limit is held open in
   `signoff/pending` rather than the pins moved.

@@ -174,8 +174,11 @@ ran both sign-offs and the project's scripts. The copy gives SIGNOFF OPEN, with
    POWER PASS: idle is 9.5% of full load (limit 15%)
    scan PASS: every chain shifts its pattern in exactly its traced length
 
-The top's sign-off had every check but drc reported at the time of this record.
-21 checks pass, gatesim (18 of 18, the two new bench runs included), crossings,
+The top's sign-off ended in 5,600 s with::
+
+   SIGNOFF FAIL tuberose (not signed off): 22 passed; failed: equiv, rtl, drc, record; open: routing, slack, clocks, electrical, levels
+
+22 checks pass, gatesim (18 of 18, the two new bench runs included), crossings,
 lvs, ir, power and mutants among them. Slack, electrical, clocks and routing
 are open on their pending rows, with the figures of run 37 and one more hold
 miss in shift, -0.079 ns from a ``HOST_D`` scan input, which the partial
@@ -186,11 +189,29 @@ parasitics of run 37 had hidden. Two checks fail and were listed afterwards::
    FAIL  rtl          4 of 6 items passed
            fail registers: 25 of 8001 registers' next states differ from the RTL: u_adc_receiver.shift[1][0], u_adc_receiver.slot_samples[24], ...
 
-The copies' ``scan_in`` pins are rewired by the stitch at layout and are not
-named in the top's ``[[inserted]]`` entry. The ADC receiver's
+The copies' ``scan_in`` pins are rewired by the stitch at layout, and the
+top's ``[[inserted]]`` entry cannot name them: a trial with
+``ports = ["u_group*/scan_in*"]`` stopped on "matches no port of the final
+netlist", so they stand as a ``tool:`` row, with the copy's own equiv check
+and ``make scan`` in their place. The ADC receiver's
 ``slot_samples[24]`` to ``[47]`` have no partner in the netlist, and the equiv
 check, netlist against netlist, passes its registers, so the difference comes
 from synthesis; it has not been traced further.
 
 The bench's two new runs (``scan_capture``, ``settle_s2``) have run on the RTL
 (bench, coverage, mutants) but not yet on the netlists (``gatesim``).
+
+The drc check failed on the density rules and one TopMetal2 spacing marker::
+
+   fail rule/M1Fil.h: 7 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+   fail rule/M2Fil.h: 13 of ...
+   fail rule/M3Fil.h: 16 of ...
+   fail rule/M5Fil.h: 9 of ...
+   fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines ...' at (2059.47, 3458.76) in tuberose
+
+Every global density is within its limits (Metal2 at 36.67% against 35%), and
+the 2.8 million fill spacing markers of run 21 are gone. The density deck took
+60 minutes against 107 on run 21's GDS. The extra rules' 3,203 minimum-area
+markers lie inside the copies and are not counted. The record check had no
+figures of the top; they were recorded from a subset run on the same views.
+All these misses are now in ``signoff/pending``.

@@ -49,7 +49,7 @@ Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Ar
 35     tuberose        cts     -0.767     -11.315   -2.614     n/a       n/a  8,873,854      flow_tuberose_shift_and_enables
 36     tuberose        grt     -0.177     -0.268    -4.983     0         n/a  n/a            flow_tuberose_shift_and_enables
 37     tuberose        signoff -0.262     -0.300    met        0         0    n/a            flow_tuberose_shift_and_enables
-38     tuberose        signoff -0.262     -0.300    -0.079     0         n/a  8,880,348      flow_tuberose_shift_and_enables
+38     tuberose        signoff -0.262     -0.300    -0.079     0         46   8,880,348      flow_tuberose_shift_and_enables
 =====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -135,4 +135,5 @@ its final views, stopped once its netlist reader had failed (router markers in
 the DRC column; slack as sign-off read it before the stop). Run 38 is
 the sign-off of both levels and the project's scripts on the renamed final
 views (hold the worst over both modes, area the top's placed cells as the
-final stage reports them; DRC not reported when recorded).
+final stage reports them; DRC the 45 density windows and one spacing marker
+that sign-off counts).

@@ -17,3 +17,22 @@ channel_group,setup_slack_ns,0.364057
 channel_group,synth_cells,30355
 channel_group,timed_endpoints,9558
 channel_group,wire_length_um,1.01948e+06
+tuberose,bench_cycles_per_instant,264
+tuberose,bench_idle_end_ns,503717
+tuberose,bench_idle_start_ns,453716
+tuberose,bench_lanes,4
+tuberose,bench_load_end_ns,1.5614e+06
+tuberose,bench_load_start_ns,1.21146e+06
+tuberose,cell_area_um2,1.01189e+06
+tuberose,core_area_um2,1.0341e+07
+tuberose,die_area_um2,1.54483e+07
+tuberose,excepted_endpoints,7426
+tuberose,exceptions,17
+tuberose,hold_slack_ns,-0.07884
+tuberose,max_delays_ns,10
+tuberose,period_ns,10
+tuberose,power_mw,82.1552
+tuberose,setup_slack_ns,-0.262494
+tuberose,synth_cells,48032
+tuberose,timed_endpoints,40047
+tuberose,wire_length_um,4.60579e+06

@@ -38,8 +38,9 @@ were listed after the run (the copies' `scan_in` pins, merged ADC receiver
 registers, short density windows and one TopMetal2 spacing marker), and record
 had no figures of the top yet. The make ended with both verdicts and the
 project's scan, power, four-state and floorplan checks passing, and flat
-timing and the trunk plan failing on their figures. `make ci` passed on commit f141a6e in a fresh clone with an
-empty HOME, in 1,504 s with four cores for the mutants.
+timing and the trunk plan failing on their figures. `make ci` passed on
+commit e70949a in a fresh clone with an empty HOME, in 1,578 s with four cores
+for the mutants.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -105,8 +105,11 @@ pipe registers (the netlist matches the RTL from reset). The top's mutants,
   buffers, and the ECO's incremental global route no longer writes congestion
   reports, which it had written under garbled file names (three in this
   build's top ECO, deleted by hand). Both change the stages' inputs, so the
-  next `make` runs the top again from its clock stage, and the ECO stages of
-  both levels.
+  next `make` runs the top again from its clock stage. The copy's ECO, final
+  and view stages were run again with the change after run 38: the same
+  repairs and the same slack as the flow reads it (+0.364 ns), though not the
+  same database byte for byte. The copy's sign-off figures above are from
+  run 38.
 - Fill: the fixed fill passed the deck's fill spacing and every global density
   on this build's GDS, and leaves 45 windows of 800 um under their 25% minimum
   (Metal1, Metal2, Metal3 and Metal5) over the copies and the band's SRAMs. The

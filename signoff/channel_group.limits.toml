@@ -28,3 +28,8 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+
+# Outline at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1840000

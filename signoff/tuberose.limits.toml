@@ -103,3 +103,8 @@ max = 4
 figure = "cycles_per_instant_excess"
 value = "bench_cycles_per_instant - 1024 / bench_lanes"
 max = 8
+
+# Outline at 53% starting utilization of each logic region, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15500000

@@ -6,6 +6,7 @@
     "rtl/halfband_chain.sv",
     "rtl/history_ring.sv",
     "rtl/group_control.sv",
+    "rtl/mac_control.sv",
     "rtl/mac_lane.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_256x64.sv"

@@ -16,6 +16,7 @@
     "rtl/host_fifo_read.sv",
     "rtl/host_receiver.sv",
     "rtl/instant_sequencer.sv",
+    "rtl/mac_control.sv",
     "rtl/mac_lane.sv",
     "rtl/output_link.sv",
     "rtl/packet_decoder.sv",

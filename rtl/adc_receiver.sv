@@ -25,7 +25,6 @@ module adc_receiver
   logic       candidate_valid;
   logic [6:0] candidate_offset;
   logic       reframed;
-  logic [SAMPLE_WIDTH-1:0] shift [8];
 
   logic       off_boundary;
   logic       repeat_seen;
@@ -88,13 +87,20 @@ module adc_receiver
     end
   end
 
-  // Sample shift registers, no reset
+  // Sample shift registers, no reset. Each line keeps its register inside its generate block,
+  // because synthesis flattened an unpacked array of them under names that did not match the RTL.
+  logic [8*SAMPLE_WIDTH-1:0] line_samples;
+
   for (genvar line = 0; line < 8; line++) begin : g_line
+    logic [SAMPLE_WIDTH-1:0] shift;
+
     always_ff @(posedge clk) begin
       if (active && position[4:0] < 5'd24) begin
-        shift[line] <= {shift[line][SAMPLE_WIDTH-2:0], line_bits[line]};
+        shift <= {shift[SAMPLE_WIDTH-2:0], line_bits[line]};
       end
     end
+
+    assign line_samples[line*SAMPLE_WIDTH +: SAMPLE_WIDTH] = shift;
   end
 
   // Slot register and toggle
@@ -105,9 +111,7 @@ module adc_receiver
       slot_reframe <= 1'b0;
       slot_toggle <= 1'b0;
     end else if (slot_end) begin
-      for (int line = 0; line < 8; line++) begin
-        slot_samples[line*SAMPLE_WIDTH +: SAMPLE_WIDTH] <= shift[line];
-      end
+      slot_samples <= line_samples;
       slot_number <= position[6:5];
       slot_reframe <= reframed;
       slot_toggle <= ~slot_toggle;

@@ -127,7 +127,11 @@ module channel_group
   logic                               operand_first;
   logic                               operand_last;
   logic [LANES-1:0][SAMPLE_WIDTH-1:0] operand_samples;
-  logic [LANES-1:0]                   lane_valid;
+  logic [COEF_WIDTH-1:0]              coefficient_operand;
+  logic                               sum_enable;
+  logic                               sum_first;
+  logic                               sum_done;
+  logic                               lane_valid;
   logic [LANES-1:0][SAMPLE_WIDTH-1:0] lane_results;
   logic                               control_busy;
 
@@ -145,24 +149,42 @@ module channel_group
     .operand_first    (operand_first),
     .operand_last     (operand_last),
     .operand_samples  (operand_samples),
-    .lane_result_valid(lane_valid[0]),
+    .lane_result_valid(lane_valid),
     .lane_results     (lane_results),
     .result_valid     (result_valid),
     .result_data      (result_data),
     .busy             (control_busy)
   );
 
+  // The lanes share one coefficient operand and one control pipe
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      coefficient_operand <= coefficient;
+    end
+  end
+
+  mac_control u_lane_control (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .operand_valid(operand_valid),
+    .operand_first(operand_first),
+    .operand_last (operand_last),
+    .sum_enable   (sum_enable),
+    .sum_first    (sum_first),
+    .sum_done     (sum_done),
+    .result_valid (lane_valid)
+  );
+
   for (genvar m = 0; m < LANES; m++) begin : g_lane
     mac_lane u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .operand_valid(operand_valid),
-      .operand_first(operand_first),
-      .operand_last (operand_last),
-      .sample       (operand_samples[m]),
-      .coefficient  (coefficient),
-      .result_valid (lane_valid[m]),
-      .result       (lane_results[m])
+      .clk                (clk),
+      .operand_valid      (operand_valid),
+      .sample             (operand_samples[m]),
+      .coefficient_operand(coefficient_operand),
+      .sum_enable         (sum_enable),
+      .sum_first          (sum_first),
+      .sum_done           (sum_done),
+      .result             (lane_results[m])
     );
   end
 

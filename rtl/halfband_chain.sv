@@ -92,12 +92,15 @@ module halfband_chain
   // Operand tags and lane
   logic [2:0]              tag_valid;
   logic [2:0]              tag_first;
-  logic [2:0]              tag_last;
   logic [2:0]              tag_upper;
-  logic [2:0]              tag_new;
+  logic [1:0]              tag_write;
   tap_select_t             tag_tap [3];
   logic [SAMPLE_WIDTH-1:0] operand_sample;
+  tap_select_t             operand_tap;
   logic [COEF_WIDTH-1:0]   operand_coefficient;
+  logic                    sum_enable;
+  logic                    sum_first;
+  logic                    sum_done;
   logic                    lane_valid;
   logic [SAMPLE_WIDTH-1:0] lane_result;
   logic                    output_pending;
@@ -281,32 +284,30 @@ module halfband_chain
     state_lower_data <= state_read_data[23:0];
   end
 
-  // Operand tags wait for the state output register
+  // Operand tags wait for the state output register. A write's tag follows state_write, which
+  // already holds the first stage of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_first <= '0;
-      tag_last <= '0;
       tag_upper <= '0;
-      tag_new <= '0;
+      tag_write <= '0;
       tag_tap[0] <= TAP_H5;
       tag_tap[1] <= TAP_H5;
       tag_tap[2] <= TAP_H5;
     end else if (restart) begin
       tag_valid <= '0;
       tag_first <= '0;
-      tag_last <= '0;
       tag_upper <= '0;
-      tag_new <= '0;
+      tag_write <= '0;
       tag_tap[0] <= TAP_H5;
       tag_tap[1] <= TAP_H5;
       tag_tap[2] <= TAP_H5;
     end else begin
       tag_valid <= {tag_valid[1:0], reading || (writing && emit)};
       tag_first <= {tag_first[1:0], step == 4'd0};
-      tag_last <= {tag_last[1:0], writing};
       tag_upper <= {tag_upper[1:0], step == 4'd5};
-      tag_new <= {tag_new[1:0], writing};
+      tag_write <= {tag_write[0], state_write};
       tag_tap[0] <= tap_select;
       tag_tap[1] <= tag_tap[0];
       tag_tap[2] <= tag_tap[1];
@@ -314,14 +315,25 @@ module halfband_chain
   end
 
   always_comb begin
-    if (tag_new[2]) begin
+    if (tag_write[1]) begin
       operand_sample = state_sample;
     end else if (tag_upper[2]) begin
       operand_sample = state_upper;
     end else begin
       operand_sample = state_lower_data;
     end
-    case (tag_tap[2])
+  end
+
+  // The lane takes its coefficient as a tap code, decoded after the register, because the four
+  // constants share bits that a registered coefficient would hold twice.
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      operand_tap <= tag_tap[2];
+    end
+  end
+
+  always_comb begin
+    case (operand_tap)
       TAP_H1:     operand_coefficient = H1;
       TAP_H3:     operand_coefficient = H3;
       TAP_CENTRE: operand_coefficient = CENTRE;
@@ -329,16 +341,27 @@ module halfband_chain
     endcase
   end
 
-  mac_lane u_lane (
+  mac_control u_lane_control (
     .clk          (clk),
     .rst_n        (rst_n),
     .operand_valid(tag_valid[2]),
     .operand_first(tag_first[2]),
-    .operand_last (tag_last[2]),
-    .sample       (operand_sample),
-    .coefficient  (operand_coefficient),
-    .result_valid (lane_valid),
-    .result       (lane_result)
+    .operand_last (tag_write[1]),
+    .sum_enable   (sum_enable),
+    .sum_first    (sum_first),
+    .sum_done     (sum_done),
+    .result_valid (lane_valid)
+  );
+
+  mac_lane u_lane (
+    .clk                (clk),
+    .operand_valid      (tag_valid[2]),
+    .sample             (operand_sample),
+    .coefficient_operand(operand_coefficient),
+    .sum_enable         (sum_enable),
+    .sum_first          (sum_first),
+    .sum_done           (sum_done),
+    .result             (lane_result)
   );
 
   // Output of the last stage, or the sample itself when S = 0

@@ -2,18 +2,18 @@
 // The multiply is split into the high and low 12-bit halves of the sample, registered as two
 // partial products, and both are added into the accumulator in the next cycle. The first product
 // of a sum is added to the rounding constant instead of the old sum, so no rounding adder is needed.
+// The coefficient operand and the strobes come from registers that all lanes of a group share.
 module mac_lane
   import tuberose_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    operand_valid,
-  input  logic                    operand_first,
-  input  logic                    operand_last,
-  input  logic [SAMPLE_WIDTH-1:0] sample,
-  input  logic [COEF_WIDTH-1:0]   coefficient,
-  output logic                    result_valid,
-  output logic [SAMPLE_WIDTH-1:0] result
+  input  logic                           clk,
+  input  logic                           operand_valid,
+  input  logic        [SAMPLE_WIDTH-1:0] sample,
+  input  logic signed [COEF_WIDTH-1:0]   coefficient_operand,
+  input  logic                           sum_enable,
+  input  logic                           sum_first,
+  input  logic                           sum_done,
+  output logic        [SAMPLE_WIDTH-1:0] result
 );
 
   localparam int SLICE = SAMPLE_WIDTH / 2;
@@ -24,22 +24,16 @@ module mac_lane
   localparam logic signed [ACCUMULATOR_WIDTH-1:0] ROUNDING = ACCUMULATOR_WIDTH'(1) <<< (SHIFT - 1);
 
   logic signed [SAMPLE_WIDTH-1:0]      sample_operand;
-  logic signed [COEF_WIDTH-1:0]        coefficient_operand;
   logic signed [PARTIAL_WIDTH-1:0]     high_product;
   logic signed [PARTIAL_WIDTH-1:0]     low_product;
   logic signed [ACCUMULATOR_WIDTH-1:0] addend;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
-  logic [1:0] valid_pipe;
-  logic [1:0] first_pipe;
-  logic [1:0] last_pipe;
-  logic       accumulator_done;
-  logic       overflow;
+  logic                                overflow;
 
-  // Operand registers
+  // Operand register
   always_ff @(posedge clk) begin
     if (operand_valid) begin
       sample_operand <= sample;
-      coefficient_operand <= coefficient;
     end
   end
 
@@ -50,27 +44,11 @@ module mac_lane
     low_product <= PARTIAL_WIDTH'($signed({1'b0, sample_operand[SLICE-1:0]}) * coefficient_operand);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-      first_pipe <= '0;
-      last_pipe <= '0;
-      accumulator_done <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      valid_pipe <= {valid_pipe[0], operand_valid};
-      first_pipe <= {first_pipe[0], operand_first};
-      last_pipe <= {last_pipe[0], operand_last};
-      accumulator_done <= valid_pipe[1] & last_pipe[1];
-      result_valid <= accumulator_done;
-    end
-  end
-
   // Accumulate
-  assign addend = first_pipe[1] ? ROUNDING : accumulator;
+  assign addend = sum_first ? ROUNDING : accumulator;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
+    if (sum_enable) begin
       accumulator <= addend
                    + (ACCUMULATOR_WIDTH'(high_product) <<< SLICE)
                    + ACCUMULATOR_WIDTH'(low_product);
@@ -82,7 +60,7 @@ module mac_lane
                   && (accumulator[ACCUMULATOR_WIDTH-1:SHIFT+SAMPLE_WIDTH-1] != '1);
 
   always_ff @(posedge clk) begin
-    if (accumulator_done) begin
+    if (sum_done) begin
       if (!overflow) begin
         result <= accumulator[SHIFT+SAMPLE_WIDTH-1:SHIFT];
       end else if (accumulator[ACCUMULATOR_WIDTH-1]) begin

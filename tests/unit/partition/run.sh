@@ -25,7 +25,7 @@ timeout 600 verilator --binary --timing -j 2 --threads 1 --x-initial unique -Wno
   "$SRAM_MODELS/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  rtl/mac_lane.sv rtl/history_ring.sv rtl/group_control.sv \
+  rtl/mac_control.sv rtl/mac_lane.sv rtl/history_ring.sv rtl/group_control.sv \
   rtl/halfband_chain.sv rtl/channel_group.sv tests/unit/partition/channel_group_tb.sv \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; echo "build failed"; exit 1; }
 
@@ -51,7 +51,7 @@ timeout 300 iverilog -g2012 -DFUNCTIONAL -o "$BUILD/reset_check" \
   "$SRAM_MODELS/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  rtl/mac_lane.sv rtl/history_ring.sv rtl/group_control.sv rtl/halfband_chain.sv rtl/channel_group.sv \
+  rtl/mac_control.sv rtl/mac_lane.sv rtl/history_ring.sv rtl/group_control.sv rtl/halfband_chain.sv rtl/channel_group.sv \
   tests/unit/partition/reset_check_tb.sv > "$BUILD/reset_check_build.log" 2>&1
 code=$?
 if [ $code -eq 0 ]; then

@@ -75,7 +75,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_CORES_channel_group ?= $(SIGNOFF_CORES)
 SIGNOFF_CORES_tuberose ?= $(SIGNOFF_CORES)
 SIGNOFF_STATUS = build/signoff-status
-SIGNOFF_SCRIPTS = check-final scan flat-timing clock-trunk power xcheck
+SIGNOFF_SCRIPTS = check-final check-top-layer scan flat-timing clock-trunk power xcheck
 .PHONY: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 signoff-levels: final-channel_group abstract-channel_group final-tuberose
 

@@ -1,0 +1,17 @@
+# Top signal layer on the top's routed database, which must fail on a copy with one TopMetal2 wire added
+
+CHECKS_OUT ?= build/checks
+TOP_LAYER_ODB ?= $(FLOW_OUT)/tuberose/6_final.odb
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: check-top-layer check-top-layer-refused
+
+check-top-layer:
+	ODB=$(TOP_LAYER_ODB) $(CHECK_OPENROAD) scripts/check_top_layer.tcl
+
+check-top-layer-refused:
+	mkdir -p $(CHECKS_OUT)
+	ODB=$(TOP_LAYER_ODB) OUT=$(CHECKS_OUT)/top_layer_mutant.odb $(CHECK_OPENROAD) scripts/top_layer_mutant.tcl
+	ODB=$(CHECKS_OUT)/top_layer_mutant.odb $(CHECK_OPENROAD) scripts/check_top_layer.tcl; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "top layer check refused the added TopMetal2 wire"; \
+	  else echo "top layer check did not refuse the added TopMetal2 wire (exit $$status)"; exit 1; fi

@@ -33,22 +33,6 @@ proc end_off_first_stage {flops} {
   error "scan: every flop of a segment is a synchronizer's first stage"
 }
 
-# Flops reordered so that a host segment starts on a port register of the host link
-# In shift a chain's first flop takes HOST_D, so it is a port register of that mode, and sign-off holds the port
-# registers of a port to one clock skew unless they are listed as offsets with the host link's byte and FIFO
-# registers. The first byte or FIFO register in the segment's order moves to its front; a segment without one
-# keeps its order, and the stage's log names its first flop.
-proc start_on_port_register {flops} {
-  for {set i 0} {$i < [llength $flops]} {incr i} {
-    set name [[lindex $flops $i] getName]
-    if {[string match "u_host_receiver.byte_in*" $name] || [string match "u_host_receiver.storage*" $name]} {
-      return [concat [list [lindex $flops $i]] [lreplace $flops $i $i]]
-    }
-  }
-  puts "scan: a host segment without a byte or FIFO register starts on [[lindex $flops 0] getName]"
-  return $flops
-}
-
 # Net of an input port, made when the RTL left the port unread
 proc port_net {block name} {
   set port [$block findBTerm $name]

@@ -147,6 +147,32 @@ if {$level eq "tuberose"} {
   }
 }
 
+# Host strip
+# The host receiver, its clock root and its reset synchronizer stand in the strip between the upper copies and the
+# north edge of the core.
+if {$level eq "tuberose" && [llength $copies] == 4} {
+  set strip_y0 [expr {max([[[lindex $copies 2] getBBox] yMax], [[[lindex $copies 3] getBBox] yMax])}]
+  set host_cells 0
+  set outside {}
+  foreach cell $cells {
+    set name [$cell getName]
+    if {![string match "u_host_receiver.*" $name] && ![string match "u_clock_reset.u_host_*" $name]} continue
+    incr host_cells
+    lassign [box_of $cell] x0 y0 x1 y1
+    if {$y0 < $strip_y0 || $y1 > [$core yMax]} {
+      lappend outside $name
+    }
+  }
+  puts [format "host strip: %d host cells, %d outside the strip above y = %.2f um" $host_cells [llength $outside] \
+    [microns $strip_y0]]
+  if {$host_cells == 0} {
+    fail "no host receiver cells found"
+  }
+  if {[llength $outside] > 0} {
+    fail "[llength $outside] host cells lie outside the host strip, first [lindex $outside 0]"
+  }
+}
+
 # Keep-outs
 set intruders 0
 set reach [expr {round(($halo - 0.5) * $dbu)}]

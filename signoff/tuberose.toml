@@ -54,12 +54,12 @@ sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], 
 [[inserted]]
 hold = { SCAN_EN = 0 }
 stage = "layout"
-reason = "the top's flops become scan flops at the floorplan and are stitched into eight segments ahead of the copies' chains after global placement"
+reason = "the top's flops become scan flops at the floorplan and are stitched into eight segments behind the copies' chains after global placement"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan segment passes from the host or ADC clock root to the later core root"
+reason = "lock-up latches where a scan segment passes from the host clock root to the later core root"
 
 # Pins with limits that nothing meets
 [[timing.macro_pin]]
@@ -110,11 +110,12 @@ reason = "the ADC slot is held from one slot toggle to the next, and the handove
 
 [[crossing]]
 scheme = "static"
-from = ["scan_lockup_adc_*"]
+from = ["HOST_D"]
+to = ["u_group0", "u_group1", "u_group2", "u_group3"]
 modes = ["func"]
-reason = "scan path from the ADC segments' lock-up latches into the copies' scan inputs, which the copies take only with SCAN_EN high; functional mode holds SCAN_EN low"
+reason = "HOST_D feeds the copies' scan inputs, which the copies take only with SCAN_EN high; functional mode holds SCAN_EN low"
 
 # Port registers of the shift mode
 [[timing.offset]]
 name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*"]
-reason = "in shift the chains enter at host receiver registers on the host root beside the north pads and leave through the TX port registers on the TX root beside the east pads; both roots are built for their functional clocks' pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets"
+reason = "the host receiver's registers take HOST_D on the host root beside the north pads and the TX port registers drive TX_D on the TX root beside the east pads; both roots are built for their functional clocks' pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets"

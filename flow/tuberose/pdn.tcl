@@ -22,8 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The core ring on TopMetal1 and TopMetal2 takes the supply pads' core pins. TopMetal2 runs east to west over the
 # whole core and is the only layer that crosses the copies, whose TopMetal1 pins it meets from above. The top's own
 # cells get Metal1 rails and TopMetal1 straps, which the copies' obstructions stop at their outlines.
+# TM2.bR asks 5.0 um beside a TopMetal2 line of 5 um or more over a run of 50 um. A strap may be centred on the core
+# edge, so the ring stands 7.5 um off the core, and its two TopMetal2 lines are 5.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} -core_offsets 7.5 \
+  -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring

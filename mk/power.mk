@@ -1,7 +1,8 @@
-# Idle and full-load standard-cell power from the chip bench's workload (make power)
+# Idle and full-load power by group from the chip bench's workload (make power)
 
 POWER_OUT ?= build/power
-POWER_STA = timeout 3600 sta -no_init -no_splash -exit -threads 2
+POWER_THREADS ?= 2
+POWER_STA = timeout 3600 sta -no_init -no_splash -exit -threads $(POWER_THREADS)
 export POWER_OUT
 
 # Views
@@ -17,7 +18,7 @@ export POWER_GROUP_NETLIST = $(POWER_PLACED)/channel_group.v
 export POWER_GROUP_SPEF = $(POWER_PLACED)/channel_group.spef
 endif
 
-.PHONY: power power-refused power-views
+.PHONY: power power-refused power-views power-table power-reports-refused
 
 power: power-views
 	bash tests/power/activity.sh idle load
@@ -33,6 +34,16 @@ power-refused: power-views
 	  if [ $$status -ne 0 ] && grep -q "^POWER FAIL: .*idle standard-cell power is" $(POWER_OUT)/power_refused.log; \
 	  then echo "power check refused the idle window with open gates"; \
 	  else echo "power check did not refuse the idle window with open gates"; exit 1; fi
+
+# Table for the documents, from the log of the last make power. POWER_RUN names the run whose views it read.
+power-table:
+	@test -n "$(POWER_RUN)" || { echo "POWER FAIL: POWER_RUN must name the run whose views make power read"; exit 1; }
+	python3 scripts/power_table.py $(POWER_OUT)/power.log doc/power_table.rst $(POWER_RUN)
+
+# The readers of the bench marks, the SAIF header and the group report, and the table's generator, must refuse
+# inputs with a figure or a group missing or garbled. This needs the files of a finished make power.
+power-reports-refused:
+	bash tests/power/reports_refused.sh
 
 POWER_GROUP_DATABASE = $(firstword $(wildcard $(FLOW_OUT)/channel_group/5_cts.odb) $(FLOW_OUT)/channel_group/4_place.odb)
 POWER_TOP_DATABASE = $(firstword $(wildcard $(FLOW_OUT)/tuberose/5_cts.odb) $(FLOW_OUT)/tuberose/4_place.odb)

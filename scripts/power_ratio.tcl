@@ -1,4 +1,4 @@
-# Idle and full-load standard-cell power of the chip at the typical corner, from the chip bench's activity
+# Idle and full-load power of the chip at the typical corner by group, from the chip bench's activity
 #
 # The activity comes from a zero-delay gate-level simulation of the netlists that replays the bench's pins over
 # its idle and load windows, traced as SAIF on every cell pin, so a gated clock net carries exactly the edges
@@ -37,6 +37,8 @@ set group_netlist [input_file POWER_GROUP_NETLIST $flow_out/channel_group/6_fina
 set group_spef [input_file POWER_GROUP_SPEF $flow_out/channel_group/6_final_typ.spef]
 set idle_saif [input_file POWER_IDLE_SAIF $power_out/idle.saif]
 set load_saif [input_file POWER_LOAD_SAIF $power_out/load.saif]
+set workload_log [input_file POWER_WORKLOAD_LOG $power_out/rtl/workload.log]
+source scripts/power_reports.tcl
 
 # The specification's limit, and the least share of standard-cell pins that the simulation must annotate. Where
 # the simulator traces a level, it annotates every pin (100.0% of both levels' on the placed views), so 95% leaves
@@ -45,13 +47,27 @@ set idle_limit 0.15
 set annotated_minimum 0.95
 
 # Typical corner
+# The kit gives each SRAM a slow, a typical and a fast view, and we load the typical one only, so the SRAM
+# figures exist at this corner alone. The log lists the kit's views beside the one loaded.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set stdcell_library sg13g2_stdcell_typ_1p20V_25C
+set corner typ_1p20V_25C
+set stdcell_library sg13g2_stdcell_$corner
+set pad_library sg13g2_io_typ_1p2V_3p3V_25C
 read_liberty [kit_file $platform/lib/$stdcell_library.lib]
-foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty [kit_file $platform/lib/${sram}_typ_1p20V_25C.lib]
+set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+foreach sram $srams {
+  read_liberty [kit_file $platform/lib/${sram}_$corner.lib]
+  set kit_views [lsort [lmap path [glob -nocomplain \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_*.lib] {
+    string range [file rootname [file tail $path]] [string length ${sram}_] end
+  }]]
+  if {[lsearch -exact $kit_views $corner] < 0} {
+    fail "the kit has no $corner view of $sram"
+  }
+  puts "SRAM VIEWS $sram kit [join $kit_views ,] loaded $corner"
 }
-read_liberty [kit_file $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+read_liberty [kit_file $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$pad_library.lib]
+puts "CORNER $corner cells $stdcell_library pads $pad_library"
 
 # Both levels, each copy with its own parasitics
 read_verilog $group_netlist
@@ -67,6 +83,23 @@ foreach copy $copies {
 }
 read_sdc constraints/tuberose_func.sdc
 set_propagated_clock [all_clocks]
+
+# Bench windows
+# Each SAIF must span exactly the window that the RTL run marked.
+set core_period [get_property [get_clocks CORE_CLK] period]
+set marks [bench_marks $workload_log]
+foreach window {idle load} saif [list $idle_saif $load_saif] {
+  set start [dict get $marks $window start]
+  set end [dict get $marks $window end]
+  if {$end <= $start} {
+    fail "the $window window ends at $end ns, before its start at $start ns"
+  }
+  set duration [saif_duration_ps $saif]
+  if {$duration != 1000 * ($end - $start)} {
+    fail "$saif spans $duration ps, the $window window [expr {1000 * ($end - $start)}] ps"
+  }
+  dict set marks $window cycles [expr {round(($end - $start) / $core_period)}]
+}
 
 # Cell classes
 # Standard cells are those of the kit's standard-cell library. The SRAMs and pads are reported on their own,
@@ -163,6 +196,25 @@ proc window_power {name saif} {
     }
     dict set result $class [list $internal $switching $leakage [expr {$internal + $switching + $leakage}]]
   }
+
+  # OpenSTA's groups, checked against the class sums of the same instances
+  set report $power_out/${name}_groups.txt
+  report_power -digits 6 > $report
+  set groups [read_power_groups $report]
+  check_power_groups $name $groups $result
+
+  # OpenSTA's Total row carries its single-precision sum, so the total we print is that of the five groups
+  set sum {}
+  for {set index 0} {$index < 4} {incr index} {
+    set value 0.0
+    foreach group {Clock Sequential Combinational Macro Pad} {
+      set value [expr {$value + [lindex [dict get $groups $group] $index]}]
+    }
+    lappend sum $value
+  }
+  dict set groups Sum $sum
+  dict set result groups $groups
+
   dict set result annotated $share
   dict set result saif_pins $saif_pins
   dict set result blind_gates $blind_gates
@@ -189,6 +241,27 @@ foreach window {idle load} {
     puts [format "%-22s %12.3f %12.3f %12.3f %12.3f" "$window $label" {*}$figures]
   }
 }
+
+puts ""
+puts [format "%-22s %12s %12s %12s %12s" "typical corner, mW" internal switching leakage total]
+foreach window {idle load} {
+  foreach group {Clock Sequential Combinational Macro Pad Sum} label {clock register logic SRAM pad total} {
+    set figures [lmap value [dict get [set $window] groups $group] {expr {1e3 * $value}}]
+    puts [format "%-22s %12.3f %12.3f %12.3f %12.3f" "$window $label" {*}$figures]
+  }
+}
+
+puts ""
+foreach window {idle load} {
+  foreach edge {start end} {
+    puts [format "FIGURE %s_%s_ns %d" $window $edge [dict get $marks $window $edge]]
+  }
+  puts [format "FIGURE %s_cycles %d" $window [dict get $marks $window cycles]]
+  foreach group {Clock Sequential Combinational Macro Pad Sum} label {clock register logic sram pad total} {
+    puts [format "FIGURE %s_%s_mw %.3f" $window $label [expr {1e3 * [lindex [dict get [set $window] groups $group] 3]}]]
+  }
+}
+
 set idle_power [lindex [dict get $idle standard] 3]
 set load_power [lindex [dict get $load standard] 3]
 if {$load_power <= 0.0} {

@@ -1,0 +1,418 @@
+Tuberose-OTR integration notes
+==============================
+
+Tuberose-OTR, the 32-channel order-tracking resampler, is a die of 4,052.64 x
+3,811.92 um (run 38) with 79 pads of the kit's I/O library: 29 inputs, 18
+outputs and 32 supply pads. The core runs on VDD and VSS, the pad ring on
+IOVDD and IOVSS. Every input is an ``sg13g2_IOPadIn`` and every output an
+``sg13g2_IOPadOut16mA``. A 70 x 70 um bond pad stands outside each pad cell. These notes give what a board, package
+or tester needs from the chip. The protocol at the pins is in the Tuberose-OTR
+interface, and the internal design in the Tuberose-OTR specification.
+
+Figures marked with a run number come from that run's final views and will
+be replaced by those of the release run. Limits are the specification's.
+
+Supplies
+--------
+
+Sign-off times the chip at three corners, which set the supply ranges that
+were checked. Nothing outside them has been analysed.
+
+==============  ===========  ===========  ===========
+Supply          Slow         Typical      Fast
+==============  ===========  ===========  ===========
+VDD (core)      1.08 V       1.20 V       1.32 V
+IOVDD (pads)    3.0 V        3.3 V        3.6 V
+Temperature     125 C        25 C         -40 C
+==============  ===========  ===========  ===========
+
+Each side has two VDD and VSS pairs. IOVDD and IOVSS come as one pair on the
+west, north and south sides and as five pairs on the east side, where every
+four TX outputs sit between their own pair to limit simultaneous switching
+noise. A core ring on TopMetal1 and TopMetal2 joins all core supply pads.
+
+At the typical corner the chip took 17.0 mW while configured and idle and
+218.6 mW at full load in run 38, of which the pads took 6.2 and 15.4 mW and
+the SRAMs 0.009 and 89.1 mW. The split by group is in "Power by group, run 38",
+and only the typical corner has been computed.
+
+Pins by side
+------------
+
+The tables give the pads in their order along each side, from south to north
+on the west and east sides and from west to east on the north and south sides.
+Bond pad centres are in um from the die's lower left corner (run 38).
+
+West
+~~~~
+
+===  =============  ======  =======================  ===============
+#    Pin            Dir     Pad cell                 Bond pad (um)
+===  =============  ======  =======================  ===============
+1    VDD            supply  ``sg13g2_IOPadVdd``      105, 471
+2    VSS            supply  ``sg13g2_IOPadVss``      105, 662
+3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    105, 853
+4    ``ADC_D[0]``   in      ``sg13g2_IOPadIn``       105, 1044
+5    ``ADC_D[1]``   in      ``sg13g2_IOPadIn``       105, 1235
+6    ``ADC_D[2]``   in      ``sg13g2_IOPadIn``       105, 1426
+7    ``ADC_D[3]``   in      ``sg13g2_IOPadIn``       105, 1617
+8    ``ADC_DCLK``   in      ``sg13g2_IOPadIn``       105, 1808
+9    ``ADC_FS``     in      ``sg13g2_IOPadIn``       105, 1999
+10   ``ADC_D[4]``   in      ``sg13g2_IOPadIn``       105, 2190
+11   ``ADC_D[5]``   in      ``sg13g2_IOPadIn``       105, 2381
+12   ``ADC_D[6]``   in      ``sg13g2_IOPadIn``       105, 2572
+13   ``ADC_D[7]``   in      ``sg13g2_IOPadIn``       105, 2763
+14   IOVSS          supply  ``sg13g2_IOPadIOVss``    105, 2954
+15   VSS            supply  ``sg13g2_IOPadVss``      105, 3145
+16   VDD            supply  ``sg13g2_IOPadVdd``      105, 3336
+===  =============  ======  =======================  ===============
+
+North
+~~~~~
+
+===  =============  ======  =======================  ===============
+#    Pin            Dir     Pad cell                 Bond pad (um)
+===  =============  ======  =======================  ===============
+1    VDD            supply  ``sg13g2_IOPadVdd``      485, 3706
+2    VSS            supply  ``sg13g2_IOPadVss``      690, 3706
+3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    895, 3706
+4    ``HOST_D[0]``  in      ``sg13g2_IOPadIn``       1100, 3706
+5    ``HOST_D[1]``  in      ``sg13g2_IOPadIn``       1305, 3706
+6    ``HOST_D[2]``  in      ``sg13g2_IOPadIn``       1510, 3706
+7    ``HOST_D[3]``  in      ``sg13g2_IOPadIn``       1715, 3706
+8    ``HOST_CLK``   in      ``sg13g2_IOPadIn``       1920, 3706
+9    ``HOST_VLD``   in      ``sg13g2_IOPadIn``       2125, 3706
+10   ``HOST_D[4]``  in      ``sg13g2_IOPadIn``       2330, 3706
+11   ``HOST_D[5]``  in      ``sg13g2_IOPadIn``       2535, 3706
+12   ``HOST_D[6]``  in      ``sg13g2_IOPadIn``       2740, 3706
+13   ``HOST_D[7]``  in      ``sg13g2_IOPadIn``       2945, 3706
+14   IOVSS          supply  ``sg13g2_IOPadIOVss``    3150, 3706
+15   VSS            supply  ``sg13g2_IOPadVss``      3355, 3706
+16   VDD            supply  ``sg13g2_IOPadVdd``      3560, 3706
+===  =============  ======  =======================  ===============
+
+East
+~~~~
+
+===  =============  ======  =======================  ===============
+#    Pin            Dir     Pad cell                 Bond pad (um)
+===  =============  ======  =======================  ===============
+1    VDD            supply  ``sg13g2_IOPadVdd``      3947, 378
+2    VSS            supply  ``sg13g2_IOPadVss``      3947, 476
+3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    3947, 574
+4    ``TX_D[0]``    out     ``sg13g2_IOPadOut16mA``  3947, 672
+5    ``TX_D[1]``    out     ``sg13g2_IOPadOut16mA``  3947, 770
+6    ``TX_D[2]``    out     ``sg13g2_IOPadOut16mA``  3947, 868
+7    ``TX_D[3]``    out     ``sg13g2_IOPadOut16mA``  3947, 966
+8    IOVSS          supply  ``sg13g2_IOPadIOVss``    3947, 1064
+9    IOVDD          supply  ``sg13g2_IOPadIOVdd``    3947, 1162
+10   ``TX_D[4]``    out     ``sg13g2_IOPadOut16mA``  3947, 1260
+11   ``TX_D[5]``    out     ``sg13g2_IOPadOut16mA``  3947, 1358
+12   ``TX_D[6]``    out     ``sg13g2_IOPadOut16mA``  3947, 1456
+13   ``TX_D[7]``    out     ``sg13g2_IOPadOut16mA``  3947, 1554
+14   IOVSS          supply  ``sg13g2_IOPadIOVss``    3947, 1652
+15   IOVDD          supply  ``sg13g2_IOPadIOVdd``    3947, 1750
+16   ``TX_CLK``     out     ``sg13g2_IOPadOut16mA``  3947, 1848
+17   ``TX_D[8]``    out     ``sg13g2_IOPadOut16mA``  3947, 1946
+18   ``TX_D[9]``    out     ``sg13g2_IOPadOut16mA``  3947, 2044
+19   ``TX_D[10]``   out     ``sg13g2_IOPadOut16mA``  3947, 2142
+20   IOVSS          supply  ``sg13g2_IOPadIOVss``    3947, 2240
+21   IOVDD          supply  ``sg13g2_IOPadIOVdd``    3947, 2338
+22   ``TX_D[11]``   out     ``sg13g2_IOPadOut16mA``  3947, 2436
+23   ``TX_D[12]``   out     ``sg13g2_IOPadOut16mA``  3947, 2534
+24   ``TX_D[13]``   out     ``sg13g2_IOPadOut16mA``  3947, 2632
+25   ``TX_D[14]``   out     ``sg13g2_IOPadOut16mA``  3947, 2730
+26   IOVSS          supply  ``sg13g2_IOPadIOVss``    3947, 2828
+27   IOVDD          supply  ``sg13g2_IOPadIOVdd``    3947, 2926
+28   ``TX_D[15]``   out     ``sg13g2_IOPadOut16mA``  3947, 3024
+29   ``TX_VLD``     out     ``sg13g2_IOPadOut16mA``  3947, 3122
+30   IOVSS          supply  ``sg13g2_IOPadIOVss``    3947, 3220
+31   VSS            supply  ``sg13g2_IOPadVss``      3947, 3318
+32   VDD            supply  ``sg13g2_IOPadVdd``      3947, 3416
+===  =============  ======  =======================  ===============
+
+South
+~~~~~
+
+===  =============  ======  =======================  ===============
+#    Pin            Dir     Pad cell                 Bond pad (um)
+===  =============  ======  =======================  ===============
+1    VDD            supply  ``sg13g2_IOPadVdd``      498, 105
+2    VSS            supply  ``sg13g2_IOPadVss``      716, 105
+3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    934, 105
+4    ``TACH[0]``    in      ``sg13g2_IOPadIn``       1152, 105
+5    ``TACH[1]``    in      ``sg13g2_IOPadIn``       1370, 105
+6    ``TACH[2]``    in      ``sg13g2_IOPadIn``       1588, 105
+7    ``TACH[3]``    in      ``sg13g2_IOPadIn``       1806, 105
+8    ``RESET_N``    in      ``sg13g2_IOPadIn``       2024, 105
+9    ``CORE_CLK``   in      ``sg13g2_IOPadIn``       2242, 105
+10   ``SCAN_CLK``   in      ``sg13g2_IOPadIn``       2460, 105
+11   ``SCAN_EN``    in      ``sg13g2_IOPadIn``       2678, 105
+12   ``TEST_MODE``  in      ``sg13g2_IOPadIn``       2896, 105
+13   IOVSS          supply  ``sg13g2_IOPadIOVss``    3114, 105
+14   VSS            supply  ``sg13g2_IOPadVss``      3332, 105
+15   VDD            supply  ``sg13g2_IOPadVdd``      3550, 105
+===  =============  ======  =======================  ===============
+
+``TEST_MODE`` and ``SCAN_EN`` must be tied low on a board that does not test
+the chip.
+
+Clocks
+------
+
+============  ==============  ==========================================================
+Clock         Period          Source and relation
+============  ==============  ==========================================================
+``CORE_CLK``  10 ns, 100 MHz  board oscillator; clocks everything but the two receivers
+``TX_CLK``    20 ns, 50 MHz   made on chip, ``CORE_CLK`` divided by two, and sent out
+                              with ``TX_D`` and ``TX_VLD``
+``ADC_DCLK``  38.147 ns       forwarded by the ADCs (26.2144 MHz); asynchronous to
+                              ``CORE_CLK``
+``HOST_CLK``  20 ns, 50 MHz   forwarded by the host; asynchronous to ``CORE_CLK``
+``SCAN_CLK``  40 ns, 25 MHz   tester, test mode only; every clock root runs on it there
+============  ==============  ==========================================================
+
+``ADC_DCLK`` and ``HOST_CLK`` need no phase or frequency relation to
+``CORE_CLK``, since every crossing passes a synchronizer. They must not run
+faster than the periods above, and ``CORE_CLK`` must run whenever the chip is
+used, because the host FIFO is read and every packet is decoded on it.
+``TX_CLK`` runs whenever ``RESET_N`` is high and ``CORE_CLK`` runs. It rises
+at every second ``CORE_CLK`` rise, from the second rise after the core leaves
+reset. The receiver of the output link should take ``TX_D`` and
+``TX_VLD`` at the rise of ``TX_CLK``, since the chip changes them at its fall.
+
+Sign-off times every clock with the specification's uncertainty of 0.3 ns for
+setup and 0.05 ns for hold. Board jitter beyond that is not covered. In run 38
+the clock reached the copies' registers 4.1 to 4.3 ns after the ``CORE_CLK``
+pad at the slow corner, and the top's own registers 3.1 to 5.8 ns after it.
+
+Resets
+------
+
+``RESET_N`` is asynchronous and active low. It may be low for any time, and
+``ADC_DCLK`` and ``HOST_CLK`` need not run while it is. Each clock domain
+leaves reset two of its own clock edges after ``RESET_N`` rises, so a domain
+whose clock is stopped stays in reset until its clock runs. ``TX_VLD`` and
+``TX_D`` go low as soon as ``RESET_N`` falls. The coefficient SRAMs keep their
+contents through ``RESET_N``, and their contents after power-up are undefined.
+
+The host can also reset parts of the chip through the ``CONTROL`` register.
+Each of these lasts 32 core cycles.
+
+===================  =========================  =============================================
+Reset                Started by                 What the board and the host see
+===================  =========================  =============================================
+Chip                 ``RESET_N`` low            everything cleared but the coefficients; the
+                                                host link takes bytes again at most 4
+                                                ``HOST_CLK`` and 4 ``CORE_CLK`` cycles after
+                                                the rise
+ADC                  ``CONTROL`` bit 1          ADC framing and frame count lost; a running
+                                                acquisition restarts its rows and instants
+                                                from the first frame after the new framing
+Datapath             ``CONTROL`` bit 2          run stops, the queue and copies are cleared,
+                                                a frame on TX is cut short at the next fall
+                                                of ``TX_CLK``; the host sends at most 16
+                                                bytes in the next 0.5 us
+===================  =========================  =============================================
+
+What each reset clears and keeps is listed in the Tuberose-OTR interface,
+section Resets. In test mode every internal reset follows the ``RESET_N`` pin
+directly, without its synchronizer.
+
+Host bring-up
+-------------
+
+The chip holds no coefficients of its own, so the host loads them before the
+first start. The chip bench brings the chip up in this order, and a host
+should do the same:
+
+1. Power up with ``RESET_N`` low, ``TEST_MODE`` and ``SCAN_EN`` low and
+   ``CORE_CLK`` running.
+2. Release ``RESET_N`` and wait 1 us before the first packet.
+3. Load every word of both coefficient SRAMs (1,024 words each) with
+   ``COEF_LOAD``. ``COEF_READ`` can read them back.
+4. Write the configuration registers (``STAGES``, ``SPACING``, ``PULSES``,
+   ``TACH_SELECT``, ``ADC_LATENCY``, ``TACH_TIMEOUT`` and ``SLOPE_FLOOR``, as
+   the application needs).
+5. Start with a write of 1 to ``CONTROL``. Samples are taken from the next
+   ADC frame start, and the first result frame follows four new tach edges
+   and 128 settled rows.
+
+A configuration write, a ``COEF_LOAD`` or ``COEF_READ`` or a start while the
+chip is busy is refused and sets STATUS bit 3. To change the configuration
+during operation, the host stops the run with a write of 0 to ``CONTROL`` and
+waits for busy (STATUS bit 0) to fall, either by polling STATUS or by waiting
+6 us after the last byte of the stop packet. Busy falls once the instant in
+flight has left on TX. The link has no back-pressure, so after a ``READ`` or
+``COEF_READ`` the host sends at most 16 bytes until the response appears on
+TX. The bound on the wait and the other pacing rules are in the Tuberose-OTR
+interface, sections Host pacing and Run, stop and the host's wait.
+
+Port budgets
+------------
+
+The budgets hold at the pins, against the clock as it arrives at its own
+pin. An input delay of 2.0 to 17.0 ns means that the data may change from
+2.0 ns to 17.0 ns after a rise of its clock and is stable for the rest of the
+period. For the TX outputs, the maximum output delay of 8.0 ns is the
+receiver's setup time before the rise of ``TX_CLK`` at the pin, and the
+minimum of -1.0 ns its hold time of 1.0 ns after the rise.
+
+=============================  =====  ============  ======  ========  ========  =====
+Pins                           Mode   Clock at pin  Kind    Min (ns)  Max (ns)  Load
+=============================  =====  ============  ======  ========  ========  =====
+``ADC_D[7:0]``, ``ADC_FS``     func   ``ADC_DCLK``  input   2.0       17.0
+``HOST_D[7:0]``, ``HOST_VLD``  func   ``HOST_CLK``  input   2.0       9.0
+``TX_D[15:0]``, ``TX_VLD``     func   ``TX_CLK``    output  -1.0      8.0       10 pF
+``TX_CLK``                     both                 output                      10 pF
+``HOST_D[7:0]``                shift  ``SCAN_CLK``  input   0.0       16.0
+``TX_D[7:0]``                  shift  ``SCAN_CLK``  output  0.0       16.0      10 pF
+=============================  =====  ============  ======  ========  ========  =====
+
+``TACH[3:0]`` and ``RESET_N`` are asynchronous and have no budget at the pin.
+The chip bounds only its own wire from each pad to the first register (10 ns).
+In shift the same holds for ``ADC_D``, ``ADC_FS`` and ``HOST_VLD``, from which
+nothing is captured.
+
+The budgets assume 10 pF on every TX pin, ``TX_CLK`` included, and an input
+edge like that of an ``sg13g2_buf_4`` at every input pin. A heavier load slows
+the TX pads beyond what was timed. The 10 pF are already above the output
+pad's own capacitance limit and within its delay tables, and sign-off lists
+these pins for that reason. The pulse widths on ``TACH`` are in the
+Tuberose-OTR interface, section Tach inputs.
+
+In run 38 the TX outputs met their budgets with 2.427 ns of setup slack at
+the slow corner and 1.838 ns at the fast corner, and with 5.720 ns of hold
+slack at the slow corner.
+
+Scan
+----
+
+The chip has eight scan chains. They enter on ``HOST_D[7:0]`` and leave on
+``TX_D[7:0]``, so a tester needs no pins beyond the functional ones and
+``SCAN_CLK``, ``SCAN_EN`` and ``TEST_MODE``.
+
+=============  ===========  ===========  ===================================
+``TEST_MODE``  ``SCAN_EN``  Mode         Clocks and registers
+=============  ===========  ===========  ===================================
+0              0            functional   normal operation
+1              1            shift        every root on ``SCAN_CLK``, every
+                                         clock gate open, every register
+                                         takes its scan input
+1              0            capture      every root on ``SCAN_CLK``, every
+                                         register takes its functional input
+=============  ===========  ===========  ===================================
+
+``RESET_N`` must stay high during shift, because in test mode it clears the
+registers directly. ``TX_D[15:8]``, ``TX_VLD`` and ``TX_CLK`` hold defined
+levels in test mode, with ``TX_D[15:8]`` and ``TX_VLD`` low. The TX port
+registers shift on the fall of ``SCAN_CLK``, the rest on its rise. The
+project's shift simulation drives each new bit on ``HOST_D`` 5 ns after a fall
+of ``SCAN_CLK`` and reads ``TX_D`` 5 ns before a rise.
+
+Chain ``k`` passes one eighth of the top's flops, then enters copy ``k / 2``
+on its scan input ``k mod 2``. Each top segment holds two lock-up latches
+where it passes from the host or ADC clock root to the core root. The lengths
+are those traced on run 38's final netlists, where every chain shifted a
+pseudo-random pattern in exactly its traced length.
+
+=====  ==============  ===============  =========  ==========  =====  ============
+Chain  In              Out              Top flops  Copy flops  Flops  Shift cycles
+=====  ==============  ===============  =========  ==========  =====  ============
+0-6    ``HOST_D[k]``   ``TX_D[k]``      998        1,001       1,999  1,999
+7      ``HOST_D[7]``   ``TX_D[7]``      998        1,001       1,999  1,998
+=====  ==============  ===============  =========  ==========  =====  ============
+
+Chain 7 shifts in one cycle fewer than its flop count. The first of its 17
+TX port registers follows a flop clocked on the rise, so it takes its bit on
+the fall in the same cycle.
+
+IR drop
+-------
+
+Each level has its own limit on static IR drop. The top's drop is measured
+from feed points beside the VDD and VSS pads, and the copy's from the copy's
+own supply pins, so the two add for a cell inside a copy (0.767% on VDD at
+worst in run 38).
+
+=================  ===========  ======================  ======================
+Level              Limit        VDD (run 38)            VSS (run 38)
+=================  ===========  ======================  ======================
+``tuberose``       2.0%         0.732% (8.78 mV)        0.498% (5.97 mV)
+``channel_group``  1.0%         0.035% (0.418 mV)       0.033% (0.397 mV)
+=================  ===========  ======================  ======================
+
+The analysis is static, at the workload's typical power, and leaves out the
+pads' own current. IOVDD and IOVSS were not analysed.
+
+Corners and modes
+-----------------
+
+Both levels were judged by sign-off in two modes, ``func`` and ``shift``, at
+three corners: slow (``slow_1p08V_125C`` with the pads' ``slow_1p08V_3p0V_125C``),
+typical (``typ_1p20V_25C`` with ``typ_1p2V_3p3V_25C``) and fast
+(``fast_1p32V_m40C`` with ``fast_1p32V_3p6V_m40C``). At the fast corner the
+SRAMs are timed with the kit's fast view, which is characterized at -55 C.
+Capture has no constraints of its own and is not timed.
+
+Neither level is signed off. In run 38 the copy's sign-off gave SIGNOFF OPEN
+and the top's SIGNOFF FAIL. The top's worst slack in run 38 was:
+
+=======  ==========  ===========  ===========
+Mode     Corner      Setup (ns)   Hold (ns)
+=======  ==========  ===========  ===========
+func     slow        -0.262       +0.062
+func     typical     +2.084       +0.059
+func     fast        +1.828       +0.001
+shift    slow        -0.089       -0.079
+shift    typical     +4.010       +0.059
+shift    fast        +6.068       +0.001
+=======  ==========  ===========  ===========
+
+The setup figure in shift at the slow corner is recovery from ``RESET_N``.
+
+What was not run
+----------------
+
+- No test patterns were generated and no fault coverage is known. Shift was
+  simulated on the final netlists, and capture in one chip bench case on the
+  RTL and the final netlists (run 38).
+- IR drop was analysed statically only. Neither dynamic drop nor current
+  density was checked.
+- Simultaneous switching on the TX outputs was not analysed.
+- Power was computed at the typical corner only.
+
+Open misses
+-----------
+
+These misses stand against run 38, each listed with its reason in the
+project's pending list at that run.
+
+- Setup in ``func`` at the slow corner misses by 0.262 ns on two endpoints in
+  the angle solver.
+- In ``shift`` at the slow corner, recovery from ``RESET_N`` into the
+  coefficient bank misses by 0.089 ns on seven endpoints, and hold from
+  ``HOST_D[3]`` into a host FIFO register's scan input by 0.079 ns. Both are
+  measured against the shift budgets above. The project's shift simulation
+  holds ``RESET_N`` high and drives ``HOST_D`` 25 ns after each rise of
+  ``SCAN_CLK``.
+- A chain of repair buffers on copy 3's ``result_data`` nets reaches 4.146 ns
+  of slew and 617.5 fF at the slow corner.
+- Two ADC receiver registers see 276 ps of clock slew at the typical corner,
+  against sign-off's 150 ps.
+- The core clock's skew across the top's registers is 2.721 ns at the slow
+  corner, against the clock plan's 0.7 ns.
+- Equivalence and the RTL check fail on the copies' ``scan_in`` pins, which the
+  scan stitch rewires, and the RTL check on 25 ADC receiver registers that
+  synthesis merges. The copy's RTL check is open on the lanes' merged pipe
+  registers, which an RTL change after run 38 is meant to remove.
+- The kit's deck finds 45 windows of 800 um under their 25% density (Metal1,
+  Metal2, Metal3 and Metal5) over the copies and the coefficient SRAMs, and
+  one TopMetal2 spacing marker at (2059.47, 3458.76) under the north pads.
+- The kit's extra rules mark 3,203 shapes under the minimum metal area inside
+  the copies, which the top's DRC takes as black boxes and does not count.
+  The one traced passes the copy's own DRC.
+- Sign-off's routing check counts the 47 port nets as above the top signal
+  layer, because the bond pads' pins are TopMetal2. The project's own check
+  finds no signal or clock wire above TopMetal1 in run 38's routed database.
+- No seal ring is drawn.

@@ -136,77 +136,8 @@ foreach inst $tx_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Receivers at their pads
-# The host receiver, its clock root and its reset synchronizer stand in the strip under the north pads, at the
-# spine's north end, so that the HOST_CLK tree and the HOST_D and HOST_VLD paths stay local and only the FIFO's
-# pointers and words run to the band. The ADC receiver, its clock root and reset synchronizer, and the handover
-# stand in a square at the band's north-west corner, below the ADC_DCLK and ADC_FS pads. A box 99 um wide along the
-# band's whole height gave the handover's slot multiplexer 700 um wires and 0.66 ns of setup miss at placement. Left to the placer, the ADC receiver spread from the channel to
-# the north strip, and one ADC_DCLK branch net ran 2.5 mm with 276 ps of slew at its registers. The global placer
-# diverged with the strip as a region, whose free area it took as negative, so each group is placed with the rest,
-# moved into its box with its placed order kept, and held there while the placer spreads the other cells again.
-proc group_cells {patterns} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  if {[llength $cells] == 0} {
-    error "no cells match $patterns"
-  }
-  return $cells
-}
-
-proc move_into {cells x0 y0 x1 y1} {
-  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set y_low [tcl::mathfunc::min {*}$ys]
-  set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_low, 1)}]
-  set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_low, 1)}]
-  foreach inst $cells x $xs y $ys {
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {round($x0 + ($x1 - $x0 - $width) * double($x - $x_low) / $x_span)}] \
-      [expr {round($y0 + ($y1 - $y0 - 3780) * double($y - $y_low) / $y_span)}]
-    $inst setPlacementStatus FIRM
-  }
-  puts [format "moved %d cells into (%.1f %.1f) (%.1f %.1f) um" [llength $cells] [expr {$x0 / 1000.0}] \
-    [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
-}
-
 if {$level eq "tuberose"} {
-  set core [$block getCoreArea]
-  set band_top [$core yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "channel_group"} {
-      set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
-    }
-  }
-  set pad_box [[$block findInst u_pad_host_clk.u_cell] getBBox]
-  set centre [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-  set host_cells [group_cells {u_host_receiver.* u_clock_reset.u_host_*}]
-  move_into $host_cells [expr {$centre - 360000}] [expr {[$core yMax] - 49140}] [expr {$centre + 360000}] \
-    [expr {[$core yMax] - 3780}]
-
-  set adc_cells [group_cells {u_adc_receiver.* u_adc_handover.* u_clock_reset.u_adc_*}]
-  set area 0.0
-  foreach inst $adc_cells {
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  }
-  set adc_side [expr {round(sqrt($area / 0.5))}]
-  set adc_top [expr {$band_top - 12000}]
-  move_into $adc_cells [expr {[$core xMin] + 12000}] [expr {$adc_top - $adc_side}] \
-    [expr {[$core xMin] + 12000 + $adc_side}] $adc_top
-
-  global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 \
-    -pad_right 1
-  foreach inst [concat $host_cells $adc_cells] {
-    $inst setPlacementStatus PLACED
-  }
+  source flow/tuberose/place_groups.tcl
 }
 
 # Scan chains
@@ -361,77 +292,8 @@ if {$level eq "channel_group"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 }
 
-# Copy outputs down the spine
-# A copy's outputs run to the band. Left to repair, their buffers followed the shortest path, so one of copy 3's
-# result nets was buffered east along the channel and its last buffer drove 1.8 mm across the lower right copy,
-# where no buffer can stand. Each output whose loads all lie in the band therefore gets a chain of buffers in the
-# spine, one every 400 um from the copy's pin down to the spine's mouth, where the last one drives the band's loads.
-# The chain's nets and buffers are held from later repair. The scan outputs run north to the host strip and keep
-# their nets.
 if {$level eq "tuberose"} {
-  set copies {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "channel_group"} {
-      lappend copies $inst
-    }
-  }
-  set copies [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $copies]
-  set spine_left [[[lindex $copies 0] getBBox] xMax]
-  set spine_right [[[lindex $copies 1] getBBox] xMin]
-  set mouth_y [[[lindex $copies 0] getBBox] yMin]
-  set spine_master [[ord::get_db] findMaster sg13g2_buf_4]
-  set chains 0
-  set spine_buffers 0
-  foreach copy $copies {
-    foreach iterm [$copy getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      set loads {}
-      set above 0
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        lappend loads $load
-        set box [[$load getInst] getBBox]
-        if {[$box yMax] > $mouth_y} {
-          incr above
-        }
-      }
-      if {[llength $loads] == 0 || $above > 0 || [llength [$net getBTerms]] > 0} continue
-      set pin_box [$iterm getBBox]
-      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set lane_x [expr {$pin_x < ($spine_left + $spine_right) / 2 ? $spine_left + 14000 + ($chains % 4) * 4800 \
-        : $spine_right - 14000 - ($chains % 4) * 4800}]
-      set stages [expr {max(1, int(ceil(($pin_y - $mouth_y) / 400000.0)))}]
-      foreach load $loads {
-        $load disconnect
-      }
-      set previous $net
-      for {set stage 1} {$stage <= $stages} {incr stage} {
-        set y [expr {$stage == $stages ? $mouth_y - 10000 : round($pin_y - ($pin_y - $mouth_y) * $stage / double($stages))}]
-        set name "spine_[$copy getName]_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]_$stage"
-        set buffer [odb::dbInst_create $block $spine_master $name]
-        $buffer setLocation $lane_x $y
-        $buffer setPlacementStatus PLACED
-        set next [odb::dbNet_create $block ${name}_out]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $next
-        $buffer setDoNotTouch 1
-        $previous setDoNotTouch 1
-        set previous $next
-        incr spine_buffers
-      }
-      foreach load $loads {
-        $load connect $previous
-      }
-      incr chains
-    }
-  }
-  puts "spine: $spine_buffers buffers on $chains copy outputs"
-}
-
-if {$level eq "tuberose"} {
-  source flow/tuberose/reset_trees.tcl
+  source flow/tuberose/place_nets.tcl
 }
 
 # Electrical repair

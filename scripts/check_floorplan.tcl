@@ -263,9 +263,9 @@ if {[$block getMaxRoutingLayer] > 0 && [$block getMaxRoutingLayer] != $top_numbe
 
 # Scan chains
 # Each of the copy's chains is traced from scan_in[k] through buffers, SCD and Q to scan_out[k], and each of the
-# top's eight segments from its HOST_D pad to its copy's scan input. Every scan flop must lie on exactly one chain,
-# and the chains of a level may differ in length by two flops at most.
-proc next_on_chain {net} {
+# top's eight segments from its copy's scan output to the cell that takes it into the TX_D[k] pad. Every scan flop
+# must lie on exactly one chain, and the chains of a level may differ in length by two flops at most.
+proc next_on_chain {net end} {
   set found {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -274,7 +274,9 @@ proc next_on_chain {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
+      if {"end:[$inst getName]" eq $end} {
+        lappend found $end
+      } elseif {$pin eq "SCD"} {
         lappend found $inst
       } elseif {[string match "scan_in*" $pin] && [[$inst getMaster] getName] eq "channel_group"} {
         lappend found "[$inst getName]/$pin"
@@ -317,12 +319,24 @@ if {$level eq "channel_group"} {
   set starts {}
   set ends {}
   foreach chain {0 1 2 3 4 5 6 7} {
-    foreach iterm [[[$block findBTerm "HOST_D\[$chain\]"] getNet] getITerms] {
-      if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
-        lappend starts [[[$iterm getInst] findITerm p2c] getNet]
+    set copy [$block findInst [lindex $copies [expr {$chain / 2}]]]
+    lappend starts [[$copy findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+    set end ""
+    foreach iterm [[[$block findBTerm "TX_D\[$chain\]"] getNet] getITerms] {
+      if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
+        set net [[[$iterm getInst] findITerm c2p] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          set end [[$net getFirstOutput] getInst]
+          if {![regexp {^sg13g2_(buf|dlygate)} [[$end getMaster] getName]]} break
+          set net [[$end findITerm A] getNet]
+        }
       }
     }
-    lappend ends "[lindex $copies [expr {$chain / 2}]]/scan_in\[[expr {$chain % 2}]\]"
+    if {$end eq ""} {
+      fail "no driver of TX_D\[$chain\]'s pad found"
+      continue
+    }
+    lappend ends "end:[$end getName]"
   }
 }
 set seen [dict create]
@@ -330,9 +344,16 @@ set lengths {}
 foreach net $starts end $ends {
   set length 0
   while 1 {
-    set next [next_on_chain $net]
+    set next [next_on_chain $net $end]
+
+    # A TX port register on the chain also feeds its own TX_D mux, which for chain 7 is the chain's end, so the
+    # end counts only where the chain goes nowhere else.
+    if {[llength $next] > 1} {
+      set next [lsearch -all -inline -not -exact $next $end]
+    }
     if {[llength $next] != 1} {
-      fail "chain to $end branches or breaks after $length flops ([llength $next] successors)"
+      fail "chain to $end branches or breaks after $length flops ([llength $next] successors:\
+        [lmap item $next {expr {[string match "*:*" $item] ? $item : [$item getName]}}])"
       break
     }
     if {[lindex $next 0] eq $end} {

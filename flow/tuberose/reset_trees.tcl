@@ -61,21 +61,32 @@ proc reset_tree {net} {
   puts "reset tree [$net getName]: $buffers buffers in $level levels, [llength $loads] loads on the driver's net"
 }
 
-set reset_nets {}
+# Reset roots
+# Each net whose driver is no buffer is followed through the buffers that the timing-driven placer put below it. A
+# root whose loads take more than 20 reset pins loses those buffers, and its loads come back onto its own net before
+# the tree is built.
+set roots {}
 foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
+  lassign [fanout_through_buffers $net] loads buffers
   set pins 0
-  foreach iterm [$net getITerms] {
+  foreach iterm $loads {
     if {[[$iterm getMTerm] getName] eq "RESET_B"} {
       incr pins
     }
   }
   if {$pins > 20} {
-    lappend reset_nets $net
+    lappend roots [list $net $loads $buffers $pins]
   }
 }
-if {[llength $reset_nets] == 0} {
+if {[llength $roots] == 0} {
   error "no reset net with more than 20 reset pins"
 }
-foreach net $reset_nets {
+foreach root $roots {
+  lassign $root net loads buffers pins
+  unbuffer $net $loads $buffers
+  puts "reset root [$net getName]: $pins reset pins of [llength $loads] loads, [llength $buffers] buffers removed"
   reset_tree $net
 }

@@ -45,6 +45,9 @@ if {$level eq "tuberose"} {
           }
         }
       }
+      # A held net, such as a spine chain's first net at the top, is freed for the diode and held again.
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       foreach site $sites {
         lassign $site x y pin
         set inst [odb::dbInst_create $block $diode antenna_[incr count]]
@@ -52,6 +55,7 @@ if {$level eq "tuberose"} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
       }
+      $net setDoNotTouch $held
     }
   }
   puts "antenna diodes at the copies' edges: $count"

@@ -137,11 +137,23 @@ foreach {mux pad} {u_adc_mux u_pad_adc_dclk u_host_mux u_pad_host_clk u_tx_mux u
   lassign [center [instance $pad.u_cell]] pad_x pad_y
   set x [expr {min(max($pad_x, [$core xMin] / 1000.0 + 15), [$core xMax] / 1000.0 - 15)}]
   set y [expr {min(max($pad_y, [$core yMin] / 1000.0 + 15), [$core yMax] / 1000.0 - 15)}]
-  if {$y > $band_top && $y < $north_bottom} {
-    set y [expr {$y - $band_top < $north_bottom - $y ? $band_top : $north_bottom}]
+  if {$mux eq "u_tx_mux" || ($y > $band_top && $y < $north_bottom && $y - $band_top < $north_bottom - $y)} {
+    set y [expr {min($y, $band_top)}]
+  } elseif {$y > $band_top && $y < $north_bottom} {
+    set y $north_bottom
   }
   place_at [instance u_clock_reset.$mux.u_cell] $x $y
   puts [format "%s at (%.1f, %.1f)" $mux $x $y]
+}
+
+# The TX divider stands beside its mux in the band's east end, by the output link, where the core tree reaches
+# anyway. Left where the placer put it, under the north pads at the east edge, it took its clock through a 2.5 mm
+# chain at 6.0 ns at slow, 1.7 ns after the rest of the domain.
+lassign [center [instance u_clock_reset.u_tx_mux.u_cell]] x y
+foreach inst [$block getInsts] {
+  if {[string match "u_clock_reset.tx_divider*" [$inst getName]]} {
+    place_at $inst [expr {$x - 12}] $y
+  }
 }
 
 # Trunk from the pad
@@ -172,16 +184,19 @@ foreach copy $copies {
 }
 
 # Trees of the top's sinks
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
-# Level balancing keeps the registers behind the solver's, the sequencer's and the link's own gates as deep in
-# buffers as those on the free branch.
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -balance_levels \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most. Each gate's tree is
+# built as shallow as its registers' spread allows and balanced afterwards by delay, since level balancing put the
+# solver's registers behind its load gates 20 to 24 cells from the root (5.82 ns at slow in run 38). A buffer every
+# 300 um rather than 200 took the latest of them from 4.89 to 4.45 ns on this placement.
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300
 
-# Copies' gates at the root
-# The four copies' gates take their clock straight from the root mux beside them, ahead of any tree buffer.
+# Regional gates at the root
+# All seven regional gates take their clock straight from the root mux beside them, ahead of any tree buffer: the
+# copies' gates for their trunks, and the solver's, the bank's and the link's for their own trees, which would
+# otherwise start 0.8 ns later behind the late root and the free branch's first buffers.
 set root_net [[$root findITerm X] getNet]
-foreach gate [lrange $gates 0 3] {
+foreach gate $gates {
   set pin [$gate findITerm CLK]
   if {[$pin getNet] ne $root_net} {
     $pin disconnect
@@ -377,14 +392,28 @@ proc tree_loads {net} {
   return $loads
 }
 
-proc buffer_groups {groups} {
+proc buffer_groups {groups {driver {}}} {
   set inputs {}
   foreach group $groups {
     set x [mean [lmap load $group {lindex $load 1}]]
     set y [mean [lmap load $group {lindex $load 2}]]
     set inst [buffer_loads [lmap load $group {lindex $load 0}] $x $y clock_split_$::split_buffers]
-    lappend inputs [get_pins [$inst getName]/A]
+    set input [get_pins [$inst getName]/A]
     incr ::split_buffers
+
+    # A group far from its driver gets a buffer every 350 um on the way
+    if {[llength $driver] == 2} {
+      lassign $driver driver_x driver_y
+      set stages [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / 350.0))}]
+      for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+        set fraction [expr {double($stage) / $stages}]
+        set inst [buffer_loads $input [expr {$driver_x + ($x - $driver_x) * $fraction}] \
+          [expr {$driver_y + ($y - $driver_y) * $fraction}] clock_split_$::split_buffers]
+        set input [get_pins [$inst getName]/A]
+        incr ::split_buffers
+      }
+    }
+    lappend inputs $input
   }
   return $inputs
 }
@@ -409,7 +438,7 @@ foreach net [$block getNets] {
       }
     }
     if {[llength $far] > 0} {
-      buffer_groups [load_groups $far 300]
+      buffer_groups [load_groups $far 300] [list $driver_x $driver_y]
       incr split_nets
       set loads [tree_loads $net]
     }
@@ -432,7 +461,7 @@ puts "split tree nets: $split_buffers buffers on $split_nets nets"
 # beside the root. The delay that brings the top's sinks level with the copies' registers is added ahead of it.
 set late_loads {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact [lrange $gates 0 3] [$iterm getInst]] < 0} {
+  if {[$iterm isInputSignal] && [lsearch -exact $gates [$iterm getInst]] < 0} {
     lappend late_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
@@ -495,12 +524,69 @@ foreach pin [all_registers -clock [get_clocks CORE_CLK] -clock_pins] {
     lappend top_pins $pin
   }
 }
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "channel_group"} {
+    lappend sram_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+set top_pins [concat $top_pins $sram_pins]
+
+# Target
+# The top's latest sinks, behind the solver's and the queue's own gates, come no earlier than the tree builder makes
+# them. The target is 0.4 ns below the latest of them at the 99.5th percentile, so that one stray register does not
+# set it, or the copies' registers if they are later. Each copy's clock pin is brought towards it, up to 2.72 ns at
+# slow, with buffers between its gate and its trunk. The routed views of run 38 read the pins 0.23 to 0.26 ns later
+# than this estimate, against the limit of 3.0 ns from the pad.
+search
+set natural [lsort -real [lmap pin $top_pins {arrival $pin slow}]]
+set latest [lindex $natural [expr {int(0.995 * ([llength $natural] - 1))}]]
+set target [expr {max($copy_target, $latest - 0.35)}]
+set pin_target [expr {min(2.72, $target - $copy_insertion)}]
+set copy_pads 0
+foreach gate [lrange $gates 0 3] pin $trunk_ends {
+  for {set step 0} {$step < 12} {incr step} {
+    search
+    if {[arrival $pin slow] >= $pin_target - 0.07} break
+    lassign [center $gate] x y
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list $x [expr {$y + 6}]] \
+      -buffer_name clock_copy_pad_$copy_pads -net_name clock_copy_pad_$copy_pads
+    incr copy_pads
+    estimate_parasitics -placement
+  }
+}
+set copy_target [expr {[mean [copy_arrivals]] + $copy_insertion}]
+set target [expr {max($copy_target, $latest - 0.35)}]
+puts [format "target: latest top sink %.3f ns at slow, copy clock pins %s ns after %d buffers, target %.3f ns" \
+  $latest [lmap value [copy_arrivals] {format %.3f $value}] $copy_pads $target]
 
 proc is_gate {inst} {
   string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]
 }
 
-# Balance point and gate depth of a register clock pin
+# Gates with other gates below them
+set parent_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    if {[is_gate $cell]} {
+      dict set parent_gates [$cell getName] 1
+      break
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+}
+
+# Nearest gate, leaf driver and gate depth of a register clock pin
 proc balance_point {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   set leaf ""
@@ -510,6 +596,9 @@ proc balance_point {pin} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
+    if {$leaf eq ""} {
+      set leaf $inst
+    }
     if {[is_gate $inst]} {
       if {$gate eq ""} {
         set gate $inst
@@ -518,46 +607,46 @@ proc balance_point {pin} {
       }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      if {$leaf eq ""} {
-        set leaf $inst
-      }
       set net [[$inst findITerm A] getNet]
     } else {
       break
     }
   }
-  list [expr {$gate ne "" ? $gate : $leaf}] $depth
+  list $gate $leaf $depth
 }
 
-proc point_input {inst} {
-  if {[is_gate $inst]} {
-    return [get_pins [$inst getName]/CLK]
-  }
-  get_pins [$inst getName]/A
-}
-
+# Points
+# A gate whose sinks are all registers is one point, padded at its clock input. Registers whose nearest gate has
+# gates below it, those on the free branch and the SRAMs' clock pins are grouped by the cell that drives them, and
+# such a group is padded in front of its own pins only, so that the gates beside them keep their timing. Group points
+# come one level below their gate, after it.
 set points [dict create]
 foreach pin $top_pins {
-  lassign [balance_point $pin] point depth
-  if {$point ne ""} {
-    dict lappend points [list $point $depth] $pin
+  lassign [balance_point $pin] gate leaf depth
+  if {$leaf eq ""} continue
+  if {$gate ne "" && ![dict exists $parent_gates [$gate getName]] && [lsearch -exact $sram_pins $pin] < 0} {
+    dict lappend points [list gate $gate $depth] $pin
+  } else {
+    dict lappend points [list pins $leaf [expr {$gate eq "" ? 0 : $depth + 1}]] $pin
   }
 }
 set padded 0
 set pad_cells 0
-for {set level 0} {$level < 4} {incr level} {
-  # Two passes at each level: delay cells first, then buffers for the rest of the gap.
-  foreach {cell step} {sg13g2_dlygate4sd3_1 0.75 sg13g2_buf_2 0.14} {
+for {set level 0} {$level < 5} {incr level} {
+  # Three passes at each level, from the longest delay cell to a buffer for the rest of the gap. The cells are
+  # legalized after each pass, since a chain of small cells legalized apart in a crowded corner took twice its
+  # estimate.
+  foreach {cell step} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12} {
     search
     dict for {key pins} $points {
-      lassign $key point depth
+      lassign $key kind point depth
       if {$depth != $level} continue
-      set gap [expr {$copy_target - [mean [lmap pin $pins {arrival $pin slow}]]}]
-      set count [expr {int(floor($gap / $step))}]
+      set gap [expr {$target - [mean [lmap pin $pins {arrival $pin slow}]]}]
+      set count [expr {$cell eq "sg13g2_buf_2" ? int(round($gap / $step)) : int(floor($gap / $step))}]
       if {$count < 1} continue
       incr padded
       lassign [center $point] x y
-      set load [point_input $point]
+      set load [expr {$kind eq "gate" ? [get_pins [$point getName]/CLK] : $pins}]
       for {set index 0} {$index < $count} {incr index} {
         set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $load \
           -location [list $x [expr {$y + 4}]] -buffer_name clock_pad_$pad_cells -net_name clock_pad_$pad_cells]]
@@ -565,6 +654,7 @@ for {set level 0} {$level < 4} {incr level} {
         incr pad_cells
       }
     }
+    detailed_placement
     estimate_parasitics -placement
   }
 }
@@ -679,11 +769,24 @@ foreach {check kind scene} {setup max slow hold min slow hold min fast} {
 # Copies count with their own insertion from the view, the rest at their clock pins.
 search
 foreach scene {slow fast} {
-  set copy_arrival [mean [lmap pin $trunk_ends {arrival $pin $scene}]]
+  set copy_pins [lmap pin $trunk_ends {arrival $pin $scene}]
   set top_arrivals [lmap pin $top_pins {arrival $pin $scene}]
   puts [format "insertion %-4s copy clock pins mean %.3f ns; top sinks min %.3f max %.3f mean %.3f ns over %d pins" \
-    $scene $copy_arrival [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+    $scene [mean $copy_pins] [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
     [mean $top_arrivals] [llength $top_arrivals]]
+
+  # Domain skew with the copies' registers taken from their view at this corner
+  set view [open $::env(FLOW_OUT)/channel_group/channel_group_$scene.lib]
+  set text [read $view]
+  close $view
+  foreach kind {min max} {
+    if {![regexp [string map [list KIND $kind] $pattern] $text - path($kind)]} {
+      error "the copy's $scene view has no $kind clock tree path"
+    }
+  }
+  set low [expr {min([tcl::mathfunc::min {*}$top_arrivals], [tcl::mathfunc::min {*}$copy_pins] + $path(min))}]
+  set high [expr {max([tcl::mathfunc::max {*}$top_arrivals], [tcl::mathfunc::max {*}$copy_pins] + $path(max))}]
+  puts [format "domain %-4s sinks from %.3f to %.3f ns, skew %.3f ns" $scene $low $high [expr {$high - $low}]]
 }
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 2 -format full_clock_expanded -digits 3

@@ -192,9 +192,10 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300
 
 # Regional gates at the root
-# All seven regional gates take their clock straight from the root mux beside them, ahead of any tree buffer: the
-# copies' gates for their trunks, and the solver's, the bank's and the link's for their own trees, which would
-# otherwise start 0.8 ns later behind the late root and the free branch's first buffers.
+# All seven regional gates take their clock from the root mux beside them, ahead of any tree buffer: the copies'
+# gates for their trunks, and the solver's, the bank's and the link's for their own trees, which had started 0.8 ns
+# later behind the free branch's first buffers. The latter three move behind the late root buffer below, so that
+# the mux drives only the copies' gates and that buffer, and the copies' pins stay as early as in run 38.
 set root_net [[$root findITerm X] getNet]
 foreach gate $gates {
   set pin [$gate findITerm CLK]
@@ -457,11 +458,11 @@ foreach net [$block getNets] {
 puts "split tree nets: $split_buffers buffers on $split_nets nets"
 
 # Late root
-# Every other load of the root, the first buffers of the top's trees and the other gates, hangs on one buffer
-# beside the root. The delay that brings the top's sinks level with the copies' registers is added ahead of it.
+# Every other load of the root, the first buffers of the top's free trees and the solver's, bank's and link's gates,
+# hangs on one buffer beside the root.
 set late_loads {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $gates [$iterm getInst]] < 0} {
+  if {[$iterm isInputSignal] && [lsearch -exact [lrange $gates 0 3] [$iterm getInst]] < 0} {
     lappend late_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }

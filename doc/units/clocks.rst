@@ -74,27 +74,72 @@ Clock trees
 
 The copy builds its own tree of ``sg13g2_buf_8`` from its ``clk`` pin, with
 leaf clusters of eight sinks at most, since the kit's fanout limit of 8 holds
-on clock nets too. Its registers and SRAMs take the clock 1.57 to 1.88 ns after
-the pin at the slow corner.
+on clock nets too. Its registers and SRAMs take the clock 1.37 to 1.45 ns after
+the pin at the slow corner, as its timing view gives it.
 
-At the top the core clock mux sits at the spine's mouth, fed from the south pad
-over three ``sg13g2_buf_8`` about 350 um apart. The seven regional gates and
-their enable registers sit beside it. The four copies' gates take the root
-directly, and each drives a trunk of buffers up the spine to its copy's
-``clk`` pin, balanced to within 20 ps. The top's own sinks hang on one buffer
-beside the root, under trees that the tool builds with the copies' pins
-removed. The kit's one clock gate cell, ``sg13g2_slgcp_1``, is too weak for
-the wire to its branch, so every gate drives a ``sg13g2_buf_8`` beside it.
-Branches whose registers are early on average get delay cells in front of
-their gate or leaf buffer, towards the copies' registers. The ADC, host and TX
-muxes sit at the core's edge in front of their clock pads.
+At the top every ``CORE_CLK`` sink must lie within 0.7 ns of every other, the
+copies' registers included, at the slow and the fast corner. The copies fix
+the window: their pins may be at most 3.0 ns from the pad, and their own trees
+add 1.4 ns, so their registers sit near 4.3 ns at slow once routed. The top's
+tree is built to that window region by region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Region
+     - Built as
+     - Budget at slow
+   * - Pad to root
+     - pad cell, three ``sg13g2_buf_8`` 350 um apart, root mux at the spine's mouth
+     - about 1.15 ns
+   * - Copies
+     - regional gate on the mux, its buffer, a trunk of ``sg13g2_buf_8`` up the spine, one every 350 um, balanced to 60 ps
+     - pin at most 2.72 ns at the clock stage (3.0 ns routed), registers 1.4 ns later
+   * - Solver, bank, link
+     - regional gate behind the late root buffer, its buffer, own tree with a buffer every 300 um, local gates each with a buffer
+     - built shallow, then padded up to the target
+   * - Free branch
+     - late root buffer, tree
+     - padded up to the target
+   * - Enable registers
+     - beside their gates at the root
+     - padded up to the target
+   * - SRAM clock pins
+     - bank's tree
+     - padded in front of each pin
+
+The trees are built without level balancing, so each gate's tree is only as
+deep as its registers' spread needs, and then balanced by delay. The target is
+0.35 ns below the top's latest sink (the 99.5th percentile, so one stray
+register does not set it), or the copies' registers if they are later. The
+latest sinks are the solver's registers behind its load gates, which pass two
+gate levels. A gate whose sinks are all registers is padded at its clock input.
+Registers directly under a gate that has gates below it, the free branch's
+registers and the SRAMs' clock pins are padded in front of their own pins, so
+that the gates beside them keep their timing. The padding takes delay cells of
+two sizes and then buffers, in three passes a gate level, and the cells are
+legalized after each pass, since a chain of small cells legalized apart in a
+crowded corner took twice its estimate. Level balancing had done the opposite
+in run 38: it put the solver's gated registers 20 to 24 cells from the root at
+5.82 ns, while the coefficient SRAMs took the clock at 3.10 ns.
+
+The copies' gates take the root mux directly, and each drives a trunk up the
+spine to its copy's ``clk`` pin. The solver's, bank's and link's gates hang on
+the late root buffer beside the mux, with the free branch's first buffers, so
+that the mux drives only the copies' gates and that buffer. The kit's one clock
+gate cell, ``sg13g2_slgcp_1``, is too weak for the wire to its branch, so every
+gate drives a ``sg13g2_buf_8`` beside it. Groups of sinks far from their branch
+driver get a buffer every 350 um on the way. The ADC and host muxes sit at the
+core's edge in front of their clock pads, and the TX mux and the TX divider in
+the band's east end by the output link (the divider had been placed under the
+north pads, 1.7 ns after the rest of the domain).
 
 Each regional gate's enable register goes to the root with the inverter that
 synthesis puts between it and the gate. While only the inverter moved, the
 upper copies' enable registers stayed under the north pads, and those two
 sinks put the register tree's centre in the channel between the copies, with
-1.2 mm branches back into the band (run 34). Registers that a tree builder's
-branch net drives more than 200 um away get a buffer of their own group.
+1.2 mm branches back into the band (run 34).
 
 ``SCAN_CLK`` is no clock in the functional SDC, so the stage draws its nets to
 the four root muxes itself: a chain of ``sg13g2_buf_8`` from the pad to each
@@ -102,18 +147,19 @@ mux, one every 350 um, held from later repair. The stage ends with a session
 that reads the shift SDC and repairs hold and setup in that mode, since the
 scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
 
-The figures below are from the clock tree stage at the slow corner with
-placement parasitics (run 20 in ``runs/``). The copies' pins meet the 3.0 ns
-limit from the pad, but the top's own registers still spread over 2.4 ns, so
-the domain skew of 0.7 ns is not met.
+The clock stage's own estimate on this build's placement, with the trees built
+a buffer every 300 um, gave the figures below (the trial before the solver's,
+bank's and link's gates moved behind the late root buffer). The routed figures
+by region come from the trunk plan (``make clock-trunk``) and are kept in the
+generated region table.
 
-==========================================  =============
-Figure (slow, ns)                           Value
-==========================================  =============
-Pad to each copy's ``clk`` pin              2.75 to 2.81
-Copy's pin to its registers                 1.57 to 1.88
-Top's registers and SRAMs                   3.15 to 5.55
-==========================================  =============
+==========================================  ================  ================
+Figure (ns), clock stage estimate           Slow              Fast
+==========================================  ================  ================
+Pad to each copy's ``clk`` pin              2.827             1.267
+Top's registers and SRAMs                   3.927 to 4.446    1.792 to 2.270
+Domain, copies' registers included          0.518             0.526
+==========================================  ================  ================
 
 Resets
 ~~~~~~

@@ -84,24 +84,29 @@ Scan at the top
 ~~~~~~~~~~~~~~~
 
 The top's flops are replaced in the same way. Chain k (0 to 7) enters on
-``HOST_D[k]``, passes one eighth of the top's flops and then enters scan input
-k mod 2 of copy k / 2, whose chain leaves on ``TX_D[k]`` through the RTL's test
-mux. The flow finds each flop's clock root by walking back from its clock pin
-through buffers, inverters and clock gates to a root mux of ``clock_reset``.
-Each segment holds, in serpentine order within each group, host receiver flops
-first, then core flops, then ADC flops last. So the pin's path stays on
-HOST_CLK in ``func``, and every boundary between roots is a host, ADC or core
-crossing that the SDC bounds. The 17 TX port registers, clocked through an
-inverter, sit in the middle of the last segment's core flops. Because the first
-of them follows a rising-edge flop, it takes its bit in the same shift cycle,
-and that segment shifts one cycle short of its flop count.
+``HOST_D[k]`` straight into scan input k mod 2 of copy k / 2, as the RTL
+connects it, and the copy's scan output then passes one eighth of the top's
+flops before it reaches the RTL's test mux in front of ``TX_D[k]``. So every
+copy's scan pins keep their RTL drivers and loads, and sign-off's equivalence
+and RTL checks see the copies' pins as the RTL has them. The flow finds each
+flop's clock root by walking back from its clock pin through buffers,
+inverters and clock gates to a root mux of ``clock_reset``. Each segment holds,
+in serpentine order within each group, host receiver flops first, then core
+flops, then ADC flops last. A lock-up latch follows the host flops, whose root
+is early, ahead of the core flops. The copy launches later than any top flop
+and the ADC root is early again, so the other steps need none. The 17 TX port
+registers, clocked through an inverter, sit in the middle of the last segment's
+core flops. Because the first of them follows a rising-edge flop, it takes its
+bit in the same shift cycle, and that segment shifts one cycle short of its flop
+count.
 
-Two rules then reorder a group. A host group starts on a byte or FIFO register
-of the host link, so that each chain's first flop, which is a port register of
-``HOST_D`` in ``shift``, is one of the registers that sign-off lists as offsets
-for that mode. No group or copy chain ends on the first stage of a
-synchronizer, since that stage may feed only its second stage: the last flop
-that is no first stage moves to the end.
+No group or copy chain ends on the first stage of a synchronizer, since that
+stage may feed only its second stage: the last flop that is no first stage
+moves to the end. In ``func`` the functional SDC drops the paths from
+``HOST_D`` to ``CORE_CLK`` registers, which are only the copies' scan inputs,
+because a copy takes its scan input only with ``scan_en`` high and its timing
+view cannot show that. Their hold and setup are timed in ``shift``, where the
+clock stage and the ECO stage both repair hold on them.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -131,6 +136,38 @@ The placer spread the band's logic into the spine and the channel in the first
 routed attempt, where the nets between the band and the upper copies need
 every track, so both carry soft placement blockages: only repair buffers,
 clock trunk buffers and antenna diodes go there.
+
+Two groups are placed by the flow rather than left to the placer. The host
+receiver, its clock mux and its reset synchronizer go into 720 um of the north
+strip centred on the ``HOST_CLK`` pad, at the spine's north end, so that the
+host clock tree and the ``HOST_D`` and ``HOST_VLD`` paths stay local. The ADC
+receiver, its clock mux and reset synchronizer and the handover go into a
+square at the band's north-west corner, below the ``ADC_DCLK`` and ``ADC_FS``
+pads, about 267 um a side for 50% density. Left to the placer in run 38, the
+host receiver sat in the band's east end some 3 mm from its pads, and the ADC
+receiver spread from the channel to the north strip with one ``ADC_DCLK``
+branch net 2.5 mm long. The global placer diverged with the strip as a region
+(its free area came out negative) and its incremental mode skips a placed
+design, so each group is placed with the rest, moved into its box with its
+placed order kept, and legalized there. The floorplan check fails on any host
+cell outside the strip.
+
+Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4``
+in the spine, one every 400 um from the copy's pin to the spine's mouth, and
+the last one drives the band's loads. The chains are held from repair, so no
+repair buffer can drive across a copy, as one chain of copy 3's result nets did
+in run 38 (4.146 ns of slew, 617.5 fF). The copies' scan outputs run north to
+the host strip, and the upper copies' busy flags to a gate there, so they keep
+their nets.
+
+Each reset net with more than 20 reset pins, that is each reset synchronizer's
+output, gets a tree built from its loads' places: groups of at most eight loads
+within 200 um get a ``sg13g2_buf_4`` at their centre, groups of those buffers a
+``sg13g2_buf_8``, and so on. The timing-driven placer's own buffers on these
+nets are removed first. Left to repair, the datapath reset had become a chain of
+ten ``sg13g2_buf_1`` with 7.8 ns of delay, and in ``shift``, where ``RESET_N``
+drives the same nets through the synchronizers' test muxes, the coefficient
+bank missed recovery by 0.089 ns in run 38.
 
 =============  ===========  ====================================================
 Instance       Orientation  Place
@@ -167,10 +204,15 @@ Top power grid
 ~~~~~~~~~~~~~~
 
 A core ring on TopMetal1 and TopMetal2 (10 um wide) takes the supply pads' core
-pins. TopMetal2 straps (5 um wide, 50 um pitch) run east to west over the whole
-core and land on the copies' TopMetal1 pins. The top's cells get Metal1 rails
-and TopMetal1 straps, which the copies' obstructions stop at their outlines, and
-the coefficient SRAMs get the same Metal5 macro grid as the copy's.
+pins. It stands 7.5 um off the core, and its two TopMetal2 lines are 5.0 um
+apart, because rule TM2.bR asks 5.0 um beside a TopMetal2 line of 5 um or more
+over a run of 50 um, and a strap may be centred on the core edge. With 6.0 um
+and 3.0 um, the north strap stood 4.32 um from the ring (the TM2.bR marker of
+run 38). TopMetal2 straps (5 um wide, 50 um pitch) run east to west over the
+whole core and land on the copies' TopMetal1 pins. The top's cells get Metal1
+rails and TopMetal1 straps, which the copies' obstructions stop at their
+outlines, and the coefficient SRAMs get the same Metal5 macro grid as the
+copy's.
 
 Constraints
 ~~~~~~~~~~~
@@ -287,15 +329,5 @@ and differ in length by two at most.
 Open items
 ~~~~~~~~~~
 
-The top's flow ends at placement and the copy's at its clock tree. With the
-estimate above, the TX outputs meet setup by 0.199 ns at worst, before the
-launching registers' own clock latency is counted. The estimate also leaves out
-the clock wire from the TX_CLK root mux to its pad, and the port registers now
-lie in three places up to 2.7 mm apart under one clock inverter. Hold is
-repaired only in the copy's clock tree stage. At placement it misses by about
-0.2 ns at the fast corner and 0.5 ns at the slow one, mostly at SRAM inputs.
-The copy's timing views come from a clock tree that the abstract session builds
-for itself, not from the copy's own clock tree stage, and its abstract
-obstructs every layer up to TopMetal1 over the whole outline. Only 11 of the
-348 pins of each SRAM fall on the routing tracks. The scan chains are traced
-structurally by the floorplan check, but no shift simulation has run on them.
+The build's open items and their figures are kept in the README, under what
+is open, with the run that measured each.

@@ -620,7 +620,7 @@ proc balance_point {pin} {
 # A gate whose sinks are all registers is one point, padded at its clock input. Registers whose nearest gate has
 # gates below it, those on the free branch and the SRAMs' clock pins are grouped by the cell that drives them, and
 # such a group is padded in front of its own pins only, so that the gates beside them keep their timing. Group points
-# come one level below their gate, after it.
+# come one level below their gate, after it. A point is padded until its earliest pin reaches the target.
 set points [dict create]
 foreach pin $top_pins {
   lassign [balance_point $pin] gate leaf depth
@@ -634,15 +634,15 @@ foreach pin $top_pins {
 set padded 0
 set pad_cells 0
 for {set level 0} {$level < 5} {incr level} {
-  # Three passes at each level, from the longest delay cell to a buffer for the rest of the gap. The cells are
-  # legalized after each pass, since a chain of small cells legalized apart in a crowded corner took twice its
-  # estimate.
-  foreach {cell step} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12} {
+  # Four passes at each level, from the longest delay cell to buffers for the rest of the gap, the last of them
+  # twice. The cells are legalized after each pass, since a chain of small cells legalized apart in a crowded corner
+  # took twice its estimate, and with one pass of buffers the earliest registers stayed 0.2 ns short of the target.
+  foreach {cell step} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12 sg13g2_buf_2 0.12} {
     search
     dict for {key pins} $points {
       lassign $key kind point depth
       if {$depth != $level} continue
-      set gap [expr {$target - [mean [lmap pin $pins {arrival $pin slow}]]}]
+      set gap [expr {$target - [tcl::mathfunc::min {*}[lmap pin $pins {arrival $pin slow}]]}]
       set count [expr {$cell eq "sg13g2_buf_2" ? int(round($gap / $step)) : int(floor($gap / $step))}]
       if {$count < 1} continue
       incr padded

@@ -79,7 +79,7 @@ $(FLOW_OUT)/%/pdn.stamp: $(FLOW_OUT)/%/2_floorplan.odb flow/%/pdn.tcl $(SETUP) F
 $(FLOW_OUT)/%/3_pdn.odb: $(FLOW_OUT)/%/pdn.stamp
 	$(call RUN_STAGE,$*,flow/$*/pdn.tcl,3_pdn)
 
-PLACE_EXTRA_tuberose = flow/tuberose/place_groups.tcl flow/tuberose/place_nets.tcl flow/tuberose/reset_trees.tcl
+PLACE_EXTRA_tuberose = flow/tuberose/place_boxes.tcl flow/tuberose/place_groups.tcl flow/tuberose/place_nets.tcl flow/tuberose/reset_trees.tcl
 $(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/tx_clock.tcl flow/constraints.tcl $(SETUP) \
   $$(PLACE_EXTRA_$$*) \
   constraints/%_func.sdc FORCE

@@ -131,6 +131,9 @@ if {$level eq "tuberose"} {
 }
 
 # Global placement
+if {$level eq "tuberose"} {
+  source flow/tuberose/place_boxes.tcl
+}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 foreach inst $tx_cells {
   $inst setPlacementStatus PLACED

@@ -147,18 +147,16 @@ mux, one every 350 um, held from later repair. The stage ends with a session
 that reads the shift SDC and repairs hold and setup in that mode, since the
 scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
 
-The clock stage's own estimate on this build's placement, with the trees built
-a buffer every 300 um, gave the figures below (the trial before the solver's,
-bank's and link's gates moved behind the late root buffer). The routed figures
-by region come from the trunk plan (``make clock-trunk``) and are kept in the
-generated region table.
+The clock stage's own estimate on this build's placement gave the figures
+below (run 48). The routed figures by region come from the trunk plan
+(``make clock-trunk``) and are kept in the generated region table.
 
 ==========================================  ================  ================
 Figure (ns), clock stage estimate           Slow              Fast
 ==========================================  ================  ================
-Pad to each copy's ``clk`` pin              2.827             1.267
-Top's registers and SRAMs                   3.927 to 4.446    1.792 to 2.270
-Domain, copies' registers included          0.518             0.526
+Pad to each copy's ``clk`` pin              2.773             1.243
+Top's registers and SRAMs                   4.009 to 4.613    1.776 to 2.325
+Domain, copies' registers included          0.604             0.605
 ==========================================  ================  ================
 
 Resets

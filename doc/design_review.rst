@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of fault: ordinary
 operation, limits and mode changes, and budgets. A second reading of the plan
-added cases C1 to C6, and design work found F1 to F6. Every finding below changed the plan or the
+added cases C1 to C6, and design work found F1 to F9. Every finding below changed the plan or the
 specification, and each names the test or run that covers it. Run names are
 the chip bench's ``+test=`` runs (``tb/tuberose_tb.sv``) and the project's own
 unit benches under ``tests/unit``.
@@ -80,7 +80,7 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - open: in the top's second placement (run 20) 196 net segments cross the middle of the lower copies' spine, repair buffers included, against the plan's 120; the global route has no overflow there
+     - open: each copy output with loads in the band now has a held chain of spine buffers to the spine's mouth (72 buffers on 21 outputs, run 46), so no repair chain crosses a copy; the cross-section is counted by ``make spine-report`` on the routed top, which read 166 nets at the band's edge and 119 at the channel in run 38; the rebuilt top is not routed yet
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.
@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - open: the trunk script on run 21's routed views measures a domain skew of 2.332 ns at slow and 0.959 ns at fast against 0.7 ns (run 23), and the clean run's tree puts the top's sinks at 2.95 to 5.81 ns against the copies' registers at 4.13 ns (run 26); with the regional enable registers at the root (run 35) the solver's registers still take the clock at 3.99 to 5.94 ns (mean 5.23) and the instant sequencer's at 3.95 to 5.64 ns, behind a regional gate and the solver's own load gates, each with a tree of four levels under it
+     - open: the top's tree is now built without level balancing and padded to a target set by its latest sinks, and the clock stage estimates a domain skew of 0.604 ns at slow and 0.605 ns at fast on this build (run 48; run 38's routed views: 2.721 and 1.111 ns); ``make clock-trunk`` on the routed views has not run on this build
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -106,13 +106,13 @@ unit benches under ``tests/unit``.
      - medium
      - Each enable register is placed beside its gate and clocked as a
        balanced sink.
-     - the enable registers sit beside the gates at the spine's mouth and are clocked from the late root with the top's sinks (``flow/tuberose/cts.tcl``); open: the trunk script on the routed top
+     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``, run 48); open: the trunk script on the routed top
    * - R14
      - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - the copy's ECO stage buffers hold at SRAM pins on extracted parasitics; the copy's sign-off slack passes at every corner (run 17); the top is open
+     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; the copy's sign-off passes hold at every corner and mode (+0.075 ns, run 39); the top is open
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium
@@ -201,3 +201,33 @@ unit benches under ``tests/unit``.
      - high
      - Soft placement blockages over the spine and the channel.
      - global route of run 20 without overflow
+   * - F7
+     - A repair chain on copy 3's result nets ran east along the channel,
+       and its last buffer drove 1.8 mm over the lower right copy (4.146 ns of
+       slew, 617.5 fF at sign-off, run 38).
+     - high
+     - Copy outputs with loads in the band get held buffer chains down the
+       spine to its mouth.
+     - open: chains in place (run 46); ``electrical`` and ``make spine-report``
+       on the routed top have not run on this build
+   * - F8
+     - The host receiver sat in the band's east end, 3 mm from its pads, and
+       the host clock pad drove a trunk of 12 buffers to its mux (run 38).
+     - medium
+     - The host receiver, its clock mux and reset synchronizer move into the
+       north strip at ``HOST_CLK``; the floorplan check fails on a host cell
+       outside it.
+     - floorplan check on this build's placement (291 host cells in the strip,
+       run 46) and its failure on run 38's placement (291 outside)
+   * - F9
+     - Synthesis merged the lanes' equal pipe registers, the half-band chain's
+       write tags and mistook the ADC receiver's line registers, so ``rtl``
+       failed on 543 of the copy's and 25 of the top's registers, and the
+       stitch's rewiring of the copies' ``scan_in`` pins failed ``equiv`` and
+       ``rtl`` at the top (run 38).
+     - medium
+     - Each shared register held once in the RTL, the line registers named in
+       their generate blocks, and the chains stitched behind the copies so that
+       every copy pin keeps its RTL driver.
+     - the copy's sign-off passes ``rtl`` and ``equiv`` (run 39); open: the
+       top's sign-off on this build

@@ -1,5 +1,5 @@
 Chip top: constraints on the routed top, and make signoff from a clean checkout
-=============================================================================
+===============================================================================
 
 Run 22 had judged the routed top with an SDC whose TX_CLK root search landed on
 a tree buffer, so the 17 TX port registers had no clock and the TX outputs no

@@ -87,17 +87,17 @@ beside the root, and that cell was the inverter that synthesis puts after the
 register, not the register. The walk now passes inverters and buffers. The
 detailed route on run 34 was stopped at its start.
 
-==========================================  ===========  ===========  ===========
-Top clock stage                             Run 26       Run 33       Run 35
-==========================================  ===========  ===========  ===========
-Functional hold buffers                     n/a          3,071        1,087
-Setup after the stage, slow (ns)            -1.459       -1.568       -0.767
-Setup TNS (ns)                              -99.456      -25.729      -11.315
-Balance cells                               21           21           385
-Top sinks at slow, mean (ns)                4.688        4.689        4.583
-Shift hold buffers                          n/a          43           36
-Shift setup / hold after repair (ns)        n/a          +0.193/+0.058  +0.019/+0.054
-==========================================  ===========  ===========  ===========
+====================================  =======  =============  =============
+Top clock stage                       Run 26   Run 33         Run 35
+====================================  =======  =============  =============
+Functional hold buffers               n/a      3,071          1,087
+Setup after the stage, slow (ns)      -1.459   -1.568         -0.767
+Setup TNS (ns)                        -99.456  -25.729        -11.315
+Balance cells                         21       21             385
+Top sinks at slow, mean (ns)          4.688    4.689          4.583
+Shift hold buffers                    n/a      43             36
+Shift setup / hold after repair (ns)  n/a      +0.193/+0.058  +0.019/+0.054
+====================================  =======  =============  =============
 
 Run 26 is the previous build's clock stage. The hold figure at the fast corner
 after the stage (-2.614 ns in run 35) is the TX port registers' D pins, where

@@ -9,48 +9,60 @@ column holds the worst of both corners, as the place log's summary gives it, and
 that was the slow corner (the copy's -0.448 ns is -0.185 ns at the fast corner).
 From run 9 on it is the fast corner's, from ``make -f flow.mk report-LEVEL``.
 
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
-Run    Level           Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)     Record
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
-1      channel_group   place   +1.042     0         -0.613     n/a       n/a  958,332        flow_channel_group_first_placement
-2      channel_group   place   +0.919     0         -0.369     n/a       n/a  988,721        flow_channel_group_scan
-3      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_channel_group_scan
-4      tuberose        place   -4.064     -96.154   -5.778     n/a       n/a  8,798,605      flow_tuberose_first_placement
-5      tuberose        place   -5.337     -67.979   -0.456     n/a       n/a  8,905,828      flow_tuberose_scan
-6      tuberose        place   -4.593     -208.392  -0.519     n/a       n/a  8,751,381      flow_tuberose_repair_chains
-7      channel_group   place   +0.039     0         -0.448     n/a       n/a  987,926        flow_tuberose_repair_chains
-8      tuberose        place   -4.604     -153.096  -0.519     n/a       n/a  8,750,894      flow_tuberose_repair_chains
-9      channel_group   place   +0.039     0         -0.185     n/a       n/a  987,934        flow_tuberose_tx_estimate_and_rtl_fixes
-10     tuberose        place   -0.701     -7.085    -0.242     n/a       n/a  8,744,290      flow_tuberose_tx_estimate_and_rtl_fixes
-11     tuberose        place   -0.283     -0.568    -0.181     n/a       n/a  8,747,848      flow_tuberose_tx_port_registers
-12     channel_group   cts     +0.131     0         +0.058     n/a       n/a  1,000,092      flow_channel_group_cts
-13     channel_group   cts     +0.159     0         +0.053     n/a       n/a  999,076        flow_channel_group_cts
-14     channel_group   route   +0.116     0         +0.000     0         n/a  n/a            flow_channel_group_routing
-15     channel_group   signoff -0.566     n/a       -0.044     0         0    1,004,477      flow_channel_group_routing
-16     channel_group   signoff +0.000     0         -0.051     0         0    n/a            flow_channel_group_routing
-17     channel_group   signoff +0.728     0         +0.068     0         0    1,003,726      flow_channel_group_routing
-18     tuberose        cts     -0.046     -0.046    -0.832     n/a       n/a  n/a            flow_tuberose_clock_tree
-19     tuberose        grt     -0.045     -0.090    -0.623     13,538    n/a  n/a            flow_tuberose_clock_tree
-20     tuberose        grt     +0.002     0         n/a        0         n/a  n/a            flow_tuberose_clock_tree
-21     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_clock_tree
-22     tuberose        signoff -0.216     -0.632    -2.403     0         n/a  987,030        flow_tuberose_clock_tree
-23     tuberose        signoff -1.554     -16.85    -2.783     0         n/a  n/a            flow_tuberose_make_signoff
-24     tuberose        cts     -0.587     -1.250    -3.455     n/a       n/a  8,890,324      flow_tuberose_make_signoff
-25     channel_group   signoff +0.364     0         +0.068     0         0    1,003,724      flow_tuberose_make_signoff
-26     tuberose        cts     -1.459     -99.456   -4.145     n/a       n/a  8,879,846      flow_tuberose_make_signoff
-27     tuberose        grt     -1.216     -18.793   -6.652     0         n/a  n/a            flow_tuberose_make_signoff
-28     tuberose        route   n/a        n/a       n/a        0         n/a  n/a            flow_tuberose_make_signoff
-29     tuberose        route   n/a        n/a       n/a        0         0    n/a            flow_tuberose_make_signoff
-30     tuberose        eco     -0.181     -0.9      n/a        0         n/a  n/a            flow_tuberose_make_signoff
-31     channel_group   signoff +0.364     0         +0.068     0         0    1,003,775      flow_tuberose_shift_and_enables
-32     tuberose        cts     n/a        n/a       n/a        n/a       n/a  n/a            flow_tuberose_shift_and_enables
-33     tuberose        cts     -1.568     -25.729   -3.993     n/a       n/a  n/a            flow_tuberose_shift_and_enables
-34     tuberose        grt     -2.573     -22.818   -8.433     0         n/a  n/a            flow_tuberose_shift_and_enables
-35     tuberose        cts     -0.767     -11.315   -2.614     n/a       n/a  8,873,854      flow_tuberose_shift_and_enables
-36     tuberose        grt     -0.177     -0.268    -4.983     0         n/a  n/a            flow_tuberose_shift_and_enables
-37     tuberose        signoff -0.262     -0.300    met        0         0    n/a            flow_tuberose_shift_and_enables
-38     tuberose        signoff -0.262     -0.300    -0.079     0         46   8,880,348      flow_tuberose_shift_and_enables
-=====  ==============  ======  =========  ========  =========  ========  ===  =============  ========================================
+===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
+Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
+1    channel_group  place    +1.042    0         -0.613     n/a       n/a  958,332     flow_channel_group_first_placement
+2    channel_group  place    +0.919    0         -0.369     n/a       n/a  988,721     flow_channel_group_scan
+3    channel_group  place    +0.039    0         -0.448     n/a       n/a  987,926     flow_channel_group_scan
+4    tuberose       place    -4.064    -96.154   -5.778     n/a       n/a  8,798,605   flow_tuberose_first_placement
+5    tuberose       place    -5.337    -67.979   -0.456     n/a       n/a  8,905,828   flow_tuberose_scan
+6    tuberose       place    -4.593    -208.392  -0.519     n/a       n/a  8,751,381   flow_tuberose_repair_chains
+7    channel_group  place    +0.039    0         -0.448     n/a       n/a  987,926     flow_tuberose_repair_chains
+8    tuberose       place    -4.604    -153.096  -0.519     n/a       n/a  8,750,894   flow_tuberose_repair_chains
+9    channel_group  place    +0.039    0         -0.185     n/a       n/a  987,934     flow_tuberose_tx_estimate_and_rtl_fixes
+10   tuberose       place    -0.701    -7.085    -0.242     n/a       n/a  8,744,290   flow_tuberose_tx_estimate_and_rtl_fixes
+11   tuberose       place    -0.283    -0.568    -0.181     n/a       n/a  8,747,848   flow_tuberose_tx_port_registers
+12   channel_group  cts      +0.131    0         +0.058     n/a       n/a  1,000,092   flow_channel_group_cts
+13   channel_group  cts      +0.159    0         +0.053     n/a       n/a  999,076     flow_channel_group_cts
+14   channel_group  route    +0.116    0         +0.000     0         n/a  n/a         flow_channel_group_routing
+15   channel_group  signoff  -0.566    n/a       -0.044     0         0    1,004,477   flow_channel_group_routing
+16   channel_group  signoff  +0.000    0         -0.051     0         0    n/a         flow_channel_group_routing
+17   channel_group  signoff  +0.728    0         +0.068     0         0    1,003,726   flow_channel_group_routing
+18   tuberose       cts      -0.046    -0.046    -0.832     n/a       n/a  n/a         flow_tuberose_clock_tree
+19   tuberose       grt      -0.045    -0.090    -0.623     13,538    n/a  n/a         flow_tuberose_clock_tree
+20   tuberose       grt      +0.002    0         n/a        0         n/a  n/a         flow_tuberose_clock_tree
+21   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_clock_tree
+22   tuberose       signoff  -0.216    -0.632    -2.403     0         n/a  987,030     flow_tuberose_clock_tree
+23   tuberose       signoff  -1.554    -16.85    -2.783     0         n/a  n/a         flow_tuberose_make_signoff
+24   tuberose       cts      -0.587    -1.250    -3.455     n/a       n/a  8,890,324   flow_tuberose_make_signoff
+25   channel_group  signoff  +0.364    0         +0.068     0         0    1,003,724   flow_tuberose_make_signoff
+26   tuberose       cts      -1.459    -99.456   -4.145     n/a       n/a  8,879,846   flow_tuberose_make_signoff
+27   tuberose       grt      -1.216    -18.793   -6.652     0         n/a  n/a         flow_tuberose_make_signoff
+28   tuberose       route    n/a       n/a       n/a        0         n/a  n/a         flow_tuberose_make_signoff
+29   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_make_signoff
+30   tuberose       eco      -0.181    -0.9      n/a        0         n/a  n/a         flow_tuberose_make_signoff
+31   channel_group  signoff  +0.364    0         +0.068     0         0    1,003,775   flow_tuberose_shift_and_enables
+32   tuberose       cts      n/a       n/a       n/a        n/a       n/a  n/a         flow_tuberose_shift_and_enables
+33   tuberose       cts      -1.568    -25.729   -3.993     n/a       n/a  n/a         flow_tuberose_shift_and_enables
+34   tuberose       grt      -2.573    -22.818   -8.433     0         n/a  n/a         flow_tuberose_shift_and_enables
+35   tuberose       cts      -0.767    -11.315   -2.614     n/a       n/a  8,873,854   flow_tuberose_shift_and_enables
+36   tuberose       grt      -0.177    -0.268    -4.983     0         n/a  n/a         flow_tuberose_shift_and_enables
+37   tuberose       signoff  -0.262    -0.300    met        0         0    n/a         flow_tuberose_shift_and_enables
+38   tuberose       signoff  -0.262    -0.300    -0.079     0         46   8,880,348   flow_tuberose_shift_and_enables
+39   channel_group  signoff  +0.894    0         +0.075     0         0    999,123     flow_tuberose_closure
+40   tuberose       place    -0.737    -47.193   n/a        n/a       n/a  n/a         flow_tuberose_closure
+41   tuberose       cts      -0.924    -2.083    -4.588     n/a       n/a  8,946,149   flow_tuberose_closure
+42   tuberose       cts      -0.823    -1.155    -4.820     n/a       n/a  8,944,774   flow_tuberose_closure
+43   tuberose       cts      -0.788    -1.346    -3.665     n/a       n/a  8,949,486   flow_tuberose_closure
+44   tuberose       cts      -0.171    -0.353    -4.312     n/a       n/a  8,944,591   flow_tuberose_closure
+45   tuberose       cts      -0.300    -1.544    -4.029     n/a       n/a  8,945,104   flow_tuberose_closure
+46   tuberose       place    -2.211    -205.334  n/a        n/a       n/a  n/a         flow_tuberose_closure
+47   tuberose       cts      -0.228    -0.237    -4.092     n/a       n/a  8,922,763   flow_tuberose_closure
+48   tuberose       cts      -0.311    -0.477    -4.027     n/a       n/a  n/a         flow_tuberose_closure
+49   tuberose       place    -1.039    -52.624   n/a        n/a       n/a  n/a         flow_tuberose_closure
+50   tuberose       cts      -1.027    -4.657    -4.396     n/a       n/a  8,921,844   flow_tuberose_closure
+===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
 ``make -f flow.mk flow-all`` (both levels, 786 s on four cores each), with the
@@ -137,3 +149,18 @@ the sign-off of both levels and the project's scripts on the renamed final
 views (hold the worst over both modes, area the top's placed cells as the
 final stage reports them; DRC the 45 density windows and one spacing marker
 that sign-off counts).
+
+Runs 39 to 50 are in ``flow_tuberose_closure``. Run 39 is the copy's full
+sign-off on the copy rebuilt from synthesis with its shared registers held once
+(area as the final stage reports it). Runs 40 and 46 are placements of the top
+with the receiver groups moved, the spine chains and the reset trees, run 40 on
+run 38's copy views and run 46 on the rebuilt copy's; their setup includes the
+``SCAN_EN`` paths, which the flow times only at placement. Runs 41 to 45 are
+trials of the rebuilt clock stage on run 40's placement, and run 47 the last of
+them on run 46's. Run 48 is the build's clock stage on run 46's placement; the
+global route after it was stopped after 19 rounds of overflow removal, with the
+ADC corner packed to a cell density near 100%. Run 49 is the placement again
+with the receiver boxes behind blockages during global placement, and run 50
+its clock stage. Hold in runs 41 to 50 is the fast corner's at the clock stage,
+on the TX port registers, where the timer mixes the corners.
+

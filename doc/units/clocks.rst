@@ -147,17 +147,24 @@ mux, one every 350 um, held from later repair. The stage ends with a session
 that reads the shift SDC and repairs hold and setup in that mode, since the
 scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
 
-The clock stage's own estimate on this build's placement gave the figures
-below (run 48). The routed figures by region come from the trunk plan
-(``make clock-trunk``) and are kept in the generated region table.
+The clock stage's own estimates are below, for the placement without the
+receiver boxes' blockages (run 48) and for this build's (run 50). On the latter
+the coefficient bank's word registers and a few of the solver's take the clock
+up to 4.91 ns, so the top's target rose above the copies' registers and the
+domain skew estimate misses its 0.7 ns. The routed figures by region come from
+the trunk plan (``make clock-trunk``) and are kept in the generated region
+table.
 
-==========================================  ================  ================
-Figure (ns), clock stage estimate           Slow              Fast
-==========================================  ================  ================
-Pad to each copy's ``clk`` pin              2.773             1.243
-Top's registers and SRAMs                   4.009 to 4.613    1.776 to 2.325
-Domain, copies' registers included          0.604             0.605
-==========================================  ================  ================
+==========================================  ==============  ==============
+Figure (ns), clock stage estimate           Run 48          Run 50
+==========================================  ==============  ==============
+Pad to each copy's ``clk`` pin, slow        2.773           2.766
+Pad to each copy's ``clk`` pin, fast        1.243           1.241
+Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895
+Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493
+Domain, copies' registers included, slow    0.604           0.858
+Domain, copies' registers included, fast    0.605           0.775
+==========================================  ==============  ==============
 
 Resets
 ~~~~~~

@@ -147,10 +147,13 @@ pads, about 267 um a side for 50% density. Left to the placer in run 38, the
 host receiver sat in the band's east end some 3 mm from its pads, and the ADC
 receiver spread from the channel to the north strip with one ``ADC_DCLK``
 branch net 2.5 mm long. The global placer diverged with the strip as a region
-(its free area came out negative) and its incremental mode skips a placed
-design, so each group is placed with the rest, moved into its box with its
-placed order kept, and legalized there. The floorplan check fails on any host
-cell outside the strip.
+(its free area came out negative), so each group's registers are set out in
+their box in name order before global placement and held there, and the
+placer brings their logic, which has no names of its own after flat synthesis,
+to them. Registers moved after global placement had left that logic behind:
+the host FIFO's write logic stayed in the band's east end and reached the
+strip through 716 repair buffers along the channel. The floorplan check fails
+on any host cell outside the strip.
 
 Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4``
 in the spine, one every 400 um from the copy's pin to the spine's mouth, and

@@ -8,11 +8,12 @@
 # Left to the placer, the ADC receiver spread from the channel to the north strip, and one ADC_DCLK branch net ran
 # 2.5 mm with 276 ps of slew at its registers.
 #
-# The global placer diverged with the strip as a region, whose free area it took as negative, and its incremental
-# mode skips a placed design. So it places every cell with both boxes behind hard blockages, which go again once it
-# is done, and each group then moves into its free box with its placed order kept. Moved onto cells of the placer's
-# instead, the ADC group was legalized to a cell density near 100% around the corner, and global routing was still
-# removing overflow after 19 extra rounds.
+# The global placer diverged with the strip as a region, whose free area it took as negative. Moving the placed
+# registers into their boxes afterwards left their logic, which has no names of its own after flat synthesis,
+# where the placer had put it: the host FIFO's write logic stayed in the band's east end and reached the strip
+# through 716 repair buffers along the channel, and global routing did not settle its overflow. So each group's
+# registers are set out in their box in name order before global placement and held there, and the placer brings
+# their logic to them.
 proc group_cells {patterns} {
   set cells {}
   foreach inst [$::block getInsts] {
@@ -29,20 +30,32 @@ proc group_cells {patterns} {
   return $cells
 }
 
-proc move_into {cells x0 y0 x1 y1} {
-  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set y_low [tcl::mathfunc::min {*}$ys]
-  set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $x_low, 1)}]
-  set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $y_low, 1)}]
-  foreach inst $cells x $xs y $ys {
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {round($x0 + ($x1 - $x0 - $width) * double($x - $x_low) / $x_span)}] \
-      [expr {round($y0 + ($y1 - $y0 - 3780) * double($y - $y_low) / $y_span)}]
+proc set_out {cells x0 y0 x1 y1} {
+  set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  puts [format "moved %d cells into (%.1f %.1f) (%.1f %.1f) um" [llength $cells] [expr {$x0 / 1000.0}] \
-    [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+  set rows [expr {max(1, ($y1 - $y0) / 3780)}]
+  set fill [expr {$area / (double($x1 - $x0) * $rows * 3780)}]
+  set gap [expr {max(0.0, 0.9 / $fill - 1.0)}]
+  set row 0
+  set x $x0
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x1} {
+      incr row
+      set x $x0
+    }
+    if {$row >= $rows} {
+      error "the group does not fit its box ([llength $cells] cells, fill [format %.2f $fill])"
+    }
+    $inst setLocation [expr {$x / 480 * 480}] [expr {$y0 + $row * 3780}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + round($width * (1.0 + $gap))}]
+  }
+  puts [format "set out %d cells in (%.1f %.1f) (%.1f %.1f) um at %.0f%% of the box" [llength $cells] \
+    [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {100 * $fill}]]
 }
 
 set core [$block getCoreArea]
@@ -63,12 +76,10 @@ set area 0.0
 foreach inst $adc_cells {
   set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
 }
-set adc_side [expr {round(sqrt($area / 0.5))}]
-set adc_top [expr {$band_top - 12000}]
+set adc_side [expr {round(sqrt($area / 0.5) / 3780) * 3780}]
+set adc_top [expr {[$core yMin] + ($band_top - 12000 - [$core yMin]) / 3780 * 3780}]
 set adc_box [list [expr {[$core xMin] + 12000}] [expr {$adc_top - $adc_side}] [expr {[$core xMin] + 12000 + $adc_side}] \
   $adc_top]
 
-set box_blockages {}
-foreach box [list $host_box $adc_box] {
-  lappend box_blockages [odb::dbBlockage_create $block {*}$box]
-}
+set_out $host_cells {*}$host_box
+set_out $adc_cells {*}$adc_box

@@ -1,8 +1,6 @@
 # Receiver groups of the top, sourced by the placement stage after global placement
 
-# The boxes' blockages go, and each group moves into its box with its placed order kept.
-foreach blockage $box_blockages {
-  odb::dbBlockage_destroy $blockage
+# The groups' registers, held in their boxes through global placement, are legalized with the rest from here on.
+foreach inst [concat $host_cells $adc_cells] {
+  $inst setPlacementStatus PLACED
 }
-move_into $host_cells {*}$host_box
-move_into $adc_cells {*}$adc_box

@@ -1,0 +1,136 @@
+Closure pass: the copy signed off, the top rebuilt with planned trees and nets
+==============================================================================
+
+Runs 39 to 48 start from run 38's misses. The copy is rebuilt from synthesis on
+RTL that holds its lanes' shared registers once, and the top from synthesis
+with its receivers placed at their pads, the copies' outputs buffered down the
+spine, planned reset trees, the scan chains behind the copies and a clock tree
+built to a budget. The top's build is still in progress at the end of this
+record: its figures stop at the clock stage and global routing.
+
+Copy: merged registers
+----------------------
+
+Sign-off's ``rtl`` check failed on 543 of the copy's 2,051 registers in run 38::
+
+   differs registers g_lane[0].u_lane.accumulator[0]
+   only in the RTL: g_lane[*].u_lane.valid_pipe / first_pipe / last_pipe / accumulator_done
+   only in the RTL: g_lane[*].u_lane.coefficient_operand (54 bits)
+   only in the RTL: u_chain.tag_new, u_chain.state_write
+   unmatched macros u_chain.u_state.u_macro/A_REN, A_WEN
+
+Every lane of a group sees the same operand strobes and coefficient, so
+synthesis kept one of each of the lanes' equal registers, and in the half-band
+chain ``state_write``, ``tag_last`` and ``tag_new`` were one register. The RTL
+now holds them once: a ``mac_control`` pipe and one coefficient operand
+register drive all lanes, the half-band lane takes a tap code register decoded
+after it, and its write tag follows ``state_write``. At the top the ADC
+receiver's unpacked ``shift`` array came out of synthesis as ``shift[0][24..47]``
+(25 registers against the RTL), so each line keeps its register in its
+generate block. The partition unit bench, the front end unit bench and the chip
+bench subset pass on the new RTL.
+
+The copy's ECO then met hold by 0.05 ns on the estimate and missed it by 0.02
+to 0.055 ns at the ring's address into its SRAM once the changed nets were
+routed, so each extraction round of the ECO stage now repairs hold as well::
+
+   ECO: after routing round 1, 0 macro pins ..., worst hold slack -0.070 ns
+   ECO: after routing round 2, 0 macro pins ..., worst hold slack 0.062 ns
+
+Run 39 is the copy's sign-off on that build: ``SIGNOFF PASS channel_group: 29
+passed``, setup +0.894 ns and hold +0.075 ns, with its figures recorded.
+
+Top placement
+-------------
+
+The host receiver sat 3 mm from its pads in the band's east end, and the ADC
+receiver spread from the channel to the north strip. The strip as a placement
+region made the global placer diverge, since it counts fixed instances outside
+the region into the region's area::
+
+   [INFO GPL-0015] Region area:                202022.554 um^2
+   [INFO GPL-0017] Fixed instances area:       908678.736 um^2
+   [INFO GPL-0019] Utilization:                    -1.582 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+and its incremental mode skips a placed design ("Identified all instances as
+placed. Skipping incremental mode"). Each group is therefore moved after
+global placement into its box with its placed order kept and legalized there:
+291 host cells into 720 um of the north strip at ``HOST_CLK``, 736 ADC
+receiver and handover cells into a square of 267 um at the band's north-west
+corner. A first box of 99 um along the band's height left the handover's slot
+multiplexer with 700 um wires and -0.66 ns at placement (run 40, on run 38's
+copy views), which the square brought to -0.58 ns.
+
+Each reset synchronizer's net is rebuilt as a tree from its loads' places,
+after the timing-driven placer's own buffers on it are removed (run 46)::
+
+   reset root _12528_: 2164 reset pins of 2172 loads, 359 buffers removed
+   reset tree _12528_: 471 buffers in 3 levels, 8 loads on the driver's net
+
+Recovery to the coefficient bank, which missed by 0.089 ns in shift in run 38
+through a chain of ten ``sg13g2_buf_1``, meets with 4.0 ns to spare at
+placement with ideal clocks (0.95 ns before). The spine chains put 72 buffers
+on 21 copy outputs; the upper copies' busy flags and the scan outputs run north
+and keep their nets.
+
+Top clock tree
+--------------
+
+Run 38's tree put the bank's SRAM clock pins at 3.10 ns and the solver's
+registers behind its load gates at up to 5.82 ns, 20 to 24 cells from the
+root. Level balancing deepened every branch to the deepest, and the balance
+loop padded the solver's regional gate for its few direct registers, which
+delayed the gated ones further. Runs 41 to 48 rebuild the stage step by step,
+the first five on the placement of run 40 and the rest on the build's own
+(run 46).
+
+=====  ===============================================  ===========  ===========  =====================
+Run    Change                                           Domain slow  Domain fast  Latest top sink slow
+=====  ===============================================  ===========  ===========  =====================
+38     run 38's stage (routed views, trunk plan)        2.721        1.111        5.817
+41     regional gates on the root, no level balancing   2.099        1.687        5.948 (TX divider)
+42     target below the latest sinks, copy pins padded  2.067        1.295        5.988 (TX divider)
+43     TX divider at its mux in the band                1.173        0.709        5.262 (handover pads)
+44     delay cells legalized after each pass            0.911        0.684        4.865
+45     a tree buffer every 300 um (run 40's placement)  0.800        0.598        4.739
+47     the same on run 46's placement                   0.518        0.526        4.446
+48     three gates behind the late root, earliest pin   0.604        0.605        4.613
+50     the same on run 49's placement                   0.858        0.775        4.895
+=====  ===============================================  ===========  ===========  =====================
+
+All figures but run 38's are the clock stage's own estimate with placement
+parasitics, copies' registers taken from their views. Run 47 left the copies'
+pins at 2.827 ns, 45 to 57 ps later than in run 38, because the root mux drove
+all seven gates. Run 38's routed views read the pins 0.17 to 0.26 ns later than
+the stage's estimate, against a limit of 3.0 ns, so in run 48 the solver's,
+bank's and link's gates hang on the late root buffer and the mux drives only
+the copies' gates and that buffer (pins at 2.773 ns). Run 48 also pads each
+point to its earliest pin with a second pass of buffers, after padding to the
+mean had left registers 0.2 ns under the target. The fast corner's 35 hold
+misses at the clock stage (up to -4.07 ns) are on the TX port registers, where
+the timer takes the slow corner's latency up to the TX divider at the fast
+corner; sign-off times one corner at a time.
+
+The global route after run 48 was still removing overflow after 19 extra rounds
+(run 38's had needed 16) and was stopped. Cell density in 100 um bins reached
+0.87 to 1.01 around the ADC corner, against at most 0.61 anywhere in run 38's
+placement: the ADC group had been moved onto cells of the placer's, which
+legalization pushed aside. Run 49 keeps the placer out of both receiver boxes
+with hard blockages during global placement, but the corner's bins still read
+1.01 and 1.05, since the box is sized from the group's registers alone (50% of
+their area) while their logic, which has no names of its own after flat
+synthesis, follows them. On run 49's placement the clock stage (run 50) puts
+the bank's word registers and a few of the solver's at up to 4.91 ns, so the
+target rose to 4.38 ns, above the copies' registers, and the estimated domain
+skew is 0.858 ns at slow and 0.775 ns at fast. Setup after the stage is
+-1.027 ns on 32 endpoints.
+
+Not run yet
+-----------
+
+The global route on run 50 was still running at the end of this record, and
+the top's detailed route, ECO, final views, sign-off and the project's scripts
+have not run on this build. The ADC box needs room for the group's logic as
+well as its registers, which is the next change to judge at placement. The
+copy's GDS is still unfilled.

@@ -97,6 +97,7 @@ Run    Change                                           Domain slow  Domain fast
 47     the same on run 46's placement                   0.518        0.526        4.446
 48     three gates behind the late root, earliest pin   0.604        0.605        4.613
 50     the same on run 49's placement                   0.858        0.775        4.895
+52     the same on run 51's placement                   1.500        1.612        5.540
 =====  ===============================================  ===========  ===========  =====================
 
 All figures but run 38's are the clock stage's own estimate with placement
@@ -126,11 +127,31 @@ target rose to 4.38 ns, above the copies' registers, and the estimated domain
 skew is 0.858 ns at slow and 0.775 ns at fast. Setup after the stage is
 -1.027 ns on 32 endpoints.
 
+The global route on run 50 showed why: the 128 host FIFO storage registers had
+moved to the north strip, but the write logic in front of them, which has no
+names of its own after flat synthesis, stayed where the placer had put it in
+the band's east end, and reached the strip through 716 repair buffers along
+the channel. Run 51 therefore sets each group's registers out in their box in
+name order before global placement and holds them there, so that the placer
+brings their logic to them. That placement meets setup at the slow corner with
+ideal clocks (+0.046 ns, the ``SCAN_EN`` paths included), its band sits at
+55.8%, and the floorplan check passes with every host cell in the strip and
+eight segments of 998 flops.
+
+Its clock stage (run 52) meets setup after repair (+0.087 ns) but misses the
+domain skew badly in its estimate (1.500 ns at slow, 1.612 ns at fast). Some of
+the host FIFO reader's ``CORE_CLK`` registers now stand in the north strip
+beside the storage they synchronize (reader registers from y = 1,050 to
+3,447 um), 2.4 mm from the root, and their natural latency (5.08 ns at slow)
+raised the balance target to 4.73 ns, above the copies' registers at 4.10 ns.
+Padding towards that target also overshot at points in crowded rows (the tach
+timestamp's counter to 5.56 ns). The next changes to judge at the clock stage
+are to keep the reader's core registers in the band and to cap the target at
+the copies' registers, with the padding checked after legalization.
+
 Not run yet
 -----------
 
-The global route on run 50 was still running at the end of this record, and
-the top's detailed route, ECO, final views, sign-off and the project's scripts
-have not run on this build. The ADC box needs room for the group's logic as
-well as its registers, which is the next change to judge at placement. The
-copy's GDS is still unfilled.
+The global route on run 52 was running at the end of this record, and the
+top's detailed route, ECO, final views, sign-off and the project's scripts have
+not run on this build. The copy's GDS is still unfilled.

@@ -62,6 +62,8 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 48   tuberose       cts      -0.311    -0.477    -4.027     n/a       n/a  n/a         flow_tuberose_closure
 49   tuberose       place    -1.039    -52.624   n/a        n/a       n/a  n/a         flow_tuberose_closure
 50   tuberose       cts      -1.027    -4.657    -4.396     n/a       n/a  8,921,844   flow_tuberose_closure
+51   tuberose       place    +0.046    0         n/a        n/a       n/a  n/a         flow_tuberose_closure
+52   tuberose       cts      +0.087    0         -4.297     n/a       n/a  8,820,836   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -161,6 +163,9 @@ them on run 46's. Run 48 is the build's clock stage on run 46's placement; the
 global route after it was stopped after 19 rounds of overflow removal, with the
 ADC corner packed to a cell density near 100%. Run 49 is the placement again
 with the receiver boxes behind blockages during global placement, and run 50
-its clock stage. Hold in runs 41 to 50 is the fast corner's at the clock stage,
-on the TX port registers, where the timer mixes the corners.
+its clock stage. Run 51 sets the receivers' registers out in their boxes before
+global placement, and run 52 is its clock stage; the global route after it was
+running when these rows were written. Hold in runs 41 to 52 is the fast
+corner's at the clock stage, on the TX port registers, where the timer mixes
+the corners.
 

@@ -147,24 +147,25 @@ mux, one every 350 um, held from later repair. The stage ends with a session
 that reads the shift SDC and repairs hold and setup in that mode, since the
 scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
 
-The clock stage's own estimates are below, for the placement without the
-receiver boxes' blockages (run 48) and for this build's (run 50). On the latter
-the coefficient bank's word registers and a few of the solver's take the clock
-up to 4.91 ns, so the top's target rose above the copies' registers and the
-domain skew estimate misses its 0.7 ns. The routed figures by region come from
-the trunk plan (``make clock-trunk``) and are kept in the generated region
-table.
+The clock stage's own estimates are below, for three placements of this
+build: without the receiver boxes' blockages (run 48), with the groups moved in
+after global placement (run 50), and with their registers held in the boxes
+through global placement (run 52). In run 52 some of the host FIFO reader's
+core registers stand in the north strip beside the storage they synchronize,
+2.4 mm from the root, so the target rose above the copies' registers and the
+domain skew misses its 0.7 ns. The routed figures by region come from the
+trunk plan (``make clock-trunk``) and are kept in the generated region table.
 
-==========================================  ==============  ==============
-Figure (ns), clock stage estimate           Run 48          Run 50
-==========================================  ==============  ==============
-Pad to each copy's ``clk`` pin, slow        2.773           2.766
-Pad to each copy's ``clk`` pin, fast        1.243           1.241
-Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895
-Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493
-Domain, copies' registers included, slow    0.604           0.858
-Domain, copies' registers included, fast    0.605           0.775
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============
+Figure (ns), clock stage estimate           Run 48          Run 50          Run 52
+==========================================  ==============  ==============  ==============
+Pad to each copy's ``clk`` pin, slow        2.773           2.766           2.769
+Pad to each copy's ``clk`` pin, fast        1.243           1.241           1.239
+Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895  4.634 to 5.540
+Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493  2.051 to 3.328
+Domain, copies' registers included, slow    0.604           0.858           1.500
+Domain, copies' registers included, fast    0.605           0.775           1.612
+==========================================  ==============  ==============  ==============
 
 Resets
 ~~~~~~

@@ -535,14 +535,15 @@ set top_pins [concat $top_pins $sram_pins]
 
 # Target
 # The top's latest sinks, behind the solver's and the queue's own gates, come no earlier than the tree builder makes
-# them. The target is 0.4 ns below the latest of them at the 99.5th percentile, so that one stray register does not
-# set it, or the copies' registers if they are later. Each copy's clock pin is brought towards it, up to 2.72 ns at
+# them. The target is 0.35 ns below the latest of them at the 99.5th percentile, so that one stray register does
+# not set it, or the copies' registers if they are later, and at most 0.3 ns above the copies' registers, since
+# sinks far from the root had raised it 0.6 ns above them. Each copy's clock pin is brought towards it, up to 2.72 ns at
 # slow, with buffers between its gate and its trunk. The routed views of run 38 read the pins 0.23 to 0.26 ns later
 # than this estimate, against the limit of 3.0 ns from the pad.
 search
 set natural [lsort -real [lmap pin $top_pins {arrival $pin slow}]]
 set latest [lindex $natural [expr {int(0.995 * ([llength $natural] - 1))}]]
-set target [expr {max($copy_target, $latest - 0.35)}]
+set target [expr {min(max($copy_target, $latest - 0.35), $copy_target + 0.3)}]
 set pin_target [expr {min(2.72, $target - $copy_insertion)}]
 set copy_pads 0
 foreach gate [lrange $gates 0 3] pin $trunk_ends {
@@ -561,7 +562,7 @@ foreach gate [lrange $gates 0 3] pin $trunk_ends {
   }
 }
 set copy_target [expr {[mean [copy_arrivals]] + $copy_insertion}]
-set target [expr {max($copy_target, $latest - 0.35)}]
+set target [expr {min(max($copy_target, $latest - 0.35), $copy_target + 0.3)}]
 puts [format "target: latest top sink %.3f ns at slow, copy clock pins %s ns after %d buffers, target %.3f ns" \
   $latest [lmap value [copy_arrivals] {format %.3f $value}] $copy_pads $target]
 

@@ -81,5 +81,19 @@ set adc_top [expr {[$core yMin] + ($band_top - 12000 - [$core yMin]) / 3780 * 37
 set adc_box [list [expr {[$core xMin] + 12000}] [expr {$adc_top - $adc_side}] [expr {[$core xMin] + 12000 + $adc_side}] \
   $adc_top]
 
+# The host FIFO reader's registers, on the core clock, stand in the band at the spine's mouth. Left free, the
+# synchronizers of the write pointer went to the north strip beside the storage, 2.4 mm from the core clock's root,
+# and took the clock 1 ns after the copies' registers.
+set reader_cells [group_cells {u_host_fifo_read.*}]
+set area 0.0
+foreach inst $reader_cells {
+  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set reader_side [expr {max(4, round(sqrt($area / 0.5) / 3780)) * 3780}]
+set spine_middle [expr {([$core xMin] + [$core xMax]) / 2 / 480 * 480}]
+set reader_box [list [expr {$spine_middle - 150000}] [expr {$adc_top - $reader_side}] \
+  [expr {$spine_middle - 150000 + $reader_side}] $adc_top]
+
 set_out $host_cells {*}$host_box
 set_out $adc_cells {*}$adc_box
+set_out $reader_cells {*}$reader_box

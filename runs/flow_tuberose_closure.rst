@@ -98,6 +98,7 @@ Run    Change                                           Domain slow  Domain fast
 48     three gates behind the late root, earliest pin   0.604        0.605        4.613
 50     the same on run 49's placement                   0.858        0.775        4.895
 52     the same on run 51's placement                   1.500        1.612        5.540
+55     reader's registers in the band, target capped    0.478        0.562        4.481
 =====  ===============================================  ===========  ===========  =====================
 
 All figures but run 38's are the clock stage's own estimate with placement
@@ -145,13 +146,23 @@ beside the storage they synchronize (reader registers from y = 1,050 to
 3,447 um), 2.4 mm from the root, and their natural latency (5.08 ns at slow)
 raised the balance target to 4.73 ns, above the copies' registers at 4.10 ns.
 Padding towards that target also overshot at points in crowded rows (the tach
-timestamp's counter to 5.56 ns). The next changes to judge at the clock stage
-are to keep the reader's core registers in the band and to cap the target at
-the copies' registers, with the padding checked after legalization.
+timestamp's counter to 5.56 ns). The global route on it (run 53) ended with no
+overflow and setup at +0.010 ns after its repair.
+
+Run 54 sets the reader's 25 registers out in a box at the band's top by the
+spine's mouth as well, and its clock stage (run 55) caps the target at 0.3 ns
+above the copies' registers. The placement meets setup to -0.002 ns with ideal
+clocks; the clock stage meets setup (+0.041 ns) and hold at slow after its
+repair, and estimates a domain skew of 0.478 ns at slow and 0.562 ns at fast,
+with the copies' pins at 2.773 ns and the top's sinks from 4.003 to 4.481 ns.
+A trial of both stages on four threads gave the same figures as the build's
+twelve.
 
 Not run yet
 -----------
 
-The global route on run 52 was running at the end of this record, and the
-top's detailed route, ECO, final views, sign-off and the project's scripts have
-not run on this build. The copy's GDS is still unfilled.
+The global route on run 55 was running at the end of this record. The top's
+detailed route, ECO (with its new shift-mode session), final views, sign-off
+and the project's scripts (flat timing, trunk plan on routed views, scan,
+power, spine report) have not run on this build. The copy's GDS is still
+unfilled and the top has no seal ring.

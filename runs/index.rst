@@ -64,6 +64,9 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 50   tuberose       cts      -1.027    -4.657    -4.396     n/a       n/a  8,921,844   flow_tuberose_closure
 51   tuberose       place    +0.046    0         n/a        n/a       n/a  n/a         flow_tuberose_closure
 52   tuberose       cts      +0.087    0         -4.297     n/a       n/a  8,820,836   flow_tuberose_closure
+53   tuberose       grt      +0.010    0         -6.235     0         n/a  n/a         flow_tuberose_closure
+54   tuberose       place    -0.002    -0.003    n/a        n/a       n/a  n/a         flow_tuberose_closure
+55   tuberose       cts      +0.041    0         -3.400     n/a       n/a  8,818,462   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -164,8 +167,11 @@ global route after it was stopped after 19 rounds of overflow removal, with the
 ADC corner packed to a cell density near 100%. Run 49 is the placement again
 with the receiver boxes behind blockages during global placement, and run 50
 its clock stage. Run 51 sets the receivers' registers out in their boxes before
-global placement, and run 52 is its clock stage; the global route after it was
-running when these rows were written. Hold in runs 41 to 52 is the fast
-corner's at the clock stage, on the TX port registers, where the timer mixes
-the corners.
+global placement, run 52 is its clock stage and run 53 the global route on it
+(figures after repair on global routes, hold the worst of both corners, on the
+TX port registers). Run 54 holds the host FIFO reader's core registers in the
+band as well, and run 55 is its clock stage with the target capped at the
+copies' registers; both gave the same figures on a trial with four threads.
+Hold in runs 41 to 55 is the fast corner's at the clock stage, on the TX port
+registers, where the timer mixes the corners.
 

@@ -147,25 +147,26 @@ mux, one every 350 um, held from later repair. The stage ends with a session
 that reads the shift SDC and repairs hold and setup in that mode, since the
 scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
 
-The clock stage's own estimates are below, for three placements of this
+The clock stage's own estimates are below for four placements of the current
 build: without the receiver boxes' blockages (run 48), with the groups moved in
-after global placement (run 50), and with their registers held in the boxes
-through global placement (run 52). In run 52 some of the host FIFO reader's
-core registers stand in the north strip beside the storage they synchronize,
-2.4 mm from the root, so the target rose above the copies' registers and the
-domain skew misses its 0.7 ns. The routed figures by region come from the
-trunk plan (``make clock-trunk``) and are kept in the generated region table.
+after global placement (run 50), with their registers held in the boxes
+through global placement (run 52), and with the host FIFO reader's core
+registers held in the band as well and the target capped at 0.3 ns above the
+copies' registers (run 55). In run 52 those reader registers stood in the
+north strip, 2.4 mm from the root, and raised the target above the copies'
+registers. The routed figures by region come from the trunk plan (``make
+clock-trunk``) and are kept in the generated region table.
 
-==========================================  ==============  ==============  ==============
-Figure (ns), clock stage estimate           Run 48          Run 50          Run 52
-==========================================  ==============  ==============  ==============
-Pad to each copy's ``clk`` pin, slow        2.773           2.766           2.769
-Pad to each copy's ``clk`` pin, fast        1.243           1.241           1.239
-Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895  4.634 to 5.540
-Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493  2.051 to 3.328
-Domain, copies' registers included, slow    0.604           0.858           1.500
-Domain, copies' registers included, fast    0.605           0.775           1.612
-==========================================  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+Figure (ns), clock stage estimate           Run 48          Run 50          Run 52          Run 55
+==========================================  ==============  ==============  ==============  ==============
+Pad to each copy's ``clk`` pin, slow        2.773           2.766           2.769           2.773
+Pad to each copy's ``clk`` pin, fast        1.243           1.241           1.239           1.244
+Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895  4.634 to 5.540  4.003 to 4.481
+Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493  2.051 to 3.328  1.793 to 2.283
+Domain, copies' registers included, slow    0.604           0.858           1.500           0.478
+Domain, copies' registers included, fast    0.605           0.775           1.612           0.562
+==========================================  ==============  ==============  ==============  ==============
 
 Resets
 ~~~~~~

@@ -152,8 +152,11 @@ their box in name order before global placement and held there, and the
 placer brings their logic, which has no names of its own after flat synthesis,
 to them. Registers moved after global placement had left that logic behind:
 the host FIFO's write logic stayed in the band's east end and reached the
-strip through 716 repair buffers along the channel. The floorplan check fails
-on any host cell outside the strip.
+strip through 716 repair buffers along the channel. The host FIFO reader's 25
+registers, which run on the core clock, are set out the same way in a small box
+at the band's top by the spine's mouth: left free, its write-pointer
+synchronizers went to the north strip beside the storage, 2.4 mm from the core
+clock's root. The floorplan check fails on any host cell outside the strip.
 
 Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4``
 in the spine, one every 400 um from the copy's pin to the spine's mouth, and

@@ -18,7 +18,7 @@ own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 and the pad ring. In that build the host receiver sat in the band's east end.
 The placement of the build now in progress, with the host receiver in the
 strip under the north pads and the ADC receiver in the band's north-west
-corner, is in `runs/tuberose_place.png` (run 51). Filler cells are left out.
+corner, is in `runs/tuberose_place.png` (run 54). Filler cells are left out.
 
 ## Status
 
@@ -33,15 +33,13 @@ and in run 38's record. Since then the top has been rebuilt from synthesis on
 the current RTL with the receivers at their pads, the copies' outputs buffered
 down the spine, planned reset trees, the scan chains behind the copies, a
 moved core ring and a clock tree built to a budget by region
-(`runs/flow_tuberose_closure.rst`, runs 40 to 52). The build of commit 048a3bf
-meets setup at placement (+0.046 ns, run 51) and after its clock stage
-(+0.087 ns, run 52), and has every host cell in the north strip, but its clock
-stage estimates a domain skew of 1.500 ns at slow and 1.612 ns at fast,
-because some of the host FIFO reader's core registers were placed beside the
-storage in the north strip. An earlier placement of this build gave 0.604 and
-0.605 ns at the same stage (run 48), but its global route did not settle its
-overflow. The global route of run 52 was running when these figures were
-taken. None of the top's run 38 misses is shown closed by a sign-off run on the
+(`runs/flow_tuberose_closure.rst`, runs 40 to 55). The build of commit 409ebab
+meets setup at placement with ideal clocks (-0.002 ns, run 54) and after its
+clock stage (+0.041 ns, run 55), has every host cell in the north strip, and its
+clock stage estimates a domain skew of 0.478 ns at slow and 0.562 ns at fast,
+with the copies' pins at 2.773 ns. Its global route was running when these
+figures were taken; the previous placement's (run 53) ended with no overflow.
+None of the top's run 38 misses is shown closed by a sign-off run on the
 new build yet.
 
 `make ci` passed on commit e70949a in a fresh clone with an empty HOME, in
@@ -56,14 +54,14 @@ named below the table.
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 (CI on f141a6e) | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, IR and every layout check | run 39, `signoff run` on the copy's final views |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 38's build (22 checks pass); not run on the rebuilt top | run 38 |
-| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top not routed yet (the route on run 50 did not settle its overflow) | runs 38 and 50 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | run 38 routed: 2.953 to 2.984 ns; rebuilt top's clock stage: 2.769 ns estimate (run 38's estimate was 2.786) | `make clock-trunk`, clock stage |
-| Top clock: domain skew | at most 0.7 ns | run 38 routed: 2.721 slow, 1.111 fast; rebuilt top's clock stage: 1.500 slow, 1.612 fast (run 52; 0.604 and 0.605 on run 46's placement) | `make clock-trunk`, clock stage |
+| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top's global route on run 52 had no overflow (run 53); no detailed route yet | runs 38 and 53 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | run 38 routed: 2.953 to 2.984 ns; rebuilt top's clock stage: 2.773 ns estimate (run 55; run 38's estimate was 2.786) | `make clock-trunk`, clock stage |
+| Top clock: domain skew | at most 0.7 ns | run 38 routed: 2.721 slow, 1.111 fast; rebuilt top's clock stage estimate: 0.478 slow, 0.562 fast (run 55); routed views not measured yet | `make clock-trunk`, clock stage |
 | Recovery in shift, `RESET_N` | met | run 38: -0.089 ns; rebuilt top at placement with ideal clocks: +4.0 ns in func from the planned reset trees | sign-off, placement |
-| Host receiver at its pads | in the north strip | 291 of 291 host cells in the strip (run 51); the check fails on run 38's placement | floorplan check |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 segments of 998 flops traced from each copy's scan output to its TX_D mux (run 51) | floorplan check |
+| Host receiver at its pads | in the north strip | 291 of 291 host cells in the strip (runs 51 and 54); the check fails on run 38's placement | floorplan check |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 segments of 998 flops traced from each copy's scan output to its TX_D mux (runs 51 and 54) | floorplan check |
 | Idle power | at most 15% of full load | 9.5% (10.794 of 114.132 mW, typical corner, run 38's views), split by group in `doc/power_table.rst` | `make power` |
-| Starting utilization | 53% of each logic region | 54.7% copy, 55.8% south band at placement (run 51) | floorplan check |
+| Starting utilization | 53% of each logic region | 54.7% copy, 55.9% south band at placement (run 54) | floorplan check |
 | Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check |
 | SRAM macros | 14 | 14 | netlists |
 
@@ -87,12 +85,10 @@ and the copy's `rtl` and `equiv` checks pass (run 39).
   marker, all listed in `signoff/pending`. The rebuilt top addresses each of
   them in its flow (run 38's record and `runs/flow_tuberose_closure.rst` give
   the cause and the change), but no sign-off has run on it.
-- The rebuilt top's clock stage misses the domain skew in its own estimate
-  (1.500 ns at slow, run 52): some of the host FIFO reader's core registers sit
-  in the north strip, 2.4 mm from the root, and set the balance target above
-  the copies' registers, and padding overshot in crowded rows. Keeping those
-  registers in the band and capping the target at the copies' registers are
-  the next changes to judge at the clock stage.
+- The rebuilt top's domain skew meets 0.7 ns only in the clock stage's
+  estimate (0.478 ns at slow, 0.562 ns at fast, run 55); run 38's routed
+  views read 0.17 to 0.26 ns more on the copies' pins than that stage's
+  estimate, so the trunk plan on the routed views decides.
 - The ECO stage's new shift-mode session, which repairs the `HOST_D` scan
   inputs' hold on extracted wires, has run only on the copy's func session so
   far; the top has not reached it.

@@ -161,8 +161,11 @@ twelve.
 Not run yet
 -----------
 
-The global route on run 55 was running at the end of this record. The top's
-detailed route, ECO (with its new shift-mode session), final views, sign-off
-and the project's scripts (flat timing, trunk plan on routed views, scan,
+The global route on run 55 (run 56) ended with no overflow and setup at
++0.020 ns after its repair; its hold figure (-5.712 ns) is the TX port
+registers' removal check at the fast corner, where the timer mixes the
+corners. The top's detailed route was running at the end of this record. Its
+ECO (with the new shift-mode session), final views, sign-off and the project's
+scripts (flat timing, trunk plan on routed views, scan,
 power, spine report) have not run on this build. The copy's GDS is still
 unfilled and the top has no seal ring.

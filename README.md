@@ -37,8 +37,9 @@ moved core ring and a clock tree built to a budget by region
 meets setup at placement with ideal clocks (-0.002 ns, run 54) and after its
 clock stage (+0.041 ns, run 55), has every host cell in the north strip, and its
 clock stage estimates a domain skew of 0.478 ns at slow and 0.562 ns at fast,
-with the copies' pins at 2.773 ns. Its global route was running when these
-figures were taken; the previous placement's (run 53) ended with no overflow.
+with the copies' pins at 2.773 ns. Its global route ended with no overflow and
+setup at +0.020 ns after repair (run 56); its detailed route was running when
+these figures were taken.
 None of the top's run 38 misses is shown closed by a sign-off run on the
 new build yet.
 
@@ -54,7 +55,7 @@ named below the table.
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 (CI on f141a6e) | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, IR and every layout check | run 39, `signoff run` on the copy's final views |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 38's build (22 checks pass); not run on the rebuilt top | run 38 |
-| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top's global route on run 52 had no overflow (run 53); no detailed route yet | runs 38 and 53 |
+| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top's global route: 0 overflow, setup +0.020 ns (run 56); no detailed route yet | runs 38 and 56 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | run 38 routed: 2.953 to 2.984 ns; rebuilt top's clock stage: 2.773 ns estimate (run 55; run 38's estimate was 2.786) | `make clock-trunk`, clock stage |
 | Top clock: domain skew | at most 0.7 ns | run 38 routed: 2.721 slow, 1.111 fast; rebuilt top's clock stage estimate: 0.478 slow, 0.562 fast (run 55); routed views not measured yet | `make clock-trunk`, clock stage |
 | Recovery in shift, `RESET_N` | met | run 38: -0.089 ns; rebuilt top at placement with ideal clocks: +4.0 ns in func from the planned reset trees | sign-off, placement |

@@ -21,7 +21,18 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   remove_fillers
+  # Held nets, such as the top's spine chains, are freed for the diodes and held again.
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
   repair_antennas sg13g2_antennanp
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   filler_placement $fillers
   check_placement -verbose
   detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 64 -verbose 1

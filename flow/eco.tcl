@@ -218,7 +218,18 @@ for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $out/5_eco_antenna.rpt] == 0} {
     break
   }
+  # Held nets, such as the top's spine chains, are freed for the diodes and held again.
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
   repair_antennas sg13g2_antennanp
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   check_placement -verbose
   detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

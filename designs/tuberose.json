@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -83,7 +83,8 @@
       "+test=slow_brake",
       "+test=queue_full",
       "+test=settle_s2",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=late_step"
     ]
   },
   "spec": "doc/specification.rst",

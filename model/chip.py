@@ -834,7 +834,7 @@ def clear_edge(chip, edge, length=6):
 BANK_PHASE_COUNT = 8
 BANK_PHASE_SPARE = 4
 BANK_PHASES = {}
-SHORT_BANK = {"phase63": {0}, "resets": {0}, "reset_adc": set(), "config_busy": {0, 31}}
+SHORT_BANK = {"phase63": {0}, "resets": {0}, "reset_adc": set(), "config_busy": {0, 31}, "late_step": set()}
 
 
 def prologue(chip, images, settings):
@@ -1560,11 +1560,73 @@ def case_overwritten(images):
     return chip
 
 
+LATE_DUE = (1 << 20) + (1 << 16)
+LEAD_LIMIT_ROWS = 256       # the sequencer drops an arrival whose row is further ahead than this
+
+
+def build_late_step(images, plan):
+    """A slowing shaft with one instant a pulse. The step after the fourth edge is solved at about
+    0.71 million cycles and falls due after 2^20, so the solver holds it for about 4 ms.
+
+    Going back from the newest edge, the intervals are 0.6 and 0.75 of the last one, so the fit
+    reaches 1.4 intervals past its newest edge. The last interval is the shortest whose second step
+    falls due after LATE_DUE. The run stops before then, and DROPPED, INSTANTS and STATUS are read
+    after the first instant: nothing may be dropped or issued early.
+    """
+    settings = [(REG_STAGES, 0), (REG_SPACING, 1), (REG_PULSES, 1), (REG_TACH_TIMEOUT, 1000000)]
+    config = solver.Config(stages=0, spacing=1, pulses=1, timeout=1000000)
+    case = Case("late_step", "slowing shaft, a step solved 4 ms ahead falls due after 2^20 cycles")
+    chip = Chip(case, ADC_START_EDGE, random_table(256, seed=29))
+    prologue(chip, images, settings)
+    restart = start(chip, core_edge_after(case.time_ps) + 100) + START_DELAY
+
+    # last interval widened until the second step is late enough
+    first = restart + 3000
+    interval = 250000
+    while True:
+        cycles = [first, first + interval * 3 // 5, first + interval * 27 // 20, first + interval * 47 // 20]
+        detected = [core_edge_after(core_edge_time(cycle) + 2000) + TACH_DETECT_LATENCY for cycle in cycles]
+        fit = solver.compute_fit(detected, config)
+        target, _ = solver.advance(0, 0, fit, config)
+        outcome, _, due = solver.solve(fit, target, config)
+        if outcome == "ready" and due >= LATE_DUE:
+            break
+        interval += 1000
+    chip.tach(0, [core_edge_time(cycle) + 2000 for cycle in cycles])
+    chip.late_due = due
+    if plan is None:
+        return epilogue(chip, cycles[-1] + 40000)
+    case.at(packet_at(chip, plan["reads"], 2))
+    chip.read(REG_DROPPED)
+    chip.read(REG_INSTANTS)
+    chip.read(REG_STATUS)
+    return epilogue(chip, core_edge_after(case.time_ps) + 1000)
+
+
+def case_late_step(images):
+    probe = build_late_step(images, None)
+    if len(probe.issues) != 1:
+        raise RuntimeError("late_step: %d instants issued in the probe, one expected" % len(probe.issues))
+
+    # A late step let out as soon as it is solved must land beyond the sequencer's lead, where the
+    # drop shows in DROPPED and STATUS.
+    emitted = probe.solver_outcome.instants[0][0]
+    lead = LEAD_LIMIT_ROWS * FRAME_BITS * ADC_PERIOD_PS // CORE_PERIOD_PS
+    if probe.late_due - emitted < 2 * lead:
+        raise RuntimeError("late_step: the late step is due only %d cycles after it is solved"
+                           % (probe.late_due - emitted))
+    chip = build_late_step(images, {"reads": probe.issues[0] + 2000})
+    if len(chip.issues) != 1 or chip.sequencer.dropped != 0 or chip.end_cycle >= LATE_DUE:
+        raise RuntimeError("late_step: %d issued, %d dropped, end at cycle %d"
+                           % (len(chip.issues), chip.sequencer.dropped, chip.end_cycle))
+    return chip
+
+
 CASES = {"workload": case_workload, "reset_pin": case_reset_pin, "reset_adc": case_reset_adc,
          "reset_datapath": case_reset_datapath, "config_busy": case_config_busy, "phase63": case_phase63,
          "slow_brake": case_slow_brake, "queue_full": case_queue_full, "tone_s3": case_tone(3, 700000), "restage": case_restage,
          "reframe": case_reframe, "resets": case_resets,
-         "dense_s6": case_dense_s6, "overwritten": case_overwritten}
+         "dense_s6": case_dense_s6, "overwritten": case_overwritten, "late_step": case_late_step}
 
 
 def build_case(name, images):

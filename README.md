@@ -46,14 +46,16 @@ new build yet.
 `make ci` passed on commit e70949a in a fresh clone with an empty HOME. On
 commit e686a6a (after the RTL change) a fresh clone ran every step of `make ci`
 to the mutants, which failed: the new `mac_control` module moved the draw, and
-the bench caught 25 of 30 mutants against the bar of 26 (see what is open).
+the bench caught 25 of 30 mutants against the bar of 26. The chip bench's new
+`late_step` run catches one more (26 of 30, 15 of 20 in control logic, in a
+full mutants run on the landing's bench).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
-| Chip bench, sign-off subset | every run passes | 15 of 15 at the top, 10 of 10 in the copy, on the current RTL | `make bench` |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | 10 runs at the top (16 items) in 27.8 to 30.0 s, 7 runs in the copy, on the current RTL | `make bench` |
 | Coverage | 90% of lines and of branches | top bench 98.6% of lines, 97.7% of branches (CI on f141a6e) | `make coverage` |
-| Mutants, top | 26 of 30 and 14 of 20 | missed: 25 of 30 on the current RTL (CI run on e686a6a); 26 of 30 and 15 of 20 before the RTL change (CI on f141a6e) | `make mutants` |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 with the `late_step` run (25 of 30 without it, CI run on e686a6a) | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, IR and every layout check | run 39, `signoff run` on the copy's final views |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 38's build (22 checks pass); not run on the rebuilt top | run 38 |
 | Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top's global route: 0 overflow, setup +0.020 ns (run 56); no detailed route yet | runs 38 and 56 |
@@ -108,14 +110,14 @@ and the copy's `rtl` and `equiv` checks pass (run 39).
   plan's 120.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
-- The top's mutants are at 25 of 30 on the current RTL, against 26: the new
-  `mac_control` module moved the draw (CI run on commit e686a6a). The
-  survivors are 1 (a copy's busy flag inverted, which only holds its clock
-  gate open), 19 and 27 (an SRAM's read enable held on during writes, whose
-  output no read uses), 20 (the lanes' valid pipe without reset, which each
-  sum's first product makes harmless) and 29 (bit 20 of the solver's due
-  time, which shows only for instants due 2^20 cycles after reset, past the
-  bench's runs).
+- Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a
+  copy's busy flag inverted, which only holds its clock gate open longer), 19
+  and 27 (an SRAM's read enable held on during writes, whose output no read
+  takes) and 20 (the lanes' valid pipe without reset, which each sum's first
+  product makes harmless). Mutant 29 (bit 20 of the solver's due time) is
+  caught by `late_step`, whose late step is solved at 0.71 million cycles and
+  due past 2^20. The run adds 745,000 cycles to every gate-level run, which
+  has not been timed in sign-off's `gatesim` yet.
 
 ## Tools
 

@@ -164,8 +164,17 @@ Not run yet
 The global route on run 55 (run 56) ended with no overflow and setup at
 +0.020 ns after its repair; its hold figure (-5.712 ns) is the TX port
 registers' removal check at the fast corner, where the timer mixes the
-corners. The top's detailed route was running at the end of this record. Its
-ECO (with the new shift-mode session), final views, sign-off and the project's
-scripts (flat timing, trunk plan on routed views, scan,
+corners. The detailed route (run 57) reached no router marker in 14.5 minutes
+on twelve threads::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 47 net violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net spine_u_group2_status_overrun_1_out
+
+and stopped in its antenna repair, which could not hang a diode on a held spine
+net. The routing and ECO stages now free held nets for the diodes and hold them
+again; the route run again reached no marker and was in its antenna rounds at
+the end of this record. Its ECO (with the new shift-mode session), final views,
+sign-off and the project's scripts (flat timing, trunk plan on routed views, scan,
 power, spine report) have not run on this build. The copy's GDS is still
 unfilled and the top has no seal ring.

@@ -68,6 +68,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 54   tuberose       place    -0.002    -0.003    n/a        n/a       n/a  n/a         flow_tuberose_closure
 55   tuberose       cts      +0.041    0         -3.400     n/a       n/a  8,818,462   flow_tuberose_closure
 56   tuberose       grt      +0.020    0         -5.712     0         n/a  n/a         flow_tuberose_closure
+57   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -173,7 +174,9 @@ global placement, run 52 is its clock stage and run 53 the global route on it
 TX port registers). Run 54 holds the host FIFO reader's core registers in the
 band as well, and run 55 is its clock stage with the target capped at the
 copies' registers; both gave the same figures on a trial with four threads.
-Run 56 is the global route on run 55 (figures as in run 53).
+Run 56 is the global route on run 55 (figures as in run 53), and run 57 its
+detailed route, with no router marker before its antenna rounds, which had not
+ended when this row was written.
 Hold in runs 41 to 55 is the fast corner's at the clock stage, on the TX port
 registers, where the timer mixes the corners.
 

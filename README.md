@@ -38,8 +38,10 @@ meets setup at placement with ideal clocks (-0.002 ns, run 54) and after its
 clock stage (+0.041 ns, run 55), has every host cell in the north strip, and its
 clock stage estimates a domain skew of 0.478 ns at slow and 0.562 ns at fast,
 with the copies' pins at 2.773 ns. Its global route ended with no overflow and
-setup at +0.020 ns after repair (run 56); its detailed route was running when
-these figures were taken.
+setup at +0.020 ns after repair (run 56). Its detailed route (run 57) reached
+no router marker on twelve threads; its first attempt then stopped in antenna
+repair on the held spine nets (47 antenna nets), which is mended, and the
+second was in its antenna rounds when these figures were taken.
 None of the top's run 38 misses is shown closed by a sign-off run on the
 new build yet.
 
@@ -58,7 +60,7 @@ full mutants run on the landing's bench).
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 with the `late_step` run (25 of 30 without it, CI run on e686a6a) | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, IR and every layout check | run 39, `signoff run` on the copy's final views |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 38's build (22 checks pass); not run on the rebuilt top | run 38 |
-| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top's global route: 0 overflow, setup +0.020 ns (run 56); no detailed route yet | runs 38 and 56 |
+| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top: 0 overflow at global route (run 56), 0 router markers before antenna repair, antenna rounds unfinished (run 57) | runs 38, 56 and 57 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | run 38 routed: 2.953 to 2.984 ns; rebuilt top's clock stage: 2.773 ns estimate (run 55; run 38's estimate was 2.786) | `make clock-trunk`, clock stage |
 | Top clock: domain skew | at most 0.7 ns | run 38 routed: 2.721 slow, 1.111 fast; rebuilt top's clock stage estimate: 0.478 slow, 0.562 fast (run 55); routed views not measured yet | `make clock-trunk`, clock stage |
 | Recovery in shift, `RESET_N` | met | run 38: -0.089 ns; rebuilt top at placement with ideal clocks: +4.0 ns in func from the planned reset trees | sign-off, placement |

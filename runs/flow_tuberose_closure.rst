@@ -173,8 +173,9 @@ on twelve threads::
 
 and stopped in its antenna repair, which could not hang a diode on a held spine
 net. The routing and ECO stages now free held nets for the diodes and hold them
-again; the route run again reached no marker and was in its antenna rounds at
-the end of this record. Its ECO (with the new shift-mode session), final views,
+again; the route run again reached no marker, and its antenna rounds left 10
+and then 5 antenna nets, with the third round's route running at the end of
+this record. Its ECO (with the new shift-mode session), final views,
 sign-off and the project's scripts (flat timing, trunk plan on routed views, scan,
 power, spine report) have not run on this build. The copy's GDS is still
 unfilled and the top has no seal ring.

@@ -41,7 +41,8 @@ with the copies' pins at 2.773 ns. Its global route ended with no overflow and
 setup at +0.020 ns after repair (run 56). Its detailed route (run 57) reached
 no router marker on twelve threads; its first attempt then stopped in antenna
 repair on the held spine nets (47 antenna nets), which is mended, and the
-second was in its antenna rounds when these figures were taken.
+second brought the antenna nets from 47 to 10 and 5 and was in its third
+round when these figures were taken.
 None of the top's run 38 misses is shown closed by a sign-off run on the
 new build yet.
 

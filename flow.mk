@@ -170,23 +170,45 @@ GDS_channel_group = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_NA
 GDS_tuberose = $(GDS_channel_group) $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(FLOW_OUT)/channel_group/6_final.gds
 
-# The top alone is filled for the kit's density rules, in its own top cell, from a stream without fill.
+# Fill and seal ring
+# Each level is filled for the kit's density rules in its own GDS, from a stream without fill: the copy in a cell
+# of its own under its top cell, and the top around the copies. The copy's abstract leaves TopMetal2 to the top's
+# supply straps, so the copy gets no TopMetal2 fill. The top gets the kit's seal ring, drawn once on its own for
+# the fill to keep inside and then into the filled GDS.
+FILL_channel_group = scripts/fill_gds.py
 FILL_tuberose = scripts/fill_gds.py
+FILL_ARGS_channel_group = -rd fill_cell=channel_group_fill -rd layers=Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+FILL_ARGS_tuberose = -rd seal_ring=$(abspath $(FLOW_OUT)/tuberose/gds/seal_ring.gds)
+GDS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_SEAL_RING_tuberose = $(GDS_KIT)/tech/scripts/sealring.py
 
-$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(GDS_$$*)) $$(FILL_$$*)
+# Seal ring on the die outline of the DEF: $(1) level, $(2) GDS to draw it into or none for the ring alone,
+# $(3) output. The generator's PCell takes its width as the Y size, so the die's height goes in as width.
+GDS_SEAL_RING = size=$$(awk '$$1 == "DIEAREA" && $$3 == 0 && $$4 == 0 { printf "%.3f %.3f", $$7 / 1000, $$8 / 1000; found = 1 } \
+  END { if (!found) { print "no DIEAREA from 0 0 in " FILENAME; exit 1 } }' $(FLOW_OUT)/$(1)/6_final.def) && set -- $$size && \
+  PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KIT) taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT) klayout -n sg13g2 -zz \
+  -r $(GDS_SEAL_RING_$(1)) -rd width=$$2 -rd height=$$1 $(if $(2),-rd input=$(abspath $(2))) -rd output=$(abspath $(3)) \
+  >> $(FLOW_OUT)/$(1)/logs/6_seal_ring.log 2>&1 \
+  || { echo "$$size"; tail -20 $(FLOW_OUT)/$(1)/logs/6_seal_ring.log 2>/dev/null; exit 1; }
+
+$(FLOW_OUT)/%/6_final.gds: $(FLOW_OUT)/%/6_final.odb $$(filter $(FLOW_OUT)/%,$$(GDS_$$*)) $$(FILL_$$*) $$(GDS_SEAL_RING_$$*)
 	rm -rf $(FLOW_OUT)/$*/gds && mkdir -p $(FLOW_OUT)/$*/gds && cp $(FLOW_OUT)/$*/6_final.def $(FLOW_OUT)/$*/gds/
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FLOW_OUT)/$*/gds/klayout.lyt --lef-files $(abspath $(LEFS_$*)) \
 	  --reference-dir $(abspath $(FLOW_OUT)/$*/gds) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  > $(FLOW_OUT)/$*/logs/6_gds.log 2>&1
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=$* -rd in_def=$(abspath $(FLOW_OUT)/$*/gds/6_final.def) \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' taskset -c $(CPUS_$*) timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=$* -rd in_def=$(abspath $(FLOW_OUT)/$*/gds/6_final.def) \
 	  -rd in_files="$(abspath $(GDS_$*))" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
 	  -rd tech_file=$(abspath $(FLOW_OUT)/$*/gds/klayout.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/$*/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_gds.log; exit 1; }
 	$(if $(FILL_$*),mv $(@:.gds=.new.gds) $(@:.gds=_unfilled.gds))
-	$(if $(FILL_$*),timeout $(STAGE_TIMEOUT) klayout -zz -r $(FILL_$*) -rd in_gds=$(abspath $(@:.gds=_unfilled.gds)) \
-	  -rd out_gds=$(abspath $(@:.gds=.new.gds)) -rd top=$* -rd threads=$(NUM_CORES_$*) \
+	$(if $(GDS_SEAL_RING_$*),rm -f $(FLOW_OUT)/$*/logs/6_seal_ring.log && $(call GDS_SEAL_RING,$*,,$(FLOW_OUT)/$*/gds/seal_ring.gds))
+	$(if $(FILL_$*),taskset -c $(CPUS_$*) timeout $(STAGE_TIMEOUT) klayout -zz -r $(FILL_$*) \
+	  -rd in_gds=$(abspath $(@:.gds=_unfilled.gds)) -rd out_gds=$(abspath $(@:.gds=.new.gds)) -rd top=$* \
+	  -rd threads=$(NUM_CORES_$*) $(FILL_ARGS_$*) \
 	  > $(FLOW_OUT)/$*/logs/6_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/$*/logs/6_fill.log; exit 1; })
+	$(if $(GDS_SEAL_RING_$*),mv $(@:.gds=.new.gds) $(FLOW_OUT)/$*/gds/filled.gds && \
+	  $(call GDS_SEAL_RING,$*,$(FLOW_OUT)/$*/gds/filled.gds,$(@:.gds=.new.gds)) && rm $(FLOW_OUT)/$*/gds/filled.gds)
 	mv $(@:.gds=.new.gds) $@
 
 synth-%: $(FLOW_OUT)/%/1_synth.v ; @grep -E "Chip area|cells$$" $(FLOW_OUT)/$*/synth_stat.txt | head -3

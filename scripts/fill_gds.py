@@ -1,7 +1,9 @@
-# Density fill of the chip top's GDS in the kit's filler purposes
+# Density fill of a level's GDS in the kit's filler purposes
 #
-# klayout -zz -r scripts/fill_gds.py -rd in_gds=IN -rd out_gds=OUT -rd top=tuberose [-rd threads=4]
-# $PYTHON_EXE scripts/fill_gds.py in_gds=IN out_gds=OUT top=tuberose [threads=4]
+# klayout -zz -r scripts/fill_gds.py -rd in_gds=IN -rd out_gds=OUT -rd top=CELL [-rd threads=4]
+#   [-rd fill_cell=NAME] [-rd layers=Activ,Metal1,...] [-rd seal_ring=RING_GDS]
+# $PYTHON_EXE scripts/fill_gds.py in_gds=IN out_gds=OUT top=CELL [threads=4] [fill_cell=NAME] [layers=...]
+#   [seal_ring=RING_GDS]
 
 import fnmatch
 import sys
@@ -13,20 +15,38 @@ if "in_gds" not in globals():
     globals().update(argument.split("=", 1) for argument in sys.argv[1:])
 top = globals().get("top", "tuberose")
 threads = int(globals().get("threads", 4))
+fill_cell_name = globals().get("fill_cell", "")
+seal_ring = globals().get("seal_ring", "")
+chosen = [name for name in globals().get("layers", "").split(",") if name]
+
+
+# KLayout ends with status 0 on SystemExit with a message, so failures print and exit with 1 themselves.
+def fail(message):
+    print(f"fill: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
 
 # Tiles by layer
-# Sizes, pitches and spacings are in um. Each layer is filled with its large tiles first and then with its small
-# ones in what is left. Activ tiles stay off every cell outline, and metal tiles off the SRAMs and bond pads, and
-# off the copies of channel_group where blocks is False. GatPoly gets no fill: its global density passes without.
+# Sizes, pitches and spacings are in um, a tile given as (size, pitch) or (width, height, x pitch, y pitch). Each
+# layer takes its tiles in order, every kind in what the ones before left. Metal2 and Metal3 carry most of the
+# logic's routing, so long narrow tiles along their routing direction go into the strips between wires. In a band
+# of DENSE_RANGE around every SRAM the metals take denser tiles, and Metal5 goes over the SRAMs, whose abstract
+# leaves it free. Activ tiles stay off every cell outline, metal tiles off the SRAMs, the bond pads and the copies,
+# which carry their own fill. A tile sits in the middle of its pitch, at least 0.25 um inside its area, which with
+# the metals' spacing of 0.2 um gives the 0.42 um of the kit's filler-to-metal rule. GatPoly gets no fill: its
+# global density passes without.
 FILL = [
-    dict(name="Activ", layer=1, tiles=[(4.6, 5.6)], spacing=1.5, blocks=False),
-    dict(name="Metal1", layer=8, tiles=[(2.6, 3.6), (1.2, 1.8)], spacing=0.5, blocks=True),
-    dict(name="Metal2", layer=10, tiles=[(2.6, 3.6), (1.2, 1.8)], spacing=0.5, blocks=True),
-    dict(name="Metal3", layer=30, tiles=[(2.2, 3.6), (1.2, 1.8)], spacing=0.5, blocks=True),
-    dict(name="Metal4", layer=50, tiles=[(2.2, 3.6), (1.2, 1.8)], spacing=0.5, blocks=True),
-    dict(name="Metal5", layer=67, tiles=[(2.4, 3.6), (1.2, 1.8)], spacing=0.5, blocks=True),
-    dict(name="TopMetal1", layer=126, tiles=[(7.0, 10.0)], spacing=3.0, blocks=False),
-    dict(name="TopMetal2", layer=134, tiles=[(7.0, 10.0)], spacing=3.0, blocks=False),
+    dict(name="Activ", layer=1, tiles=[(4.6, 5.6)], spacing=1.5),
+    dict(name="Metal1", layer=8, tiles=[(2.6, 3.6), (1.2, 1.8)], dense=[(3.0, 3.5), (1.2, 1.7)], spacing=0.2),
+    dict(name="Metal2", layer=10, tiles=[(2.6, 3.6), (1.0, 3.0, 1.5, 3.5), (1.0, 1.5)],
+         dense=[(3.0, 3.5), (1.0, 3.0, 1.5, 3.5), (1.0, 1.5)], spacing=0.2),
+    dict(name="Metal3", layer=30, tiles=[(2.2, 3.6), (3.0, 1.0, 3.5, 1.5), (1.0, 1.5)],
+         dense=[(3.0, 3.5), (3.0, 1.0, 3.5, 1.5), (1.0, 1.5)], spacing=0.2),
+    dict(name="Metal4", layer=50, tiles=[(2.2, 3.6), (1.2, 1.8)], dense=[(3.0, 3.5), (1.2, 1.7)], spacing=0.2),
+    dict(name="Metal5", layer=67, tiles=[(2.4, 3.6), (1.2, 1.8)], dense=[(3.0, 3.5), (1.2, 1.7)], spacing=0.2,
+         over_srams=True),
+    dict(name="TopMetal1", layer=126, tiles=[(7.0, 10.0)], spacing=3.0),
+    dict(name="TopMetal2", layer=134, tiles=[(7.0, 10.0)], spacing=3.0),
 ]
 FRONT_END = (1, 5)
 TOP_METALS = (126, 134)
@@ -34,19 +54,32 @@ FILLER = 22
 KEEP_PURPOSES = [0, 2, 23]
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
+EDGE_SEAL = (39, 0)
 DIE_MARGIN = 5.0
+SEAL_SPACING = 5.0
+DENSE_RANGE = 60.0
 TILE = 400.0
+GRID = 0.005
 
 BLOCKS = ["channel_group"]
-MACROS = ["RM_IHPSG13_*", "bondpad_*"]
+SRAMS = ["RM_IHPSG13_*"]
+BOND_PADS = ["bondpad_*"]
 PAD_RING = ["sg13g2_IOPad*", "sg13g2_Filler[0-9]*", "sg13g2_Corner"]
+
+if chosen:
+    unknown = set(chosen) - {entry["name"] for entry in FILL}
+    if unknown:
+        fail(f"unknown layers {', '.join(sorted(unknown))}")
+    FILL = [entry for entry in FILL if entry["name"] in chosen]
 
 start = time.time()
 layout = pya.Layout()
 layout.read(in_gds)
 top_cell = layout.cell(top)
 if top_cell is None:
-    raise SystemExit(f"fill: no cell {top} in {in_gds}")
+    fail(f"no cell {top} in {in_gds}")
+if fill_cell_name and layout.has_cell(fill_cell_name):
+    fail(f"{in_gds} has a cell {fill_cell_name} already")
 dbu = layout.dbu
 
 
@@ -62,31 +95,51 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
-# Cell outlines
+# Fill boundary
+# The die margin also keeps the copy's fill inside its abstract's obstructions, which leave the outer 4.8 um of
+# its west edge to the top. With a seal ring the fill stays inside the ring's inner edge, as the kit's own filler
+# does. The ring comes from the kit's generator on its own, for exactly this die, and is drawn into the GDS after
+# the fill.
 die = pya.Region(top_cell.bbox().enlarged(-units(DIE_MARGIN), -units(DIE_MARGIN)))
-outlines = {"cells": pya.Region(), "blocks": pya.Region(), "macros": pya.Region(), "pads": pya.Region()}
-cells = {"blocks": set(), "macros": set(), "pads": set()}
+if seal_ring:
+    ring_layout = pya.Layout()
+    ring_layout.read(seal_ring)
+    ring_top = ring_layout.top_cell()
+    if ring_top.bbox() != top_cell.bbox():
+        fail(f"seal ring {ring_top.dbbox()} does not match the die {top_cell.dbbox()}")
+    ring = pya.Region(ring_top.begin_shapes_rec(ring_layout.layer(*EDGE_SEAL)))
+    ring.merge()
+    inside = ring.holes()
+    if inside.count() != 1:
+        fail(f"seal ring in {seal_ring} has {inside.count()} inner edges")
+    die &= inside.sized(-units(SEAL_SPACING))
+    log(f"seal ring {ring_top.dbbox()}, fill inside {inside.bbox().to_dtype(dbu)}")
+
+# Cell outlines
+kinds = ("blocks", "srams", "bond_pads", "pads")
+cell_patterns = {"blocks": BLOCKS, "srams": SRAMS, "bond_pads": BOND_PADS, "pads": PAD_RING}
+outlines = {kind: pya.Region() for kind in kinds + ("cells",)}
+cells = {kind: set() for kind in kinds}
 for instance in top_cell.each_inst():
     outlines["cells"].insert(instance.bbox())
-    for kind, patterns in (("blocks", BLOCKS), ("macros", MACROS), ("pads", PAD_RING)):
-        if matches(instance.cell.name, patterns):
+    for kind in kinds:
+        if matches(instance.cell.name, cell_patterns[kind]):
             outlines[kind].insert(instance.bbox())
             cells[kind].add(instance.cell_index)
 
 # SRAMs inside the copies
-# Their shapes are left out of the spacing like those of the top's own SRAMs, so their outlines must be kept out
-# at every depth. Without this, metal fill went over the copies' SRAMs.
-nested = pya.RecursiveInstanceIterator(layout, top_cell)
-nested.min_depth = 1
-nested.max_depth = 1
-while not nested.at_end():
-    if matches(nested.inst_cell().name, MACROS):
-        outlines["macros"].insert(nested.inst_cell().bbox().transformed(nested.trans() * nested.inst_trans()))
-        cells["macros"].add(nested.inst_cell().cell_index())
-    nested.next()
+# The copies are kept out whole, but the band of denser tiles around their SRAMs reaches into the top.
+for instance in top_cell.each_inst():
+    if instance.cell_index in cells["blocks"]:
+        for child in instance.cell.each_inst():
+            if matches(child.cell.name, SRAMS):
+                outlines["srams"].insert(child.bbox().transformed(instance.cplx_trans))
+                cells["srams"].add(child.cell_index)
 for region in outlines.values():
     region.merge()
-log(f"{len(cells['blocks'])} block, {len(cells['macros'])} macro and {len(cells['pads'])} pad ring cells")
+dense_zone = outlines["srams"].sized(units(DENSE_RANGE)) - outlines["srams"]
+log(f"{len(cells['blocks'])} block, {len(cells['srams'])} SRAM, {len(cells['bond_pads'])} bond pad and "
+    f"{len(cells['pads'])} pad ring cells")
 
 
 def open_area(entry):
@@ -97,10 +150,11 @@ def open_area(entry):
         kept_out = outlines["cells"]
         skipped = None
     else:
-        kinds = ["macros"] + ([] if entry["blocks"] else ["blocks"]) + (["pads"] if number in TOP_METALS else [])
+        excluded = ["blocks", "bond_pads"] + ([] if entry.get("over_srams") else ["srams"])
+        excluded += ["pads"] if number in TOP_METALS else []
         kept_out = pya.Region()
         skipped = set()
-        for kind in kinds:
+        for kind in excluded:
             kept_out += outlines[kind]
             skipped |= cells[kind]
 
@@ -120,7 +174,7 @@ def open_area(entry):
         layers += [(*NO_METAL_FILL, "near"), (*TRANS, "far")]
     for layer, purpose, distance in layers:
         index = layout.find_layer(layer, purpose)
-        if index is None or layout.begin_shapes(top_cell, index).at_end():
+        if index is None or top_cell.begin_shapes_rec(index).at_end():
             continue
         iterator = top_cell.begin_shapes_rec(index)
         # Device shapes lie inside cell outlines, which are kept out whole, so only the top's own count.
@@ -142,13 +196,15 @@ def open_area(entry):
     return area
 
 
-def fill_cell(entry, size, pitch):
+def fill_pattern(entry, tile):
+    width, height, x_pitch, y_pitch = tile if len(tile) == 4 else (tile[0], tile[0], tile[1], tile[1])
     cell = layout.create_cell(f"FILL_{entry['name']}_{len(fill_cells)}")
-    edge = units((pitch - size) / 2)
-    shape = pya.Box(edge, edge, edge + units(size), edge + units(size))
-    cell.shapes(layout.layer(entry["layer"], FILLER)).insert(shape)
+    left = units((x_pitch - width) / 2)
+    bottom = units((y_pitch - height) / 2)
+    cell.shapes(layout.layer(entry["layer"], FILLER)).insert(pya.Box(left, bottom, left + units(width),
+                                                                     bottom + units(height)))
     fill_cells.append(cell)
-    return cell, pya.Box(0, 0, units(pitch), units(pitch))
+    return cell, pya.Box(0, 0, units(x_pitch), units(y_pitch))
 
 
 def pieces(area):
@@ -161,28 +217,54 @@ def pieces(area):
                 yield piece
 
 
+def shifts(footprint):
+    x_step = units(round(footprint.width() * dbu / 4 / GRID) * GRID)
+    y_step = units(round(footprint.height() * dbu / 4 / GRID) * GRID)
+    return [pya.Point(x_step * number, y_step * number) for number in range(4)]
+
+
+def fill(area, patterns):
+    # fill_region is slow on polygons with thousands of holes, so the area is filled in pieces on a common grid.
+    # Each pattern is laid four times, shifted by a quarter pitch, so that a narrow strip between wires takes a row
+    # of tiles wherever one fits. fill_region returns the polygons that took no tile apart from the rest of the
+    # partly filled ones, and both go on to the next pass.
+    for piece in pieces(area):
+        for cell, footprint in patterns:
+            for origin in shifts(footprint):
+                parts = pya.Region()
+                untouched = pya.Region()
+                scratch.fill_region(piece, cell.cell_index(), footprint, origin, parts, pya.Vector(), untouched,
+                                    pya.Box())
+                piece = parts + untouched
+                if piece.is_empty():
+                    break
+
+
 # Fill by layer
-# Tiles go into a scratch cell as arrays and then into the top cell as plain shapes.
+# Tiles go into a scratch cell as arrays and then into the fill's own cell as plain shapes. A tile keeps half its
+# pattern's gap to the edge of its area, so tiles of the two zones never come closer than the smaller gap.
 scratch = layout.create_cell("FILL_SCRATCH")
 fill_cells = []
 for entry in FILL:
     area = open_area(entry)
     log(f"{entry['name']}: {area.area() * dbu * dbu * 1e-6:.3f} mm2 open")
-    patterns = [fill_cell(entry, size, pitch) for size, pitch in entry["tiles"]]
-    # fill_region is slow on polygons with thousands of holes, so the area is filled in pieces on a common grid.
-    for piece in pieces(area):
-        for number, (cell, footprint) in enumerate(patterns):
-            remaining = pya.Region() if number + 1 < len(patterns) else None
-            scratch.fill_region(piece, cell.cell_index(), footprint, pya.Point(0, 0), remaining, pya.Vector(), None,
-                                pya.Box())
-            piece = remaining
+    if "dense" in entry:
+        dense = area & dense_zone
+        fill(dense, [fill_pattern(entry, tile) for tile in entry["dense"]])
+        area -= dense_zone
+    fill(area, [fill_pattern(entry, tile) for tile in entry["tiles"]])
 
 scratch.flatten(True)
+if fill_cell_name:
+    target = layout.create_cell(fill_cell_name)
+    top_cell.insert(pya.CellInstArray(target.cell_index(), pya.Trans()))
+else:
+    target = top_cell
 die_area = top_cell.bbox().area()
 for entry in FILL:
     index = layout.layer(entry["layer"], FILLER)
     shapes = scratch.shapes(index)
-    top_cell.shapes(index).insert(shapes)
+    target.shapes(index).insert(shapes)
     added = pya.Region(shapes).area() / die_area
     log(f"{entry['name']}: {shapes.size()} tiles, {100 * added:.2f}% of the die")
 scratch.delete()

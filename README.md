@@ -99,8 +99,12 @@ and the copy's `rtl` and `equiv` checks pass (run 39).
 - The ECO stage's new shift-mode session, which repairs the `HOST_D` scan
   inputs' hold on extracted wires, has run only on the copy's func session so
   far; the top has not reached it.
-- Fill inside the copy's own GDS, a seal ring and the density windows over the
-  copies and SRAMs are not in any committed GDS yet.
+- Fill inside the copy's own GDS and the kit's seal ring on the top are in the
+  GDS rule (`runs/gds_fill_and_seal_ring.rst`), tried on copies of run 38's
+  views: the density deck found none of the 45 short windows, and the seal
+  ring and filler rules no marker on the whole top; the full deck ran only on
+  the copy and on a clip of the top. Neither level's GDS in the build has
+  been made with it yet.
 - The hand-off (`make handoff`) has only been tried on run 38's views: 17 of 19
   read-back sessions pass, the chip's own Liberty has no arcs on the TX pins
   (`write_timing_model` does not model the forwarded TX clock), and run 38's

@@ -26,7 +26,7 @@ handoff:
 # rebuild a level whose sources have changed since. Build and sign off both levels first. The chip's netlists,
 # abstract and timing views are written from its final database and the rest copied, and any missing source stops
 # the target. Each netlist must equal the one that the final stage wrote beside its SPEF. The timing views are
-# written one corner a session, as the copy's are.
+# written one corner a session, as the copy's are, and the chip's take their TX arcs in the same session.
 handoff-views:
 	rm -rf $(addprefix $(HANDOFF_OUT)/,gds lef lib verilog spef sdc logs readback manifest.json)
 	mkdir -p $(HANDOFF_LOGS)
@@ -45,9 +45,10 @@ handoff-views:
 
 # Read-back
 # Each view is read once by the tool that consumes it: netlist, Liberty, SPEF and SDC in OpenSTA for each level,
-# mode and corner, the abstracts and timing views in OpenROAD, the netlists with supply pins linked in OpenROAD, and
-# the GDS in KLayout. A session passes when it exits cleanly and prints its expected summary lines, which start with
-# "readback ". Every session runs, and the target fails at the end if any of them failed.
+# mode and corner, the abstracts and timing views in OpenROAD, the chip's TX arcs in OpenSTA against a fresh timing
+# at each corner, the netlists with supply pins linked in OpenROAD, and the GDS in KLayout. A session passes when it
+# exits cleanly and prints its expected summary lines, which start with "readback ". Every session runs, and the
+# target fails at the end if any of them failed.
 handoff-readback:
 	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)
 	@status=0; \
@@ -72,6 +73,10 @@ handoff-readback:
 	  done; \
 	done; \
 	check abstract "lef|lib" 8 $(HANDOFF_OPENROAD) scripts/handoff/readback_abstract.tcl; \
+	for corner in slow typ fast; do \
+	  check tx_arcs_$$corner "tx tuberose $$corner:" 1 \
+	    env CORNER=$$corner $(HANDOFF_STA) scripts/handoff/readback_tx_arcs.tcl; \
+	done; \
 	for level in tuberose channel_group; do \
 	  check verilog_$${level}_pwr "verilog $${level}_pwr:" 1 \
 	    env LEVEL=$$level $(HANDOFF_OPENROAD) scripts/handoff/readback_power_netlist.tcl; \

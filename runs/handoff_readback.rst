@@ -94,7 +94,8 @@ The chip's Liberty views have no arcs on ``TX_D[15:0]`` and ``TX_VLD``, and
 The TX clock is divided inside the chip and forwarded on the ``TX_CLK`` port,
 and ``write_timing_model`` does not model that, so the TX interface cannot be
 taken from these views. The read-back fails on them, and they stay a listed
-miss until the TX port timing is given another way.
+miss until the TX port timing is given another way. The section TX interface
+arcs below gives it, tried on an earlier build.
 
 In the run-38 copy of the build, the copy's cell inside the top's GDS differs
 from the copy's own GDS::
@@ -142,3 +143,100 @@ and stopped at ``handoff: missing file .../channel_group/6_final_fast.spef``.
 With one cell of the copy's final netlist changed from ``sg13g2_buf_1`` to
 ``sg13g2_buf_2``, it stopped at ``handoff: the channel_group netlist differs
 from the one the final stage wrote with its SPEF``.
+
+TX interface arcs
+-----------------
+
+The TX pins now get their arcs from the session that writes each of the
+chip's timing views. After ``write_timing_model``, the session times every
+output pin with the ``func`` SDC and that corner's SPEF, and
+``scripts/handoff/tx_arcs.tcl`` writes one ``rising_edge`` arc from
+``CORE_CLK`` into each of ``TX_CLK``, ``TX_D[15:0]`` and ``TX_VLD``, in place
+of the ``TX_CLK`` arcs from its own pin. Every TX pin changes at a
+``CORE_CLK`` rise. ``TX_CLK`` rises and falls at alternate rises, and
+``TX_D`` and ``TX_VLD`` change at its fall, so one arc per pin with both
+``cell_rise`` and ``cell_fall`` covers both edges of the forwarded clock. The
+script stops if a path to a TX pin starts at another clock, or at a clock edge
+that is not a ``CORE_CLK`` rise.
+
+Each figure is the arrival at the pin minus the launching clock edge and minus
+the ``CORE_CLK`` arrival at its input pad. The SDC's driving cell thus stays
+outside the arc, and only the edge rate it gives is inside it. A data pin
+takes the worst of all paths from each edge of ``CORE_CLK`` and ``TX_CLK``
+(``find_timing_paths``), and ``TX_CLK`` the arrival of its own clock at the
+port. The tables are scalar and hold late (max path) values with the
+SDC's derates, at the 10 pF that the SDC sets on every TX pin. The view's
+header says so. OpenSTA reads only the first of two arcs between the same pins
+and uses it for both min and max, as a bench with two such arcs showed (a
+``min_delay_flag`` attribute is not read either). Each pin's early values
+are therefore given in a comment after its arc, and a consumer that times hold
+on the link has to take them from there. With an ideal ``CORE_CLK``, OpenSTA
+takes the pin's ``max_clock_tree_path`` off each arc, so
+the arcs are meant for a propagated clock.
+
+Trial on an earlier build's final database (the top's copy in the scratch
+folder, with the copy's views of the later copy build), delays in ns from the
+``CORE_CLK`` rise at its pad, early to late:
+
+======  ===============  ===============  ===============  ===============
+Corner  ``TX_CLK`` rise  ``TX_CLK`` fall  ``TX_D``         ``TX_VLD``
+======  ===============  ===============  ===============  ===============
+slow    12.602 - 13.997  11.939 - 13.238  10.257 - 12.385  10.781 - 12.321
+typ     7.703 - 8.558    7.102 - 7.878    6.027 - 7.626    6.487 - 7.628
+fast    5.012 - 5.568    4.584 - 5.086    3.860 - 5.030    4.210 - 5.069
+======  ===============  ===============  ===============  ===============
+
+The ``TX_D`` and ``TX_VLD`` columns run from the earliest edge of any bit to
+the latest. The transitions at the pins were 2.81 and 2.66 ns (rise and fall)
+at slow, 1.83 and 1.70 ns at typ and 1.30 and 1.21 ns at fast.
+
+The read-back checks the arcs in two places. ``readback_abstract.tcl`` now
+fails a view whose pins without arcs are not exactly its supplies and a listed
+set. The top lists ``TEST_MODE`` and ``SCAN_EN``, which case analysis holds
+low, and ``SCAN_CLK``, which clocks nothing while ``TEST_MODE`` is low, and
+the copy lists ``scan_test_mode``. A new session per corner,
+``readback_tx_arcs.tcl``, links the chip's view into a bench, takes the late
+values through OpenSTA and the early ones from the comments, and compares all
+144 figures with a fresh timing of the chip from the hand-off netlist, SPEF
+and SDC. The fresh figures come from the text of ``report_checks``, except the
+``TX_CLK`` fall, which no check captures on and which is read from the port's
+arrivals as in the writing session. On the trial views every session passed::
+
+   readback lib tuberose slow: cell tuberose, 51 pins as in the LEF, 67 arc sets, 7 pins without arcs: IOVDD IOVSS
+   SCAN_CLK SCAN_EN TEST_MODE VDD VSS
+   readback tx tuberose slow: 18 pins, 144 values within 0.002 ns of a fresh timing, largest difference 0.00001 ns
+   (TX_D[12] late fall delay)
+
+The new checks failed on bad input. With the slow view's ``TX_D[3]`` rise
+delay raised by 5 ps, and with the typical view put in place of the slow
+one, the TX session stopped::
+
+   readback FAIL: tx slow: TX_D[3] late rise delay is 11.55444 ns in the view and 11.54943 ns in a fresh timing
+   Error: readback_tx_arcs.tcl, 188 1 of 144 TX arc values differ from a fresh timing by more than 0.002 ns
+   Error: readback_tx_arcs.tcl, 188 144 of 144 TX arc values differ from a fresh timing by more than 0.002 ns
+
+With the arc of ``TX_VLD`` removed from the slow view, the abstract session
+failed::
+
+   readback FAIL: .../lib/tuberose_slow.lib: pins without arcs differ from the expected list (without arcs: TX_VLD;
+   with arcs, expected without: )
+
+In the same trial the GDS session failed because the copy's GDS had been
+rewritten while the top's still held the earlier copy, as under Open items.
+Every other session passed.
+
+The following were not done:
+
+- The arcs are scalar, so a board load other than 10 pF, or a ``CORE_CLK``
+  edge unlike the SDC's driving cell's, is not followed.
+- The arcs do not remove the pessimism on the clock path that ``TX_CLK`` and
+  the TX registers share, 0.589 ns for ``TX_D[0]`` at slow. A consumer that
+  times the link from the view sees that much less slack than the chip's own
+  timing.
+- An arc from ``CORE_CLK`` says that ``TX_D`` may change at every rise, while
+  it changes only at the ``TX_CLK`` fall. The link was not timed from the view
+  with a consumer's SDC, so the constraints such a consumer needs for hold
+  are not given here.
+- The hand-off manifest still names only ``write_timing_model`` as the source
+  of the chip's timing views. The script that adds the TX arcs is named in
+  each view's header.

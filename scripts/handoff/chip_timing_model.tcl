@@ -20,8 +20,12 @@ set_propagated_clock [all_clocks]
 
 read_spef $out/6_final_$corner.spef
 
-# The TX clock is divided inside the chip and forwarded on the TX_CLK port, which write_timing_model does not model.
-# The view has no arcs on TX_D and TX_VLD, and TX_CLK gets arcs from its own pin, which readers drop (STA-1212).
 file mkdir [file dirname $view]
 write_timing_model -scene $corner -library_name tuberose_$corner $view
+
+# TX interface
+# write_timing_model does not follow the TX clock, which is divided inside the chip and forwarded on the TX_CLK
+# port, so the TX pins' arcs are timed in this session and written into the view.
+source scripts/handoff/tx_arcs.tcl
+tx_add_arcs $view $corner
 puts "timing view of tuberose at $corner written"

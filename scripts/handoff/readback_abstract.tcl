@@ -4,6 +4,15 @@ set handoff $::env(HANDOFF_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set levels {tuberose channel_group}
 
+# Pins without arcs
+# Besides the supplies, a view may leave without arcs only the pins that have no timing path in the func mode that
+# it is written in. At the top, TEST_MODE and SCAN_EN are held low by case analysis and SCAN_CLK clocks nothing
+# while TEST_MODE is low. In the copy, scan_test_mode is held low by case analysis.
+set untimed_expected {
+  tuberose {SCAN_CLK SCAN_EN TEST_MODE}
+  channel_group {scan_test_mode}
+}
+
 # Every view is read, and the session fails at the end if any of them failed.
 set failures {}
 proc fail {text} {
@@ -62,14 +71,15 @@ proc check_lef {level} {
     error "$path: empty macro"
   }
   set ::lef_pins($level) [lsort [concat $signal $supply]]
+  set ::lef_supplies($level) $supply
   puts [format "readback lef %s: macro %s, class BLOCK, %.2f x %.2f um, %d pins (%d signal, %d supply: %s)" \
     $level $level $width $height [expr {[llength $signal] + [llength $supply]}] [llength $signal] [llength $supply] \
     [join [lsort $supply] " "]]
 }
 
 # Liberty
-# Each view must name exactly the pins of the level's LEF. Pins without any arc are listed, since a supply pin or a
-# pin held by case analysis has none, but a signal pin without one is a gap in the view.
+# Each view must name exactly the pins of the level's LEF. The pins without any arc must be exactly the supplies and
+# the level's expected pins, since a signal pin without one is a gap in the view.
 proc check_liberty {level corner} {
   set path [require_file $::handoff/lib/${level}_$corner.lib]
   read_checked "read_liberty $path" [list read_liberty $path]
@@ -116,6 +126,13 @@ proc check_liberty {level corner} {
     }
   }
   set untimed [lmap pin $pins {expr {[dict exists $timed $pin] ? [continue] : $pin}}]
+  set expected [lsort [concat $::lef_supplies($level) [dict get $::untimed_expected $level]]]
+  if {$untimed ne $expected} {
+    set gaps [lmap pin $untimed {expr {$pin in $expected ? [continue] : $pin}}]
+    set timed_anyway [lmap pin $expected {expr {$pin in $untimed ? [continue] : $pin}}]
+    fail "$path: pins without arcs differ from the expected list (without arcs: $gaps; with arcs, expected\
+      without: $timed_anyway)"
+  }
   puts [format "readback lib %s %s: cell %s, %d pins as in the LEF, %d arc sets, %d pins without arcs: %s" \
     $level $corner $level [llength $pins] $arc_count [llength $untimed] [join $untimed " "]]
 }

@@ -27,6 +27,15 @@ if {$eco_mode eq "func"} {
   }
 }
 set_propagated_clock [all_clocks]
+
+# Hold into the TX port registers
+# With every corner loaded, the timer gives TX_CLK at the fast corner the slow corner's latency up to its divider, so
+# the TX port registers' hold and removal checks read some 2.9 ns short, which one corner at a time they are not.
+# Repairing them strung delay cells on the core reset tree, so the ECO leaves them out. Sign-off and the flat timing
+# script time them one corner at a time.
+if {$level eq "tuberose" && $eco_mode eq "func"} {
+  set_false_path -hold -to [get_clocks TX_CLK]
+}
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
 set block [ord::get_db_block]
 
@@ -77,7 +86,7 @@ proc macro_slew_violators {} {
 proc snapshot {} {
   set places [dict create]
   foreach inst [$::block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return [list [connections] $places]
 }
@@ -96,7 +105,8 @@ proc route_changed {snapshot} {
   }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+    if {![dict exists $places $name] || [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -123,9 +133,115 @@ proc buffer_macro_pins {pins} {
   puts "ECO: [llength $pins] buffers at macro pins over their slew limit"
 }
 
+# Macro outputs over their capacitance limit
+# The SRAMs' A_DOUT pins are characterized up to 64 fF. The coefficient SRAMs' data outputs fan out to the word
+# registers and the read-back mux, and four of them came to 66 to 68 fF once extracted, which the estimate had
+# kept below the limit. Each such pin drives a buffer of its own beside it, which takes the net's loads; the read
+# path had 1.29 ns of setup slack at the slow corner.
+proc macro_output_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators -digits 4
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] \
+        && [get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set output_buffers 0
+proc buffer_macro_outputs {pins} {
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lappend loads $load
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+      -buffer_name eco_output_$::output_buffers -net_name eco_output_$::output_buffers
+    incr ::output_buffers
+  }
+  puts "ECO: [llength $pins] buffers at macro outputs over their capacitance limit"
+}
+
+# Clock pins over the clock slew limit
+# Sign-off holds clock pins to 150 ps at the typical corner, and the clock stage's padding buffers (buf_2 with eight
+# spread loads, a dlygate4sd1 at an SRAM's A_CLK) reached 153 to 234 ps there once routed. A session at the typical
+# corner lists the drivers of clock pins over 140 ps. Each takes the next larger size of its cell, and one that has
+# none gets a buf_4 beside its loads.
+proc clock_slew_drivers {} {
+  set list $::out/5_eco_clock_slew.txt
+  exec env CORNERS=typ DATABASE=$::out/5_eco_check.odb SPEF=$::out/5_eco_check_typ.spef CLOCK_SLEW_LIMIT=0.140 \
+    OUT=$list openroad -no_init -no_splash -exit -threads 1 flow/clock_slew.tcl >@ stdout 2>@ stderr
+  set stream [open $list]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  file delete $list
+  return $names
+}
+
+set clock_buffers 0
+proc repair_clock_slew {names} {
+  set resized 0
+  set added 0
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sg13g2_(?:buf|inv|clkbuf|clkinv)\w*?)_([0-9]+)$} $master - base size]} {
+      set larger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [get_lib_cells -quiet */${base}_$candidate] ne ""} {
+          set larger ${base}_$candidate
+          break
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+        puts "ECO: clock driver $name from $master to $larger"
+        incr resized
+        continue
+      }
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+      }
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_clock_$::clock_buffers -net_name eco_clock_$::clock_buffers
+    puts "ECO: clock driver $name ($master) gets a buffer beside its [llength $loads] loads"
+    incr ::clock_buffers
+    incr added
+  }
+  puts "ECO: $resized clock drivers upsized, $added clock buffers added"
+}
+
 # Cell pins over a slew or capacitance limit
 # Pads are left out: their output pins drive the board's load, which lies above their Liberty limits, and sign-off
-# judges them against the specification's pad limits.
+# judges them against the specification's pad limits. Macro pins are left out too. Their inputs get buffers of
+# their own above, and the SRAMs' A_DOUT capacitance limit of 6.4e-14 pF is one that no wire meets, which sign-off
+# holds to the SDC's limit instead.
 proc electrical_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators -digits 4
@@ -134,12 +250,44 @@ proc electrical_violators {} {
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line - name]} {
       set pin [get_pins -quiet $name]
-      if {$pin ne "" && ![string match "sg13g2_IOPad*" [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+      if {$pin eq ""} continue
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {![string match "sg13g2_IOPad*" [$master getName]] && ![$master isBlock]} {
         lappend pins $name
       }
     }
   }
   return [lsort -unique $pins]
+}
+
+# Drivers of the pins that repair left over their limits
+# repair_design judges a net by its estimated wires, so a long net that the extraction finds a few femtofarads over
+# its driver's limit stays as it is (a buf_1 driving 1.15 mm to a TX port register at 313.5 fF against 300 fF in the
+# build of the rebuilt top). Such a driver takes the next larger size of its own cell, judged on the extracted wires
+# before repair_design runs again.
+proc upsize_drivers {names} {
+  set count 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_([0-9]+)$} $master - base size]} continue
+      foreach larger {2 4 8 16} {
+        if {$larger <= $size} continue
+        if {[get_lib_cells -quiet */${base}_$larger] ne ""} {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_$larger] 0]
+          puts "ECO: [$inst getName] from $master to ${base}_$larger for $name"
+          incr count
+          break
+        }
+      }
+    }
+  }
+  puts "ECO: $count drivers upsized"
 }
 
 # Electrical repair, with the top's test mode free as at placement
@@ -161,6 +309,9 @@ remove_fillers
 global_route -start_incremental
 if {$eco_mode eq "func"} {
   electrical_repair
+}
+if {$eco_mode eq "func"} {
+  buffer_macro_outputs [macro_output_violators]
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -skip_last_gasp -verbose
@@ -186,25 +337,46 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach corner $corners {
     read_spef -corner $corner $out/5_eco_check_${corner}.spef
   }
-  set pins [macro_slew_violators]
-  set others [electrical_violators]
+  if {$eco_mode eq "func"} {
+    set pins [macro_slew_violators]
+    set outputs [macro_output_violators]
+    set others [electrical_violators]
+    set clocks [clock_slew_drivers]
+  } else {
+    set pins {}
+    set outputs {}
+    set others {}
+    set clocks {}
+  }
   set hold [sta::worst_slack -min]
-  puts [format "ECO: after routing round %d, %d macro pins over their slew limit, %d cell pins over a slew or\
-    capacitance limit, worst hold slack %.3f ns" $round [llength $pins] [llength $others] $hold]
-  if {[llength $pins] + [llength $others] == 0 && $hold >= 0.0} {
+  set setup [sta::worst_slack -max]
+  puts [format "ECO: after routing round %d, %d macro pins over their slew limit, %d macro outputs over their\
+    capacitance limit, %d cell pins over a slew or capacitance limit, %d clock drivers over the clock slew limit,\
+    worst setup slack %.3f ns, worst hold slack %.3f ns" $round [llength $pins] [llength $outputs] \
+    [llength $others] [llength $clocks] $setup $hold]
+  if {[llength $pins] + [llength $outputs] + [llength $others] + [llength $clocks] == 0 && $hold >= 0.0 \
+    && $setup >= 0.0} {
     break
   }
   if {$round == 4} {
-    puts "ECO: misses left after three rounds; macro pins: [lmap pin $pins {get_full_name $pin}]"
+    puts "ECO: misses left after three rounds; macro pins: [lmap pin [concat $pins $outputs] {get_full_name $pin}]"
     report_check_types -max_slew -max_capacitance -violators -digits 4
     report_checks -path_delay min -group_path_count 5 -digits 3
     break
   }
   set snapshot [snapshot]
   global_route -start_incremental
-  electrical_repair
+  if {$eco_mode eq "func"} {
+    repair_clock_slew $clocks
+    buffer_macro_outputs $outputs
+    upsize_drivers $others
+    electrical_repair
+  }
   if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.05 -verbose
+  }
+  if {$setup < 0.0} {
+    repair_timing -setup -skip_last_gasp -verbose
   }
   buffer_macro_pins $pins
   detailed_placement
@@ -235,7 +407,32 @@ for {set round 0} {$round < 3} {incr round} {
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+
+# Supply pins
+# global_connect passes over held instances, which left the top's 74 spine chain buffers with their VDD and VSS pins
+# on no net. Held instances are freed for it and held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are on no net"
+}
 
 if {$level eq "tuberose" && $eco_mode eq "func"} {
   write_db $out/5_eco_func.odb

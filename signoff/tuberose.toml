@@ -52,9 +52,9 @@ sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], 
 
 # Scan
 [[inserted]]
-hold = { SCAN_EN = 0 }
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
 stage = "layout"
-reason = "the top's flops become scan flops at the floorplan and are stitched into eight segments behind the copies' chains after global placement"
+reason = "the top's flops become scan flops at the floorplan and are stitched into eight segments behind the copies' chains after global placement, so in test mode TX_D[7:0] carry the top segments' last flops where the RTL gives the copies' scan outputs; the netlists are compared in functional mode, and make scan flushes every chain through TX_D in test mode"
 
 [[allow]]
 what = "latch"
@@ -117,5 +117,5 @@ reason = "HOST_D feeds the copies' scan inputs, which the copies take only with 
 
 # Port registers of the shift mode
 [[timing.offset]]
-name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*"]
-reason = "the host receiver's registers take HOST_D on the host root beside the north pads and the TX port registers drive TX_D on the TX root beside the east pads; both roots are built for their functional clocks' pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets"
+name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_adc_receiver.line_bits*", "u_adc_receiver.frame_sync*", "u_adc_receiver.slot_samples*"]
+reason = "the host receiver's registers take HOST_D on the host root beside the north pads, the ADC receiver's registers take ADC_D and ADC_FS on the ADC root in the band's north-west corner by the west pads, and the TX port registers drive TX_D on the TX root beside the east pads; each root is built for its functional clock's pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets and the idle inputs' 10 ns bound"

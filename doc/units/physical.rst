@@ -278,8 +278,9 @@ these pins under ``[[timing.macro_pin]]``.
 Flow
 ~~~~
 
-``make -f flow.mk place-channel_group`` and ``place-tuberose`` run the stages
-below for each level under ``build/flow/LEVEL``, each on four pinned cores.
+``make -f flow.mk final-channel_group`` and ``final-tuberose`` run the stages
+below for each level under ``build/flow/LEVEL``, on pinned cores with a fixed
+thread count, so that a stage repeats exactly.
 Each stage writes a database, and a stage reruns only when the hash of its
 inputs (scripts, constraints, the previous database, the level's source files)
 changes.
@@ -298,9 +299,29 @@ place          TX port registers to their pads at the top, timing-driven
                TX clock's latency at the top
 abstract       the copy's LEF and one Liberty view a session at slow, typical
                and fast
-cts            the copy's clock tree, port budgets from the tree, setup and
-               hold repair at both corners, legalization
+cts            the copy's clock tree, or the top's tree built to its budget by
+               region, port budgets from the tree, setup and hold repair at
+               both corners, legalization
+grt            global route, setup and hold repair, antenna diodes
+route          detailed route, up to three antenna rounds
+eco            repair on extracted parasitics, the changed nets routed again
+final          database, netlists and SPEF at each extraction corner
+gds            stream, fill, and the seal ring at the top
 =============  ================================================================
+
+The ECO stage extracts the routed database in a session of its own and reads
+the SPEF of every corner. It repairs slew and capacitance, hold with a margin
+of 0.05 ns, setup, and the slew at macro input pins, each such pin with a
+buffer of its own, and then routes again the nets whose pins changed or moved.
+Up to three more rounds extract the result and repair what is still over a
+limit, since a repair judges the nets it changes by estimated wires. A driver
+that the extraction finds over its own limit takes the next larger size of its
+cell. Pad pins and macro output pins are left to sign-off, which holds them to
+the SDC's limits. At the top the ECO's hold repair leaves out the checks that
+TX_CLK captures, since with every corner loaded the timer gives TX_CLK at the
+fast corner the slow corner's latency up to its divider, and the top then runs
+a second session in ``shift``, which repairs hold on the scan paths with the
+shift SDC.
 
 The TX outputs leave only 1.7 ns beside their pads, and a pad is slower the
 slower the edge at its input. So before global placement the top's place stage

@@ -276,19 +276,39 @@ proc upsize_drivers {names} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_([0-9]+)$} $master - base size]} continue
-      foreach larger {2 4 8 16} {
-        if {$larger <= $size} continue
-        if {[get_lib_cells -quiet */${base}_$larger] ne ""} {
-          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_$larger] 0]
-          puts "ECO: [$inst getName] from $master to ${base}_$larger for $name"
-          incr count
+      set larger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [get_lib_cells -quiet */${base}_$candidate] ne ""} {
+          set larger ${base}_$candidate
           break
         }
       }
+      if {$larger ne ""} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+        puts "ECO: [$inst getName] from $master to $larger for $name"
+        incr count
+        continue
+      }
+      # A cell with no larger size, such as a hold delay cell that the repair left 1.15 mm from its register, gets a
+      # buf_4 beside it that takes its loads.
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      set location [$inst getLocation]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name eco_drive_$::drive_buffers -net_name eco_drive_$::drive_buffers
+      puts "ECO: [$inst getName] ($master) gets a buf_4 beside it for $name"
+      incr ::drive_buffers
+      incr count
     }
   }
-  puts "ECO: $count drivers upsized"
+  puts "ECO: $count drivers upsized or buffered"
 }
+set drive_buffers 0
 
 # Electrical repair, with the top's test mode free as at placement
 proc electrical_repair {} {

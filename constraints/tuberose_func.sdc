@@ -75,9 +75,10 @@ set_input_delay -clock HOST_CLK -min 2.0 $host_inputs
 
 # HOST_D also drives the copies' scan inputs, as the RTL connects them, and these are its only paths to CORE_CLK
 # registers. A copy takes its scan input only with scan_en high, and functional mode holds SCAN_EN low, which a
-# copy's timing view cannot show, so these paths carry nothing in this mode. Their hold and setup are timed in
-# shift.
-set_false_path -from $host_inputs -to [get_clocks CORE_CLK]
+# copy's timing view cannot show, so these paths carry nothing in this mode. They keep a crossing bound of one
+# HOST_CLK period from the host's edge, its 9 ns input delay included, and their hold is timed in shift.
+set_max_delay 20.0 -ignore_clock_latency -from $host_inputs -to [get_clocks CORE_CLK]
+set_false_path -hold -from $host_inputs -to [get_clocks CORE_CLK]
 
 # Output link, east edge
 set tx_outputs [get_ports {TX_D[*] TX_VLD}]

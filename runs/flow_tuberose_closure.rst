@@ -158,8 +158,8 @@ with the copies' pins at 2.773 ns and the top's sinks from 4.003 to 4.481 ns.
 A trial of both stages on four threads gave the same figures as the build's
 twelve.
 
-Not run yet
------------
+Detailed route
+--------------
 
 The global route on run 55 (run 56) ended with no overflow and setup at
 +0.020 ns after its repair; its hold figure (-5.712 ns) is the TX port
@@ -173,9 +173,160 @@ on twelve threads::
 
 and stopped in its antenna repair, which could not hang a diode on a held spine
 net. The routing and ECO stages now free held nets for the diodes and hold them
-again; the route run again reached no marker, and its antenna rounds left 10
-and then 5 antenna nets, with the third round's route running at the end of
-this record. Its ECO (with the new shift-mode session), final views,
-sign-off and the project's scripts (flat timing, trunk plan on routed views, scan,
-power, spine report) have not run on this build. The copy's GDS is still
-unfilled and the top has no seal ring.
+again. Run again, the stage took 1,908 s, its three antenna rounds left 10, 5
+and 3 antenna nets, and the router reported no marker after each. The copy's
+route and ECO stages ran again for the changed scripts (run 58) and wrote the
+same timing views, so the top's stages before the ECO stood.
+
+The copy with its own fill
+--------------------------
+
+The copy's GDS is now filled in a cell of its own (Metal1 9.7%, Metal2 17.2%,
+Metal3 14.2%, Metal4 22.8%, Metal5 34.3% and TopMetal1 15.4% of the die in
+fill). Its sign-off on that GDS (run 58) gave ``SIGNOFF PASS channel_group:
+30 passed``, with the same timing as run 39 (setup +0.894 ns, hold
++0.075 ns); its drc found no marker, and the density rules run only at the
+top.
+
+ECO on extracted parasitics
+---------------------------
+
+The top's first ECO (run 59) read setup at +0.096 ns and hold at -2.838 ns
+on the routed database. The hold figure is the TX port registers' hold and
+removal checks at the fast corner, where with every corner loaded the timer
+gives ``TX_CLK`` the slow corner's latency up to its divider::
+
+   u_output_link.tx_data[12]$_DFF_NN0_/D (sg13g2_sdfrbpq_1)   16.172   13.333   -2.838 (VIOLATED)
+     10.000   10.000   clock TX_CLK' (rise edge)
+      6.297   16.297   clock network delay (propagated)
+
+The hold repair chased them and put delay cells on the core reset tree
+(``hold27592`` to ``hold27603`` ahead of and behind ``reset_tree_core_rst_n``)
+without meeting them (RSZ-0064). Its rounds on the extracted result did not
+converge either, because four coefficient SRAM data outputs (``A_DOUT``, at
+65.8 to 68.2 fF against the 64 fF that their tables reach) and two long wire
+buffers (``sg13g2_buf_1`` at 313.5 and 302.9 fF against 300 fF, one of them
+driving 1.15 mm to a TX port register) stayed over their limits, which the
+estimate read as met. The shift session's second round then ran
+``repair_design`` and stopped with RSZ-0074 on a net without global routes.
+Read one corner at a time, as sign-off does, every CORE_CLK hold path met
+with the TX checks set aside (+0.050 ns at worst on that database).
+
+The ECO therefore leaves the checks that ``TX_CLK`` captures out of its hold
+repair, judges macro inputs and outputs apart from cell pins, upsizes a driver
+that the extraction finds over its limit, and in ``shift`` judges hold alone.
+Its second run (run 60) met hold in both modes and left one wire buffer at
+302.9 fF; the stage then stopped at its last line, since the ECO script had been
+replaced on disk while the stage ran, so its database counts for nothing but
+the trial below.
+
+Trial sign-off
+--------------
+
+Run 61 is a sign-off of run 60's database, after its final stage and GDS, in
+a folder of its own, with its files named by a copy of the configuration. It
+found, apart from checks that passed:
+
+=================  =========================================================================
+Check              Finding (run 61)
+=================  =========================================================================
+grid               148 supply pins on no net: the 74 spine chain buffers, which
+                   ``global_connect`` passes over as held instances
+ir                 could not run, for the same pins
+electrical         4 pins over their capacitance limit at slow: three coefficient SRAM
+                   ``A_DOUT`` pins (67.75 fF at worst against 64) and ``wire28801``
+                   (302.9 fF against 300)
+clocks             52 clock pins over 150 ps at typical (180.21 ps at worst), behind the
+                   clock stage's ``buf_2`` padding with eight spread loads, and one SRAM
+                   ``A_CLK`` behind a ``dlygate4sd1`` (234 ps)
+clocks             shift port skew 1.356 ns against 1.2 ns: the ADC receiver's port
+                   registers on the ADC root by the west pads, at 2.67 ns against a mean of
+                   4.027 ns
+constrained        ``HOST_CLK`` to ``CORE_CLK``: no bound on ``HOST_D`` to the copies'
+                   ``scan_in`` pins, which the functional SDC declared false
+equiv              ``TX_D[7:0]`` differ: in test mode they carry the top segments' last
+                   flops, where the RTL gives the copies' scan outputs
+routing            ``top_layer``: the 47 bond pad pins, as in run 38
+=================  =========================================================================
+
+Every other check passed, among them ``macros`` (the copies' ``scan_in`` pins
+now on their RTL drivers), ``structure``, ``crossings``, ``slack`` (39 items),
+``corners``, ``sdc``, ``exceptions``, ``power``, ``bench`` and ``antenna``.
+
+The fixes went in as follows. The ECO buffers macro outputs over their limit
+beside the pin (the read path had 1.29 ns of setup slack), lists the drivers of
+clock pins over 140 ps in a session at the typical corner and upsizes them or,
+for a delay cell, buffers their loads, frees held instances for
+``global_connect`` and stops if any supply pin is left on no net, and repairs
+setup in its later rounds as well. Sign-off compares the netlists with
+``TEST_MODE`` held low as well as ``SCAN_EN``, and ``make scan`` flushes
+every chain through ``TX_D`` in test mode. The ADC receiver's registers join
+the host and TX port registers listed as clocked apart on ``SCAN_CLK``. The
+functional SDC bounds ``HOST_D`` to the copies' scan inputs with
+``set_max_delay 20.0 -ignore_clock_latency`` and a false hold path, in place
+of the false path; since every stage of the top reads that SDC, the top is
+rebuilt from its floorplan for it.
+
+Sign-off of the rebuilt top
+---------------------------
+
+Run 62 is the ECO of commit 96415af on run 57's route, its final stage and GDS
+(``make -f flow.mk final-tuberose``), the top's sign-off on them
+(``signoff run signoff/tuberose.toml``), and the project's scripts. The ECO's
+rounds ended with every macro pin, cell pin and clock driver within its limit
+on the ECO's own extraction, setup +0.025 ns and hold +0.032 ns, after ten
+padding buffers were upsized to ``buf_4`` and one SRAM clock got a buffer.
+Sign-off gave SIGNOFF FAIL with 22 checks passed, and these results:
+
+=================  =========================================================================
+Check              Result (run 62)
+=================  =========================================================================
+slack              setup +0.043 ns, hold +0.045 ns; every run 38 row closed (solver setup,
+                   shift recovery, shift hold at ``HOST_D``)
+electrical         one pin: ``hold27538/X`` at 312.5 fF against 300 fF, a hold delay cell
+                   from an earlier stage 1.15 mm from the TX port register it drives; the
+                   repair chain across copy 3 and every slew miss of run 38 closed
+clocks             clock slew at typical closed; shift port skew 1.351 ns against 1.2 ns at
+                   the ADC receiver's port registers on the ADC root
+drc                passed, density rules and seal ring included; the 45 density windows and
+                   the TM2.bR marker of run 38 are gone
+equiv              passed, with ``TEST_MODE`` held low, the copies' ``scan_in`` pins included
+rtl                open: 479 registers, led by the packet decoder's recoded state register,
+                   and five SRAM address inputs whose registers synthesis merged
+constrained        no bound from ``HOST_D`` to the copies' ``scan_in`` pins
+ir                 could not run: a VSS feed point of the configuration lay off the moved
+                   core ring
+routing            ``top_layer``, the 47 bond pads (``tool:``)
+=================  =========================================================================
+
+``lvs``, ``gatesim`` (the ``late_step`` run included), ``mutants``,
+``grid``, ``antenna``, ``power``, ``crossings`` and ``levels`` passed. The
+project's scripts on the same views:
+
+=======================  ===============================================================
+Script                   Result (run 62)
+=======================  ===============================================================
+``make clock-trunk``     PASS at both corners and modes: domain skew 0.615 ns slow,
+                         0.236 ns fast (limit 0.7); pad to the copies' ``clk`` 2.797 to
+                         2.857 ns at slow (limit 3.0); latest sink 4.339 ns
+``make flat-timing``     PASS: func slow setup +0.043 ns, hold +0.142 ns slow and
+                         +0.051 ns fast; TX_CLK hold +0.576 ns slow and +0.191 ns fast
+``make scan``            PASS, and fails on a cut chain
+``make power``           PASS: idle 9.435 mW, full load 113.643 mW of standard cells
+                         (8.3%, typical corner)
+``make check-final``     PASS
+``make check-top-layer`` PASS
+``make xcheck``          PASS
+``make spine-report``    FAIL: 167 signals at the band's edge, 118 at the channel,
+                         against the plan's 120
+=======================  ===============================================================
+
+The TX_CLK hold figures, one corner at a time, confirm that the checks the ECO
+leaves out are met. The misses left are answered as follows. The ECO gives a
+driver with no larger size a ``buf_4`` beside it (commit after 96415af). The
+functional SDC bounds ``HOST_D`` to the copies' scan inputs, so the top is
+rebuilt from its floorplan (run 63, in progress at the end of this record;
+its placement meets setup at -0.002 ns with ideal clocks as run 54 did). The
+ADC receiver's registers are listed as clocked apart on ``SCAN_CLK``, and the
+feed points are written again by ``scripts/pad_sources.tcl``. The ``rtl``
+misses are being traced in the top's synthesis settings.

@@ -69,6 +69,11 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 55   tuberose       cts      +0.041    0         -3.400     n/a       n/a  8,818,462   flow_tuberose_closure
 56   tuberose       grt      +0.020    0         -5.712     0         n/a  n/a         flow_tuberose_closure
 57   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
+58   channel_group  signoff  +0.894    0         +0.075     0         0    999,123     flow_tuberose_closure
+59   tuberose       eco      +0.096    0         -2.838     0         n/a  n/a         flow_tuberose_closure
+60   tuberose       eco      +0.024    0         +0.050     0         n/a  n/a         flow_tuberose_closure
+61   tuberose       signoff  +0.043    0         +0.045     0         0    n/a         flow_tuberose_closure
+62   tuberose       signoff  +0.043    0         +0.045     0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -179,4 +184,10 @@ detailed route, with no router marker before its antenna rounds, which had not
 ended when this row was written.
 Hold in runs 41 to 55 is the fast corner's at the clock stage, on the TX port
 registers, where the timer mixes the corners.
+Run 58 is the copy's sign-off on its GDS with its own fill. Runs 59 and 60 are
+the top's ECO stage: 59 gives the figures that it read on the routed database
+before its repair (the hold figure is the TX port registers' check with every
+corner loaded), and 60 those of its last extraction round. Run 61 is a trial
+sign-off of run 60's database, and run 62 the sign-off of the ECO of commit
+96415af on the same route.
 

@@ -47,8 +47,8 @@ lib = { slow = "build/flow/channel_group/channel_group_slow.lib", typical = "bui
 # Supply feed points at the pads
 # Written by scripts/pad_sources.tcl from the top's database: the TopMetal2 strap nearest each supply pad.
 [power]
-sources.VDD = [["TopMetal2", 3724.48, 404.10], ["TopMetal2", 3658.46, 3404.10], ["TopMetal2", 485.00, 3482.70], ["TopMetal2", 3560.00, 3482.70], ["TopMetal2", 498.00, 335.10], ["TopMetal2", 3550.00, 335.10], ["TopMetal2", 407.46, 454.10], ["TopMetal2", 328.16, 3354.10]]
-sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], ["TopMetal2", 690.00, 3469.70], ["TopMetal2", 3355.00, 3469.70], ["TopMetal2", 716.00, 348.10], ["TopMetal2", 3332.00, 348.10], ["TopMetal2", 369.66, 679.10], ["TopMetal2", 341.16, 3129.10]]
+sources.VDD = [["TopMetal2", 3725.98, 404.10], ["TopMetal2", 3658.46, 3404.10], ["TopMetal2", 485.00, 3478.64], ["TopMetal2", 3560.00, 3478.64], ["TopMetal2", 498.00, 331.60], ["TopMetal2", 3550.00, 331.60], ["TopMetal2", 407.46, 454.10], ["TopMetal2", 326.66, 3354.10]]
+sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], ["TopMetal2", 690.00, 3463.64], ["TopMetal2", 3355.00, 3463.64], ["TopMetal2", 716.00, 346.60], ["TopMetal2", 3332.00, 346.60], ["TopMetal2", 369.66, 679.10], ["TopMetal2", 339.66, 3129.10]]
 
 # Scan
 [[inserted]]
@@ -117,5 +117,5 @@ reason = "HOST_D feeds the copies' scan inputs, which the copies take only with 
 
 # Port registers of the shift mode
 [[timing.offset]]
-name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_adc_receiver.line_bits*", "u_adc_receiver.frame_sync*", "u_adc_receiver.slot_samples*"]
+name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_adc_receiver.*"]
 reason = "the host receiver's registers take HOST_D on the host root beside the north pads, the ADC receiver's registers take ADC_D and ADC_FS on the ADC root in the band's north-west corner by the west pads, and the TX port registers drive TX_D on the TX root beside the east pads; each root is built for its functional clock's pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets and the idle inputs' 10 ns bound"

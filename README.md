@@ -22,36 +22,30 @@ corner, is in `runs/tuberose_place.png` (run 54). Filler cells are left out.
 
 ## Status
 
-The design is **not signed off**. The copy is: from commit 4f82c4c, rebuilt
-from synthesis, its sign-off gives **SIGNOFF PASS** (run 39, 29 checks, setup
-+0.894 ns, hold +0.075 ns, figures recorded in `runs/signoff.csv`). Its GDS in
-that run had no fill of its own yet.
+The design is **not signed off**. The copy is: its sign-off on its GDS with
+its own fill gives **SIGNOFF PASS** (run 58, 30 checks, setup +0.894 ns, hold
++0.075 ns).
 
-The top's last sign-off is run 38 (commit 54ba45d for its layout, cdf0a65 for
-its final stage): SIGNOFF FAIL, with every miss listed in `signoff/pending`
-and in run 38's record. Since then the top has been rebuilt from synthesis on
-the current RTL with the receivers at their pads, the copies' outputs buffered
-down the spine, planned reset trees, the scan chains behind the copies, a
-moved core ring and a clock tree built to a budget by region
-(`runs/flow_tuberose_closure.rst`, runs 40 to 55). The build of commit 409ebab
-meets setup at placement with ideal clocks (-0.002 ns, run 54) and after its
-clock stage (+0.041 ns, run 55), has every host cell in the north strip, and its
-clock stage estimates a domain skew of 0.478 ns at slow and 0.562 ns at fast,
-with the copies' pins at 2.773 ns. Its global route ended with no overflow and
-setup at +0.020 ns after repair (run 56). Its detailed route (run 57) reached
-no router marker on twelve threads; its first attempt then stopped in antenna
-repair on the held spine nets (47 antenna nets), which is mended, and the
-second brought the antenna nets from 47 to 10 and 5 and was in its third
-round when these figures were taken.
-None of the top's run 38 misses is shown closed by a sign-off run on the
-new build yet.
+The top's last sign-off is run 62 (commit 96415af for its ECO, on the route of
+commit 409ebab's flow, `runs/flow_tuberose_closure.rst`): SIGNOFF FAIL with 22
+checks passed. Setup (+0.043 ns), hold (+0.045 ns), drc with the density rules
+and the seal ring, lvs, equiv, gatesim, mutants and the clock slew pass, and
+every run 38 miss of those checks is closed. Open in run 62: one hold delay
+cell at 312.5 fF against 300 fF, no bound on `HOST_D` to the copies' scan
+inputs in `func`, the ADC receiver's port skew in `shift`, the IR check (a feed
+point off the moved ring), `rtl` (479 registers behind the packet decoder's
+recoded state register, five SRAM address inputs) and the `tool:` row of
+`routing:top_layer`. The project's scripts on run 62 pass: clock trunk (domain
+skew 0.615 ns slow, 0.236 ns fast; copies' `clk` 2.797 to 2.857 ns), flat
+timing, scan, power (idle 8.3% of full load), floorplan, top layer and
+four-state; the spine report counts 167 signals at the band's edge against the
+plan's 120. The fixes for all but `rtl` are committed since (ECO driver buffer,
+the SDC's crossing bound, the offset list, the feed points), and the top was
+being rebuilt from its floorplan with them (run 63) at this landing; nothing of
+that build has been signed off. Release 1.0 is not made.
 
-`make ci` passed on commit e70949a in a fresh clone with an empty HOME. On
-commit e686a6a (after the RTL change) a fresh clone ran every step of `make ci`
-to the mutants, which failed: the new `mac_control` module moved the draw, and
-the bench caught 25 of 30 mutants against the bar of 26. The chip bench's new
-`late_step` run catches one more (26 of 30, 15 of 20 in control logic, in a
-full mutants run on the landing's bench).
+`make ci` passed on commit d23cb75 in a fresh clone with an empty HOME, the
+mutants included (26 of 30 with the `late_step` run).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -52,16 +52,16 @@ mutants included (26 of 30 with the `late_step` run).
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload` |
 | Chip bench, sign-off subset | every run passes, all runs under 40 s together | 10 runs at the top (16 items) in 27.8 to 30.0 s, 7 runs in the copy, on the current RTL | `make bench` |
 | Coverage | 90% of lines and of branches | top bench 98.6% of lines, 97.7% of branches (CI on f141a6e) | `make coverage` |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 with the `late_step` run (25 of 30 without it, CI run on e686a6a) | `make mutants` |
-| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, IR and every layout check | run 39, `signoff run` on the copy's final views |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 38's build (22 checks pass); not run on the rebuilt top | run 38 |
-| Top route | no overflow, no router marker | run 38: 0 overflow, 0 markers; the rebuilt top: 0 overflow at global route (run 56), 0 router markers before antenna repair, antenna rounds unfinished (run 57) | runs 38, 56 and 57 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | run 38 routed: 2.953 to 2.984 ns; rebuilt top's clock stage: 2.773 ns estimate (run 55; run 38's estimate was 2.786) | `make clock-trunk`, clock stage |
-| Top clock: domain skew | at most 0.7 ns | run 38 routed: 2.721 slow, 1.111 fast; rebuilt top's clock stage estimate: 0.478 slow, 0.562 fast (run 55); routed views not measured yet | `make clock-trunk`, clock stage |
-| Recovery in shift, `RESET_N` | met | run 38: -0.089 ns; rebuilt top at placement with ideal clocks: +4.0 ns in func from the planned reset trees | sign-off, placement |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 (CI on d23cb75; sign-off run 62 passes `mutants`) | `make mutants` |
+| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, drc on its own filled GDS | run 58, `signoff run` on the copy |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass: setup +0.043 ns, hold +0.045 ns, drc, lvs, equiv, gatesim; open: electrical (1 pin), constrained, shift port skew, ir, rtl, `routing:top_layer` (`tool:`) | run 62 |
+| Top route | no overflow, no router marker | 0 overflow (run 56), 0 router markers, 0 antenna nets after the ECO | runs 57 and 62 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.797 to 2.857 ns at slow, 1.110 to 1.172 ns at fast | `make clock-trunk`, run 62 |
+| Top clock: domain skew | at most 0.7 ns | 0.615 ns slow, 0.236 ns fast (run 38: 2.721 and 1.111) | `make clock-trunk`, run 62 |
+| Recovery in shift, `RESET_N` | met | met in sign-off (run 38: -0.089 ns); flat timing shift slow setup +0.588 ns | run 62 |
 | Host receiver at its pads | in the north strip | 291 of 291 host cells in the strip (runs 51 and 54); the check fails on run 38's placement | floorplan check |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 segments of 998 flops traced from each copy's scan output to its TX_D mux (runs 51 and 54) | floorplan check |
-| Idle power | at most 15% of full load | 9.5% (10.794 of 114.132 mW, typical corner, run 38's views), split by group in `doc/power_table.rst` | `make power` |
+| Idle power | at most 15% of full load | 8.3% (9.435 of 113.643 mW of standard cells, typical corner) | `make power`, run 62 |
 | Starting utilization | 53% of each logic region | 54.7% copy, 55.9% south band at placement (run 54) | floorplan check |
 | Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check |
 | SRAM macros | 14 | 14 | netlists |

@@ -330,3 +330,24 @@ its placement meets setup at -0.002 ns with ideal clocks as run 54 did). The
 ADC receiver's registers are listed as clocked apart on ``SCAN_CLK``, and the
 feed points are written again by ``scripts/pad_sources.tcl``. The ``rtl``
 misses are being traced in the top's synthesis settings.
+
+Rebuild for the crossing bound
+------------------------------
+
+Run 63 is the top rebuilt from its floorplan on commit 11c4a51 (the SDC's
+bound from ``HOST_D`` to the copies' scan inputs, and the ECO's buffer for a
+driver with no larger size), in a work tree of its own, with the copy's views
+unchanged. Its placement met setup at -0.002 ns with ideal clocks, and its ECO
+rounds ended with every pin within its limit, setup +0.038 ns and hold
++0.049 ns. Its sign-off was still running at the end of this record. The checks
+it had finished pass their items, and the rows of run 62 for the hold delay
+cell's capacitance, the crossing bound and the ADC receiver's port skew are
+closed, with one new miss::
+
+   fail limits/func: set_max_delay: 20 (at most 10)
+
+The specification bounds every ``set_max_delay`` at 10 ns, and the bound
+counts ``HOST_D``'s 9 ns input delay, so it needs another form. ``make
+clock-trunk`` on this build read a domain skew of 0.730 ns at slow against
+0.7 ns (0.615 ns on run 62's build, from the same clock stage script), and
+passed at fast and in shift. Both are listed in ``signoff/pending``.

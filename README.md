@@ -41,8 +41,14 @@ timing, scan, power (idle 8.3% of full load), floorplan, top layer and
 four-state; the spine report counts 167 signals at the band's edge against the
 plan's 120. The fixes for all but `rtl` are committed since (ECO driver buffer,
 the SDC's crossing bound, the offset list, the feed points), and the top was
-being rebuilt from its floorplan with them (run 63) at this landing; nothing of
-that build has been signed off. Release 1.0 is not made.
+rebuilt from its floorplan with them (run 63, from commit 11c4a51). Its
+sign-off was still running at this landing: the checks it had finished close
+the hold delay cell, the crossing and the port skew rows, but the new bound
+(20 ns) breaks the specification's 10 ns limit on `set_max_delay`, and `make
+clock-trunk` reads a domain skew of 0.730 ns at slow on that build against
+0.7 ns. The `rtl` check passes alone on run 60's database
+(`runs/rtl_check_top.rst`) and failed in run 62's full sign-off; that is not
+explained. Release 1.0 is not made.
 
 `make ci` passed on commit d23cb75 in a fresh clone with an empty HOME, the
 mutants included (26 of 30 with the `late_step` run).

@@ -351,3 +351,14 @@ counts ``HOST_D``'s 9 ns input delay, so it needs another form. ``make
 clock-trunk`` on this build read a domain skew of 0.730 ns at slow against
 0.7 ns (0.615 ns on run 62's build, from the same clock stage script), and
 passed at fast and in shift. Both are listed in ``signoff/pending``.
+
+Later results of run 63, before its drc had ended: ``rtl`` passed (12 of
+24,849 compare points rest on 20,000 random cycles, in the solver's
+multiplier), and so did ``ir`` with the feed points written again, ``lvs``,
+``gatesim``, ``mutants`` and ``power``. The rows of run 62 for ``rtl`` and
+``ir`` are therefore closed. ``make flat-timing`` failed at slow in ``func``
+on four endpoints (-0.784 ns, ``HOST_D[2]`` to a copy's scan flop), because
+flat timing carries the 20 ns crossing bound past the copies' ``scan_in``
+pins to the scan flops inside, and passed in every other mode and corner.
+``make clock-trunk`` put the copies' pins at 2.796 to 2.885 ns, and the spine
+report counted 167 signals at the band's edge and 118 at the channel.

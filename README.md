@@ -46,9 +46,11 @@ sign-off was still running at this landing: the checks it had finished close
 the hold delay cell, the crossing and the port skew rows, but the new bound
 (20 ns) breaks the specification's 10 ns limit on `set_max_delay`, and `make
 clock-trunk` reads a domain skew of 0.730 ns at slow on that build against
-0.7 ns. The `rtl` check passes alone on run 60's database
-(`runs/rtl_check_top.rst`) and failed in run 62's full sign-off; that is not
-explained. Release 1.0 is not made.
+0.7 ns. On that build `rtl` and `ir` pass, so their run 62 rows are closed
+(why `rtl` failed in run 62's sign-off is not explained,
+`runs/rtl_check_top.rst`), and flat timing misses by 0.784 ns at slow on the
+same crossing bound inside the copies. Its drc had not ended at this landing.
+Release 1.0 is not made.
 
 `make ci` passed on commit d23cb75 in a fresh clone with an empty HOME, the
 mutants included (26 of 30 with the `late_step` run).

@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks CORE_CLK]
 
 # TX clock
 # The TX_CLK root mux in clock_reset passes the divider register's output to the TX_CLK pad and to the output
-# link's port registers. We put the divided clock on the mux output, so that it reaches both branches. The mux is
+# link's port registers. The divided clock stands on the mux output, so that it reaches both branches. The mux is
 # found from the pad's core input, back through the buffers and delay cells that the clock tree puts in front of
 # the pad, so that the constraint follows the netlist rather than an instance name. A generated clock on the
 # divider's own output would stop the clock tree builder.
@@ -73,12 +73,8 @@ set host_inputs [get_ports {HOST_D[*] HOST_VLD}]
 set_input_delay -clock HOST_CLK -max 9.0 $host_inputs
 set_input_delay -clock HOST_CLK -min 2.0 $host_inputs
 
-# HOST_D also drives the copies' scan inputs, as the RTL connects them, and these are its only paths to CORE_CLK
-# registers. A copy takes its scan input only with scan_en high, and functional mode holds SCAN_EN low, which a
-# copy's timing view cannot show, so these paths carry nothing in this mode. They keep a crossing bound of one
-# HOST_CLK period from the host's edge, its 9 ns input delay included, and their hold is timed in shift.
-set_max_delay 20.0 -ignore_clock_latency -from $host_inputs -to [get_clocks CORE_CLK]
-set_false_path -hold -from $host_inputs -to [get_clocks CORE_CLK]
+# HOST_D also reaches the copies' scan inputs, through AND gates with the scan enable, which the case analysis above
+# holds low, so no path leads from HOST_CLK into the copies in this mode.
 
 # Output link, east edge
 set tx_outputs [get_ports {TX_D[*] TX_VLD}]
@@ -86,8 +82,8 @@ set_output_delay -clock TX_CLK_PIN -max 8.0 $tx_outputs
 set_output_delay -clock TX_CLK_PIN -min -1.0 $tx_outputs
 
 # Asynchronous inputs
-# TACH and RESET_N have no clock and each enters through a two-stage synchronizer. We bound the wire to the first
-# stage so that it stays short, and drop the hold check, which has no meaning without a launching clock. OpenSTA
+# TACH and RESET_N have no clock and each enters through a two-stage synchronizer. The bound keeps the wire to the first
+# stage short, and the hold check is dropped, which has no meaning without a launching clock. OpenSTA
 # times a path only from a port with an arrival, so each gets a zero delay on CORE_CLK, which the bound overrides.
 set async_inputs [get_ports {TACH[*] RESET_N}]
 set_input_delay -clock CORE_CLK 0.0 $async_inputs
@@ -106,8 +102,8 @@ set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks ADC_DCLK]
 
 # Host crossings
 # HOST_CLK is asynchronous to CORE_CLK. The FIFO's Gray pointers cross through synchronizers and its storage is read
-# only after the write pointer has passed them. We hold the pointer bits to one core period so that their skew stays
-# under one cycle of either clock, and drop the hold check. The scan segments' steps between the copies, the host
+# only after the write pointer has passed them. The pointer bits are held to one core period so that their skew stays
+# under one cycle of either clock, and their hold check is dropped. The scan segments' steps between the copies, the host
 # receiver and the core flops take the same bounds.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks HOST_CLK] -to [get_clocks CORE_CLK]
 set_false_path -hold -from [get_clocks HOST_CLK] -to [get_clocks CORE_CLK]

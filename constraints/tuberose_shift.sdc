@@ -16,7 +16,7 @@ set_clock_uncertainty -setup 0.3 [get_clocks SCAN_CLK]
 set_clock_uncertainty -hold 0.05 [get_clocks SCAN_CLK]
 
 # Forwarded scan clock
-# The TX_CLK root mux selects SCAN_CLK in test mode, so the TX_CLK pin carries SCAN_CLK in shift. We declare it as a
+# The TX_CLK root mux selects SCAN_CLK in test mode, so the TX_CLK pin carries SCAN_CLK in shift. It is declared as a
 # clock there, from the mux output, found from the pad back through the tree's buffers like the functional TX_CLK.
 proc tx_clock_root {} {
   set pad [get_cells -of_objects [get_pins -of_objects [get_nets TX_CLK]] -filter "ref_name =~ sg13g2_IOPad*"]
@@ -56,7 +56,7 @@ set_output_delay -clock SCAN_CLK -min 0.0 $scan_outputs
 
 # Functional inputs in shift
 # In shift every register takes its scan input, so the ADC, host valid, tach and reset pins carry nothing that
-# is captured on purpose. They still reach register inputs, so we bound them as asynchronous inputs and drop the
+# is captured on purpose. They still reach register inputs, so they are bounded as asynchronous inputs without a
 # hold check. The zero delay on SCAN_CLK only gives OpenSTA an arrival to start from.
 set idle_inputs [get_ports {ADC_D[*] ADC_FS HOST_VLD TACH[*] RESET_N}]
 set_input_delay -clock SCAN_CLK 0.0 $idle_inputs
@@ -67,8 +67,8 @@ set_false_path -hold -from $idle_inputs
 # In shift every register's scan enable selects its scan input, so the functional paths from the host and ADC
 # receivers' registers into the core root's host FIFO reader, packet decoder and ADC handover carry nothing that
 # is captured. The host and ADC roots are built at their pads for their own clocks and take SCAN_CLK up to 3 ns
-# before the core root's registers, which such a short path would read as a hold miss. We drop the hold check of
-# these paths at the registers' functional D pins, in this mode only; their setup check stays. The scan shift
+# before the core root's registers, which such a short path would read as a hold miss. The hold check of
+# these paths is dropped at the registers' functional D pins, in this mode only; their setup check stays. The scan shift
 # simulation of the final netlists (make scan) flushes a pseudo-random pattern through every chain and compares
 # every bit that comes out, so each register on a chain is seen to take its scan input in shift. The chains' own
 # steps between roots pass through lock-up latches and keep their hold checks.

@@ -14,7 +14,7 @@ detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas after routing
 # The filler leaves no room for diodes, so it comes out for each round of repair and goes back before the router
-# runs again. Each round needs the router, so we stop after three.
+# runs again. Each round needs the router, so the stage stops after three.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $out/5_antenna.rpt] == 0} {

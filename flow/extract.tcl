@@ -1,6 +1,6 @@
 # Extracted parasitics of a routed database, at the slow, typical and fast corners
 
-# The kit's extraction rules have one nominal model. As sign-off does, we take its capacitance times 1.12 for the
+# The kit's extraction rules have one nominal model. As in sign-off, its capacitance counts times 1.12 for the
 # slow corner and times 0.88 for the fast one, with the nominal resistance. Extraction drops the router's patches
 # from the wires, so it runs in a session of its own and its database is never written.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

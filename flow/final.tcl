@@ -32,7 +32,7 @@ write_def $out/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/6_final.v
 
 # Extraction
-# The kit's extraction rules have one nominal model. As sign-off does, we take its capacitance times 1.12 for the
+# The kit's extraction rules have one nominal model. As in sign-off, its capacitance counts times 1.12 for the
 # slow corner and times 0.88 for the fast one, with the nominal resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

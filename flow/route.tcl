@@ -8,6 +8,9 @@ source flow/constraints.tcl
 # Port budgets count from the registers' mean clock arrival once the tree is built.
 set ::clock_tree_built 1
 read_constraints
+if {[file exists flow/$level/flow_constraints.tcl]} {
+  source flow/$level/flow_constraints.tcl
+}
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_IOPad*}]
 set block [ord::get_db_block]

@@ -486,8 +486,10 @@ module tuberose
   logic [2*GROUPS-1:0] group_scan_in;
   logic [2*GROUPS-1:0] group_scan_out;
 
-  // Chain g enters on HOST_D[g]; the flow puts the top's own segments ahead of the copies
-  assign group_scan_in = host_d_pad;
+  // Chain g enters on HOST_D[g] into its copy's scan input, and the flow puts the top's own segments behind the
+  // copies. The scan enable gates each scan input, so that host traffic in functional operation neither toggles
+  // the long nets to the copies nor forms a path from HOST_CLK into the copies' scan flops.
+  assign group_scan_in = host_d_pad & {2*GROUPS{scan_en_pad}};
 
   channel_group u_group0 (
     .clk               (group_clk[0]),

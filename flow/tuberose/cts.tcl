@@ -476,7 +476,7 @@ estimate_parasitics -placement
 write_db $out/5_cts_tree.odb
 
 # Copy insertion from the copy's timing view
-# The view gives the copy's own tree as the clock pin's min and max clock tree path. We take their mean.
+# The view gives the copy's own tree as the clock pin's min and max clock tree path, and their mean counts.
 set view [open $::env(FLOW_OUT)/channel_group/channel_group_slow.lib]
 set text [read $view]
 close $view
@@ -532,6 +532,32 @@ foreach inst [$block getInsts] {
   }
 }
 set top_pins [concat $top_pins $sram_pins]
+
+# SRAM clock drivers
+# The balance below pads a point in front of its pins, so a delay cell would drive an SRAM's clock pin over the
+# 20 um to the rows. In run 63 such a sg13g2_dlygate4sd1_1 gave the pin 353 ps of slew at the typical corner, the
+# ECO put a buffer beside it, and the pin came 0.25 ns later than the tree was built for, the latest sink of the
+# domain. Each SRAM clock pin therefore gets a sg13g2_buf_4 in the row beside it first, and the balance pads in
+# front of that buffer.
+set sram_drivers {}
+foreach pin $sram_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "no position for [get_full_name $pin]"
+  }
+  set box [[$iterm getInst] getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set y [expr {([$box yMin] - 22000) / 1000.0}]
+  } else {
+    set y [expr {([$box yMax] + 22000) / 1000.0}]
+  }
+  set inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {$pin_x / 1000.0}] $y] \
+    -buffer_name clock_sram_drive_[llength $sram_drivers] -net_name clock_sram_drive_[llength $sram_drivers]]
+  lappend sram_drivers [sta::sta_to_db_inst $inst]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Target
 # The top's latest sinks, behind the solver's and the queue's own gates, come no earlier than the tree builder makes
@@ -619,14 +645,16 @@ proc balance_point {pin} {
 
 # Points
 # A gate whose sinks are all registers is one point, padded at its clock input. Registers whose nearest gate has
-# gates below it, those on the free branch and the SRAMs' clock pins are grouped by the cell that drives them, and
-# such a group is padded in front of its own pins only, so that the gates beside them keep their timing. Group points
-# come one level below their gate, after it. A point is padded until its earliest pin reaches the target.
+# gates below it and those on the free branch are grouped by the cell that drives them, and such a group is padded
+# in front of its own pins only, so that the gates beside them keep their timing. An SRAM's clock pin is padded in
+# front of its own buffer. Group points come one level below their gate, after it. A point is padded until its earliest pin reaches the target.
 set points [dict create]
 foreach pin $top_pins {
   lassign [balance_point $pin] gate leaf depth
   if {$leaf eq ""} continue
-  if {$gate ne "" && ![dict exists $parent_gates [$gate getName]] && [lsearch -exact $sram_pins $pin] < 0} {
+  if {[lsearch -exact $sram_pins $pin] >= 0} {
+    dict lappend points [list sram $leaf [expr {$gate eq "" ? 0 : $depth + 1}]] $pin
+  } elseif {$gate ne "" && ![dict exists $parent_gates [$gate getName]]} {
     dict lappend points [list gate $gate $depth] $pin
   } else {
     dict lappend points [list pins $leaf [expr {$gate eq "" ? 0 : $depth + 1}]] $pin
@@ -648,7 +676,11 @@ for {set level 0} {$level < 5} {incr level} {
       if {$count < 1} continue
       incr padded
       lassign [center $point] x y
-      set load [expr {$kind eq "gate" ? [get_pins [$point getName]/CLK] : $pins}]
+      switch $kind {
+        gate {set load [get_pins [$point getName]/CLK]}
+        sram {set load [get_pins [$point getName]/A]}
+        default {set load $pins}
+      }
       for {set index 0} {$index < $count} {incr index} {
         set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $load \
           -location [list $x [expr {$y + 4}]] -buffer_name clock_pad_$pad_cells -net_name clock_pad_$pad_cells]]

@@ -8,3 +8,10 @@
 # its 2 ns input delay. Sign-off holds SCAN_EN by case analysis in both modes (0 in func, 1 in shift), so the flow
 # drops every path from it.
 set_false_path -from [get_ports SCAN_EN]
+
+# Paths from HOST_D into the copies
+# HOST_D reaches the copies' scan inputs through AND gates with SCAN_EN. Sign-off's functional mode holds SCAN_EN
+# low, so these paths exist only in the flow, where they would carry the delay cells that shift mode's hold at the
+# copies needs (about 10 ns at the slow corner) against the 10 ns crossing bound from HOST_CLK. The flow drops them
+# in this mode; the shift session repairs their hold and checks their bound against SCAN_CLK.
+set_false_path -from [get_ports {HOST_D[*]}] -to [get_clocks CORE_CLK]

@@ -362,3 +362,41 @@ flat timing carries the 20 ns crossing bound past the copies' ``scan_in``
 pins to the scan flops inside, and passed in every other mode and corner.
 ``make clock-trunk`` put the copies' pins at 2.796 to 2.885 ns, and the spine
 report counted 167 signals at the band's edge and 118 at the channel.
+
+Run 63's sign-off ended after the record above was written: ``drc`` passed
+(3 of 3 items, 4,926 s), and the run ended SIGNOFF FAIL with 22 checks
+passed. Its failing items were the ``set_max_delay`` limit, ``routing``'s
+``tool:`` row, the ``record`` figures (not yet written for this build), and
+seven pending rows of run 62 under which nothing failed any more (capacitance
+in both modes, the crossing bound, the port skew in ``shift``, the VSS drop,
+and ``rtl``'s registers and macros); those rows were removed from
+``signoff/pending``::
+
+   FAIL  sdc          24 of 25 items passed, 160 s
+           fail limits/func: set_max_delay: 20 (at most 10)
+   PASS  drc          3 of 3 items passed, 4926 s
+
+Run 64: the crossing and the SRAM clock pins
+---------------------------------------------
+
+Cause of the ``set_max_delay`` miss: ``HOST_D`` reached the copies'
+``scan_in`` pins in ``func``, and the path carries, besides the pin's 9 ns
+input delay, the delay cells that shift mode's hold at the copies needs (the
+copies' registers take ``SCAN_CLK`` some 5.8 ns after the pad). No bound of
+10 ns can be met on that path, and without a bound ``constrained`` fails (run
+62). Fix, in the RTL: each copy scan input is ``HOST_D`` AND ``SCAN_EN``, so
+that under the functional case analysis the path does not exist, and host
+traffic no longer toggles the four long nets to the copies. The functional
+SDC loses the 20 ns bound and its hold exception. The flow leaves ``SCAN_EN``
+free, so its global-route and ECO sessions drop the path in a flow-only
+exception with that reason.
+
+Cause of the domain skew of 0.730 ns in run 63: the latest sink was the
+coefficient SRAM ``u_sram_a``'s ``A_CLK`` at 4.485 ns, 0.25 ns later than in
+run 62. The clock stage had padded the SRAM pin with a
+``sg13g2_dlygate4sd1_1`` that drove it directly over the 20 um between the
+rows and the macro; its slew at the typical corner was 353 ps, the ECO put a
+``sg13g2_buf_4`` beside the pin for the clock slew limit, and that buffer's
+delay came after the balance. Fix, in the top's clock stage: each coefficient
+SRAM clock pin gets a ``sg13g2_buf_4`` in the row beside it before the
+balance, and the balance pads in front of that buffer.

@@ -26,30 +26,28 @@ The design is **not signed off**. The copy is: its sign-off on its GDS with
 its own fill gives **SIGNOFF PASS** (run 58, 30 checks, setup +0.894 ns, hold
 +0.075 ns).
 
-The top's last sign-off is run 62 (commit 96415af for its ECO, on the route of
-commit 409ebab's flow, `runs/flow_tuberose_closure.rst`): SIGNOFF FAIL with 22
-checks passed. Setup (+0.043 ns), hold (+0.045 ns), drc with the density rules
-and the seal ring, lvs, equiv, gatesim, mutants and the clock slew pass, and
-every run 38 miss of those checks is closed. Open in run 62: one hold delay
-cell at 312.5 fF against 300 fF, no bound on `HOST_D` to the copies' scan
-inputs in `func`, the ADC receiver's port skew in `shift`, the IR check (a feed
-point off the moved ring), `rtl` (479 registers behind the packet decoder's
-recoded state register, five SRAM address inputs) and the `tool:` row of
-`routing:top_layer`. The project's scripts on run 62 pass: clock trunk (domain
-skew 0.615 ns slow, 0.236 ns fast; copies' `clk` 2.797 to 2.857 ns), flat
-timing, scan, power (idle 8.3% of full load), floorplan, top layer and
-four-state; the spine report counts 167 signals at the band's edge against the
-plan's 120. The fixes for all but `rtl` are committed since (ECO driver buffer,
-the SDC's crossing bound, the offset list, the feed points), and the top was
-rebuilt from its floorplan with them (run 63, from commit 11c4a51). Its
-sign-off was still running at this landing: the checks it had finished close
-the hold delay cell, the crossing and the port skew rows, but the new bound
-(20 ns) breaks the specification's 10 ns limit on `set_max_delay`, and `make
-clock-trunk` reads a domain skew of 0.730 ns at slow on that build against
-0.7 ns. On that build `rtl` and `ir` pass, so their run 62 rows are closed
-(why `rtl` failed in run 62's sign-off is not explained,
-`runs/rtl_check_top.rst`), and flat timing misses by 0.784 ns at slow on the
-same crossing bound inside the copies. Its drc had not ended at this landing.
+The top's last full sign-off is run 63 (the top rebuilt from its floorplan on
+commit 11c4a51, `runs/flow_tuberose_closure.rst`): SIGNOFF FAIL with 22 checks
+passed, drc (with the density rules and the seal ring), lvs, equiv, rtl, ir,
+gatesim, mutants, setup (+0.034 ns) and hold (+0.043 ns) among them. Its one
+real miss was the SDC's 20 ns bound from `HOST_D` to the copies' scan inputs
+against the specification's 10 ns limit on `set_max_delay`; the rest were the
+`tool:` row of `routing:top_layer`, the `record` figures (not yet written for a
+passing build) and seven rows of run 62 that no longer failed, since removed.
+The project's scripts on run 63: domain skew 0.730 ns at slow against 0.7 ns
+(the coefficient SRAM's clock pin, made late by an ECO buffer), and flat timing
+-0.784 ns at slow on the same 20 ns crossing inside the copies; clock trunk at
+fast and in shift, scan, power, floorplan, top layer and four-state pass; the
+spine report counts 167 signals at the band's edge against the plan's 120.
+
+Both causes are fixed in commit 33eb813: each copy's scan input is `HOST_D`
+AND `SCAN_EN` in the RTL, so the functional mode has no such path and needs no
+bound (an early sign-off of the new synthesis passes `sdc` with the longest
+`set_max_delay` at 10 ns), and the top's clock stage gives each coefficient
+SRAM clock pin its own `sg13g2_buf_4` before balancing. The top is being
+rebuilt from synthesis with them (run 64); it had reached placement at this
+landing, and its figures are not in yet. The copy's stages from global route
+ran again for comment-only script changes, at the same thread count.
 Release 1.0 is not made.
 
 `make ci` passed on commit d23cb75 in a fresh clone with an empty HOME, the
@@ -62,10 +60,10 @@ mutants included (26 of 30 with the `late_step` run).
 | Coverage | 90% of lines and of branches | top bench 98.6% of lines, 97.7% of branches (CI on f141a6e) | `make coverage` |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 (CI on d23cb75; sign-off run 62 passes `mutants`) | `make mutants` |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `rtl` and `equiv` among them, setup +0.894 ns, hold +0.075 ns, drc on its own filled GDS | run 58, `signoff run` on the copy |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass: setup +0.043 ns, hold +0.045 ns, drc, lvs, equiv, gatesim; open: electrical (1 pin), constrained, shift port skew, ir, rtl, `routing:top_layer` (`tool:`) | run 62 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass: setup +0.034 ns, hold +0.043 ns, drc, lvs, equiv, rtl, ir, gatesim; failed: sdc (`set_max_delay` 20 ns against 10), `record`, stale pending rows; open: `routing:top_layer` (`tool:`) | run 63 |
 | Top route | no overflow, no router marker | 0 overflow (run 56), 0 router markers, 0 antenna nets after the ECO | runs 57 and 62 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.797 to 2.857 ns at slow, 1.110 to 1.172 ns at fast | `make clock-trunk`, run 62 |
-| Top clock: domain skew | at most 0.7 ns | 0.615 ns slow, 0.236 ns fast (run 38: 2.721 and 1.111) | `make clock-trunk`, run 62 |
+| Top clock: domain skew | at most 0.7 ns | 0.615 ns slow, 0.236 ns fast (run 38: 2.721 and 1.111); 0.730 ns slow on run 63 | `make clock-trunk`, runs 62 and 63 |
 | Recovery in shift, `RESET_N` | met | met in sign-off (run 38: -0.089 ns); flat timing shift slow setup +0.588 ns | run 62 |
 | Host receiver at its pads | in the north strip | 291 of 291 host cells in the strip (runs 51 and 54); the check fails on run 38's placement | floorplan check |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 segments of 998 flops traced from each copy's scan output to its TX_D mux (runs 51 and 54) | floorplan check |
@@ -76,8 +74,8 @@ mutants included (26 of 30 with the `late_step` run).
 
 ## RTL freeze
 
-The RTL was frozen at commit 0bbcd2c. One change has been made since, with
-its reason from a report: commit 030b713 holds the lanes' shared pipes and
+The RTL was frozen at commit 0bbcd2c. Two changes have been made since, each with
+its reason from a report. The first, commit 030b713 holds the lanes' shared pipes and
 coefficient operand once (`mac_control`), the half-band chain's write tag once,
 and the ADC receiver's line registers in their generate blocks, because
 sign-off's `rtl` check failed on 543 of the copy's and 25 of the top's
@@ -85,38 +83,32 @@ registers in run 38, all of them registers that synthesis merged or renamed.
 The partition and front end unit benches and the chip bench subset pass on it,
 and the copy's `rtl` and `equiv` checks pass (run 39).
 
+A second change, commit 33eb813, gates each copy's scan input with `SCAN_EN`
+in `tuberose`, because sign-off's `sdc` check failed in run 63 on the 20 ns
+bound that the ungated path from `HOST_D` needed (`limits/func`, at most
+10 ns). Only scan inputs that the RTL leaves unread change; an early sign-off
+of the new synthesis passes `sdc`, `constrained` and `exceptions`. The chip
+bench and sign-off on the rebuilt top have not run on it at this landing.
+
 ## What is open
 
-- The top is not signed off. Its last sign-off (run 38) failed on setup
-  (-0.262 ns, solver), recovery and hold in shift, a repair chain across a
-  copy, clock slew at the ADC receiver, equiv and rtl at the copies' `scan_in`
-  pins, merged ADC receiver registers, 45 density windows and one TopMetal2
-  marker, all listed in `signoff/pending`. The rebuilt top addresses each of
-  them in its flow (run 38's record and `runs/flow_tuberose_closure.rst` give
-  the cause and the change), but no sign-off has run on it.
-- The rebuilt top's domain skew meets 0.7 ns only in the clock stage's
-  estimate (0.478 ns at slow, 0.562 ns at fast, run 55); run 38's routed
-  views read 0.17 to 0.26 ns more on the copies' pins than that stage's
-  estimate, so the trunk plan on the routed views decides.
-- The ECO stage's new shift-mode session, which repairs the `HOST_D` scan
-  inputs' hold on extracted wires, has run only on the copy's func session so
-  far; the top has not reached it.
+- The top is not signed off. Run 63's misses (the crossing bound, the domain
+  skew, flat timing) have fixes in commit 33eb813 that no routed build has
+  shown yet; run 64, from synthesis, had reached placement at this landing.
 - Fill inside the copy's own GDS and the kit's seal ring on the top are in the
-  GDS rule (`runs/gds_fill_and_seal_ring.rst`), tried on copies of run 38's
-  views: the density deck found none of the 45 short windows, and the seal
-  ring and filler rules no marker on the whole top; the full deck ran only on
-  the copy and on a clip of the top. Neither level's GDS in the build has
-  been made with it yet.
-- The hand-off (`make handoff`) has only been tried on run 38's views: 17 of 19
-  read-back sessions pass, the chip's own Liberty has no arcs on the TX pins
-  (`write_timing_model` does not model the forwarded TX clock), and run 38's
-  top GDS holds an older copy. Release 1.0 is not made.
+  GDS rule (`runs/gds_fill_and_seal_ring.rst`); drc passed with them on runs
+  62 and 63.
+- The hand-off (`make handoff`) has only been tried on run 38's views (17 of
+  19 read-back sessions passed); the TX arcs of the chip's Liberty are since
+  computed and read back (`runs/handoff_readback.rst`). It has not been made
+  on a signed-off build, and release 1.0 is not made.
 - Port nets on the bond pads' TopMetal2 pins count against the top signal
   layer TopMetal1 (`routing:top_layer`, a `tool:` row); `make
   check-top-layer` stands in and passed on run 38's routed top.
 - Signals through the spine: 166 nets at the band's edge and 119 at the
-  channel's level on run 38's routed top (`make spine-report`), against the
-  plan's 120.
+  channel's level on run 38's routed top, 167 and 118 on run 62's (`make spine-report`),
+  against the plan's 120; the lower spine carries the lower copies' signals
+  beside the upper copies', which the plan's figure leaves out.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a

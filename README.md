@@ -50,8 +50,9 @@ landing, and its figures are not in yet. The copy's stages from global route
 ran again for comment-only script changes, at the same thread count.
 Release 1.0 is not made.
 
-`make ci` passed on commit d23cb75 in a fresh clone with an empty HOME, the
-mutants included (26 of 30 with the `late_step` run).
+`make ci` passed on commit 24e948a in a fresh clone with an empty HOME, the
+mutants included (`mutants` 2 of 2 items), and the early sign-off of both
+levels with them.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -400,3 +400,46 @@ rows and the macro; its slew at the typical corner was 353 ps, the ECO put a
 delay came after the balance. Fix, in the top's clock stage: each coefficient
 SRAM clock pin gets a ``sg13g2_buf_4`` in the row beside it before the
 balance, and the balance pads in front of that buffer.
+
+Run 64 is the top from synthesis on commit 33eb813, with the copy's views
+unchanged (the copy's stages from global route ran again for comment-only
+changes, and its ``6_final.odb`` and three timing views came out
+byte-identical). The clock stage's estimate read a domain skew of 0.582 ns at
+slow and 0.603 ns at fast; global route had no overflow and detailed route no
+marker. The ECO's rounds put no buffer at an SRAM clock pin; its last
+functional round ended at setup +0.088 ns and hold +0.008 ns, and its shift
+session at setup +1.324 ns and hold +0.033 ns.
+
+The project's scripts on run 64's views::
+
+   make clock-trunk   PASS: domain skew 0.637 ns slow, 0.249 ns fast (limit 0.7);
+                      copies' clk 2.774 to 2.899 ns (limit 3.0); coefficient
+                      SRAM clock pins 4.143 and 4.113 ns (4.485 in run 63)
+   make flat-timing   PASS in both modes at both corners; worst setup across
+                      the copies' edges +0.972 ns func slow, +0.772 ns shift slow
+   make scan          PASS, 8 chains, once its trace passes the scan-enable
+                      gates in front of the copies (NAND and inverter in the
+                      netlist); the cut chain still fails
+   make power         PASS, idle 8.4% of full load (114.275 mW)
+   make check-final, make check-top-layer   PASS
+   make spine-report  FAIL: 166 nets at the band's edge, 115 at the channel
+
+Sign-off of run 64 (``signoff run ... --record``), the checks that had ended
+when this record was written: 21 pass, among them corners, slack (39
+items), sdc (25 of 25, the longest ``set_max_delay`` 10 ns), constrained,
+exceptions, clocks, equiv, gatesim, power and ir; ``routing`` is open on its
+``tool:`` row. Two checks fail::
+
+   FAIL  electrical   13 of 19 items passed
+     slew: u_coefficient_bank.u_sram_b.u_macro/A_DIN[40] 0.5997 ns (at most 0.5952), func and shift, slow
+     capacitance: u_coefficient_bank.u_sram_a.u_macro/A_DOUT[29] 75.12 fF (at most 64) and A_DOUT[30]
+       65.29 fF at slow, A_DOUT[29] 67.69 fF at typical, func and shift
+   FAIL  crossings    9 of 10 items passed
+     static/HOST_D: matches no crossing that an earlier entry has not taken
+
+The crossing entry from ``HOST_D`` to the copies described the path that the
+scan-enable gates removed; it was taken out of the configuration, and
+``--only crossings`` then passed (9 of 9). The electrical misses are the
+coefficient SRAMs' pins, which the ECO's last functional round read within
+their limits; they need its macro-pin repair with more margin, and are open.
+``rtl``, ``mutants``, ``lvs`` and ``drc`` had not ended.

@@ -75,6 +75,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 61   tuberose       signoff  +0.043    0         +0.045     0         0    n/a         flow_tuberose_closure
 62   tuberose       signoff  +0.043    0         +0.045     0         0    n/a         flow_tuberose_closure
 63   tuberose       signoff  +0.034    0         +0.043     0         0    n/a         flow_tuberose_closure
+64   tuberose       eco      +0.088    0         +0.008     0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -192,5 +193,5 @@ corner loaded), and 60 those of its last extraction round. Run 61 is a trial
 sign-off of run 60's database, and run 62 the sign-off of the ECO of commit
 96415af on the same route.
 Run 63 is the sign-off of the top rebuilt from its floorplan on commit
-11c4a51. Run 64, the top from synthesis on commit 33eb813, had no figures yet
-when this row was written.
+11c4a51. Run 64 is the top from synthesis on commit 33eb813; its row gives the ECO's
+last functional round, and its sign-off had not ended when the row was written.

@@ -108,13 +108,6 @@ scheme = "qualified"
 from = ["u_adc_receiver.slot_samples", "u_adc_receiver.slot_number", "u_adc_receiver.slot_reframe"]
 reason = "the ADC slot is held from one slot toggle to the next, and the handover takes it only on the synchronized toggle"
 
-[[crossing]]
-scheme = "static"
-from = ["HOST_D"]
-to = ["u_group0", "u_group1", "u_group2", "u_group3"]
-modes = ["func"]
-reason = "HOST_D feeds the copies' scan inputs, which the copies take only with SCAN_EN high; functional mode holds SCAN_EN low"
-
 # Port registers of the shift mode
 [[timing.offset]]
 name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_adc_receiver.*"]

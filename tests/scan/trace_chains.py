@@ -332,6 +332,14 @@ class Tracer:
                 elif cell.startswith("sg13g2_mux2_") and pin in ("A0", "A1"):
                     if self.level(pins["S"]) == (1 if pin == "A1" else 0):
                         pending.append((pins["X"], inverted))
+                elif cell.startswith(("sg13g2_and2_", "sg13g2_nand2_")) and pin in ("A", "B"):
+                    # The copies' scan inputs are HOST_D gated by the scan enable, which is high in shift;
+                    # synthesis and repair give the AND as an AND or as a NAND and an inverter
+                    if self.level(pins["B" if pin == "A" else "A"]) == 1:
+                        if cell.startswith("sg13g2_and2_"):
+                            pending.append((pins["X"], inverted))
+                        else:
+                            pending.append((pins["Y"], not inverted))
         return found
 
     def trace(self, chain):

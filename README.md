@@ -40,14 +40,19 @@ The project's scripts on run 63: domain skew 0.730 ns at slow against 0.7 ns
 fast and in shift, scan, power, floorplan, top layer and four-state pass; the
 spine report counts 167 signals at the band's edge against the plan's 120.
 
-Both causes are fixed in commit 33eb813: each copy's scan input is `HOST_D`
-AND `SCAN_EN` in the RTL, so the functional mode has no such path and needs no
-bound (an early sign-off of the new synthesis passes `sdc` with the longest
-`set_max_delay` at 10 ns), and the top's clock stage gives each coefficient
-SRAM clock pin its own `sg13g2_buf_4` before balancing. The top is being
-rebuilt from synthesis with them (run 64); it had reached placement at this
-landing, and its figures are not in yet. The copy's stages from global route
-ran again for comment-only script changes, at the same thread count.
+Both causes are fixed in commit 33eb813 (each copy's scan input is `HOST_D`
+AND `SCAN_EN` in the RTL; each coefficient SRAM clock pin gets its own buffer
+in the top's clock stage), and run 64 rebuilt the top from synthesis with
+them. On run 64's views `make clock-trunk` passes (domain skew 0.637 ns slow,
+0.249 ns fast; copies' `clk` 2.774 to 2.899 ns), and flat timing, scan,
+power (8.4%), check-final and check-top-layer pass; the spine report counts
+166 against 120. Run 64's sign-off, at this landing: 21 checks pass (sdc,
+constrained, slack, clocks, equiv, gatesim, ir and power among them),
+`electrical` fails on three coefficient SRAM pins (A_DIN[40] slew 0.5997 ns
+against 0.5952, A_DOUT[29] and [30] at 75.12 and 65.29 fF against 64),
+`crossings` failed on a configuration entry for the removed path (taken out
+since; `--only crossings` then passes), and rtl, mutants, lvs and drc had not
+ended (`runs/flow_tuberose_closure.rst`).
 Release 1.0 is not made.
 
 `make ci` passed on commit 24e948a in a fresh clone with an empty HOME, the

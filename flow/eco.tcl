@@ -323,7 +323,7 @@ proc electrical_repair {} {
 
 # Repair
 # Slew and capacitance first, with the top's test mode free as at placement, then hold with a margin, setup, and
-# the macro pins' slew. In shift only hold and setup are repaired.
+# the macro pins' slew. The shift session's first pass repairs only hold and setup.
 set snapshot [snapshot]
 remove_fillers
 global_route -start_incremental
@@ -349,6 +349,10 @@ route_changed $snapshot
 # again; while any pin is over its slew or capacitance limit or any path misses hold, electrical repair and hold
 # repair run on the extracted wires, each macro pin over its limit gets its buffer, and the changed nets are routed
 # again, up to three rounds.
+# The shift session checks the same limits, since its hold repair adds cells too: run 64's sign-off found a
+# coefficient SRAM's A_DOUT at 75.1 fF and an A_DIN at 0.5997 ns after a functional session whose last round had
+# read every SRAM pin within its limit, and the shift session had checked none. It buffers macro pins and upsizes
+# drivers but does not run repair_design, which stopped there with RSZ-0074 on a net without global routes.
 for {set round 1} {$round <= 4} {incr round} {
   write_db $out/5_eco_check.odb
   set ::env(DATABASE) $out/5_eco_check.odb
@@ -357,17 +361,10 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach corner $corners {
     read_spef -corner $corner $out/5_eco_check_${corner}.spef
   }
-  if {$eco_mode eq "func"} {
-    set pins [macro_slew_violators]
-    set outputs [macro_output_violators]
-    set others [electrical_violators]
-    set clocks [clock_slew_drivers]
-  } else {
-    set pins {}
-    set outputs {}
-    set others {}
-    set clocks {}
-  }
+  set pins [macro_slew_violators]
+  set outputs [macro_output_violators]
+  set others [electrical_violators]
+  set clocks [clock_slew_drivers]
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
   puts [format "ECO: after routing round %d, %d macro pins over their slew limit, %d macro outputs over their\
@@ -386,10 +383,10 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set snapshot [snapshot]
   global_route -start_incremental
+  repair_clock_slew $clocks
+  buffer_macro_outputs $outputs
+  upsize_drivers $others
   if {$eco_mode eq "func"} {
-    repair_clock_slew $clocks
-    buffer_macro_outputs $outputs
-    upsize_drivers $others
     electrical_repair
   }
   if {$hold < 0.0} {

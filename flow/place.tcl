@@ -18,9 +18,9 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 # TX port registers at their pads
 # The TX outputs leave 1.7 ns beside their pads' 4.5 to 4.9 ns, and a pad is slower the slower the edge at its
 # input. Left to global placement, the 17 port registers stay with the output link in the band, up to 2 mm from
-# pads that spread along the whole east side. We put each register and its test mux at the east end of a free
+# pads that spread along the whole east side. Each register and its test mux go to the east end of a free
 # core row next to its pad, in the band, the channel or the north strip, with a sg13g2_buf_8 that drives the pad,
-# and hold them there through global placement.
+# and are held there through global placement.
 set block [ord::get_db_block]
 set tx_registers {}
 set tx_cells {}
@@ -98,8 +98,8 @@ if {$level eq "tuberose"} {
 }
 
 # Scan enable at its pad
-# The resizer stops with RSZ-2008 when it tries to buffer the SCAN_EN pad's core output. We put a sg13g2_buf_8
-# beside the pad for every load and keep the resizer off the pad's own short net. It buffers the rest.
+# The resizer stops with RSZ-2008 when it tries to buffer the SCAN_EN pad's core output. A sg13g2_buf_8 stands
+# beside the pad for every load and keeps the resizer off the pad's own short net. It buffers the rest.
 if {$level eq "tuberose"} {
   set enable_net [get_nets -of_objects [get_pins u_pad_scan_en.u_cell/p2c]]
   set enable_loads [get_pins -of_objects $enable_net -filter "direction == input"]
@@ -115,8 +115,8 @@ if {$level eq "tuberose"} {
 
 # Test mode at its pad
 # TEST_MODE selects the scan clock at every root mux and opens the regional gates, 33 loads across the die, and
-# the resizer leaves it alone while case analysis holds it. We give it a sg13g2_buf_8 beside its pad like the scan
-# enable, and free it from case analysis for the electrical repair below.
+# the resizer leaves it alone while case analysis holds it. It gets a sg13g2_buf_8 beside its pad like the scan
+# enable, and is freed from case analysis for the electrical repair below.
 if {$level eq "tuberose"} {
   set test_net [get_nets -of_objects [get_pins u_pad_test_mode.u_cell/p2c]]
   set test_loads [get_pins -of_objects $test_net -filter "direction == input"]

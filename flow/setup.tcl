@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # Corners
-# We time at the slow corner for setup and at both for hold. A session that writes a timing view loads its one
+# The flow times setup at the slow corner and hold at both. A session that writes a timing view loads its one
 # corner only.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
@@ -21,22 +21,36 @@ foreach corner $corners {
 
 # SRAM timing views
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, which no
-# wire meets and which stops repair_design (RSZ-0169). We read run-time copies with the value taken as farads,
-# 64 fF.
+# wire meets and which stops repair_design (RSZ-0169). The flow reads run-time copies with the value taken as
+# farads, 64 fF, and judges it at 58 fF. Their pins' max_transition (0.5952 ns on the data inputs) is judged at 95%.
+# Sign-off's extraction read an input 0.5997 ns and an output 75.1 fF where the flow's own had read them within
+# the full limits (run 64), so the repair keeps these margins at the SRAM pins.
 file mkdir $::env(FLOW_OUT)/kit
 foreach sram $srams {
   foreach corner $corners {
     set suffix [dict get $views $corner sram]
     set view $::env(FLOW_OUT)/kit/${sram}_$suffix.lib
-    if {![file exists $view]} {
-      set source [open $platform/lib/${sram}_$suffix.lib]
-      set text [read $source]
-      close $source
-      regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text
-      set copy [open $view.new w]
+    set source [open $platform/lib/${sram}_$suffix.lib]
+    set text [read $source]
+    close $source
+    set capacitances [regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.058} text]
+    set scaled ""
+    set start 0
+    foreach {match value} [regexp -all -inline -indices {max_transition\s*:\s*"?([0-9.]+)"?} $text] {
+      append scaled [string range $text $start [expr {[lindex $match 0] - 1}]]
+      append scaled [format "max_transition : %.4f" [expr {0.95 * [string range $text {*}$value]}]]
+      set start [expr {[lindex $match 1] + 1}]
+    }
+    set text [append scaled [string range $text $start end]]
+    if {$capacitances != 1 || [llength [regexp -all -inline {max_transition : [0-9.]+} $text]] < 2} {
+      error "the SRAM view ${sram}_$suffix did not take the flow's pin limits"
+    }
+    # The copy is written again only when its text changes, through a file of this process's own.
+    if {![file exists $view] || [exec cat $view] ne [string trimright $text "\n"]} {
+      set copy [open $view.[pid] w]
       puts -nonewline $copy $text
       close $copy
-      file rename -force $view.new $view
+      file rename -force $view.[pid] $view
     }
     read_liberty -corner $corner $view
   }

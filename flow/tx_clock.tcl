@@ -1,10 +1,10 @@
 # Source latency of the forwarded TX clock while clocks are ideal
 
 # With ideal clocks TX_CLK_PIN rises at the pin with no delay, while the TX data carry their pads' 4 to 5 ns, so
-# the TX outputs would miss by about a pad delay. Until the tree exists we give TX_CLK_PIN a source latency equal
+# the TX outputs would miss by about a pad delay. Until the tree exists TX_CLK_PIN gets a source latency equal
 # to the timer's own delay from the TX_CLK root mux through the TX_CLK pad: early at the slow corner, which setup
 # uses at the capture edge, and late at the fast corner, which hold uses. The delay starts at the mux output,
-# where TX_CLK is defined, because the mux clocks the TX registers too. We measure it again whenever the
+# where TX_CLK is defined, because the mux clocks the TX registers too. It is measured again whenever the
 # parasitics are estimated anew. Sign-off times propagated clocks and its SDC has no such latency.
 proc set_tx_clock_latency {} {
   if {$::level ne "tuberose"} {

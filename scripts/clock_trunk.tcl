@@ -13,7 +13,7 @@ proc edge_roles {vertex} {
 }
 
 # Clock network walk
-# We follow wires and cell arcs that stay on the clock network from a root to every pin that clocks a register,
+# The trace follows wires and cell arcs that stay on the clock network from a root to every pin that clocks a register,
 # latch or SRAM. Each sink notes the last marked cell input passed on the way (instance and port), the last other
 # clock gate after it and the last root mux. Other clock gates only pass the clock on within their region.
 proc walk_clock {start marks default_region} {
@@ -68,8 +68,8 @@ proc walk_clock {start marks default_region} {
 }
 
 # Clock arrival
-# The late arrival at the pin, less the time of the source edge that launched it, derates included. At a sink we
-# take its active edge, elsewhere the edge that the rising source edge makes. A path's tag is the only place where
+# The late arrival at the pin, less the time of the source edge that launched it, derates included. At a sink it
+# takes its active edge, elsewhere the edge that the rising source edge makes. A path's tag is the only place where
 # OpenSTA names its clock and source edge. A generated clock's arrival includes its source latency, so TX_CLK is
 # counted from the CORE_CLK pad.
 proc latency {pin clock} {
@@ -356,7 +356,7 @@ lappend lines "" "domain skew             [check {domain skew} $skew LIMIT_DOMAI
 lappend lines "pad to sink, latest     [check {pad to sink} $most LIMIT_PAD_TO_SINK]"
 
 # Copies
-# A copy's clk pin is a hierarchical pin, which has no arrival of its own. We take the arrival at the leaf pins
+# A copy's clk pin is a hierarchical pin, which has no arrival of its own. The arrival taken is that at the leaf pins
 # that it feeds inside the copy, the latest for the top's share and the earliest for the copy's, so the wire up to
 # those pins counts against both budgets.
 lappend lines ""

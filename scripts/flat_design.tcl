@@ -8,8 +8,8 @@ proc require_file {path} {
 }
 
 # Warnings while the views are read
-# sta only warns about a netlist pin or a SPEF name that it cannot place, so we collect each step's messages and
-# stop on any warning that is not expected.
+# sta only warns about a netlist pin or a SPEF name that it cannot place, so each step's messages are collected and
+# the script stops on any warning that is not expected.
 proc run_quietly {label command {accepted {}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel #0 $command} message]
@@ -154,8 +154,8 @@ if {$parasitics eq "extracted"} {
 
 # Annotation
 # OpenSTA lists every driver without parasitics, including outputs that drive no pin, such as unused SRAM data bits
-# and the tree's dummy loads, which have no wire to extract. We count those apart and fail on any driver that has a
-# timed load. A driver that is annotated but misses a timed load in its network fails too. The bond pads' pins are
+# and the tree's dummy loads, which have no wire to extract. Those are counted apart; any other driver without
+# parasitics fails. A driver that is annotated but misses a timed load in its network fails too. The bond pads' pins are
 # no timed loads.
 proc named_pin {name} {
   set pin [get_pins -quiet $name]

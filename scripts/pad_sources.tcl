@@ -9,7 +9,7 @@ read_db $odb
 set block [ord::get_db_block]
 
 # Feed points
-# Each supply pad feeds the core grid through the pad ring and the core ring. We take as its feed point the
+# Each supply pad feeds the core grid through the pad ring and the core ring. Its feed point is the
 # nearest TopMetal2 strap of its net: at the strap's end on the pad's side for east and west pads, and under the
 # pad's middle for north and south pads.
 foreach net {VDD VSS} {

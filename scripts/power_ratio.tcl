@@ -47,7 +47,7 @@ set idle_limit 0.15
 set annotated_minimum 0.95
 
 # Typical corner
-# The kit gives each SRAM a slow, a typical and a fast view, and we load the typical one only, so the SRAM
+# The kit gives each SRAM a slow, a typical and a fast view, and the script loads the typical one only, so the SRAM
 # figures exist at this corner alone. The log lists the kit's views beside the one loaded.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner typ_1p20V_25C
@@ -203,7 +203,7 @@ proc window_power {name saif} {
   set groups [read_power_groups $report]
   check_power_groups $name $groups $result
 
-  # OpenSTA's Total row carries its single-precision sum, so the total we print is that of the five groups
+  # OpenSTA's Total row carries its single-precision sum, so the total printed is that of the five groups
   set sum {}
   for {set index 0} {$index < 4} {incr index} {
     set value 0.0

@@ -40,7 +40,7 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 # Tracks
-# The platform's tracks miss the cell grid, so we lay every lower layer on the cells' own pitches.
+# The platform's tracks miss the cell grid, so every lower layer lies on the cells' own pitches.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

@@ -75,6 +75,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_CORES_channel_group ?= $(SIGNOFF_CORES)
 SIGNOFF_CORES_tuberose ?= $(SIGNOFF_CORES)
 SIGNOFF_STATUS = build/signoff-status
+# Each level's run writes its figures to runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
+SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS = check-final check-top-layer scan flat-timing clock-trunk power xcheck
 .PHONY: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 signoff-levels: final-channel_group abstract-channel_group final-tuberose
@@ -83,7 +85,7 @@ signoff-run-channel_group: final-channel_group abstract-channel_group
 signoff-run-tuberose: final-tuberose signoff-run-channel_group
 $(addprefix signoff-run-,channel_group tuberose): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*); echo $$? > $(SIGNOFF_STATUS)/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*) $(SIGNOFF_RECORD); echo $$? > $(SIGNOFF_STATUS)/$*
 
 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)): signoff-script-%: signoff-levels
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*

@@ -20,7 +20,7 @@ Tree
 ----
 
 The tool puts the three SRAM clock pins on a tree of their own and the 2,002
-flops on another, and balances the two with delay buffers. We ran the stage
+flops on another, and balances the two with delay buffers. The stage ran
 with a buffer every 150 um (run 12) and every 200 um (run 13). The shorter
 distance gave two more buffers in each clock path and a mean insertion delay
 near the top of the 1.5 to 2.0 ns aimed at, with its latest flop over it, so

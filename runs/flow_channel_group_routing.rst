@@ -29,8 +29,8 @@ Three more faults showed on the way to GDS. ``write_verilog -remove_cells``
 takes cell names, not library cells. KLayout reads every LEF beside the DEF,
 and stopped on the copy's two physical views (``Duplicate MACRO name``), so
 the DEF is now streamed from a folder of its own. The kit's SRAM bit-cell
-kit has cells that are empty in its GDS, which the platform allows, and so do
-we.
+kit has cells that are empty in its GDS, which the platform allows, and so does
+the project's merge.
 
 First sign-off (run 15)
 -----------------------

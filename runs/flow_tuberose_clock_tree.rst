@@ -16,7 +16,7 @@ Attempts
 ``clock_tree_synthesis -clk_nets``, which the closing notes suggest to keep
 the tool off an own trunk, first failed to find the nets (a Tcl list passed
 as one string), and then stopped right after the tree with ``STA-0341
-incomplete command at end of file``. The cause was in our own script: an
+incomplete command at end of file``. The cause was in the project's own script: an
 escaped brace in a regular expression inside a braced body left the Tcl
 command incomplete. The stage now runs the tool without ``-clk_nets`` and with
 the copies' pins off the tree instead.

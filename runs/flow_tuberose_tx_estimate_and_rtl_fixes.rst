@@ -15,8 +15,8 @@ The place stage now gives ``TX_CLK_PIN`` a source latency equal to the delay
 that the timer finds from the TX_CLK root mux through the TX_CLK pad to the pin.
 The value is the early arrival at the slow corner for setup (4.085 ns) and the
 late arrival at the fast corner for hold (1.963 ns). The delay is measured again
-after each new parasitic estimate, and the sign-off SDC has no such latency. We
-count from the mux output, where ``TX_CLK`` is defined, and not from the divider
+after each new parasitic estimate, and the sign-off SDC has no such latency. The
+delay counts from the mux output, where ``TX_CLK`` is defined, and not from the divider
 register. The mux also clocks the TX port registers, so its 0.38 ns at the slow
 corner reaches both sides, and counting it on the pin's side alone would make
 the margins look that much better. The

@@ -11,7 +11,7 @@ clock pad's 4.085 ns early, and the 5% derates account for 0.45 ns of that.
 Cause
 -----
 
-We read the TX paths on run 10's placed database. Global placement had kept the
+The TX paths were read on run 10's placed database. Global placement had kept the
 port registers and their test muxes with the output link at the east end of the
 band (y 670 to 1,090 um), apart from TX_D[12] to TX_D[14] in the horizontal
 channel and TX_D[15] and TX_VLD in the north strip. The pads spread from 632 to
@@ -35,7 +35,7 @@ copies face the rest of it. With the present pad order, evenly spread with the
 TX_CLK pad and supply pads between the groups, every TX data pad is within
 420 um of one of them. A compact group of the 28 TX and I/O supply pads at
 80 um pitch from the south corner would reach 2,560 um and put data pads up to
-560 um from any row, so we kept the order.
+560 um from any row, so the order stayed.
 
 Fix
 ---

@@ -14,7 +14,7 @@ top merges the newer copy.
 Cause
 -----
 
-We found four reasons, all in the fill:
+There were four reasons, all in the fill:
 
 - The copy's GDS had no fill. On its own it reached 7.9% Metal5 and none of
   its windows reached 25% on Metal2 to Metal5. The top's fill went over the

@@ -3,7 +3,7 @@ Power by group on run 38's views
 
 ``make power`` now splits the idle and full-load power into OpenSTA's groups
 (clock, register, logic, SRAM and pad) besides the standard-cell ratio it
-already checked, and prints the bench windows it used. We ran it on a frozen
+already checked, and prints the bench windows it used. It ran on a frozen
 copy of run 38's final views (netlists of both levels and their typical SPEF).
 These figures come from run 38's views. The release run will run ``make
 power`` and ``make power-table`` again on its own views and replace them.

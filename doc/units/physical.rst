@@ -272,7 +272,7 @@ functional inputs in shift: max delay     nothing is captured from them in shift
 
 The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a
 library whose unit is the picofarad. The flow reads run-time copies with 0.064
-pF, on our reading that the value was written in farads. Sign-off must list
+pF, reading the value as written in farads. Sign-off must list
 these pins under ``[[timing.macro_pin]]``.
 
 Flow

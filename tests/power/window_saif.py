@@ -4,7 +4,7 @@
 usage: window_saif.py INPUT OUTPUT WINDOW_PS
 
 The replay traces on window time, so DURATION must equal the window's length. The simulator's SAIF writer starts
-every bit from 0, so a bit that is high at the window's start gets one toggle too many. We take that toggle off
+every bit from 0, so a bit that is high at the window's start gets one toggle too many. That toggle comes off
 every bit that stays high for the whole window. A bit that is high at the start and toggles later keeps its extra
 toggle, at most one in the window. Only the chip's scope is kept.
 """

@@ -35,7 +35,7 @@ echo "scan $mode: $top_netlist with $group_netlist"
 
 # Cell models
 # yosys writes a model of every cell that has a function in the Liberty view. The clock gates and latches come
-# from our own models instead, because the Liberty gives them as state tables or yosys latches that Verilator
+# from the project's own models instead, because the Liberty gives them as state tables or yosys latches that Verilator
 # orders differently.
 handmade="sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_mux2_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1"
 {

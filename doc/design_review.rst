@@ -80,21 +80,21 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - open: each copy output with loads in the band now has a held chain of spine buffers to the spine's mouth (72 buffers on 21 outputs, run 46), so no repair chain crosses a copy; the cross-section is counted by ``make spine-report`` on the routed top, which read 166 nets at the band's edge and 119 at the channel in run 38; the rebuilt top is not routed yet
+     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on run 65; open: ``make spine-report`` on run 65's routed top counts 166 nets at the band's edge against 120 (120 at the channel's level), listed in ``signoff/pending``
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.
      - medium
      - The TX port registers load on the falling edge of TX_CLK, so data
        changes midway between rising edges.
-     - every chip bench run checks that TX_D and TX_VLD change midway between TX_CLK rises; output_link unit bench; sign-off has timed the TX outputs since the TX_CLK root fix: on run 21's layout setup missed by 1.554 ns at slow (run 23), which the clock stage's delay in front of the TX_CLK pad now addresses; open until the top's sign-off on the frozen RTL
+     - every chip bench run checks that TX_D and TX_VLD change midway between TX_CLK rises; output_link unit bench; on run 65 the project's flat timing meets the TX outputs' budgets (setup +2.339 ns slow, +1.812 ns fast; hold +6.025 ns slow, +7.561 ns fast) and sign-off's ``slack`` passes every item
    * - R11
      - Domain skew rested on about 3.5 ns of padding that drifts between
        corners.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - open: the top's tree is now built without level balancing and padded to a target set by its latest sinks, and the clock stage estimates a domain skew of 0.604 ns at slow and 0.605 ns at fast on this build (run 48; run 38's routed views: 2.721 and 1.111 ns); ``make clock-trunk`` on the routed views has not run on this build
+     - ``make clock-trunk`` on run 65's routed views: domain skew 0.596 ns slow and 0.236 ns fast against 0.7 ns (run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.761 to 2.875 ns slow against 3.0 ns; the regions are in "Clock regions of run 65"
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -106,13 +106,13 @@ unit benches under ``tests/unit``.
      - medium
      - Each enable register is placed beside its gate and clocked as a
        balanced sink.
-     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``, run 48); open: the trunk script on the routed top
+     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``); on run 65's routed views they are clocked 4.080 to 4.156 ns from the pad at slow, inside the domain's 3.775 to 4.371 ns (``make clock-trunk``)
    * - R14
      - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; the copy's sign-off passes hold at every corner and mode (+0.075 ns, run 39); the top is open
+     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 65 both levels' sign-off passes hold at every corner and mode (copy +0.023 ns), and the project's flat timing passes hold in both modes at both corners (+0.007 ns at worst, fast)
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium
@@ -208,8 +208,9 @@ unit benches under ``tests/unit``.
      - high
      - Copy outputs with loads in the band get held buffer chains down the
        spine to its mouth.
-     - open: chains in place (run 46); ``electrical`` and ``make spine-report``
-       on the routed top have not run on this build
+     - sign-off's ``electrical`` passes on run 65's top at every corner and
+       mode; ``make spine-report`` lists the ten longest top nets, none of
+       them a repair chain across a copy (the spine count stays open with R9)
    * - F8
      - The host receiver sat in the band's east end, 3 mm from its pads, and
        the host clock pad drove a trunk of 12 buffers to its mux (run 38).
@@ -217,8 +218,9 @@ unit benches under ``tests/unit``.
      - The host receiver, its clock mux and reset synchronizer move into the
        north strip at ``HOST_CLK``; the floorplan check fails on a host cell
        outside it.
-     - floorplan check on this build's placement (291 host cells in the strip,
-       run 46) and its failure on run 38's placement (291 outside)
+     - floorplan check on run 65's final database (``make check-final``
+       passes) and its failure on run 38's placement (291 host cells outside
+       the strip)
    * - F9
      - Synthesis merged the lanes' equal pipe registers, the half-band chain's
        write tags and mistook the ADC receiver's line registers, so ``rtl``
@@ -229,5 +231,5 @@ unit benches under ``tests/unit``.
      - Each shared register held once in the RTL, the line registers named in
        their generate blocks, and the chains stitched behind the copies so that
        every copy pin keeps its RTL driver.
-     - the copy's sign-off passes ``rtl`` and ``equiv`` (run 39); open: the
-       top's sign-off on this build
+     - both levels' sign-off passes ``rtl`` and ``equiv`` on run 65, with the
+       chains stitched behind the copies

@@ -2,7 +2,7 @@ Tuberose-OTR integration notes
 ==============================
 
 Tuberose-OTR, the 32-channel order-tracking resampler, is a die of 4,052.64 x
-3,811.92 um (run 38) with 79 pads of the kit's I/O library: 29 inputs, 18
+3,808.14 um (run 65) with 79 pads of the kit's I/O library: 29 inputs, 18
 outputs and 32 supply pads. The core runs on VDD and VSS, the pad ring on
 IOVDD and IOVSS. Every input is an ``sg13g2_IOPadIn`` and every output an
 ``sg13g2_IOPadOut16mA``. A 70 x 70 um bond pad stands outside each pad cell. These notes give what a board, package
@@ -31,17 +31,22 @@ west, north and south sides and as five pairs on the east side, where every
 four TX outputs sit between their own pair to limit simultaneous switching
 noise. A core ring on TopMetal1 and TopMetal2 joins all core supply pads.
 
-At the typical corner the chip took 17.0 mW while configured and idle and
-218.6 mW at full load in run 38, of which the pads took 6.2 and 15.4 mW and
-the SRAMs 0.009 and 89.1 mW. The split by group is in "Power by group, run 38",
-and only the typical corner has been computed.
+At the typical corner the chip took 15.720 mW while configured and idle and
+219.100 mW at full load in run 65, of which the pads took 6.223 and 15.361 mW
+and the SRAMs 0.009 and 89.139 mW. The SRAM figures rest on the kit's typical
+SRAM views alone, so they are estimates, and so are the two totals that
+include them. The standard cells took 9.489 mW idle and 114.601 mW at full
+load. Their idle power is thus 8.3% of full load, within the specification's
+limit of 15%. The split by group is in "Power by group, run 65", and only the
+typical corner has been computed.
 
 Pins by side
 ------------
 
 The tables give the pads in their order along each side, from south to north
 on the west and east sides and from west to east on the north and south sides.
-Bond pad centres are in um from the die's lower left corner (run 38).
+Bond pad centres are in um from the die's lower left corner, as placed in
+run 65's final layout.
 
 West
 ~~~~
@@ -73,22 +78,22 @@ North
 ===  =============  ======  =======================  ===============
 #    Pin            Dir     Pad cell                 Bond pad (um)
 ===  =============  ======  =======================  ===============
-1    VDD            supply  ``sg13g2_IOPadVdd``      485, 3706
-2    VSS            supply  ``sg13g2_IOPadVss``      690, 3706
-3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    895, 3706
-4    ``HOST_D[0]``  in      ``sg13g2_IOPadIn``       1100, 3706
-5    ``HOST_D[1]``  in      ``sg13g2_IOPadIn``       1305, 3706
-6    ``HOST_D[2]``  in      ``sg13g2_IOPadIn``       1510, 3706
-7    ``HOST_D[3]``  in      ``sg13g2_IOPadIn``       1715, 3706
-8    ``HOST_CLK``   in      ``sg13g2_IOPadIn``       1920, 3706
-9    ``HOST_VLD``   in      ``sg13g2_IOPadIn``       2125, 3706
-10   ``HOST_D[4]``  in      ``sg13g2_IOPadIn``       2330, 3706
-11   ``HOST_D[5]``  in      ``sg13g2_IOPadIn``       2535, 3706
-12   ``HOST_D[6]``  in      ``sg13g2_IOPadIn``       2740, 3706
-13   ``HOST_D[7]``  in      ``sg13g2_IOPadIn``       2945, 3706
-14   IOVSS          supply  ``sg13g2_IOPadIOVss``    3150, 3706
-15   VSS            supply  ``sg13g2_IOPadVss``      3355, 3706
-16   VDD            supply  ``sg13g2_IOPadVdd``      3560, 3706
+1    VDD            supply  ``sg13g2_IOPadVdd``      485, 3703
+2    VSS            supply  ``sg13g2_IOPadVss``      690, 3703
+3    IOVDD          supply  ``sg13g2_IOPadIOVdd``    895, 3703
+4    ``HOST_D[0]``  in      ``sg13g2_IOPadIn``       1100, 3703
+5    ``HOST_D[1]``  in      ``sg13g2_IOPadIn``       1305, 3703
+6    ``HOST_D[2]``  in      ``sg13g2_IOPadIn``       1510, 3703
+7    ``HOST_D[3]``  in      ``sg13g2_IOPadIn``       1715, 3703
+8    ``HOST_CLK``   in      ``sg13g2_IOPadIn``       1920, 3703
+9    ``HOST_VLD``   in      ``sg13g2_IOPadIn``       2125, 3703
+10   ``HOST_D[4]``  in      ``sg13g2_IOPadIn``       2330, 3703
+11   ``HOST_D[5]``  in      ``sg13g2_IOPadIn``       2535, 3703
+12   ``HOST_D[6]``  in      ``sg13g2_IOPadIn``       2740, 3703
+13   ``HOST_D[7]``  in      ``sg13g2_IOPadIn``       2945, 3703
+14   IOVSS          supply  ``sg13g2_IOPadIOVss``    3150, 3703
+15   VSS            supply  ``sg13g2_IOPadVss``      3355, 3703
+16   VDD            supply  ``sg13g2_IOPadVdd``      3560, 3703
 ===  =============  ======  =======================  ===============
 
 East
@@ -182,9 +187,14 @@ reset. The receiver of the output link should take ``TX_D`` and
 ``TX_VLD`` at the rise of ``TX_CLK``, since the chip changes them at its fall.
 
 Sign-off times every clock with the specification's uncertainty of 0.3 ns for
-setup and 0.05 ns for hold. Board jitter beyond that is not covered. In run 38
-the clock reached the copies' registers 4.1 to 4.3 ns after the ``CORE_CLK``
-pad at the slow corner, and the top's own registers 3.1 to 5.8 ns after it.
+setup and 0.05 ns for hold. Board jitter beyond that is not covered. In run 65
+the clock reached each copy's ``clk`` pin 2.761 to 2.875 ns after the
+``CORE_CLK`` pad at the slow corner, within the specification's 3.0 ns. It
+reached the copies' registers and SRAMs 3.866 to 4.200 ns after the pad, and
+the top's own 3.775 to 4.371 ns after it. The skew across the whole domain is
+thus 0.596 ns at the slow corner and 0.236 ns at the fast corner, within the
+specification's 0.7 ns. Every clock region is listed in "Clock regions of
+run 65".
 
 Resets
 ------
@@ -277,13 +287,16 @@ nothing is captured.
 The budgets assume 10 pF on every TX pin, ``TX_CLK`` included, and an input
 edge like that of an ``sg13g2_buf_4`` at every input pin. A heavier load slows
 the TX pads beyond what was timed. The 10 pF are already above the output
-pad's own capacitance limit and within its delay tables, and sign-off lists
-these pins for that reason. The pulse widths on ``TACH`` are in the
+pad's own capacitance limit and within its delay tables, so sign-off lists
+these pins, holds their load to the range of the delay tables and does not
+judge their slew. The pulse widths on ``TACH`` are in the
 Tuberose-OTR interface, section Tach inputs.
 
-In run 38 the TX outputs met their budgets with 2.427 ns of setup slack at
-the slow corner and 1.838 ns at the fast corner, and with 5.720 ns of hold
-slack at the slow corner.
+In run 65 the project's flat timing found the TX outputs within their budgets,
+with 2.339 ns of setup slack at the slow corner and 1.812 ns at the fast
+corner, and with 6.025 ns of hold slack at the slow corner and 7.561 ns at the
+fast corner. Sign-off's own figures for these pins were not reported on
+run 65, for the reason given under Corners and modes.
 
 Scan
 ----
@@ -311,17 +324,20 @@ project's shift simulation drives each new bit on ``HOST_D`` 5 ns after a fall
 of ``SCAN_CLK`` and reads ``TX_D`` 5 ns before a rise.
 
 Chain ``k`` passes one eighth of the top's flops, then enters copy ``k / 2``
-on its scan input ``k mod 2``. Each top segment holds two lock-up latches
-where it passes from the host or ADC clock root to the core root. The lengths
-are those traced on run 38's final netlists, where every chain shifted a
+on its scan input ``k mod 2``. The copy's 1,995 flops form two chains, 997
+behind scan input 0 and 998 behind scan input 1. Each top segment holds
+one lock-up latch where it passes from the host clock root to the core root.
+The latch is open while its clock is low, so it adds no cycle. The lengths are
+those traced on run 65's final netlists, where every chain shifted a
 pseudo-random pattern in exactly its traced length.
 
-=====  ==============  ===============  =========  ==========  =====  ============
-Chain  In              Out              Top flops  Copy flops  Flops  Shift cycles
-=====  ==============  ===============  =========  ==========  =====  ============
-0-6    ``HOST_D[k]``   ``TX_D[k]``      998        1,001       1,999  1,999
-7      ``HOST_D[7]``   ``TX_D[7]``      998        1,001       1,999  1,998
-=====  ==============  ===============  =========  ==========  =====  ============
+=============  ==============  ===============  =========  ==========  =====  ============
+Chain          In              Out              Top flops  Copy flops  Flops  Shift cycles
+=============  ==============  ===============  =========  ==========  =====  ============
+0, 2, 4, 6     ``HOST_D[k]``   ``TX_D[k]``      998        997         1,995  1,995
+1, 3, 5        ``HOST_D[k]``   ``TX_D[k]``      998        998         1,996  1,996
+7              ``HOST_D[7]``   ``TX_D[7]``      998        998         1,996  1,995
+=============  ==============  ===============  =========  ==========  =====  ============
 
 Chain 7 shifts in one cycle fewer than its flop count. The first of its 17
 TX port registers follows a flop clocked on the rise, so it takes its bit on
@@ -332,18 +348,23 @@ IR drop
 
 Each level has its own limit on static IR drop. The top's drop is measured
 from feed points beside the VDD and VSS pads, and the copy's from the copy's
-own supply pins, so the two add for a cell inside a copy (0.767% on VDD at
-worst in run 38).
+own supply pins, so the two add for a cell inside a copy.
 
-=================  ===========  ======================  ======================
-Level              Limit        VDD (run 38)            VSS (run 38)
-=================  ===========  ======================  ======================
-``tuberose``       2.0%         0.732% (8.78 mV)        0.498% (5.97 mV)
-``channel_group``  1.0%         0.035% (0.418 mV)       0.033% (0.397 mV)
-=================  ===========  ======================  ======================
+=================  ===========  ===========================  ===========================
+Level              Limit        VDD                          VSS
+=================  ===========  ===========================  ===========================
+``tuberose``       2.0%         0.732% (8.78 mV), run 38     0.498% (5.97 mV), run 38
+``channel_group``  1.0%         0.036% (0.436 mV), run 65    0.031% (0.366 mV), run 65
+=================  ===========  ===========================  ===========================
+
+In run 65 the top's IR check passed on both VDD and VSS within its 2.0%, but
+its figures were not reported, so the top's row still gives run 38's. In run
+38 the two levels added up to 0.767% on VDD at worst. The sum for run 65 is
+not known, since the top's figures are missing.
 
 The analysis is static, at the workload's typical power, and leaves out the
-pads' own current. IOVDD and IOVSS were not analysed.
+pads' own current. IOVDD and IOVSS were not analysed, since they feed no
+logic cell or macro.
 
 Corners and modes
 -----------------
@@ -355,64 +376,79 @@ typical (``typ_1p20V_25C`` with ``typ_1p2V_3p3V_25C``) and fast
 SRAMs are timed with the kit's fast view, which is characterized at -55 C.
 Capture has no constraints of its own and is not timed.
 
-Neither level is signed off. In run 38 the copy's sign-off gave SIGNOFF OPEN
-and the top's SIGNOFF FAIL. The top's worst slack in run 38 was:
+In run 65 the copy's sign-off gave SIGNOFF PASS, with 29 checks passed and
+five that do not apply to it (frozen, rebuilt, levels, faults and record). Its
+worst slack was +0.735 ns for setup (``func``, slow corner) and +0.023 ns for
+hold (fast corner, both modes).
+
+The top's sign-off gave no verdict on run 65. It was killed (exit status 137)
+while its ``drc`` check was running, and so it wrote no report. By then 26 of
+its checks had passed, and ``routing`` was open on the one item listed under
+Open misses. The checks ``drc``, ``levels``, ``goals``, ``faults`` and
+``record`` did not report, and ``frozen`` and ``rebuilt`` do not apply. The
+top is therefore not signed off.
+
+The top's ``slack`` check passed all 39 of its items, but its figures were
+never written out. The worst slack below comes from the project's flat timing
+of run 65, which times the top with the copies' final netlists and parasitics
+in place, at the slow and fast corners only:
 
 =======  ==========  ===========  ===========
 Mode     Corner      Setup (ns)   Hold (ns)
 =======  ==========  ===========  ===========
-func     slow        -0.262       +0.062
-func     typical     +2.084       +0.059
-func     fast        +1.828       +0.001
-shift    slow        -0.089       -0.079
-shift    typical     +4.010       +0.059
-shift    fast        +6.068       +0.001
+func     slow        +0.063       +0.117
+func     fast        +1.812       +0.007
+shift    slow        +0.979       +0.117
+shift    fast        +6.858       +0.007
 =======  ==========  ===========  ===========
 
-The setup figure in shift at the slow corner is recovery from ``RESET_N``.
+The typical corner is not timed flat. The setup figure in ``func`` at the fast
+corner is at the TX outputs, and the one in ``shift`` at the slow corner
+is recovery from ``RESET_N`` into a copy's register. Paths across the copies'
+pins keep at least 1.124 ns of setup and 0.305 ns of hold slack in ``func``.
 
 What was not run
 ----------------
 
 - No test patterns were generated and no fault coverage is known. Shift was
   simulated on the final netlists, and capture in one chip bench case on the
-  RTL and the final netlists (run 38).
+  RTL and the final netlists (run 65).
+- Equivalence and the RTL check compare the netlists with ``SCAN_EN`` and
+  ``TEST_MODE`` low only. Test mode rests on the scan simulation and the
+  capture case.
 - IR drop was analysed statically only. Neither dynamic drop nor current
   density was checked.
 - Simultaneous switching on the TX outputs was not analysed.
 - Power was computed at the typical corner only.
+- The copy's DRC on run 65 left out the density rules, which are judged on
+  the whole chip at the top.
 
 Open misses
 -----------
 
-These misses stand against run 38, each listed with its reason in the
-project's pending list at that run.
+These misses stand against run 65. The first two are listed with their
+reasons in the project's pending list.
 
-- Setup in ``func`` at the slow corner misses by 0.262 ns on two endpoints in
-  the angle solver.
-- In ``shift`` at the slow corner, recovery from ``RESET_N`` into the
-  coefficient bank misses by 0.089 ns on seven endpoints, and hold from
-  ``HOST_D[3]`` into a host FIFO register's scan input by 0.079 ns. Both are
-  measured against the shift budgets above. The project's shift simulation
-  holds ``RESET_N`` high and drives ``HOST_D`` 25 ns after each rise of
-  ``SCAN_CLK``.
-- A chain of repair buffers on copy 3's ``result_data`` nets reaches 4.146 ns
-  of slew and 617.5 fF at the slow corner.
-- Two ADC receiver registers see 276 ps of clock slew at the typical corner,
-  against sign-off's 150 ps.
-- The core clock's skew across the top's registers is 2.721 ns at the slow
-  corner, against the clock plan's 0.7 ns.
-- Equivalence and the RTL check fail on the copies' ``scan_in`` pins, which the
-  scan stitch rewires, and the RTL check on 25 ADC receiver registers that
-  synthesis merges. The copy's RTL check is open on the lanes' merged pipe
-  registers, which an RTL change after run 38 is meant to remove.
-- The kit's deck finds 45 windows of 800 um under their 25% density (Metal1,
-  Metal2, Metal3 and Metal5) over the copies and the coefficient SRAMs, and
-  one TopMetal2 spacing marker at (2059.47, 3458.76) under the north pads.
-- The kit's extra rules mark 3,203 shapes under the minimum metal area inside
-  the copies, which the top's DRC takes as black boxes and does not count.
-  The one traced passes the copy's own DRC.
 - Sign-off's routing check counts the 47 port nets as above the top signal
-  layer, because the bond pads' pins are TopMetal2. The project's own check
-  finds no signal or clock wire above TopMetal1 in run 38's routed database.
-- No seal ring is drawn.
+  layer, because the bond pads' pins are TopMetal2 by construction. This is a
+  limit of the tool, not of the layout. The project's own check stands in, and
+  it finds none of the 56,953 signal and clock nets of run 65's routed
+  database above TopMetal1.
+- The lower spine, the 60 um gap between the two lower copies, carries 166
+  signals at its most crowded cut (y = 1607.54 um) against the plan's 120,
+  and 120 at the level of the channel between the lower and upper copies, in
+  run 65's routed top. It
+  carries the lower copies' signals beside those of the upper copies, which
+  the plan's figure leaves out. The spine report runs apart from sign-off.
+- The top's sign-off was killed during its ``drc`` check, as described under
+  Corners and modes. The chip's GDS therefore has no DRC result on run 65,
+  and run 38's findings there (45 density windows under 25% and one
+  TopMetal2 spacing marker under the north pads) could not be judged again.
+  Run 65's GDS carries the kit's seal ring, which run 38's lacked, and it is
+  unchecked for the same reason. The copy's own DRC passed on its GDS.
+
+Run 38's other misses, in slack, pin slew and capacitance, clock slew,
+equivalence and the RTL check of both levels, are closed, since the checks
+concerned (``slack``, ``electrical``, ``clocks``, ``equiv`` and ``rtl``)
+passed on run 65. So is the core clock's skew, now the 0.596 ns given under
+Clocks.

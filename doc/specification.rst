@@ -75,7 +75,7 @@ Lanes and sizes
 
 ``LANES`` is 4. At the first synthesis the copy came to 24,657 logic cells
 (buffers and ties aside) with four lanes, and a trial with two lanes gave
-16,678, which is nearer the planned 17,000. The design keeps four lanes because two
+16,678, which is nearer the planned 17,000. We keep four lanes because two
 would take 520 cycles an instant (1024/2 + 8), half the required rate of one
 instant for all 32 channels every 264 cycles. The copy's planned size is
 corrected to about 24,600 cells instead, within the specification's limit of

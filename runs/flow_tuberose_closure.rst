@@ -443,3 +443,77 @@ scan-enable gates removed; it was taken out of the configuration, and
 coefficient SRAMs' pins, which the ECO's last functional round read within
 their limits; they need its macro-pin repair with more margin, and are open.
 ``rtl``, ``mutants``, ``lvs`` and ``drc`` had not ended.
+
+The session that ran run 64's sign-off stopped before ``rtl``, ``mutants``,
+``lvs`` and ``drc`` ended, and run 64's build was not kept.
+
+Run 65: SRAM pin margins and the whole sign-off from an empty build
+--------------------------------------------------------------------
+
+Cause of run 64's electrical misses. The ECO's functional session repairs
+macro pins on its own extraction, and its last round had read every SRAM pin
+within its limit. The shift session that follows it repaired hold and setup
+and checked no limit at all, so cells that its hold repair added went
+unchecked; and the flow's extraction reads a few percent below sign-off's, so
+a pin just inside its limit in the flow can be just outside at sign-off.
+
+Fixes (commit aa4f0aa):
+
+- The flow reads the SRAM views with their pin limits tightened: every
+  ``max_transition`` at 95% (0.5654 ns for the data inputs at the slow
+  corner) and ``A_DOUT``'s ``max_capacitance`` at 58 fF against the 64 fF of
+  its tables (``flow/setup.tcl``). Every stage's repair then keeps that margin
+  at the SRAM pins.
+- The ECO's shift session checks the same limits as the functional one after
+  each routing round: macro input slew, macro output capacitance, cell pins
+  over a slew or capacitance limit, and clock slew. It buffers macro pins and
+  upsizes drivers, but runs no ``repair_design`` (which had stopped there with
+  RSZ-0074 in an earlier build).
+
+Run 65 is ``make -j3 signoff`` on commit df4d281 (the flow's inputs as in
+aa4f0aa) with ``build/`` linked to an empty folder, both levels from
+synthesis: the copy on six pinned cores, the top on twelve, each level's
+sign-off with ``--record``. The copy took 17 minutes to its views, the top
+2 h 12 min from synthesis to GDS (detailed route 37 minutes, ECO 50 minutes).
+
+==========================  ===============================================================
+Stage (top)                 Figures
+==========================  ===============================================================
+clock stage (estimate)      domain skew 0.454 ns slow, 0.494 ns fast; shift setup +0.262,
+                            hold +0.039 ns after its repair
+global route                no overflow on any layer; setup -0.000 ns after repair
+detailed route              0 router markers; one antenna net, repaired in the ECO
+ECO, functional session     routed before repair: setup +0.227 ns, hold -0.139 ns; one
+                            ``A_DOUT`` buffered; round 1 found 2 macro inputs over the
+                            flow's slew limit, 13 cell pins and 2 clock drivers, round 2
+                            none: setup +0.052 ns, hold +0.030 ns
+ECO, shift session          before repair setup +1.302 ns, hold +0.013 ns; round 1 found
+                            ``u_coefficient_bank.u_sram_a.u_macro/A_DOUT[37]`` at 60.1 fF
+                            (flow limit 58 fF) and one ``buf_1`` at 313.7 fF against 300,
+                            both left by its hold repair; round 2 none: setup +1.575 ns,
+                            hold +0.026 ns
+==========================  ===============================================================
+
+The shift session's first round shows the cause: its hold repair put an
+``A_DOUT`` pin over the flow's limit and a wire buffer over its own, which
+run 64's shift session would have left in the final database.
+
+The project's scripts on run 65's final views, run by ``make signoff``::
+
+   make check-final      PASS
+   make check-top-layer  PASS: 56953 signal and clock nets, none above TopMetal1
+   make scan             PASS: 8 chains of 998 flops, each shifts its pattern in
+                         its traced length; the cut chain 3 fails, as it must
+   make flat-timing      PASS in both modes at both corners: func slow setup
+                         CORE_CLK +0.063 ns, func fast hold CORE_CLK +0.007 ns,
+                         across the copies' edges setup +1.124, hold +0.305 ns;
+                         shift slow setup +0.979, shift fast hold +0.007 ns
+   make clock-trunk      PASS: domain skew 0.596 ns slow, 0.236 ns fast (limit
+                         0.7); pad to each copy's clk 2.761 to 2.875 ns slow
+                         (limit 3.0); coefficient SRAM clock pins 4.047 and
+                         4.055 ns
+   make power            PASS: idle 9.489 mW, 8.3% of full load 114.601 mW
+   make xcheck           PASS
+   make spine-report     FAIL: 166 nets at the band's edge (y = 1607.54 um),
+                         120 at the channel's level, against the plan's 120
+                         (run separately, not part of make signoff)

@@ -1,12 +1,13 @@
-Hand-off views, read back on run 38
+Hand-off views, read back on run 65
 ===================================
 
 ``make handoff`` collects the views that chip integration takes from both
 levels' final databases into ``build/handoff`` (``HANDOFF_OUT``), and then
-reads each one back in the tool that consumes it. This is a trial on run 38's
-views, taken from a frozen copy of that build (``FLOW_OUT`` pointing at it).
-The release will repeat it on the release run's views, and its figures will
-replace these. Nothing in the hand-off folder is committed.
+reads each one back in the tool that consumes it. The figures below are from
+run 65's final views (``make signoff`` from an empty build on commit df4d281),
+in the same build folder. Nothing in the hand-off folder is committed. The
+first trial, on run 38's views, and the checks on bad input are kept further
+down.
 
 The views
 ---------
@@ -20,46 +21,59 @@ the copy's netlists from its own. Every other view is copied.
 View     Files                                    Source
 =======  =======================================  ==================================================
 GDS      ``tuberose.gds``, ``channel_group.gds``  each level's final GDS, the top's with its fill
+                                                  and seal ring, the copy's with its fill
 LEF      ``channel_group.lef``                    the copy's abstract, as the top was built with
 LEF      ``tuberose.lef``                         ``write_abstract_lef`` on the top's final database
 Liberty  ``channel_group_{slow,typ,fast}.lib``    the copy's timing views from the flow
-Liberty  ``tuberose_{slow,typ,fast}.lib``         ``write_timing_model``, one corner a session
+Liberty  ``tuberose_{slow,typ,fast}.lib``         ``write_timing_model`` and the TX arcs, one corner
+                                                  a session
 Verilog  ``LEVEL.v``, ``LEVEL_pwr.v``             ``write_verilog``, and with ``-include_pwr_gnd``
 SPEF     ``LEVEL_{slow,typ,fast}.spef``           the final stage's extraction
 SDC      ``LEVEL_{func,shift}.sdc``               the files that sign-off reads
 =======  =======================================  ==================================================
 
-Each netlist without supply pins must equal the one that the final stage wrote
-beside its SPEF, and both did in run 38. The chip's timing views are
-written from the ``func`` SDC as sign-off reads it, not from the flow's
-constraints, which free the scan enable and take the TX outputs out of timing.
-``manifest.json`` lists every file with its size, SHA-256, stage and source,
-with the commit and a list of the uncommitted paths. In this trial it held 24
-files at commit ``550009d`` with a work tree that was not clean.
+Each netlist without supply pins equals the one that the final stage wrote
+beside its SPEF. The chip's timing views are written from the ``func`` SDC as
+sign-off reads it, not from the flow's constraints, which free the scan enable
+and take the TX outputs out of timing. ``manifest.json`` lists every file with
+its size, SHA-256, stage and source, with the commit and a list of the
+uncommitted paths. On run 65 it held 24 files at commit ``df4d281``; the one
+uncommitted path was ``runs/signoff.csv``, which sign-off's record had just
+written.
 
 Read-back results
 -----------------
 
-``make handoff`` took 3 min 48 s on two cores, and ``make handoff-readback``
-failed on run 38's views for the two reasons under Open items. The logs and a
-summary are under ``readback/`` in the hand-off folder.
+``make handoff`` wrote the views and ran the read-back. The GDS session failed
+once: it compared the top cell's extent in microns, as floats, with the LEF's
+outline, and read the copy's extent of 1640.16 um as lying outside an outline
+of 1640.16 um. The script now compares both in database units; it passed on
+the same views, and failed on a copy of the hand-off folder whose copy LEF
+gave a width of 1640.15 um::
+
+   readback FAIL: .../gds/channel_group.gds: extent (0,0;1640.16,1115.1) leaves the LEF outline 1640.15 x 1115.1 um
+
+``make handoff-readback`` then passed all 19 sessions on run 65's views. The
+logs and a summary are under ``readback/`` in the hand-off folder.
 
 ==============================  ========  ======================================================================
-View                            Tool      What it reported (run 38)
+View                            Tool      What it reported (run 65)
 ==============================  ========  ======================================================================
 Netlist, Liberty, SPEF, SDC     OpenSTA   both levels linked in 12 sessions (2 modes, 3 corners), every loaded
                                           driver annotated, slacks in the next table
-``tuberose.lef``                OpenROAD  block of 4052.64 x 3811.92 um, 51 pins (47 signal, 4 supply)
-``channel_group.lef``           OpenROAD  block of 1640.16 x 1118.88 um, 77 pins (75 signal, 2 supply)
+``tuberose.lef``                OpenROAD  block of 4052.64 x 3808.14 um, 51 pins (47 signal, 4 supply)
+``channel_group.lef``           OpenROAD  block of 1640.16 x 1115.10 um, 77 pins (75 signal, 2 supply)
 ``channel_group_*.lib``         OpenROAD  77 pins as in the LEF, 140 arc sets at each corner
-``tuberose_*.lib``              OpenROAD  **FAIL**, 51 pins as in the LEF, two STA-1212 warnings a view
-``tuberose_pwr.v``              OpenROAD  58,669 instances linked, 118,104 supply pins on IOVDD, IOVSS, VDD, VSS
-``channel_group_pwr.v``         OpenROAD  29,402 instances linked, 58,807 supply pins on VDD, VSS
-``tuberose.gds``                KLayout   one top cell ``tuberose``, 309 cells, extent equal to the LEF outline,
-                                          4 ``channel_group`` placements
-``channel_group.gds``           KLayout   one top cell ``channel_group``, 256 cells, extent equal to the LEF
-                                          outline
-Copy inside the top's GDS       KLayout   **FAIL**, differs from ``channel_group.gds``
+``tuberose_*.lib``              OpenROAD  51 pins as in the LEF, 67 arc sets; without arcs only the supplies,
+                                          ``SCAN_CLK``, ``SCAN_EN`` and ``TEST_MODE``
+TX arcs                         OpenSTA   18 pins, 144 values within 0.002 ns of a fresh timing at each corner
+``tuberose_pwr.v``              OpenROAD  58,146 instances linked, 117,058 supply pins on IOVDD, IOVSS, VDD, VSS
+``channel_group_pwr.v``         OpenROAD  28,954 instances linked, 57,911 supply pins on VDD, VSS
+``tuberose.gds``                KLayout   one top cell ``tuberose``, 317 cells, 56 layers, extent within the LEF
+                                          outline, 4 ``channel_group`` placements
+``channel_group.gds``           KLayout   one top cell ``channel_group``, 258 cells, 41 layers, extent within the
+                                          LEF outline
+Copy inside the top's GDS       KLayout   the same shapes and placements as ``channel_group.gds``
 ==============================  ========  ======================================================================
 
 The timing sessions time each level on its own, the top with its copies by
@@ -72,56 +86,33 @@ no wire, both as in the flat timing scripts.
 Level          Mode   Setup worst (ns)          Hold worst (ns)
                       slow / typ / fast         slow / typ / fast
 =============  =====  ========================  ======================
-tuberose       func   -0.262 / 2.084 / 1.838    0.062 / 0.059 / 0.038
-tuberose       shift  -0.089 / 4.010 / 6.168    -0.079 / 0.059 / 0.038
-channel_group  func   0.364 / 2.083 / 2.700     0.167 / 0.107 / 0.048
-channel_group  shift  30.364 / 32.083 / 32.700  0.167 / 0.107 / 0.048
+tuberose       func   0.063 / 2.026 / 1.812     0.117 / 0.079 / 0.009
+tuberose       shift  1.575 / 4.978 / 6.869     0.117 / 0.079 / 0.009
+channel_group  func   0.731 / 1.951 / 2.626     0.112 / 0.068 / 0.003
+channel_group  shift  30.731 / 31.951 / 32.626  0.112 / 0.068 / 0.003
 =============  =====  ========================  ======================
 
-The copy's ``func`` figures agree with its final stage's log (setup +0.364 ns at
-slow, hold +0.048 ns at fast).
+The copy's fast hold here (+0.003 ns) is its flow's own figure from the
+flow's extraction; sign-off read the copy's hold as +0.023 ns (run 65).
 
-Open items
-----------
-
-The chip's Liberty views have no arcs on ``TX_D[15:0]`` and ``TX_VLD``, and
-``TX_CLK`` carries arcs from its own pin, which OpenROAD drops on reading::
-
-   [WARNING STA-1212] .../lib/tuberose_slow.lib line 227, timing group from output port.
-   readback lib tuberose slow: cell tuberose, 51 pins as in the LEF, 51 arc sets, 24 pins without arcs: IOVDD IOVSS
-   SCAN_CLK SCAN_EN TEST_MODE TX_D[0] ... TX_D[15] TX_VLD VDD VSS
-
-The TX clock is divided inside the chip and forwarded on the ``TX_CLK`` port,
-and ``write_timing_model`` does not model that, so the TX interface cannot be
-taken from these views. The read-back fails on them, and they stay a listed
-miss until the TX port timing is given another way. The section TX interface
-arcs below gives it, tried on an earlier build.
-
-In the run-38 copy of the build, the copy's cell inside the top's GDS differs
-from the copy's own GDS::
-
-   readback FAIL: channel_group in the top's GDS differs from its own GDS: layer 10/0: 3 polygons differ
-   readback FAIL: channel_group in the top's GDS differs from its own GDS: layer 30/0: 3 polygons differ
-   readback FAIL: channel_group in the top's GDS differs from its own GDS: placements: 2 only in the copy's GDS, 3 only in the top's
-
-These are Metal2, Metal3 and ``Via2`` cells. The copy's ECO, final and view
-stages were run again after run 38, and the top's GDS had taken in the earlier
-copy. The top's GDS rule depends on the copy's GDS, so a rebuilt top takes the
-new one. For the same reason, the copy's netlist, SPEF and Liberty in this
-trial are from the later copy build, and the top's from run 38.
-
-The following were not checked:
+Not checked on run 65:
 
 - The SDCs source sign-off's SDC helper through ``SIGNOFF_SDC_HELPER`` for
   ``at_mean_arrival``. The helper is not part of the hand-off, so a consumer
   must provide it.
-- The SDCs were copied from the work tree, in which ``tuberose_func.sdc`` had
-  an uncommitted comment change.
-- Run 38's GDS has no seal ring. The target copies the top's final GDS as the
-  flow writes it, and the check of the extent against the LEF outline will
-  judge the ring once it is added.
 - The chip's abstract blocks every layer over the whole die, the bond pads
   included (``-bloat_occupied_layers``). It was only read in OpenROAD.
+
+The first trial, on run 38's views
+----------------------------------
+
+On run 38's views the read-back failed on two things, both since mended: the
+chip's Liberty views had no arcs on ``TX_D[15:0]`` and ``TX_VLD``, since
+``write_timing_model`` does not model a clock that is divided inside the chip
+and forwarded on a port (the section TX interface arcs below gives the fix),
+and the copy's cell inside the top's GDS differed from the copy's own GDS,
+because the copy had been rebuilt after the top's GDS had taken it in. Run
+38's GDS had no seal ring.
 
 Checks on bad input
 -------------------
@@ -222,7 +213,7 @@ failed::
    with arcs, expected without: )
 
 In the same trial the GDS session failed because the copy's GDS had been
-rewritten while the top's still held the earlier copy, as under Open items.
+rewritten while the top's still held the earlier copy, as in the first trial on run 38.
 Every other session passed.
 
 The following were not done:

@@ -76,6 +76,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 62   tuberose       signoff  +0.043    0         +0.045     0         0    n/a         flow_tuberose_closure
 63   tuberose       signoff  +0.034    0         +0.043     0         0    n/a         flow_tuberose_closure
 64   tuberose       eco      +0.088    0         +0.008     0         0    n/a         flow_tuberose_closure
+65   channel_group  signoff  +0.735    0         +0.023     0         0    999,725     flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -195,3 +196,6 @@ sign-off of run 60's database, and run 62 the sign-off of the ECO of commit
 Run 63 is the sign-off of the top rebuilt from its floorplan on commit
 11c4a51. Run 64 is the top from synthesis on commit 33eb813; its row gives the ECO's
 last functional round, and its sign-off had not ended when the row was written.
+Run 65 is ``make signoff`` on commit df4d281 from an empty build folder, both
+levels from synthesis; the copy's row is its sign-off (area as the final stage
+reports it).

@@ -5,18 +5,18 @@ channel_group,bench_idle_start_ns,453716
 channel_group,bench_lanes,4
 channel_group,bench_load_end_ns,1.5614e+06
 channel_group,bench_load_start_ns,1.21146e+06
-channel_group,cell_area_um2,378050
+channel_group,cell_area_um2,378653
 channel_group,core_area_um2,1.80591e+06
 channel_group,die_area_um2,1.82894e+06
 channel_group,excepted_endpoints,0
 channel_group,exceptions,4
-channel_group,hold_slack_ns,0.075242
+channel_group,hold_slack_ns,0.023346
 channel_group,period_ns,10
-channel_group,power_mw,13.967
-channel_group,setup_slack_ns,0.894
+channel_group,power_mw,14.0249
+channel_group,setup_slack_ns,0.734715
 channel_group,synth_cells,29791
 channel_group,timed_endpoints,9530
-channel_group,wire_length_um,1.01178e+06
+channel_group,wire_length_um,1.01059e+06
 tuberose,bench_cycles_per_instant,264
 tuberose,bench_idle_end_ns,503717
 tuberose,bench_idle_start_ns,453716

@@ -69,60 +69,89 @@ and their busy flags asynchronously and also clears run, so their gates are
 closed when ``datapath_rst_n`` is released, and their next edge comes with the
 next start's ``start_wake``.
 
+The clock network's power, idle and at full load, with the gates closing as
+their regions go idle, is listed apart in "Power by group, run 65".
+
 Clock trees
 ~~~~~~~~~~~
 
 The copy builds its own tree of ``sg13g2_buf_8`` from its ``clk`` pin, with
 leaf clusters of eight sinks at most, since the kit's fanout limit of 8 holds
-on clock nets too. Its registers and SRAMs take the clock 1.37 to 1.45 ns after
-the pin at the slow corner, as its timing view gives it.
+on clock nets too. Routed and timed in the chip in run 65, each copy's 1,998
+sinks (its flops and three SRAM clock pins) lie within 0.225 ns of each other
+at the slow corner and 0.084 ns at the fast corner, and its latest sink takes
+the clock 1.367 to 1.374 ns after its ``clk`` pin at slow.
 
 At the top every ``CORE_CLK`` sink must lie within 0.7 ns of every other, the
-copies' registers included, at the slow and the fast corner. The copies fix
-the window: their pins may be at most 3.0 ns from the pad, and their own trees
-add 1.4 ns, so their registers sit near 4.3 ns at slow once routed. The top's
-tree is built to that window region by region.
+copies' registers included, at the slow and the fast corner, and each copy's
+``clk`` pin may be at most 3.0 ns from the pad. Both are the specification's
+limits. The copies therefore fix the window. A copy whose pin came at the limit
+would have its latest register near 3.0 + 1.37 = 4.37 ns at slow, and the top's
+tree is built to meet the copies' registers region by region. The last column
+below gives run 65's routed figures from "Clock regions of run 65".
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 16 38 24 22
 
    * - Region
      - Built as
      - Budget at slow
+     - Run 65, routed, slow
    * - Pad to root
-     - pad cell, three ``sg13g2_buf_8`` 350 um apart, root mux at the spine's mouth
+     - pad cell, then three ``sg13g2_buf_8`` at most 350 um apart over the
+       1,073 um to the root mux at the spine's mouth
      - about 1.15 ns
+     - root mux output at 1.297 ns
    * - Copies
      - regional gate on the mux, its buffer, a trunk of ``sg13g2_buf_8`` up the spine, one every 350 um, balanced to 60 ps
      - pin at most 2.72 ns at the clock stage (3.0 ns routed), registers 1.4 ns later
+     - pins 2.761 to 2.875 ns, sinks 3.866 to 4.200 ns
    * - Solver, bank, link
      - regional gate behind the late root buffer, its buffer, own tree with a buffer every 300 um, local gates each with a buffer
      - built shallow, then padded up to the target
+     - gate outputs 1.718 to 2.775 ns, sinks 3.775 to 4.316 ns
    * - Free branch
      - late root buffer, tree
      - padded up to the target
+     - sinks 3.960 to 4.371 ns
    * - Enable registers
      - beside their gates at the root
      - padded up to the target
+     - 4.080 to 4.156 ns
    * - SRAM clock pins
-     - bank's tree
-     - padded in front of each pin
+     - bank's tree, a ``sg13g2_buf_4`` beside each pin
+     - padded in front of each pin's buffer
+     - 4.047 and 4.055 ns
+
+The root mux's output came 0.15 ns later than its budget, and the copies' pins
+still meet the 3.0 ns limit with 0.125 ns to spare. The domain's sinks span
+3.775 to 4.371 ns at slow, a skew of 0.596 ns, which leaves 0.104 ns of the
+0.7 ns limit. At fast they span 1.508 to 1.744 ns, a skew of 0.236 ns, and the
+copies' pins are 1.101 to 1.179 ns from the pad.
 
 The trees are built without level balancing, so each gate's tree is only as
-deep as its registers' spread needs, and then balanced by delay. The target is
-0.35 ns below the top's latest sink (the 99.5th percentile, so one stray
-register does not set it), or the copies' registers if they are later. The
-latest sinks are the solver's registers behind its load gates, which pass two
-gate levels. A gate whose sinks are all registers is padded at its clock input.
-Registers directly under a gate that has gates below it, the free branch's
-registers and the SRAMs' clock pins are padded in front of their own pins, so
-that the gates beside them keep their timing. The padding takes delay cells of
-two sizes and then buffers, in three passes a gate level, and the cells are
-legalized after each pass, since a chain of small cells legalized apart in a
-crowded corner took twice its estimate. Level balancing had done the opposite
-in run 38: it put the solver's gated registers 20 to 24 cells from the root at
-5.82 ns, while the coefficient SRAMs took the clock at 3.10 ns.
+deep as its registers' spread needs, and then balanced by delay. Level
+balancing, tried in run 38, had put the solver's gated registers 20 to 24 cells
+from the root at 5.82 ns. The target is 0.35 ns below the top's latest sink
+(the 99.5th percentile, so one stray register does not set it), or the copies'
+registers if they are later, but at most 0.3 ns above the copies' registers,
+because sinks far from the root had once raised it 0.6 ns above them (run 52).
+In run 65 the top's sinks reached 4.457 ns at slow at the 99.5th percentile
+before the balance, 0.35 ns below that is 4.107 ns, and so the copies'
+registers at 4.153 ns set the target. The latest sinks are those behind the solver's and the sequencer
+queue's own gates, which pass two gate levels.
+
+A gate whose sinks are all registers is padded at its clock input. Registers
+directly under a gate that has gates below it and the free branch's registers
+are padded in front of their own pins, so that the gates beside them keep their
+timing. Each SRAM clock pin first gets a ``sg13g2_buf_4`` in the row beside it
+and is padded in front of that buffer, since a delay cell driving the pin over
+the 20 um to the rows gave it too slow an edge, and the buffer that the ECO then
+added made it the domain's latest sink (run 63). The padding takes delay cells
+of two sizes and then buffers, in four passes a gate level with the buffers
+twice, and the cells are legalized after each pass, since a chain of small cells
+legalized apart in a crowded corner took twice its estimate.
 
 The copies' gates take the root mux directly, and each drives a trunk up the
 spine to its copy's ``clk`` pin. The solver's, bank's and link's gates hang on
@@ -132,41 +161,37 @@ gate cell, ``sg13g2_slgcp_1``, is too weak for the wire to its branch, so every
 gate drives a ``sg13g2_buf_8`` beside it. Groups of sinks far from their branch
 driver get a buffer every 350 um on the way. The ADC and host muxes sit at the
 core's edge in front of their clock pads, and the TX mux and the TX divider in
-the band's east end by the output link (the divider had been placed under the
-north pads, 1.7 ns after the rest of the domain).
+the band's east end by the output link, since under the north pads the divider
+had taken the clock 1.7 ns after the rest of the domain.
 
-Each regional gate's enable register goes to the root with the inverter that
-synthesis puts between it and the gate. While only the inverter moved, the
-upper copies' enable registers stayed under the north pads, and those two
-sinks put the register tree's centre in the channel between the copies, with
-1.2 mm branches back into the band (run 34).
+Each regional gate's enable register goes to the root together with the
+inverter that synthesis puts between it and the gate. With the inverter alone
+moved, the upper copies' enable registers stayed under the north pads and drew
+the register tree's centre into the channel between the copies (run 34).
 
 ``SCAN_CLK`` is no clock in the functional SDC, so the stage draws its nets to
-the four root muxes itself: a chain of ``sg13g2_buf_8`` from the pad to each
-mux, one every 350 um, held from later repair. The stage ends with a session
-that reads the shift SDC and repairs hold and setup in that mode, since the
-scan inputs on ``HOST_D`` arrive at the pins from 0 ns after ``SCAN_CLK``.
+the four root muxes itself, as a chain of ``sg13g2_buf_8`` from the pad to each
+mux, one every 350 um, held from later repair (26 buffers in run 65). The stage
+ends with a session that reads the shift SDC and repairs hold and setup in that
+mode, since the scan inputs on ``HOST_D`` arrive at the pins from 0 ns after
+``SCAN_CLK``. The ``SCAN_CLK`` regions are listed in "Clock regions of run 65"
+with the others.
 
-The clock stage's own estimates are below for four placements of the current
-build: without the receiver boxes' blockages (run 48), with the groups moved in
-after global placement (run 50), with their registers held in the boxes
-through global placement (run 52), and with the host FIFO reader's core
-registers held in the band as well and the target capped at 0.3 ns above the
-copies' registers (run 55). In run 52 those reader registers stood in the
-north strip, 2.4 mm from the root, and raised the target above the copies'
-registers. The routed figures by region come from the trunk plan (``make
-clock-trunk``) and are kept in the generated region table.
+The routed figures above come from the trunk plan (``make clock-trunk``), which
+times both levels' final netlists together with their extracted parasitics.
+The clock stage itself estimates the tree with placement parasitics and takes
+the copies' registers from their timing view. Its estimate for run 65 is below.
+After routing the domain's earliest and latest sinks came earlier at both
+corners, and the skew at slow grew by 0.14 ns while the skew at fast fell by
+0.26 ns.
 
-==========================================  ==============  ==============  ==============  ==============
-Figure (ns), clock stage estimate           Run 48          Run 50          Run 52          Run 55
-==========================================  ==============  ==============  ==============  ==============
-Pad to each copy's ``clk`` pin, slow        2.773           2.766           2.769           2.773
-Pad to each copy's ``clk`` pin, fast        1.243           1.241           1.239           1.244
-Top's registers and SRAMs, slow             4.009 to 4.613  4.287 to 4.895  4.634 to 5.540  4.003 to 4.481
-Top's registers and SRAMs, fast             1.776 to 2.325  1.889 to 2.493  2.051 to 3.328  1.793 to 2.283
-Domain, copies' registers included, slow    0.604           0.858           1.500           0.478
-Domain, copies' registers included, fast    0.605           0.775           1.612           0.562
-==========================================  ==============  ==============  ==============  ==============
+==========================================  ==============  ==============
+Figure (ns), clock stage of run 65          Slow corner     Fast corner
+==========================================  ==============  ==============
+Pad to each copy's ``clk`` pin, mean        2.759           1.236
+Domain's sinks, copies included             4.015 to 4.469  1.713 to 2.207
+Domain skew                                 0.454           0.494
+==========================================  ==============  ==============
 
 Resets
 ~~~~~~

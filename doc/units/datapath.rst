@@ -80,7 +80,7 @@ So a coefficient leaves the broadcast register four cycles after its address
 and reaches the lane operand registers in the sixth cycle, in step with the
 ring reads. ``coef_valid`` is high for exactly 256 cycles, from cycle 4, and
 ``coef_data`` is zero while it is low. The second multiplier works only on
-phase 63. It stays because a subtraction in front of the one multiplier would
+phase 63. We keep it because a subtraction in front of the one multiplier would
 not fit the cycle after the SRAM output register at the slow corner.
 
 Host access to the bank

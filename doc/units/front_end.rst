@@ -29,7 +29,7 @@ progress. If it is low then, or another off-boundary ``ADC_FS`` comes first, the
 candidate is replaced or dropped. The frame-start bit of the plan is slot
 number 0, so the slot register carries the number and one more bit,
 ``slot_reframe``. This bit is 1 in the first slot loaded after a reframe and 0
-in every other slot. It is needed because the slot numbers alone cannot show
+in every other slot. We need it because the slot numbers alone cannot show
 every reframe. When the new boundary falls in slot 0 of the old framing, the
 slot lost is slot 0, and the new slot 0 follows the old slot 3 as if nothing
 had happened.

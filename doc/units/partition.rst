@@ -68,8 +68,8 @@ Half-band chain
 
 Each stage is an 11-tap half-band decimator by two. Its taps are symmetric
 pairs ``h1``, ``h3`` and ``h5`` at distances 1, 3 and 5 from the centre, a
-centre tap of exactly 0.5 and zeros at even distances. The taps come from a Kaiser window
-(beta 3) on the ideal half-band response, quantized to Q1.17 so that the taps
+centre tap of exactly 0.5 and zeros at even distances. We use a Kaiser window
+(beta 3) on the ideal half-band response and quantize to Q1.17 so that the taps
 add up to exactly 1, which keeps DC gain at unity.
 
 =======  ===========  ==========
@@ -112,7 +112,7 @@ sign-extended to 32 bits and written alone by bit mask. This uses 240 of the
 after local channel 7 has been written, so ``p`` equals ``n`` modulo 10.
 
 At an emitting input ``n`` is odd, so slot ``(p - a) mod 10`` holds
-``x[n - a]`` and every odd slot holds an even distance. The read therefore takes the
+``x[n - a]`` and every odd slot holds an even distance. We therefore read the
 five words for their odd halves and read the word of ``x[n-5]`` a second time
 for its even half:
 

@@ -11,14 +11,20 @@ placement.
 Copy floorplan
 ~~~~~~~~~~~~~~
 
-The copy is drawn as ``u_group0`` sees it: lower left of the cluster, with the
+The copy is drawn as ``u_group0`` sees it, lower left of the cluster with the
 spine to the east. Its width is set by the two history SRAMs side by side
-(2 x 784.48 um plus margins, 1,640.16 um). Its height follows from the area: the
+(2 x 784.48 um plus margins, 1,640.16 um). Its height follows from the area. The
 floorplan script sums the copy's cells with every flop counted as its scan twin,
 leaves out the buffers that Yosys inserts, adds the three SRAMs and sizes the
-core for 53% of that area, but no lower than 600 um. With the RTL of this
-writing (24,639 logic cells, 2,002 flops) the sum is 960,208 um2, so the outline
-is 1,640.16 x 1,118.88 um (296 rows), close to the plan's 1,640 x 1,120 um.
+core for 53% of that area, but no lower than 600 um. In run 65 (24,208 logic
+cells and 1,995 flops, as the copy's sign-off counts them) the sum is
+956,443 um2, so the core, 1,630.56 um wide inside margins of 4.80 um, is
+
+   ceil(956,443 / 0.53 / 1,630.56 / 3.78) x 3.78 = 293 rows = 1,107.54 um
+
+high. With 3.78 um of margin above and below, the outline is 1,640.16 x
+1,115.10 um, close to the plan's 1,640 x 1,120 um. At the end of the flow the
+copy's cells and SRAMs fill 55.4% of its core (floorplan check, run 65).
 
 ==================  ===========  ===============================================
 Macro               Orientation  Place
@@ -38,10 +44,12 @@ Copy power grid
 
 The cells' Metal1 rails join upright TopMetal1 straps (2.2 um wide, 75.6 um
 pitch) through the via stack. The straps run to the outline and become the
-copy's VDD and VSS pins, which the top reaches from TopMetal2. The SRAMs bring
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on upright Metal4 bars. A macro grid of
-horizontal Metal5 straps (2.0 um wide, 20.16 um pitch) crosses those bars and
-joins the TopMetal1 straps above.
+copy's VDD and VSS pins, which the top reaches from TopMetal2 (64 VDD and 66 VSS
+pin shapes in run 65). The SRAMs bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on
+upright Metal4 bars. A macro grid of horizontal Metal5 straps (2.0 um wide,
+20.16 um pitch) crosses those bars and joins the TopMetal1 straps above. The
+static IR drop of both levels and its limits are given in the integration
+notes, section "IR drop".
 
 Scan in the copy
 ~~~~~~~~~~~~~~~~
@@ -51,13 +59,13 @@ floorplan, before the power grid, because ``scan_replace`` fails on this kit onc
 the grid exists. After global placement the flops are ordered in a serpentine
 over 40 um bands of the core and cut into two chains of equal length, from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` drives every SCE pin. The
-RTL's tie on ``scan_out`` is removed. The first full copy has 2,002 flops, so each
-chain is 1,001 long.
+RTL's tie on ``scan_out`` is removed. In run 65 the copy has 1,995 flops, in
+chains of 997 and 998.
 
 Copy clock tree
 ~~~~~~~~~~~~~~~
 
-The copy's tree starts at its ``clk`` pin and reaches the 2,002 flops and the
+The copy's tree starts at its ``clk`` pin and reaches the 1,995 flops and the
 three SRAMs' ``A_CLK`` pins. It is built of ``sg13g2_buf_8`` alone, so that the
 top's trunk can use the same cell and track the copy's delay from corner to
 corner. Leaf clusters hold eight sinks at most, so that no tree net drives more
@@ -68,17 +76,19 @@ the registers' mean clock arrival, and setup and then hold are repaired at both
 corners with a hold margin of 0.05 ns.
 
 ==========================================  ==============  ==============
-Figure                                      Slow corner     Fast corner
+Figure, clock stage of run 65               Slow corner     Fast corner
 ==========================================  ==============  ==============
-Insertion delay, mean (ns)                  1.804           0.919
-Insertion delay, range (ns)                 1.565 to 1.875  0.728 to 0.970
-Skew, spread of late arrivals (ns)          0.310           0.242
-SRAM clock pins (ns)                        1.565 to 1.600  0.728 to 0.752
+Insertion delay, mean (ns)                  1.786           0.907
+Insertion delay, range (ns)                 1.559 to 1.838  0.725 to 0.946
+Skew, spread of late arrivals (ns)          0.279           0.221
+SRAM clock pins (ns)                        1.559 to 1.595  0.725 to 0.750
 ==========================================  ==============  ==============
 
-Insertion delay is counted from ``clk`` to each register and SRAM clock pin,
+These are the clock stage's own figures, with placement parasitics. Insertion
+delay is counted from ``clk`` to each of the 1,998 register and SRAM clock pins,
 with the late derate. The SRAMs are clocked about 0.2 ns ahead of the mean
 flop, which gives their read paths time and takes it from their input paths.
+The routed figures, timed in the chip, are given in the clocking section.
 
 Scan at the top
 ~~~~~~~~~~~~~~~
@@ -98,7 +108,7 @@ and the ADC root is early again, so the other steps need none. The 17 TX port
 registers, clocked through an inverter, sit in the middle of the last segment's
 core flops. Because the first of them follows a rising-edge flop, it takes its
 bit in the same shift cycle, and that segment shifts one cycle short of its flop
-count.
+count. In run 65 each segment holds 998 of the top's 7,984 scan flops.
 
 No group or copy chain ends on the first stage of a synchronizer, since that
 stage may feed only its second stage: the last flop that is no first stage
@@ -115,65 +125,86 @@ The core is two copy widths and the spine wide. From south to north it holds the
 band, the lower copies, a 56.70 um channel, the upper copies and a 60.48 um strip
 under the north pads for the host receiver. The spine is 60.00 um (125 Metal2
 pitches) and the channel 15 rows, both within the 60 um that the requirements
-allow between copies. The band is sized like the copy: the top's own cells,
+allow between copies. The band is sized like the copy, from the top's own cells
 with scan twins and without Yosys buffers, plus the two coefficient SRAMs, at
-53% of the band. The pad ring takes 356.16 um on every side: 140 um of seal
-ring and bond pads, 180 um of pad cell and the core ring.
+53% of the band. The pad ring takes 356.16 um on every side, that is 140 um of
+seal ring and bond pads, 180 um of pad cell and 35 um for the core ring, rounded
+up to a common multiple of the Metal1 and Metal2 pitches.
 
-The top's logic area with the RTL of this writing is 1,318,780 um2 (48,249
-cells after synthesis, buffers included), so the band is
+The top's logic area in run 65 is 1,322,404 um2, so the band is
 
-   ceil(1,318,780 / 0.53 / 3,340.32 / 3.78) x 3.78 = 198 rows = 748.44 um
+   ceil(1,322,404 / 0.53 / 3,340.32 / 3.78) x 3.78 = 198 rows = 748.44 um
 
 high instead of the plan's 460 um. The core is 3,340.32 um wide (two copies of
-1,640.16 um and the spine) and 748.44 + 2 x 1,118.88 + 56.70 + 60.48 =
-3,103.38 um high, and the die 4,052.64 x 3,815.70 um, which is 15,463,658 um2
-at an aspect of 1.06 : 1. The plan's die of about 3,780 x 3,260 um left only
-220 um a side for the pad ring, which needs 356 um with the kit's pads and bond
-pads outside them.
+1,640.16 um and the spine) and 748.44 + 2 x 1,115.10 + 56.70 + 60.48 =
+3,095.82 um high, and the die 4,052.64 x 3,808.14 um, which is 15,433,020 um2
+at an aspect of 1.064 : 1, within the 1.2 : 1 that the floorplan check allows.
+The plan's die of about 3,780 x 3,260 um left only 220 um a side for the pad
+ring, which needs 356 um with the kit's pads and bond pads outside them. The
+east side must also hold its 32 pads of 80 um with a fifth to spare, which is
+1.2 x 80 x 32 = 3,072 um between the corner cells, and a smaller band would be
+grown for them. The die's east side gives 3,808.14 - 2 x 320 = 3,168.14 um
+there, so the band's area sets the height.
 
-The placer spread the band's logic into the spine and the channel in the first
-routed attempt, where the nets between the band and the upper copies need
-every track, so both carry soft placement blockages: only repair buffers,
-clock trunk buffers and antenna diodes go there.
+The rows lie on the 3.78 um grid from the die's edge, so they start at
+y = 359.10 um, 2.94 um above the core's edge, and the north strip holds 15 rows
+(56.70 um) above the upper copies. At the end of the flow the cells and SRAMs in
+the band fill 59.7% of it (3,340 x 748 um), within the floorplan check's 45% to
+62%, and the check finds the spine 60.00 um and the channel 56.70 um wide
+(run 65).
 
-Two groups are placed by the flow rather than left to the placer. The host
-receiver, its clock mux and its reset synchronizer go into 720 um of the north
-strip centred on the ``HOST_CLK`` pad, at the spine's north end, so that the
-host clock tree and the ``HOST_D`` and ``HOST_VLD`` paths stay local. The ADC
-receiver, its clock mux and reset synchronizer and the handover go into a
-square at the band's north-west corner, below the ``ADC_DCLK`` and ``ADC_FS``
-pads, about 267 um a side for 50% density. Left to the placer in run 38, the
-host receiver sat in the band's east end some 3 mm from its pads, and the ADC
-receiver spread from the channel to the north strip with one ``ADC_DCLK``
-branch net 2.5 mm long. The global placer diverged with the strip as a region
-(its free area came out negative), so each group's registers are set out in
-their box in name order before global placement and held there, and the
-placer brings their logic, which has no names of its own after flat synthesis,
-to them. Registers moved after global placement had left that logic behind:
-the host FIFO's write logic stayed in the band's east end and reached the
-strip through 716 repair buffers along the channel. The host FIFO reader's 25
-registers, which run on the core clock, are set out the same way in a small box
-at the band's top by the spine's mouth: left free, its write-pointer
-synchronizers went to the north strip beside the storage, 2.4 mm from the core
-clock's root. The floorplan check fails on any host cell outside the strip.
+The spine and the channel carry soft placement blockages, so only repair
+buffers, clock trunk buffers and antenna diodes go there. The nets between the
+band and the upper copies need every track of the spine, and in the first
+routed attempt the placer had spread the band's logic into both.
 
-Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4``
-in the spine, one every 400 um from the copy's pin to the spine's mouth, and
-the last one drives the band's loads. The chains are held from repair, so no
-repair buffer can drive across a copy, as one chain of copy 3's result nets did
-in run 38 (4.146 ns of slew, 617.5 fF). The copies' scan outputs run north to
-the host strip, and the upper copies' busy flags to a gate there, so they keep
-their nets.
+Three groups are placed by the flow rather than left to the placer. The host
+group holds the host receiver, its clock mux and its reset synchronizer, the
+ADC group the ADC receiver, its clock mux and reset synchronizer and the
+handover, and the reader group the host FIFO reader, which runs on the core
+clock. Each group's registers are set out in a box in name order before global
+placement and held there, and the placer brings their logic, which has no names
+of its own after flat synthesis, to them.
+
+=============  ==========================================  ======================
+Group          Box                                         Run 65
+=============  ==========================================  ======================
+host           720 um of the north strip centred on the    291 cells, 34% of the
+               ``HOST_CLK`` pad, at the spine's north end  box
+ADC            square at the band's north-west corner      736 cells, 268 um a
+               below the ``ADC_DCLK`` and ``ADC_FS``       side, 50% of the box
+               pads, sized for 50%
+reader         square at the band's top by the spine's     25 cells, 57 um a
+               mouth, sized for 50%                        side, 48% of the box
+=============  ==========================================  ======================
+
+The boxes keep the host clock tree and the ``HOST_D`` and ``HOST_VLD`` paths
+local. Left to the placer (run 38), the host receiver sat in the band's east end
+some 3 mm from its pads, and the ADC receiver spread from the channel to the
+north strip with one ``ADC_DCLK`` branch net 2.5 mm long. The global placer
+diverged with the strip as a region. Registers moved into their boxes after
+global placement left their logic behind, so the host FIFO's write logic stayed
+in the band's east end and reached the strip through 716 repair buffers along
+the channel. Left free, the reader's write-pointer synchronizers went to the
+north strip, 2.4 mm from the core clock's root. The floorplan check fails on any
+host cell outside the strip, and found none in run 65.
+
+Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4`` in
+the spine, one every 400 um from the copy's pin to the spine's mouth, and the
+last one drives the band's loads (74 buffers on 22 outputs in run 65). The
+chains are held from repair, so that no repair buffer can drive across a copy,
+as one of copy 3's result nets did in run 38. The copies' scan outputs run north
+to the host strip, and the upper copies' busy flags to a gate there, so they
+keep their nets.
 
 Each reset net with more than 20 reset pins, that is each reset synchronizer's
-output, gets a tree built from its loads' places: groups of at most eight loads
+output, gets a tree built from its loads' places. Groups of at most eight loads
 within 200 um get a ``sg13g2_buf_4`` at their centre, groups of those buffers a
 ``sg13g2_buf_8``, and so on. The timing-driven placer's own buffers on these
-nets are removed first. Left to repair, the datapath reset had become a chain of
-ten ``sg13g2_buf_1`` with 7.8 ns of delay, and in ``shift``, where ``RESET_N``
-drives the same nets through the synchronizers' test muxes, the coefficient
-bank missed recovery by 0.089 ns in run 38.
+nets are removed first. In run 65 the largest tree has 489 buffers in three
+levels for 2,164 reset pins. Left to repair, the datapath reset had become a
+chain of ten ``sg13g2_buf_1`` with 7.8 ns of delay, and the coefficient bank
+missed recovery in ``shift`` (run 38).
 
 =============  ===========  ====================================================
 Instance       Orientation  Place
@@ -205,6 +236,41 @@ East   VDD, VSS, five groups of an IOVDD, four outputs and an IOVSS (TX_D[3:0],
 South  VDD, VSS, IOVDD, TACH[3:0], RESET_N, CORE_CLK, SCAN_CLK, SCAN_EN,
        TEST_MODE, IOVSS, VSS, VDD
 =====  =========================================================================
+
+Spine cross-section
+~~~~~~~~~~~~~~~~~~~
+
+The plan allows 120 signals across the spine. The spine report (``make
+spine-report``) counts the routed nets that cross the spine every 50 um along
+its height. A buffered signal is several nets in series, and a cut crosses only
+one net of a straight chain, so the counts are of signals, except that a chain
+doubling back across a cut counts once for each net that crosses it.
+
+================================  ======================  ===========
+Part of the spine, run 65         Cuts at y (um)          Nets across
+================================  ======================  ===========
+lower spine, above the band       1,107.54 to 1,607.54    155 to 166
+lower spine                       1,657.54                148
+lower spine, below the channel    1,707.54 to 2,207.54    123 to 129
+channel's level                   2,250.99 and 2,257.54   120
+upper spine, southern part        2,307.54 to 2,757.54    120 to 124
+upper spine, northern part        2,807.54 to 3,357.54    43 to 99
+================================  ======================  ===========
+
+On run 65's final database the spine carries more than the plan's 120 signals
+at every cut from the band's edge to the channel and at most cuts beside the
+upper copies' southern half, and exactly 120 at the channel's level. The
+busiest cut, at y = 1,607.54 um, 500 um above the band's edge, carries 166 nets
+(3 clock nets, 22 on spine or clock buffer chains and 141 plain signals), 46
+over the plan. This miss is open. The report judges that cut and the channel's
+level.
+
+The longest routed nets are two upper levels of the core reset tree (4,037 and
+3,246 um, each driven by a ``sg13g2_buf_8``), then eight nets of 2,636 to
+2,979 um, among them a clock split net of 2,808 um along the east edge. Routed
+wire of 22 nets lies inside a copy's outline. The ten longest of those runs
+(1,115.6 to 1,117.5 um) lie along the copies' outer edges, in the 4.80 um
+margin outside the copy's rows.
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -271,9 +337,15 @@ functional inputs in shift: max delay     nothing is captured from them in shift
 ========================================  ========================================
 
 The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a
-library whose unit is the picofarad. The flow reads run-time copies with 0.064
-pF, reading the value as written in farads. Sign-off must list
-these pins under ``[[timing.macro_pin]]``.
+library whose unit is the picofarad. The flow reads run-time copies of the SRAM
+views with 64 fF, on our reading that the value was written in farads. Since
+run 65 those copies also carry the flow's margins. ``A_DOUT`` is judged at
+58 fF, and every SRAM pin's ``max_transition`` at 95% of the kit's (0.5654 ns
+for the data inputs at the slow corner), so every repair stage keeps that
+margin at the SRAM pins. Sign-off's extraction reads a few percent above the
+flow's, and in run 64 it found an input at 0.5997 ns and an output at 75.1 fF
+that the flow had read within the full limits. Sign-off must list these pins
+under ``[[timing.macro_pin]]``.
 
 Flow
 ~~~~
@@ -319,23 +391,29 @@ that the extraction finds over its own limit takes the next larger size of its
 cell. Pad pins and macro output pins are left to sign-off, which holds them to
 the SDC's limits. At the top the ECO's hold repair leaves out the checks that
 TX_CLK captures, since with every corner loaded the timer gives TX_CLK at the
-fast corner the slow corner's latency up to its divider, and the top then runs
-a second session in ``shift``, which repairs hold on the scan paths with the
-shift SDC.
+fast corner the slow corner's latency up to its divider. The top then runs a
+second session in ``shift`` with the shift SDC, which repairs hold and setup on
+the scan paths. Because that hold repair adds cells too, the shift session
+checks the same limits after each routing round (macro input slew, macro output
+capacitance, cell pins and clock slew), buffers macro pins and upsizes drivers,
+but runs no general electrical repair. In run 65 its first round found a
+coefficient SRAM's ``A_DOUT`` at 60.1 fF against the flow's 58 fF, left by its
+hold repair, and its second round found nothing over a limit.
 
 The TX outputs leave only 1.7 ns beside their pads, and a pad is slower the
 slower the edge at its input. So before global placement the top's place stage
 puts each of the 17 TX port registers and its test mux at the east end of the
 free core row nearest its pad, in the band, the horizontal channel or the north
-strip, with a ``sg13g2_buf_8`` that drives the pad. No TX data pad is then more
-than 420 um from its driver. After scan stitching a ``sg13g2_buf_2`` beside
-each register takes its other loads, its successor's scan input and, for
-``TX_VLD``, the output link's logic.
+strip, with a ``sg13g2_buf_8`` that drives the pad. Since the copies reach the
+core's east edge, a driver can stand well away from its pad. In run 65 the
+farthest, ``TX_D[14]``'s in the channel, stands 466 um below its pad's centre.
+After scan stitching a ``sg13g2_buf_2`` beside each register takes its other
+loads, its successor's scan input and, for ``TX_VLD``, the output link's logic.
 
 Clocks are ideal through placement, so the top's place stage gives
 ``TX_CLK_PIN`` a source latency equal to the delay that the timer finds from
-the TX_CLK root mux through the TX_CLK pad, about 4.1 ns early at the slow
-corner for setup and 2.0 ns late at the fast corner for hold. It is measured
+the TX_CLK root mux through the TX_CLK pad, 4.08 ns early at the slow corner
+for setup and 1.93 ns late at the fast corner for hold in run 65. It is measured
 again after each new parasitic estimate, and it is not part of the SDC, which
 sign-off times with propagated clocks. ``make -f flow.mk report-LEVEL`` gives
 the placed setup and hold slack of each clock and the worst failing endpoints
@@ -356,5 +434,6 @@ and differ in length by two at most.
 Open items
 ~~~~~~~~~~
 
-The build's open items and their figures are kept in the README, under what
-is open, with the run that measured each.
+The build's open items and their figures are kept in the README, under "What
+is open", with the run that measured each. The spine's cross-section, above
+the plan's 120 signals in run 65, is one of them.

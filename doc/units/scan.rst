@@ -1,7 +1,7 @@
 Scan shift simulation
 ---------------------
 
-The scan check takes the eight scan chains on the gate-level netlists of both levels, linked
+We check the eight scan chains on the gate-level netlists of both levels, linked
 as the chip: the top's netlist with its four copies of the partition's netlist.
 A trace follows every chain through the netlists and counts its flops, and a
 simulation shifts a pseudo-random pattern through all eight chains at once. The

@@ -85,7 +85,7 @@ Field                  Value
 Angle units and the cubic fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Angle is counted in tach intervals. The four fitted edges are at angles 0, 1, 2
+We count angle in tach intervals. The four fitted edges are at angles 0, 1, 2
 and 3, and angle step j lies at 3 + w edges, where w is held as an exact
 rational (a Q15.24 number and a residue modulo ``cfg_spacing``). Each step adds
 ``cfg_pulses / cfg_spacing`` to w, and each new edge subtracts 1. After a
@@ -122,7 +122,7 @@ Solving a step
 ~~~~~~~~~~~~~~
 
 A step with w of 2 or more is held without solving, and a step with w below -3
-(before the oldest fitted edge) is skipped. Otherwise the solver starts at z = w x h3n
+(before the oldest fitted edge) is skipped. Otherwise we start at z = w x h3n
 and take three Newton iterations. Each evaluates the residual e = u(z) - 3 - w
 and the slope u'(z) by Horner's rule, then moves z by e / u'(z) (truncated, 24
 fraction bits), clamped to half a time unit. For a negative e the divider takes

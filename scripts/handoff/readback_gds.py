@@ -77,7 +77,10 @@ def main():
             failures.append(f"{path}: {level} is empty")
             continue
         width, height = lef_size(f"{handoff}/lef/{level}.lef", level)
-        if box.left < 0 or box.bottom < 0 or box.right > width or box.top > height:
+        # Compared in database units: the outline's microns as floats can lie a rounding step below the extent's.
+        extent = tops[0].bbox()
+        if extent.left < 0 or extent.bottom < 0 or extent.right > round(width / layout.dbu) \
+                or extent.top > round(height / layout.dbu):
             failures.append(f"{path}: extent {box} leaves the LEF outline {width} x {height} um")
         line = (f"readback gds {level}: 1 top cell {level}, {layout.cells()} cells, {len(layout.layer_indexes())} "
                 f"layers, extent ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f}) um within the "

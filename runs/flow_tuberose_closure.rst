@@ -517,3 +517,17 @@ The project's scripts on run 65's final views, run by ``make signoff``::
    make spine-report     FAIL: 166 nets at the band's edge (y = 1607.54 um),
                          120 at the channel's level, against the plan's 120
                          (run separately, not part of make signoff)
+
+Sign-off of run 65. The copy's run inside ``make signoff`` ended SIGNOFF PASS
+(29 checks; setup +0.735 ns, hold +0.023 ns), and ``signoff run --release`` on
+the same views also passed (30 checks, ``record`` among them). The top's run
+inside ``make signoff`` was killed by the machine's out-of-memory handler
+during ``drc`` (exit status 137)::
+
+   Out of memory: Killed process 19811 (python3) total-vm:28326268kB, anon-rss:23603376kB
+
+A second sign-off of the top, started beside it with ``--release``, held about
+23 GB as well. Both were stopped, and the top's sign-off was run again alone on
+the same views (``signoff run signoff/tuberose.toml -j 12 --record``). Until
+its ``drc`` ended, every check that had ended passed, except ``routing``, which
+is open on its ``tool:`` row.

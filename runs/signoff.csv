@@ -23,16 +23,17 @@ tuberose,bench_idle_start_ns,453716
 tuberose,bench_lanes,4
 tuberose,bench_load_end_ns,1.5614e+06
 tuberose,bench_load_start_ns,1.21146e+06
-tuberose,cell_area_um2,1.01189e+06
-tuberose,core_area_um2,1.0341e+07
-tuberose,die_area_um2,1.54483e+07
-tuberose,excepted_endpoints,7426
+tuberose,cell_area_um2,993473
+tuberose,core_area_um2,1.03284e+07
+tuberose,cycles_per_instant_excess,8
+tuberose,die_area_um2,1.5433e+07
+tuberose,excepted_endpoints,7416
 tuberose,exceptions,17
-tuberose,hold_slack_ns,-0.07884
+tuberose,hold_slack_ns,0.042481
 tuberose,max_delays_ns,10
 tuberose,period_ns,10
-tuberose,power_mw,82.1552
-tuberose,setup_slack_ns,-0.262494
-tuberose,synth_cells,48032
-tuberose,timed_endpoints,40047
-tuberose,wire_length_um,4.60579e+06
+tuberose,power_mw,81.5216
+tuberose,setup_slack_ns,0.062777
+tuberose,synth_cells,48896
+tuberose,timed_endpoints,40018
+tuberose,wire_length_um,3.91173e+06

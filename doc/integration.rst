@@ -292,11 +292,10 @@ these pins, holds their load to the range of the delay tables and does not
 judge their slew. The pulse widths on ``TACH`` are in the
 Tuberose-OTR interface, section Tach inputs.
 
-In run 65 the project's flat timing found the TX outputs within their budgets,
-with 2.339 ns of setup slack at the slow corner and 1.812 ns at the fast
-corner, and with 6.025 ns of hold slack at the slow corner and 7.561 ns at the
-fast corner. Sign-off's own figures for these pins were not reported on
-run 65, for the reason given under Corners and modes.
+In run 65 sign-off found the TX outputs within their budgets, with 2.339 ns
+of setup slack at the slow corner, 2.026 ns at the typical and 1.796 ns at the
+fast corner, and with 6.025, 6.919 and 7.539 ns of hold slack at the same
+corners.
 
 Scan
 ----
@@ -353,14 +352,13 @@ own supply pins, so the two add for a cell inside a copy.
 =================  ===========  ===========================  ===========================
 Level              Limit        VDD                          VSS
 =================  ===========  ===========================  ===========================
-``tuberose``       2.0%         0.732% (8.78 mV), run 38     0.498% (5.97 mV), run 38
+``tuberose``       2.0%         0.702% (8.42 mV), run 65     0.489% (5.87 mV), run 65
 ``channel_group``  1.0%         0.036% (0.436 mV), run 65    0.031% (0.366 mV), run 65
 =================  ===========  ===========================  ===========================
 
-In run 65 the top's IR check passed on both VDD and VSS within its 2.0%, but
-its figures were not reported, so the top's row still gives run 38's. In run
-38 the two levels added up to 0.767% on VDD at worst. The sum for run 65 is
-not known, since the top's figures are missing.
+For a cell inside a copy the two levels add up to 0.738% on VDD at worst in
+run 65. The top's worst VDD point lies in the spine between the lower
+copies, at one of the buffers that carry the copies' results to the band.
 
 The analysis is static, at the workload's typical power, and leaves out the
 pads' own current. IOVDD and IOVSS were not analysed, since they feed no
@@ -381,31 +379,36 @@ five that do not apply to it (frozen, rebuilt, levels, faults and record). Its
 worst slack was +0.735 ns for setup (``func``, slow corner) and +0.023 ns for
 hold (fast corner, both modes).
 
-The top's sign-off gave no verdict on run 65. It was killed (exit status 137)
-while its ``drc`` check was running, and so it wrote no report. By then 26 of
-its checks had passed, and ``routing`` was open on the one item listed under
-Open misses. The checks ``drc``, ``levels``, ``goals``, ``faults`` and
-``record`` did not report, and ``frozen`` and ``rebuilt`` do not apply. The
-top is therefore not signed off.
+In run 65 the top's sign-off gave SIGNOFF OPEN, with 29 checks passed,
+``routing`` open on the one item listed under Open misses, and ``frozen``,
+``rebuilt``, ``faults`` and ``record`` not applicable. Its ``drc`` ran the
+kit's rules with the density deck on the chip's GDS, seal ring and fill
+included, and found no marker outside the kit's own cells. A first run of the
+top's sign-off was stopped by the machine's memory limit while a second ran
+beside it, and the figures here are from the run that followed on the same
+views. The top is not signed off while ``routing`` is open.
 
-The top's ``slack`` check passed all 39 of its items, but its figures were
-never written out. The worst slack below comes from the project's flat timing
-of run 65, which times the top with the copies' final netlists and parasitics
-in place, at the slow and fast corners only:
+The worst slack that sign-off found at the top, with the copies' timing
+views in place:
 
 =======  ==========  ===========  ===========
 Mode     Corner      Setup (ns)   Hold (ns)
 =======  ==========  ===========  ===========
 func     slow        +0.063       +0.117
-func     fast        +1.812       +0.007
-shift    slow        +0.979       +0.117
-shift    fast        +6.858       +0.007
+func     typical     +2.026       +0.079
+func     fast        +1.796       +0.043
+shift    slow        +1.575       +0.117
+shift    typical     +4.979       +0.079
+shift    fast        +6.832       +0.042
 =======  ==========  ===========  ===========
 
-The typical corner is not timed flat. The setup figure in ``func`` at the fast
-corner is at the TX outputs, and the one in ``shift`` at the slow corner
-is recovery from ``RESET_N`` into a copy's register. Paths across the copies'
-pins keep at least 1.124 ns of setup and 0.305 ns of hold slack in ``func``.
+The setup figures in ``func`` at the typical and fast corners are at the TX
+outputs, and those in ``shift`` are from ``RESET_N`` into the TX port
+registers. The project's flat timing of run 65, which puts the copies' final
+netlists and parasitics in place of their views, read the worst hold as
++0.007 ns at the fast corner in both modes, inside a copy, and kept at least
+1.124 ns of setup and 0.305 ns of hold slack on the paths across the copies'
+pins in ``func``.
 
 What was not run
 ----------------
@@ -426,8 +429,8 @@ What was not run
 Open misses
 -----------
 
-These misses stand against run 65. The first two are listed with their
-reasons in the project's pending list.
+These misses stand against run 65. Both are listed with their reasons in
+the project's pending list.
 
 - Sign-off's routing check counts the 47 port nets as above the top signal
   layer, because the bond pads' pins are TopMetal2 by construction. This is a
@@ -440,12 +443,6 @@ reasons in the project's pending list.
   run 65's routed top. It
   carries the lower copies' signals beside those of the upper copies, which
   the plan's figure leaves out. The spine report runs apart from sign-off.
-- The top's sign-off was killed during its ``drc`` check, as described under
-  Corners and modes. The chip's GDS therefore has no DRC result on run 65,
-  and run 38's findings there (45 density windows under 25% and one
-  TopMetal2 spacing marker under the north pads) could not be judged again.
-  Run 65's GDS carries the kit's seal ring, which run 38's lacked, and it is
-  unchecked for the same reason. The copy's own DRC passed on its GDS.
 
 Run 38's other misses, in slack, pin slew and capacitance, clock slew,
 equivalence and the RTL check of both levels, are closed, since the checks

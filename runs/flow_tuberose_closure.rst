@@ -315,7 +315,7 @@ Script                   Result (run 62)
 ``make power``           PASS: idle 9.435 mW, full load 113.643 mW of standard cells
                          (8.3%, typical corner)
 ``make check-final``     PASS
-``make check-top-layer`` PASS
+``check-top-layer``      PASS
 ``make xcheck``          PASS
 ``make spine-report``    FAIL: 167 signals at the band's edge, 118 at the channel,
                          against the plan's 120
@@ -531,3 +531,30 @@ A second sign-off of the top, started beside it with ``--release``, held about
 the same views (``signoff run signoff/tuberose.toml -j 12 --record``). Until
 its ``drc`` ended, every check that had ended passed, except ``routing``, which
 is open on its ``tool:`` row.
+
+The top's second sign-off of run 65 ended **SIGNOFF OPEN**: 29 checks pass,
+``routing`` is open on its ``tool:`` row alone, and ``frozen``, ``rebuilt``,
+``faults`` and ``record`` do not apply::
+
+   PASS  electrical   19 of 19 items passed, 129 s
+   PASS  slack        39 of 39 items passed, 132 s
+   OPEN  routing      5 of 6 items passed, 1362 s
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  drc          3 of 3 items passed, 6429 s
+   SIGNOFF OPEN tuberose (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==================  ==================
+Top, sign-off               Run 64              Run 65
+==========================  ==================  ==================
+electrical                  FAIL, 13 of 19      PASS, 19 of 19
+setup (func, slow)          not recorded        +0.063 ns
+hold (worst, fast)          not recorded        +0.042 ns
+IR drop, VDD                not recorded        0.702%
+drc, lvs, rtl, mutants      not ended           PASS
+verdict                     FAIL                OPEN (``routing:top_layer``)
+==========================  ==================  ==================
+
+The worst hold is from ``u_coefficient_bank.write_data[44]`` at the fast
+corner in both modes, and the worst setup from ``u_packet_decoder.cfg_run``
+into a gate of the instant queue's entries. ``routing:top_layer`` still
+reports the 47 bond-pad pins on TopMetal2 with signoff 1.6d, so its row stays.

@@ -77,6 +77,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 63   tuberose       signoff  +0.034    0         +0.043     0         0    n/a         flow_tuberose_closure
 64   tuberose       eco      +0.088    0         +0.008     0         0    n/a         flow_tuberose_closure
 65   channel_group  signoff  +0.735    0         +0.023     0         0    999,725     flow_tuberose_closure
+65   tuberose       signoff  +0.063    0         +0.042     0         0    8,837,135   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -197,5 +198,5 @@ Run 63 is the sign-off of the top rebuilt from its floorplan on commit
 11c4a51. Run 64 is the top from synthesis on commit 33eb813; its row gives the ECO's
 last functional round, and its sign-off had not ended when the row was written.
 Run 65 is ``make signoff`` on commit df4d281 from an empty build folder, both
-levels from synthesis; the copy's row is its sign-off (area as the final stage
-reports it).
+levels from synthesis; each row is that level's sign-off (area as the final
+stage reports it, hold the worst over both modes).

@@ -28,15 +28,14 @@ level's sign-off with `--record` and the project's own checks
 - The copy, `channel_group`, is signed off: **SIGNOFF PASS** (29 checks,
   setup +0.735 ns, hold +0.023 ns), and `signoff run --release` on the same
   views also gives SIGNOFF PASS (30 checks, `record` included).
-- The top, `tuberose`, is **not signed off**: its sign-off on run 65 has passed every check that has ended (lock, design,
-  bench, coverage, gatesim, mutants, equiv, rtl, structure, crossings,
-  placement, macros, grid, antenna, power, ir, lvs, corners, parasitics,
-  slack, clocks, electrical, sdc, constrained, exceptions), `routing` is open on
-  its `tool:` row (`routing:top_layer`), and `drc` had not ended at this
-  landing. A first sign-off of the top inside `make signoff` was killed by the
-  machine's out-of-memory handler during `drc`, when a second sign-off of the
-  top had been started beside it, and the top's sign-off was run again alone
-  on the same views.
+- The top, `tuberose`, is **not signed off**: its sign-off on run 65 gives
+  **SIGNOFF OPEN** with 29 checks passed (setup +0.063 ns, hold +0.042 ns,
+  drc with the density rules, lvs, electrical, rtl, equiv, ir, mutants), and
+  `routing` open on its one `tool:` row (`routing:top_layer`, which counts the
+  bond pads' TopMetal2 pins). The first sign-off of the top inside `make
+  signoff` was killed by the machine's out-of-memory handler during `drc`,
+  when a second sign-off of the top had been started beside it; the top's
+  sign-off was then run again alone on the same views with `--record`.
 - The project's checks on run 65 pass: flat timing in both modes at both
   corners, the clock trunk (domain skew 0.596 ns slow and 0.236 ns fast against
   0.7 ns), scan shift on all eight chains, power (idle 8.3% of full load), the
@@ -45,7 +44,7 @@ level's sign-off with `--record` and the project's own checks
   (166), and is listed in `signoff/pending`.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`).
-- Release 1.0 is not made: the top's `signoff run --release` has not run.
+- Release 1.0: the copy's `signoff run --release` passes (`runs/release_1_0.rst`); the top's was running at this landing, and the release is not marked.
 
 `make ci` passed on commit df4d281 in a fresh clone with an empty HOME.
 
@@ -56,7 +55,7 @@ level's sign-off with `--record` and the project's own checks
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 65 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items); survivors 1, 19, 20 and 27 of the drawn set | run 65 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.735 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 65 |
-| Top, sign-off | SIGNOFF PASS | all ended checks pass but `routing` (open on its `tool:` row); `drc` not ended at this landing | run 65 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass: setup +0.063 ns, hold +0.042 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 65 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO | run 65 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.761 to 2.875 ns at slow, 1.101 to 1.179 ns at fast | `make clock-trunk`, run 65 |
 | Top clock: domain skew | at most 0.7 ns | 0.596 ns slow, 0.236 ns fast (run 38: 2.721 and 1.111) | `make clock-trunk`, run 65 |
@@ -87,15 +86,16 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
 ## What is open
 
-- The top is not signed off: `routing:top_layer` stays open on its `tool:` row, and
-  the top's `drc` on run 65 had not ended at this landing.
+- The top is not signed off: `routing:top_layer` stays open on its `tool:`
+  row (`signoff/pending`), and `make check-top-layer` stands in.
 - Signals through the spine: 166 nets at the band's edge and 120 at the
   channel's level on run 65's routed top (`make spine-report`), against the
   plan's 120. The lower spine carries the lower copies' signals beside the
   upper copies', which the plan's figure leaves out. Listed in
   `signoff/pending`.
-- Hold margins are thin: the copy's sign-off reads +0.023 ns and the project's
-  flat timing +0.007 ns at the fast corner, in both modes.
+- Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.042 ns
+  at the top, and the project's flat timing +0.007 ns at the fast corner, in
+  both modes.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a

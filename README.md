@@ -44,7 +44,12 @@ level's sign-off with `--record` and the project's own checks
   (166), and is listed in `signoff/pending`.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`).
-- Release 1.0: the copy's `signoff run --release` passes (`runs/release_1_0.rst`); the top's was running at this landing, and the release is not marked.
+- **Release 1.0** is made from run 65 (the build of commit df4d281; records
+  and documents at the commit that marks it, tag `v1.0`): the copy's `signoff
+  run --release` passes, and the top's gives SIGNOFF FAIL on the `routing`
+  `tool:` row alone, with the other 30 checks passing and `record` agreeing
+  with run 65's figures (`runs/release_1_0.rst`). Release 1.0 is not signed
+  off.
 
 `make ci` passed on commit df4d281 in a fresh clone with an empty HOME.
 

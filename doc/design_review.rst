@@ -80,7 +80,7 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on run 65; open: ``make spine-report`` on run 65's routed top counts 166 nets at the band's edge against 120 (120 at the channel's level), listed in ``signoff/pending``
+     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on run 65; open: ``make spine-report`` on run 65's routed top counts 133 signals (163 nets) at the band's edge and 130 between the lower copies against the plan's 120 (114 at the channel's level); the plan's list accounts for 108 and the copies' status outputs, the ``HOST_D`` scan inputs, tie nets and scan stitch hops add 22 (``runs/spine_signals.rst``), listed in ``signoff/pending``
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.

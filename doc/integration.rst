@@ -437,12 +437,12 @@ the project's pending list.
   limit of the tool, not of the layout. The project's own check stands in, and
   it finds none of the 56,953 signal and clock nets of run 65's routed
   database above TopMetal1.
-- The lower spine, the 60 um gap between the two lower copies, carries 166
-  signals at its most crowded cut (y = 1607.54 um) against the plan's 120,
-  and 120 at the level of the channel between the lower and upper copies, in
-  run 65's routed top. It
-  carries the lower copies' signals beside those of the upper copies, which
-  the plan's figure leaves out. The spine report runs apart from sign-off.
+- The spine's south half carries 133 signals (163 nets) at the band's edge
+  and 129 to 131 between the lower copies, against the plan's limit of 120,
+  and 114 at the level of the channel between the lower and upper copies, in
+  run 65's routed top. The plan's list accounts for 108 of them; the copies'
+  busy and overrun outputs, the ``HOST_D`` scan inputs, four tie nets and
+  scan stitch hops add 22. The spine report runs apart from sign-off.
 
 Run 38's other misses, in slack, pin slew and capacitance, clock slew,
 equivalence and the RTL check of both levels, are closed, since the checks

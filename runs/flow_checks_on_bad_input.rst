@@ -53,3 +53,17 @@ synchronizer stage untimed, and the place stage stopped::
 The SDC now gives the asynchronous inputs a zero input delay, which the bound
 overrides, and the check leaves out the forwarded ``TX_CLK`` port because it is
 the source of the ``TX_CLK_PIN`` clock.
+
+Timing views in corner order
+----------------------------
+
+``make check-views`` reads the copy's three Liberty views and requires every
+clock-to-output table to be ordered fast < typical < slow, entry by entry. On
+run 65's views it passes (16 tables on 8 pins; the closest pair,
+``status_busy`` falling, lies 0.489 ns apart between fast and typical).
+``make check-views-refused`` hands it the slow view in the fast view's place,
+as a view written with several corners loaded would be, and it fails::
+
+   out of order: status_row_advance from clk cell_rise entry 0: fast 2.48303, typ 1.51563, slow 2.48303 ns
+   VIEWS FAIL: 16 tables not ordered fast < typical < slow
+   view check refused the slow view in the fast view's place

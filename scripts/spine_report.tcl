@@ -1,4 +1,10 @@
 # Spine cross-section, the top's longest nets and wires over the copies, on the top's routed database
+#
+# A cut line across the spine is crossed by routed nets. A signal that the flow buffered is several nets: in series
+# along a chain, or side by side where one buffer drives a branch to the lower copies and another a branch to the
+# upper ones. Each crossing net is therefore traced back through buffers, inverters and delay cells to the pin or
+# port that drives the signal, and the cut's signal count is the number of distinct drivers. Both counts are
+# printed; the plan's limit is judged on signals.
 
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/tuberose/6_final.odb"}]
 set limit [expr {[info exists ::env(SPINE_LIMIT)] ? $::env(SPINE_LIMIT) : 120}]
@@ -175,22 +181,97 @@ if {$routed == 0 || $segments == 0} {
   fail "$odb has no routed signal wires"
 }
 
+# Signal drivers
+# Cells that pass one signal on unchanged or inverted: the flow's buffers and inverters, and the hold repair's delay
+# cells. Any other driver, a copy's output pin or a chip port ends the trace.
+set repeater_pattern {^sg13g2_(buf|inv|dlygate4sd[0-9]|dlyb)_[0-9]+$}
+array set root_of {}
+proc signal_root {net} {
+  global repeater_pattern root_of
+  set name [$net getName]
+  if {[info exists root_of($name)]} {
+    return $root_of($name)
+  }
+  set seen {}
+  set current $net
+  while {1} {
+    if {[lsearch -exact $seen [$current getName]] >= 0} {
+      fail "the trace from net $name runs in a loop through [$current getName]"
+    }
+    lappend seen [$current getName]
+    set driver {}
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend driver $iterm
+      }
+    }
+    set port {}
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        lappend port [$bterm getName]
+      }
+    }
+    if {[llength $driver] + [llength $port] != 1} {
+      fail "net [$current getName] (traced from $name) has [llength $driver] driving pins and [llength $port]\
+        input ports, not one driver"
+    }
+    if {[llength $port]} {
+      set root "port $port"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $repeater_pattern $master]} {
+      set root "[$inst getName]/[[$driver getMTerm] getName]"
+      break
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      fail "repeater [$inst getName] ($master) has [llength $inputs] connected inputs, not one"
+    }
+    set current [lindex $inputs 0]
+  }
+  foreach traced $seen {
+    set root_of($traced) $root
+  }
+  return $root
+}
+
 # Cross-section by cut
 set counts {}
+set signal_counts {}
+array set roots_at {}
 foreach name [array names crossing] {
-  lassign [split $name ,] index
+  set comma [string first , $name]
+  set index [string range $name 0 [expr {$comma - 1}]]
+  set net_name [string range $name [expr {$comma + 1}] end]
   dict incr counts $index
+  set root [signal_root [$block findNet $net_name]]
+  if {![info exists roots_at($index,$root)]} {
+    set roots_at($index,$root) {}
+    dict incr signal_counts $index
+  }
+  lappend roots_at($index,$root) $net_name
 }
 puts ""
-puts [format "%-12s %-14s %s" "cut y (um)" "region" "nets crossing"]
+puts [format "%-12s %-14s %13s %17s" "cut y (um)" "region" "nets crossing" "signals crossing"]
 set worst 0
 set worst_count 0
+set worst_nets 0
 set channel_count 0
+set channel_nets 0
 for {set index 0} {$index < [llength $cuts]} {incr index} {
   set y [lindex $cuts $index]
-  set count [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+  set nets_across [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+  set count [expr {[dict exists $signal_counts $index] ? [dict get $signal_counts $index] : 0}]
   if {$index == $channel_cut} {
     set channel_count $count
+    set channel_nets $nets_across
   }
   if {$y < $channel_bottom} {
     set region "lower spine"
@@ -199,37 +280,51 @@ for {set index 0} {$index < [llength $cuts]} {incr index} {
   } else {
     set region "upper spine"
   }
-  puts [format "%-12s %-14s %d" [microns $y] $region $count]
-  if {$count > $worst_count} {
+  puts [format "%-12s %-14s %13d %17d" [microns $y] $region $nets_across $count]
+  if {$count > $worst_count || ($count == $worst_count && $nets_across > $worst_nets)} {
     set worst $index
     set worst_count $count
+    set worst_nets $nets_across
   }
 }
 if {$worst_count == 0} {
   fail "no routed wire crosses any cut line in the spine"
 }
 
-# Kinds at the narrowest cut
-set clocks 0
-set chains 0
-set plain 0
-foreach key [array names crossing "$worst,*"] {
-  set net [$block findNet [string range $key [string length "$worst,"] end]]
-  set buffers [lsearch -all -regexp [lmap iterm [$net getITerms] {[$iterm getInst] getName}] {^(spine|clock)_}]
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks
-  } elseif {[llength $buffers]} {
-    incr chains
-  } else {
-    incr plain
+# Signals at the narrowest cut
+# Grouped by their driver: a copy's output pin, a chip port, or a cell of the top named by its module path.
+puts ""
+puts "narrowest cut at y = [microns [lindex $cuts $worst]] um: $worst_count signals on $worst_nets nets"
+puts "channel level y = [microns $channel_y] um: $channel_count signals on $channel_nets nets"
+set groups {}
+set several 0
+foreach key [array names roots_at "$worst,*"] {
+  set root [string range $key [string length "$worst,"] end]
+  if {[llength $roots_at($key)] > 1} {
+    incr several
   }
+  if {[regexp {^port (.*)$} $root -> port]} {
+    set group "chip port [regsub {\[[0-9]+\]$} $port {[]}]"
+  } elseif {[regexp {^(u_group[0-3])/(.*)$} $root -> copy pin]} {
+    set group "copy $copy output [regsub {\[[0-9]+\]$} $pin {[]}]"
+  } elseif {[regexp {^(.*)\.[^.]*$} [lindex [split $root /] 0] -> module]} {
+    set group "cells in $module"
+  } else {
+    set group "top-level cells"
+  }
+  dict lappend groups $group $root
+}
+puts "$several of these signals cross the cut on more than one net (branches or a chain that doubles back)"
+puts ""
+puts [format "%-64s %s" "driver group at the narrowest cut" signals]
+foreach group [lsort [dict keys $groups]] {
+  puts [format "%-64s %d" $group [llength [dict get $groups $group]]]
 }
 puts ""
-puts "narrowest cut at y = [microns [lindex $cuts $worst]] um: $worst_count nets, $clocks clock, $chains on spine_ or\
-  clock_ buffer chains, $plain plain signals"
-puts "channel level y = [microns $channel_y] um: $channel_count nets"
-puts "A buffered signal is several nets in series. A cut crosses only one net of a straight chain, so the counts\
-  above are of signals, but a chain that doubles back across a cut is counted once for each net that crosses it."
+puts [format "%-72s %s" "signal at the narrowest cut (driving pin or port)" "nets across"]
+foreach key [lsort [array names roots_at "$worst,*"]] {
+  puts [format "%-72s %d" [string range $key [string length "$worst,"] end] [llength $roots_at($key)]]
+}
 
 # Longest nets
 puts ""
@@ -291,10 +386,10 @@ set status 0
 foreach {label count} [list "narrowest cut (y = [microns [lindex $cuts $worst]] um)" $worst_count \
   "channel level (y = [microns $channel_y] um)" $channel_count] {
   if {$count > $limit} {
-    puts "SPINE FAIL: $label carries $count nets, over the limit of $limit"
+    puts "SPINE FAIL: $label carries $count signals, over the limit of $limit"
     set status 1
   } else {
-    puts "SPINE PASS: $label carries $count nets, within the limit of $limit"
+    puts "SPINE PASS: $label carries $count signals, within the limit of $limit"
   }
 }
 exit $status

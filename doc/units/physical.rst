@@ -240,30 +240,34 @@ South  VDD, VSS, IOVDD, TACH[3:0], RESET_N, CORE_CLK, SCAN_CLK, SCAN_EN,
 Spine cross-section
 ~~~~~~~~~~~~~~~~~~~
 
-The plan allows 120 signals across the spine. The spine report (``make
-spine-report``) counts the routed nets that cross the spine every 50 um along
-its height. A buffered signal is several nets in series, and a cut crosses only
-one net of a straight chain, so the counts are of signals, except that a chain
-doubling back across a cut counts once for each net that crosses it.
+The plan allows fewer than 120 signals through the spine's south half. The
+spine report (``make spine-report``) finds the routed nets that cross the spine
+every 50 um along its height, traces each back through buffers, inverters and
+delay cells to the pin or port that drives it, and counts distinct drivers as
+signals. A signal that the flow buffered into branches, one to the lower copies
+and one to the upper ones, crosses a cut on two nets but counts once.
 
-================================  ======================  ===========
-Part of the spine, run 65         Cuts at y (um)          Nets across
-================================  ======================  ===========
-lower spine, above the band       1,107.54 to 1,607.54    155 to 166
-lower spine                       1,657.54                148
-lower spine, below the channel    1,707.54 to 2,207.54    123 to 129
-channel's level                   2,250.99 and 2,257.54   120
-upper spine, southern part        2,307.54 to 2,757.54    120 to 124
-upper spine, northern part        2,807.54 to 3,357.54    43 to 99
-================================  ======================  ===========
+================================  ======================  ==========  =======
+Part of the spine, run 65         Cuts at y (um)          Nets        Signals
+================================  ======================  ==========  =======
+band's edge                       1,107.54                163         133
+lower spine                       1,157.54 to 1,607.54    155 to 166  129 to 131
+lower spine                       1,657.54                148         126
+lower spine, below the channel    1,707.54 to 2,207.54    123 to 129  115 to 118
+channel's level                   2,250.99 and 2,257.54   120         114
+upper spine, southern part        2,307.54 to 2,757.54    120 to 124  113 to 115
+upper spine, northern part        2,807.54 to 3,357.54    43 to 99    37 to 92
+================================  ======================  ==========  =======
 
-On run 65's final database the spine carries more than the plan's 120 signals
-at every cut from the band's edge to the channel and at most cuts beside the
-upper copies' southern half, and exactly 120 at the channel's level. The
-busiest cut, at y = 1,607.54 um, 500 um above the band's edge, carries 166 nets
-(3 clock nets, 22 on spine or clock buffer chains and 141 plain signals), 46
-over the plan. This miss is open. The report judges that cut and the channel's
-level.
+On run 65's final database the spine's south half carries more than the plan's
+120 signals from the band's edge to 1,657.54 um, with 133 at the band's edge,
+and 114 at the channel's level. The signals of the plan's list come to 108
+(under its estimate of about 113); the copies' ``status_busy`` and
+``status_overrun`` outputs, the four ``HOST_D`` scan inputs, four tie nets of
+the lower copies' ``cfg_group`` pins placed in the band, and five scan stitch
+hops add 22. The report judges the busiest cut and the channel's level; the
+record of the count is in the runs (spine signals on run 65's routed top).
+This miss is open.
 
 The longest routed nets are two upper levels of the core reset tree (4,037 and
 3,246 um, each driven by a ``sg13g2_buf_8``), then eight nets of 2,636 to

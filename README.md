@@ -41,7 +41,7 @@ level's sign-off with `--record` and the project's own checks
   0.7 ns), scan shift on all eight chains, power (idle 8.3% of full load), the
   four-state check, and the floorplan and top-layer checks on the final
   databases. The spine report misses the plan's 120 signals at the band's edge
-  (166), and is listed in `signoff/pending`.
+  (133 signals on 163 nets), and is listed in `signoff/pending`.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`).
 - **Release 1.0** is made from run 65 (the build of commit df4d281; records
@@ -68,7 +68,7 @@ level's sign-off with `--record` and the project's own checks
 | Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 65 |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 65 |
 | Idle power | at most 15% of full load | 8.3% (9.489 of 114.601 mW of standard cells, typical corner) | `make power`, run 65 |
-| Spine | at most 120 signals through its narrowest cross-section | 166 at the band's edge, 120 at the channel's level (open) | `make spine-report`, run 65 |
+| Spine | under 120 signals through the spine's south half | 133 signals (163 nets) at the band's edge, 130 in the lower spine, 114 at the channel's level (open) | `make spine-report` on run 65's top |
 | Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 65 |
 | SRAM macros | 14 | 14 | netlists |
 
@@ -93,11 +93,13 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
 - The top is not signed off: `routing:top_layer` stays open on its `tool:`
   row (`signoff/pending`), and `make check-top-layer` stands in.
-- Signals through the spine: 166 nets at the band's edge and 120 at the
-  channel's level on run 65's routed top (`make spine-report`), against the
-  plan's 120. The lower spine carries the lower copies' signals beside the
-  upper copies', which the plan's figure leaves out. Listed in
-  `signoff/pending`.
+- Signals through the spine: 133 signals (163 nets) at the band's edge, 130
+  at the busiest cut between the lower copies and 114 at the channel's level
+  on run 65's routed top (`make spine-report`, which traces each net back
+  through buffers to its driver), against the plan's 120. The signals of the
+  plan's list come to 108; the copies' busy and overrun outputs, the
+  `HOST_D` scan inputs, four tie nets and scan stitch hops add 22
+  (`runs/spine_signals.rst`). Listed in `signoff/pending`.
 - Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.042 ns
   at the top, and the project's flat timing +0.007 ns at the fast corner, in
   both modes.
@@ -135,11 +137,11 @@ signoff 1.6d on run 65 and still fails in the same way.
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |
-| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
+| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
-| `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer` | the project's own checks on the final views |
+| `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |
 | `make clock-trunk-table`, `make power-table POWER_RUN=N` | the generated region and power tables in `doc/` from the last trunk plan or power run |
-| `make spine-report` | signals through the spine's cross-sections, the longest top nets and wires over the copies, on the routed top |
+| `make spine-report` | signals through the spine's cross-sections (each crossing net traced back to its driver), the longest top nets and wires over the copies, on the routed top |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) from both levels' final databases into `build/handoff`, each read back once |
 | `make pictures`, `make route-pictures` | the layout pictures in `runs/` |
 

@@ -125,7 +125,8 @@ project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
 lies above TopMetal1. It passed on run 65, and the row was tried again with
-signoff 1.6d on run 65 and still fails in the same way.
+signoff 1.6d on run 65 and still fails in the same way; a later `signoff run
+--only routing` on run 65's database reported the same 47 nets.
 
 ## Use
 

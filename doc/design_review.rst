@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each looking for one kind of fault: ordinary
-operation, limits and mode changes, and budgets. A second reading of the plan
+The plan's review, before design work, read only the requirements and the
+plan, and looked for one kind of fault at a time: ordinary operation, limits
+and mode changes, and budgets. A second reading of the plan
 added cases C1 to C6, and design work found F1 to F9. Every finding below changed the plan or the
 specification, and each names the test or run that covers it. Run names are
 the chip bench's ``+test=`` runs (``tb/tuberose_tb.sv``) and the project's own

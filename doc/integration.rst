@@ -388,6 +388,14 @@ top's sign-off was stopped by the machine's memory limit while a second ran
 beside it, and the figures here are from the run that followed on the same
 views. The top is not signed off while ``routing`` is open.
 
+Sign-off's ``antenna`` check sees of each copy only what its abstract
+states, which has no antenna areas. A strict form of the kit's antenna deck,
+which counts a diode only on the layers where it is already joined (``make
+antenna-strict``), ran on run 65's top GDS with the copies' layout in it and
+marked nothing (53 minutes on four threads); the same deck marks an inverter
+whose Metal2 input reaches its diode only through Metal3, which the kit's
+deck passes.
+
 The worst slack that sign-off found at the top, with the copies' timing
 views in place:
 

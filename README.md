@@ -138,10 +138,11 @@ signoff 1.6d on run 65 and still fails in the same way; a later `signoff run
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |
-| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
+| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |
 | `make clock-trunk-table`, `make power-table POWER_RUN=N` | the generated region and power tables in `doc/` from the last trunk plan or power run |
+| `make antenna-strict` | a strict form of the kit's antenna deck, written at run time, on the top's GDS: a diode protects a gate only on the layers where it is already joined (`antenna-strict-refused` shows it marking such a case that the kit's deck passes) |
 | `make spine-report` | signals through the spine's cross-sections (each crossing net traced back to its driver), the longest top nets and wires over the copies, on the routed top |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) from both levels' final databases into `build/handoff`, each read back once |
 | `make pictures`, `make route-pictures` | the layout pictures in `runs/` |

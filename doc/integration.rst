@@ -392,7 +392,7 @@ Sign-off's ``antenna`` check sees of each copy only what its abstract
 states, which has no antenna areas. A strict form of the kit's antenna deck,
 which counts a diode only on the layers where it is already joined (``make
 antenna-strict``), ran on run 65's top GDS with the copies' layout in it and
-marked nothing (53 minutes on four threads); the same deck marks an inverter
+marked nothing (50 minutes on four threads); the same deck marks an inverter
 whose Metal2 input reaches its diode only through Metal3, which the kit's
 deck passes.
 

@@ -1,0 +1,51 @@
+Strict antenna deck on run 65's top
+===================================
+
+Why
+---
+
+The copy's abstract carries no antenna areas, so neither the top's router nor
+sign-off's ``antenna`` check (``check_antennas`` on the top's database) sees the
+gates that a top wire into a copy charges, nor a copy's wire that reaches a
+gate of the top. The flow puts an ``sg13g2_antennanp`` beside each copy input
+and beside each gate that a copy drives. The kit's antenna deck counts a net as
+protected by any diode on it, even one that only a higher metal joins, so it
+would pass a diode that was not yet joined while the lower metals were etched.
+
+What was run
+------------
+
+``make antenna-strict`` writes a strict form of the kit's deck at run time
+(three edits, nothing of the kit committed): the deck's diode flag is never
+set, each layer's ratio sees the diodes, and a layer's ratio counts as zero
+only where a diode is already joined at that layer. The deck then ran on run
+65's ``6_final.gds`` of the top (commit df4d281 built it), with fill, seal
+ring and the copies' layout, on four threads: 50 minutes, 3.7 GB at most.
+
+Excerpt::
+
+   activ_drw has 48321767 polygons
+   gatpoly_drw has 39215807 polygons
+   recog_diode has 2622 polygons
+   31 rules in the report
+   ANTENNA PASS: no marker in build/checks/antenna_strict_tuberose.lyrdb
+
+A first run of the same deck, started by hand before the make target existed,
+gave the same result in 53 minutes.
+
+Bad input
+---------
+
+``make antenna-strict-refused`` writes a small GDS from the kit's cells
+(``scripts/checks/antenna_probe.py``): an inverter at y = 0 whose input runs
+on 1,000 um of Metal2 with no diode, and one at y = 100 um whose same wire
+reaches an ``sg13g2_antennanp`` only through Metal3. Both decks mark the first.
+The kit's deck passes the second, and the strict deck marks it::
+
+   kit's deck on the late diode: exit 0
+   Ant.b_Metal2: 2 markers, first at (0.72 100.96), (0.72 102.63)
+   ANTENNA FAIL: 12 markers in build/checks/probe/strict.lyrdb
+   strict deck marked the diode that only Metal3 joins
+
+A report that lacks the deck's last rules (as when the deck stops early) ends
+the script with exit status 2.

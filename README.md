@@ -40,7 +40,11 @@ level's sign-off with `--record` and the project's own checks
   corners, the clock trunk (domain skew 0.596 ns slow and 0.236 ns fast against
   0.7 ns), scan shift on all eight chains, power (idle 8.3% of full load), the
   four-state check, and the floorplan and top-layer checks on the final
-  databases. The spine report misses the plan's 120 signals at the band's edge
+  databases. Two checks added after run 65 pass on its results: the copy's
+  timing views keep every clock-to-output table in corner order
+  (`make check-views`), and a strict form of the kit's antenna deck, which
+  counts a diode only on the layers where it is already joined, marks nothing
+  in the top's GDS (`make antenna-strict`, `runs/antenna_strict.rst`). The spine report misses the plan's 120 signals at the band's edge
   (133 signals on 163 nets), and is listed in `signoff/pending`.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`).

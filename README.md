@@ -55,7 +55,9 @@ level's sign-off with `--record` and the project's own checks
   with run 65's figures (`runs/release_1_0.rst`). Release 1.0 is not signed
   off.
 
-`make ci` passed on commit df4d281 in a fresh clone with an empty HOME.
+`make ci` passed on commit df4d281 in a fresh clone with an empty HOME, and
+again on commit 557b5a9, which adds the view and antenna checks and the spine
+report's signal count.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

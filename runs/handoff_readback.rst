@@ -95,6 +95,13 @@ channel_group  shift  30.731 / 31.951 / 32.626  0.112 / 0.068 / 0.003
 The copy's fast hold here (+0.003 ns) is its flow's own figure from the
 flow's extraction; sign-off read the copy's hold as +0.023 ns (run 65).
 
+Corner order of the timing views: ``scripts/checks/view_corners.py``, which
+``make check-views`` runs on the copy's views, was also run by hand on the
+chip's three hand-off views from run 65. Each clock-to-output table is ordered
+fast < typical < slow: 36 tables on 18 pins, the closest pair ``TX_D[0]``
+rising, 2.641 ns apart between fast and typical. On the copy's views it finds
+16 tables on 8 pins in order (``runs/flow_checks_on_bad_input.rst``).
+
 Not checked on run 65:
 
 - The SDCs source sign-off's SDC helper through ``SIGNOFF_SDC_HELPER`` for

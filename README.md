@@ -105,7 +105,12 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   through buffers to its driver), against the plan's 120. The signals of the
   plan's list come to 108; the copies' busy and overrun outputs, the
   `HOST_D` scan inputs, four tie nets and scan stitch hops add 22
-  (`runs/spine_signals.rst`). Listed in `signoff/pending`.
+  (`runs/spine_signals.rst`). Listed in `signoff/pending`. A flow weakness
+  adds to it: the tie cells of the lower copies' `cfg_group` pins and the
+  four gates on the copies' scan inputs were placed in the band, up to 950 um
+  from their pins, since the spine's soft blockage moves cells out of it;
+  placing them beside the pins would take 11 signals off at the band's edge
+  and 4 in the lower spine, not enough to close the count.
 - Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.042 ns
   at the top, and the project's flat timing +0.007 ns at the fast corner, in
   both modes.

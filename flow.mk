@@ -79,8 +79,9 @@ $(FLOW_OUT)/%/pdn.stamp: $(FLOW_OUT)/%/2_floorplan.odb flow/%/pdn.tcl $(SETUP) F
 $(FLOW_OUT)/%/3_pdn.odb: $(FLOW_OUT)/%/pdn.stamp
 	$(call RUN_STAGE,$*,flow/$*/pdn.tcl,3_pdn)
 
-PLACE_EXTRA_tuberose = flow/tuberose/place_boxes.tcl flow/tuberose/place_groups.tcl flow/tuberose/place_nets.tcl flow/tuberose/reset_trees.tcl
-$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/tx_clock.tcl flow/constraints.tcl $(SETUP) \
+PLACE_EXTRA_tuberose = flow/tuberose/place_boxes.tcl flow/tuberose/place_groups.tcl flow/tuberose/place_nets.tcl flow/tuberose/reset_trees.tcl \
+  flow/tuberose/pin_cells.tcl
+$(FLOW_OUT)/%/place.stamp: $(FLOW_OUT)/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/net_walk.tcl flow/tx_clock.tcl flow/constraints.tcl $(SETUP) \
   $$(PLACE_EXTRA_$$*) \
   constraints/%_func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY_$*))
@@ -121,7 +122,7 @@ $(FLOW_OUT)/tuberose/cts.stamp: $(CHANNEL_GROUP_VIEWS)
 # Clock trees
 CTS_SCRIPT_channel_group = flow/cts.tcl
 CTS_SCRIPT_tuberose = flow/tuberose/cts.tcl
-CTS_EXTRA_tuberose = flow/tuberose/cts_shift.tcl flow/tuberose/flow_constraints.tcl constraints/tuberose_shift.sdc
+CTS_EXTRA_tuberose = flow/tuberose/clock_roots.tcl flow/net_walk.tcl flow/tuberose/cts_shift.tcl flow/tuberose/flow_constraints.tcl constraints/tuberose_shift.sdc
 $(FLOW_OUT)/%/cts.stamp: $(FLOW_OUT)/%/4_place.odb $$(CTS_SCRIPT_$$*) $$(CTS_EXTRA_$$*) flow/constraints.tcl $(SETUP) \
   constraints/%_func.sdc FORCE
 	$(call stamp,)

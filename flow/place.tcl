@@ -141,6 +141,7 @@ foreach inst $tx_cells {
 
 if {$level eq "tuberose"} {
   source flow/tuberose/place_groups.tcl
+  source flow/tuberose/pin_cells.tcl
 }
 
 # Scan chains
@@ -150,7 +151,12 @@ if {$level eq "tuberose"} {
 # its flops grouped by clock root: host receiver flops, core flops, then ADC flops. The TX port registers, clocked
 # through an inverter, sit amid the last segment's core flops, so that every boundary between roots is a crossing
 # that the SDC bounds or a path between CORE_CLK and TX_CLK. No segment ends on the first stage of a synchronizer.
+# The host receiver's flops stand in the north strip, so only the upper copies' four chains take them: a lower
+# copy's chain then runs from its scan output down to the band and crosses no part of the spine above its pin,
+# where in run 65 each of the four ran up the spine to the strip and back (four signals more at every cut above the
+# lower copies' scan outputs).
 source flow/scan_stitch.tcl
+source flow/net_walk.tcl
 set groups [dict create host {} core {} adc {} inverted {}]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
@@ -195,9 +201,14 @@ if {$level eq "channel_group"} {
   set count 0
   for {set chain 0} {$chain < 8} {incr chain} {
     set parts [dict create]
-    foreach name {host adc} {
-      set flops [dict get $groups $name]
-      dict set parts $name [lrange $flops [expr {$chain * [llength $flops] / 8}] [expr {($chain + 1) * [llength $flops] / 8 - 1}]]
+    set flops [dict get $groups adc]
+    dict set parts adc [lrange $flops [expr {$chain * [llength $flops] / 8}] [expr {($chain + 1) * [llength $flops] / 8 - 1}]]
+    set flops [dict get $groups host]
+    if {$chain < 4} {
+      dict set parts host {}
+    } else {
+      set upper [expr {$chain - 4}]
+      dict set parts host [lrange $flops [expr {$upper * [llength $flops] / 4}] [expr {($upper + 1) * [llength $flops] / 4 - 1}]]
     }
     set inverted {}
     if {$chain == 7} {
@@ -229,14 +240,14 @@ if {$level eq "channel_group"} {
     # The host root has a short tree, while the core flops take their clock some 2 ns later, after the regional
     # gates, so a lock-up latch follows the host flops. The copy launches later than any top flop and the ADC
     # root is early again, so the other steps need none.
+    # The placer buffers the scan output's net from the copy's pin to the mux. Those buffers stand on the way from
+    # the pin, up to the channel for an upper copy, and they are taken out before the mux goes to the last flop: in
+    # run 65 they stayed on that flop's net, and four ADC receiver flops in the band reached their muxes in the band
+    # by way of the spine.
     set copy_output [[lindex $copies [expr {$chain / 2}]] findITerm "scan_out\[[expr {$chain % 2}]\]"]
     set last [$copy_output getNet]
-    set loads {}
-    foreach iterm [$last getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    lassign [fanout_through_buffers $last] loads buffers
+    unbuffer $last $loads $buffers
     if {[llength $loads] == 0 || [llength [$last getBTerms]] > 0} {
       error "scan: the scan output of chain $chain drives no mux input or drives a port"
     }

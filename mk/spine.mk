@@ -5,6 +5,6 @@ SPINE_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: spine-report
 
-# SPINE_LIMIT and SPINE_STEP, when set, pass through to the script.
+# SPINE_LIMIT, SPINE_STEP and SPINE_LIST, when set, pass through to the script.
 spine-report:
 	ODB=$(SPINE_ODB) $(SPINE_OPENROAD) scripts/spine_report.tcl

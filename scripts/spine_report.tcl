@@ -4,7 +4,7 @@
 # along a chain, or side by side where one buffer drives a branch to the lower copies and another a branch to the
 # upper ones. Each crossing net is therefore traced back through buffers, inverters and delay cells to the pin or
 # port that drives the signal, and the cut's signal count is the number of distinct drivers. Both counts are
-# printed; the plan's limit is judged on signals.
+# printed; the plan's limit is judged on signals, which must stay under it (a count equal to the limit fails).
 
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/tuberose/6_final.odb"}]
 set limit [expr {[info exists ::env(SPINE_LIMIT)] ? $::env(SPINE_LIMIT) : 120}]
@@ -296,34 +296,57 @@ if {$worst_count == 0} {
 puts ""
 puts "narrowest cut at y = [microns [lindex $cuts $worst]] um: $worst_count signals on $worst_nets nets"
 puts "channel level y = [microns $channel_y] um: $channel_count signals on $channel_nets nets"
-set groups {}
-set several 0
-foreach key [array names roots_at "$worst,*"] {
-  set root [string range $key [string length "$worst,"] end]
-  if {[llength $roots_at($key)] > 1} {
-    incr several
+# Signals at one cut, grouped by their driver: a copy's output pin, a chip port, or a cell of the top named by its
+# module path, then one by one.
+proc list_signals {index} {
+  upvar #0 roots_at roots_at
+  set groups {}
+  set several 0
+  foreach key [array names roots_at "$index,*"] {
+    set root [string range $key [string length "$index,"] end]
+    if {[llength $roots_at($key)] > 1} {
+      incr several
+    }
+    if {[regexp {^port (.*)$} $root -> port]} {
+      set group "chip port [regsub {\[[0-9]+\]$} $port {[]}]"
+    } elseif {[regexp {^(u_group[0-3])/(.*)$} $root -> copy pin]} {
+      set group "copy $copy output [regsub {\[[0-9]+\]$} $pin {[]}]"
+    } elseif {[regexp {^(.*)\.[^.]*$} [lindex [split $root /] 0] -> module]} {
+      set group "cells in $module"
+    } else {
+      set group "top-level cells"
+    }
+    dict lappend groups $group $root
   }
-  if {[regexp {^port (.*)$} $root -> port]} {
-    set group "chip port [regsub {\[[0-9]+\]$} $port {[]}]"
-  } elseif {[regexp {^(u_group[0-3])/(.*)$} $root -> copy pin]} {
-    set group "copy $copy output [regsub {\[[0-9]+\]$} $pin {[]}]"
-  } elseif {[regexp {^(.*)\.[^.]*$} [lindex [split $root /] 0] -> module]} {
-    set group "cells in $module"
-  } else {
-    set group "top-level cells"
+  puts "$several of these signals cross the cut on more than one net (branches or a chain that doubles back)"
+  puts ""
+  puts [format "%-64s %s" "driver group" signals]
+  foreach group [lsort [dict keys $groups]] {
+    puts [format "%-64s %d" $group [llength [dict get $groups $group]]]
   }
-  dict lappend groups $group $root
+  puts ""
+  puts [format "%-72s %s" "signal (driving pin or port)" "nets across"]
+  foreach key [lsort [array names roots_at "$index,*"]] {
+    puts [format "%-72s %d" [string range $key [string length "$index,"] end] [llength $roots_at($key)]]
+  }
 }
-puts "$several of these signals cross the cut on more than one net (branches or a chain that doubles back)"
-puts ""
-puts [format "%-64s %s" "driver group at the narrowest cut" signals]
-foreach group [lsort [dict keys $groups]] {
-  puts [format "%-64s %d" $group [llength [dict get $groups $group]]]
-}
-puts ""
-puts [format "%-72s %s" "signal at the narrowest cut (driving pin or port)" "nets across"]
-foreach key [lsort [array names roots_at "$worst,*"]] {
-  puts [format "%-72s %d" [string range $key [string length "$worst,"] end] [llength $roots_at($key)]]
+list_signals $worst
+
+# A further cut whose signals are listed, the one nearest SPINE_LIST (um), when it is set
+if {[info exists ::env(SPINE_LIST)]} {
+  if {![string is double -strict $::env(SPINE_LIST)]} {
+    fail "SPINE_LIST must be a y coordinate in um, not '$::env(SPINE_LIST)'"
+  }
+  set wanted [expr {round($::env(SPINE_LIST) * $dbu)}]
+  set nearest 0
+  for {set index 1} {$index < [llength $cuts]} {incr index} {
+    if {abs([lindex $cuts $index] - $wanted) < abs([lindex $cuts $nearest] - $wanted)} {
+      set nearest $index
+    }
+  }
+  puts ""
+  puts "listed cut at y = [microns [lindex $cuts $nearest]] um"
+  list_signals $nearest
 }
 
 # Longest nets
@@ -385,11 +408,11 @@ puts ""
 set status 0
 foreach {label count} [list "narrowest cut (y = [microns [lindex $cuts $worst]] um)" $worst_count \
   "channel level (y = [microns $channel_y] um)" $channel_count] {
-  if {$count > $limit} {
-    puts "SPINE FAIL: $label carries $count signals, over the limit of $limit"
+  if {$count >= $limit} {
+    puts "SPINE FAIL: $label carries $count signals, not under the limit of $limit"
     set status 1
   } else {
-    puts "SPINE PASS: $label carries $count signals, within the limit of $limit"
+    puts "SPINE PASS: $label carries $count signals, under the limit of $limit"
   }
 }
 exit $status

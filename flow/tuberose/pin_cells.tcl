@@ -1,0 +1,84 @@
+# Cells that serve one copy pin, set beside it; sourced by the placement stage after global placement
+#
+# A tie cell of a copy's cfg_group pin, and the gate that joins a HOST_D pad with the scan enable for a copy's
+# scan_in pin, have that pin as their only load. Left to global placement, the spine's soft blockage pushed them into
+# the band, up to 950 um below their pins, and each then crossed the spine's cut lines twice (run 65: four tie nets
+# and four HOST_D gates, 11 signals at the band's edge). Each such cell goes into the spine beside its pin once
+# global placement is done, which therefore places the rest as before, and the legalizer finds it a site.
+#
+# The walk back from a copy input pin takes the pin's driver while that cell drives the pin alone, then each cell
+# before it that drives nothing but the cell after it, and stops at a cell with other loads or at a pad. A tie cell
+# that also drives other pins is split: the pin gets a tie cell of its own.
+
+proc sole_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}
+}
+
+set pin_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "channel_group"} continue
+  set copy_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set chain {}
+    if {[string match "sg13g2_tie*" $master]} {
+      if {![sole_load $net]} {
+        set name "[$inst getName]_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]_tie"
+        set cell [odb::dbInst_create $block [$cell getMaster] $name]
+        set own [odb::dbNet_create $block $name]
+        $iterm disconnect
+        $iterm connect $own
+        [$cell findITerm [[$driver getMTerm] getName]] connect $own
+      }
+      set chain [list $cell]
+    } elseif {[string match "*scan_in*" [[$iterm getMTerm] getName]] && [sole_load $net]} {
+      while {[llength $chain] < 4} {
+        lappend chain $cell
+        set inputs {}
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
+        set next ""
+        foreach input_net $inputs {
+          set source [$input_net getFirstOutput]
+          if {$source eq "NULL" || ![sole_load $input_net]} continue
+          if {[string match "PAD*" [[[$source getInst] getMaster] getType]]} continue
+          set next [$source getInst]
+        }
+        if {$next eq ""} break
+        set cell $next
+      }
+    }
+    if {[llength $chain] == 0} continue
+
+    # Into the spine, inward from the copy's edge that faces it, one cell after another away from the edge
+    set pin_box [$iterm getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / 3780 * 3780}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set east [expr {abs($pin_x - [$copy_box xMax]) < abs($pin_x - [$copy_box xMin])}]
+    set x [expr {$east ? [$copy_box xMax] + 2400 : [$copy_box xMin] - 2400}]
+    foreach cell $chain {
+      set width [[$cell getMaster] getWidth]
+      set left [expr {$east ? $x : $x - $width}]
+      $cell setLocation [expr {$left / 480 * 480}] $y
+      $cell setPlacementStatus PLACED
+      lappend pin_cells $cell
+      set x [expr {$east ? $x + $width + 960 : $x - $width - 960}]
+    }
+  }
+}
+puts "cells beside copy pins: [llength $pin_cells]"

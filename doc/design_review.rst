@@ -80,7 +80,7 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on run 65; open: ``make spine-report`` on run 65's routed top counts 133 signals (163 nets) at the band's edge and 130 between the lower copies against the plan's 120 (114 at the channel's level); the plan's list accounts for 108 and the copies' status outputs, the ``HOST_D`` scan inputs, tie nets and scan stitch hops add 22 (``runs/spine_signals.rst``), listed in ``signoff/pending``
+     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on runs 65 and 66; open: ``make spine-report`` on run 66's routed top counts 126 signals (153 nets) at the band's edge and 121 to 123 between the lower copies (y = 1,157.54 to 1,607.54 um) against the plan's 120 (109 at the channel's level; run 65: 133, 129 to 131 and 114). Run 66 took out three kinds of flow detour (tie cells and scan-input gates away from their pins, the lower copies' chains through the north strip, buffers left on nets whose loads or drivers changed); what is left is the signals of the plan's list, the copies' six busy and overrun outputs with the upper copies' busy gates, the scan chains' way to the band, and three cells in the spine's first rows at the band's edge (``runs/spine_signals.rst``), listed in ``signoff/pending``
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.
@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - ``make clock-trunk`` on run 65's routed views: domain skew 0.596 ns slow and 0.236 ns fast against 0.7 ns (run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.761 to 2.875 ns slow against 3.0 ns; the regions are in "Clock regions of run 65"
+     - ``make clock-trunk`` on run 66's routed views: domain skew 0.594 ns slow and 0.212 ns fast against 0.7 ns (run 65: 0.596 and 0.236 ns; run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.780 to 2.902 ns slow against 3.0 ns; the regions are in "Clock regions of run 66"
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -106,13 +106,13 @@ unit benches under ``tests/unit``.
      - medium
      - Each enable register is placed beside its gate and clocked as a
        balanced sink.
-     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``); on run 65's routed views they are clocked 4.080 to 4.156 ns from the pad at slow, inside the domain's 3.775 to 4.371 ns (``make clock-trunk``)
+     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``); on run 66's routed views they are clocked 4.064 to 4.164 ns from the pad at slow, inside the domain's 3.794 to 4.388 ns (``make clock-trunk``)
    * - R14
      - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 65 both levels' sign-off passes hold at every corner and mode (copy +0.023 ns), and the project's flat timing passes hold in both modes at both corners (+0.007 ns at worst, fast)
+     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 65 both levels' sign-off passes hold at every corner and mode (copy +0.023 ns), and so does the top's on run 66 (+0.048 ns); the project's flat timing passes hold in both modes at both corners on both runs (+0.007 ns at worst, fast)
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium
@@ -208,9 +208,10 @@ unit benches under ``tests/unit``.
      - high
      - Copy outputs with loads in the band get held buffer chains down the
        spine to its mouth.
-     - sign-off's ``electrical`` passes on run 65's top at every corner and
-       mode; ``make spine-report`` lists the ten longest top nets, none of
-       them a repair chain across a copy (the spine count stays open with R9)
+     - sign-off's ``electrical`` passes on the top of runs 65 and 66 at every
+       corner and mode; ``make spine-report`` lists the ten longest top nets,
+       none of them a repair chain across a copy (the spine count stays open
+       with R9)
    * - F8
      - The host receiver sat in the band's east end, 3 mm from its pads, and
        the host clock pad drove a trunk of 12 buffers to its mux (run 38).
@@ -218,9 +219,9 @@ unit benches under ``tests/unit``.
      - The host receiver, its clock mux and reset synchronizer move into the
        north strip at ``HOST_CLK``; the floorplan check fails on a host cell
        outside it.
-     - floorplan check on run 65's final database (``make check-final``
-       passes) and its failure on run 38's placement (291 host cells outside
-       the strip)
+     - floorplan check on the final databases of runs 65 and 66 (``make
+       check-final`` passes) and its failure on run 38's placement (291 host
+       cells outside the strip)
    * - F9
      - Synthesis merged the lanes' equal pipe registers, the half-band chain's
        write tags and mistook the ADC receiver's line registers, so ``rtl``
@@ -231,5 +232,5 @@ unit benches under ``tests/unit``.
      - Each shared register held once in the RTL, the line registers named in
        their generate blocks, and the chains stitched behind the copies so that
        every copy pin keeps its RTL driver.
-     - both levels' sign-off passes ``rtl`` and ``equiv`` on run 65, with the
-       chains stitched behind the copies
+     - both levels' sign-off passes ``rtl`` and ``equiv`` on run 65, and the
+       top's again on run 66, with the chains stitched behind the copies

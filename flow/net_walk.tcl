@@ -1,4 +1,5 @@
-# Walks through the repair and placer buffers of a net, sourced by the top's placement and clock stages
+# Walks through the repair and placer buffers of a net, sourced by the placement stage of either level and by the
+# top's clock stage
 
 # Loads of a net through the buffers below it
 # The timing-driven placer leaves buffers of its own on long nets. The walk goes through every buffer that is not

@@ -49,3 +49,29 @@ The kit's deck passes the second, and the strict deck marks it::
 
 A report that lacks the deck's last rules (as when the deck stops early) ends
 the script with exit status 2.
+
+Run 66
+------
+
+``make antenna-strict`` on run 66's ``6_final.gds`` of the top (commit f0c762d
+built it), four threads, **fails** with 52 markers at three gates::
+
+   31 rules in the report
+     Ant.b_Metal4: 4 markers, first at (662.25 900.86), (661.37 902.46), (1983.86 738.06), (1983.60 739.66)
+     Ant.b_Metal5: 16 markers, first at (2015.20 1433.58), (2015.72 1433.58), (2016.22 1433.58), (2016.74 1433.58), (2017.24 1433.58)
+     Ant.b_TopMetal1: 16 markers, first at (2015.20 1433.58), ...
+     Ant.b_TopMetal2: 16 markers, first at (2015.20 1433.58), ...
+   ANTENNA FAIL: 52 markers in build/checks/antenna_strict_tuberose.lyrdb
+
+The cells at those places in run 66's final database are the spine buffer
+``place19977`` (``sg13g2_buf_16`` at 2006.40, 1432.62 um), whose input net
+``net19977`` runs 2 mm from ``place19978`` in the north strip and has no
+diode cell, and the band flops ``u_sample_timer.origin[0]`` and
+``u_coefficient_bank.word_a[27]``. The kit's own deck, run by hand on the same
+GDS with the same threads, passes it (``ANTENNA PASS: no marker``), and
+sign-off's ``antenna`` check passed on run 66. The strict deck counts as a
+diode any contacted active area of the net (the kit deck's ``diode`` layer,
+the driver's diffusion included) only on the layers where it is already
+joined. Which layer joins these gates to their drivers' diffusion, and so
+whether a diode or a lower route is the repair, has not been worked out.
+Open, and listed in ``signoff/pending``.

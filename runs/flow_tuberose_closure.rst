@@ -558,3 +558,84 @@ The worst hold is from ``u_coefficient_bank.write_data[44]`` at the fast
 corner in both modes, and the worst setup from ``u_packet_decoder.cfg_run``
 into a gate of the instant queue's entries. ``routing:top_layer`` still
 reports the 47 bond-pad pins on TopMetal2 with signoff 1.6d, so its row stays.
+
+Run 66: spine detours
+---------------------
+
+Run 66 rebuilds the top from placement on commit f0c762d to take out the
+spine's detours that ``runs/spine_signals.rst`` (run 66 section) traces to
+the flow: the tie cells and scan-input gates of the copies' pins stand beside
+their pins, the lower copies' scan chains stay off the north strip, the stitch
+takes the placer's buffers off the copies' scan outputs, and the clock stage
+takes the repair buffers off the enable registers' nets as it moves them. The
+copy is run 65's: its placement ran again for the changed scripts and wrote
+the same database byte for byte, so no later stage of the copy ran. Placement,
+clock stage and global route ran on four threads, detailed route, ECO and the
+final stage on twelve (``NUM_CORES_tuberose=12 CPUS_tuberose=0-11``).
+
+==========================  ===============================================================
+Stage (top)                 Figures
+==========================  ===============================================================
+placement                   setup -1.472 ns (TNS -5.508 ns), hold -0.535 ns with ideal
+                            clocks, 8,738,475 um2 placed; of 8,213 registers 8,206 where
+                            run 65's placement put them;
+                            32 cells beside the copies' pins; 78 spine buffers on 26 copy
+                            outputs (run 65: 74 on 22; the lower copies' scan outputs now
+                            run down to the band)
+clock stage (estimate)      domain skew 0.454 ns slow, 0.494 ns fast (as run 65); setup
+                            +0.077 ns, hold at fast -4.084 ns (35 endpoints, as many as
+                            in run 65);
+                            6 repair buffers taken off the enable registers' nets; 26
+                            scan clock trunk buffers
+global route                no overflow; setup +0.039 ns after repair, hold -4.095 ns
+detailed route              0 router markers; two antenna nets, repaired in the ECO
+ECO, functional session     routed before repair: setup +0.449 ns, hold -0.171 ns; round 3
+                            none over a limit: setup +0.406 ns, hold +0.009 ns
+ECO, shift session          before repair setup +1.611 ns, hold +0.017 ns; round 2 none
+                            over a limit: setup +1.605 ns, hold +0.045 ns
+==========================  ===============================================================
+
+The project's scripts on run 66's final views::
+
+   make check-final      PASS
+   make check-top-layer  PASS: 56987 signal and clock nets, none above TopMetal1
+   make check-views      PASS (the copy's views, as in run 65)
+   make scan             PASS: 8 chains of 998 top flops, each shifts its pattern
+                         in its traced length (1,995 or 1,996 cycles)
+   make flat-timing      PASS in both modes at both corners: func slow setup
+                         CORE_CLK +0.405 ns, func fast hold CORE_CLK +0.007 ns,
+                         across the copies' edges setup +1.131, hold +0.303 ns;
+                         shift slow setup +1.261, shift fast hold +0.007 ns
+   make clock-trunk      PASS: domain skew 0.594 ns slow, 0.212 ns fast (limit
+                         0.7); pad to each copy's clk 2.780 to 2.902 ns slow
+                         (limit 3.0); coefficient SRAM clock pins 4.059 and
+                         4.070 ns
+   make power            PASS: idle 9.471 mW, 8.3% of full load 114.536 mW
+   make xcheck           PASS
+   make antenna-strict   FAIL: 52 markers (run 65: none), at the input of one
+                         spine buffer and at two flops in the band
+                         (runs/antenna_strict.rst, run 66)
+   make spine-report     FAIL: 126 signals (153 nets) at the band's edge, 121 to
+                         123 between the lower copies, 109 at the channel's
+                         level (run 65: 133, 129 to 131, 114)
+
+Sign-off of run 66 (``signoff run signoff/tuberose.toml -j 10 --record``, alone
+on the machine beside the project's scripts) ended **SIGNOFF OPEN**: 29 checks
+pass, ``routing`` is open on its ``tool:`` row alone (the same 47 bond-pad
+nets), and ``frozen``, ``rebuilt``, ``faults`` and ``record`` do not apply::
+
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        39 of 39 items passed, 119 s
+   OPEN  routing      5 of 6 items passed, 898 s
+   PASS  ir           2 of 2 items passed, 1260 s
+   PASS  drc          3 of 3 items passed, 5552 s
+   SIGNOFF OPEN tuberose (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==================  ==================
+Top, sign-off               Run 65              Run 66
+==========================  ==================  ==================
+setup (func, slow)          +0.063 ns           +0.405 ns
+hold (worst, fast)          +0.042 ns           +0.048 ns
+IR drop, VDD                0.702%              0.700%
+verdict                     OPEN (``routing``)  OPEN (``routing``)
+==========================  ==================  ==================

@@ -78,6 +78,11 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 64   tuberose       eco      +0.088    0         +0.008     0         0    n/a         flow_tuberose_closure
 65   channel_group  signoff  +0.735    0         +0.023     0         0    999,725     flow_tuberose_closure
 65   tuberose       signoff  +0.063    0         +0.042     0         0    8,837,135   flow_tuberose_closure
+66   tuberose       place    -1.472    -5.508    -0.535     n/a       n/a  8,738,475   flow_tuberose_closure
+66   tuberose       cts      +0.077    0         -4.084     n/a       n/a  n/a         flow_tuberose_closure
+66   tuberose       grt      +0.039    0         -4.095     0         n/a  n/a         flow_tuberose_closure
+66   tuberose       eco      +0.406    0         +0.009     0         0    n/a         flow_tuberose_closure
+66   tuberose       signoff  +0.405    0         +0.048     0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -200,3 +205,10 @@ last functional round, and its sign-off had not ended when the row was written.
 Run 65 is ``make signoff`` on commit df4d281 from an empty build folder, both
 levels from synthesis; each row is that level's sign-off (area as the final
 stage reports it, hold the worst over both modes).
+Run 66 is the top rebuilt from placement on commit f0c762d, with the copy,
+the top's synthesis and floorplan of run 65, to take out the spine's detours
+(``spine_signals``); its figures are in ``flow_tuberose_closure``. Its rows
+give the placement with ideal clocks, the clock stage's estimate (hold at the
+fast corner, 35 endpoints failing as in run 65), the global route after its
+repair, the ECO's last functional round (router markers in the DRC column),
+and the top's sign-off (hold the worst over both modes).

@@ -23,17 +23,17 @@ tuberose,bench_idle_start_ns,453716
 tuberose,bench_lanes,4
 tuberose,bench_load_end_ns,1.5614e+06
 tuberose,bench_load_start_ns,1.21146e+06
-tuberose,cell_area_um2,993473
+tuberose,cell_area_um2,993867
 tuberose,core_area_um2,1.03284e+07
 tuberose,cycles_per_instant_excess,8
 tuberose,die_area_um2,1.5433e+07
-tuberose,excepted_endpoints,7416
+tuberose,excepted_endpoints,7404
 tuberose,exceptions,17
-tuberose,hold_slack_ns,0.042481
+tuberose,hold_slack_ns,0.047722
 tuberose,max_delays_ns,10
 tuberose,period_ns,10
-tuberose,power_mw,81.5216
-tuberose,setup_slack_ns,0.062777
+tuberose,power_mw,81.485
+tuberose,setup_slack_ns,0.405464
 tuberose,synth_cells,48896
-tuberose,timed_endpoints,40018
-tuberose,wire_length_um,3.91173e+06
+tuberose,timed_endpoints,40012
+tuberose,wire_length_um,3.84235e+06

@@ -1,5 +1,5 @@
-Spine signals on run 65's routed top
-====================================
+Spine signals on the routed top, runs 65 and 66
+===============================================
 
 The plan allows fewer than 120 signals through the spine's south half. Up to
 run 65 ``make spine-report`` counted routed nets across each cut line, and
@@ -46,6 +46,13 @@ Excerpt::
 
 The same report with ``SPINE_LIMIT=140`` passes both cuts, and with
 ``SPINE_LIMIT=x`` it stops with an error, so the judgement follows the limit.
+(From run 66 on, a count equal to the limit fails as well, since the plan says
+under 120. On run 66's ``5_route.odb``, with ``SPINE_ODB`` pointing at it::
+
+   SPINE_LIMIT=126: SPINE FAIL: narrowest cut (y = 1107.54 um) carries 126 signals, not under the limit of 126
+   SPINE_LIMIT=127: SPINE PASS: narrowest cut (y = 1107.54 um) carries 126 signals, under the limit of 127
+
+so the boundary falls where the plan puts it.)
 
 Signals in the lower spine against the plan's list
 --------------------------------------------------
@@ -53,27 +60,27 @@ Signals in the lower spine against the plan's list
 At y = 1,607.54 um, 500 um above the band, 130 signals cross. They were
 sorted by their drivers in the report's list:
 
-==========================================================  ========  =======
-Group                                                       Plan      Run 65
-==========================================================  ========  =======
-coefficient broadcast (18 data, valid)                      19        19
-instant control (9 row bits, launch)                        10        10
-samples (12 data, 4 channel, 6 frame, high, valid)          30        24
-configuration (run, 3 stages, restart)                      ..        5
-resets (pad, host synchronizer, three release gates)        ..        5
-scan control (SCAN_EN, TEST_MODE, SCAN_CLK pads)            ..        3
-copy clocks (regional gates; the lower copies' end below)   4         2
-row-advance pulses                                          4         4
-results (valid and two serial bits a copy)                  12        12
-copies' scan outputs (the upper copies')                    8         4
-host FIFO core side (8 read data, pointers, counts, flags)  about 19  20
-in the plan's list                                          about 113 108
-status_busy and the busy gates, status_overrun              none      9
-HOST_D pads down the spine                                  none      4
-tie cells of the copies' ``cfg_group`` pins                 none      4
-scan stitch hops and lockup latches, a receiver slot bit    none      5
-all                                                         under 120 130
-==========================================================  ========  =======
+==========================================================  ==========  =======
+Group                                                       Plan        Run 65
+==========================================================  ==========  =======
+coefficient broadcast (18 data, valid)                      19          19
+instant control (9 row bits, launch)                        10          10
+samples (12 data, 4 channel, 6 frame, high, valid)          30          24
+configuration (run, 3 stages, restart)                      ..          5
+resets (pad, host synchronizer, three release gates)        ..          5
+scan control (SCAN_EN, TEST_MODE, SCAN_CLK pads)            ..          3
+copy clocks (regional gates; the lower copies' end below)   4           2
+row-advance pulses                                          4           4
+results (valid and two serial bits a copy)                  12          12
+copies' scan outputs (the upper copies')                    8           4
+host FIFO core side (8 read data, pointers, counts, flags)  about 19    20
+in the plan's list                                          about 113   108
+status_busy and the busy gates, status_overrun              none        9
+HOST_D pads down the spine                                  none        4
+tie cells of the copies' ``cfg_group`` pins                 none        4
+scan stitch hops and lockup latches, a receiver slot bit    none        5
+all                                                         under 120   130
+==========================================================  ==========  =======
 
 The plan gives the configuration, reset and scan control only as a share of
 the 66 broadcast signals; the 13 found here are listed without a plan figure.
@@ -105,3 +112,130 @@ pins would take 11 signals off at the band's edge (133 to 122) and 4 in the
 lower spine (130 to 126), not enough to close it; the rest needs the copies'
 status outputs to share wires, a change of the partition's ports; the
 partition passes sign-off as it stands.
+
+Run 66: the detours taken out
+-----------------------------
+
+``make spine-report SPINE_LIST=1607.54`` on run 65's ``6_final.odb`` lists the
+signals at the cut nearest that height. Among them, and among those at the
+band's edge, are signals whose driver and loads all lie on one side of the cut,
+with only a buffer or a diode of the net across it; a query script on the same
+database walked every driver's buffer tree and found six such signals at
+y = 1,607.54 um and nine at the band's edge. They have two causes, both in the
+flow:
+
+- The stitch of the top's scan segments handed the loads of a copy's scan
+  output (the ``TX_D`` test mux) to the segment's last flop, but the loads it
+  took were the placer's buffers, which lead from the copy's pin to the mux.
+  Four ADC receiver flops in the band's west end (``slot_samples[107]``,
+  ``[170]``, ``[59]`` and ``[98]``) then reached their muxes at the east edge
+  through buffers up the spine as far as y = 2,829 um.
+- The clock stage moves the enable registers to the root at the spine's mouth
+  after placement, and placement's repair had buffered their nets from where
+  the placer had put them. ``region_enable[3]`` reached the scan input of an
+  ADC receiver flop through buffers at y = 2,753 and 2,235 um, and the sample
+  timer's ``next_index[25]`` reached ``region_enable[2]``'s scan input through
+  one at 2,235 um.
+
+Fixes, in commit f0c762d:
+
+- The stitch walks from a copy's scan output through the placer's buffers to
+  the real loads and takes the buffers out before the loads move
+  (``flow/place.tcl``, with the walks in ``flow/net_walk.tcl``).
+- The clock stage takes every buffer that is not held off the nets of the enable
+  registers' outputs, data and scan inputs as it moves them, and the routing
+  stage's repair buffers those nets again (``flow/tuberose/cts.tcl``).
+- The tie cells of the copies' ``cfg_group`` pins and the gates that join
+  ``HOST_D`` with the scan enable for the copies' ``scan_in`` pins go into the
+  spine beside their pins after global placement
+  (``flow/tuberose/pin_cells.tcl``; 32 cells, placer buffers on the scan inputs
+  included).
+- Only the upper copies' four chains take the host receiver's flops, which
+  stand in the north strip. A lower copy's chain now runs from its scan output
+  at y = 1,367 um down to the band, where in run 65 it ran up to the strip and
+  back.
+
+Global placement is left as it was, so that the clock tree keeps run 65's
+balance: of 8,213 registers, 8,206 stand where run 65's placement put them.
+Run 66 is the top from placement on commit f0c762d (the copy as in run 65; its
+placement was run again for the changed scripts, and ``cmp`` found its
+``4_place.odb`` identical to run 65's), placement to global route on four
+threads and the rest on twelve. The register positions were compared by a query
+script that read both placed databases.
+The clock stage gives run 65's estimate (domain skew 0.454 ns slow, 0.494 ns
+fast), global route has no overflow and setup +0.039 ns after its repair, and
+the detailed route ends with no router marker.
+
+=================================  ======================  ===========  ===========
+Part of the spine (signals)        Cuts at y (um)          Run 65       Run 66
+=================================  ======================  ===========  ===========
+band's edge                        1,107.54                133          126
+lower spine                        1,157.54 to 1,407.54    131          123
+lower spine                        1,457.54 to 1,607.54    129 to 130   121
+lower spine                        1,657.54                126          117
+lower spine, below the channel     1,707.54 to 2,207.54    115 to 118   109 to 111
+channel's level                    2,250.99                114          109
+upper spine, southern part         2,307.54 to 2,757.54    113 to 115   109
+upper spine, northern part         2,807.54 to 3,357.54    37 to 92     34 to 88
+=================================  ======================  ===========  ===========
+
+Run 66's nets across the same cuts: 153 at the band's edge, 145 to 153 and 151
+to 155 in the two lower ranges, 137 at 1,657.54 um, 115 to 119 below the
+channel, 115 at the channel and in the upper spine's southern part, 40 to 94
+in its northern part.
+
+Nets at the band's edge went from 163 to 153. The report on run 66's
+``6_final.odb``::
+
+   narrowest cut at y = 1107.54 um: 126 signals on 153 nets
+   channel level y = 2250.99 um: 109 signals on 115 nets
+   SPINE FAIL: narrowest cut (y = 1107.54 um) carries 126 signals, not under the limit of 120
+   SPINE PASS: channel level (y = 2250.99 um) carries 109 signals, under the limit of 120
+
+What is left, at y = 1,257.54 um (123 signals):
+
+============================================================  =======
+Group                                                         Run 66
+============================================================  =======
+coefficient broadcast (18 data, valid)                        19
+instant control (9 row bits, launch)                          10
+samples (12 data, 5 channel, 6 frame, high, valid)            25
+configuration (run, 3 stages, restart)                        5
+resets (three reset gates, host synchronizer, ``RESET_N``)    5
+scan control (``SCAN_EN``, ``TEST_MODE``, ``SCAN_CLK`` pads)  3
+copy clocks                                                   4
+results (valid and two serial bits a copy)                    12
+row-advance pulses                                            4
+the lower copies' scan outputs, on their way to the band      4
+lock-up latches of the upper copies' chains, to the band      3
+host FIFO core side (8 read data, pointers, counts, flags)    20
+``status_busy`` and ``status_overrun`` of the copies          6
+the upper copies' busy gates and their shared input           3
+all                                                           123
+============================================================  =======
+
+Between y = 1,457.54 and 1,607.54 um the four ``HOST_D`` inputs come down to
+the lower copies' scan-input gates (y = 1,372 um) and the lower copies' scan
+outputs and clocks have left the spine: 121. At the band's edge three cells
+that the legalizer set in the spine's first rows add the solver's gate
+output, its enable and the root mux's output: 126.
+
+The upper copies' chains reach the band by their lock-up latches (3 of the 4
+through the spine; the fourth latch's first buffer stands 700 um east of it in
+the north strip, and its net does not cross the spine), since every chain ends at a ``TX_D``
+mux in the band, and the lower copies' chains leave their copies there as
+well. The three cells at the band's edge are a flow matter that run 66 did not
+take up.
+
+Open: the count is still over the plan's limit, and the row in
+``signoff/pending`` names it. Two more flow steps were found and not taken in
+this run: the upper copies' busy gates, which global placement put beside the
+copies (y = 2,903 um) though their outputs feed enable registers at the root,
+and the host reset's gate, which stands in the band between the host
+synchronizer and the host receiver, both in the north strip. Estimated from
+run 66's list, not run: each would take one signal off the cuts between the
+lower copies, which would then still carry 121 at y = 1,157.54 to
+1,407.54 um, and the three cells at the band's edge would bring that cut to the
+same. Below that the partition's ports must change: the copies' six busy and
+overrun outputs and the upper copies' busy gates, 9 signals, are what the
+plan's list leaves out.

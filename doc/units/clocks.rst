@@ -70,7 +70,7 @@ closed when ``datapath_rst_n`` is released, and their next edge comes with the
 next start's ``start_wake``.
 
 The clock network's power, idle and at full load, with the gates closing as
-their regions go idle, is listed apart in "Power by group, run 65".
+their regions go idle, is listed apart in "Power by group, run 66".
 
 Clock trees
 ~~~~~~~~~~~
@@ -88,7 +88,7 @@ copies' registers included, at the slow and the fast corner, and each copy's
 limits. The copies therefore fix the window. A copy whose pin came at the limit
 would have its latest register near 3.0 + 1.37 = 4.37 ns at slow, and the top's
 tree is built to meet the copies' registers region by region. The last column
-below gives run 65's routed figures from "Clock regions of run 65".
+below gives run 66's routed figures from "Clock regions of run 66".
 
 .. list-table::
    :header-rows: 1
@@ -97,38 +97,40 @@ below gives run 65's routed figures from "Clock regions of run 65".
    * - Region
      - Built as
      - Budget at slow
-     - Run 65, routed, slow
+     - Run 66, routed, slow
    * - Pad to root
      - pad cell, then three ``sg13g2_buf_8`` at most 350 um apart over the
        1,073 um to the root mux at the spine's mouth
      - about 1.15 ns
-     - root mux output at 1.297 ns
+     - root mux output at 1.315 ns
    * - Copies
      - regional gate on the mux, its buffer, a trunk of ``sg13g2_buf_8`` up the spine, one every 350 um, balanced to 60 ps
      - pin at most 2.72 ns at the clock stage (3.0 ns routed), registers 1.4 ns later
-     - pins 2.761 to 2.875 ns, sinks 3.866 to 4.200 ns
+     - pins 2.780 to 2.902 ns, sinks 3.886 to 4.226 ns
    * - Solver, bank, link
      - regional gate behind the late root buffer, its buffer, own tree with a buffer every 300 um, local gates each with a buffer
      - built shallow, then padded up to the target
-     - gate outputs 1.718 to 2.775 ns, sinks 3.775 to 4.316 ns
+     - gate outputs 1.738 to 2.793 ns, sinks 3.794 to 4.388 ns (the instant queue's, behind the solver's gate, latest)
    * - Free branch
      - late root buffer, tree
      - padded up to the target
-     - sinks 3.960 to 4.371 ns
+     - sinks 4.038 to 4.361 ns
    * - Enable registers
      - beside their gates at the root
      - padded up to the target
-     - 4.080 to 4.156 ns
+     - 4.064 to 4.164 ns
    * - SRAM clock pins
      - bank's tree, a ``sg13g2_buf_4`` beside each pin
      - padded in front of each pin's buffer
-     - 4.047 and 4.055 ns
+     - 4.059 and 4.070 ns
 
-The root mux's output came 0.15 ns later than its budget, and the copies' pins
-still meet the 3.0 ns limit with 0.125 ns to spare. The domain's sinks span
-3.775 to 4.371 ns at slow, a skew of 0.596 ns, which leaves 0.104 ns of the
-0.7 ns limit. At fast they span 1.508 to 1.744 ns, a skew of 0.236 ns, and the
-copies' pins are 1.101 to 1.179 ns from the pad.
+The root mux's output came 0.17 ns later than its budget, and the copies' pins
+still meet the 3.0 ns limit with 0.098 ns to spare. The domain's sinks span
+3.794 to 4.388 ns at slow, a skew of 0.594 ns, which leaves 0.106 ns of the
+0.7 ns limit. At fast they span 1.533 to 1.744 ns, a skew of 0.212 ns, and the
+copies' pins are 1.112 to 1.191 ns from the pad. Run 66 kept run 65's global
+placement, and its clock stage gave the same estimate; run 65's routed figures
+were a skew of 0.596 and 0.236 ns and pins at 2.761 to 2.875 ns.
 
 The trees are built without level balancing, so each gate's tree is only as
 deep as its registers' spread needs, and then balanced by delay. Level
@@ -171,19 +173,20 @@ the register tree's centre into the channel between the copies (run 34).
 
 ``SCAN_CLK`` is no clock in the functional SDC, so the stage draws its nets to
 the four root muxes itself, as a chain of ``sg13g2_buf_8`` from the pad to each
-mux, one every 350 um, held from later repair (26 buffers in run 65). The stage
+mux, one every 350 um, held from later repair (26 buffers in run 65, and 26 in run 66). The stage
 ends with a session that reads the shift SDC and repairs hold and setup in that
 mode, since the scan inputs on ``HOST_D`` arrive at the pins from 0 ns after
-``SCAN_CLK``. The ``SCAN_CLK`` regions are listed in "Clock regions of run 65"
+``SCAN_CLK``. The ``SCAN_CLK`` regions are listed in "Clock regions of run 66"
 with the others.
 
 The routed figures above come from the trunk plan (``make clock-trunk``), which
 times both levels' final netlists together with their extracted parasitics.
 The clock stage itself estimates the tree with placement parasitics and takes
-the copies' registers from their timing view. Its estimate for run 65 is below.
-After routing the domain's earliest and latest sinks came earlier at both
-corners, and the skew at slow grew by 0.14 ns while the skew at fast fell by
-0.26 ns.
+the copies' registers from their timing view. Its estimate for run 65 is below;
+run 66's clock stage gave the same domain figures. After routing the domain's
+earliest and latest sinks came earlier at both corners, and the skew at slow
+grew by 0.14 ns while the skew at fast fell by 0.26 ns (run 65; in run 66 by
+0.14 and 0.28 ns).
 
 ==========================================  ==============  ==============
 Figure (ns), clock stage of run 65          Slow corner     Fast corner

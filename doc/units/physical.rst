@@ -248,26 +248,33 @@ signals. A signal that the flow buffered into branches, one to the lower copies
 and one to the upper ones, crosses a cut on two nets but counts once.
 
 ================================  ======================  ==========  =======
-Part of the spine, run 65         Cuts at y (um)          Nets        Signals
+Part of the spine, run 66         Cuts at y (um)          Nets        Signals
 ================================  ======================  ==========  =======
-band's edge                       1,107.54                163         133
-lower spine                       1,157.54 to 1,607.54    155 to 166  129 to 131
-lower spine                       1,657.54                148         126
-lower spine, below the channel    1,707.54 to 2,207.54    123 to 129  115 to 118
-channel's level                   2,250.99 and 2,257.54   120         114
-upper spine, southern part        2,307.54 to 2,757.54    120 to 124  113 to 115
-upper spine, northern part        2,807.54 to 3,357.54    43 to 99    37 to 92
+band's edge                       1,107.54                153         126
+lower spine                       1,157.54 to 1,407.54    145 to 153  123
+lower spine                       1,457.54 to 1,607.54    151 to 155  121
+lower spine                       1,657.54                137         117
+lower spine, below the channel    1,707.54 to 2,207.54    115 to 119  109 to 111
+channel's level                   2,250.99 and 2,257.54   115         109
+upper spine, southern part        2,307.54 to 2,757.54    115         109
+upper spine, northern part        2,807.54 to 3,357.54    40 to 94    34 to 88
 ================================  ======================  ==========  =======
 
-On run 65's final database the spine's south half carries more than the plan's
-120 signals from the band's edge to 1,657.54 um, with 133 at the band's edge,
-and 114 at the channel's level. The signals of the plan's list come to 108
-(under its estimate of about 113); the copies' ``status_busy`` and
-``status_overrun`` outputs, the four ``HOST_D`` scan inputs, four tie nets of
-the lower copies' ``cfg_group`` pins placed in the band, and five scan stitch
-hops add 22. The report judges the busiest cut and the channel's level; the
-record of the count is in the runs (spine signals on run 65's routed top).
-This miss is open.
+On run 66's final database the spine's south half carries 120 signals or more
+from the band's edge to 1,607.54 um, with 126 at the band's edge, and 109 at
+the channel's level (run 65: 133 at the band's edge, 129 to 131 in the lower
+spine, 114 at the channel). Run 66 took out three kinds of flow detour: the
+tie cells of the lower copies' ``cfg_group`` pins and the scan-input gates
+placed in the band, the lower copies' scan chains that ran up to the north
+strip and back, and placer and repair buffers left on nets whose loads or
+drivers changed later. What is left is the plan's list, the copies'
+``status_busy`` and ``status_overrun`` outputs with the upper copies' busy
+gates (9), and the scan chains' paths: the lower copies' ``HOST_D`` inputs
+come down from the north pads, their scan outputs go down to the band, and
+three of the upper chains' lock-up latches come down to it too. At the band's
+edge three cells that the legalizer set in the spine's first rows add 3. The report judges the busiest cut and the channel's level; the
+record of the count is in the runs (spine signals on the routed top, runs 65
+and 66). This miss is open.
 
 The longest routed nets are two upper levels of the core reset tree (4,037 and
 3,246 um, each driven by a ``sg13g2_buf_8``), then eight nets of 2,636 to

@@ -1,10 +1,7 @@
 # Clock roots of the top, sourced by the clock stage
 #
 # The core clock mux, the regional gates with their enable registers, the other clock muxes and the TX divider are
-# set out where the clock plan puts them. Each cell that this file places is listed in root_cells, and the enable
-# registers in enables.
-
-set root_cells {}
+# set out where the clock plan puts them. The enable registers are listed in enables.
 
 proc instance {name} {
   set inst [$::block findInst $name]
@@ -18,7 +15,6 @@ proc instance {name} {
 proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-  lappend ::root_cells $inst
 }
 
 proc center {inst} {

@@ -17,8 +17,10 @@ source flow/net_walk.tcl
 # from there; the registers come to the root only here. In run 65 their repair buffers stayed behind: region_enable[3]
 # reached the scan input of an ADC receiver flop in the band through buffers in the upper spine and the channel,
 # and sample timer's next_index[25] reached region_enable[2]'s scan input through one in the channel, both crossing
-# the spine's cut lines for nothing. Each register's output net, and the nets that feed its data and scan inputs,
-# lose every buffer that is not held, and the routing stage's repair buffers them again from where the pins stand.
+# the spine's cut lines needlessly. For each register's output net, and the nets that feed its data and scan inputs,
+# the walk goes back to the net at the head of the buffer chain and takes every buffer that is not held out of that
+# net's whole tree; a held net is left as it is. The routing stage's repair buffers them again from where the pins
+# stand.
 set unbuffered 0
 foreach register $enables {
   foreach pin {Q D SCD} {

@@ -1,14 +1,16 @@
 # Cells that serve one copy pin, set beside it; sourced by the placement stage after global placement
 #
-# A tie cell of a copy's cfg_group pin, and the gate that joins a HOST_D pad with the scan enable for a copy's
-# scan_in pin, have that pin as their only load. Left to global placement, the spine's soft blockage pushed them into
-# the band, up to 950 um below their pins, and each then crossed the spine's cut lines twice (run 65: four tie nets
-# and four HOST_D gates, 11 signals at the band's edge). Each such cell goes into the spine beside its pin once
-# global placement is done, which therefore places the rest as before, and the legalizer finds it a site.
+# A tie cell on a copy input pin (the cfg_group pins), and the gate that joins a HOST_D pad with the scan enable for
+# a copy's scan_in pin, have that pin as their only load. Left to global placement, the spine's soft blockage pushed
+# them into the band, up to 950 um below their pins: each tie net then ran up the spine once, and each HOST_D signal
+# ran down to its gate and the gate's output back up (run 65: four tie nets and four HOST_D gates, 11 signals at the
+# band's edge). Each such cell goes beside its pin once global placement is done, so that global placement of the
+# other cells is unchanged, and the legalizer finds it a site.
 #
-# The walk back from a copy input pin takes the pin's driver while that cell drives the pin alone, then each cell
-# before it that drives nothing but the cell after it, and stops at a cell with other loads or at a pad. A tie cell
-# that also drives other pins is split: the pin gets a tie cell of its own.
+# The walk back from a copy input pin driven by a tie cell takes that cell. From a scan_in pin that its driver drives
+# alone, it takes the driver, then each cell before it that drives nothing but the cell after it, four cells at most
+# (the placer's buffers count), and stops at a cell with other loads or at a pad. A tie cell that also drives other
+# pins is split: the pin gets a tie cell of its own.
 
 proc sole_load {net} {
   set loads {}
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
       if {![sole_load $net]} {
         set name "[$inst getName]_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]_tie"
         set cell [odb::dbInst_create $block [$cell getMaster] $name]
-        set own [odb::dbNet_create $block $name]
+        set own [odb::dbNet_create $block ${name}_net]
         $iterm disconnect
         $iterm connect $own
         [$cell findITerm [[$driver getMTerm] getName]] connect $own
@@ -65,7 +67,7 @@ foreach inst [$block getInsts] {
     }
     if {[llength $chain] == 0} continue
 
-    # Into the spine, inward from the copy's edge that faces it, one cell after another away from the edge
+    # Outside the copy's vertical edge nearest the pin (the edge on the spine), one cell after another away from it
     set pin_box [$iterm getBBox]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / 3780 * 3780}]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

@@ -402,26 +402,115 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 file delete $out/5_eco_check.odb
 
+# Gate inputs near the cumulative antenna limit
+# check_antennas sums a gate's cumulative ratio from Metal2 up and takes the gate area from the cell's LEF, while
+# the kit's deck sums from Metal1 and measures the drawn gate. Three gates of run 66's top that check_antennas put at
+# 198.3 to 199.9 against the limit of 200 (no diode joined below Metal5) read 200.1 to 200.9 in the strict form of
+# the kit's deck, and repair_antennas -ratio_margin widens only the partial ratios, which the kit's metal layers do
+# not limit. The verbose report gives each gate's cumulative ratio and the limit that applies on each layer, where a
+# diode counts only once joined; every gate input at 0.9 of a limit of 200 or less on some layer gets a diode beside
+# its pin, which the router joins there.
+set antenna_near 0.9
+proc antenna_near_pins {report near} {
+  check_antennas -verbose -report_file $report
+  set pins {}
+  set in [open $report]
+  set pin ""
+  set ratio ""
+  set lines 0
+  while {[gets $in line] >= 0} {
+    incr lines
+    # Most lines are partial ratios and side areas, which the cheap test passes over.
+    if {[string first Pin: $line] < 0 && [string first Cumulative $line] < 0} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line - name]} {
+      set pin $name
+      set ratio ""
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([-0-9.eE+]+)\s*$} $line - value]} {
+      set ratio $value
+    } elseif {[regexp {^\s*Required ratio:\s+([-0-9.eE+]+) \(Cumulative area\)} $line - limit]} {
+      if {$ratio eq "" || $pin eq ""} {
+        close $in
+        error "antenna report $report: a cumulative limit without its pin or ratio at line $lines"
+      }
+      if {$limit > 0.0 && $limit <= 200.0 && $ratio >= $near * $limit} {
+        lappend pins $pin
+      }
+      set ratio ""
+    }
+  }
+  close $in
+  if {$lines == 0} {
+    error "antenna report $report is empty"
+  }
+  return [lsort -unique $pins]
+}
+proc place_near_diodes {pins} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach name $pins {
+    set cut [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna pin $name: no instance"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    while {[$::block findInst antenna_near_[incr ::antenna_near_count]] ne "NULL"} {}
+    set new [odb::dbInst_create $::block $diode antenna_near_$::antenna_near_count]
+    [$new findITerm A] connect $net
+    $new setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $new setPlacementStatus PLACED
+    $net setDoNotTouch $held
+    incr count
+  }
+  return $count
+}
+set ::antenna_near_count 0
+
 # Antennas, filler and supply
+# Each round repairs the gates over a limit first, then puts diodes beside the gates near one.
 for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas -report_file $out/5_eco_antenna.rpt] == 0} {
+  set over [check_antennas -report_file $out/5_eco_antenna.rpt]
+  set near [antenna_near_pins $out/5_eco_antenna_near.rpt $antenna_near]
+  puts [format "ECO: antenna round %d, %d nets over a limit, %d gate inputs at %.2f of a limit" $round $over \
+    [llength $near] $antenna_near]
+  if {$over == 0 && [llength $near] == 0} {
     break
   }
   # Held nets, such as the top's spine chains, are freed for the diodes and held again.
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-      lappend held $net
-      $net setDoNotTouch 0
+  if {$over > 0} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch]} {
+        lappend held $net
+        $net setDoNotTouch 0
+      }
     }
+    repair_antennas sg13g2_antennanp
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    check_placement -verbose
+    detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set near [antenna_near_pins $out/5_eco_antenna_near.rpt $antenna_near]
   }
-  repair_antennas sg13g2_antennanp
-  foreach net $held {
-    $net setDoNotTouch 1
+  if {[llength $near] > 0} {
+    set snapshot [snapshot]
+    global_route -start_incremental
+    puts "ECO: [place_near_diodes $near] diodes beside gate inputs near an antenna limit: $near"
+    detailed_placement
+    check_placement -verbose
+    route_changed $snapshot
   }
-  check_placement -verbose
-  detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+if {$round == 3 && ([check_antennas -report_file $out/5_eco_antenna.rpt] > 0 \
+  || [llength [antenna_near_pins $out/5_eco_antenna_near.rpt $antenna_near]] > 0)} {
+  puts "ECO: antenna misses left after three rounds"
+}
+file delete $out/5_eco_antenna_near.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 

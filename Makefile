@@ -71,9 +71,10 @@ check-final: final-channel_group final-tuberose
 # databases. The copy's sign-off needs only the copy, so with make -j3 it runs beside the top's flow; the top's
 # needs the copy's, whose drc and lvs it reads for the copies. Every step runs and leaves its exit status in
 # build/signoff-status, and the target fails at the end if any of them failed.
+# The top's runs on ten: its drc took 93 minutes there in run 66.
 SIGNOFF_CORES ?= 6
 SIGNOFF_CORES_channel_group ?= $(SIGNOFF_CORES)
-SIGNOFF_CORES_tuberose ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_tuberose ?= 10
 SIGNOFF_STATUS = build/signoff-status
 # Each level's run writes its figures to runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record

@@ -12,6 +12,13 @@ NUM_CORES_channel_group ?= $(NUM_CORES)
 NUM_CORES_tuberose ?= $(NUM_CORES)
 CPUS_channel_group ?= 7-10
 CPUS_tuberose ?= 11-14
+# The top's detailed route, ECO and final stages run on twelve cores: by then the copy is built, and its sign-off
+# runs beside them. Its route took 37 minutes there in run 66 and over 80 on four. The stages before keep four,
+# so that placement repeats. A stage class's own setting (NUM_CORES_route_LEVEL) overrides the level's.
+NUM_CORES_route_tuberose ?= 12
+CPUS_route_tuberose ?= 0-11
+STAGE_THREADS = $(or $(NUM_CORES_$(2)_$(1)),$(NUM_CORES_$(1)))
+STAGE_CPUS = $(or $(CPUS_$(2)_$(1)),$(CPUS_$(1)))
 # A stage is stopped after its level's time-out. The top's detailed route took 64 minutes on eight cores in its
 # first pass and was stopped at one hour in the next, so the top gets four hours a stage.
 STAGE_TIMEOUT ?= 3600
@@ -63,8 +70,11 @@ $(FLOW_OUT)/%/1_synth.v: $(FLOW_OUT)/%/synth.stamp
 	cp $(FLOW_OUT)/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $@
 
 # OpenROAD stages
-OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(CPUS_$(1)) timeout $(STAGE_TIMEOUT_$(1)) openroad -no_init -no_splash -exit -threads $(NUM_CORES_$(1))
-RUN_STAGE = mkdir -p $(FLOW_OUT)/$(1)/logs && $(4) LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call OPENROAD,$(1)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
+# $(1) level, $(2) stage class for the thread count (route, or none)
+OPENROAD = /usr/bin/time -f 'elapsed %e s, peak %M kB' taskset -c $(call STAGE_CPUS,$(1),$(2)) timeout $(STAGE_TIMEOUT_$(1)) \
+  openroad -no_init -no_splash -exit -threads $(call STAGE_THREADS,$(1),$(2))
+# $(1) level, $(2) script, $(3) log name, $(4) environment, $(5) stage class
+RUN_STAGE = mkdir -p $(FLOW_OUT)/$(1)/logs && $(4) LEVEL=$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) $(call OPENROAD,$(1),$(5)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; exit 1; }
 
 SETUP = flow/setup.tcl
@@ -139,7 +149,7 @@ $(FLOW_OUT)/%/5_grt.odb: $(FLOW_OUT)/%/grt.stamp
 $(FLOW_OUT)/%/route.stamp: $(FLOW_OUT)/%/5_grt.odb flow/detail_route.tcl flow/constraints.tcl $(SETUP) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.stamp
-	$(call RUN_STAGE,$*,flow/detail_route.tcl,5_route)
+	$(call RUN_STAGE,$*,flow/detail_route.tcl,5_route,,route)
 
 # Timing ECO on the routed database
 # Hold, setup and the SRAM pins' slew are repaired once more on extracted parasitics, and the changed nets routed
@@ -148,13 +158,13 @@ $(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl
   $$(wildcard flow/$$*/flow_constraints.tcl) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/5_eco.odb: $(FLOW_OUT)/%/eco.stamp
-	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco)
+	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco,,route)
 
 # Final database, netlist and parasitics
 $(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/5_eco.odb flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/final.stamp
-	$(call RUN_STAGE,$*,flow/final.tcl,6_final)
+	$(call RUN_STAGE,$*,flow/final.tcl,6_final,,route)
 
 # GDS
 # KLayout reads the DEF with the LEFs that a technology file names, and with every LEF beside the DEF, so the DEF

@@ -75,3 +75,42 @@ the driver's diffusion included) only on the layers where it is already
 joined. Which layer joins these gates to their drivers' diffusion, and so
 whether a diode or a lower route is the repair, has not been worked out.
 Open, and listed in ``signoff/pending``.
+
+Cause of run 66's markers
+-------------------------
+
+The strict deck's report gives each marked gate's ratios layer by layer. All
+three gates are over the cumulative limit of 200 by less than 1: 200.70
+(``u_sample_timer.origin[0]``, input ``SCD``, net ``sample_valid``), 200.86
+(``u_coefficient_bank.word_a[27]``, input ``D``, net ``net24814``) and 200.12
+(``place19977``, input ``A``). In each the net's driver is joined only on a
+higher layer (Metal5 for the two flops, TopMetal1 for the spine buffer), so the
+lower layers count without a diode: one long Metal4 or Metal3 wire gives most
+of each sum (Metal4 139.2 and 199.3 of the first and third, Metal3 181.9 of the
+second). ``check_antennas -net -verbose`` on run 66's final database puts the
+same gates at 198.25, 199.90 and 199.85 (its cumulative sum starts at
+Metal2 and takes the gate area from the cell's LEF, the deck's starts at Metal1
+and measures the drawn gate). It sees, as the strict deck does, that no diode is
+joined below the driver's layer: its limit on those layers is 200, on the
+layers above 3,200 or more. So both tools agree on the cause, and the tool of
+the flow reads the three gates just under the limit. ``repair_antennas
+-ratio_margin 10`` does not reach them: in a scratch session on the same
+database it found no net to repair, since the margin widens the partial ratios
+only, and the kit's metal layers limit only the cumulative one.
+
+Repair (commit 724c772)
+-----------------------
+
+The ECO's antenna rounds (``flow/eco.tcl``) now read ``check_antennas
+-verbose`` and put a diode beside every gate input whose cumulative ratio on
+some layer reaches 0.9 of a limit of 200 or less, then route the changed nets
+as the ECO's other changes are routed, up to three rounds with the repair of
+nets over a limit.
+
+A scratch session ran the new procedures, taken from ``flow/eco.tcl`` as
+committed, on run 66's ``5_eco.odb`` of the top (six threads; nothing written
+into the build): 35 gate inputs on 30 nets were at 0.9 of the limit or more, the
+three marked gates among them; 35 diodes were placed, the 30 nets routed again
+in 12 minutes with no router marker left, and the next round found no gate
+input at 0.9 of a limit and no net over one. The strict deck was not run on
+that session's layout; it runs on run 67's GDS in ``make signoff``.

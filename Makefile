@@ -84,9 +84,15 @@ signoff-levels: final-channel_group abstract-channel_group final-tuberose
 
 signoff-run-channel_group: final-channel_group abstract-channel_group
 signoff-run-tuberose: final-tuberose signoff-run-channel_group
+# The command exits 0 on SIGNOFF OPEN as well, so a level's status is its exit status, or "open" when the verdict
+# line is anything but SIGNOFF PASS: only that is signed off.
 $(addprefix signoff-run-,channel_group tuberose): signoff-run-%:
-	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*) $(SIGNOFF_RECORD); echo $$? > $(SIGNOFF_STATUS)/$*
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$* $(SIGNOFF_STATUS)/$*.log
+	{ $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES_$*) $(SIGNOFF_RECORD); echo $$? > $(SIGNOFF_STATUS)/$*.code; } 2>&1 \
+	  | tee $(SIGNOFF_STATUS)/$*.log; \
+	  code=$$(cat $(SIGNOFF_STATUS)/$*.code); rm -f $(SIGNOFF_STATUS)/$*.code; \
+	  if [ "$$code" = 0 ] && ! grep -q "^SIGNOFF PASS $*:" $(SIGNOFF_STATUS)/$*.log; then code=open; fi; \
+	  echo $$code > $(SIGNOFF_STATUS)/$*
 
 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)): signoff-script-%: signoff-levels
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$*

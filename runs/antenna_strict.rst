@@ -114,3 +114,20 @@ three marked gates among them; 35 diodes were placed, the 30 nets routed again
 in 12 minutes with no router marker left, and the next round found no gate
 input at 0.9 of a limit and no net over one. The strict deck was not run on
 that session's layout; it runs on run 67's GDS in ``make signoff``.
+
+Run 67
+------
+
+``make signoff`` on commit 19e1916 (the repair above and the flow's thread
+counts, from an empty build folder) ran the new antenna rounds in both levels'
+ECO. The copy put 7 diodes beside gate inputs at 0.9 of a limit (6 in the first
+round, 1 in the second, after one net over a limit). The top's functional
+session found 19 nets over a limit after its timing rounds (the detailed route
+had left 2) and 49 gate inputs at 0.9 of one; after ``repair_antennas`` 30 of
+them remained and got diodes, and the third round found none. The shift session
+found one net over a limit and one gate input near one, and its second round
+none. ``make antenna-strict`` on run 67's ``6_final.gds`` of the top, four
+threads, 55 minutes::
+
+   31 rules in the report
+   ANTENNA PASS: no marker in build/checks/antenna_strict_tuberose.lyrdb

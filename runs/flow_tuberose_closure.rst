@@ -639,3 +639,98 @@ hold (worst, fast)          +0.042 ns           +0.048 ns
 IR drop, VDD                0.702%              0.700%
 verdict                     OPEN (``routing``)  OPEN (``routing``)
 ==========================  ==================  ==================
+
+Run 67: make signoff from an empty build
+----------------------------------------
+
+Run 67 is ``make -j3 signoff`` on commit 19e1916 in a fresh clone, with
+``build/`` linked to an empty folder: both levels from synthesis, both
+sign-offs with ``--record`` and the project's scripts, 4 hours 24 minutes in
+all. Against run 66 it carries two changes: the ECO puts a diode beside every
+gate input at 0.9 of a cumulative antenna limit (``runs/antenna_strict.rst``,
+run 67), and ``flow.mk`` holds the thread counts that run 66 took on the
+command line (the copy on four, the top's placement, clock stage and global
+route on four, its detailed route, ECO and final stage on twelve, the top's
+sign-off on ten). The copy's placement and global route came out byte for byte
+as run 65's; its ECO added 7 diodes, so its timing views changed a little, and
+the top's timing-driven placement with them.
+
+==========================  ===============================================================
+Stage (top)                 Figures
+==========================  ===============================================================
+placement                   setup -1.383 ns (TNS -5.396 ns), hold -0.533 ns with ideal
+                            clocks, 8,737,795 um2 placed, 287 s
+clock stage (estimate)      domain skew 0.475 ns slow, 0.486 ns fast; setup +0.008 ns,
+                            hold at fast -4.000 ns (35 endpoints, as in runs 65 and 66);
+                            shift after repair setup +0.128 ns, hold +0.014 ns; 26 scan
+                            clock trunk buffers
+global route                no overflow; setup +0.016 ns after repair, hold -3.716 ns
+detailed route              0 router markers, 1,954 s on twelve threads; two antenna nets,
+                            repaired in the ECO
+ECO, functional session     routed before repair: setup +0.113 ns, hold -0.100 ns; round 4
+                            none over a limit: setup +0.143 ns, hold +0.050 ns; antenna
+                            rounds: 19 nets over a limit and 30 diodes beside gates near
+                            one, none left in the third round
+ECO, shift session          before repair setup +1.322 ns, hold +0.013 ns; round 1 none over
+                            a limit: setup +1.321 ns, hold +0.050 ns; one antenna net and
+                            one gate near a limit, none in the second round
+==========================  ===============================================================
+
+The copy: ECO 810 s, setup +0.734 ns and hold +0.023 ns at sign-off.
+
+The project's scripts in the same ``make signoff``::
+
+   make check-final      PASS
+   make check-top-layer  PASS: 56676 signal and clock nets, none above TopMetal1
+   make check-views      PASS: every clock-to-output table is ordered fast < typical < slow
+   make antenna-strict   PASS: no marker (55 minutes on four threads)
+   make scan             PASS: 8 chains of 998 top flops, each shifts its pattern
+                         in its traced length (1,995 or 1,996 cycles)
+   make flat-timing      PASS in both modes at both corners: func slow setup
+                         CORE_CLK +0.161 ns, func fast hold CORE_CLK +0.008 ns,
+                         across the copies' edges setup +0.780, hold +0.305 ns;
+                         shift slow setup +0.568, shift fast hold +0.008 ns
+   make clock-trunk      PASS: domain skew 0.628 ns slow, 0.221 ns fast (limit
+                         0.7); pad to each copy's clk 2.790 to 2.846 ns slow,
+                         1.109 to 1.172 ns fast (limit 3.0)
+   make power            PASS: idle 9.562 mW, 8.3% of full load 114.544 mW
+   make xcheck           PASS
+
+Run apart from ``make signoff`` on the same databases: ``make spine-report``
+FAIL, 125 signals (152 nets) at the band's edge, 120 to 123 between the lower
+copies, 108 at the channel's level (``runs/spine_signals.rst``, run 67).
+
+Sign-off of the copy ended **SIGNOFF PASS** (28 checks), and of the top
+**SIGNOFF OPEN**: 28 checks pass, ``routing`` is open on its ``tool:`` row
+alone (the same 47 bond-pad nets). ``lock`` does not apply in the clone, whose
+folder lacks the locked limits' source; ``signoff lock`` passes on the same
+``signoff/`` in the working tree. ``frozen``, ``rebuilt``, ``faults`` and
+``record`` do not apply::
+
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  slack        39 of 39 items passed, 135 s
+   OPEN  routing      5 of 6 items passed, 1351 s
+   PASS  ir           2 of 2 items passed, 1425 s
+   PASS  lvs          25 of 25 items passed, 2100 s
+   PASS  drc          3 of 3 items passed, 6108 s
+   SIGNOFF OPEN tuberose (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS channel_group: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``make signoff`` exited 0: the command gives SIGNOFF OPEN an exit status of 0,
+and the target took that status as it was. The target now writes ``open`` as a
+level's status unless its verdict line is SIGNOFF PASS, and so fails on such a
+run (seen with a stand-in command that printed PASS, OPEN and FAIL verdicts:
+statuses 0, ``open`` and 1); run 67 was made before that change.
+
+==========================  ==================  ==================  ==================
+Top, sign-off               Run 65              Run 66              Run 67
+==========================  ==================  ==================  ==================
+setup (func, slow)          +0.063 ns           +0.405 ns           +0.161 ns
+hold (worst, fast)          +0.042 ns           +0.048 ns           +0.048 ns
+IR drop, VDD                0.702%              0.700%              0.701%
+strict antenna deck         PASS                FAIL (52 markers)   PASS
+verdict                     OPEN (``routing``)  OPEN (``routing``)  OPEN (``routing``)
+==========================  ==================  ==================  ==================
+
+Setup at the top fell from +0.405 to +0.161 ns with the new placement; the
+worst paths were not compared with run 66's.

@@ -83,6 +83,12 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 66   tuberose       grt      +0.039    0         -4.095     0         n/a  n/a         flow_tuberose_closure
 66   tuberose       eco      +0.406    0         +0.009     0         0    n/a         flow_tuberose_closure
 66   tuberose       signoff  +0.405    0         +0.048     0         0    n/a         flow_tuberose_closure
+67   tuberose       place    -1.383    -5.396    -0.533     n/a       n/a  8,737,795   flow_tuberose_closure
+67   tuberose       cts      +0.008    0         -4.000     n/a       n/a  n/a         flow_tuberose_closure
+67   tuberose       grt      +0.016    0         -3.716     0         n/a  n/a         flow_tuberose_closure
+67   tuberose       eco      +0.143    0         +0.050     0         0    n/a         flow_tuberose_closure
+67   channel_group  signoff  +0.734    0         +0.023     0         0    999,769     flow_tuberose_closure
+67   tuberose       signoff  +0.161    0         +0.048     0         0    8,832,851   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -212,3 +218,11 @@ give the placement with ideal clocks, the clock stage's estimate (hold at the
 fast corner, 35 endpoints failing as in run 65), the global route after its
 repair, the ECO's last functional round (router markers in the DRC column),
 and the top's sign-off (hold the worst over both modes).
+Run 67 is ``make signoff`` on commit 19e1916 from an empty build folder, both
+levels from synthesis, with the ECO's diodes beside gates near an antenna limit
+and the top's detailed route, ECO and final stage on twelve threads (the rest
+on four). Its rows give the top's placement with ideal clocks, the clock
+stage's estimate (hold at the fast corner, 35 endpoints failing as in runs 65
+and 66), the global route after its repair, the ECO's last functional round,
+and each level's sign-off (area as the final stage reports it, hold the worst
+over both modes).

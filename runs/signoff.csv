@@ -5,35 +5,35 @@ channel_group,bench_idle_start_ns,453716
 channel_group,bench_lanes,4
 channel_group,bench_load_end_ns,1.5614e+06
 channel_group,bench_load_start_ns,1.21146e+06
-channel_group,cell_area_um2,378653
+channel_group,cell_area_um2,378696
 channel_group,core_area_um2,1.80591e+06
 channel_group,die_area_um2,1.82894e+06
 channel_group,excepted_endpoints,0
 channel_group,exceptions,4
-channel_group,hold_slack_ns,0.023346
+channel_group,hold_slack_ns,0.023495
 channel_group,period_ns,10
-channel_group,power_mw,14.0249
-channel_group,setup_slack_ns,0.734715
+channel_group,power_mw,14.0258
+channel_group,setup_slack_ns,0.734438
 channel_group,synth_cells,29791
 channel_group,timed_endpoints,9530
-channel_group,wire_length_um,1.01059e+06
+channel_group,wire_length_um,1.01062e+06
 tuberose,bench_cycles_per_instant,264
 tuberose,bench_idle_end_ns,503717
 tuberose,bench_idle_start_ns,453716
 tuberose,bench_lanes,4
 tuberose,bench_load_end_ns,1.5614e+06
 tuberose,bench_load_start_ns,1.21146e+06
-tuberose,cell_area_um2,993867
+tuberose,cell_area_um2,989189
 tuberose,core_area_um2,1.03284e+07
 tuberose,cycles_per_instant_excess,8
 tuberose,die_area_um2,1.5433e+07
-tuberose,excepted_endpoints,7404
+tuberose,excepted_endpoints,7416
 tuberose,exceptions,17
-tuberose,hold_slack_ns,0.047722
+tuberose,hold_slack_ns,0.048307
 tuberose,max_delays_ns,10
 tuberose,period_ns,10
-tuberose,power_mw,81.485
-tuberose,setup_slack_ns,0.405464
+tuberose,power_mw,81.5234
+tuberose,setup_slack_ns,0.160707
 tuberose,synth_cells,48896
-tuberose,timed_endpoints,40012
-tuberose,wire_length_um,3.84235e+06
+tuberose,timed_endpoints,40018
+tuberose,wire_length_um,3.83351e+06

@@ -239,3 +239,30 @@ lower copies, which would then still carry 121 at y = 1,157.54 to
 same. Below that the partition's ports must change: the copies' six busy and
 overrun outputs and the upper copies' busy gates, 9 signals, are what the
 plan's list leaves out.
+
+Run 67
+------
+
+Run 67 is ``make signoff`` on commit 19e1916 from an empty build folder. Its
+placement is not run 66's: the copy's ECO now puts diodes beside gates near an
+antenna limit, so the copy's timing views changed slightly and the top's
+timing-driven placement with them. ``make spine-report`` on run 67's
+``6_final.odb``::
+
+   narrowest cut at y = 1107.54 um: 125 signals on 152 nets
+   SPINE FAIL: narrowest cut (y = 1107.54 um) carries 125 signals, not under the limit of 120
+   SPINE PASS: channel level (y = 2250.99 um) carries 108 signals, under the limit of 120
+
+=================================  ======================  ===========  ===========
+Part of the spine (signals)        Cuts at y (um)          Run 66       Run 67
+=================================  ======================  ===========  ===========
+band's edge                        1,107.54                126          125
+lower spine                        1,157.54 to 1,407.54    123          123
+lower spine                        1,457.54 to 1,607.54    121          120 to 121
+lower spine                        1,657.54                117          117
+lower spine, below the channel     1,707.54 to 2,207.54    109 to 111   109 to 111
+channel's level                    2,250.99                109          108
+=================================  ======================  ===========  ===========
+
+The signals were not listed group by group for run 67. The count is still over
+the plan's limit, and the row in ``signoff/pending`` gives run 67's figures.

@@ -248,22 +248,22 @@ signals. A signal that the flow buffered into branches, one to the lower copies
 and one to the upper ones, crosses a cut on two nets but counts once.
 
 ================================  ======================  ==========  =======
-Part of the spine, run 66         Cuts at y (um)          Nets        Signals
+Part of the spine, run 67         Cuts at y (um)          Nets        Signals
 ================================  ======================  ==========  =======
-band's edge                       1,107.54                153         126
-lower spine                       1,157.54 to 1,407.54    145 to 153  123
-lower spine                       1,457.54 to 1,607.54    151 to 155  121
-lower spine                       1,657.54                137         117
-lower spine, below the channel    1,707.54 to 2,207.54    115 to 119  109 to 111
-channel's level                   2,250.99 and 2,257.54   115         109
-upper spine, southern part        2,307.54 to 2,757.54    115         109
-upper spine, northern part        2,807.54 to 3,357.54    40 to 94    34 to 88
+band's edge                       1,107.54                152         125
+lower spine                       1,157.54 to 1,407.54    147 to 153  123
+lower spine                       1,457.54 to 1,607.54    150 to 157  120 to 121
+lower spine                       1,657.54                139         117
+lower spine, below the channel    1,707.54 to 2,207.54    116 to 122  109 to 111
+channel's level                   2,250.99 and 2,257.54   115         108
+upper spine, southern part        2,307.54 to 2,757.54    115 to 116  108 to 109
+upper spine, northern part        2,807.54 to 3,357.54    41 to 95    34 to 88
 ================================  ======================  ==========  =======
 
-On run 66's final database the spine's south half carries 120 signals or more
-from the band's edge to 1,607.54 um, with 126 at the band's edge, and 109 at
-the channel's level (run 65: 133 at the band's edge, 129 to 131 in the lower
-spine, 114 at the channel). Run 66 took out three kinds of flow detour: the
+On run 67's final database the spine's south half carries 120 signals or more
+from the band's edge to 1,607.54 um, with 125 at the band's edge, and 108 at
+the channel's level (run 66: 126, 121 to 123 in the lower spine and 109; run
+65: 133, 129 to 131 and 114). Run 66 took out three kinds of flow detour: the
 tie cells of the lower copies' ``cfg_group`` pins and the scan-input gates
 placed in the band, the lower copies' scan chains that ran up to the north
 strip and back, and placer and repair buffers left on nets whose loads or

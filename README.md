@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 66 (`make route-pictures`): the four
+The picture is the routed top of run 67 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler
@@ -20,45 +20,39 @@ cells are left out.
 
 ## Status
 
-The top's figures below come from run 66: the top rebuilt from placement on
-commit f0c762d (`make -f flow.mk final-tuberose`, with the copy, the top's
-synthesis and floorplan as run 65 built them), its sign-off with `--record`
-and the project's own checks (`runs/flow_tuberose_closure.rst`, section Run
-66). Placement, the clock stage and global route ran on four threads and the
-rest on twelve. The copy's figures come from run 65, `make -j3 signoff` on
-commit df4d281 with `build/` linked to an empty folder: run 66 placed the
-copy again for the changed scripts and the database came out byte for byte
-the same, so nothing after it was rebuilt. No `make signoff` from an empty
-build has been run on f0c762d yet. The commit after f0c762d changes only
-comments in four flow scripts, drops an unused list and names a split tie
-cell's net apart from its cell (no tie was split in run 66), so `make` here
-would run the top again from placement.
+The figures below come from run 67: `make -j3 signoff` on commit 19e1916 in a
+fresh clone with `build/` linked to an empty folder, both levels from
+synthesis, both sign-offs with `--record` and the project's scripts, 4 hours
+24 minutes in all (`runs/flow_tuberose_closure.rst`, section Run 67). The
+commits after 19e1916 change records and documents, and the `signoff` target's
+status file (see below), but no flow script, constraint or RTL.
 
-- The copy, `channel_group`, is signed off: **SIGNOFF PASS** (29 checks,
-  setup +0.735 ns, hold +0.023 ns, run 65), and `signoff run --release` on the
-  same views also gives SIGNOFF PASS (30 checks, `record` included).
-- The top, `tuberose`, is **not signed off**: its sign-off on run 66 gives
-  **SIGNOFF OPEN** with 29 checks passed (setup +0.405 ns, hold +0.048 ns,
-  drc with the density rules, lvs, electrical, rtl, equiv, ir, mutants), and
-  `routing` open on its one `tool:` row (`routing:top_layer`, which counts the
-  bond pads' TopMetal2 pins). Run 65's sign-off had given the same verdict
-  with setup +0.063 ns and hold +0.042 ns.
-- The project's checks on run 66 pass, but for one: flat timing in both
-  modes at both corners, the clock trunk (domain skew 0.594 ns slow and 0.212
-  ns fast against 0.7 ns), scan shift on all eight chains, power (idle 8.3% of
-  full load), the four-state check, the floorplan and top-layer checks on the
-  final databases and the corner order of the copy's timing views (`make
-  check-views`) pass. The strict form of the kit's antenna deck, which counts a
-  diode only on the layers where it is already joined (`make antenna-strict`),
-  **fails** on run 66's GDS with 52 markers at three gates, where run 65's
-  passed (`runs/antenna_strict.rst`, run 66). It is listed in
-  `signoff/pending`. The spine report still misses the plan's
-  120 signals: 126 at the band's edge and 121 to 123 between the lower copies
-  (y = 1,157.54 to 1,607.54 um; run 65: 133 and 129 to 131), listed in
-  `signoff/pending`.
+- The copy, `channel_group`, is signed off: **SIGNOFF PASS** (28 checks,
+  setup +0.734 ns, hold +0.023 ns, run 67). Release 1.0's `signoff run
+  --release` on run 65's views also gave SIGNOFF PASS.
+- The top, `tuberose`, is **not signed off**: its sign-off on run 67 gives
+  **SIGNOFF OPEN** with 28 checks passed (setup +0.161 ns, hold +0.048 ns,
+  drc with the density rules, lvs, electrical, rtl, equiv, ir 0.701%,
+  mutants), and `routing` open on its one `tool:` row (`routing:top_layer`,
+  which counts the bond pads' TopMetal2 pins). `lock` does not apply in the
+  clone's folder; `signoff lock` passes on the same files in the working tree.
+- The project's checks in the same run pass: flat timing in both modes at both
+  corners, the clock trunk (domain skew 0.628 ns slow and 0.221 ns fast
+  against 0.7 ns), scan shift on all eight chains, power (idle 8.3% of full
+  load), the four-state check, the floorplan and top-layer checks on the final
+  databases, the corner order of the copy's timing views, and the strict form
+  of the kit's antenna deck on the top's GDS (`make antenna-strict`, no
+  marker; run 66 had 52 at three gates, now repaired in the ECO,
+  `runs/antenna_strict.rst`).
+- The spine report, run apart on run 67's top, still misses the plan's 120
+  signals: 125 at the band's edge and 120 to 123 between the lower copies
+  (run 66: 126 and 121 to 123), listed in `signoff/pending`.
+- `make signoff` exited 0 in run 67, because the command gives SIGNOFF OPEN an
+  exit status of 0. The target now writes `open` as a level's status unless
+  its verdict is SIGNOFF PASS, so on the design as it stands it fails.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`). None has been written from
-  run 66.
+  run 66 or 67.
 - **Release 1.0** is made from run 65 (the build of commit df4d281; records
   and documents at the commit that marks it, tag `v1.0`): the copy's `signoff
   run --release` passes, and the top's gives SIGNOFF FAIL on the `routing`
@@ -73,20 +67,20 @@ report's signal count.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 65 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | 10 runs at the top (16 items) and 7 in the copy pass; the top's took 42 s in all while the flow's own checks shared the machine in run 65, and took 23 s in all in run 66's sign-off | `bench`, runs 65 and 66 |
-| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each; the top again in run 66) | run 65 |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items, runs 65 and 66); survivors 1, 19, 20 and 27 of the drawn set (runs 65 and 66) | runs 65 and 66 |
-| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.735 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 65 |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass: setup +0.405 ns, hold +0.048 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 66 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO | run 66 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.780 to 2.902 ns at slow, 1.112 to 1.191 ns at fast | `make clock-trunk`, run 66 |
-| Top clock: domain skew | at most 0.7 ns | 0.594 ns slow, 0.212 ns fast (run 65: 0.596 and 0.236; run 38: 2.721 and 1.111) | `make clock-trunk`, run 66 |
-| Flat timing | met in both modes at both corners | func slow setup +0.405 ns, func fast hold +0.007 ns, shift fast hold +0.007 ns | `make flat-timing`, run 66 |
-| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 66 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 66 |
-| Idle power | at most 15% of full load | 8.3% (9.471 of 114.536 mW of standard cells, typical corner) | `make power`, run 66 |
-| Spine | under 120 signals through the spine's south half | 126 signals (153 nets) at the band's edge, 121 to 123 between the lower copies, 109 at the channel's level (open; run 65: 133, 129 to 131, 114) | `make spine-report` on run 66's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 66 |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 16 items at the top (28 s) and 10 in the copy (54 s, while the top's flow shared the machine) | `bench`, run 67 |
+| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 67 |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items); survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95, 102 and 107 of the control set | run 67 (the same in runs 65 and 66) |
+| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 67 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass: setup +0.161 ns, hold +0.048 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 67 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 67 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.790 to 2.846 ns at slow, 1.109 to 1.172 ns at fast | `make clock-trunk`, run 67 |
+| Top clock: domain skew | at most 0.7 ns | 0.628 ns slow, 0.221 ns fast (run 66: 0.594 and 0.212; run 38: 2.721 and 1.111) | `make clock-trunk`, run 67 |
+| Flat timing | met in both modes at both corners | func slow setup +0.161 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 67 |
+| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 67 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 67 |
+| Idle power | at most 15% of full load | 8.3% (9.562 of 114.544 mW of standard cells, typical corner) | `make power`, run 67 |
+| Spine | under 120 signals through the spine's south half | 125 signals (152 nets) at the band's edge, 120 to 123 between the lower copies, 108 at the channel's level (open; run 66: 126, 121 to 123, 109) | `make spine-report` on run 67's top |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 67 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -110,31 +104,28 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
 - The top is not signed off: `routing:top_layer` stays open on its `tool:`
   row (`signoff/pending`), and `make check-top-layer` stands in.
-- Signals through the spine: 126 signals (153 nets) at the band's edge, 121
-  to 123 between the lower copies (y = 1,157.54 to 1,607.54 um) and 109 at
-  the channel's level on run 66's routed top (`make spine-report`, which
+- Signals through the spine: 125 signals (152 nets) at the band's edge, 120
+  to 123 between the lower copies (y = 1,157.54 to 1,607.54 um) and 108 at
+  the channel's level on run 67's routed top (`make spine-report`, which
   traces each net back through buffers to its driver), against the plan's
-  "under 120" (run 65: 133, 129 to 131 and 114). Run 66 took out three kinds
-  of flow detour: tie cells and scan-input gates placed in the band, the
-  lower copies' scan chains through the north strip, and placer and repair
-  buffers left on nets whose loads or drivers changed later
-  (`runs/spine_signals.rst`). At y = 1,257.54 um what is left is the plan's
-  list, the copies' busy and overrun outputs with the upper copies' busy gates
-  (9 signals the list leaves out), and the chains' way to the band (the lower
-  copies' scan outputs and three of the upper chains' lock-up latches). Three
-  cells that the legalizer set in the spine's first rows add 3 at the band's
-  edge. An estimate from run 66's list, not run: two flow steps not taken (the
-  upper busy gates and the host reset's gate moved into the regions they
-  serve) would leave 121; below that the partition's status ports must
-  change. Listed in `signoff/pending`.
-- The strict antenna deck fails on run 66's top GDS: 52 markers at three gates
-  (the input of spine buffer `place19977`, whose 2 mm net from the north strip
-  has no diode cell, and two flops in the band), where run 65's GDS passed; the
-  kit's own deck and sign-off's `antenna` check pass run 66. Cause and repair
-  are open (`runs/antenna_strict.rst`, `signoff/pending`).
-- Hold margins are thin: sign-off reads +0.023 ns in the copy (run 65) and
-  +0.048 ns at the top (run 66), and the project's flat timing +0.007 ns at
-  the fast corner, in both modes.
+  "under 120" (run 66: 126, 121 to 123 and 109; run 65: 133, 129 to 131 and
+  114). Run 66 took out three kinds of flow detour: tie cells and scan-input
+  gates placed in the band, the lower copies' scan chains through the north
+  strip, and placer and repair buffers left on nets whose loads or drivers
+  changed later (`runs/spine_signals.rst`). At y = 1,257.54 um of run 66 what
+  is left is the plan's list, the copies' busy and overrun outputs with the
+  upper copies' busy gates (9 signals the list leaves out), and the chains'
+  way to the band (the lower copies' scan outputs and three of the upper
+  chains' lock-up latches). Cells that the legalizer set in the spine's first
+  rows add to the band's edge. An estimate from run 66's list, not run: two
+  flow steps not taken (the upper busy gates and the host reset's gate moved
+  into the regions they serve) would leave 121; below that the partition's
+  status ports must change. Listed in `signoff/pending`.
+- Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.048 ns
+  at the top, and the project's flat timing +0.008 ns at the fast corner, in
+  both modes (run 67).
+- Setup at the top fell from +0.405 ns (run 66) to +0.161 ns (run 67) with a
+  new placement; the worst paths of the two runs have not been compared.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a
@@ -144,6 +135,15 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   product makes harmless). Mutant 29 (bit 20 of the solver's due time) is
   caught by `late_step`, whose late step is solved at 0.71 million cycles and
   due past 2^20.
+- Five mutants of the top's control set survive (92: the half-band chain's
+  output valid without reset; 94: the coefficient bank's host accept inverted
+  in the packet decoder's state; 95: a copy's tag pass without reset; 102: the
+  instant sequencer's head valid without reset; 107: the solver's divider
+  clear inverted). The control set's limit of 14 of 20 is met; these five have
+  not been analysed nor given tests.
+- The ECO's antenna rounds share a block of code (freeing held nets for
+  `repair_antennas`) with the detailed route stage's; not yet made one
+  procedure.
 
 ## Tools
 
@@ -156,8 +156,9 @@ signed off. Where the command cannot serve this design, the item stays open in
 project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
-lies above TopMetal1. It passed on runs 65 and 66. The row was tried again
-with signoff 1.6d on run 65 and on run 66 (its sign-off) and fails in the same
+lies above TopMetal1. It passed on runs 65, 66 and 67. The row was tried again
+with signoff 1.6d on run 65, on run 66 (its sign-off and once more with
+`--only routing`) and on run 67 (its sign-off) and fails in the same
 way, on the same 47 bond-pad nets.
 
 ## Use
@@ -170,7 +171,7 @@ way, on the same 47 bond-pad nets.
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make cases` | regenerates the chip bench cases from the model |
-| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status` |
+| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |
 | `make clock-trunk-table`, `make power-table POWER_RUN=N` | the generated region and power tables in `doc/` from the last trunk plan or power run |

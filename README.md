@@ -125,7 +125,11 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   at the top, and the project's flat timing +0.008 ns at the fast corner, in
   both modes (run 67).
 - Setup at the top fell from +0.405 ns (run 66) to +0.161 ns (run 67) with a
-  new placement; the worst paths of the two runs have not been compared.
+  new placement. In the flat timing report of run 67 (func, slow) the worst
+  path runs from the instant sequencer's `head[2]` to `head_entry[22]` through
+  a chain of 13 `sg13g2_buf_1`/`buf_2` buffers that placement's repair left on
+  the head pointer's fan-out (about 5 ns of the path); run 66's worst path was
+  the coefficient bank's product logic. The chain has not been taken up.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a

@@ -735,8 +735,8 @@ verdict                     OPEN (``routing``)  OPEN (``routing``)  OPEN (``rout
 Setup at the top fell from +0.405 to +0.161 ns with the new placement. The
 worst path in ``build/flatsta/flat_timing_func_slow.rpt`` of run 67 runs from
 ``u_instant_sequencer.head[2]`` to ``head_entry[22]``: after a ``fanout``
-buffer, 13 placer buffers (``place24206`` to ``place24092``, ``sg13g2_buf_1``
-and ``buf_2``) on the head pointer's fan-out take it from 4.75 to 10.19 ns, and
+buffer, 12 placer buffers (``place24206`` to ``place24092``, ``sg13g2_buf_1``
+and ``buf_2``; 13 in all) on the head pointer's fan-out take it from 4.75 to 10.19 ns, and
 the compare logic ends it at 13.211 ns against 13.372 ns required. Run 66's
 worst path (+0.405 ns) was the coefficient bank's product logic
 (``control2[4]`` to ``product_main[25]``). The chain has not been taken up.

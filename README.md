@@ -127,7 +127,7 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 - Setup at the top fell from +0.405 ns (run 66) to +0.161 ns (run 67) with a
   new placement. In the flat timing report of run 67 (func, slow) the worst
   path runs from the instant sequencer's `head[2]` to `head_entry[22]` through
-  a chain of 13 `sg13g2_buf_1`/`buf_2` buffers that placement's repair left on
+  a chain of 13 `sg13g2_buf_1` and `buf_2` buffers that placement's repair left on
   the head pointer's fan-out (about 5 ns of the path); run 66's worst path was
   the coefficient bank's product logic. The chain has not been taken up.
 - The top's own cells are well over the plan's 14,000, mostly in the angle

@@ -84,7 +84,8 @@
       "+test=queue_full",
       "+test=settle_s2",
       "+test=scan_capture",
-      "+test=late_step"
+      "+test=late_step",
+      "+test=residue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,9 +67,9 @@ report's signal count.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 65 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 16 items at the top (28 s) and 10 in the copy (54 s, while the top's flow shared the machine) | `bench`, run 67 |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 16 items at the top (28 s) and 10 in the copy (54 s, while the top's flow shared the machine); the top's runs take 49 s together with `residue` (17 items), over the 40 s | `bench`, run 67; `--only design,bench` on commit f4e2064 |
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 67 |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items); survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95, 102 and 107 of the control set | run 67 (the same in runs 65 and 66) |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 67 |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass: setup +0.161 ns, hold +0.048 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 67 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 67 |
@@ -132,19 +132,64 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   the coefficient bank's product logic. The chain has not been taken up.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
-- Four of the top's 30 drawn mutants survive, none visible at the pins: 1 (a
-  copy's busy flag inverted, which only holds its clock gate open longer), 19
-  and 27 (an SRAM's read enable held on during writes, whose output no read
-  takes) and 20 (the lanes' valid pipe without reset, which each sum's first
-  product makes harmless). Mutant 29 (bit 20 of the solver's due time) is
-  caught by `late_step`, whose late step is solved at 0.71 million cycles and
-  due past 2^20.
-- Five mutants of the top's control set survive (92: the half-band chain's
-  output valid without reset; 94: the coefficient bank's host accept inverted
-  in the packet decoder's state; 95: a copy's tag pass without reset; 102: the
-  instant sequencer's head valid without reset; 107: the solver's divider
-  clear inverted). The control set's limit of 14 of 20 is met; these five have
-  not been analysed nor given tests.
+- Four of the top's 30 drawn mutants survive, and none of them changes what
+  the pins show, so they stay without a test. Mutant 1 (copy 0's `start`
+  inverted in its busy flag) holds copy 0's regional gate open whenever the
+  copy is not starting an instant: in `slow_brake` its enable was high in
+  195,175 of the 195,177 cycles after reset, against 146,842 for the other
+  copies. Only power changes, and the bench cannot see a gated clock from the
+  pins. Mutants 19 and 27 (`A_REN` held high in a state SRAM and in a ring
+  SRAM) turn every write into the kit's write-through, which the SRAM
+  datasheet's operation table allows. The output then shows the written word,
+  but no read takes the output of a write cycle: a write's tag takes its
+  operand from the write register, and a ring read is registered at the edge
+  after it. Mutant 20 (copy 2's lane valid pipe without reset) can leave stale
+  accumulate enables after a reset, but each sum's first product replaces the
+  accumulator and the result strobe comes from the last-tap pipe, which is
+  reset. Mutant 29 (bit 20 of the solver's due time) is caught by `late_step`,
+  whose late step is solved at 0.71 million cycles and due past 2^20.
+- Five mutants of the top's control set survived runs 65 to 67. Mutant 107
+  (the solver's step carry loaded only while `clear` is high) is now caught by
+  the chip bench run `residue`, which steps by a third of a tach interval
+  (`PULSES` 1, `SPACING` 3). Every other run of the sign-off bench steps by a
+  power-of-two fraction, whose residue never carries (only the long run
+  `restage` uses `SPACING` 6, and it was not run with the mutant). Run with
+  the mutant's own command line from a `signoff` mutants run, `residue` fails
+  with 134 wrong result words from its second frame on, and it passes on the
+  RTL. The case is written by `tests/bench/cases.py` with the chip model's
+  builders, since `make cases` writes only the model's own list. A full
+  `signoff run --only mutants` on commit f4e2064 catches 26 of the 30 drawn
+  mutants and 16 of the 20 in the control set.
+- The other four stay without a test, because none changes the pins. Mutants
+  92, 95 and 102 drop the reset of copy 0's half-band output valid, copy 2's
+  tag pass and the instant sequencer's head valid. Every reset clocks these
+  registers while their reset is still low: `RESET_N` opens every regional
+  gate at once, a datapath reset closes a busy copy's gate only one edge after
+  its busy flag clears, and the sequencer runs on the free clock. In reset the
+  next value of the output valid and of the head valid is 0 (the stage count,
+  the sample buffer and the queue are cleared). The tag pass is read only
+  together with the tag valid, which is reset and moves through the same
+  three stages. Mutant 94 (the bank's accept inverted in the packet decoder's
+  `BANK_REQUEST` state) lets the decoder go on before the accept arrives, but
+  the bank takes every request in its first cycle, because COEF_LOAD and
+  COEF_READ are refused while an instant is queued or running. The decoder
+  only goes idle one cycle earlier, which no timing in the interface document
+  constrains.
+- The reasons above were checked with a build of the chip bench kept outside
+  the project, which reads registers inside the design and lists every TX
+  word, against the RTL with each mutant written in by hand (in every
+  instance of its module, except 1, which was kept to copy 0). Each run loads
+  the whole bank, starts, resets in mid-run and starts again, and compares TX
+  word for word with the unmutated RTL, frames after the second start
+  included. For 20, 92, 95 and 102, `RESET_N` was placed in a cycle in which
+  the register held a value other than its reset value (five times, at S = 0
+  and S = 1), and a datapath reset was sent at 30 offsets. No TX word changed.
+  One such run with a datapath reset showed no change for 1, 19, 27 and 94
+  either. At `SPACING` 3 mutant 107 changed 279 of 327 solved instants and
+  8,897 TX words.
+- The top's bench runs take 49 s together with `residue` (2.5 s of it) and
+  took 48 s before it, against the 40 s that sign-off asks for. Most of it is
+  `late_step` (15 to 18 s). Sign-off notes the excess but passes the bench.
 - The ECO's antenna rounds share a block of code (freeing held nets for
   `repair_antennas`) with the detailed route stage's; not yet made one
   procedure.
@@ -174,7 +219,7 @@ way, on the same 47 bond-pad nets.
 | `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
-| `make cases` | regenerates the chip bench cases from the model |
+| `make cases` | regenerates the chip bench cases from the model (the `residue` case is written by `python3 tests/bench/cases.py`) |
 | `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |
@@ -191,7 +236,7 @@ way, on the same 47 bond-pad nets.
 | `rtl/` | SystemVerilog, one module per file; `tuberose.sv` is the chip top, `channel_group.sv` the partition |
 | `tb/` | the chip bench and simulation models of the kit cells the RTL names |
 | `model/` | the bit-accurate reference model by area, and `chip.py`, which writes the chip bench cases |
-| `tests/` | unit benches, long runs and the generated cases |
+| `tests/` | unit benches, long runs, the generated cases and the script that writes the cases outside the model's list |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `flow.mk` | ORFS synthesis settings and the project's own floorplan, power grid, scan, placement, clock tree, routing, ECO, extraction and view stages |
 | `scripts/` | floorplan check, clock trunk plan, flat timing, power ratio, pad feed points, layout pictures |

@@ -27,6 +27,7 @@ test-long:
 # Chip bench cases, written by the chip model
 cases:
 	$(PYTHON) model/chip.py
+	$(PYTHON) tests/bench/cases.py
 
 # Sign-off subsets, each in a folder of its own
 bench:

@@ -157,7 +157,7 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   the mutant's own command line from a `signoff` mutants run, `residue` fails
   with 134 wrong result words from its second frame on, and it passes on the
   RTL. The case is written by `tests/bench/cases.py` with the chip model's
-  builders, since `make cases` writes only the model's own list. A full
+  builders, which `make cases` runs after the model's own list. A full
   `signoff run --only mutants` on commit f4e2064 catches 26 of the 30 drawn
   mutants and 16 of the 20 in the control set.
 - The other four stay without a test, because none changes the pins. Mutants
@@ -219,7 +219,7 @@ way, on the same 47 bond-pad nets.
 | `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
-| `make cases` | regenerates the chip bench cases from the model (the `residue` case is written by `python3 tests/bench/cases.py`) |
+| `make cases` | regenerates the chip bench cases from the model, the `residue` case with `tests/bench/cases.py` |
 | `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |

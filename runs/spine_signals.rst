@@ -1,4 +1,4 @@
-Spine signals on the routed top, runs 65 and 66
+Spine signals on the routed top, runs 65 to 68
 ===============================================
 
 The plan allows fewer than 120 signals through the spine's south half. Up to
@@ -266,3 +266,72 @@ channel's level                    2,250.99                109          108
 
 The signals were not listed group by group for run 67. The count is still over
 the plan's limit, and the row in ``signoff/pending`` gives run 67's figures.
+
+Run 68: three flow causes taken out
+-----------------------------------
+
+Run 67's list at y = 1,257.54 um and a query of its routed database gave three
+causes that the flow controls.
+
+- The balance buffers that the clock stage sets just above the gates at the
+  mouth (``clock_trunk_balance_*``, ``clock_pad_*``), the last buffers of two
+  spine chains and one routing diode stood in the spine's first rows, because
+  the band's rows at the mouth were full. Their nets crossed the band's edge
+  and came back, which added the root mux's output and an enable register's
+  output at y = 1,107.54 um only (125 there, 123 just above).
+- The gates that join the upper copies' ``status_busy`` with the wake request
+  (two ``sg13g2_nor2``) stood beside the copies' pins at y = 2,899 um, though
+  they feed the enable registers at the mouth. Their two outputs came down the
+  spine and the shared wake request went up: three signals for two flags.
+- Three of the four upper chains' lock-up latches in the north strip drove
+  their next segment's first flop in the band down the spine. The fourth went
+  along the core's east edge, where the router follows the copies' outer edges
+  in the margin outside their rows, and did not cross the spine.
+
+Fixes, in commit 4dd2032 (``flow/tuberose/place_nets.tcl``, after global
+placement, which is unchanged):
+
+- A hard placement blockage over the spine's first five rows (18.9 um), so that
+  no later cell is legalized into them.
+- A gate that is a copy output's only load, stands above the band and feeds
+  only the band (the enable registers counted at the mouth, where the clock
+  stage puts them) goes beside its loads, and the copy output then gets a
+  spine chain like the other outputs. Two gates moved.
+- Each lock-up latch output whose load lies in the band gets a held chain of
+  ``sg13g2_buf_8`` along the strip to the nearer core edge, one buffer in the
+  channel and one at the band's top there, and on along the band to the flop:
+  24 buffers on 4 nets, two chains on each edge.
+
+Run 68 is the top from placement on commit 4dd2032, with the copy as built in
+run 67 (its files were not rebuilt; the content stamps of every copy stage
+matched). ``make spine-report`` on run 68's ``6_final.odb``::
+
+   narrowest cut at y = 1357.54 um: 119 signals on 148 nets
+   SPINE PASS: narrowest cut (y = 1357.54 um) carries 119 signals, under the limit of 120
+   SPINE PASS: channel level (y = 2250.99 um) carries 101 signals, under the limit of 120
+
+The same report on run 68's ``5_route.odb``, before the ECO, gave the same
+counts.
+
+=================================  ======================  ===========  ===========
+Part of the spine (signals)        Cuts at y (um)          Run 67       Run 68
+=================================  ======================  ===========  ===========
+band's edge                        1,107.54                125          119
+lower spine                        1,157.54 to 1,407.54    123          119
+lower spine                        1,457.54 to 1,607.54    120 to 121   117
+lower spine                        1,657.54                117          112
+lower spine, below the channel     1,707.54 to 2,207.54    109 to 111   105 to 107
+channel's level                    2,250.99                108          101
+upper spine, southern part         2,307.54 to 2,757.54    108 to 109   104 to 105
+=================================  ======================  ===========  ===========
+
+Nets at the band's edge went from 152 to 139. The gain is the estimate's six
+signals, and the count is under the plan's limit by one. What is left at
+y = 1,357.54 um is the plan's list with the lower copies' ``HOST_D`` inputs
+and scan outputs, the copies' four ``status_overrun`` and four ``status_busy``
+outputs, and the outputs of three reset gates in the band (the core's, the
+datapath's and the host's). The host reset's gate output runs up to the north
+strip while its synchronizer's output comes down to the gate, two signals for
+one reset. Routed wire of 16 nets lies inside a copy's outline (14 in run 67).
+The ten longest of those runs lie along the copies' outer edges, three of them
+on the new edge chains.

@@ -191,11 +191,10 @@ host cell outside the strip, and found none in run 65.
 
 Each copy output whose loads lie in the band gets a chain of ``sg13g2_buf_4`` in
 the spine, one every 400 um from the copy's pin to the spine's mouth, and the
-last one drives the band's loads (74 buffers on 22 outputs in run 65). The
+last one drives the band's loads (88 buffers on 28 outputs in run 68). The
 chains are held from repair, so that no repair buffer can drive across a copy,
-as one of copy 3's result nets did in run 38. The copies' scan outputs run north
-to the host strip, and the upper copies' busy flags to a gate there, so they
-keep their nets.
+as one of copy 3's result nets did in run 38. The upper copies' scan outputs
+run north to the host strip and keep their nets.
 
 Each reset net with more than 20 reset pins, that is each reset synchronizer's
 output, gets a tree built from its loads' places. Groups of at most eight loads
@@ -248,40 +247,40 @@ signals. A signal that the flow buffered into branches, one to the lower copies
 and one to the upper ones, crosses a cut on two nets but counts once.
 
 ================================  ======================  ==========  =======
-Part of the spine, run 67         Cuts at y (um)          Nets        Signals
+Part of the spine, run 68         Cuts at y (um)          Nets        Signals
 ================================  ======================  ==========  =======
-band's edge                       1,107.54                152         125
-lower spine                       1,157.54 to 1,407.54    147 to 153  123
-lower spine                       1,457.54 to 1,607.54    150 to 157  120 to 121
-lower spine                       1,657.54                139         117
-lower spine, below the channel    1,707.54 to 2,207.54    116 to 122  109 to 111
-channel's level                   2,250.99 and 2,257.54   115         108
-upper spine, southern part        2,307.54 to 2,757.54    115 to 116  108 to 109
-upper spine, northern part        2,807.54 to 3,357.54    41 to 95    34 to 88
+band's edge                       1,107.54                139         119
+lower spine                       1,157.54 to 1,407.54    142 to 148  119
+lower spine                       1,457.54 to 1,607.54    147 to 153  117
+lower spine                       1,657.54                134         112
+lower spine, below the channel    1,707.54 to 2,207.54    112 to 119  105 to 107
+channel's level                   2,250.99 and 2,257.54   108         101
+upper spine, southern part        2,307.54 to 2,757.54    111 to 112  104 to 105
 ================================  ======================  ==========  =======
 
-On run 67's final database the spine's south half carries 120 signals or more
-from the band's edge to 1,607.54 um, with 125 at the band's edge, and 108 at
-the channel's level (run 66: 126, 121 to 123 in the lower spine and 109; run
-65: 133, 129 to 131 and 114). Run 66 took out three kinds of flow detour: the
-tie cells of the lower copies' ``cfg_group`` pins and the scan-input gates
-placed in the band, the lower copies' scan chains that ran up to the north
-strip and back, and placer and repair buffers left on nets whose loads or
-drivers changed later. What is left is the plan's list, the copies'
-``status_busy`` and ``status_overrun`` outputs with the upper copies' busy
-gates (9), and the scan chains' paths: the lower copies' ``HOST_D`` inputs
-come down from the north pads, their scan outputs go down to the band, and
-three of the upper chains' lock-up latches come down to it too. At the band's
-edge three cells that the legalizer set in the spine's first rows add 3. The report judges the busiest cut and the channel's level; the
-record of the count is in the runs (spine signals on the routed top, runs 65
-and 66). This miss is open.
+On run 68's final database the spine's south half carries at most 119 signals,
+under the plan's limit, and 101 at the channel's level (run 67: 125 at the
+band's edge and 120 to 123 in the lower spine; run 65: 133 and 129 to 131).
+The count is the plan's list, with the lower copies' ``HOST_D`` inputs and scan
+outputs, the copies' ``status_busy`` and ``status_overrun`` outputs and three
+reset gates' outputs. Four flow steps keep other signals out of it. The tie
+cells of the lower copies' ``cfg_group`` pins and their scan-input gates stand
+beside those pins, and only the upper copies' chains pass the north strip. A
+hard placement blockage over the spine's first five rows keeps the clock
+stage's balance cells and later diodes out of them, the upper copies' busy
+gates stand beside their enable registers at the mouth, and the lock-up
+latches at the end of the host segments reach the band along the core's east
+and west edges on held chains of ``sg13g2_buf_8``. The margin is one signal,
+so a change that adds a spine net must be counted again with the report. The
+record of each step is in the runs (spine signals on the routed top, runs 65
+to 68).
 
-The longest routed nets are two upper levels of the core reset tree (4,037 and
-3,246 um, each driven by a ``sg13g2_buf_8``), then eight nets of 2,636 to
-2,979 um, among them a clock split net of 2,808 um along the east edge. Routed
-wire of 22 nets lies inside a copy's outline. The ten longest of those runs
-(1,115.6 to 1,117.5 um) lie along the copies' outer edges, in the 4.80 um
-margin outside the copy's rows.
+In run 68 the longest routed nets are a fan-out buffer's net of 4,171 um and
+an upper level of the core reset tree (4,165 um, driven by a ``sg13g2_buf_8``),
+then eight nets of 2,637 to 3,917 um, among them a clock split net of 2,758 um
+along the east edge. Routed wire of 16 nets lies inside a copy's outline. The
+ten longest of those runs (1,115.1 to 1,116.5 um) lie along the copies' outer
+edges, in the 4.80 um margin outside the copy's rows.
 
 Top power grid
 ~~~~~~~~~~~~~~

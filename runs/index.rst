@@ -89,6 +89,10 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 67   tuberose       eco      +0.143    0         +0.050     0         0    n/a         flow_tuberose_closure
 67   channel_group  signoff  +0.734    0         +0.023     0         0    999,769     flow_tuberose_closure
 67   tuberose       signoff  +0.161    0         +0.048     0         0    8,832,851   flow_tuberose_closure
+68   tuberose       place    -1.383    -5.396    -0.533     n/a       n/a  8,738,608   spine_signals
+68   tuberose       grt      +0.012    0         -4.040     0         n/a  n/a         flow_tuberose_closure
+68   tuberose       eco      +0.271    0         +0.026     0         0    n/a         flow_tuberose_closure
+68   tuberose       signoff  +0.251    0         +0.049     0         0    8,832,615   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -226,3 +230,9 @@ stage's estimate (hold at the fast corner, 35 endpoints failing as in runs 65
 and 66), the global route after its repair, the ECO's last functional round,
 and each level's sign-off (area as the final stage reports it, hold the worst
 over both modes).
+Run 68 is the top rebuilt from placement on commit 4dd2032, with the copy and
+the top's synthesis, floorplan and grid of run 67, to take the spine under the
+plan's limit (``spine_signals``). Its rows give the placement with ideal clocks
+(the placement log gives the same slack as run 67's), the global
+route after its repair, the ECO's last functional round and the top's sign-off
+(hold the worst over both modes).

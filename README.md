@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 67 (`make route-pictures`): the four
+The picture is the routed top of run 68 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler
@@ -20,39 +20,42 @@ cells are left out.
 
 ## Status
 
-The figures below come from run 67: `make -j3 signoff` on commit 19e1916 in a
-fresh clone with `build/` linked to an empty folder, both levels from
-synthesis, both sign-offs with `--record` and the project's scripts, 4 hours
-24 minutes in all (`runs/flow_tuberose_closure.rst`, section Run 67). The
-commits after 19e1916 change records and documents, and the `signoff` target's
-status file (see below), but no flow script, constraint or RTL.
+The top's figures below come from run 68: the top rebuilt from placement on
+commit 4dd2032 (the spine's fixes in `flow/tuberose/place_nets.tcl`), with the
+copy and the top's synthesis, floorplan and grid as built in run 67, the top's
+sign-off with `--record` and the project's scripts
+(`runs/flow_tuberose_closure.rst`, section Run 68). The copy's come from run 67:
+`make -j3 signoff` on commit 19e1916 in a fresh clone with `build/` linked to an
+empty folder, 4 hours 24 minutes (section Run 67). The commits after 4dd2032
+change records, documents, the chip bench (a new run, `residue`) and `make
+cases`, but no flow script, constraint or RTL.
 
 - The copy, `channel_group`, is signed off: **SIGNOFF PASS** (28 checks,
   setup +0.734 ns, hold +0.023 ns, run 67). Release 1.0's `signoff run
   --release` on run 65's views also gave SIGNOFF PASS.
-- The top, `tuberose`, is **not signed off**: its sign-off on run 67 gives
-  **SIGNOFF OPEN** with 28 checks passed (setup +0.161 ns, hold +0.048 ns,
-  drc with the density rules, lvs, electrical, rtl, equiv, ir 0.701%,
-  mutants), and `routing` open on its one `tool:` row (`routing:top_layer`,
-  which counts the bond pads' TopMetal2 pins). `lock` does not apply in the
-  clone's folder; `signoff lock` passes on the same files in the working tree.
-- The project's checks in the same run pass: flat timing in both modes at both
-  corners, the clock trunk (domain skew 0.628 ns slow and 0.221 ns fast
+- The top, `tuberose`, is **not signed off**: its sign-off on run 68 gives
+  **SIGNOFF OPEN** with 29 checks passed (setup +0.251 ns, hold +0.049 ns,
+  drc with the density rules, lvs, electrical, rtl, equiv, ir 0.700%,
+  mutants, lock), and `routing` open on its one `tool:` row
+  (`routing:top_layer`, which counts the bond pads' TopMetal2 pins; tried
+  again on run 67's database with `--only routing`, the same 47 nets).
+- The project's checks on run 68 pass: flat timing in both modes at both
+  corners, the clock trunk (domain skew 0.603 ns slow and 0.234 ns fast
   against 0.7 ns), scan shift on all eight chains, power (idle 8.3% of full
   load), the four-state check, the floorplan and top-layer checks on the final
   databases, the corner order of the copy's timing views, and the strict form
   of the kit's antenna deck on the top's GDS (`make antenna-strict`, no
-  marker; run 66 had 52 at three gates, now repaired in the ECO,
-  `runs/antenna_strict.rst`).
-- The spine report, run apart on run 67's top, still misses the plan's 120
-  signals: 125 at the band's edge and 120 to 123 between the lower copies
-  (run 66: 126 and 121 to 123), listed in `signoff/pending`.
-- `make signoff` exited 0 in run 67, because the command gives SIGNOFF OPEN an
-  exit status of 0. The target now writes `open` as a level's status unless
-  its verdict is SIGNOFF PASS, so on the design as it stands it fails.
+  marker, `runs/antenna_strict.rst`).
+- The spine report on run 68's top passes: at most 119 signals through the
+  spine's south half, under the plan's 120, and 101 at the channel's level
+  (run 67: 125 and 108; `runs/spine_signals.rst`).
+- `make signoff` writes `open` as a level's status unless its verdict is
+  SIGNOFF PASS, so on the design as it stands it fails. Run 68 ran the top's
+  sign-off and the scripts by their own targets; no single `make signoff` from
+  an empty build has been run on commit 4dd2032 or later.
 - `make handoff` built the hand-off views from run 65 and read each back: 19
   of 19 sessions pass (`runs/handoff_readback.rst`). None has been written from
-  run 66 or 67.
+  runs 66 to 68.
 - **Release 1.0** is made from run 65 (the build of commit df4d281; records
   and documents at the commit that marks it, tag `v1.0`): the copy's `signoff
   run --release` passes, and the top's gives SIGNOFF FAIL on the `routing`
@@ -60,27 +63,28 @@ status file (see below), but no flow script, constraint or RTL.
   with run 65's figures (`runs/release_1_0.rst`). Release 1.0 is not signed
   off.
 
-`make ci` passed on commit df4d281 in a fresh clone with an empty HOME, and
-again on commit 557b5a9, which adds the view and antenna checks and the spine
-report's signal count.
+`make ci` passed on commit df4d281 in a fresh clone with an empty HOME, again
+on commit 557b5a9, which adds the view and antenna checks and the spine
+report's signal count, and on commit f391f04 (with the `residue` run), in about
+15 minutes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 65 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 16 items at the top (28 s) and 10 in the copy (54 s, while the top's flow shared the machine); the top's runs take 49 s together with `residue` (17 items), over the 40 s | `bench`, run 67; `--only design,bench` on commit f4e2064 |
-| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 67 |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top with `residue` (run 68) and 10 in the copy (run 67); the top's runs take 49 s together, over the 40 s | `bench`, runs 67 and 68; timed with `--only design,bench` on commit f4e2064 |
+| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | runs 67 (copy) and 68 (top) |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | `--only mutants` on commit f4e2064; the top's sign-off of run 68 passes `mutants` (runs 65 to 67: 107 survived too) |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 67 |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass: setup +0.161 ns, hold +0.048 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 67 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 67 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.790 to 2.846 ns at slow, 1.109 to 1.172 ns at fast | `make clock-trunk`, run 67 |
-| Top clock: domain skew | at most 0.7 ns | 0.628 ns slow, 0.221 ns fast (run 66: 0.594 and 0.212; run 38: 2.721 and 1.111) | `make clock-trunk`, run 67 |
-| Flat timing | met in both modes at both corners | func slow setup +0.161 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 67 |
-| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 67 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 67 |
-| Idle power | at most 15% of full load | 8.3% (9.562 of 114.544 mW of standard cells, typical corner) | `make power`, run 67 |
-| Spine | under 120 signals through the spine's south half | 125 signals (152 nets) at the band's edge, 120 to 123 between the lower copies, 108 at the channel's level (open; run 66: 126, 121 to 123, 109) | `make spine-report` on run 67's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 67 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass: setup +0.251 ns, hold +0.049 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 68 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 68 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.842 to 2.880 ns at slow, 1.127 to 1.184 ns at fast | `make clock-trunk`, run 68 |
+| Top clock: domain skew | at most 0.7 ns | 0.603 ns slow, 0.234 ns fast (run 67: 0.628 and 0.221; run 38: 2.721 and 1.111) | `make clock-trunk`, run 68 |
+| Flat timing | met in both modes at both corners | func slow setup +0.251 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 68 |
+| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 68 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 68 |
+| Idle power | at most 15% of full load | 8.3% (9.517 of 114.508 mW of standard cells, typical corner) | `make power`, run 68 |
+| Spine | under 120 signals through the spine's south half | at most 119 signals (148 nets at that cut), 119 at the band's edge, 101 at the channel's level (run 67: 125, 120 to 123, 108) | `make spine-report` on run 68's top |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 68 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -104,32 +108,25 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
 - The top is not signed off: `routing:top_layer` stays open on its `tool:`
   row (`signoff/pending`), and `make check-top-layer` stands in.
-- Signals through the spine: 125 signals (152 nets) at the band's edge, 120
-  to 123 between the lower copies (y = 1,157.54 to 1,607.54 um) and 108 at
-  the channel's level on run 67's routed top (`make spine-report`, which
-  traces each net back through buffers to its driver), against the plan's
-  "under 120" (run 66: 126, 121 to 123 and 109; run 65: 133, 129 to 131 and
-  114). Run 66 took out three kinds of flow detour: tie cells and scan-input
-  gates placed in the band, the lower copies' scan chains through the north
-  strip, and placer and repair buffers left on nets whose loads or drivers
-  changed later (`runs/spine_signals.rst`). At y = 1,257.54 um of run 66 what
-  is left is the plan's list, the copies' busy and overrun outputs with the
-  upper copies' busy gates (9 signals the list leaves out), and the chains'
-  way to the band (the lower copies' scan outputs and three of the upper
-  chains' lock-up latches). Cells that the legalizer set in the spine's first
-  rows add to the band's edge. An estimate from run 66's list, not run: two
-  flow steps not taken (the upper busy gates and the host reset's gate moved
-  into the regions they serve) would leave 121; below that the partition's
-  status ports must change. Listed in `signoff/pending`.
-- Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.048 ns
-  at the top, and the project's flat timing +0.008 ns at the fast corner, in
-  both modes (run 67).
-- Setup at the top fell from +0.405 ns (run 66) to +0.161 ns (run 67) with a
-  new placement. In the flat timing report of run 67 (func, slow) the worst
-  path runs from the instant sequencer's `head[2]` to `head_entry[22]` through
-  a chain of 13 `sg13g2_buf_1` and `buf_2` buffers that placement's repair left on
-  the head pointer's fan-out (about 5 ns of the path); run 66's worst path was
-  the coefficient bank's product logic. The chain has not been taken up.
+- The spine's count is under the plan's limit with one signal to spare: 119
+  signals at the band's edge and between the lower copies on run 68's routed
+  top, 101 at the channel's level (`make spine-report`; run 67: 125 and 120 to
+  123). A change that adds a spine net must be counted again. The host reset's
+  gate still stands in the band between its synchronizer and the host
+  receiver, both in the north strip, so one reset takes two signals
+  (`runs/spine_signals.rst`).
+- Hold margins are thin: sign-off reads +0.023 ns in the copy (run 67) and
+  +0.049 ns at the top, and the project's flat timing +0.008 ns at the fast
+  corner, in both modes (run 68).
+- Setup at the top is +0.251 ns in run 68 (run 66: +0.405 ns, run 67:
+  +0.161 ns). In the flat timing reports of runs 67 and 68 (func, slow) the
+  worst path runs from the instant sequencer's `head[2]` to a `head_entry`
+  register through a chain of `sg13g2_buf_1` and `buf_2` buffers that
+  placement's repair left on the head pointer's fan-out (13 in run 67, about
+  5 ns of the path); run 66's worst path was the coefficient bank's product
+  logic. The chain has not been taken up.
+- The copy's clock pins are 2.842 to 2.880 ns from the pad at slow in run 68,
+  0.120 ns inside the 3.0 ns limit (run 67: 0.154 ns).
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, and none of them changes what
@@ -205,10 +202,11 @@ signed off. Where the command cannot serve this design, the item stays open in
 project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
-lies above TopMetal1. It passed on runs 65, 66 and 67. The row was tried again
+lies above TopMetal1. It passed on runs 65 to 68. The row was tried again
 with signoff 1.6d on run 65, on run 66 (its sign-off and once more with
-`--only routing`) and on run 67 (its sign-off) and fails in the same
-way, on the same 47 bond-pad nets.
+`--only routing`), on run 67 (its sign-off and once more with `--only
+routing`) and on run 68 (its sign-off), and fails in the same way, on the
+same 47 bond-pad nets.
 
 ## Use
 

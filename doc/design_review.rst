@@ -80,7 +80,7 @@ unit benches under ``tests/unit``.
      - high
      - One row-advance pulse per copy, results as valid and two serial bits,
        samples in two 12-bit halves, a listed count of spine nets.
-     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on runs 65 to 68; ``make spine-report`` on run 68's routed top (the top from placement on commit 4dd2032) counts at most 119 signals through the spine's south half (119 at the band's edge and between the lower copies, 101 at the channel's level), under the plan's 120. Runs 66 and 68 took out the flow's detours: tie cells and scan-input gates away from their pins, the lower copies' chains through the north strip, buffers left on moved nets, cells in the spine's first rows, the upper copies' busy gates beside the copies and the host segments' exits down the spine (run 67: 125 signals, run 65: 133; ``runs/spine_signals.rst``)
+     - each copy output with loads in the band has a held chain of spine buffers to the spine's mouth, so no repair chain crosses a copy, and sign-off's ``electrical`` passes at every corner and mode on runs 65 to 69; ``make spine-report`` on run 69's routed top (``make signoff`` from an empty build on commit bfe998d) counts at most 119 signals through the spine's south half (119 at the band's edge and between the lower copies, 101 at the channel's level), under the plan's 120. Runs 66 and 68 took out the flow's detours: tie cells and scan-input gates away from their pins, the lower copies' chains through the north strip, buffers left on moved nets, cells in the spine's first rows, the upper copies' busy gates beside the copies and the host segments' exits down the spine (run 68: 119 signals, run 67: 125, run 65: 133; ``runs/spine_signals.rst``)
    * - R10
      - TX data launched with TX_CLK missed the 1.0 ns output hold at the fast
        corner.
@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - ``make clock-trunk`` on run 68's routed views (the top from placement on commit 4dd2032): domain skew 0.603 ns slow and 0.234 ns fast against 0.7 ns (run 67: 0.628 and 0.221 ns; run 66: 0.594 and 0.212 ns; run 65: 0.596 and 0.236 ns; run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.842 to 2.880 ns slow against 3.0 ns; the regions are in "Clock regions of run 68"
+     - ``make clock-trunk`` on run 69's routed views (``make signoff`` from an empty build on commit bfe998d): domain skew 0.604 ns slow and 0.234 ns fast against 0.7 ns (run 68: 0.603 and 0.234 ns; run 67: 0.628 and 0.221 ns; run 66: 0.594 and 0.212 ns; run 65: 0.596 and 0.236 ns; run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.841 to 2.879 ns slow against 3.0 ns; the regions are in "Clock regions of run 69"
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -106,13 +106,13 @@ unit benches under ``tests/unit``.
      - medium
      - Each enable register is placed beside its gate and clocked as a
        balanced sink.
-     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``); on run 68's routed views they are clocked 4.126 to 4.205 ns from the pad at slow, inside the domain's 3.793 to 4.395 ns (``make clock-trunk``; run 67: 4.062 to 4.150 ns)
+     - the enable registers sit beside the gates at the spine's mouth and are padded to the same target as the top's other sinks (``flow/tuberose/cts.tcl``); on run 69's routed views they are clocked 4.125 to 4.204 ns from the pad at slow, inside the domain's 3.792 to 4.396 ns (``make clock-trunk``; run 68: 4.126 to 4.205 ns, run 67: 4.062 to 4.150 ns)
    * - R14
      - SRAM input hold exceeds a flip-flop's clock-to-output at the slow
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 67 (``make signoff`` from an empty build) both levels' sign-off passes hold at every corner and mode (copy +0.023 ns, top +0.048 ns), as on runs 65 and 66, and the top's again on run 68 (+0.049 ns); the project's flat timing passes hold in both modes at both corners (+0.008 ns at worst, fast, runs 67 and 68; runs 65 and 66 +0.007 ns)
+     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 69 (``make signoff`` from an empty build on commit bfe998d) both levels' sign-off passes hold at every corner and mode (copy +0.023 ns, top +0.049 ns), as on runs 65 to 67, and the top's on run 68 (+0.049 ns); the project's flat timing passes hold in both modes at both corners (+0.008 ns at worst, fast, runs 67 to 69; runs 65 and 66 +0.007 ns)
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium
@@ -208,9 +208,9 @@ unit benches under ``tests/unit``.
      - high
      - Copy outputs with loads in the band get held buffer chains down the
        spine to its mouth.
-     - sign-off's ``electrical`` passes on the top of runs 65 to 68 at
+     - sign-off's ``electrical`` passes on the top of runs 65 to 69 at
        every corner and mode; ``make spine-report`` lists the ten longest top nets,
-       none of them a repair chain across a copy (run 68)
+       none of them a repair chain across a copy (runs 68 and 69)
    * - F8
      - The host receiver sat in the band's east end, 3 mm from its pads, and
        the host clock pad drove a trunk of 12 buffers to its mux (run 38).
@@ -218,7 +218,7 @@ unit benches under ``tests/unit``.
      - The host receiver, its clock mux and reset synchronizer move into the
        north strip at ``HOST_CLK``; the floorplan check fails on a host cell
        outside it.
-     - floorplan check on the final databases of runs 65 to 68 (``make
+     - floorplan check on the final databases of runs 65 to 69 (``make
        check-final`` passes) and its failure on run 38's placement (291 host
        cells outside the strip)
    * - F9
@@ -231,6 +231,6 @@ unit benches under ``tests/unit``.
      - Each shared register held once in the RTL, the line registers named in
        their generate blocks, and the chains stitched behind the copies so that
        every copy pin keeps its RTL driver.
-     - both levels' sign-off passes ``rtl`` and ``equiv`` on runs 65 and 67,
-       and the top's on runs 66 and 68, with the chains stitched behind the
+     - both levels' sign-off passes ``rtl`` and ``equiv`` on runs 65, 67 and
+       69, and the top's on runs 66 and 68, with the chains stitched behind the
        copies

@@ -37,10 +37,10 @@ and the SRAMs 0.009 and 89.139 mW. The SRAM figures rest on the kit's typical
 SRAM views alone, so they are estimates, and so are the two totals that
 include them. The standard cells took 9.489 mW idle and 114.601 mW at full
 load. Their idle power is thus 8.3% of full load, within the specification's
-limit of 15%. The project's table "Power by group, run 68" gives run 68's
-figures: 15.751 mW idle and 219.010 mW at full load, pads 6.225 and 15.363 mW,
-standard cells 9.517 and 114.508 mW, 8.3% again (run 67, both levels rebuilt
-from synthesis: 15.800 and 219.049 mW). Only the typical corner has been
+limit of 15%. The project's table "Power by group, run 69" gives run 69's
+figures (both levels rebuilt from synthesis): 15.751 mW idle and 219.011 mW at
+full load, pads 6.225 and 15.363 mW, standard cells 9.517 and 114.510 mW, 8.3%
+again (run 68: 15.751 and 219.010 mW, run 67: 15.800 and 219.049 mW). Only the typical corner has been
 computed.
 
 Pins by side
@@ -197,9 +197,9 @@ reached the copies' registers and SRAMs 3.866 to 4.200 ns after the pad, and
 the top's own 3.775 to 4.371 ns after it. The skew across the whole domain is
 thus 0.596 ns at the slow corner and 0.236 ns at the fast corner, within the
 specification's 0.7 ns. The project's table of clock regions ("Clock regions
-of run 68") now gives run 68's figures (0.603 and 0.234 ns, pins at 2.842 to
-2.880 ns; run 67: 0.628 and 0.221 ns); the table of run 65's regions is the
-one at release 1.0.
+of run 69") now gives run 69's figures (0.604 and 0.234 ns, pins at 2.841 to
+2.879 ns; run 68: 0.603 and 0.234 ns, run 67: 0.628 and 0.221 ns); the table
+of run 65's regions is the one at release 1.0.
 
 Resets
 ------
@@ -466,8 +466,11 @@ closed from run 68 on.
   keeps the spine's first rows clear, puts the upper copies' busy gates by
   their enable registers and takes the host segments' scan exits along the
   core's edges, and counts at most 119, under the limit, and 101 at the
-  channel. The hand-off views of this note are still run 65's; none has been
-  written from runs 66 to 68.
+  channel. Run 69, both levels from synthesis on commit bfe998d, counts 119
+  and 101 again. The hand-off views of this note are run 65's, as released
+  in 1.0. ``make handoff`` wrote them again from run 69, and all 19 read-back
+  sessions pass (``runs/handoff_readback.rst``); no release has been made
+  from those.
 
 Run 38's other misses, in slack, pin slew and capacitance, clock slew,
 equivalence and the RTL check of both levels, are closed, since the checks

@@ -1,13 +1,13 @@
-Hand-off views, read back on run 65
-===================================
+Hand-off views, read back on runs 65 and 69
+===========================================
 
 ``make handoff`` collects the views that chip integration takes from both
 levels' final databases into ``build/handoff`` (``HANDOFF_OUT``), and then
 reads each one back in the tool that consumes it. The figures below are from
 run 65's final views (``make signoff`` from an empty build on commit df4d281),
-in the same build folder. Nothing in the hand-off folder is committed. The
-first trial, on run 38's views, and the checks on bad input are kept further
-down.
+in the same build folder, and the section Run 69 gives the same read-back on
+run 69's views. Nothing in the hand-off folder is committed. The first trial,
+on run 38's views, and the checks on bad input are kept further down.
 
 The views
 ---------
@@ -109,6 +109,32 @@ Not checked on run 65:
   must provide it.
 - The chip's abstract blocks every layer over the whole die, the bond pads
   included (``-bloat_occupied_layers``). It was only read in OpenROAD.
+
+Run 69
+------
+
+``make handoff`` ran again in the build of run 69 (``make signoff`` from an
+empty build on commit bfe998d, in a fresh clone), beside the top's sign-off,
+in 270 s. The manifest holds the same 24 files, at commit ``bfe998d`` with a
+clean work tree. All 19 read-back sessions pass. The views keep run 65's
+shape: the top's LEF of 4052.64 x 3808.14 um with 51 pins, the copy's of
+1640.16 x 1115.10 um with 77, 67 and 140 arc sets in the Liberty views, the
+TX arcs within 0.00001 ns of a fresh timing at every corner, and the copy
+inside the top's GDS equal to its own GDS. The top links 57,893 leaf
+instances, the copy 28,962.
+
+=============  =====  ========================  ======================
+Level          Mode   Setup worst (ns)          Hold worst (ns)
+                      slow / typ / fast         slow / typ / fast
+=============  =====  ========================  ======================
+tuberose       func   0.270 / 1.954 / 1.781     0.122 / 0.074 / 0.044
+tuberose       shift  1.416 / 4.878 / 6.907     0.122 / 0.074 / 0.044
+channel_group  func   0.731 / 1.951 / 2.626     0.113 / 0.069 / 0.003
+channel_group  shift  30.731 / 31.951 / 32.626  0.113 / 0.069 / 0.003
+=============  =====  ========================  ======================
+
+The chip's corner order was not checked by hand on these views. Release 1.0
+stays run 65's, and no release has been made from run 69.
 
 The first trial, on run 38's views
 ----------------------------------

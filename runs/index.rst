@@ -93,6 +93,11 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 68   tuberose       grt      +0.012    0         -4.040     0         n/a  n/a         flow_tuberose_closure
 68   tuberose       eco      +0.271    0         +0.026     0         0    n/a         flow_tuberose_closure
 68   tuberose       signoff  +0.251    0         +0.049     0         0    8,832,615   flow_tuberose_closure
+69   tuberose       place    -1.383    -5.396    -0.533     n/a       n/a  8,738,608   flow_tuberose_closure
+69   tuberose       grt      +0.012    0         -4.040     0         n/a  n/a         flow_tuberose_closure
+69   tuberose       eco      +0.272    0         +0.026     0         0    n/a         flow_tuberose_closure
+69   channel_group  signoff  +0.734    0         +0.023     0         0    999,769     flow_tuberose_closure
+69   tuberose       signoff  +0.270    0         +0.049     0         0    8,832,621   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

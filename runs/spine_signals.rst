@@ -335,3 +335,18 @@ strip while its synchronizer's output comes down to the gate, two signals for
 one reset. Routed wire of 16 nets lies inside a copy's outline (14 in run 67).
 The ten longest of those runs lie along the copies' outer edges, three of them
 on the new edge chains.
+
+Run 69
+------
+
+Run 69 is ``make signoff`` on commit bfe998d from an empty build folder, both
+levels from synthesis. Its top repeats run 68's placement (the same figures at
+placement and global route), and ``make spine-report`` on its ``6_final.odb``
+gives the counts of run 68 at every cut in the table above::
+
+   narrowest cut at y = 1357.54 um: 119 signals on 148 nets
+   SPINE PASS: narrowest cut (y = 1357.54 um) carries 119 signals, under the limit of 120
+   SPINE PASS: channel level (y = 2250.99 um) carries 101 signals, under the limit of 120
+
+Routed wire of 16 nets lies inside a copy's outline, as in run 68. The report
+runs apart from ``make signoff``, on the same database.

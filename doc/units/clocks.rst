@@ -70,7 +70,7 @@ closed when ``datapath_rst_n`` is released, and their next edge comes with the
 next start's ``start_wake``.
 
 The clock network's power, idle and at full load, with the gates closing as
-their regions go idle, is listed apart in "Power by group, run 68".
+their regions go idle, is listed apart in "Power by group, run 69".
 
 Clock trees
 ~~~~~~~~~~~
@@ -88,7 +88,7 @@ copies' registers included, at the slow and the fast corner, and each copy's
 limits. The copies therefore fix the window. A copy whose pin came at the limit
 would have its latest register near 3.0 + 1.37 = 4.37 ns at slow, and the top's
 tree is built to meet the copies' registers region by region. The last column
-below gives run 68's routed figures from "Clock regions of run 68".
+below gives run 69's routed figures from "Clock regions of run 69".
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ below gives run 68's routed figures from "Clock regions of run 68".
    * - Region
      - Built as
      - Budget at slow
-     - Run 68, routed, slow
+     - Run 69, routed, slow
    * - Pad to root
      - pad cell, then three ``sg13g2_buf_8`` at most 350 um apart over the
        1,073 um to the root mux at the spine's mouth
@@ -106,31 +106,33 @@ below gives run 68's routed figures from "Clock regions of run 68".
    * - Copies
      - regional gate on the mux, its buffer, a trunk of ``sg13g2_buf_8`` up the spine, one every 350 um, balanced to 60 ps
      - pin at most 2.72 ns at the clock stage (3.0 ns routed), registers 1.4 ns later
-     - pins 2.842 to 2.880 ns, sinks 3.948 to 4.209 ns
+     - pins 2.841 to 2.879 ns, sinks 3.947 to 4.208 ns
    * - Solver, bank, link
      - regional gate behind the late root buffer, its buffer, own tree with a buffer every 300 um, local gates each with a buffer
      - built shallow, then padded up to the target
-     - gate outputs 1.730 to 2.833 ns, sinks 3.793 to 4.389 ns (the coefficient bank's registers latest)
+     - gate outputs 1.729 to 2.832 ns, sinks 3.792 to 4.388 ns (the coefficient bank's registers latest)
    * - Free branch
      - late root buffer, tree
      - padded up to the target
-     - sinks 3.987 to 4.395 ns
+     - sinks 3.987 to 4.396 ns
    * - Enable registers
      - beside their gates at the root
      - padded up to the target
-     - 4.126 to 4.205 ns
+     - 4.125 to 4.204 ns
    * - SRAM clock pins
      - bank's tree, a ``sg13g2_buf_4`` beside each pin
      - padded in front of each pin's buffer
-     - 4.154 and 4.167 ns
+     - 4.155 and 4.167 ns
 
 The root mux's output came 0.16 ns later than its budget, and the copies' pins
-still meet the 3.0 ns limit with 0.120 ns to spare. The domain's sinks span
-3.793 to 4.395 ns at slow, a skew of 0.603 ns, which leaves 0.097 ns of the
-0.7 ns limit. At fast they span 1.545 to 1.779 ns, a skew of 0.234 ns, and the
-copies' pins are 1.127 to 1.184 ns from the pad. Run 68 placed the top anew
-for the spine (its global placement as run 67's); its clock stage estimated a
-skew of 0.471 ns slow and 0.481 ns fast. Run 67's routed figures were a skew of
+still meet the 3.0 ns limit with 0.121 ns to spare. The domain's sinks span
+3.792 to 4.396 ns at slow, a skew of 0.604 ns, which leaves 0.096 ns of the
+0.7 ns limit. At fast they span 1.544 to 1.778 ns, a skew of 0.234 ns, and the
+copies' pins are 1.124 to 1.183 ns from the pad. Run 69 built both levels
+from synthesis on the scripts of run 68, whose placement of the top it repeats;
+its clock stage estimated a skew of 0.471 ns slow and 0.481 ns fast, as run
+68's did. Run 68's routed figures were a skew of 0.603 and 0.234 ns and pins at
+2.842 to 2.880 ns, run 67's a skew of
 0.628 and 0.221 ns and pins at 2.790 to 2.846 ns, run 66's 0.594 and 0.212 ns
 and 2.780 to 2.902 ns, run 65's 0.596 and 0.236 ns and 2.761 to 2.875 ns.
 
@@ -175,10 +177,10 @@ the register tree's centre into the channel between the copies (run 34).
 
 ``SCAN_CLK`` is no clock in the functional SDC, so the stage draws its nets to
 the four root muxes itself, as a chain of ``sg13g2_buf_8`` from the pad to each
-mux, one every 350 um, held from later repair (26 buffers in runs 65 to 68). The stage
+mux, one every 350 um, held from later repair (26 buffers in runs 65 to 69). The stage
 ends with a session that reads the shift SDC and repairs hold and setup in that
 mode, since the scan inputs on ``HOST_D`` arrive at the pins from 0 ns after
-``SCAN_CLK``. The ``SCAN_CLK`` regions are listed in "Clock regions of run 68"
+``SCAN_CLK``. The ``SCAN_CLK`` regions are listed in "Clock regions of run 69"
 with the others.
 
 The routed figures above come from the trunk plan (``make clock-trunk``), which
@@ -186,10 +188,10 @@ times both levels' final netlists together with their extracted parasitics.
 The clock stage itself estimates the tree with placement parasitics and takes
 the copies' registers from their timing view. Its estimate for run 65 is below;
 run 66's clock stage gave the same domain figures, run 67's 0.475 ns slow
-and 0.486 ns fast, and run 68's 0.471 and 0.481 ns. After routing the domain's earliest and latest sinks came
+and 0.486 ns fast, and runs 68 and 69 0.471 and 0.481 ns. After routing the domain's earliest and latest sinks came
 earlier at both corners, and the skew at slow grew by 0.14 ns while the skew at
 fast fell by 0.26 ns (run 65; in run 66 by 0.14 and 0.28 ns, in run 67 by 0.15
-and 0.27 ns, in run 68 by 0.13 and 0.25 ns).
+and 0.27 ns, in runs 68 and 69 by 0.13 and 0.25 ns).
 
 ==========================================  ==============  ==============
 Figure (ns), clock stage of run 65          Slow corner     Fast corner

@@ -261,6 +261,7 @@ upper spine, southern part        2,307.54 to 2,757.54    111 to 112  104 to 105
 On run 68's final database the spine's south half carries at most 119 signals,
 under the plan's limit, and 101 at the channel's level (run 67: 125 at the
 band's edge and 120 to 123 in the lower spine; run 65: 133 and 129 to 131).
+Run 69, both levels rebuilt from synthesis, gives the same counts at every cut.
 The count is the plan's list, with the lower copies' ``HOST_D`` inputs and scan
 outputs, the copies' ``status_busy`` and ``status_overrun`` outputs and three
 reset gates' outputs. Four flow steps keep other signals out of it. The tie

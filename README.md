@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 68 (`make route-pictures`): the four
+The picture is the routed top of run 69 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler
@@ -20,48 +20,40 @@ cells are left out.
 
 ## Status
 
-The top's figures below come from run 68: the top rebuilt from placement on
-commit 4dd2032 (the spine's fixes in `flow/tuberose/place_nets.tcl`), with the
-copy and the top's synthesis, floorplan and grid as built in run 67, the top's
-sign-off with `--record` and the project's scripts
-(`runs/flow_tuberose_closure.rst`, section Run 68). The copy's come from run 67:
-`make -j3 signoff` on commit 19e1916 in a fresh clone with `build/` linked to an
-empty folder, 4 hours 24 minutes (section Run 67). The commits after 4dd2032
-change records, documents, the chip bench (a new run, `residue`) and `make
-cases`, but no flow script, constraint or RTL.
+The figures below come from run 69: `make -j3 signoff` on commit bfe998d in a
+fresh clone with `build/` linked to an empty folder, both levels from
+synthesis, both sign-offs with `--record` and the project's scripts, 4 hours
+30 minutes in all (`runs/flow_tuberose_closure.rst`, section Run 69). The
+commits after bfe998d change records and documents only.
 
 - The copy, `channel_group`, is signed off: **SIGNOFF PASS** (28 checks,
-  setup +0.734 ns, hold +0.023 ns, run 67). Release 1.0's `signoff run
-  --release` on run 65's views also gave SIGNOFF PASS.
-- The top, `tuberose`, is **not signed off**: its sign-off on run 68 gives
-  **SIGNOFF OPEN** with 29 checks passed (setup +0.251 ns, hold +0.049 ns,
-  drc with the density rules, lvs, electrical, rtl, equiv, ir 0.700%,
-  mutants, lock), and `routing` open on its one `tool:` row
-  (`routing:top_layer`, which counts the bond pads' TopMetal2 pins; tried
-  again on run 67's database with `--only routing`, the same 47 nets).
-- The project's checks on run 68 pass: flat timing in both modes at both
-  corners, the clock trunk (domain skew 0.603 ns slow and 0.234 ns fast
+  setup +0.734 ns, hold +0.023 ns, run 69, as in run 67). Release 1.0's
+  `signoff run --release` on run 65's views also gave SIGNOFF PASS.
+- The top, `tuberose`, is **not signed off**: its sign-off in run 69 gives
+  **SIGNOFF OPEN** with 28 checks passed (setup +0.270 ns, hold +0.049 ns,
+  drc with the density rules, lvs, electrical, rtl, equiv, ir 0.70%,
+  mutants), and `routing` open on its one `tool:` row (`routing:top_layer`,
+  which counts the bond pads' TopMetal2 pins; the same 47 nets again). `lock`
+  does not apply in the clone, and `signoff lock` passes in the working tree.
+- The project's checks in run 69 pass: flat timing in both modes at both
+  corners, the clock trunk (domain skew 0.604 ns slow and 0.234 ns fast
   against 0.7 ns), scan shift on all eight chains, power (idle 8.3% of full
   load), the four-state check, the floorplan and top-layer checks on the final
   databases, the corner order of the copy's timing views, and the strict form
-  of the kit's antenna deck on the top's GDS (`make antenna-strict`, no
-  marker, `runs/antenna_strict.rst`).
-- The spine report on run 68's top passes: at most 119 signals through the
-  spine's south half, under the plan's 120, and 101 at the channel's level
-  (run 67: 125 and 108; `runs/spine_signals.rst`).
-- `make signoff` writes `open` as a level's status unless its verdict is
-  SIGNOFF PASS, so on the design as it stands it fails. Run 68 ran the top's
-  sign-off and the scripts by their own targets; no single `make signoff` from
-  an empty build has been run on commit 4dd2032 or later.
-- `make handoff` built the hand-off views from run 65 and read each back: 19
-  of 19 sessions pass (`runs/handoff_readback.rst`). None has been written from
-  runs 66 to 68.
+  of the kit's antenna deck on the top's GDS (no marker).
+- The spine report on run 69's top passes: at most 119 signals through the
+  spine's south half, under the plan's 120, and 101 at the channel's level,
+  as in run 68 (`runs/spine_signals.rst`).
+- `make signoff` in run 69 wrote status 0 for the copy and for all nine
+  scripts, and `open` for the top, so it failed on the top's verdict alone.
+- `make handoff` wrote the hand-off views from run 69 and read each back: 19
+  of 19 sessions pass (`runs/handoff_readback.rst`, section Run 69).
 - **Release 1.0** is made from run 65 (the build of commit df4d281; records
   and documents at the commit that marks it, tag `v1.0`): the copy's `signoff
   run --release` passes, and the top's gives SIGNOFF FAIL on the `routing`
   `tool:` row alone, with the other 30 checks passing and `record` agreeing
   with run 65's figures (`runs/release_1_0.rst`). Release 1.0 is not signed
-  off.
+  off, and no release has been made from run 69.
 
 `make ci` passed on commit df4d281 in a fresh clone with an empty HOME, again
 on commit 557b5a9, which adds the view and antenna checks and the spine
@@ -70,21 +62,21 @@ report's signal count, and on commit f391f04 (with the `residue` run), in about
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 65 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top with `residue` (run 68) and 10 in the copy (run 67); the top's runs take 49 s together, over the 40 s | `bench`, runs 67 and 68; timed with `--only design,bench` on commit f4e2064 |
-| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | runs 67 (copy) and 68 (top) |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | `--only mutants` on commit f4e2064; the top's sign-off of run 68 passes `mutants` (runs 65 to 67: 107 survived too) |
-| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 67 |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass: setup +0.251 ns, hold +0.049 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 68 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 68 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.842 to 2.880 ns at slow, 1.127 to 1.184 ns at fast | `make clock-trunk`, run 68 |
-| Top clock: domain skew | at most 0.7 ns | 0.603 ns slow, 0.234 ns fast (run 67: 0.628 and 0.221; run 38: 2.721 and 1.111) | `make clock-trunk`, run 68 |
-| Flat timing | met in both modes at both corners | func slow setup +0.251 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 68 |
-| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 68 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 68 |
-| Idle power | at most 15% of full load | 8.3% (9.517 of 114.508 mW of standard cells, typical corner) | `make power`, run 68 |
-| Spine | under 120 signals through the spine's south half | at most 119 signals (148 nets at that cut), 119 at the band's edge, 101 at the channel's level (run 67: 125, 120 to 123, 108) | `make spine-report` on run 68's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 68 |
+| Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 69 |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy; the top's runs take 37.0 s together in the top's sign-off and 30.9 s with `--only design,bench` (`rtl_simulation_s`) | `bench`, run 69; `--only design,bench` on commit bfe998d |
+| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 69 |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | the top's sign-off of run 69, the same survivors as `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
+| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 69 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (`lock` not applicable in the clone, passes in the working tree): setup +0.270 ns, hold +0.049 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 69 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 69 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.841 to 2.879 ns at slow, 1.124 to 1.183 ns at fast | `make clock-trunk`, run 69 |
+| Top clock: domain skew | at most 0.7 ns | 0.604 ns slow, 0.234 ns fast (run 68: 0.603 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 69 |
+| Flat timing | met in both modes at both corners | func slow setup +0.270 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 69 |
+| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 69 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 69 |
+| Idle power | at most 15% of full load | 8.3% (9.517 of 114.510 mW of standard cells, typical corner) | `make power`, run 69 |
+| Spine | under 120 signals through the spine's south half | at most 119 signals (148 nets at that cut), 119 at the band's edge, 101 at the channel's level, as in run 68 (run 67: 125, 120 to 123, 108) | `make spine-report` on run 69's top |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 69 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -109,24 +101,24 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 - The top is not signed off: `routing:top_layer` stays open on its `tool:`
   row (`signoff/pending`), and `make check-top-layer` stands in.
 - The spine's count is under the plan's limit with one signal to spare: 119
-  signals at the band's edge and between the lower copies on run 68's routed
-  top, 101 at the channel's level (`make spine-report`; run 67: 125 and 120 to
-  123). A change that adds a spine net must be counted again. The host reset's
+  signals at the band's edge and between the lower copies on the routed top of
+  runs 68 and 69, 101 at the channel's level (`make spine-report`; run 67: 125
+  and 120 to 123). A change that adds a spine net must be counted again. The host reset's
   gate still stands in the band between its synchronizer and the host
   receiver, both in the north strip, so one reset takes two signals
   (`runs/spine_signals.rst`).
-- Hold margins are thin: sign-off reads +0.023 ns in the copy (run 67) and
-  +0.049 ns at the top, and the project's flat timing +0.008 ns at the fast
-  corner, in both modes (run 68).
-- Setup at the top is +0.251 ns in run 68 (run 66: +0.405 ns, run 67:
-  +0.161 ns). In the flat timing reports of runs 67 and 68 (func, slow) the
-  worst path runs from the instant sequencer's `head[2]` to a `head_entry`
-  register through a chain of `sg13g2_buf_1` and `buf_2` buffers that
-  placement's repair left on the head pointer's fan-out (13 in run 67, about
-  5 ns of the path); run 66's worst path was the coefficient bank's product
-  logic. The chain has not been taken up.
-- The copy's clock pins are 2.842 to 2.880 ns from the pad at slow in run 68,
-  0.120 ns inside the 3.0 ns limit (run 67: 0.154 ns).
+- Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.049 ns
+  at the top, and the project's flat timing +0.008 ns at the fast corner, in
+  both modes (run 69).
+- Setup at the top is +0.270 ns in run 69 (run 66: +0.405 ns, run 67:
+  +0.161 ns, run 68: +0.251 ns). In the flat timing reports of runs 67 to 69
+  (func, slow) the worst path runs from the instant sequencer's `head[2]` to
+  a `head_entry` register through a chain of `sg13g2_buf_1` and `buf_2`
+  buffers that placement's repair left on the head pointer's fan-out (13 in
+  run 67, about 5 ns of the path); run 66's worst path was the coefficient
+  bank's product logic. The chain has not been taken up.
+- The copy's clock pins are 2.841 to 2.879 ns from the pad at slow in run 69,
+  0.121 ns inside the 3.0 ns limit (run 67: 0.154 ns).
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, and none of them changes what
@@ -184,9 +176,12 @@ top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
   One such run with a datapath reset showed no change for 1, 19, 27 and 94
   either. At `SPACING` 3 mutant 107 changed 279 of 327 solved instants and
   8,897 TX words.
-- The top's bench runs take 49 s together with `residue` (2.5 s of it) and
-  took 48 s before it, against the 40 s that sign-off asks for. Most of it is
-  `late_step` (15 to 18 s). Sign-off notes the excess but passes the bench.
+- The top's bench runs took 37.0 s together in run 69's sign-off, with the
+  flow's scripts sharing the machine, and 30.9 s with `--only design,bench`
+  on commit bfe998d on six free cores (`late_step` 10.3 s of it), under the
+  40 s that sign-off asks for. A timing on commit f4e2064, with the same bench
+  and RTL, gave 49 s. The figure follows the machine's load, and under load
+  the margin is 3 s.
 - The ECO's antenna rounds share a block of code (freeing held nets for
   `repair_antennas`) with the detailed route stage's; not yet made one
   procedure.
@@ -202,11 +197,11 @@ signed off. Where the command cannot serve this design, the item stays open in
 project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
-lies above TopMetal1. It passed on runs 65 to 68. The row was tried again
+lies above TopMetal1. It passed on runs 65 to 69. The row was tried again
 with signoff 1.6d on run 65, on run 66 (its sign-off and once more with
 `--only routing`), on run 67 (its sign-off and once more with `--only
-routing`) and on run 68 (its sign-off), and fails in the same way, on the
-same 47 bond-pad nets.
+routing`), on run 68 and on run 69 (their sign-offs), and fails in the same
+way, on the same 47 bond-pad nets.
 
 ## Use
 

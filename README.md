@@ -57,8 +57,8 @@ commits after bfe998d change records and documents only.
 
 `make ci` passed on commit df4d281 in a fresh clone with an empty HOME, again
 on commit 557b5a9, which adds the view and antenna checks and the spine
-report's signal count, and on commit f391f04 (with the `residue` run), in about
-15 minutes.
+report's signal count, on commit f391f04 (with the `residue` run), in about
+15 minutes, and on commit 4f24e30, which records run 69, in 17 minutes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -110,8 +110,9 @@ module history_ring
       write_a <= 1'b0;
       write_b <= 1'b0;
     end else if (restart) begin
-      enable_a <= 1'b0;
-      enable_b <= 1'b0;
+      // Tap reads of an instant in flight go on, so that its results stream as without the restart
+      enable_a <= read_request_a;
+      enable_b <= read_request_b;
       write_a <= 1'b0;
       write_b <= 1'b0;
     end else begin

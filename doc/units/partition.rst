@@ -263,7 +263,9 @@ and SRAM output registers) are not reset, and neither are the SRAMs.
 chain step in progress, empties the write queue, sets the write row and the
 stage pointers to 0, and clears ``status_overrun``. It does not stop an instant
 in flight, whose results still stream, so a result frame at the top is never
-cut short.
+cut short. The ring SRAMs' read enables load the tap read requests in the cycle
+of the registered restart as in any other cycle, and only the pending writes
+are dropped, so every tap of that instant reads its own row.
 
 The chain state in the state SRAM is kept, so the first decimated rows after a
 restart still depend on samples from before it. In the reference model, with
@@ -369,6 +371,9 @@ Run                        Content
                            back-to-back instants, no overrun allowed
 ``restart``                S = 2, a restart mid-run, then instants on the first
                            rows, whose windows reach into the old run's rows
+``flight``                 S = 0, 551 instants each with a restart at the pins
+                           1 to 551 cycles after its ``instant_start``, which
+                           must leave every result as without the restart
 =========================  ==========================================================
 
 The runner builds the testbench with Verilator and runs every case from a

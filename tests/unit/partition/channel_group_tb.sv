@@ -4,7 +4,7 @@
 module channel_group_tb;
   import tuberose_pkg::*;
 
-  localparam int MEMORY_WORDS = 65536;
+  localparam int MEMORY_WORDS = 131072;
   localparam int MAX_INSTANTS = 1024;
   localparam int RESULT_DELAY = PASSES * TAPS + 9;
   localparam longint WATCHDOG_CYCLES = 4_000_000;
@@ -41,6 +41,7 @@ module channel_group_tb;
   // Regional gate as the top builds it: the enable register loads wake or busy at every edge
   logic feeder_wake = 1'b0;
   logic issuer_wake = 1'b0;
+  logic restart_wake = 1'b0;
   logic gate_enable = 1'b0;
   logic gate_latch = 1'b0;
   logic gated_clk;
@@ -50,7 +51,7 @@ module channel_group_tb;
     if (!rst_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= feeder_wake || issuer_wake || status_busy;
+      gate_enable <= feeder_wake || issuer_wake || restart_wake || status_busy;
     end
   end
 
@@ -176,7 +177,8 @@ module channel_group_tb;
   // Watchdog
   initial begin
     wait (cycle == WATCHDOG_CYCLES);
-    $display("BENCH FAIL watchdog after %0d cycles", cycle);
+    $display("BENCH FAIL watchdog after %0d cycles (%0d issued, %0d checked, epoch %0d, %0d rows)", cycle, issued, checked,
+             epoch, rows_written);
     $finish;
   end
 
@@ -295,7 +297,7 @@ module channel_group_tb;
       index = instant_index[n];
       wanted_epoch = int'(events[index][47:40]);
       wide_row = int'(events[index][39:20]);
-      wait (epoch == wanted_epoch && rows_written > wide_row && cycle + 1 >= next_allowed);
+      wait (epoch % 256 == wanted_epoch && rows_written > wide_row && cycle + 1 >= next_allowed);
       @(negedge clk);
       issuer_wake = 1'b1;
       @(negedge clk);
@@ -307,6 +309,23 @@ module channel_group_tb;
       next_allowed = cycle + INSTANT_CYCLES;
       instant_start = 1'b1;
       instant_row = events[index][ROW_WIDTH-1:0];
+      // A restart at a given cycle after the start, while the instant is in flight
+      if (events[index][59:48] != 0) begin
+        fork
+          begin
+            int offset;
+            offset = int'(events[index][59:48]);
+            restart_wake = 1'b1;
+            repeat (offset) @(negedge clk);
+            cfg_restart = 1'b1;
+            @(negedge clk);
+            cfg_restart = 1'b0;
+            @(negedge clk);
+            restart_wake = 1'b0;
+            epoch++;
+          end
+        join_none
+      end
       @(negedge clk);
       instant_start = 1'b0;
       instant_row = $urandom();
@@ -344,6 +363,10 @@ module channel_group_tb;
           index += 1 + GROUP_CHANNELS;
         end
         OP_INSTANT: begin
+          if (word[59:48] != 0) begin
+            wait (epoch % 256 == (int'(word[47:40]) + 1) % 256);
+            wait_quiet(index + 1 + TAPS + GROUP_CHANNELS);
+          end
           index += 1 + TAPS + GROUP_CHANNELS;
         end
         OP_RESTART: begin

@@ -125,18 +125,19 @@ class Case:
             return [self.random.randint(-(1 << 17), (1 << 17) - 1) for _ in range(partition.TAPS)]
         return [self.random.choice([-(1 << 17), (1 << 17) - 1, 0]) for _ in range(partition.TAPS)]
 
-    def instant(self, row):
+    def instant(self, row, restart_after=0):
         coefficients = [c if clean else 0 for c, clean in zip(self.coefficients(), self.taint.clean_taps(row))]
         self.checked_taps += sum(1 for c in coefficients if c != 0)
         expected = self.model.instant(row, coefficients)
         ring_row = row % partition.RING_ROWS
-        self.words.append((OP_INSTANT << 60) | (self.epoch << 40) | (row << 20) | ring_row)
+        self.words.append((OP_INSTANT << 60) | (restart_after << 48) | ((self.epoch & 0xFF) << 40) | (row << 20) | ring_row)
         self.words.extend(c & MASK18 for c in coefficients)
         self.words.extend(e & MASK24 for e in expected)
         self.instants += 1
 
-    def restart(self):
-        self.words.append(OP_RESTART << 60)
+    def restart(self, word=True):
+        if word:
+            self.words.append(OP_RESTART << 60)
         self.model.restart()
         self.taint.restart()
         self.frame_count = 0
@@ -223,9 +224,25 @@ def restart():
     case.write()
 
 
+def flight():
+    # A restart in each cycle of an instant up to its last result at two lanes: the instant keeps its results
+    case = Case("flight", 0, 0, 6)
+    for frame in range(partition.RING_ROWS + 8):
+        case.frame(spacing=40)
+    for offset in range(1, 4 * partition.TAPS + 40):
+        row = case.frame(spacing=40)
+        case.instant(row, restart_after=offset)
+        case.restart(word=False)
+    row = case.frame(spacing=40)
+    case.instant(row)
+    case.expect_overrun(0)
+    case.write()
+
+
 if __name__ == "__main__":
     s0()
     s2()
     s6()
     pressure()
     restart()
+    flight()

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 LANES=${LANES:-4}
 BUILD=build/partition/unit_lanes$LANES
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES=${CASES:-"s0 s2 s6 pressure restart"}
+CASES=${CASES:-"s0 s2 s6 pressure restart flight"}
 
 mkdir -p "$BUILD"
 python3 tests/unit/partition/make_cases.py || exit 1

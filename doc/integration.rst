@@ -184,9 +184,9 @@ Clock         Period          Source and relation
 ``CORE_CLK``, since every crossing passes a synchronizer. They must not run
 faster than the periods above, and ``CORE_CLK`` must run whenever the chip is
 used, because the host FIFO is read and every packet is decoded on it.
-``TX_CLK`` runs whenever ``RESET_N`` is high and ``CORE_CLK`` runs. It rises
-at every second ``CORE_CLK`` rise, from the second rise after the core leaves
-reset. The receiver of the output link should take ``TX_D`` and
+``TX_CLK`` runs whenever ``RESET_N`` is high and ``CORE_CLK`` runs. It first
+rises at the third ``CORE_CLK`` rise after ``RESET_N`` rises, and then at every
+second rise. The receiver of the output link should take ``TX_D`` and
 ``TX_VLD`` at the rise of ``TX_CLK``, since the chip changes them at its fall.
 
 Sign-off times every clock with the specification's uncertainty of 0.3 ns for

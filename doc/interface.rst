@@ -14,13 +14,18 @@ Pins
 Pin                Dir    Edge    Clock        Budget at the pin
 =================  =====  ======  ===========  =========================================
 ``ADC_DCLK``       in     west    (clock)      26.2144 MHz, forwarded by the ADCs
-``ADC_D[7:0]``     in     west    ADC_DCLK     valid 2.0 ns to 17.0 ns after the rise
-``ADC_FS``         in     west    ADC_DCLK     valid 2.0 ns to 17.0 ns after the rise
+``ADC_D[7:0]``     in     west    ADC_DCLK     changes 2.0 ns to 17.0 ns after the rise,
+                                               stable otherwise
+``ADC_FS``         in     west    ADC_DCLK     changes 2.0 ns to 17.0 ns after the rise,
+                                               stable otherwise
 ``HOST_CLK``       in     north   (clock)      50 MHz, forwarded by the host
-``HOST_D[7:0]``    in     north   HOST_CLK     valid 2.0 ns to 9.0 ns after the rise
-``HOST_VLD``       in     north   HOST_CLK     valid 2.0 ns to 9.0 ns after the rise
+``HOST_D[7:0]``    in     north   HOST_CLK     changes 2.0 ns to 9.0 ns after the rise,
+                                               stable otherwise
+``HOST_VLD``       in     north   HOST_CLK     changes 2.0 ns to 9.0 ns after the rise,
+                                               stable otherwise
 ``TX_CLK``         out    east    (clock)      CORE_CLK divided by two, 50 MHz
-``TX_D[15:0]``     out    east    TX_CLK       changes -1.0 ns to 8.0 ns around the rise, 10 pF
+``TX_D[15:0]``     out    east    TX_CLK       stable from 8.0 ns before to 1.0 ns after
+                                               the rise, changes at the fall, 10 pF
 ``TX_VLD``         out    east    TX_CLK       as ``TX_D``
 ``CORE_CLK``       in     south   (clock)      100 MHz
 ``SCAN_CLK``       in     south   (clock)      25 MHz, scan only
@@ -67,9 +72,10 @@ A reframe, or an ADC reset, loses the frame state. The chip then ignores the
 ADC stream until the next frame start. If this happens during a run, the chip
 restarts the run's rows and instants as a start does (see Resets), so no result
 mixes samples from both sides of the gap. Every reframe loses the frame state,
-whichever slot of the old framing the new boundary falls in. The first slot 0
-of the new framing is dropped, and frame 0 of the restarted run is the frame
-after it. Note that when the ADCs move their
+whichever slot of the old framing the new boundary falls in. After a reframe
+the first slot 0 of the new framing is dropped, and frame 0 of the restarted
+run is the frame after it. After an ADC reset, frame 0 is the first frame of
+the new framing. Note that when the ADCs move their
 frame, the one frame between the first moved ``ADC_FS`` and its repeat is still
 taken with the old framing, so its samples are misaligned. The restart that
 follows the repeat discards every row that holds them.
@@ -145,8 +151,9 @@ When a byte arrives at a full FIFO it is dropped and STATUS bit 4 is set. The
 decoder then abandons the packet in progress, discards every byte until the
 FIFO runs empty, and takes the next byte as a first byte. Every packet sent
 between the last confirmed response and the overflow must be taken as lost.
-The host recovers by pausing for 1 us, reading STATUS, clearing bit 4 and
-sending those packets again.
+The host recovers by pausing for 1 us, reading STATUS, clearing bit 4 once busy
+has fallen (a STATUS write is refused while busy) and sending those packets
+again.
 
 After ``RESET_N`` rises the link accepts bytes once both sides of the FIFO are
 out of reset, at most 4 ``HOST_CLK`` cycles plus 4 ``CORE_CLK`` cycles later.
@@ -176,7 +183,10 @@ Address  Name              Access  Reset value    Content
                                                   solver section's format
 0x10     ``STATUS``        R/W1C   0              see below
 0x11     ``DROPPED``       R       0              instants dropped
-0x12     ``FRAMES``        R       0              frames since the last restart
+0x12     ``FRAMES``        R       0              number of the latest frame since the
+                                                  last restart, 0 for the first. An ADC
+                                                  reset clears it at once; otherwise the
+                                                  old value stays until that frame
 0x13     ``INSTANTS``      R       0              instants issued
 0x1F     ``ID``            R       0x7B0E0001     chip identity
 =======  ================  ======  =============  ==================================
@@ -199,30 +209,31 @@ Bit   Name            Kind    Set when
 ====  ==============  ======  ==============================================
 
 Writing STATUS clears every sticky bit written as 1. An overrun bit is set when
-its copy's own flag rises. The copy's flag clears only at a datapath reset, so
-a second overrun of that copy before then is not reported again.
+its copy's own flag rises. The copy's flag clears at a datapath reset and at
+every restart, so a second overrun of that copy before then is not reported
+again.
 
 Refusals
 ~~~~~~~~
 
 A refused packet changes nothing except STATUS bit 3, and sends nothing on TX.
 
-=====================================================  ==========================
-Request                                                Outcome
-=====================================================  ==========================
-WRITE to any register but CONTROL while busy           refused
-WRITE with run = 1 while run is 0 and busy (start)     refused, run stays 0
-COEF_LOAD or COEF_READ while busy                      refused
-WRITE to STAGES with a value above 6                   refused
-WRITE to SPACING or PULSES with bits [15:0] zero       refused
-WRITE to a read-only or unused address                 refused
-WRITE to CONTROL with run = 0 (stop)                   always accepted
-WRITE to CONTROL with bit 2 set                        always accepted
-WRITE to CONTROL with bit 1 set                        accepted, unless it is
-                                                       also a refused start
-READ of any address                                    always served, an unused
-                                                       address reads 0
-=====================================================  ==========================
+=============================================================  ==========================
+Request                                                        Outcome
+=============================================================  ==========================
+WRITE to any register but CONTROL while busy                   refused
+WRITE with run = 1 while run is 0 and busy (start)             refused, run stays 0
+COEF_LOAD or COEF_READ while busy                              refused
+WRITE to STAGES with a value above 6 (all 32 bits compared)    refused
+WRITE to SPACING or PULSES with bits [15:0] zero               refused
+WRITE to a read-only or unused address                         refused
+WRITE to CONTROL with run = 0 (stop)                           always accepted
+WRITE to CONTROL with bit 2 set                                always accepted
+WRITE to CONTROL with bit 1 set                                accepted, unless it is
+                                                               also a refused start
+READ of any address                                            always served, an unused
+                                                               address reads 0
+=============================================================  ==========================
 
 A WRITE to CONTROL with run = 1 while run is already 1 keeps the run going and
 is not a start. A WRITE to CONTROL with bit 2 set clears run, whatever its bit 0
@@ -277,7 +288,7 @@ Each issued instant gives one frame of 49 words:
 Word   Content
 =====  ================================================================
 0      ``{4'hA, sequence[11:0]}``, the instant's number since the last
-       restart, modulo 4096
+       restart, from 0, modulo 4096
 1-48   the 32 results (channel 0 first) as one 768-bit string, channel
        0's bit 23 first, the most significant bit of each word first
 =====  ================================================================

@@ -14,9 +14,9 @@ Clock roots
 Each pad clock passes a ``clock_mux`` whose select is ``TEST_MODE``, so in test
 mode (scan shift and capture) every root runs on ``SCAN_CLK``. The TX_CLK root
 is muxed too, after the divider. The divider is one register on the free core
-clock that inverts at every rise and is cleared by ``core_rst_n``, so TX_CLK
-rises at every second core rise from the second rise after ``core_rst_n`` is
-released. The muxed divider net drives the output link's TX registers and the
+clock that inverts at every rise and is cleared by ``core_rst_n``. TX_CLK first
+rises at the third CORE_CLK rise after RESET_N rises, and then at every second
+rise. The muxed divider net drives the output link's TX registers and the
 TX_CLK pad.
 
 ============  ====================  ================================================

@@ -248,8 +248,9 @@ A transfer or start at the pins in cycle ``c`` is registered at edge ``c`` and
 raises ``status_busy`` in cycle ``c + 2``. The top's wake for the copy must
 therefore keep the clock running for edges ``c``, ``c + 1`` and ``c + 2``, so
 wake is high in cycles ``c - 1`` to ``c + 1``. The same applies to
-``cfg_restart``. ``cfg_run`` and ``cfg_stages`` must not change while the copy
-is busy or its clock is stopped.
+``cfg_restart``. ``cfg_stages`` must not change while the copy is busy or its
+clock is stopped. ``cfg_run`` may change at any time, since it only decides
+whether a transfer at the pins is taken.
 
 Resets
 ~~~~~~

@@ -104,19 +104,21 @@ c1, b, e        2^48 / h3n, 2^48 / h2n, 2^48 / h1n
 c2              (c1 - b) x 2^24 / (h3n + h2n)
 d2              (b - e) x 2^24 / (h2n + h1n)
 c3              (c2 - d2) x 2^24 / (h3n + h2n + h1n)
-a1              c1 + c2 h3n + c3 (h3n + h2n) h3n
+a1              c1 + c2 h3n + c3 ((h3n + h2n) h3n)
 a2              c2 + c3 (2 h3n + h2n)
 a3              c3
 ==============  ======================================================
 
-Every quotient is floor(n x 2^24 / d) for a numerator n of 0 or more. A
-negative numerator is handled in one's complement, which saves an incrementer
-on each side: the quotient is -1 - floor((-1 - n) x 2^24 / d). Every product
-above and below is the solver's multiply-add, floor(a x b / 2^24) + c wrapped
-to 32 bits, taken in the order written. The fit is u(z) = 3 + a1 z + a2 z^2 +
-a3 z^3. A fit is valid only when all three intervals are below 2^31 cycles, h3 is at least 1,024 cycles, each of h1 and h2 lies between
-h3 / 2 and 2 h3, and ``cfg_pulses`` and ``cfg_spacing`` are not zero. Steps are
-held while the fit is not valid.
+Every quotient of the fit is floor(n x 2^24 / d) for a numerator n of 0 or
+more. A negative numerator is handled in one's complement, which saves an
+incrementer on each side: the quotient is -1 - floor((-1 - n) x 2^24 / d).
+Every product above and below is the solver's multiply-add, floor(a x b /
+2^24) + c wrapped to 32 bits, taken in the order written. The fit is u(z) =
+3 + a1 z + a2 z^2 + a3 z^3. A fit is valid only when all three intervals are
+below 2^31 cycles, h3 is at least 1,024 cycles, each of h1 and h2 lies
+between h3 / 2 and 2 h3, both bounds included and compared exactly (h3 <= 2
+h and h <= 2 h3), and ``cfg_pulses`` and ``cfg_spacing`` are not zero. Steps
+are held while the fit is not valid.
 
 Solving a step
 ~~~~~~~~~~~~~~
@@ -125,10 +127,12 @@ A step with w of 2 or more is held without solving, and a step with w below -3
 (before the oldest fitted edge) is skipped. Otherwise we start at z = w x h3n
 and take three Newton iterations. Each evaluates the residual e = u(z) - 3 - w
 and the slope u'(z) by Horner's rule, then moves z by e / u'(z) (truncated, 24
-fraction bits), clamped to half a time unit. For a negative e the divider takes
--1 - e. A non-positive slope also gives the clamped step, against the sign of
-e, and e = 0 leaves z alone. After the iterations the residual and slope are
-evaluated once more, and the step is held when any of these is true:
+fraction bits), clamped to half a time unit. For a negative e, z moves up by
+floor((-1 - e) x 2^24 / u'(z)), and the one's complement rule of the fit's
+quotients does not apply to this step. A non-positive slope also gives the
+clamped step, against the sign of e, and e = 0 leaves z alone. After the
+iterations the residual and slope are evaluated once more, and the step is held
+when any of these is true:
 
 * z is beyond h3n + h3n / 2, that is more than 1.5 last intervals past the newest edge,
 * the slope is not positive, or slope x 2^16 is below ``cfg_slope_floor`` x 2^k,

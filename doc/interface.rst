@@ -353,7 +353,9 @@ FIFO and serves it once the reset has ended. ``TX_VLD`` and ``TX_D`` go low at
 once when ``RESET_N`` falls. A datapath reset clears them at the next falling
 edge of ``TX_CLK``, like any other change of the TX pins, and they stay low
 while it lasts. A frame cut by a datapath reset appears as a burst shorter than
-49 words, which the receiver discards. The ADC lines are ignored during an ADC reset and until
+49 words, which the receiver discards. A read-back response that the output
+link has taken over is kept through a datapath reset and sent whole once the
+reset has ended, also when the reset cut it on TX. The ADC lines are ignored during an ADC reset and until
 the next ``ADC_FS``.
 
 Requests that meet
@@ -378,4 +380,10 @@ WRITE and READ of one register                 Executed in arrival order.
 write while busy                               Refused and flagged (see Refusals).
 start and ADC reframe in one cycle             One restart.
 stop and an instant issue in one cycle         The issued instant is finished and sent.
+restart and an instant issue in one cycle      The instant is either cancelled, or finished and
+                                               sent with its number of the old run. The new
+                                               run's frames number from 0, and ``INSTANTS``
+                                               counts only the new run's instants.
+READ or COEF_READ, then a datapath reset       Executed in arrival order. The response comes
+                                               once the reset has ended (see Resets).
 =============================================  ==================================================

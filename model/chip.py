@@ -478,7 +478,6 @@ class Chip:
     def reset_datapath_state(self):
         self.sequencer = datapath.Sequencer()
         self.copies = [partition.ChannelGroupModel(self.registers[REG_STAGES]) for _ in range(GROUPS)]
-        self.sequence = 0
         self.link_until = (0, 0)
         self.issue_pending = None
         self.restart_cycle = None
@@ -538,7 +537,6 @@ class Chip:
         self.framed_since = self.adc.take_cycle(first, 0)
         self.restart_cycle = cycle
         self.restarts.append(cycle)
-        self.sequence = 0
         self.interval = (cycle, end)
         if check and not self.restart_clear(cycle):
             raise RuntimeError("%s: restart in cycle %d is too close to a frame start" % (self.case.name, cycle))
@@ -751,10 +749,9 @@ class Chip:
                 results = []
                 for copy in self.copies:
                     results.extend(copy.instant(out["instant_row"], coefficients))
-                frames_of_segment.append([cycle, datapath.frame_words(self.sequence, results), True])
+                frames_of_segment.append([cycle, datapath.frame_words(out["instant_number"], results), True])
                 self.issues.append(cycle)
                 self.issue_details.append((cycle, out["instant_row"], phase, fraction))
-                self.sequence = (self.sequence + 1) % 4096
                 self.link_until = (cycle + TX_FRAME_START[0] + TX_FRAME_CYCLES,
                                    cycle + TX_FRAME_START[1] + TX_FRAME_CYCLES + 8)
             cycle += 1

@@ -151,6 +151,7 @@ class Sequencer:
         self.dropped_pulse = False
         self.instant_row = 0
         self.number = 0
+        self.restart_seen = False
 
     def occupancy(self):
         return (self.tail - self.head) % 256
@@ -174,8 +175,9 @@ class Sequencer:
         out = self.outputs()
         clear = restart or not run
 
-        # Row counts
-        pending = [self.ahead[g] + ((advance >> g) & 1) for g in range(4)]
+        # Row counts, without the copies' pulses of the cycle after a restart, which belong to the old run
+        counted = 0 if self.restart_seen else advance
+        pending = [self.ahead[g] + ((counted >> g) & 1) for g in range(4)]
         row_step = all(n > 0 for n in pending)
 
         # Arrival checks, a cycle after solved_valid
@@ -240,9 +242,10 @@ class Sequencer:
             self.issued = 0
         else:
             self.dropped = (self.dropped + self.drops) % (1 << 32)
-            self.issued = (self.issued + int(self.launch[3])) % (1 << 32)
+            self.issued = (self.issued + int(self.launch[2])) % (1 << 32)
         self.drops = drops
         self.launch = launch
+        self.restart_seen = restart
 
         if restart:
             self.rows = 0

@@ -56,10 +56,25 @@ module instant_sequencer
   logic                      row_step;
   logic                      settled;
 
+  // The copies register restart at their pins, so a row they finish just before it is reported in the cycle
+  // after ours. We ignore row_advance in that cycle to keep the old run's row out of the new count.
+  logic                      restart_seen;
+  logic [GROUPS-1:0]         counted_advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_seen <= 1'b0;
+    end else begin
+      restart_seen <= restart;
+    end
+  end
+
+  assign counted_advance = restart_seen ? '0 : row_advance;
+
   always_comb begin
     row_step = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
-      pending[g] = {1'b0, ahead[g]} + {3'b000, row_advance[g]};
+      pending[g] = {1'b0, ahead[g]} + {3'b000, counted_advance[g]};
       if (pending[g] == 4'd0) begin
         row_step = 1'b0;
       end
@@ -280,7 +295,9 @@ module instant_sequencer
 
   // Counters
   // We register the drop decisions and count them a cycle later, because the wide row checks and the 32-bit
-  // increment together do not fit one cycle at the slow corner. A restart clears the count in any case.
+  // increment together do not fit one cycle at the slow corner. A restart clears the count in any case. An issue
+  // is counted in its issue_valid cycle, where instant_number takes the count, so that an issue which a restart
+  // meets in that cycle stays in the old run.
   logic       arrival_dropped;
   logic       head_dropped;
   logic [1:0] drops;
@@ -303,7 +320,7 @@ module instant_sequencer
         issued_count <= '0;
       end else begin
         dropped_count <= dropped_count + 32'(drops);
-        issued_count <= issued_count + 32'(launch[3]);
+        issued_count <= issued_count + 32'(launch[2]);
       end
     end
   end

@@ -190,7 +190,9 @@ module output_link
   end
 
   // Read-back holding register
-  // Header, data and length are loaded together under one clock gate.
+  // Header, data and length are loaded together under one clock gate. The register and its accept run on the
+  // chip reset, because the packet decoder has gone on once it sees the accept, so a datapath reset must not
+  // lose a held response. The response is sent whole once that reset has ended.
   logic                  response_held;
   logic [15:0]           response_header;
   logic [WORD_WIDTH-1:0] response_data;
@@ -202,8 +204,8 @@ module output_link
 
   assign response_load = readback_request && !response_held && !readback_accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       response_held <= 1'b0;
       readback_accept <= 1'b0;
     end else begin
@@ -223,8 +225,8 @@ module output_link
     .gated_clk  (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge response_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       response_header <= '0;
       response_data <= '0;
       response_long <= 1'b0;
@@ -334,14 +336,22 @@ module output_link
     end
   end
 
-  // Region busy and pending results
+  // Pending results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_busy <= 1'b0;
       results_pending <= 1'b0;
     end else begin
       results_pending <= instant_start || (number_count != 2'd0) || collecting || (|result_valid) || frame_ready ||
                          frame_sending;
+    end
+  end
+
+  // Region busy
+  // Busy runs on the chip reset too, so a response held through a datapath reset keeps the link's clock going.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      link_busy <= 1'b0;
+    end else begin
       link_busy <= instant_start || (number_count != 2'd0) || collecting || (|result_valid) || frame_ready ||
                    (send_state != IDLE) || word_valid || response_held || readback_request || readback_accept;
     end

@@ -124,7 +124,8 @@ gates before the latch of the clock gate.
 The sequencer counts the rows that every copy has written since the last
 restart. Each copy's ``row_advance`` pulse adds to a three-bit count of rows
 that copy is ahead, and the common count ``rows`` steps when every copy has a
-row in hand. The newest row in every ring is ``rows - 1``.
+row in hand. The newest row in every ring is ``rows - 1``. The pulses of the
+cycle after a restart are not counted (see Stop and restart).
 
 An arriving instant is checked in the cycle after ``solved_valid``, against
 the row count of that cycle, in this order, with ``lag = rows - 1 - solved_row``
@@ -184,7 +185,8 @@ An issue takes four cycles from the decision. The wakes rise in cycle -3,
 ``issue_valid`` with the phase and fraction is high in cycle -1,
 ``instant_start`` with ``instant_row`` and ``instant_number`` in cycle 0, and
 the wakes stay high to cycle 2. ``instant_number`` is the count of instants
-issued since the restart, modulo 4096.
+issued since the restart, modulo 4096. It is loaded from ``issued_count`` in
+the ``issue_valid`` cycle, and the count steps at the end of that same cycle.
 
 Rate bound
 ~~~~~~~~~~
@@ -223,7 +225,19 @@ whose decision has been taken is in flight and completes with its results. A
 restart empties the queue, zeroes ``rows``, the ahead counts, the issued and
 dropped counts, and cancels an issue whose ``issue_valid`` has not yet been
 sent. A drop decided in the cycle before a restart is not counted, but its
-``instant_dropped`` pulse still comes, one cycle after the restart. An issue whose ``issue_valid`` is already out completes. ``queue_busy`` is
+``instant_dropped`` pulse still comes, one cycle after the restart. An issue
+whose ``issue_valid`` is already out completes. It keeps the old run's number
+and is counted in the old run, also when the restart comes in the
+``issue_valid`` cycle, so the new run's instants number from 0.
+
+The copies register ``cfg_restart`` at their pins and so see a restart one
+cycle after the sequencer. A row that a copy finishes just before that is
+reported by ``row_advance`` in the cycle after the restart, which is why the
+sequencer ignores every ``row_advance`` pulse in that cycle. Counting it would
+put the row count one row ahead of the copies for the whole run, and every
+instant that waits for its newest row would be issued before that row is
+written. The copies' other outputs need no such rule, because the top counts
+none of them across a restart. ``queue_busy`` is
 high while the queue holds an entry, an issue is being launched, or fewer than
 264 cycles have passed since the last decision. The output link's
 ``results_pending`` covers the instant from ``instant_start`` until its frame is
@@ -290,6 +304,14 @@ both are waiting. A read that meets a frame therefore waits until the frame
 ends. A read during result collection goes out at once, ahead of the frame. Two
 idle cycles follow every frame and response, so TX_VLD is low for at least one
 TX_CLK period between packets.
+
+The holding register, ``readback_accept`` and ``link_busy`` are reset by
+``core_rst_n`` only. The decoder serves the next packet as soon as it has seen
+the accept, so a datapath reset that follows at once (READ of ID, then WRITE
+CONTROL = 4) must not lose the held response. The reset returns the sender to
+idle and cuts a frame or response on TX, and the held response is then sent
+whole once the reset has ended. ``link_busy`` stays high while the response is
+held, so the link's clock runs through the reset.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -389,9 +411,11 @@ Port                           Dir    Meaning
 ``clk``                        in     ``link_clk``
 ``tx_clk``                     in     free CORE_CLK / 2 from the divider
 ``core_rst_n``                 in     chip reset, clears the TX port registers
-                                      at once
+                                      at once, the read-back holding register
+                                      and ``link_busy``
 ``rst_n``                      in     ``datapath_rst_n``, clears the TX port
-                                      registers at their falling ``tx_clk`` edge
+                                      registers at their falling ``tx_clk``
+                                      edge, and the rest of the link
 ``scan_en``                    in     SCAN_EN, forces the link's clock gates open
 ``instant_start``,             in     from the sequencer
 ``instant_number[11:0]``
@@ -425,13 +449,15 @@ flags any valid output that is high while the gate is closed.
   63 at ten more random fractions, so taps 0 and 127 and the saturation are
   covered. It also checks that ``coef_valid`` starts in cycle 4 and lasts 256
   cycles.
-* The sequencer bench replays 62,000 cycles of the model's stimulus and
+* The sequencer bench replays 74,000 cycles of the model's stimulus and
   compares every ``issue_valid``, ``instant_start``, drop pulse and change of
   ``queue_busy`` cycle by cycle. It covers unsettled rows, the arrival limits
   at lags 376, 377, 500, -256 and -257, a full queue, a stop with 122 instants
   queued, instants that age past the limit at the head, the wrap of the stored
-  row, copies that write rows up to three cycles apart, and a restart during a
-  launch. The queue clock has an edge only at the end of a cycle with
+  row, copies that write rows up to three cycles apart, a restart during a
+  launch, a restart in the cycle before every copy reports its last row of the
+  old run, and a restart in the ``issue_valid`` cycle followed by two instants
+  of the new run, numbered 0 and 1. The queue clock has an edge only at the end of a cycle with
   ``solved_valid`` and of the next cycle, the least the solver's busy
   guarantees. The arrival limits are set against the row count in the check
   cycle.
@@ -443,7 +469,10 @@ flags any valid output that is high while the gate is closed.
   a frame, 3 ns after a core edge, and checks that ``TX_D`` and ``TX_VLD``
   change only at falling edges of ``tx_clk``, that ``TX_VLD`` is low two core
   cycles into the reset and through it, and that a read-back is sent correctly
-  after it. ``TX_VLD`` must also be low during the chip reset.
+  after it. A register read and a coefficient read are then each accepted
+  while a frame is on TX and met by a datapath reset, and each response must
+  be sent whole after the reset. ``TX_VLD`` must also be low during the chip
+  reset.
 
 The sequencer and link benches use the kit's clock gate model for the queue and
 link gates, with ``scan_en`` held low, so the forced-open path of those gates is

@@ -112,16 +112,27 @@ def sequencer_stimulus(rng):
     at(9400)["restart"] = 1
     at(52505)["restart"] = 1
 
+    # From here on every copy finishes its rows in the same cycle
+    final = 72000
+    for c in range(end + 101, final, row_period):
+        for group in range(4):
+            advance(c, group)
+
     # Rows written by every copy in each cycle, as the sequencer counts them
-    counter = model.Sequencer()
     rows = []
-    for c in range(end + 2000):
-        rows.append(counter.rows)
-        entry = events.get(c, {})
-        counter.step(1, bool(entry.get("restart")), None, entry.get("advance", 0))
+
+    def count_rows():
+        counter = model.Sequencer()
+        rows.clear()
+        for c in range(final + 2000):
+            rows.append(counter.rows)
+            entry = events.get(c, {})
+            counter.step(1, bool(entry.get("restart")), None, entry.get("advance", 0))
 
     def rows_at(c):
         return rows[c]
+
+    count_rows()
 
     def solve(c, row_value):
         at(c)["solved"] = (row_value % (1 << 20), rng.randrange(64), rng.randrange(1024))
@@ -160,7 +171,31 @@ def sequencer_stimulus(rng):
     solve(c, rows_at(c) - 1 - 10)
     solve(c + 300, rows_at(c + 300) + 5)
 
-    return events, end + 2000
+    # Restart in the cycle before every copy reports the old run's last row, which the new run must not count
+    c = end + 100
+    at(c)["restart"] = 1
+    count_rows()
+    for later in (1600, 2000, 2400):
+        solve(c + later, rows_at(c + later) + 64)
+
+    # Restart in the cycle with issue_valid: that instant keeps the old run's number and the new run's
+    # instants number from 0
+    c = 65000
+    solve(c, rows_at(c) - 1 - 10)
+    issue = None
+    sequencer = model.Sequencer()
+    run = 0
+    for cycle in range(c + 40):
+        entry = events.get(cycle, {})
+        run = entry.get("run", run)
+        if sequencer.step(run, bool(entry.get("restart")), entry.get("solved"), entry.get("advance", 0))["issue_valid"]:
+            issue = cycle
+    at(issue)["restart"] = 1
+    count_rows()
+    for later in (1600, 2000):
+        solve(issue + later, rows_at(issue + later) + 64)
+
+    return events, final + 2000
 
 
 def sequencer_cases():

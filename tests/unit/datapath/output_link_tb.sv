@@ -230,6 +230,59 @@ module output_link_tb;
     end
   endtask
 
+  // A read-back that waits behind a frame and is then met by a datapath reset, after the packet decoder has
+  // seen its accept. The whole response must be sent once the reset has ended.
+  task automatic read_held_through_reset(input logic kind, input logic [10:0] address, input logic [63:0] data);
+    logic [15:0] words [$];
+    logic [15:0] response [$];
+    logic [15:0] header;
+    if (kind) begin
+      header = {4'hC, 1'b1, address};
+      response = {header, data[63:48], data[47:32], data[31:16], data[15:0]};
+    end else begin
+      header = {4'hC, 4'h0, address[7:0]};
+      response = {header, data[31:16], data[15:0]};
+    end
+    fork
+      start_instant(12'h2C7);
+    join_none
+    repeat (4) @(negedge clk);
+    send_results(1);
+    while (!tx_valid) @(negedge clk);
+    send_read(kind, address, data);
+    repeat (4) @(posedge clk);
+    #3;
+    if (tx_valid !== 1'b1 || !dut.response_held) begin
+      $display("ERROR: read-back not waiting behind a frame when the datapath reset is applied");
+      errors++;
+    end
+    rst_n = 1'b0;
+    repeat (32) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    fork
+      begin
+        while (!tx_valid) @(posedge tx_clk);
+        while (tx_valid) begin
+          words.push_back(tx_data);
+          @(posedge tx_clk);
+        end
+      end
+      repeat (600) @(posedge clk);
+    join_any
+    disable fork;
+    if (words != response) begin
+      $display("ERROR: read-back held through the datapath reset sent %p, expected %p", words, response);
+      errors++;
+    end
+    repeat (20) @(negedge clk);
+    if (tx_valid !== 1'b0 || link_busy || results_pending) begin
+      $display("ERROR: link not idle after the held read-back");
+      errors++;
+    end
+  endtask
+
   // Each stimulus event runs in its own thread at its cycle
   longint cycle = 0;
 
@@ -277,6 +330,8 @@ module output_link_tb;
       errors++;
     end
     datapath_reset_in_frame();
+    read_held_through_reset(1'b0, 11'h01F, 64'h0000_0000_7B0E_0001);
+    read_held_through_reset(1'b1, 11'h5A3, 64'h0123_4567_89AB_CDEF);
     $display("link: %0d packets, %0d errors", packet, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -146,8 +146,11 @@ unit benches under ``tests/unit``.
        entries.
      - medium
      - A step is solved only when real time minus the ADC latency has passed
-       it, so the wait stays about 64 rows.
-     - chip bench ``workload`` with an ADC latency of about ten frame periods and no drop
+       it, so the wait stays about 64 rows. A step that the next tach edge
+       would push out of the fit first is sent at once, and only that wait is
+       longer, by the latency less three intervals.
+     - chip bench ``workload`` with an ADC latency of about ten frame periods and no drop;
+       ``latency_35000`` and ``latency_65535`` (long runs)
    * - C5
      - The partition ports and spine count left out the frame count and busy
        flags (127 signals against 120).

@@ -23,6 +23,7 @@ NEWTON_ITERATIONS = 3
 NEWTON_CLAMP = 1 << 23
 CONVERGED = 64
 SETTLED_FIRST_ROW = 79
+HALF_INDEX = 512            # the prototype's centre lies 1/128 row after the tap grid
 EARLY_FRAMES = 1 << 16
 PERIOD_BLOCK = 1024
 
@@ -271,7 +272,7 @@ def map_row(time_q8, snapshot):
     quotient, _ = divide(magnitude >> 16, mask(magnitude, 16) << 32, 40, snapshot.period)
     frames = -quotient - 1 if delta < 0 else quotient
     position = ((snapshot.frame - 4) << 22) + frames
-    row_position = (position >> (snapshot.stages + 6)) + (4 << 16)
+    row_position = (position >> (snapshot.stages + 6)) + (4 << 16) - HALF_INDEX
     if not in_range or (snapshot.early and row_position < SETTLED_FIRST_ROW << 16):
         return None
     row = mask((row_position >> 16) + 64, WIDE_ROW_BITS)
@@ -320,7 +321,14 @@ def run(config, edges, frames, restart, end):
     while cycle <= end:
         pending = edges_upto(cycle - 2) - consumed
         count = edges_upto(cycle - 1)
-        if pending > 0 and count >= 4:
+        snapshot = map_at(cycle)
+        mapped = snapshot is not None and snapshot.valid
+
+        # a step that the refit would skip goes out first, with the current fit and anchor
+        pushed = (pending > 0 and count >= 4 and fitted and fit.valid
+                  and wrap(target - (min(pending, 15) << 24), STEP_BITS) < -(3 << 24)
+                  and (state == "none" or (state == "ready" and mapped)))
+        if pending > 0 and count >= 4 and not pushed:
             seen = edges_upto(cycle)
             new = min(seen - consumed, 15)
             consumed = seen
@@ -355,8 +363,7 @@ def run(config, edges, frames, restart, end):
             if state == "held":
                 held_from = max(cycle, fit.hold_at) + 1
             continue
-        snapshot = map_at(cycle)
-        if state == "ready" and snapshot is not None and snapshot.valid and cycle >= due_at:
+        if state == "ready" and mapped and (cycle >= due_at or pushed):
             row = map_row(time_q8, map_at(cycle + 1))
             emit = cycle + MAP_CYCLES
             if emit > end:

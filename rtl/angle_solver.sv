@@ -3,7 +3,8 @@
 // 2^k cycles about the newest edge, and keep it in power form. The next angle step is
 // solved by three clamped Newton iterations whenever the fit changes or the previous step
 // has gone out, and it is emitted through the sample timer's map once now minus the ADC
-// latency has passed its time. One two-stage multiply-add and one divider serve every step.
+// latency has passed its time, or at once when the next refit would push it out of the fit.
+// One two-stage multiply-add and one divider serve every step.
 module angle_solver
   import tuberose_pkg::*;
 (
@@ -131,6 +132,7 @@ module angle_solver
   logic        in_range;
   logic [26:0] base;
   logic signed [51:0] position;
+  logic [6:0]  half_index;
 
   // shared arithmetic
   logic        multiply_start;
@@ -215,6 +217,7 @@ module angle_solver
   logic signed [39:0] target_next;
   logic [15:0] residue_next;
   logic        fit_request;
+  logic        pushed;
   logic [TIME_WIDTH-1:0] compare_at;
   logic        passed;
   logic [55:0] time_left;
@@ -327,6 +330,13 @@ module angle_solver
   assign delta = {~time_sum[56], time_sum[55:0]};
   assign delta_magnitude = delta ^ {57{delta[56]}};
   assign fit_request = pending != 4'd0 && edge_count >= 3'd4;
+
+  // A step that the pending refit would place before the oldest fitted edge goes out at
+  // once with the current fit and anchor, ahead of its due time, because the refit would
+  // skip it and the sequencer's queue can hold it until its rows are written.
+  assign pushed = fit_request && fit_valid && $signed(target[39:24] - 16'(pending)) < -16'sd3
+                  && (solution == SOL_NONE || (solution == SOL_READY && map_valid));
+  assign half_index = 7'h7F << anchor_stages;
 
   // One comparator serves the due time of a ready solution and the hold limit of a held one.
   assign compare_at = (solution == SOL_HELD) ? hold_at : due_at;
@@ -827,8 +837,10 @@ module angle_solver
   end
 
   // map
-  // We add the 4-row origin and the 64-row lead as 68 x 2^S frames before the
-  // shift, so the shifted position is already the newest tap row with 16 fraction bits.
+  // We add the 4-row origin and the 64-row lead as 68 x 2^S frames before the shift, so the
+  // shifted position is already the newest tap row with 16 fraction bits. The prototype's centre
+  // lies 1/128 row after the tap grid, so we also take 2^(S - 7) frames off: one frame less in the
+  // base and 128 - 2^S in seven fraction bits below it.
   always_ff @(posedge load_clk[20] or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
@@ -839,13 +851,13 @@ module angle_solver
     end else begin
       case (state)
         ST_MAP_LATCH: begin
-          base <= {1'b0, map_frame} - 27'd4 + (27'd68 << map_stages);
+          base <= {1'b0, map_frame} - 27'd5 + (27'd68 << map_stages);
           anchor_period <= map_period;
           anchor_stages <= map_stages;
           anchor_early <= map_early;
         end
         ST_MAP_STORE: begin
-          position <= $signed({3'd0, base, 22'd0}) + $signed(52'(quotient) ^ {52{delta_negative}});
+          position <= $signed({3'd0, base, half_index, 15'd0}) + $signed(52'(quotient) ^ {52{delta_negative}});
         end
         default: begin
           position <= position >>> (4'(anchor_stages) + 4'd6);
@@ -901,11 +913,11 @@ module angle_solver
 
         // decisions
         ST_WAIT: begin
-          if (fit_request) begin
+          if (fit_request && !pushed) begin
             state <= ST_CAPTURE;
           end else if (fitted && solution == SOL_NONE) begin
             state <= ST_SOLVE_START;
-          end else if (solution == SOL_READY && map_valid && passed) begin
+          end else if (solution == SOL_READY && map_valid && (passed || pushed)) begin
             state <= ST_MAP_LATCH;
           end
         end

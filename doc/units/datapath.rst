@@ -214,6 +214,13 @@ At S = 0 and one instant every 264 cycles the queue holds 31,250 / 264 = 119
 entries. An instant beyond the bound finds the queue full and is dropped and
 counted.
 
+With an ADC latency L above three tach intervals h, the solver sends a step
+when the next edge would push it out of the fit, up to L - 3h cycles before
+it is due (Angle solver, "Solving a step"). Such an instant waits that much
+longer, so the bound is 128 entries over the wait above plus L - 3h. At S = 0,
+L = 65,535 and h = 10,000 the wait is 31,250 + 35,535 cycles, which holds one
+instant every 522 cycles.
+
 Stop and restart
 ~~~~~~~~~~~~~~~~
 

@@ -15,9 +15,14 @@ previous step has gone out, it solves the next step with the current fit. It
 then waits until ``now`` minus the ADC latency has passed the solved time, and
 only then maps the time to a row and emits the instant. A new edge in the
 meantime refits and solves the step again, so every instant is computed from
-the newest fit that existed when it became due. The queue wait is therefore 64
-decimated periods whatever the latency, and the cubic is never used more than
-about one interval away from its newest edge.
+the newest fit that existed when it became due. With an ADC latency above about
+three intervals a step would drop out of the fit before it is due, because the
+refit places it before the oldest fitted edge. The solver then emits it at
+once, with the fit and map anchor in hand, and the instant waits in the
+sequencer's queue until its rows are written. So the queue wait is 64
+decimated periods for a latency up to about three intervals and grows by the
+rest of the latency beyond that, and the cubic is never used more than about
+one interval away from its newest edge.
 
 Time base and tach edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,15 +76,21 @@ rule that the model follows.
 Input frame position x corresponds to a time t by x = n + (t - map_time) / P.
 Row r of the copies represents input frame position (r - 4) x 2^S + 4, which
 takes the chain's group delay of 5 x (2^S - 1) input frames into account. The
-fractional row of t is therefore (x - 4) / 2^S + 4, and the instant sent for t
-is:
+fractional row of t is therefore (x - 4) / 2^S + 4.
+
+The filter of an instant is centred half a prototype index after its tap grid.
+Tap k of phase p is prototype index 64k + p and the prototype is symmetric
+about 4095.5, so an instant sent with row q = ``solved_row`` - 64 + (phase +
+fraction / 1024) / 64 filters the input at row q + 1/128. The solver therefore
+sends the instant for t at row' = row - 1/128 (512 in the 16 fraction bits of
+the position):
 
 =====================  =====================================================
 Field                  Value
 =====================  =====================================================
-``solved_row``         floor(row) + 64, modulo 2^20
-``solved_phase``       floor(64 x frac(row))
-``solved_fraction``    the next 10 bits of frac(row)
+``solved_row``         floor(row') + 64, modulo 2^20
+``solved_phase``       floor(64 x frac(row'))
+``solved_fraction``    the next 10 bits of frac(row')
 =====================  =====================================================
 
 Angle units and the cubic fit
@@ -150,27 +161,53 @@ and the step becomes due in the first cycle with ``now`` at least
 ceil(t) + ``cfg_adc_latency``. The time resolution is 2^(k - 24) cycles, which
 is below 1/16 cycle for intervals shorter than 2^20 cycles (10.5 ms).
 
+A new edge normally refits at once, and the step is solved again with the new
+fit. The step is pushed out instead when the refit would skip it, that is when
+the fit is valid and w minus the pending strobe count (``pending``, which
+saturates at 15) is below -3. A pushed-out step that is not yet solved is
+solved with the current fit, and a ready one is emitted at once if
+``map_valid`` is 1. The refit waits until the step in hand is no longer pushed
+out, so every step that the new edge moves before the oldest fitted edge goes
+out first, in step order. A held step, or a ready step without ``map_valid``,
+is never pushed out, and the refit may then skip it as before. The rule counts
+the strobes seen up to the decision, and the refit also consumes a strobe in
+its capture cycle, one cycle later. A second edge whose strobe falls in exactly
+that cycle can therefore still make the refit skip a step.
+
 Emitting an instant
 ~~~~~~~~~~~~~~~~~~~
 
-When a ready step is due and ``map_valid`` is 1, the solver latches the map and
-computes d = t - ``map_time`` in cycles with 8 fraction bits. The frame offset
+When a ready step is due or pushed out and ``map_valid`` is 1, the solver
+latches the map and computes d = t - ``map_time`` in cycles with 8 fraction
+bits. The frame offset
 has 22 fraction bits and is floor(d x 2^24 / P), or -1 - floor((-1 - d) x 2^24
 / P) for a negative d, and the row follows the map above. The instant is
 dropped without a count when d lies outside -2^24 to 2^24 cycles, or when
-``map_early`` is 1 and the row is below 79 (its oldest tap row would be below
+``map_early`` is 1 and row' is below 79 (its oldest tap row would be below
 16). Either way the step advances. ``solved_valid`` is high for
 one cycle with the row, phase and fraction, which hold their values until the
 next instant.
+
+A pushed-out step is mapped before it is due, so d is positive and the map
+extrapolates from the newest frame, by less than ``cfg_adc_latency``. Its row
+then lies ahead of the newest written row by up to 64 + L / (P x 2^S) rows for
+a latency of L cycles, which is about 200 rows at 204.8 kHz, S = 0 and the
+largest latency. That is within the 256 rows ahead that the sequencer stores. The
+extrapolation carries the error of P, at most 1/n cycle a frame while the
+anchor index n is below 1,024 and 1/1024 cycle a frame after that, so an
+instant sent early within the first 1,024 frames after a restart can be off by
+up to d / (n x P) cycles.
 
 Decision order and cycle counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The solver takes one decision in each cycle in which it is idle, in this order:
 
-#. fit, when a strobe has been seen since the last fit and ``edge_count`` is at least 4,
+#. fit, when a strobe has been seen since the last fit, ``edge_count`` is at
+   least 4 and the step in hand is not pushed out,
 #. solve, when a fit exists and the current step is not yet solved,
-#. map and emit, when the step is ready, ``map_valid`` is 1 and it is due.
+#. map and emit, when the step is ready, ``map_valid`` is 1 and it is due or
+   pushed out.
 
 A strobe in cycle s is seen from cycle s + 1. The fit reads the history one
 cycle after its decision and counts as consumed every strobe up to and
@@ -213,10 +250,12 @@ Outside this range the chip keeps running and stays deterministic. An interval
 pattern outside the fit rule holds the steps, with ``held`` set once they are
 due, until a valid fit arrives. A tach that stops leaves the step held and sets
 ``tach_loss`` after the timeout. Steps that come faster than one per 189 cycles
-are sent late, one per 189 cycles. Once the step in hand lies more than three
-intervals before the newest edge it is skipped, two cycles per step, until the
-solver has caught up, and the sequencer drops the late instants whose window
-is overwritten. Intervals above 2^24 cycles lose time resolution as given
+are sent late, one per 189 cycles. While a new edge waits, the steps that
+the refit would skip are pushed out and sent first, and the sequencer drops
+and counts the late instants whose window is overwritten. A step is skipped,
+two cycles per step, only when it lies more than three intervals before the
+newest edge of the fit in hand, which follows a held step, an invalid fit or
+a missing map. Intervals above 2^24 cycles lose time resolution as given
 above. With interval ratios near the limits of the fit rule, a Newton iterate
 far from the edges can wrap the Q7.24 range. The result stays deterministic,
 and the hold checks on the final residual, slope and position decide whether
@@ -385,7 +424,7 @@ clock gates and are estimates before placement.
 ======================  ===========  ============
 Module                  Cells        Flip-flops
 ======================  ===========  ============
-``angle_solver``        12,452       1,412
+``angle_solver``        12,661       1,423
 ``solver_multiplier``   4,072        157
 ``solver_divider``      521          128
 ``sample_timer``        952          174
@@ -400,10 +439,19 @@ Verification
 The unit bench drives all three units with model vectors of steady,
 accelerating, braking, slow and stopping shafts, a cubic that peaks, a dense
 wheel at S = 6, steps faster than the solver, a run with a mid-run restart,
-a stop and a new start, and a steady wheel whose steps fall due in the cycles
-in which frames are taken. It gates the solver's clock the way the clock unit does and
+a stop and a new start, a steady wheel whose steps fall due in the cycles
+in which frames are taken, a steady wheel with whole-cycle frames, and an ADC
+latency of 6.5 intervals. It gates the solver's clock the way the clock unit does and
 compares every instant and its cycle, every ``tach_loss`` rise and every cycle
 of ``held`` with the model. The generator also checks that no instant is sent
 before its time plus the ADC latency, that none lies beyond the hold limit, and
 that each instant is within 0.01 row of the exact cubic root mapped through a
-straight-line fit of the frame times.
+straight-line fit of the frame times. An instant may go out before its time plus
+the ADC latency only when it lies before the second edge of its fit, and in the
+latency case no step may be missing. For the steady wheel with whole-cycle
+frames, the bench writes every instant it sees, and a script filters a sine of
+0.15 to 0.21 of the row rate and 0.2 to 0.9 of full scale on each of 32
+channels at those instants, with the prototype of the datapath's "Prototype
+filter" in the lanes' arithmetic. Every result must lie within 3,000 LSB of
+the sine at the step's exact time, where an instant 1/128 row off is about
+75,000 LSB out.

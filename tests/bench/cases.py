@@ -34,8 +34,61 @@ def case_residue(images):
     return run
 
 
-CASES = {"residue": case_residue}
-SHORT_BANK = {"residue": set()}
+LATENCY_INTERVAL = 10000
+LATENCY_SPACING = 8
+LATENCY_HORIZON = 400000
+
+
+def build_latency(name, latency, plan):
+    """A steady tach at 10,000 cycles an interval and eight steps a pulse, with an ADC latency of
+    more than three intervals, so every step is emitted before it is due, when the next edge
+    would push it out of the fit. Every step must give a frame, with nothing held or dropped."""
+    purpose = "ADC latency of %d cycles, above three tach intervals" % latency
+    extra = [(chip.REG_ADC_LATENCY, latency)]
+    run, case = chip.standard_run(name, purpose, images_of(plan), LATENCY_HORIZON, interval=LATENCY_INTERVAL,
+                                  pulses=1, spacing=LATENCY_SPACING, seed=31, extra=extra)
+    chip.start(run, chip.core_edge_after(case.time_ps) + 100)
+    if "reads" not in plan:
+        return chip.epilogue(run, LATENCY_HORIZON)
+    case.at(chip.packet_at(run, plan["reads"], 2))
+    run.read(chip.REG_STATUS)
+    run.read(chip.REG_DROPPED)
+    run.read(chip.REG_INSTANTS)
+    return chip.epilogue(run, chip.core_edge_after(case.time_ps) + 1000)
+
+
+def images_of(plan):
+    return plan["images"]
+
+
+def case_latency(latency):
+    name = "latency_%d" % latency
+
+    def build(images):
+        probe = build_latency(name, latency, {"images": images})
+        run = build_latency(name, latency, {"images": images, "reads": probe.issues[-1] + 2000})
+
+        # Every step from the first one sent to the stop gives one frame, except those whose
+        # oldest tap row is unsettled and those whose rows are still unwritten at the stop.
+        instants = run.solver_outcome.instants
+        times = [time_q8 / 256 for _, _, _, time_q8 in run.solver_outcome.details]
+        step = LATENCY_INTERVAL / LATENCY_SPACING
+        gaps = [later - earlier for earlier, later in zip(times, times[1:])]
+        written = run.row_count_at(run.interval[1])
+        unsettled = sum(1 for _, row, _, _ in instants if row < 143)
+        unwritten = sum(1 for _, row, _, _ in instants if row >= written)
+        expected = len(instants) - unsettled - unwritten
+        if len(run.issues) != expected or expected < 80 or run.sequencer.dropped:
+            raise RuntimeError("%s: %d steps sent, %d issued of %d expected, %d dropped"
+                               % (name, len(instants), len(run.issues), expected, run.sequencer.dropped))
+        if any(abs(gap - step) > 2 for gap in gaps):
+            raise RuntimeError("%s: a step is missing between solved times" % name)
+        return run
+    return build
+
+
+CASES = {"residue": case_residue, "latency_35000": case_latency(35000), "latency_65535": case_latency(65535)}
+SHORT_BANK = {"residue": set(), "latency_35000": set(), "latency_65535": set()}
 
 
 # File titles

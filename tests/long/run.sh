@@ -2,7 +2,7 @@
 # Long chip bench runs, outside sign-off: builds the chip bench with Verilator and runs every long case
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/long"
+build=${LONG_BUILD:-$root/build/long}
 mkdir -p "$build"
 cd "$root"
 
@@ -39,7 +39,7 @@ fi
 
 # Each run passes only when its last line is BENCH PASS and nothing failed on the way
 status=0
-tests=${*:-"dense_s6 tone_s3 restage overwritten reframe reset_pin reset_datapath"}
+tests=${*:-"dense_s6 tone_s3 restage overwritten reframe reset_pin reset_datapath latency_35000 latency_65535"}
 for test in $tests; do
   log="$build/$test.log"
   start=$(date +%s)

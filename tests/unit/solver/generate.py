@@ -133,6 +133,22 @@ def scenarios():
     cases["phase63"] = (solver.Config(stages=0, spacing=8, pulses=2, tach_select=0,
                                       adc_latency=0, timeout=1000000, slope_floor=0),
                         [edges, [], [], []], [(45377, 130555)], 131000)
+
+    # steady shaft at S = 0 with whole-cycle frames, for the check of results against sines at
+    # the solved times
+    edges = edges_from_intervals(2000, [20000] * 26)
+    takes = [30100 + 488 * n for n in range(1000)]
+    frames["centre"] = [(take + 1, take, n) for n, take in enumerate(takes)]
+    cases["centre"] = (solver.Config(stages=0, spacing=16, pulses=1, tach_select=0,
+                                     adc_latency=0, timeout=0, slope_floor=0),
+                       [edges, [], [], []], single, takes[-1])
+
+    # ADC latency of 6.5 steady intervals: every step goes out when the next edge would push
+    # it out of the fit, ahead of its due time
+    edges = edges_from_intervals(2000, [10000] * 60)
+    cases["latency"] = (solver.Config(stages=0, spacing=8, pulses=1, tach_select=0,
+                                      adc_latency=65535, timeout=0, slope_floor=0),
+                        [edges, [], [], []], single, edges[-1])
     return cases, resets, frames, generator
 
 
@@ -152,21 +168,27 @@ def reference_error(result, frames, windows, config):
         step = 3 + float(target)
         exact = solver.cubic_time(list(times), step, times[3] + float(target) * (times[3] - times[2]))
         reference = solver.reference_row(exact, line, config.stages, config.adc_latency)
-        measured = row - 64 + (phase * 1024 + fraction) / 65536
+        measured = row - 64 + (phase * 1024 + fraction + solver.HALF_INDEX) / 65536
         worst = max(worst, abs(measured - reference))
     return worst
 
 
 def check_properties(name, result, config):
-    """Model-level rules: nothing is emitted before now - latency has passed its time,
-    and nothing lies beyond the newest edge by more than 1.5 last intervals."""
+    """Model-level rules: nothing is emitted before now - latency has passed its time unless it
+    lies before the second edge of its fit, nothing lies beyond the newest edge by more than 1.5
+    last intervals, and with a steady tach no step between two instants is lost."""
     for emit, times, _, time_q8 in result.details:
         time = time_q8 / 256
-        if emit < time + config.adc_latency:
+        if emit < time + config.adc_latency and time >= times[1]:
             print(f"{name}: instant emitted at {emit} before its time {time:.1f} plus latency")
             return False
         if time > times[3] + 1.5 * (times[3] - times[2]) + 1:
             print(f"{name}: instant at {time:.1f} beyond the hold limit")
+            return False
+    if name == "latency":
+        times = [time_q8 / 256 for _, _, _, time_q8 in result.details]
+        if len(times) < 300 or any(abs(later - earlier - 1250) > 2 for earlier, later in zip(times, times[1:])):
+            print(f"{name}: a step is missing")
             return False
     return True
 

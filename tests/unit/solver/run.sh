@@ -16,7 +16,7 @@ cases=$(ls tests/cases/solver_*.txt)
 [ -n "$cases" ] || { echo "no solver cases"; exit 1; }
 for case in $cases; do
   log="$build/$(basename "$case" .txt).log"
-  timeout 300 "$build/solver_tb" +case="$case" > "$log" 2>&1 || true
+  timeout 300 "$build/solver_tb" +case="$case" +instants="${log%.log}.instants" > "$log" 2>&1 || true
   if grep -q "^BENCH PASS$" "$log" && ! grep -q "MISMATCH\|BENCH FAIL" "$log"; then
     echo "PASS $case: $(grep '^case' "$log")"
   else
@@ -25,4 +25,10 @@ for case in $cases; do
     status=1
   fi
 done
+
+# results of sines filtered at the instants of the centre case, against the sines at the step times
+if ! python3 tests/unit/solver/centre_check.py tests/cases/solver_centre.txt "$build/solver_centre.instants"; then
+  echo "FAIL centre check"
+  status=1
+fi
 exit $status

@@ -251,6 +251,8 @@ module solver_tb;
 
   // stimulus and checks
   string case_path;
+  string instants_path;
+  int instants_file = 0;
   int errors = 0;
   int next_pin = 0;
   int next_frame = 0;
@@ -279,6 +281,13 @@ module solver_tb;
       $finish;
     end
     load(case_path);
+    if ($value$plusargs("instants=%s", instants_path)) begin
+      instants_file = $fopen(instants_path, "w");
+      if (instants_file == 0) begin
+        $display("BENCH FAIL cannot write %s", instants_path);
+        $finish;
+      end
+    end
     chosen_pin = int'(cfg_tach_select);
     for (int i = 0; i < pin_total; i++) begin
       if (pin_number[i] == chosen_pin && pin_level[i] == 1) begin
@@ -294,6 +303,9 @@ module solver_tb;
       cycle = longint'(now);
 
       // outputs of this cycle
+      if (solved_valid && instants_file != 0) begin
+        $fdisplay(instants_file, "%0d %0d %0d %0d", cycle, solved_row, solved_phase, solved_fraction);
+      end
       if (solved_valid) begin
         if (next_expect >= expect_total) begin
           $display("MISMATCH cycle %0d: extra instant row %0d phase %0d fraction %0d",
@@ -424,6 +436,9 @@ module solver_tb;
     end
     $display("case %s: %0d instants and %0d edges checked, %0d cycles with held, %0d cycles with the solver gate closed",
              case_path, expect_total, edges_checked, held_cycles, gated_cycles);
+    if (instants_file != 0) begin
+      $fclose(instants_file);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

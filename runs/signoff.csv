@@ -3,20 +3,20 @@ channel_group,bench_cycles_per_instant,264
 channel_group,bench_idle_end_ns,503717
 channel_group,bench_idle_start_ns,453716
 channel_group,bench_lanes,4
-channel_group,bench_load_end_ns,1.5614e+06
+channel_group,bench_load_end_ns,1.56104e+06
 channel_group,bench_load_start_ns,1.21146e+06
-channel_group,cell_area_um2,378696
+channel_group,cell_area_um2,377216
 channel_group,core_area_um2,1.80591e+06
 channel_group,die_area_um2,1.82894e+06
 channel_group,excepted_endpoints,0
 channel_group,exceptions,4
-channel_group,hold_slack_ns,0.023495
+channel_group,hold_slack_ns,0.080911
 channel_group,period_ns,10
-channel_group,power_mw,14.0258
-channel_group,setup_slack_ns,0.734438
-channel_group,synth_cells,29791
+channel_group,power_mw,14.0201
+channel_group,setup_slack_ns,0.915646
+channel_group,synth_cells,29782
 channel_group,timed_endpoints,9530
-channel_group,wire_length_um,1.01062e+06
+channel_group,wire_length_um,1.00178e+06
 tuberose,bench_cycles_per_instant,264
 tuberose,bench_idle_end_ns,503717
 tuberose,bench_idle_start_ns,453716

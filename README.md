@@ -20,6 +20,15 @@ cells are left out.
 
 ## Status
 
+Commits ce7f2c8, e3fdb43 and bd8c700 change the RTL: six defects that
+simulation at the chip's pins found are mended (section RTL freeze).
+Run 70 lays out both levels from commit bd8c700 with `make -j3 signoff` in the
+working tree, from an empty build folder. Its copy is signed off:
+**SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold +0.081 ns. The top of run 70
+is still being laid out at this commit, so the top's figures below are run
+69's, from commit bfe998d, whose RTL still has the six defects. They describe
+that layout and not the RTL at this commit.
+
 The figures below come from run 69: `make -j3 signoff` on commit bfe998d in a
 fresh clone with `build/` linked to an empty folder, both levels from
 synthesis, both sign-offs with `--record` and the project's scripts, 4 hours
@@ -81,7 +90,7 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 
 ## RTL freeze
 
-The RTL was frozen at commit 0bbcd2c. Two changes have been made since, each with
+The RTL was frozen at commit 0bbcd2c. Three changes have been made since, each with
 its reason from a report. The first, commit 030b713 holds the lanes' shared pipes and
 coefficient operand once (`mac_control`), the half-band chain's write tag once,
 and the ADC receiver's line registers in their generate blocks, because
@@ -96,8 +105,46 @@ bound that the ungated path from `HOST_D` needed (`limits/func`, at most
 10 ns). Only scan inputs that the RTL leaves unread change. Run 65 built the
 top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
+A third change, commits ce7f2c8, e3fdb43 and bd8c700, mends six defects that
+simulation at the chip's pins found against the interface and the
+specification. Each has a test that fails on the RTL before it and passes
+after it:
+
+| Defect | Mend | Test |
+|---|---|---|
+| Every result was the input 1/128 row after the solved time (the prototype's half index) | `angle_solver` takes 1/128 row off the mapped position | solver bench centre check: sines through the prototype at the RTL's instants against the sine at each step's time |
+| A restart in an instant's tap cycles corrupted that instant | `history_ring` loads the read enables from the read requests in its restart branch | partition bench `flight`: a restart 1 to 551 cycles after each of 551 starts |
+| A read-back waiting behind a frame was lost by a datapath reset | `output_link` keeps the held response, its accept and its busy on the chip reset | link bench: a READ and a COEF_READ met by a datapath reset behind a frame |
+| Above three tach intervals of ADC latency steps were skipped silently | `angle_solver` sends a step that the next refit would skip at once, and the queue holds it | solver bench `latency`, chip bench `latency_35000` and `latency_65535` (`make test-long`) |
+| A restart in the `issue_valid` cycle counted the old run's instant in the new run | `instant_sequencer` counts an issue in its `issue_valid` cycle | sequencer bench: a restart in that cycle, then instants numbered 0 and 1 |
+| A row advance that crossed a restart was counted in the new run | `instant_sequencer` ignores `row_advance` in the cycle after a restart | sequencer bench: a restart in the cycle before the copies' last old row |
+
 ## What is open
 
+- The top's layout and sign-off from the mended RTL (run 70) are not yet on
+  record.
+- A step that the solver sends before it is due, because the next tach edge
+  would push it out of the fit, is mapped ahead from the newest frame with that
+  frame's measured period. In the first 1,024 frames after a restart the period
+  carries up to 1/n cycle of error a frame (n the anchor's index), so such an
+  instant can be off by up to d / (n P) cycles, tens of cycles at a latency of
+  65,535 cycles, 1,024-cycle tach intervals and S = 0. This is stated in the
+  solver section and not mended.
+- Two ways to skip a step remain, both outside the rate bound or the fit's
+  validity, and both stated in the solver section: a second tach edge whose
+  strobe falls in the capture cycle of a refit, and a held step or a ready step
+  without a valid map, which is never sent early.
+- Near the largest ADC latency the queue wait grows by the latency less three
+  tach intervals, so a high instant rate can fill the queue. Those instants are
+  dropped and counted in `DROPPED` and STATUS.
+- The restart and read-back mends of the output link, the instant sequencer
+  and the history ring have tests in the unit benches, at each unit's pins, and
+  none in the chip bench with the CONTROL writes that meet them at the pins.
+- A datapath reset that cuts a read-back response already on TX sends that
+  response again, whole, after the reset, so the host first sees a burst
+  shorter than the response (the interface, section Resets).
+- The centre check of the solver bench leaves 1,975 LSB between a result and
+  the sine at the solved time (limit 3,000, the old map gave 75,644).
 - The top is not signed off: `routing:top_layer` stays open on its `tool:`
   row (`signoff/pending`), and `make check-top-layer` stands in.
 - The spine's count is under the plan's limit with one signal to spare: 119

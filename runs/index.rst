@@ -98,6 +98,10 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 69   tuberose       eco      +0.272    0         +0.026     0         0    n/a         flow_tuberose_closure
 69   channel_group  signoff  +0.734    0         +0.023     0         0    999,769     flow_tuberose_closure
 69   tuberose       signoff  +0.270    0         +0.049     0         0    8,832,621   flow_tuberose_closure
+70   tuberose       place    -1.445    -6.030    -0.451     n/a       n/a  8,738,366   flow_tuberose_closure
+70   tuberose       grt      -0.079    -0.079    -3.813     0         n/a  n/a         flow_tuberose_closure
+70   tuberose       eco      +0.207    0         +0.034     0         0    n/a         flow_tuberose_closure
+70   channel_group  signoff  +0.916    0         +0.081     0         0    998,288     flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -241,3 +245,7 @@ plan's limit (``spine_signals``). Its rows give the placement with ideal clocks
 (the placement log gives the same slack as run 67's), the global
 route after its repair, the ECO's last functional round and the top's sign-off
 (hold the worst over both modes).
+Run 70 is ``make signoff`` on commit bd8c700, the first build of the RTL with
+the six mends of the third RTL change, from an empty build folder. Its rows
+give the top's placement with ideal clocks, the global route after its repair,
+the ECO's last functional round and the copy's sign-off.

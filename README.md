@@ -25,9 +25,12 @@ simulation at the chip's pins found are mended (section RTL freeze).
 Run 70 lays out both levels from commit bd8c700 with `make -j3 signoff` in the
 working tree, from an empty build folder. Its copy is signed off:
 **SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold +0.081 ns. The top of run 70
-is still being laid out at this commit, so the top's figures below are run
-69's, from commit bfe998d, whose RTL still has the six defects. They describe
-that layout and not the RTL at this commit.
+was routed with no overflow and no router marker, and its ECO's functional
+session reached setup +0.207 ns and hold +0.034 ns
+(`runs/flow_tuberose_closure.rst`, section Run 70). Its final stage, sign-off
+and the project's scripts had not ended at this commit, so the top's figures
+below are run 69's, from commit bfe998d, whose RTL still has the six defects.
+They describe that layout and not the RTL at this commit.
 
 The figures below come from run 69: `make -j3 signoff` on commit bfe998d in a
 fresh clone with `build/` linked to an empty folder, both levels from

@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 69 (`make route-pictures`): the four
+The picture is the routed top of run 70 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler
@@ -25,12 +25,19 @@ simulation at the chip's pins found are mended (section RTL freeze).
 Run 70 lays out both levels from commit bd8c700 with `make -j3 signoff` in the
 working tree, from an empty build folder. Its copy is signed off:
 **SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold +0.081 ns. The top of run 70
-was routed with no overflow and no router marker, and its ECO's functional
-session reached setup +0.207 ns and hold +0.034 ns
-(`runs/flow_tuberose_closure.rst`, section Run 70). Its final stage, sign-off
-and the project's scripts had not ended at this commit, so the top's figures
-below are run 69's, from commit bfe998d, whose RTL still has the six defects.
-They describe that layout and not the RTL at this commit.
+was routed with no overflow and no router marker and went through its ECO and
+final stage (`runs/flow_tuberose_closure.rst`, section Run 70). Its sign-off
+had not ended at this commit: the checks that had reported pass, among them
+slack (setup +0.196 ns, hold +0.035 ns from the command's timing reports),
+bench, equiv, electrical, crossings, sdc and gatesim, and `routing` is open on
+its `tool:` row with the same 47 bond-pad nets. `rtl`, `mutants`, `lvs`, `drc`,
+`ir` and `power` had not reported, so the top from the mended RTL has no
+verdict yet. Of the project's scripts, `check-final`, `check-top-layer`,
+`check-views`, `scan`, `flat-timing` and `clock-trunk` passed on run 70, and
+`make spine-report` passed with 117 signals; `power`, `antenna-strict` and
+`xcheck` had not ended. The target table gives run 70's figures where it has
+them, and run 69's (commit bfe998d, whose RTL still has the six defects) for
+the top's sign-off verdict, power and the hand-off.
 
 The figures below come from run 69: `make -j3 signoff` on commit bfe998d in a
 fresh clone with `build/` linked to an empty folder, both levels from
@@ -74,20 +81,20 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 69 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy; the top's runs take 37.0 s together in the top's sign-off and 30.9 s with `--only design,bench` (`rtl_simulation_s`) | `bench`, run 69; `--only design,bench` on commit bfe998d |
+| Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 70 |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met under load: the top's runs took 85 s together in run 70's sign-off and the copy's 49 s; no timing on free cores of the mended RTL (commit bfe998d: 37.0 s in run 69's sign-off, 30.9 s on free cores) | `bench`, run 70 |
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 69 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | the top's sign-off of run 69, the same survivors as `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
-| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.734 ns, hold +0.023 ns, drc, lvs, rtl, equiv | run 69 |
-| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (`lock` not applicable in the clone, passes in the working tree): setup +0.270 ns, hold +0.049 ns, drc, lvs, electrical, rtl, equiv, ir; open: `routing:top_layer` (`tool:`) | run 69 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, no marker in the strict antenna deck | run 69 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.841 to 2.879 ns at slow, 1.124 to 1.183 ns at fast | `make clock-trunk`, run 69 |
-| Top clock: domain skew | at most 0.7 ns | 0.604 ns slow, 0.234 ns fast (run 68: 0.603 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 69 |
-| Flat timing | met in both modes at both corners | func slow setup +0.270 ns, func fast hold +0.008 ns, shift fast hold +0.008 ns | `make flat-timing`, run 69 |
-| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 69 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 69 |
+| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
+| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL): no verdict yet; passed so far lock, design, bench, equiv, electrical, crossings, slack (setup +0.196 ns, hold +0.035 ns), sdc, gatesim and others; open: `routing:top_layer` (`tool:`); rtl, mutants, lvs, drc, ir and power not ended. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the same `tool:` row | runs 70 and 69 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); no marker in the strict antenna deck (run 69, not yet ended on run 70) | runs 70 and 69 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
+| Top clock: domain skew | at most 0.7 ns | 0.630 ns slow, 0.238 ns fast (run 69: 0.604 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 70 |
+| Flat timing | met in both modes at both corners | func slow setup +0.196 ns, func fast hold +0.019 ns, shift slow setup +0.785 ns, shift fast hold +0.019 ns; across the copies' edges setup +1.269 ns, hold +0.298 ns | `make flat-timing`, run 70 |
+| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 70 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.3% (9.517 of 114.510 mW of standard cells, typical corner) | `make power`, run 69 |
-| Spine | under 120 signals through the spine's south half | at most 119 signals (148 nets at that cut), 119 at the band's edge, 101 at the channel's level, as in run 68 (run 67: 125, 120 to 123, 108) | `make spine-report` on run 69's top |
+| Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
 | Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 69 |
 | SRAM macros | 14 | 14 | netlists |
 
@@ -124,8 +131,16 @@ after it:
 
 ## What is open
 
-- The top's layout and sign-off from the mended RTL (run 70) are not yet on
-  record.
+- The top's sign-off from the mended RTL (run 70) had not ended at this
+  commit, so the mended top has no verdict, and its power, strict antenna and
+  four-state checks and its hand-off views are not on record.
+- The sign-off bench took longer than the 40 s that the requirements allow
+  with the machine loaded: the top's runs took 85 s together in run 70's
+  sign-off and the copy's 49 s (the command notes it and passes `bench`). The
+  same bench on commit e3fdb43, before the solver change, took 94 s under a
+  like load. No timing on free cores has been made on the mended RTL.
+- The model's `rate_bound` (datapath model) leaves out the ADC latency term
+  that the datapath section's rate bound now has. No test uses it.
 - A step that the solver sends before it is due, because the next tach edge
   would push it out of the fit, is mapped ahead from the newest frame with that
   frame's measured period. In the first 1,024 frames after a restart the period
@@ -157,18 +172,19 @@ after it:
   gate still stands in the band between its synchronizer and the host
   receiver, both in the north strip, so one reset takes two signals
   (`runs/spine_signals.rst`).
-- Hold margins are thin: sign-off reads +0.023 ns in the copy and +0.049 ns
-  at the top, and the project's flat timing +0.008 ns at the fast corner, in
-  both modes (run 69).
-- Setup at the top is +0.270 ns in run 69 (run 66: +0.405 ns, run 67:
-  +0.161 ns, run 68: +0.251 ns). In the flat timing reports of runs 67 to 69
+- Hold margins are thin: sign-off reads +0.081 ns in the copy and +0.035 ns
+  at the top, and the project's flat timing +0.019 ns at the fast corner, in
+  both modes (run 70; run 69: +0.023, +0.049 and +0.008 ns).
+- Setup at the top is +0.196 ns in run 70's flat timing, on a path from the
+  core reset's synchronizer to a regional clock enable, and was +0.270 ns in
+  run 69 (run 66: +0.405 ns, run 67: +0.161 ns, run 68: +0.251 ns). In the flat timing reports of runs 67 to 69
   (func, slow) the worst path runs from the instant sequencer's `head[2]` to
   a `head_entry` register through a chain of `sg13g2_buf_1` and `buf_2`
   buffers that placement's repair left on the head pointer's fan-out (13 in
   run 67, about 5 ns of the path); run 66's worst path was the coefficient
   bank's product logic. The chain has not been taken up.
-- The copy's clock pins are 2.841 to 2.879 ns from the pad at slow in run 69,
-  0.121 ns inside the 3.0 ns limit (run 67: 0.154 ns).
+- The copy's clock pins are up to 2.910 ns from the pad at slow in run 70,
+  0.090 ns inside the 3.0 ns limit (run 69: 0.121 ns).
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, and none of them changes what

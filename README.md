@@ -27,15 +27,18 @@ working tree, from an empty build folder. Its copy is signed off:
 **SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold +0.081 ns. The top of run 70
 was routed with no overflow and no router marker and went through its ECO and
 final stage (`runs/flow_tuberose_closure.rst`, section Run 70). Its sign-off
-had not ended at this commit: the checks that had reported pass, among them
-slack (setup +0.196 ns, hold +0.035 ns from the command's timing reports),
-bench, equiv, electrical, crossings, sdc and gatesim, and `routing` is open on
-its `tool:` row with the same 47 bond-pad nets. `rtl`, `mutants`, `lvs`, `drc`,
-`ir` and `power` had not reported, so the top from the mended RTL has no
-verdict yet. Of the project's scripts, `check-final`, `check-top-layer`,
-`check-views`, `scan`, `flat-timing` and `clock-trunk` passed on run 70, and
-`make spine-report` passed with 117 signals; `power`, `antenna-strict` and
-`xcheck` had not ended. The target table gives run 70's figures where it has
+**fails `rtl`**: 784 of 7,914 registers' next states and 5 coefficient SRAM
+address pins differ from the RTL, mostly registers that the command could not
+pair (the packet decoder's state, payload and read-back data, the output
+link's response data, the solver's solved time and multiplier partials). The
+cause has not been analysed. `drc` had not ended at this commit, and `routing`
+is open on its `tool:` row with the same 47 bond-pad nets. Every other check
+passed: lock, design, bench, slack (setup +0.196 ns, hold +0.035 ns from the
+command's timing reports), equiv, electrical, crossings, sdc, gatesim,
+mutants, lvs, ir and power among them. Of the project's scripts,
+`check-final`, `check-top-layer`, `check-views`, `scan`, `flat-timing`,
+`clock-trunk`, `power` and `xcheck` passed on run 70, and `make spine-report`
+passed with 117 signals; `antenna-strict` had not ended. The target table gives run 70's figures where it has
 them, and run 69's (commit bfe998d, whose RTL still has the six defects) for
 the top's sign-off verdict, power and the hand-off.
 
@@ -86,7 +89,7 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 69 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | the top's sign-off of run 69, the same survivors as `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
-| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL): no verdict yet; passed so far lock, design, bench, equiv, electrical, crossings, slack (setup +0.196 ns, hold +0.035 ns), sdc, gatesim and others; open: `routing:top_layer` (`tool:`); rtl, mutants, lvs, drc, ir and power not ended. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the same `tool:` row | runs 70 and 69 |
+| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL): `rtl` FAIL (784 registers and 5 SRAM pins differ from the RTL, not analysed); `drc` not ended; open: `routing:top_layer` (`tool:`); all other checks pass, slack setup +0.196 ns, hold +0.035 ns, lvs, ir, power, mutants, equiv, gatesim. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the same `tool:` row | runs 70 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); no marker in the strict antenna deck (run 69, not yet ended on run 70) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
 | Top clock: domain skew | at most 0.7 ns | 0.630 ns slow, 0.238 ns fast (run 69: 0.604 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 70 |
@@ -131,9 +134,17 @@ after it:
 
 ## What is open
 
-- The top's sign-off from the mended RTL (run 70) had not ended at this
-  commit, so the mended top has no verdict, and its power, strict antenna and
-  four-state checks and its hand-off views are not on record.
+- The top built from the mended RTL (run 70) fails sign-off's `rtl` check:
+  784 of 7,914 registers' next states and 5 address pins of a coefficient
+  SRAM differ from the RTL. Most are registers that the command did not pair
+  with the final netlist (75 bits of the packet decoder's payload, 64 of its
+  read-back data, 64 of the output link's response data, 55 of the solver's
+  solved time, the solver multiplier's partial products, the decoder's state),
+  and the netlist has 9 registers without an RTL partner (the decoder's state
+  bits among them). Run 69's top passed `rtl` on the RTL before the mends. The
+  cause has not been analysed and no layout has been made since. `drc` of that
+  sign-off, the strict antenna deck and the hand-off views from run 70 are not
+  on record.
 - The sign-off bench took longer than the 40 s that the requirements allow
   with the machine loaded: the top's runs took 85 s together in run 70's
   sign-off and the copy's 49 s (the command notes it and passes `bench`). The

@@ -65,6 +65,11 @@ def case_latency(latency):
     name = "latency_%d" % latency
 
     def build(images):
+        # The case expects no drop, so its instant rate must lie inside the queue's bound at this latency.
+        rate = 100e6 * LATENCY_SPACING / LATENCY_INTERVAL
+        bound = datapath.rate_bound(0, latency, LATENCY_INTERVAL)
+        if rate >= bound:
+            raise RuntimeError("%s: %.0f instants a second is beyond the queue's bound of %.0f" % (name, rate, bound))
         probe = build_latency(name, latency, {"images": images})
         run = build_latency(name, latency, {"images": images, "reads": probe.issues[-1] + 2000})
 

@@ -260,6 +260,7 @@ COMMAND_RESET_CYCLES = 32
 # stops on a write that meets the end of busy or a start that meets a frame start.
 DECODE_LATENCY = 7          # CORE_CLK rises from the capture of a packet's last byte to its effect
 DECODE_SLACK = 4
+BENCH_DECODE_LATENCY = 6    # DECODE_LATENCY as the testbench's clock phases give it exactly
 START_DELAY = 2             # an accepted start sets run and restart after two cycles of start_wake
 RESYNC_LATENCY = 4          # from the end of an ADC reset to the restart it causes in a run
 WRITE_LATENCY = 9           # from a slot's take to the ring write of a copy's first line at S = 0
@@ -350,6 +351,7 @@ class Chip:
         self.table = table
         self.actions = []
         self.tach_pin_edges = [[] for _ in range(4)]
+        self.decode_latency = DECODE_LATENCY
         case.op(OP_ADC_START, adc_start_edge)
         case.op(OP_ADC_TABLE, len(table))
         case.op(OP_ADC_FS_BIT, 0)
@@ -373,7 +375,7 @@ class Chip:
 
     def send(self, data, kind, *details, idle=1, not_before=0):
         edge = self.case.host(data, idle)
-        cycle = max(edge + DECODE_LATENCY, not_before)
+        cycle = max(edge + self.decode_latency, not_before)
         self.action(cycle, kind, *details)
         return cycle
 
@@ -406,10 +408,10 @@ class Chip:
                     fall = self.case.next_host_fall()
                     self.case.time_ps = fall
                     capture = fall + HOST_PERIOD_PS // 2
-                self.action(core_edge_after(capture) + DECODE_LATENCY, "coef_load", index // 1024, index % 1024,
+                self.action(core_edge_after(capture) + self.decode_latency, "coef_load", index // 1024, index % 1024,
                             words[index])
         self.case.time_ps = self.case.next_host_fall()
-        return core_edge_after(capture) + DECODE_LATENCY
+        return core_edge_after(capture) + self.decode_latency
 
     def reframe(self, edge):
         """Restart the ADC stream at ADC_DCLK rise `edge`, off the current frame boundary.
@@ -623,6 +625,8 @@ class Chip:
         self.issues = []
         self.restarts = []
         self.issue_details = []
+        self.decisions = []
+        self.advances = []
         self.solver_outcome = None
         self.actions.sort()
         reads = []
@@ -735,9 +739,13 @@ class Chip:
                         if self.writes[group][head][1]:
                             self.advance_at[cycle + 1] = self.advance_at.get(cycle + 1, 0) | (1 << group)
                 advance = self.advance_at.pop(cycle, 0)
+                if advance:
+                    self.advances.append((cycle, advance))
 
             solved = self.solved.get(cycle) if self.interval is not None and self.run else None
             out = self.sequencer.step(self.run, restart, solved, advance)
+            if self.sequencer.launch[0]:
+                self.decisions.append(cycle)
             self.sequencer_busy = out["busy"]
             if out["dropped_pulse"]:
                 self.regs.flag(STATUS_DROPPED)
@@ -806,7 +814,7 @@ def bank_file(images):
             handle.write("%016x\n" % word)
 
 
-def effect_of_packet(case, edge, length):
+def effect_of_packet(case, edge, length, latency=DECODE_LATENCY):
     """Cycle in which a packet of `length` bytes sent after AT edge would take effect."""
     saved = case.time_ps
     case.time_ps = max(case.time_ps, core_edge_time(edge) + 1000)
@@ -815,12 +823,12 @@ def effect_of_packet(case, edge, length):
         case.time_ps = case.next_host_fall()
         capture = case.time_ps + HOST_PERIOD_PS // 2
     case.time_ps = saved
-    return core_edge_after(capture) + DECODE_LATENCY
+    return core_edge_after(capture) + latency
 
 
 def clear_edge(chip, edge, length=6):
     """First AT edge from `edge` on whose start restarts the run clear of every frame start."""
-    while not chip.adc.clear_of_frames(effect_of_packet(chip.case, edge, length) + START_DELAY,
+    while not chip.adc.clear_of_frames(effect_of_packet(chip.case, edge, length, chip.decode_latency) + START_DELAY,
                                        margin=DECODE_SLACK + 12):
         edge += 5
     return edge
@@ -888,7 +896,7 @@ def accelerating(start_ps, revolution_cycles, change):
 def packet_at(chip, cycle, length=6):
     """AT edge from which a packet of `length` bytes takes effect in `cycle` or just after."""
     edge = max(core_edge_after(chip.case.time_ps), cycle - 40)
-    while effect_of_packet(chip.case, edge, length) < cycle:
+    while effect_of_packet(chip.case, edge, length, chip.decode_latency) < cycle:
         edge += 1
     return edge
 
@@ -1081,7 +1089,7 @@ def adc_reset_edge(chip, earliest):
     """
     edge = earliest
     while True:
-        command = effect_of_packet(chip.case, edge, 6)
+        command = effect_of_packet(chip.case, edge, 6, chip.decode_latency)
         release = adc_edge_after(core_edge_time(command + COMMAND_RESET_CYCLES)) + 1
         if (release + 1 - chip.adc.starts[-1]) % FRAME_BITS == 0 and slot_toggle(chip, command):
             return edge, command, release + 1
@@ -1171,7 +1179,7 @@ def datapath_reset_plan(probe, issues, settle, after_ps):
     for index in range(3, len(issues) - 1):
         for offset in range(TX_FRAME_START[0] + 12, TX_FRAME_START[0] + 90, 2):
             edge = packet_at(probe, issues[index] + offset)
-            command = effect_of_packet(probe.case, edge, 6)
+            command = effect_of_packet(probe.case, edge, 6, probe.decode_latency)
             if issues[index] + offset + 6 < command:
                 continue
             if probe.adc.clear_of_frames(command + COMMAND_RESET_CYCLES + 10, margin=24):

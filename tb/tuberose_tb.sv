@@ -390,6 +390,7 @@ module tuberose_tb;
   int packet_words_done = 0;
   bit packet_is_result = 0;
   int words_since_packet = 1000;
+  longint reset_window_end = -1;
 
   // Expected words are {kind, word, mask}: kind 2 opens a packet, 1 continues it, F ends the list
   task automatic check_word(input bit is_result, input bit first, input logic [15:0] word);
@@ -470,10 +471,15 @@ module tuberose_tb;
         words_since_packet = 0;
       end
     end else begin
-      // A datapath reset cuts a frame in progress; the script resynchronizes after it
+      // A datapath reset cuts a frame in progress, and the script resynchronizes after it. A response that
+      // the reset cuts is sent again whole, so its expected words are taken again from its first.
       if (packet_words_left != 0) begin
-        if (!packet_is_result) fail("TX_VLD fell inside a read-back response");
-        cuts++;
+        if (!packet_is_result && core_edge_now() <= reset_window_end) begin
+          read_index -= packet_words_done;
+        end else begin
+          if (!packet_is_result) fail("TX_VLD fell inside a read-back response");
+          cuts++;
+        end
       end
       packet_words_left = 0;
       words_since_packet++;
@@ -488,7 +494,6 @@ module tuberose_tb;
   // clears the TX registers at once, so a fall to idle inside the script's reset window is allowed.
   longint tx_rise_ps = -1;
   longint tx_change_ps = -1;
-  longint reset_window_end = -1;
 
   function automatic bit reset_fall();
     return core_edge_now() <= reset_window_end && tx_vld === 1'b0;

@@ -126,11 +126,11 @@ after it:
 | Defect | Mend | Test |
 |---|---|---|
 | Every result was the input 1/128 row after the solved time (the prototype's half index) | `angle_solver` takes 1/128 row off the mapped position | solver bench centre check: sines through the prototype at the RTL's instants against the sine at each step's time |
-| A restart in an instant's tap cycles corrupted that instant | `history_ring` loads the read enables from the read requests in its restart branch | partition bench `flight`: a restart 1 to 551 cycles after each of 551 starts |
-| A read-back waiting behind a frame was lost by a datapath reset | `output_link` keeps the held response, its accept and its busy on the chip reset | link bench: a READ and a COEF_READ met by a datapath reset behind a frame |
+| A restart in an instant's tap cycles corrupted that instant | `history_ring` loads the read enables from the read requests in its restart branch | partition bench `flight`: a restart 1 to 551 cycles after each of 551 starts; chip bench `restart_taps` (`make test-long`) |
+| A read-back waiting behind a frame was lost by a datapath reset | `output_link` keeps the held response, its accept and its busy on the chip reset | link bench: a READ and a COEF_READ met by a datapath reset behind a frame; chip bench `readback_reset` (`make test-long`) |
 | Above three tach intervals of ADC latency steps were skipped silently | `angle_solver` sends a step that the next refit would skip at once, and the queue holds it | solver bench `latency`, chip bench `latency_35000` and `latency_65535` (`make test-long`) |
-| A restart in the `issue_valid` cycle counted the old run's instant in the new run | `instant_sequencer` counts an issue in its `issue_valid` cycle | sequencer bench: a restart in that cycle, then instants numbered 0 and 1 |
-| A row advance that crossed a restart was counted in the new run | `instant_sequencer` ignores `row_advance` in the cycle after a restart | sequencer bench: a restart in the cycle before the copies' last old row |
+| A restart in the `issue_valid` cycle counted the old run's instant in the new run | `instant_sequencer` counts an issue in its `issue_valid` cycle | sequencer bench: a restart in that cycle, then instants numbered 0 and 1; chip bench `restart_issue` (`make test-long`) |
+| A row advance that crossed a restart was counted in the new run | `instant_sequencer` ignores `row_advance` in the cycle after a restart | sequencer bench: a restart in the cycle before the copies' last old row; chip bench `restart_row` (`make test-long`) |
 
 ## What is open
 
@@ -166,9 +166,26 @@ after it:
 - Near the largest ADC latency the queue wait grows by the latency less three
   tach intervals, so a high instant rate can fill the queue. Those instants are
   dropped and counted in `DROPPED` and STATUS.
-- The restart and read-back mends of the output link, the instant sequencer
-  and the history ring have tests in the unit benches, at each unit's pins, and
-  none in the chip bench with the CONTROL writes that meet them at the pins.
+- The restart and read-back mends are met at the chip's pins only in `make
+  test-long` (`restart_taps`, `restart_issue`, `restart_row`,
+  `readback_reset`), not in the sign-off bench. Each fails with the RTL before
+  its own mend and passes now. The host's bytes are captured at every other
+  CORE_CLK rise, so a CONTROL write's restart lands on one cycle parity only:
+  `restart_row` restarts two cycles after an issue decision, with every copy's
+  row advance in the cycle after, and not one cycle after it. A COEF_READ is
+  refused while the datapath is busy, so it cannot wait behind a frame, and
+  `readback_reset` meets its reset with the response on TX (cut and sent again
+  whole). `restart_issue` expects the instant issued in the restart's cycle to
+  be sent, which is one of the outcomes that the interface allows.
+- The chip model still gives a row to a frame whose last slot, or the burst
+  that carries it to the copies, meets an ADC reset before its restart, where
+  the chip loses the slot. The restart cases keep clear of such frames, and
+  their generator refuses a timing that meets one. Mending the model at S > 0
+  needs partial frames in its half-band chain.
+- The prototype bank's first tap of every phase is close to zero, so a chip
+  case on that bank hardly sees an error in an instant's newest tap row. The
+  restart cases load random coefficients into the phase that their instant
+  uses, and the other chip cases do not.
 - A datapath reset that cuts a read-back response already on TX sends that
   response again, whole, after the reset, so the host first sees a burst
   shorter than the response (the interface, section Resets).

@@ -1,12 +1,12 @@
-Hand-off views, read back on runs 65 and 69
-===========================================
+Hand-off views, read back on runs 65, 69 and 70
+===============================================
 
 ``make handoff`` collects the views that chip integration takes from both
 levels' final databases into ``build/handoff`` (``HANDOFF_OUT``), and then
 reads each one back in the tool that consumes it. The figures below are from
 run 65's final views (``make signoff`` from an empty build on commit df4d281),
-in the same build folder, and the section Run 69 gives the same read-back on
-run 69's views. Nothing in the hand-off folder is committed. The first trial,
+in the same build folder, and the sections Run 69 and Run 70 give the same
+read-back on those runs' views. Nothing in the hand-off folder is committed. The first trial,
 on run 38's views, and the checks on bad input are kept further down.
 
 The views
@@ -135,6 +135,30 @@ channel_group  shift  30.731 / 31.951 / 32.626  0.113 / 0.069 / 0.003
 
 The chip's corner order was not checked by hand on these views. Release 1.0
 stays run 65's, and no release has been made from run 69.
+
+Run 70
+------
+
+``make handoff`` ran on run 70's views (both levels built from commit
+``bd8c700``, whose RTL has the six mends), beside the top's second sign-off,
+in about 12 minutes. The manifest holds the same 24 files, at commit
+``d1e540e`` with three uncommitted paths (the datapath model, the chip bench's
+case script and the top's sign-off configuration, none of them read by a
+view). All 19 read-back sessions pass. The LEF views keep their size and pins
+(4052.64 x 3808.14 um with 51 pins, 1640.16 x 1115.10 um with 77), the
+Liberty views keep 67 and 140 arc sets, the TX arcs lie within 0.00001 ns of
+a fresh timing at every corner, and the copy inside the top's GDS equals its
+own GDS. The top links 57,961 leaf instances, the copy 28,883.
+
+=============  =====  ========================  ======================
+Level          Mode   Setup worst (ns)          Hold worst (ns)
+                      slow / typ / fast         slow / typ / fast
+=============  =====  ========================  ======================
+tuberose       func   0.196 / 1.711 / 1.626     0.101 / 0.064 / 0.019
+tuberose       shift  0.785 / 4.503 / 6.683     0.101 / 0.064 / 0.019
+channel_group  func   0.918 / 2.051 / 2.689     0.219 / 0.132 / 0.059
+channel_group  shift  30.918 / 32.051 / 32.689  0.219 / 0.132 / 0.059
+=============  =====  ========================  ======================
 
 The first trial, on run 38's views
 ----------------------------------

@@ -79,7 +79,8 @@ SIGNOFF_CORES_tuberose ?= 10
 SIGNOFF_STATUS = build/signoff-status
 # Each level's run writes its figures to runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS = check-final check-top-layer check-views antenna-strict scan flat-timing clock-trunk power xcheck
+SIGNOFF_SCRIPTS = check-final check-top-layer check-views antenna-strict scan flat-timing clock-trunk power xcheck \
+  test-gates
 .PHONY: $(addprefix signoff-run-,channel_group tuberose) $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 signoff-levels: final-channel_group abstract-channel_group final-tuberose
 

@@ -118,3 +118,43 @@ The linked netlists in the table have no placement, scan or ECO. Only run 60's
 database has them. Run 61's configuration was not repeated on run 60's
 database, and why run 38, also checked with ``SCAN_EN`` held alone, failed on
 25 registers and not on hundreds was not traced.
+
+Run 70
+------
+
+Run 70's top (commit bd8c700, the mended RTL) failed ``rtl`` in its full
+sign-off, and failed it again in a second full sign-off of the same database
+with ``patience`` raised from 4 to 8 and only the hand-off and the strict
+antenna deck beside it. Both times the check read the RTL a second way 52
+minutes in (its folder gains ``read_slang-optimised``, a read through
+``synth -run coarse:fine``), and then paired neither the decoder's one-hot
+state nor the merged registers::
+
+   FAIL  rtl          4 of 6 items passed, 3834 s
+         fail registers: 784 of 7914 registers' next states differ from the RTL:
+         u_packet_decoder.datapath_reset_request, u_angle_solver.solved_time[0] ...
+         fail macros: 5 of 848 macro inputs differ from the RTL:
+         u_coefficient_bank.u_sram_a.u_macro/A_ADDR[5] ... A_ADDR[9]
+         note: 9 registers of the final netlist have no partner: u_packet_decoder.state[0] ...
+
+With ``--only`` the same command, configuration and database read the RTL
+once, as written, and pass every time:
+
+==========================================  =====================================  ======  ======
+Run on run 70's database                    Registers                              Time    Result
+==========================================  =====================================  ======  ======
+full sign-off, patience 4, flow's scripts   784 of 7914 differ                     3886 s  FAIL
+full sign-off, patience 8                   784 of 7914 differ                     3834 s  FAIL
+``--only rtl``, idle machine                7982 of 8002 proved, 0 differences in  635 s   PASS
+                                            64 random runs of 20,000 cycles
+``--only rtl -j 10``, beside drc and lvs    the same                               480 s   PASS
+``--only rtl,mutants -j 8``                 the same, mutants passing              512 s   PASS
+==========================================  =====================================  ======  ======
+
+Patience has no effect on when the second read starts, and neither the load
+nor the mutants check brings it on in an ``--only`` run. What does was not
+found, and the check's own code was not read. Since the command gives two
+verdicts on one netlist, the ``rtl`` items of the top are on ``tool:`` rows in
+``signoff/pending``, and ``make test-gates`` stands in: the chip bench's
+restart and read-back runs, which fail on the RTL before the mends, pass on
+the final netlists.

@@ -1,7 +1,10 @@
 # Tuberose-OTR chip top with its pad ring and four channel groups
 include = "signoff/tuberose.limits.toml"
 design = "designs/tuberose.json"
-patience = 4
+# Every tool's time-out is multiplied by this. The rtl check took 635 s alone on run 70's top, and in that run's
+# full sign-off, beside the flow's scripts, it read the RTL a second, optimised way 52 minutes in and failed to
+# pair the recoded registers (runs/rtl_check_top.rst).
+patience = 8
 
 [files]
 synth = "build/flow/tuberose/1_synth.v"

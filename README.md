@@ -306,6 +306,7 @@ way, on the same 47 bond-pad nets.
 | `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
+| `make test-gates` | the chip bench's `restart_taps`, `restart_issue`, `restart_row`, `readback_reset` and `workload` on the final netlists of both levels, with cell models from the typical Liberty view (`test-gates-refused` shows `readback_reset` failing on a copy of the top whose `response_held` is back on the datapath reset) |
 | `make cases` | regenerates the chip bench cases from the model, the `residue` case with `tests/bench/cases.py` |
 | `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |

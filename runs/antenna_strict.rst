@@ -131,3 +131,28 @@ threads, 55 minutes::
 
    31 rules in the report
    ANTENNA PASS: no marker in build/checks/antenna_strict_tuberose.lyrdb
+
+Run 70
+------
+
+``make antenna-strict`` on run 70's ``6_final.gds`` of the top (commit bd8c700
+built it), two threads beside the top's second sign-off, **fails** with 10
+markers, two polygons of one gate on each layer from Metal3 to TopMetal2::
+
+   31 rules in the report
+     Ant.b_Metal3: 2 markers, first at (1618.22 668.74), (1618.22 666.93)
+     ...
+     Ant.b_TopMetal2: 2 markers, first at (1618.22 668.74), (1618.22 666.93)
+   ANTENNA FAIL: 10 markers in build/checks/antenna_strict_tuberose.lyrdb
+
+The gate lies inside the coefficient SRAM ``u_coefficient_bank.u_sram_a``
+(placed MX at 1232.10, 695.56 um), 27 um in from its pin edge and 0.3 um from
+the column of its ``A_CLK`` pin, whose net ``clock_sram_drive_026279`` comes
+from the SRAM's own clock buffer. Its ratios are 95.4 on Metal2 and 113.9 on
+Metal3, 210.2 in all against the limit of 200, with no diode joined on any
+layer. Which pin's net reaches the gate was not traced in the GDS, and the
+kit's deck was not run on this GDS. The ECO's antenna rounds judge nets with
+``check_antennas``, which takes the macro's gate from its LEF
+(``ANTENNAGATEAREA``) and found none of them at 0.9 of a limit. A repair is a
+diode beside the pin, in an ECO round on the routed top, with its own
+sign-off. It is open, on the ``antenna_strict`` row of ``signoff/pending``.

@@ -149,11 +149,15 @@ full sign-off, patience 8                   784 of 7914 differ                  
                                             64 random runs of 20,000 cycles
 ``--only rtl -j 10``, beside drc and lvs    the same                               480 s   PASS
 ``--only rtl,mutants -j 8``                 the same, mutants passing              512 s   PASS
+``--only`` every check but drc, ``-j 10``   the same, 26 checks passing            2674 s  PASS
 ==========================================  =====================================  ======  ======
 
-Patience has no effect on when the second read starts, and neither the load
-nor the mutants check brings it on in an ``--only`` run. What does was not
-found, and the check's own code was not read. Since the command gives two
+Patience has no effect on when the second read starts, and neither the load,
+the mutants check nor every other check but ``drc`` brings it on in an
+``--only`` run. In the second full run it began within two minutes of the
+``drc`` check (``checked.gds`` written at 02:24:57, ``read_slang-optimised``
+at 02:26:36). What brings it on was not established, and the check's own code
+was not read. Since the command gives two
 verdicts on one netlist, the ``rtl`` items of the top are on ``tool:`` rows in
 ``signoff/pending``, and ``make test-gates`` stands in: the chip bench's
 restart and read-back runs, which fail on the RTL before the mends, pass on

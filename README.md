@@ -21,32 +21,42 @@ cells are left out.
 ## Status
 
 Commits ce7f2c8, e3fdb43 and bd8c700 change the RTL: six defects that
-simulation at the chip's pins found are mended (section RTL freeze).
-Run 70 lays out both levels from commit bd8c700 with `make -j3 signoff` in the
-working tree, from an empty build folder. Its copy is signed off:
-**SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold +0.081 ns. The top of run 70
-was routed with no overflow and no router marker and went through its ECO and
-final stage (`runs/flow_tuberose_closure.rst`, section Run 70). Its sign-off
-**fails `rtl`**: 784 of 7,914 registers' next states and 5 coefficient SRAM
-address pins differ from the RTL, mostly registers that the command could not
-pair (the packet decoder's state, payload and read-back data, the output
-link's response data, the solver's solved time and multiplier partials). The
-cause has not been analysed. `drc` had not ended at this commit, and `routing`
-is open on its `tool:` row with the same 47 bond-pad nets. Every other check
-passed: lock, design, bench, slack (setup +0.196 ns, hold +0.035 ns from the
-command's timing reports), equiv, electrical, crossings, sdc, gatesim,
-mutants, lvs, ir and power among them. Of the project's scripts,
-`check-final`, `check-top-layer`, `check-views`, `scan`, `flat-timing`,
-`clock-trunk`, `power` and `xcheck` passed on run 70, and `make spine-report`
-passed with 117 signals; `antenna-strict` had not ended. The target table gives run 70's figures where it has
-them, and run 69's (commit bfe998d, whose RTL still has the six defects) for
-the top's sign-off verdict, power and the hand-off.
+simulation at the chip's pins found are mended (section RTL freeze). Run 70
+lays out both levels from commit bd8c700 with `make -j3 signoff` in the
+working tree, from an empty build folder, with no ECO patch of an older
+layout. The commits after bd8c700 change tests, models, records and the
+sign-off configuration only.
 
-The figures below come from run 69: `make -j3 signoff` on commit bfe998d in a
-fresh clone with `build/` linked to an empty folder, both levels from
-synthesis, both sign-offs with `--record` and the project's scripts, 4 hours
-30 minutes in all (`runs/flow_tuberose_closure.rst`, section Run 69). The
-commits after bfe998d change records and documents only.
+- The copy is signed off: **SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold
+  +0.081 ns (run 70).
+- The top of run 70 was routed with no overflow and no router marker and went
+  through its ECO and final stage (`runs/flow_tuberose_closure.rst`, section
+  Run 70). It is **not signed off**. Its second full sign-off (patience 8,
+  `--record`) passed every check that has ended, slack at setup +0.196 ns and
+  hold +0.035 ns, lvs, equiv, gatesim, mutants, ir and power among them. Its
+  `drc` had not ended at this commit. `routing` is open on its `tool:` row (the same 47 bond-pad
+  nets) and `rtl` on two new `tool:` rows: in both full sign-offs of run 70
+  the check read the RTL a second way and then failed to pair 784 registers,
+  while `--only rtl` on the same database passes each time, 7,982 of 8,002
+  registers proved (`runs/rtl_check_top.rst`, section Run 70). `make
+  test-gates` stands in for it: the chip bench's restart and read-back runs
+  pass on both levels' final netlists.
+- The project's scripts on run 70: `check-final`, `check-top-layer`,
+  `check-views`, `scan`, `flat-timing`, `clock-trunk`, `power` (idle 8.7% of
+  full load), `xcheck` and `test-gates` pass, and `make spine-report` passes
+  with 117 signals. `make antenna-strict` **fails** on one gate inside a
+  coefficient SRAM beside its `A_CLK` pin, at a ratio of 210.2 against 200
+  (`runs/antenna_strict.rst`, section Run 70), not yet repaired.
+- `make handoff` wrote the hand-off views from run 70 and read each back: 19
+  of 19 sessions pass (`runs/handoff_readback.rst`, section Run 70).
+- `make test-long` passes all 13 long runs on the RTL at commit 9c51fda,
+  among them the four restart and read-back runs.
+
+Run 69, the last build of the RTL before the mends, gave the figures below:
+`make -j3 signoff` on commit bfe998d in a fresh clone with `build/` linked to
+an empty folder, both levels from synthesis, both sign-offs with `--record`
+and the project's scripts, 4 hours 30 minutes in all
+(`runs/flow_tuberose_closure.rst`, section Run 69).
 
 - The copy, `channel_group`, is signed off: **SIGNOFF PASS** (28 checks,
   setup +0.734 ns, hold +0.023 ns, run 69, as in run 67). Release 1.0's
@@ -85,18 +95,18 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 70 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met under load: the top's runs took 85 s together in run 70's sign-off and the copy's 49 s; no timing on free cores of the mended RTL (commit bfe998d: 37.0 s in run 69's sign-off, 30.9 s on free cores) | `bench`, run 70 |
-| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 69 |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set | the top's sign-off of run 69, the same survivors as `--only mutants` on commit f4e2064 (runs 65 to 67: 107 survived too) |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met: on free cores the top's runs took 98 s together on the mended RTL and 95 s on commit bfe998d's, which took 30.9 s on free cores when run 69 was made, so the host sets the figure; the copy's took 54 s beside a sign-off | `signoff --only design,bench`, commits d1e540e and bfe998d |
+| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 70 |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set, as in run 69 | the top's second sign-off of run 70 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
-| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL): `rtl` FAIL (784 registers and 5 SRAM pins differ from the RTL, not analysed); `drc` not ended; open: `routing:top_layer` (`tool:`); all other checks pass, slack setup +0.196 ns, hold +0.035 ns, lvs, ir, power, mutants, equiv, gatesim. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the same `tool:` row | runs 70 and 69 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); no marker in the strict antenna deck (run 69, not yet ended on run 70) | runs 70 and 69 |
+| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), second sign-off: no verdict yet (`drc` not ended), `rtl` fails; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
 | Top clock: domain skew | at most 0.7 ns | 0.630 ns slow, 0.238 ns fast (run 69: 0.604 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 70 |
 | Flat timing | met in both modes at both corners | func slow setup +0.196 ns, func fast hold +0.019 ns, shift slow setup +0.785 ns, shift fast hold +0.019 ns; across the copies' edges setup +1.269 ns, hold +0.298 ns | `make flat-timing`, run 70 |
 | Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 70 |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
-| Idle power | at most 15% of full load | 8.3% (9.517 of 114.510 mW of standard cells, typical corner) | `make power`, run 69 |
+| Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
 | Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 69 |
 | SRAM macros | 14 | 14 | netlists |
@@ -134,24 +144,23 @@ after it:
 
 ## What is open
 
-- The top built from the mended RTL (run 70) fails sign-off's `rtl` check:
-  784 of 7,914 registers' next states and 5 address pins of a coefficient
-  SRAM differ from the RTL. Most are registers that the command did not pair
-  with the final netlist (75 bits of the packet decoder's payload, 64 of its
-  read-back data, 64 of the output link's response data, 55 of the solver's
-  solved time, the solver multiplier's partial products, the decoder's state),
-  and the netlist has 9 registers without an RTL partner (the decoder's state
-  bits among them). Run 69's top passed `rtl` on the RTL before the mends. The
-  cause has not been analysed and no layout has been made since. `drc` of that
-  sign-off, the strict antenna deck and the hand-off views from run 70 are not
-  on record.
-- The sign-off bench took longer than the 40 s that the requirements allow
-  with the machine loaded: the top's runs took 85 s together in run 70's
-  sign-off and the copy's 49 s (the command notes it and passes `bench`). The
-  same bench on commit e3fdb43, before the solver change, took 94 s under a
-  like load. No timing on free cores has been made on the mended RTL.
-- The model's `rate_bound` (datapath model) leaves out the ADC latency term
-  that the datapath section's rate bound now has. No test uses it.
+- The top's `rtl` check stands on two `tool:` rows. In both full sign-offs of
+  run 70 it failed on 784 of 7,914 registers and 5 SRAM address pins, after
+  reading the RTL a second, optimised way and pairing neither the packet
+  decoder's one-hot state nor the merged registers. `--only rtl` on the same
+  database passes every time, also with every other check but `drc` beside it.
+  What brings on the second read was not established. `make test-gates` is a
+  functional stand-in only (five chip cases at zero delay on the final
+  netlists), and has a bad input for the read-back mend alone.
+- `make antenna-strict` fails on run 70's top: one gate inside
+  `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin, at 210.2 against
+  200 with no diode. `check_antennas` judges the macro by its LEF and saw no
+  net near a limit. A diode beside the pin needs an ECO round and another
+  sign-off of the top.
+- The sign-off bench takes longer than the 40 s that the command asks for. On
+  free cores the top's runs took 98 s together on the mended RTL, and 95 s on
+  commit bfe998d, whose same bench took 30.9 s on free cores when run 69 was
+  made. The command notes it and passes `bench`.
 - A step that the solver sends before it is due, because the next tach edge
   would push it out of the fit, is mapped ahead from the newest frame with that
   frame's measured period. In the first 1,024 frames after a restart the period
@@ -291,11 +300,16 @@ signed off. Where the command cannot serve this design, the item stays open in
 project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
-lies above TopMetal1. It passed on runs 65 to 69. The row was tried again
+lies above TopMetal1. It passed on runs 65 to 70. The row was tried again
 with signoff 1.6d on run 65, on run 66 (its sign-off and once more with
 `--only routing`), on run 67 (its sign-off and once more with `--only
-routing`), on run 68 and on run 69 (their sign-offs), and fails in the same
-way, on the same 47 bond-pad nets.
+routing`), on runs 68 and 69 (their sign-offs) and on run 70 (both its
+sign-offs and once more in an `--only` run), and fails in the same way, on
+the same 47 bond-pad nets. The top's `rtl:registers` and `rtl:macros` rows
+stand for a check that gives two verdicts on one netlist: it fails in the
+command's full run and passes with `--only rtl`. `make test-gates` stands in
+for them, with the chip bench's restart and read-back runs on the final
+netlists.
 
 ## Use
 
@@ -308,7 +322,7 @@ way, on the same 47 bond-pad nets.
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
 | `make test-gates` | the chip bench's `restart_taps`, `restart_issue`, `restart_row`, `readback_reset` and `workload` on the final netlists of both levels, with cell models from the typical Liberty view (`test-gates-refused` shows `readback_reset` failing on a copy of the top whose `response_held` is back on the datapath reset) |
 | `make cases` | regenerates the chip bench cases from the model, the `residue` case with `tests/bench/cases.py` |
-| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
+| `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state, the chip cases on the final netlists); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |
 | `make scan`, `make flat-timing`, `make clock-trunk`, `make power`, `make check-top-layer`, `make check-views` | the project's own checks on the final views (`check-views`: the copy's fast, typical and slow timing views, written one corner to a session, keep every clock-to-output table in that order) |
 | `make clock-trunk-table`, `make power-table POWER_RUN=N` | the generated region and power tables in `doc/` from the last trunk plan or power run |

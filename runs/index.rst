@@ -248,4 +248,5 @@ route after its repair, the ECO's last functional round and the top's sign-off
 Run 70 is ``make signoff`` on commit bd8c700, the first build of the RTL with
 the six mends of the third RTL change, from an empty build folder. Its rows
 give the top's placement with ideal clocks, the global route after its repair,
-the ECO's last functional round and the copy's sign-off.
+the ECO's last functional round and the copy's sign-off. The top's sign-off of
+run 70 has no row, since neither of its full runs reached a verdict.

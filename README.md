@@ -31,16 +31,22 @@ sign-off configuration only.
   +0.081 ns (run 70).
 - The top of run 70 was routed with no overflow and no router marker and went
   through its ECO and final stage (`runs/flow_tuberose_closure.rst`, section
-  Run 70). It is **not signed off**. Its second full sign-off (patience 8,
-  `--record`) passed every check that has ended, slack at setup +0.196 ns and
-  hold +0.035 ns, lvs, equiv, gatesim, mutants, ir and power among them. Its
-  `drc` had not ended at this commit. `routing` is open on its `tool:` row (the same 47 bond-pad
-  nets) and `rtl` on two new `tool:` rows: in both full sign-offs of run 70
-  the check read the RTL a second way and then failed to pair 784 registers,
-  while `--only rtl` on the same database passes each time, 7,982 of 8,002
-  registers proved (`runs/rtl_check_top.rst`, section Run 70). `make
-  test-gates` stands in for it: the chip bench's restart and read-back runs
-  pass on both levels' final netlists.
+  Run 70). It is **not signed off**, and no sign-off of it has a verdict line.
+  Its first full sign-off failed `rtl` and was stopped with `drc` running.
+  Its second (patience 8) failed `rtl` again, passed every other check that
+  ended, and was killed by the out-of-memory killer before its verdict, after
+  a second sign-off process had shared the machine. Its drc decks ran to
+  their end: every rule set reports 0 errors, and the back-end table has
+  1,086 `Pad.fR` markers along the pad ring, the kind that the command's
+  help says the kit's bond pad makes against its I/O cell and that it does
+  not count (not checked marker by marker). An `--only` run of every check
+  but `drc` passed 26 checks, `rtl` among them, with `routing` open on its
+  `tool:` row alone: slack setup +0.196 ns, hold +0.035 ns, lvs, equiv,
+  gatesim, mutants, ir and power. `rtl` stands on two `tool:` rows, since it
+  fails in the command's full runs and passes with `--only`
+  (`runs/rtl_check_top.rst`, section Run 70), and `make test-gates` stands in
+  for it: the chip bench's restart and read-back runs pass on both levels'
+  final netlists.
 - The project's scripts on run 70: `check-final`, `check-top-layer`,
   `check-views`, `scan`, `flat-timing`, `clock-trunk`, `power` (idle 8.7% of
   full load), `xcheck` and `test-gates` pass, and `make spine-report` passes
@@ -99,7 +105,7 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 70 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set, as in run 69 | the top's second sign-off of run 70 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
-| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), second sign-off: no verdict yet (`drc` not ended), `rtl` fails; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
+| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), no verdict: the second full sign-off was killed after its drc decks ended with 0 counted errors, and an `--only` run of every check but `drc` passed 26 checks; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
 | Top clock: domain skew | at most 0.7 ns | 0.630 ns slow, 0.238 ns fast (run 69: 0.604 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 70 |

@@ -158,6 +158,10 @@ after it:
   What brings on the second read was not established. `make test-gates` is a
   functional stand-in only (five chip cases at zero delay on the final
   netlists), and has a bad input for the read-back mend alone.
+- The top of run 70 needs one full sign-off that reaches its verdict. Its
+  process held 23.7 GB during `drc` on a 47 GB machine, and its `drc` took
+  about 3 h 20 min (one deck 11,852 s), so it must run with no other
+  sign-off process beside it.
 - `make antenna-strict` fails on run 70's top: one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin, at 210.2 against
   200 with no diode. `check_antennas` judges the macro by its LEF and saw no

@@ -187,7 +187,8 @@ after it:
   dropped and counted in `DROPPED` and STATUS.
 - The restart and read-back mends are met at the chip's pins only in `make
   test-long` (`restart_taps`, `restart_issue`, `restart_row`,
-  `readback_reset`), not in the sign-off bench. Each fails with the RTL before
+  `readback_reset`) and, on the final netlists, in `make test-gates`, not in
+  the sign-off bench. Each fails with the RTL before
   its own mend and passes now. The host's bytes are captured at every other
   CORE_CLK rise, so a CONTROL write's restart lands on one cycle parity only:
   `restart_row` restarts two cycles after an issue decision, with every copy's

@@ -145,12 +145,12 @@ unit benches under ``tests/unit``.
      - With an ADC latency of 10 periods at S = 0 the queue needed 137
        entries.
      - medium
-     - A step is solved only when real time minus the ADC latency has passed
-       it, so the wait stays about 64 rows. A step that the next tach edge
-       would push out of the fit first is sent at once, and only that wait is
-       longer, by the latency less three intervals.
+     - The tach edges wait in a queue for the ADC latency, and a step is
+       solved and sent once the delayed time base has passed it, so the wait
+       stays about 64 rows at every latency.
      - chip bench ``workload`` with an ADC latency of about ten frame periods and no drop;
-       ``latency_35000`` and ``latency_65535`` (long runs)
+       ``latency_35000``, ``latency_65535`` and ``latency_rate`` (long runs); solver unit
+       bench ``latency``, ``latency_uneven`` and the check against ``latency_zero``
    * - C5
      - The partition ports and spine count left out the frame count and busy
        flags (127 signals against 120).

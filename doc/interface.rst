@@ -354,9 +354,11 @@ once when ``RESET_N`` falls. A datapath reset clears them at the next falling
 edge of ``TX_CLK``, like any other change of the TX pins, and they stay low
 while it lasts. A frame cut by a datapath reset appears as a burst shorter than
 49 words, which the receiver discards. A read-back response that the output
-link has taken over is kept through a datapath reset and sent whole once the
-reset has ended, also when the reset cut it on TX. The ADC lines are ignored during an ADC reset and until
-the next ``ADC_FS``.
+link has taken over is kept through a datapath reset. If the host has taken
+the response's last word at a ``TX_CLK`` rise, the response is complete and is
+not sent again. If ``TX_VLD`` fell before its last word, the response is sent
+again, whole, once the reset has ended. The ADC lines are ignored during an ADC
+reset and until the next ``ADC_FS``.
 
 Requests that meet
 ------------------

@@ -121,15 +121,9 @@ def queue_wait_frames(stages):
     return 64 * 2 ** stages + 5 * (2 ** stages - 1)
 
 
-def rate_bound(stages, latency=0, interval=None, frame_rate=204800.0, core_rate=100e6):
-    """Highest sustained instant rate (per second) that the queue holds at a stage count.
-
-    With an ADC latency above three tach intervals (both in core cycles) the solver sends steps up to
-    latency - 3 x interval cycles early, and they wait that much longer in the queue.
-    """
+def rate_bound(stages, frame_rate=204800.0, core_rate=100e6):
+    """Highest sustained instant rate (per second) that the queue holds at a stage count."""
     wait = queue_wait_frames(stages) / frame_rate
-    if interval is not None and latency > 3 * interval:
-        wait += (latency - 3 * interval) / core_rate
     return min(QUEUE_DEPTH / wait, core_rate / INSTANT_CYCLES)
 
 

@@ -26,6 +26,7 @@ SETTLED_FIRST_ROW = 79
 HALF_INDEX = 512            # the prototype's centre lies 1/128 row after the tap grid
 EARLY_FRAMES = 1 << 16
 PERIOD_BLOCK = 1024
+EDGE_QUEUE_DEPTH = 64
 
 # Cycle latencies, counted from the idle cycle that takes the decision to the
 # next idle cycle (map and emit: to the cycle in which solved_valid is high)
@@ -146,7 +147,7 @@ def compute_fit(times, config):
     sum321 = mask(h3n + h2n + h1n, VALUE_BITS)
     sum332 = mask(sum32 + h3n, VALUE_BITS)
     hold_time = mask(e3 + h3 + (h3 >> 1), TIME_BITS)
-    hold_at = mask(hold_time + config.adc_latency, TIME_BITS)
+    hold_at = mask(hold_time + config.adc_latency + 1, TIME_BITS)
 
     # divided differences
     c1 = wrap(divide(1 << 16, 0, 32, h3n)[0], VALUE_BITS)
@@ -204,7 +205,7 @@ def solve(fit, target, config):
         return "held", None, None
     offset = z << (fit.shift - 16) if fit.shift >= 16 else z >> (16 - fit.shift)
     time_q8 = mask((fit.newest << TIME_FRACTION) + offset, TIME_BITS + TIME_FRACTION)
-    due_at = mask((mask(time_q8 + 255, 56) >> TIME_FRACTION) + config.adc_latency, TIME_BITS)
+    due_at = mask((mask(time_q8 + 255, 56) >> TIME_FRACTION) + config.adc_latency + 1, TIME_BITS)
     return "ready", time_q8, due_at
 
 
@@ -279,6 +280,17 @@ def map_row(time_q8, snapshot):
     return row, (row_position >> 10) & 63, row_position & 1023
 
 
+def queued_edges(stamps, latency):
+    """Edges that pass the edge queue. An edge stamped T leaves it in cycle T + latency + 1, and an
+    edge that finds 64 stamps waiting at the end of its cycle is discarded."""
+    kept = []
+    for stamp in stamps:
+        waiting = sum(1 for earlier in kept[-EDGE_QUEUE_DEPTH:] if earlier + latency + 1 > stamp)
+        if waiting < EDGE_QUEUE_DEPTH:
+            kept.append(stamp)
+    return kept
+
+
 def run(config, edges, frames, restart, end):
     """Emitted instants of one run that starts (restart and run set) in cycle `restart`
     and lasts until cycle `end`, at which run falls or the next restart comes.
@@ -290,7 +302,8 @@ def run(config, edges, frames, restart, end):
     fraction), the cycles of dropped instants and the intervals in which held is high.
     """
     result = Result()
-    chosen = sorted(t for t in edges[config.tach_select] if t > restart)
+    chosen = queued_edges(sorted(t for t in edges[config.tach_select] if t > restart), config.adc_latency)
+    arrival = [t + config.adc_latency + 1 for t in chosen]
     maps = track_frames(frames, restart, config)
     visible = [snapshot.visible for snapshot in maps]
 
@@ -299,7 +312,7 @@ def run(config, edges, frames, restart, end):
         return maps[index - 1] if index else None
 
     def edges_upto(cycle):
-        return bisect.bisect_right(chosen, cycle)
+        return bisect.bisect_right(arrival, cycle)
 
     cycle = restart + 1
     consumed = 0
@@ -346,10 +359,10 @@ def run(config, edges, frames, restart, end):
             cycle += FIT_CYCLES
             continue
         if not fitted:
-            following = bisect.bisect_right(chosen, cycle - 2)
-            if following >= len(chosen):
+            following = bisect.bisect_right(arrival, cycle - 2)
+            if following >= len(arrival):
                 break
-            edge = chosen[following]
+            edge = arrival[following]
             cycle = edge + 1 if edge + 1 > cycle else edge + 2
             continue
         if state == "none":
@@ -381,9 +394,9 @@ def run(config, edges, frames, restart, end):
 
         # next cycle at which a decision can change
         candidates = []
-        following = bisect.bisect_right(chosen, cycle - 2)
-        if following < len(chosen):
-            candidates.append(chosen[following] + 2)
+        following = bisect.bisect_right(arrival, cycle - 2)
+        if following < len(arrival):
+            candidates.append(arrival[following] + 2)
         if state == "ready":
             candidates.append(due_at)
             index = bisect.bisect_right(visible, cycle)

@@ -1,9 +1,10 @@
 // Angle solver: turns tach edges into output instants (wide row, phase, fraction).
-// On each new edge we fit a cubic angle(t) through the last four edges, in time units of
-// 2^k cycles about the newest edge, and keep it in power form. The next angle step is
-// solved by three clamped Newton iterations whenever the fit changes or the previous step
-// has gone out, and it is emitted through the sample timer's map once now minus the ADC
-// latency has passed its time, or at once when the next refit would push it out of the fit.
+// The edges and `now` arrive delayed by the ADC latency, so the solver works in the time
+// frame of the samples. On each new edge we fit a cubic angle(t) through the last four edges,
+// in time units of 2^k cycles about the newest edge, and keep it in power form. The next
+// angle step is solved by three clamped Newton iterations whenever the fit changes or the
+// previous step has gone out, and it is emitted through the sample timer's map once `now`
+// has passed its time, or at once when the next refit would push it out of the fit.
 // One two-stage multiply-add and one divider serve every step.
 module angle_solver
   import tuberose_pkg::*;
@@ -20,7 +21,6 @@ module angle_solver
   input  logic [15:0]                   cfg_spacing,
   input  logic [15:0]                   cfg_pulses,
   input  logic [31:0]                   cfg_slope_floor,
-  input  logic [15:0]                   cfg_adc_latency,
   input  logic                          map_valid,
   input  logic                          map_early,
   input  logic [TIME_WIDTH-1:0]         map_time,
@@ -603,7 +603,7 @@ module angle_solver
       end
       ST_SUMS: begin
         time_left = time_sum[55:0];
-        time_right = {TIME_WIDTH'(cfg_adc_latency), 8'd0};
+        time_right = '0;
       end
       ST_CHECK1: begin
         time_left = {newest, 8'd0};
@@ -611,7 +611,7 @@ module angle_solver
       end
       ST_CHECK2: begin
         time_left = time_sum[55:0];
-        time_right = {TIME_WIDTH'(cfg_adc_latency), 8'd255};
+        time_right = {TIME_WIDTH'(0), 8'd255};
       end
       default: begin
         time_left = solved_time;

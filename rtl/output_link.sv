@@ -200,10 +200,14 @@ module output_link
   logic                  response_load;
   logic                  response_clk;
   logic                  response_take;
-  logic                  response_done;
+  logic                  response_sent;
 
   assign response_load = readback_request && !response_held && !readback_accept;
 
+  // The register is freed once the TX port registers have taken the response's last word. That falling edge of
+  // tx_clk can be in either cycle of the word's slot, depending on the divider's phase, and a datapath reset can
+  // return the sender to idle before the slot ends. The sender's state therefore cannot tell whether the response
+  // went out.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       response_held <= 1'b0;
@@ -212,7 +216,7 @@ module output_link
       readback_accept <= response_load;
       if (response_load) begin
         response_held <= 1'b1;
-      end else if (response_done) begin
+      end else if (response_sent) begin
         response_held <= 1'b0;
       end
     end
@@ -243,21 +247,21 @@ module output_link
   end
 
   // Word sender
-  // word_data and word_valid change only on the second cycle of a two-cycle slot.
+  // word_data and word_valid change only on the second cycle of a two-cycle slot. The sender reads the holding
+  // register only up to the last word of a response, because the register can take the next response while that
+  // word is still in its slot.
   send_state_t send_state;
   logic        slot_second;
   logic [5:0]  word_index;
   logic [15:0] word_data;
   logic        word_valid;
+  logic        word_ends_response;
   logic        frame_sending;
   logic [5:0]  response_words;
 
   assign frame_take = (send_state == IDLE) && frame_ready;
   assign response_take = (send_state == IDLE) && !frame_ready && response_held;
   assign response_words = response_long ? 6'd4 : 6'd2;
-
-  // The holding register is the send buffer, so it is freed only after its last word
-  assign response_done = (send_state == RESPONSE) && slot_second && (word_index == response_words);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,6 +270,7 @@ module output_link
       word_index <= '0;
       word_data <= '0;
       word_valid <= 1'b0;
+      word_ends_response <= 1'b0;
       frame_sending <= 1'b0;
     end else begin
       case (send_state)
@@ -300,12 +305,14 @@ module output_link
         RESPONSE: begin
           slot_second <= !slot_second;
           if (slot_second) begin
-            if (word_index == response_words) begin
+            if (word_ends_response) begin
               send_state <= GAP;
               word_valid <= 1'b0;
+              word_ends_response <= 1'b0;
             end else begin
               word_data <= response_data[WORD_WIDTH-1 - 16 * int'(word_index[1:0]) -: 16];
               word_index <= word_index + 6'd1;
+              word_ends_response <= (word_index + 6'd1 == response_words);
             end
           end
         end
@@ -322,17 +329,20 @@ module output_link
 
   // TX port registers on the falling edge of tx_clk
   // Only the chip reset clears them at once. The datapath reset clears them at their own edge, so TX_D
-  // and TX_VLD never change close to a TX_CLK rise.
+  // and TX_VLD never change close to a TX_CLK rise. response_sent is high while TX_D holds a response's last word.
   always_ff @(negedge tx_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
+      response_sent <= 1'b0;
     end else if (!rst_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
+      response_sent <= 1'b0;
     end else begin
       tx_data <= word_data;
       tx_valid <= word_valid;
+      response_sent <= word_ends_response;
     end
   end
 

@@ -337,6 +337,7 @@ module tuberose
   );
 
   // Tach edges and time
+  logic [TIME_WIDTH-1:0]      solver_now;
   logic [3:0][TIME_WIDTH-1:0] edge_time;
   logic [2:0]                 edge_count;
   logic                       edge_strobe;
@@ -348,8 +349,10 @@ module tuberose
     .tach           (tach_pad),
     .cfg_tach_select(cfg_tach_select),
     .cfg_timeout    (cfg_tach_timeout),
+    .cfg_adc_latency(cfg_adc_latency),
     .restart        (restart),
     .now            (now),
+    .solver_now     (solver_now),
     .edge_time      (edge_time),
     .edge_count     (edge_count),
     .edge_strobe    (edge_strobe),
@@ -394,14 +397,13 @@ module tuberose
     .scan_en        (scan_en_pad),
     .run            (cfg_run),
     .restart        (restart),
-    .now            (now),
+    .now            (solver_now),
     .edge_time      (edge_time),
     .edge_count     (edge_count),
     .edge_strobe    (edge_strobe),
     .cfg_spacing    (cfg_spacing),
     .cfg_pulses     (cfg_pulses),
     .cfg_slope_floor(cfg_slope_floor),
-    .cfg_adc_latency(cfg_adc_latency),
     .map_valid      (map_valid),
     .map_early      (map_early),
     .map_time       (map_time),

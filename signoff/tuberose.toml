@@ -113,5 +113,5 @@ reason = "the ADC slot is held from one slot toggle to the next, and the handove
 
 # Port registers of the shift mode
 [[timing.offset]]
-name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_adc_receiver.*"]
-reason = "the host receiver's registers take HOST_D on the host root beside the north pads, the ADC receiver's registers take ADC_D and ADC_FS on the ADC root in the band's north-west corner by the west pads, and the TX port registers drive TX_D on the TX root beside the east pads; each root is built for its functional clock's pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets and the idle inputs' 10 ns bound"
+name = ["u_host_receiver.byte_in*", "u_host_receiver.storage*", "u_output_link.tx_data*", "u_output_link.tx_valid*", "u_output_link.response_sent*", "u_adc_receiver.*"]
+reason = "the host receiver's registers take HOST_D on the host root beside the north pads, the ADC receiver's registers take ADC_D and ADC_FS on the ADC root in the band's north-west corner by the west pads, and the TX port registers drive TX_D on the TX root beside the east pads, with the flag of a response's last word that they load beside it; each root is built for its functional clock's pin timing, so on SCAN_CLK they stand apart from each other and from the core root, within the shift SDC's 16 ns budgets and the idle inputs' 10 ns bound"

@@ -214,13 +214,6 @@ At S = 0 and one instant every 264 cycles the queue holds 31,250 / 264 = 119
 entries. An instant beyond the bound finds the queue full and is dropped and
 counted.
 
-With an ADC latency L above three tach intervals h, the solver sends a step
-when the next edge would push it out of the fit, up to L - 3h cycles before
-it is due (Angle solver, "Solving a step"). Such an instant waits that much
-longer, so the bound is 128 entries over the wait above plus L - 3h. At S = 0,
-L = 65,535 and h = 10,000 the wait is 31,250 + 35,535 cycles, which holds one
-instant every 522 cycles.
-
 Stop and restart
 ~~~~~~~~~~~~~~~~
 
@@ -304,8 +297,9 @@ Read-back
 
 The packet decoder holds ``readback_request`` with the kind (0 register, 1
 coefficient), the address and the data until ``readback_accept`` is high for one
-cycle. The link accepts whenever its response register is free, which is as
-soon as the previous response's last word has left. A response is sent only
+cycle. The link accepts whenever its response register is free, which is one
+core cycle after the TX port registers have taken the previous response's last
+word. A response is sent only
 while no frame is complete or being sent, and a complete frame goes first when
 both are waiting. A read that meets a frame therefore waits until the frame
 ends. A read during result collection goes out at once, ahead of the frame. Two
@@ -316,9 +310,14 @@ The holding register, ``readback_accept`` and ``link_busy`` are reset by
 ``core_rst_n`` only. The decoder serves the next packet as soon as it has seen
 the accept, so a datapath reset that follows at once (READ of ID, then WRITE
 CONTROL = 4) must not lose the held response. The reset returns the sender to
-idle and cuts a frame or response on TX, and the held response is then sent
-whole once the reset has ended. ``link_busy`` stays high while the response is
-held, so the link's clock runs through the reset.
+idle and cuts a frame or response on TX. The register is freed by
+``response_sent``, which the TX port registers load beside ``tx_data`` from the
+sender's flag for a response's last word, so a response counts as sent exactly
+when its last word is taken at the pins, whichever cycle of the word's slot the
+falling edge of ``tx_clk`` falls in. A reset after that edge leaves the response
+sent. A reset before it cuts the response, which is then sent again whole once
+the reset has ended. ``link_busy`` stays high while the response is held, so
+the link's clock runs through the reset.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -478,8 +477,11 @@ flags any valid output that is high while the gate is closed.
   cycles into the reset and through it, and that a read-back is sent correctly
   after it. A register read and a coefficient read are then each accepted
   while a frame is on TX and met by a datapath reset, and each response must
-  be sent whole after the reset. ``TX_VLD`` must also be low during the chip
-  reset.
+  be sent whole after the reset. A register read and a coefficient read on an
+  idle link are then met by a datapath reset at each of the 14 core edges that
+  follow the accept, in both phases of ``tx_clk``, and each must arrive exactly
+  once, whole. ``TX_VLD`` must also be low during
+  the chip reset.
 
 The sequencer and link benches use the kit's clock gate model for the queue and
 link gates, with ``scan_en`` held low, so the forced-open path of those gates is

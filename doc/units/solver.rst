@@ -10,19 +10,18 @@ the step to the instant sequencer as a wide row, a phase and a fraction. The
 first two units run on the free core clock, so they see every edge and frame
 while acquisition is stopped. The solver runs on ``solver_clk``.
 
-The solver works on one step at a time. Whenever the fit changes or the
-previous step has gone out, it solves the next step with the current fit. It
-then waits until ``now`` minus the ADC latency has passed the solved time, and
-only then maps the time to a row and emits the instant. A new edge in the
-meantime refits and solves the step again, so every instant is computed from
-the newest fit that existed when it became due. With an ADC latency above about
-three intervals a step would drop out of the fit before it is due, because the
-refit places it before the oldest fitted edge. The solver then emits it at
-once, with the fit and map anchor in hand, and the instant waits in the
-sequencer's queue until its rows are written. So the queue wait is 64
-decimated periods for a latency up to about three intervals and grows by the
-rest of the latency beyond that, and the cubic is never used more than about
-one interval away from its newest edge.
+The samples of a time t reach the chip an ADC latency L after t, while the tach
+edges arrive at once. ``tach_timestamp`` therefore holds every edge in a queue
+and passes it to the solver L + 1 cycles after its stamp, together with a time
+base ``solver_now`` of ``now`` - L - 1. The solver works on one step at a time.
+Whenever the fit changes or the previous step has gone out, it solves the next
+step with the current fit. It then waits until ``solver_now`` has passed the
+solved time, and only then maps the time to a row and emits the instant. A new
+edge in the meantime refits and solves the step again, so every instant is
+computed from the newest fit of the edges up to its time, as with no latency.
+The instant then waits in the sequencer's queue until its rows are written, 64
+decimated periods whatever the latency, and the cubic is never used more than
+about one interval away from its newest edge.
 
 Time base and tach edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,16 +36,27 @@ cycle. A pin first sampled high by the clock edge that ends cycle T - 2 is
 stamped T, so the stamp is two to three cycles after the pin edge. The other
 pins are synchronized but ignored.
 
-An edge stamped T shifts the history at the end of cycle T, so in cycle T + 1
-``edge_time[3]`` is T (older edges at indices 2 to 0), ``edge_count`` has
-counted it and ``edge_strobe`` is high for that one cycle. ``edge_count``
-saturates at 7. ``tach_loss`` rises in cycle E + ``cfg_timeout`` + 2, where E
-is the cycle of the last chosen edge or the last restart, and falls in the cycle
-after the next edge. A timeout of 0 disables it. The flag is a status only and
-does not change what the solver does.
+The stamp enters the edge queue at the end of cycle T. ``solver_now`` is
+``now`` - ``cfg_adc_latency`` registered, so it equals T in cycle T + L + 1. In
+that cycle the stamp leaves the queue and shifts the history, so in cycle
+T + L + 2 ``edge_time[3]`` is T (older edges at indices 2 to 0), ``edge_count``
+has counted it and ``edge_strobe`` is high for that one cycle. ``edge_count``
+saturates at 7. The queue holds 64 stamps, which covers the longest latency at
+the shortest interval of 1,024 cycles. An edge that finds 64 stamps still
+waiting at the end of its cycle is discarded. It keeps only the low 17 bits of
+a stamp, because a stamp leaves exactly when ``solver_now`` reaches it and the
+history takes ``solver_now`` as the whole stamp. In the first L + 1 cycles
+after ``core_rst_n`` ``solver_now`` wraps below zero, which no edge can reach.
 
-A restart in cycle R clears the history, the count, the strobe and the quiet
-counter at the end of cycle R. An edge stamped R or earlier is discarded.
+``tach_loss`` rises in cycle E + ``cfg_timeout`` + 2, where E is the cycle of
+the last chosen edge or the last restart, and falls in the cycle after the next
+edge. It follows the edges as they arrive, not the queue. A timeout of 0
+disables it. The flag is a status only and does not change what the solver
+does.
+
+A restart in cycle R empties the queue and clears the history, the count, the
+strobe and the quiet counter at the end of cycle R. An edge stamped R or
+earlier is discarded.
 
 Frame tracking and the time-to-row map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,28 +161,30 @@ when any of these is true:
 
 ``cfg_slope_floor`` is therefore in units of 2^-40 edges per core cycle. A held
 step waits for the next fit. ``held`` rises in the cycle after the first cycle in
-which a step is held and ``now`` has reached t3 + h3 + floor(h3 / 2) +
-``cfg_adc_latency``, so it shows a hold that actually stops an instant that
-would otherwise be due. Its last high cycle is two cycles after the decision to
+which a step is held and ``solver_now`` has reached t3 + h3 + floor(h3 / 2), so
+it shows a hold that actually stops an instant that would otherwise be due. Its last high cycle is two cycles after the decision to
 refit.
 
 The solved time is t = t3 + z x 2^k with 8 fraction bits (z shifted by k - 16),
-and the step becomes due in the first cycle with ``now`` at least
-ceil(t) + ``cfg_adc_latency``. The time resolution is 2^(k - 24) cycles, which
-is below 1/16 cycle for intervals shorter than 2^20 cycles (10.5 ms).
+and the step becomes due in the first cycle with ``solver_now`` at least
+ceil(t), which is ``now`` at least ceil(t) + L + 1. The time resolution is
+2^(k - 24) cycles, which is below 1/16 cycle for intervals shorter than 2^20 cycles (10.5 ms).
 
 A new edge normally refits at once, and the step is solved again with the new
-fit. The step is pushed out instead when the refit would skip it, that is when
-the fit is valid and w minus the pending strobe count (``pending``, which
-saturates at 15) is below -3. A pushed-out step that is not yet solved is
-solved with the current fit, and a ready one is emitted at once if
-``map_valid`` is 1. The refit waits until the step in hand is no longer pushed
-out, so every step that the new edge moves before the oldest fitted edge goes
-out first, in step order. A held step, or a ready step without ``map_valid``,
-is never pushed out, and the refit may then skip it as before. The rule counts
-the strobes seen up to the decision, and the refit also consumes a strobe in
-its capture cycle, one cycle later. A second edge whose strobe falls in exactly
-that cycle can therefore still make the refit skip a step.
+fit. A step lies before a new edge, and so is already due, when the solver has
+fallen behind the steps. The step is pushed out instead of the refit when the
+refit would skip it, that is when the fit is valid and w minus the pending
+strobe count (``pending``, which saturates at 15) is below -3. A pushed-out step
+that is not yet solved is solved with the current fit, and a ready one is
+emitted at once if ``map_valid`` is 1. The refit waits until the step in hand is
+no longer pushed out, so every step that the new edge moves before the oldest
+fitted edge goes out first, in step order. A held step, or a ready step without
+``map_valid``, is never pushed out, and the refit may then skip it as before.
+The rule counts the strobes seen up to the decision, and the refit also
+consumes a strobe in its capture cycle, one cycle later. A second edge whose
+strobe falls in exactly that cycle can therefore still make the refit skip a
+step. Inside the supported range none of this happens, because a step goes out
+within 189 cycles of its due time, long before a third edge follows it.
 
 Emitting an instant
 ~~~~~~~~~~~~~~~~~~~
@@ -188,15 +200,8 @@ dropped without a count when d lies outside -2^24 to 2^24 cycles, or when
 one cycle with the row, phase and fraction, which hold their values until the
 next instant.
 
-A pushed-out step is mapped before it is due, so d is positive and the map
-extrapolates from the newest frame, by less than ``cfg_adc_latency``. Its row
-then lies ahead of the newest written row by up to 64 + L / (P x 2^S) rows for
-a latency of L cycles, which is about 200 rows at 204.8 kHz, S = 0 and the
-largest latency. That is within the 256 rows ahead that the sequencer stores. The
-extrapolation carries the error of P, at most 1/n cycle a frame while the
-anchor index n is below 1,024 and 1/1024 cycle a frame after that, so an
-instant sent early within the first 1,024 frames after a restart can be off by
-up to d / (n x P) cycles.
+A step is mapped once ``solver_now`` has passed its time, so d is never more
+than the time since the newest frame arrived, as with no ADC latency.
 
 Decision order and cycle counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,13 +272,15 @@ Resets and restart
 =====================  ==============================  ===================================
 Event                  Clears                          Keeps
 =====================  ==============================  ===================================
-``core_rst_n``         ``now``, edge history, count,
+``core_rst_n``         ``now``, ``solver_now``, edge
+                       queue, history, count,
                        strobe, tach loss
 ``adc_core_rst_n``     anchor, index, period, map
 ``datapath_rst_n``     all solver state and outputs
-restart                edge history, count, quiet      ``now``, the period register and
-                       counter, anchor, map valid,     map values (hidden by
-                       solver state and outputs        ``map_valid``), fit registers
+restart                edge queue, history, count,     ``now``, the period register and
+                       quiet counter, anchor, map      map values (hidden by
+                       valid, solver state and         ``map_valid``), fit registers
+                       outputs
 ``run`` low            solver state and outputs        tach and frame tracking
 =====================  ==============================  ===================================
 
@@ -296,11 +303,13 @@ Port                       Dir    Bits   Meaning
 ``tach``                   in     4      raw tach pins
 ``cfg_tach_select``        in     2      chosen tach input
 ``cfg_timeout``            in     32     tach-loss timeout in cycles, 0 disables
+``cfg_adc_latency``        in     16     delay of the edges, core cycles
 ``restart``                in     1      one-cycle pulse
 ``now``                    out    48     core cycle count
+``solver_now``             out    48     ``now`` - ``cfg_adc_latency`` - 1
 ``edge_time``              out    4x48   packed [3:0][47:0], newest at index 3
 ``edge_count``             out    3      edges since restart, saturating at 7
-``edge_strobe``            out    1      one cycle after each new edge
+``edge_strobe``            out    1      one cycle after each edge leaves the queue
 ``tach_loss``              out    1      level
 =========================  =====  =====  ==============================================
 
@@ -333,14 +342,13 @@ Port                       Dir    Bits   Meaning
 ``clk``, ``rst_n``         in     1      ``solver_clk``, ``datapath_rst_n``
 ``scan_en``                in     1      test enable of the clock gates
 ``run``, ``restart``       in     1      run register, one-cycle restart pulse
-``now``                    in     48     from ``tach_timestamp``
+``now``                    in     48     ``solver_now`` from ``tach_timestamp``
 ``edge_time``              in     4x48   from ``tach_timestamp``
 ``edge_count``             in     3      from ``tach_timestamp``
 ``edge_strobe``            in     1      from ``tach_timestamp``
 ``cfg_spacing``            in     16     instants per revolution
 ``cfg_pulses``             in     16     tach pulses per revolution
 ``cfg_slope_floor``        in     32     2^-40 edges per cycle
-``cfg_adc_latency``        in     16     core cycles
 ``map_*``                  in            the six map outputs of ``sample_timer``
 ``solved_valid``           out    1      one cycle per instant
 ``solved_row``             out    20     newest tap row since restart, modulo 2^20
@@ -380,7 +388,7 @@ or one product are formed by it in the cycle in which they are used. One right
 shifter by k scales the three intervals in place, one per cycle, and serves the
 slope floor check. It also shifts z arithmetically by 40 - k for the solved
 time, in the last Newton decision, and the solved-time register holds the
-result until the time adder loads it. A single comparator checks ``now``
+result until the time adder loads it. A single comparator checks ``solver_now``
 against either the due time or the hold limit. The residue carry of the step
 advance is registered every cycle, so the 40-bit step add sees only a carry-in.
 
@@ -414,7 +422,8 @@ same load condition a hold multiplexer would have used, so no register changes
 on a cycle in which it did not change before. The gate enables are decoded
 from the state and counters and are sampled at the rising edge. The solver has
 22 such gates, the multiply-add three, the divider two, ``sample_timer`` three
-and ``tach_timestamp`` one. Each unit has a ``scan_en`` input that the top
+and ``tach_timestamp`` 65, one for each entry of the edge queue and one for the
+history. Each unit has a ``scan_en`` input that the top
 wires to ``SCAN_EN`` and that opens all its gates in test.
 
 A synthesis of each unit alone, mapped to the slow corner library (the unit's
@@ -424,11 +433,11 @@ clock gates and are estimates before placement.
 ======================  ===========  ============
 Module                  Cells        Flip-flops
 ======================  ===========  ============
-``angle_solver``        12,661       1,423
+``angle_solver``        12,651       1,423
 ``solver_multiplier``   4,072        157
 ``solver_divider``      521          128
 ``sample_timer``        952          174
-``tach_timestamp``      822          289
+``tach_timestamp``      3,197        1,444
 ======================  ===========  ============
 
 The multiply-add and the divider are part of the ``angle_solver`` figure.
@@ -440,16 +449,19 @@ The unit bench drives all three units with model vectors of steady,
 accelerating, braking, slow and stopping shafts, a cubic that peaks, a dense
 wheel at S = 6, steps faster than the solver, a run with a mid-run restart,
 a stop and a new start, a steady wheel whose steps fall due in the cycles
-in which frames are taken, a steady wheel with whole-cycle frames, and an ADC
-latency of 6.5 intervals. It gates the solver's clock the way the clock unit does and
+in which frames are taken, a steady wheel with whole-cycle frames, a steady
+wheel with and without an ADC latency of 6.5 intervals, and the largest
+latency with 34 steps an interval and every fifth interval 0.68 of the others.
+It gates the solver's clock the way the clock unit does and
 compares every instant and its cycle, every ``tach_loss`` rise and every cycle
 of ``held`` with the model. The generator also checks that no instant is sent
-before its time plus the ADC latency, that none lies beyond the hold limit, and
-that each instant is within 0.01 row of the exact cubic root mapped through a
-straight-line fit of the frame times. An instant may go out before its time plus
-the ADC latency only when it lies before the second edge of its fit, and in the
-latency case no step may be missing. For the steady wheel with whole-cycle
-frames, the bench writes every instant it sees, and a script filters a sine of
+before its time plus the ADC latency and one cycle, that none lies beyond the
+hold limit, and that each instant is within 0.01 row of the exact cubic root
+mapped through a straight-line fit of the frame times. In the latency cases no
+step may be missing. The bench writes the instants of the steady wheel with and
+without latency, whose frames arrive 65,535 cycles apart, and a script checks
+that every instant is the same and exactly 65,535 cycles later. For the steady
+wheel with whole-cycle frames, the bench writes every instant it sees, and a script filters a sine of
 0.15 to 0.21 of the row rate and 0.2 to 0.9 of full scale on each of 32
 channels at those instants, with the prototype of the datapath's "Prototype
 filter" in the lanes' arithmetic. Every result must lie within 3,000 LSB of

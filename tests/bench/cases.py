@@ -35,19 +35,16 @@ def case_residue(images):
     return run
 
 
-LATENCY_INTERVAL = 10000
-LATENCY_SPACING = 8
 LATENCY_HORIZON = 400000
 
 
-def build_latency(name, latency, plan):
-    """A steady tach at 10,000 cycles an interval and eight steps a pulse, with an ADC latency of
-    more than three intervals, so every step is emitted before it is due, when the next edge
-    would push it out of the fit. Every step must give a frame, with nothing held or dropped."""
-    purpose = "ADC latency of %d cycles, above three tach intervals" % latency
+def build_latency(name, latency, interval, spacing, plan):
+    """A steady tach with one pulse a revolution and an ADC latency of more than three intervals.
+    Every step must give a frame, with nothing held or dropped."""
+    purpose = "ADC latency of %d cycles, %d steps a tach interval of %d cycles" % (latency, spacing, interval)
     extra = [(chip.REG_ADC_LATENCY, latency)]
-    run, case = chip.standard_run(name, purpose, images_of(plan), LATENCY_HORIZON, interval=LATENCY_INTERVAL,
-                                  pulses=1, spacing=LATENCY_SPACING, seed=31, extra=extra)
+    run, case = chip.standard_run(name, purpose, images_of(plan), LATENCY_HORIZON, interval=interval,
+                                  pulses=1, spacing=spacing, seed=31, extra=extra)
     chip.start(run, chip.core_edge_after(case.time_ps) + 100)
     if "reads" not in plan:
         return chip.epilogue(run, LATENCY_HORIZON)
@@ -62,31 +59,30 @@ def images_of(plan):
     return plan["images"]
 
 
-def case_latency(latency):
-    name = "latency_%d" % latency
-
+def case_latency(name, latency, interval=10000, spacing=8):
     def build(images):
-        # The case expects no drop, so its instant rate must lie inside the queue's bound at this latency.
-        rate = 100e6 * LATENCY_SPACING / LATENCY_INTERVAL
-        bound = datapath.rate_bound(0, latency, LATENCY_INTERVAL)
+        # The case expects no drop, so its instant rate must lie inside the queue's bound.
+        rate = 100e6 * spacing / interval
+        bound = datapath.rate_bound(0)
         if rate >= bound:
             raise RuntimeError("%s: %.0f instants a second is beyond the queue's bound of %.0f" % (name, rate, bound))
-        probe = build_latency(name, latency, {"images": images})
-        run = build_latency(name, latency, {"images": images, "reads": probe.issues[-1] + 2000})
+        probe = build_latency(name, latency, interval, spacing, {"images": images})
+        run = build_latency(name, latency, interval, spacing, {"images": images, "reads": probe.issues[-1] + 2000})
 
         # Every step from the first one sent to the stop gives one frame, except those whose
-        # oldest tap row is unsettled and those whose rows are still unwritten at the stop.
+        # oldest tap row is unsettled and those whose rows are still unwritten at the stop. At
+        # nearly one instant per 264 cycles the last two written ones may still wait at the stop.
         instants = run.solver_outcome.instants
         times = [time_q8 / 256 for _, _, _, time_q8 in run.solver_outcome.details]
-        step = LATENCY_INTERVAL / LATENCY_SPACING
+        step = interval / spacing
         gaps = [later - earlier for earlier, later in zip(times, times[1:])]
         written = run.row_count_at(run.interval[1])
-        unsettled = sum(1 for _, row, _, _ in instants if row < 143)
-        unwritten = sum(1 for _, row, _, _ in instants if row >= written)
-        expected = len(instants) - unsettled - unwritten
-        if len(run.issues) != expected or expected < 80 or run.sequencer.dropped:
-            raise RuntimeError("%s: %d steps sent, %d issued of %d expected, %d dropped"
-                               % (name, len(instants), len(run.issues), expected, run.sequencer.dropped))
+        written_early = run.row_count_at(run.interval[1] - 2 * datapath.INSTANT_CYCLES)
+        most = sum(1 for _, row, _, _ in instants if 143 <= row < written)
+        least = sum(1 for _, row, _, _ in instants if 143 <= row < written_early)
+        if not least <= len(run.issues) <= most or least < 80 or run.sequencer.dropped:
+            raise RuntimeError("%s: %d steps sent, %d issued of %d to %d expected, %d dropped"
+                               % (name, len(instants), len(run.issues), least, most, run.sequencer.dropped))
         if any(abs(gap - step) > 2 for gap in gaps):
             raise RuntimeError("%s: a step is missing between solved times" % name)
         return run
@@ -315,10 +311,69 @@ def case_readback_reset(images):
     return run
 
 
-CASES = {"residue": case_residue, "latency_35000": case_latency(35000), "latency_65535": case_latency(65535),
+# Read-back responses met by a datapath reset in their last slots
+# The decoder serves the WRITE only once the link has accepted the request before it, so a COEF_READ alone meets
+# its reset in the slot before its last at the earliest, and a READ alone has gone out before it. A response queued
+# behind another one starts an odd number of cycles after the first, which puts its slots in the other phase of
+# TX_CLK.
+
+READBACK_ORDERS = (("read",), ("coef_read",), ("read", "read"), ("coef_read", "read"), ("coef_read", "coef_read"))
+READBACK_DELAYS = 12        # AT offsets after the last request byte, 0 to 5 idle HOST_CLK cycles before the WRITE
+
+
+def build_readback_reset_last(images, plan):
+    """READ and COEF_READ on an idle chip, each alone and queued behind a response, then WRITE CONTROL = 4
+    0 to 11 core cycles after the last request byte. The reset meets the response in its last slots, before, at
+    and after the TX_CLK fall that takes its last word. A response whose last word was on TX_D at a TX_CLK rise
+    must not be sent again, and one that the reset cut must be sent again whole."""
+    case = chip.Case("readback_reset_last", "READ and COEF_READ met by a datapath reset in their last slots")
+    run = chip.Chip(case, chip.ADC_START_EDGE, chip.random_table(16, 45))
+    run.decode_latency = chip.BENCH_DECODE_LATENCY
+    chip.prologue(run, images, [])
+    edge = chip.core_edge_after(case.time_ps) + 200
+    trial = 0
+    for order in READBACK_ORDERS:
+        for delay in range(READBACK_DELAYS):
+            case.at(edge)
+            for kind in order:
+                if kind == "read":
+                    run.send(chip.packet_read(chip.REG_ID), "read", chip.REG_ID, idle=0)
+                else:
+                    sram, address = trial % 2, (37 * trial) % 256
+                    run.send(chip.packet_coef_read(sram, address), "coef_read", sram, address, idle=0)
+                trial += 1
+            last_byte = case.time_ps
+            case.at(chip.core_edge_after(last_byte) + delay)
+            plan["idle"].append((case.next_host_fall() - last_byte) // chip.HOST_PERIOD_PS - 1)
+            command = run.write(chip.REG_CONTROL, 4)
+            edge = command + 200
+    return chip.epilogue(run, edge + 200)
+
+
+def case_readback_reset_last(images):
+    plan = {"idle": []}
+    run = build_readback_reset_last(images, plan)
+
+    # every order meets its WRITE after 0 to 5 idle HOST_CLK cycles, each at two delays
+    expected = sorted(list(range(READBACK_DELAYS // 2)) * 2)
+    for index in range(len(READBACK_ORDERS)):
+        idle = plan["idle"][index * READBACK_DELAYS:(index + 1) * READBACK_DELAYS]
+        if sorted(idle) != expected:
+            raise RuntimeError("readback_reset_last: idle HOST_CLK cycles before the WRITEs %s" % idle)
+    requests = sum(1 for _, _, kind, _ in run.actions if kind in ("read", "coef_read"))
+    if sum(1 for kind, _, _ in run.case.reads if kind == 2) != requests:
+        raise RuntimeError("readback_reset_last: %d responses expected for %d requests"
+                           % (sum(1 for kind, _, _ in run.case.reads if kind == 2), requests))
+    return run
+
+
+CASES = {"residue": case_residue, "latency_35000": case_latency("latency_35000", 35000),
+         "latency_65535": case_latency("latency_65535", 65535),
+         "latency_rate": case_latency("latency_rate", 58916, interval=10800, spacing=40),
          "restart_taps": case_restart_taps, "restart_issue": case_restart_issue, "restart_row": case_restart_row,
-         "readback_reset": case_readback_reset}
-SHORT_BANK = {"residue": set(), "latency_35000": set(), "latency_65535": set()}
+         "readback_reset": case_readback_reset, "readback_reset_last": case_readback_reset_last}
+SHORT_BANK = {"residue": set(), "latency_35000": set(), "latency_65535": set(), "latency_rate": set(),
+              "readback_reset_last": set()}
 
 
 # File titles

@@ -16,7 +16,7 @@ if [[ ${1:-} == --broken ]]; then
   shift
 fi
 if [[ $mode == real ]]; then
-  cases=${*:-"restart_taps restart_issue restart_row readback_reset workload"}
+  cases=${*:-"restart_taps restart_issue restart_row readback_reset readback_reset_last latency_rate workload"}
 else
   cases=${*:-"readback_reset workload"}
 fi

@@ -40,7 +40,7 @@ fi
 # Each run passes only when its last line is BENCH PASS and nothing failed on the way
 status=0
 tests=${*:-"dense_s6 tone_s3 restage overwritten reframe reset_pin reset_datapath latency_35000 latency_65535
-  restart_taps restart_issue restart_row readback_reset"}
+  latency_rate restart_taps restart_issue restart_row readback_reset readback_reset_last"}
 for test in $tests; do
   log="$build/$test.log"
   start=$(date +%s)

@@ -283,6 +283,86 @@ module output_link_tb;
     end
   endtask
 
+  // Datapath reset at a core edge, as on the chip, where a request register clears the reset synchronizer. The
+  // reset therefore falls after the register updates of that edge, and a TX port register that loads at the same
+  // edge still sees it high.
+  logic reset_order = 1'b0;
+  logic reset_request = 1'b0;
+
+  always @(posedge clk) reset_request <= reset_order;
+
+  always @(posedge reset_request) rst_n <= 1'b0;
+
+  // Read-back on an idle link, met by a datapath reset `delay` core edges after the one that puts its header out.
+  // Bursts are taken as the host takes them, at rising edges of tx_clk. A response whose last word the host has
+  // taken must not be sent again, and one that the reset cut must be sent again whole, once.
+  int sent_once [2];
+  int sent_again [2];
+
+  function automatic bit starts_with(input logic [15:0] words [$], input logic [15:0] prefix [$]);
+    if (prefix.size() > words.size()) return 1'b0;
+    foreach (prefix[i]) if (prefix[i] !== words[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic reset_in_response(input logic kind, input logic [10:0] address, input logic [63:0] data,
+                                   input int delay, input logic phase);
+    logic [15:0] response [$];
+    logic [15:0] header;
+    logic [15:0] burst [$];
+    logic [15:0] bursts [$][$];
+    bit collecting;
+    if (kind) begin
+      header = {4'hC, 1'b1, address};
+      response = {header, data[63:48], data[47:32], data[31:16], data[15:0]};
+    end else begin
+      header = {4'hC, 4'h0, address[7:0]};
+      response = {header, data[31:16], data[15:0]};
+    end
+    do @(negedge clk); while (tx_clk !== phase);
+    collecting = 1'b1;
+    fork
+      send_read(kind, address, data);
+      begin
+        do @(negedge clk); while (!readback_accept);
+        repeat (delay) @(negedge clk);
+        reset_order = 1'b1;
+        repeat (32) @(posedge clk);
+        #1;
+        reset_order = 1'b0;
+        rst_n = 1'b1;
+        repeat (60) @(posedge clk);
+        collecting = 1'b0;
+      end
+      while (collecting) begin
+        @(posedge tx_clk);
+        if (tx_valid) begin
+          burst.push_back(tx_data);
+        end else if (burst.size() != 0) begin
+          bursts.push_back(burst);
+          burst = {};
+        end
+      end
+    join
+    if (bursts.size() == 1 && bursts[0].size() == response.size() && starts_with(response, bursts[0])) begin
+      sent_once[kind]++;
+    end else if (bursts.size() == 2 && bursts[0].size() < response.size() && starts_with(response, bursts[0]) &&
+                 bursts[1].size() == response.size() && starts_with(response, bursts[1])) begin
+      sent_again[kind]++;
+    end else begin
+      if (errors < 20) begin
+        $display("ERROR: read-back of kind %b met by a datapath reset %0d cycles after its header (tx_clk %b) sent %p",
+                 kind, delay, phase, bursts);
+      end
+      errors++;
+    end
+    repeat (20) @(negedge clk);
+    if (tx_valid !== 1'b0 || link_busy || dut.response_held) begin
+      $display("ERROR: link not idle after a read-back met by a datapath reset");
+      errors++;
+    end
+  endtask
+
   // Each stimulus event runs in its own thread at its cycle
   longint cycle = 0;
 
@@ -332,6 +412,20 @@ module output_link_tb;
     datapath_reset_in_frame();
     read_held_through_reset(1'b0, 11'h01F, 64'h0000_0000_7B0E_0001);
     read_held_through_reset(1'b1, 11'h5A3, 64'h0123_4567_89AB_CDEF);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 0; delay < 14; delay++) begin
+        reset_in_response(1'b0, 11'h013, 64'h0000_0000_1234_ABCD, delay, phase[0]);
+        reset_in_response(1'b1, 11'h4C1, 64'hFEDC_BA98_7654_3210, delay, phase[0]);
+      end
+    end
+    $display("link: register read-backs met by a reset, %0d sent once, %0d cut and sent again", sent_once[0],
+             sent_again[0]);
+    $display("link: coefficient read-backs met by a reset, %0d sent once, %0d cut and sent again", sent_once[1],
+             sent_again[1]);
+    if (sent_once[0] == 0 || sent_again[0] == 0 || sent_once[1] == 0 || sent_again[1] == 0) begin
+      $display("ERROR: the resets did not meet both outcomes for both kinds");
+      errors++;
+    end
     $display("link: %0d packets, %0d errors", packet, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -3,6 +3,7 @@
 
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
@@ -13,6 +14,7 @@ import solver  # noqa: E402
 FRAME_PERIOD = 1e8 / 204800
 RESTART = 30011
 PULSE_WIDTH = 40
+LONG_LATENCY = 65535
 
 
 def edges_from_intervals(start, intervals):
@@ -143,12 +145,26 @@ def scenarios():
                                      adc_latency=0, timeout=0, slope_floor=0),
                        [edges, [], [], []], single, takes[-1])
 
-    # ADC latency of 6.5 steady intervals: every step goes out when the next edge would push
-    # it out of the fit, ahead of its due time
+    # ADC latency of 6.5 steady intervals, and the same shaft and samples without latency: the
+    # frames arrive 65,535 cycles later, so every instant must be the same, 65,535 cycles later
     edges = edges_from_intervals(2000, [10000] * 60)
+    frames["latency_zero"] = frames_for(edges[-1], generator, [RESTART])
+    cases["latency_zero"] = (solver.Config(stages=0, spacing=8, pulses=1, tach_select=0,
+                                           adc_latency=0, timeout=0, slope_floor=0),
+                             [edges, [], [], []], single, edges[-1])
+    frames["latency"] = [(strobe + LONG_LATENCY, take + LONG_LATENCY, count)
+                         for strobe, take, count in frames["latency_zero"]]
     cases["latency"] = (solver.Config(stages=0, spacing=8, pulses=1, tach_select=0,
-                                      adc_latency=65535, timeout=0, slope_floor=0),
-                        [edges, [], [], []], single, edges[-1])
+                                      adc_latency=LONG_LATENCY, timeout=0, slope_floor=0),
+                        [edges, [], [], []], single, edges[-1] + LONG_LATENCY)
+
+    # the longest latency with 34 steps a pulse and every fifth interval at 0.68 of the others
+    intervals = [6286 if index % 5 == 4 else 9244 for index in range(36)]
+    edges = edges_from_intervals(2000, intervals)
+    cases["latency_uneven"] = (solver.Config(stages=0, spacing=34, pulses=1, tach_select=0,
+                                             adc_latency=LONG_LATENCY, timeout=0, slope_floor=0),
+                               [edges, [], [], []], single, edges[-1] + LONG_LATENCY)
+
     return cases, resets, frames, generator
 
 
@@ -173,21 +189,23 @@ def reference_error(result, frames, windows, config):
     return worst
 
 
-def check_properties(name, result, config):
-    """Model-level rules: nothing is emitted before now - latency has passed its time unless it
-    lies before the second edge of its fit, nothing lies beyond the newest edge by more than 1.5
-    last intervals, and with a steady tach no step between two instants is lost."""
+def check_properties(name, result, config, edges):
+    """Model-level rules: nothing is emitted before its time plus the latency and one cycle,
+    nothing lies beyond the newest edge by more than 1.5 last intervals, and in the latency
+    cases every step from the first instant to the last gives one."""
     for emit, times, _, time_q8 in result.details:
         time = time_q8 / 256
-        if emit < time + config.adc_latency and time >= times[1]:
+        if emit < time + config.adc_latency + 1:
             print(f"{name}: instant emitted at {emit} before its time {time:.1f} plus latency")
             return False
         if time > times[3] + 1.5 * (times[3] - times[2]) + 1:
             print(f"{name}: instant at {time:.1f} beyond the hold limit")
             return False
-    if name == "latency":
-        times = [time_q8 / 256 for _, _, _, time_q8 in result.details]
-        if len(times) < 300 or any(abs(later - earlier - 1250) > 2 for earlier, later in zip(times, times[1:])):
+    if name.startswith("latency"):
+        chosen = edges[config.tach_select]
+        angles = [chosen.index(times[3]) + target for _, times, target, _ in result.details]
+        step = Fraction(config.pulses, config.spacing)
+        if len(angles) < 300 or any(later - earlier != step for earlier, later in zip(angles, angles[1:])):
             print(f"{name}: a step is missing")
             return False
     return True
@@ -233,7 +251,7 @@ def main():
         print(f"{name}: {len(result.instants)} instants, {len(result.dropped)} dropped, "
               f"{len(result.fits)} fits, {held} held cycles, {len(result.tach_loss)} tach losses, "
               f"largest error {error:.5f} rows")
-        if not check_properties(name, result, config):
+        if not check_properties(name, result, config, edges):
             status = 1
         if result.instants and error > 0.01:
             print(f"{name}: fixed-point error above 0.01 rows")

@@ -31,4 +31,10 @@ if ! python3 tests/unit/solver/centre_check.py tests/cases/solver_centre.txt "$b
   echo "FAIL centre check"
   status=1
 fi
+# the same shaft and samples with and without the longest ADC latency
+if ! python3 tests/unit/solver/latency_check.py tests/cases/solver_latency_zero.txt "$build/solver_latency_zero.instants" \
+    tests/cases/solver_latency.txt "$build/solver_latency.instants"; then
+  echo "FAIL latency check"
+  status=1
+fi
 exit $status

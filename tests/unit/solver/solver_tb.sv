@@ -24,6 +24,7 @@ module solver_tb;
   logic [31:0] cfg_slope_floor;
 
   logic [TIME_WIDTH-1:0] now;
+  logic [TIME_WIDTH-1:0] solver_now;
   logic [3:0][TIME_WIDTH-1:0] edge_time;
   logic [2:0] edge_count;
   logic edge_strobe;
@@ -68,8 +69,10 @@ module solver_tb;
     .tach           (tach),
     .cfg_tach_select(cfg_tach_select),
     .cfg_timeout    (cfg_timeout),
+    .cfg_adc_latency(cfg_adc_latency),
     .restart        (restart),
     .now            (now),
+    .solver_now     (solver_now),
     .edge_time      (edge_time),
     .edge_count     (edge_count),
     .edge_strobe    (edge_strobe),
@@ -100,14 +103,13 @@ module solver_tb;
     .rst_n          (datapath_rst_n),
     .run            (run),
     .restart        (restart),
-    .now            (now),
+    .now            (solver_now),
     .edge_time      (edge_time),
     .edge_count     (edge_count),
     .edge_strobe    (edge_strobe),
     .cfg_spacing    (cfg_spacing),
     .cfg_pulses     (cfg_pulses),
     .cfg_slope_floor(cfg_slope_floor),
-    .cfg_adc_latency(cfg_adc_latency),
     .map_valid      (map_valid),
     .map_early      (map_early),
     .map_time       (map_time),
@@ -328,12 +330,12 @@ module solver_tb;
         errors++;
         next_expect++;
       end
-      // A pin raised in cycle T - 2 is stamped T and shows in cycle T + 1.
+      // A pin raised in cycle T - 2 is stamped T and shows in cycle T + latency + 2.
       while (next_chosen < chosen_total && chosen_rise[next_chosen] + 2 <= restart_seen) begin
         next_chosen++;
       end
       if (edge_strobe) begin
-        if (next_chosen >= chosen_total || cycle != chosen_rise[next_chosen] + 3
+        if (next_chosen >= chosen_total || cycle != chosen_rise[next_chosen] + 4 + longint'(cfg_adc_latency)
             || longint'(edge_time[3]) != chosen_rise[next_chosen] + 2) begin
           $display("MISMATCH edge strobe at cycle %0d with time %0d", cycle, edge_time[3]);
           errors++;
@@ -346,7 +348,7 @@ module solver_tb;
             errors++;
           end
         end
-      end else if (next_chosen < chosen_total && cycle == chosen_rise[next_chosen] + 3) begin
+      end else if (next_chosen < chosen_total && cycle == chosen_rise[next_chosen] + 4 + longint'(cfg_adc_latency)) begin
         $display("MISMATCH edge stamped %0d not seen", chosen_rise[next_chosen] + 2);
         errors++;
         next_chosen++;

@@ -62,6 +62,29 @@ if {$level eq "tuberose"} {
     }
   }
   puts "antenna diodes at the copies' edges: $count"
+
+  # SRAM clock pins
+  # The kit's strict antenna deck measures a small gate just inside each SRAM's A_CLK pin, which the macro's LEF
+  # area hides from check_antennas. Run 70's top put one at 210 against 200, so a diode goes beside each of the
+  # top's SRAM clock pins as well.
+  set sram_diodes 0
+  foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+    set iterm [$sram findITerm A_CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "SRAM [$sram getName] has no net on A_CLK"
+    }
+    set box [$iterm getBBox]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set inst [odb::dbInst_create $block $diode antenna_sram_[incr sram_diodes]]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    $net setDoNotTouch $held
+  }
+  puts "antenna diodes beside SRAM clock pins: $sram_diodes"
   global_connect
   detailed_placement
   check_placement -verbose

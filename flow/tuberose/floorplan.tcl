@@ -51,6 +51,19 @@ foreach inst [$block getInsts] {
 set pad_height [expr {1.2 * 80 * $east_pads + 2 * 180 + 2 * 140 - 2 * $ring}]
 set least_band [expr {$pad_height - 2 * $copy_height - $channel - $north_strip}]
 set band_height [expr {max($band_height, ceil($least_band / 3.78) * 3.78)}]
+
+# Die area goal
+# The specification's goal caps the die at 15.5 mm2. The tach edge queue came after the outline was sized, so the
+# band is cut to the tallest that keeps the die within the goal, and then starts above 53% utilization.
+set die_area_goal 15.5e6
+set band_cap [expr {floor(($die_area_goal / ($core_width + 2 * $ring) - 2 * $ring - 2 * $copy_height - $channel \
+  - $north_strip) / 3.78) * 3.78}]
+if {$band_cap < $least_band} {
+  error [format "the die area goal leaves a band of %.2f um, below the %.2f um that the east pads need" $band_cap \
+    $least_band]
+}
+set band_height [expr {min($band_height, $band_cap)}]
+puts [format "band utilization at the start %.1f%%" [expr {100.0 * $logic_area / ($band_height * $core_width)}]]
 set core_height [expr {$band_height + 2 * $copy_height + $channel + $north_strip}]
 set die_width [expr {$core_width + 2 * $ring}]
 set die_height [expr {$core_height + 2 * $ring}]

@@ -450,12 +450,15 @@ accelerating, braking, slow and stopping shafts, a cubic that peaks, a dense
 wheel at S = 6, steps faster than the solver, a run with a mid-run restart,
 a stop and a new start, a steady wheel whose steps fall due in the cycles
 in which frames are taken, a steady wheel with whole-cycle frames, a steady
-wheel with and without an ADC latency of 6.5 intervals, and the largest
-latency with 34 steps an interval and every fifth interval 0.68 of the others.
+wheel with and without an ADC latency of 6.5 intervals, the largest latency
+with 34 steps an interval and every fifth interval 0.68 of the others, and a
+burst of 600-cycle intervals at the largest latency, whose edges the queue
+partly discards. The case file lists the discarded stamps.
 It gates the solver's clock the way the clock unit does and
 compares every instant and its cycle, every ``tach_loss`` rise and every cycle
 of ``held`` with the model. The generator also checks that no instant is sent
-before its time plus the ADC latency and one cycle, that none lies beyond the
+before its time plus the ADC latency and one cycle (except in the burst, which
+lies outside the supported range), that none lies beyond the
 hold limit, and that each instant is within 0.01 row of the exact cubic root
 mapped through a straight-line fit of the frame times. In the latency cases no
 step may be missing. The bench writes the instants of the steady wheel with and

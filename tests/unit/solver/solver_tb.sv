@@ -238,6 +238,10 @@ module solver_tb;
           loss_cycle[loss_total] = a;
           loss_total++;
         end
+        "Q": begin
+          discarded_stamp[discarded_total] = a;
+          discarded_total++;
+        end
         default: begin
           $display("BENCH FAIL unparsed line: %s", line);
           $finish;
@@ -271,6 +275,9 @@ module solver_tb;
   int chosen_pin;
   longint chosen_rise [MAX_EVENTS];
   int chosen_total = 0;
+  longint discarded_stamp [MAX_EVENTS];
+  int discarded_total = 0;
+  bit discarded;
   int next_chosen = 0;
   logic held_expected;
   longint restart_seen = 0;
@@ -292,7 +299,14 @@ module solver_tb;
     end
     chosen_pin = int'(cfg_tach_select);
     for (int i = 0; i < pin_total; i++) begin
-      if (pin_number[i] == chosen_pin && pin_level[i] == 1) begin
+      // an edge that the edge queue discards never shows
+      discarded = 1'b0;
+      for (int j = 0; j < discarded_total; j++) begin
+        if (discarded_stamp[j] == pin_cycle[i] + 2) begin
+          discarded = 1'b1;
+        end
+      end
+      if (pin_number[i] == chosen_pin && pin_level[i] == 1 && !discarded) begin
         chosen_rise[chosen_total] = pin_cycle[i];
         chosen_total++;
       end

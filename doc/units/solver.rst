@@ -171,12 +171,12 @@ ceil(t), which is ``now`` at least ceil(t) + L + 1. The time resolution is
 2^(k - 24) cycles, which is below 1/16 cycle for intervals shorter than 2^20 cycles (10.5 ms).
 
 A new edge normally refits at once, and the step is solved again with the new
-fit. A step lies before a new edge, and so is already due, when the solver has
-fallen behind the steps. The step is pushed out instead of the refit when the
-refit would skip it, that is when the fit is valid and w minus the pending
+fit. When the solver has fallen behind its steps, the refit could place the
+step in hand before the oldest fitted edge and skip it. The step is then pushed
+out instead of the refit, that is when the fit is valid and w minus the pending
 strobe count (``pending``, which saturates at 15) is below -3. A pushed-out step
 that is not yet solved is solved with the current fit, and a ready one is
-emitted at once if ``map_valid`` is 1. The refit waits until the step in hand is
+emitted at once if ``map_valid`` is 1, due or not. The refit waits until the step in hand is
 no longer pushed out, so every step that the new edge moves before the oldest
 fitted edge goes out first, in step order. A held step, or a ready step without
 ``map_valid``, is never pushed out, and the refit may then skip it as before.
@@ -254,8 +254,9 @@ frame period                              below 1,024 cycles
 Outside this range the chip keeps running and stays deterministic. An interval
 pattern outside the fit rule holds the steps, with ``held`` set once they are
 due, until a valid fit arrives. A tach that stops leaves the step held and sets
-``tach_loss`` after the timeout. Steps that come faster than one per 189 cycles
-are sent late, one per 189 cycles. While a new edge waits, the steps that
+``tach_loss`` after the timeout. More than 64 edges within the ADC latency fill
+the edge queue, and an edge that finds it full is discarded. Steps that come
+faster than one per 189 cycles are sent late, one per 189 cycles. While a new edge waits, the steps that
 the refit would skip are pushed out and sent first, and the sequencer drops
 and counts the late instants whose window is overwritten. A step is skipped,
 two cycles per step, only when it lies more than three intervals before the

@@ -29,7 +29,9 @@ SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/.
 export SIGNOFF_SDC_HELPER FLOW_OUT FLOW_HOME
 
 PLACE_DENSITY_channel_group = 0.60
-PLACE_DENSITY_tuberose = 0.60
+# The top's band starts at 55.7% since the tach edge queue went in under the die area goal. At 0.60 global
+# placement spilled some 300 of the output link's registers into the north strip and put its word clocks 3 ns late.
+PLACE_DENSITY_tuberose = 0.65
 
 # A level's sources are the files its design JSON lists
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

@@ -84,3 +84,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells beside copy pins: [llength $pin_cells]"
+
+# Flag of a response's last word
+# u_output_link.response_sent loads beside TX_D at the falling edge of TX_CLK and frees the read-back holding register
+# in the band. Global placement leaves it with the output link, where the TX clock would need a branch of its own up to
+# 2 mm from the east side. It goes beside TX_VLD's port register instead, on the port registers' clock.
+set flag ""
+foreach inst [$block getInsts] {
+  if {[string match "u_output_link.response_sent*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set flag $inst
+  }
+}
+if {$flag eq "" || ![dict exists $tx_registers tx_vld]} {
+  error "no response_sent register or no TX_VLD port register"
+}
+set anchor [lindex [dict get $tx_registers tx_vld] 0]
+lassign [$anchor getLocation] anchor_x anchor_y
+$flag setLocation [expr {($anchor_x - 2 * [[$flag getMaster] getWidth]) / 480 * 480}] $anchor_y
+$flag setPlacementStatus PLACED
+puts [format "response_sent beside TX_VLD's port register at (%.2f, %.2f)" [expr {$anchor_x / 1000.0}] \
+  [expr {$anchor_y / 1000.0}]]

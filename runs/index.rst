@@ -102,6 +102,9 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 70   tuberose       grt      -0.079    -0.079    -3.813     0         n/a  n/a         flow_tuberose_closure
 70   tuberose       eco      +0.207    0         +0.034     0         0    n/a         flow_tuberose_closure
 70   channel_group  signoff  +0.916    0         +0.081     0         0    998,288     flow_tuberose_closure
+71   tuberose       place    -2.589    -7.899    -0.442     n/a       n/a  8,846,199   flow_tuberose_closure
+71   tuberose       cts      +0.024    0         -4.572     n/a       n/a  n/a         flow_tuberose_closure
+71   tuberose       grt      -0.103    -0.103    -5.265     0         n/a  n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

@@ -20,43 +20,40 @@ cells are left out.
 
 ## Status
 
-Commits ce7f2c8, e3fdb43 and bd8c700 change the RTL: six defects that
-simulation at the chip's pins found are mended (section RTL freeze). Run 70
-lays out both levels from commit bd8c700 with `make -j3 signoff` in the
-working tree, from an empty build folder, with no ECO patch of an older
-layout. The commits after bd8c700 change tests, models, records and the
-sign-off configuration only.
+Commits ce7f2c8, e3fdb43, bd8c700 and 19f2436 change the RTL: seven defects
+that simulation at the chip's pins found are mended (section RTL freeze).
+Commit 19f2436 is the last of them. It adds the tach edge queue, which holds
+every tach stamp for the ADC latency, and moves the release of a read-back
+response to the edge at which the TX port registers take its last word. Its
+layout is run 71, built with the flow of commit 2a66974, which also puts
+antenna diodes beside the top's SRAM clock pins, keeps the die within the area
+goal and places the top at a density of 0.65.
 
-- The copy is signed off: **SIGNOFF PASS**, 29 checks, setup +0.916 ns, hold
-  +0.081 ns (run 70).
-- The top of run 70 was routed with no overflow and no router marker and went
-  through its ECO and final stage (`runs/flow_tuberose_closure.rst`, section
-  Run 70). It is **not signed off**, and no sign-off of it has a verdict line.
-  Its first full sign-off failed `rtl` and was stopped with `drc` running.
-  Its second (patience 8) failed `rtl` again, passed every other check that
-  ended, and was killed by the out-of-memory killer before its verdict, after
-  a second sign-off process had shared the machine. Its drc decks ran to
-  their end: every rule set reports 0 errors, and the back-end table has
-  1,086 `Pad.fR` markers along the pad ring, the kind that the command's
-  help says the kit's bond pad makes against its I/O cell and that it does
-  not count (not checked marker by marker). An `--only` run of every check
-  but `drc` passed 26 checks, `rtl` among them, with `routing` open on its
-  `tool:` row alone: slack setup +0.196 ns, hold +0.035 ns, lvs, equiv,
-  gatesim, mutants, ir and power. `rtl` stands on two `tool:` rows, since it
-  fails in the command's full runs and passes with `--only`
-  (`runs/rtl_check_top.rst`, section Run 70), and `make test-gates` stands in
-  for it: the chip bench's restart and read-back runs pass on both levels'
-  final netlists.
-- The project's scripts on run 70: `check-final`, `check-top-layer`,
-  `check-views`, `scan`, `flat-timing`, `clock-trunk`, `power` (idle 8.7% of
-  full load), `xcheck` and `test-gates` pass, and `make spine-report` passes
-  with 117 signals. `make antenna-strict` **fails** on one gate inside a
-  coefficient SRAM beside its `A_CLK` pin, at a ratio of 210.2 against 200
-  (`runs/antenna_strict.rst`, section Run 70), not yet repaired.
-- `make handoff` wrote the hand-off views from run 70 and read each back: 19
-  of 19 sessions pass (`runs/handoff_readback.rst`, section Run 70).
-- `make test-long` passes all 13 long runs on the RTL at commit 9c51fda,
-  among them the four restart and read-back runs.
+- The copy's RTL and flow are unchanged by these commits. Its global and
+  detailed route, rerun with the changed routing script, wrote a database
+  byte for byte equal to run 70's, so run 70's copy stands: **SIGNOFF PASS**,
+  29 checks, setup +0.916 ns, hold +0.081 ns.
+- The top of run 71 is being laid out, and is **not signed off**. At this
+  commit it has been placed (placement WNS -2.589 ns on the HOST_D path into a
+  copy's scan input, as in earlier placements), its clock tree built (setup
+  +0.024 ns, domain skew 0.933 ns at slow on placement parasitics) and
+  globally routed with no overflow (setup -0.103 ns), and its detailed route
+  is running. No figure of its routed database exists yet
+  (`runs/flow_tuberose_closure.rst`, section Run 71).
+- On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
+  and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
+  items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
+  `mutants` (26 of 30 and 16 of 20) pass, each run with `--only`, and so
+  does early sign-off on the top's synthesized netlist (4 checks).
+- Run 70 is the layout of commit bd8c700, the RTL before commit 19f2436. Its
+  top never reached a sign-off verdict: its first full sign-off failed `rtl`
+  and was stopped in `drc`, and its second failed `rtl` again and was killed
+  by the out-of-memory killer after its `drc` decks had ended with 0 counted
+  errors (`runs/flow_tuberose_closure.rst`, section Run 70). An `--only` run
+  of every check but `drc` passed 26 checks, with `routing` open on its
+  `tool:` row alone (setup +0.196 ns, hold +0.035 ns). `make antenna-strict`
+  failed on it, on one gate inside a coefficient SRAM beside its `A_CLK` pin
+  (210.2 against 200), which the diodes of run 71 are meant to cure.
 
 Run 69, the last build of the RTL before the mends, gave the figures below:
 `make -j3 signoff` on commit bfe998d in a fresh clone with `build/` linked to
@@ -98,12 +95,16 @@ on commit 557b5a9, which adds the view and antenna checks and the spine
 report's signal count, on commit f391f04 (with the `residue` run), in about
 15 minutes, and on commit 4f24e30, which records run 69, in 17 minutes.
 
+In the table, a figure of run 70 is of the layout of commit bd8c700, whose RTL
+is the one before commit 19f2436. Run 71 replaces those figures once its
+routed database is checked.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 1024/LANES + 8 = 264 cycles an instant | 264 (`FIGURE cycles_per_instant`), LANES = 4 | chip bench `workload`, run 70 |
-| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met: on free cores the top's runs took 98 s together on the mended RTL and 95 s on commit bfe998d's, which took 30.9 s on free cores when run 69 was made, so the host sets the figure; the copy's took 54 s beside a sign-off | `signoff --only design,bench`, commits d1e540e and bfe998d |
-| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each) | run 70 |
-| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 92, 94, 95 and 102 of the control set, as in run 69 | the top's second sign-off of run 70 |
+| Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met: the top's runs took 88 s together on the RTL of commit 19f2436 beside the flow, and on free cores 98 s on commit d1e540e's and 95 s on commit bfe998d's, which took 30.9 s on free cores when run 69 was made, so the host sets the figure; the copy's took 54 s beside a sign-off | `signoff --only lock,design,bench`, commits 2a66974, d1e540e and bfe998d |
+| Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
+| Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
 | Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), no verdict: the second full sign-off was killed after its drc decks ended with 0 counted errors, and an `--only` run of every check but `drc` passed 26 checks; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
@@ -114,7 +115,7 @@ report's signal count, on commit f391f04 (with the `residue` run), in about
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,808.14 um (15,433,020 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um | floorplan check, run 69 |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log, run 71 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -134,8 +135,8 @@ bound that the ungated path from `HOST_D` needed (`limits/func`, at most
 10 ns). Only scan inputs that the RTL leaves unread change. Run 65 built the
 top from it: `sdc`, `rtl`, `equiv`, the chip bench and the scan shift pass.
 
-A third change, commits ce7f2c8, e3fdb43 and bd8c700, mends six defects that
-simulation at the chip's pins found against the interface and the
+A third change, commits ce7f2c8, e3fdb43, bd8c700 and 19f2436, mends seven
+defects that simulation at the chip's pins found against the interface and the
 specification. Each has a test that fails on the RTL before it and passes
 after it:
 
@@ -144,7 +145,8 @@ after it:
 | Every result was the input 1/128 row after the solved time (the prototype's half index) | `angle_solver` takes 1/128 row off the mapped position | solver bench centre check: sines through the prototype at the RTL's instants against the sine at each step's time |
 | A restart in an instant's tap cycles corrupted that instant | `history_ring` loads the read enables from the read requests in its restart branch | partition bench `flight`: a restart 1 to 551 cycles after each of 551 starts; chip bench `restart_taps` (`make test-long`) |
 | A read-back waiting behind a frame was lost by a datapath reset | `output_link` keeps the held response, its accept and its busy on the chip reset | link bench: a READ and a COEF_READ met by a datapath reset behind a frame; chip bench `readback_reset` (`make test-long`) |
-| Above three tach intervals of ADC latency steps were skipped silently | `angle_solver` sends a step that the next refit would skip at once, and the queue holds it | solver bench `latency`, chip bench `latency_35000` and `latency_65535` (`make test-long`) |
+| A datapath reset at the edge that put a response's last word on TX sent the whole response twice | the TX port registers load `response_sent` beside `TX_D`, which frees the holding register in either phase of `TX_CLK` | link bench: a register and a coefficient read met by a reset at each of 14 edges after the accept, in both phases; chip bench `readback_reset_last` (`make test-long`) |
+| Above three tach intervals of ADC latency steps were skipped, or sent early and dropped at one step per 270 cycles | `tach_timestamp` holds each tach stamp in a 64-entry queue for the latency and gives the solver a time base delayed by it, so the solver works in the samples' time frame | solver bench `latency_uneven`, and `latency` against `latency_zero` (every instant the same, 65,535 cycles later); chip bench `latency_rate`, `latency_35000` and `latency_65535` (`make test-long`) |
 | A restart in the `issue_valid` cycle counted the old run's instant in the new run | `instant_sequencer` counts an issue in its `issue_valid` cycle | sequencer bench: a restart in that cycle, then instants numbered 0 and 1; chip bench `restart_issue` (`make test-long`) |
 | A row advance that crossed a restart was counted in the new run | `instant_sequencer` ignores `row_advance` in the cycle after a restart | sequencer bench: a restart in the cycle before the copies' last old row; chip bench `restart_row` (`make test-long`) |
 
@@ -158,33 +160,40 @@ after it:
   What brings on the second read was not established. `make test-gates` is a
   functional stand-in only (five chip cases at zero delay on the final
   netlists), and has a bad input for the read-back mend alone.
-- The top of run 70 needs one full sign-off that reaches its verdict. Its
-  process held 23.7 GB during `drc` on a 47 GB machine, and its `drc` took
-  about 3 h 20 min (one deck 11,852 s), so it must run with no other
-  sign-off process beside it.
-- `make antenna-strict` fails on run 70's top: one gate inside
-  `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin, at 210.2 against
-  200 with no diode. `check_antennas` judges the macro by its LEF and saw no
-  net near a limit. A diode beside the pin needs an ECO round and another
-  sign-off of the top.
+- Run 71's top must finish its detailed route, ECO and final stage, and then
+  needs one full sign-off that reaches its verdict. A sign-off's process held
+  23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
+  3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
+  process beside it.
+- Run 71's clock stage estimates the top's domain skew at 0.933 ns at slow
+  (0.859 ns fast), over the specification's 0.7 ns, with the solver's
+  `anchor_period` registers latest. Whether the routed views meet 0.7 ns is
+  for `make clock-trunk` to show.
+- `make antenna-strict` failed on run 70's top on one gate inside
+  `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
+  no diode), which `check_antennas` cannot see from the macro's LEF. Run 71
+  puts a diode beside each of the top's SRAM clock pins; the strict deck has
+  not yet run on its GDS.
+- The tach edge queue takes about 98,000 um2, so the top's band starts at
+  55.7% under the die area goal, and the top is placed at a density of 0.65
+  (0.60 spilled the output link into the north strip). The queue's 17-bit
+  keys and its discard rule are checked by the solver bench only; the chip
+  cases `readback_reset_last` and `latency_rate`, now in `make test-gates`,
+  have not run on a final netlist, since none of the new RTL exists yet.
+- The mend of the doubled read-back keeps the response flag on the TX port
+  registers' clock, because in RTL simulation a TX register takes the word
+  that the core edge loads while on silicon it takes the word before, so a
+  flag decoded in the core domain from the divider's phase doubled responses
+  in the link bench. The flag is placed beside TX_VLD's port register and is
+  on the shift mode's offset list; its paths have not been through sign-off.
 - The sign-off bench takes longer than the 40 s that the command asks for. On
   free cores the top's runs took 98 s together on the mended RTL, and 95 s on
   commit bfe998d, whose same bench took 30.9 s on free cores when run 69 was
   made. The command notes it and passes `bench`.
-- A step that the solver sends before it is due, because the next tach edge
-  would push it out of the fit, is mapped ahead from the newest frame with that
-  frame's measured period. In the first 1,024 frames after a restart the period
-  carries up to 1/n cycle of error a frame (n the anchor's index), so such an
-  instant can be off by up to d / (n P) cycles, tens of cycles at a latency of
-  65,535 cycles, 1,024-cycle tach intervals and S = 0. This is stated in the
-  solver section and not mended.
-- Two ways to skip a step remain, both outside the rate bound or the fit's
-  validity, and both stated in the solver section: a second tach edge whose
-  strobe falls in the capture cycle of a refit, and a held step or a ready step
-  without a valid map, which is never sent early.
-- Near the largest ADC latency the queue wait grows by the latency less three
-  tach intervals, so a high instant rate can fill the queue. Those instants are
-  dropped and counted in `DROPPED` and STATUS.
+- Two ways to skip a step remain once the solver has fallen behind its steps,
+  which does not happen inside the supported range, and both are stated in the
+  solver section: a second tach edge whose strobe falls in the capture cycle of
+  a refit, and a held step or a ready step without a valid map.
 - The restart and read-back mends are met at the chip's pins only in `make
   test-long` (`restart_taps`, `restart_issue`, `restart_row`,
   `readback_reset`) and, on the final netlists, in `make test-gates`, not in
@@ -263,7 +272,9 @@ after it:
   builders, which `make cases` runs after the model's own list. A full
   `signoff run --only mutants` on commit f4e2064 catches 26 of the 30 drawn
   mutants and 16 of the 20 in the control set.
-- The other four stay without a test, because none changes the pins. Mutants
+- The other four stay without a test, because none changes the pins. Their
+  numbers below are those of the runs before commit 19f2436, which numbers
+  them 93, 95, 96 and 103. Mutants
   92, 95 and 102 drop the reset of copy 0's half-band output valid, copy 2's
   tag pass and the instant sequencer's head valid. Every reset clocks these
   registers while their reset is still low: `RESET_N` opens every regional

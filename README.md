@@ -158,8 +158,9 @@ after it:
   decoder's one-hot state nor the merged registers. `--only rtl` on the same
   database passes every time, also with every other check but `drc` beside it.
   What brings on the second read was not established. `make test-gates` is a
-  functional stand-in only (five chip cases at zero delay on the final
-  netlists), and has a bad input for the read-back mend alone.
+  functional stand-in only (seven chip cases at zero delay on the final
+  netlists, five of them run on run 70's), and has a bad input for the
+  read-back mend alone.
 - Run 71's top must finish its detailed route, ECO and final stage, and then
   needs one full sign-off that reaches its verdict. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
@@ -342,7 +343,7 @@ netlists.
 | `make xcheck` | Icarus four-state simulation: no control output at the pins is unknown after reset |
 | `make bench` | `signoff --only lock,design,bench` for both levels |
 | `make test-long` | chip bench runs that do not fit the sign-off bench's 40 s |
-| `make test-gates` | the chip bench's `restart_taps`, `restart_issue`, `restart_row`, `readback_reset` and `workload` on the final netlists of both levels, with cell models from the typical Liberty view (`test-gates-refused` shows `readback_reset` failing on a copy of the top whose `response_held` is back on the datapath reset) |
+| `make test-gates` | the chip bench's `restart_taps`, `restart_issue`, `restart_row`, `readback_reset`, `readback_reset_last`, `latency_rate` and `workload` on the final netlists of both levels, with cell models from the typical Liberty view (`test-gates-refused` shows `readback_reset` failing on a copy of the top whose `response_held` is back on the datapath reset) |
 | `make cases` | regenerates the chip bench cases from the model, the `residue` case with `tests/bench/cases.py` |
 | `make -j3 signoff` | both levels to GDS, `signoff` on each (the copy's beside the top's flow), then the project's own checks (floorplan on the final databases, top layer, corner order of the copy's timing views, the strict antenna deck on the top's GDS, scan shift, flat timing, clock trunk, power, four-state, the chip cases on the final netlists); each step's exit status goes to `build/signoff-status`, where a level's is `open` unless its verdict is SIGNOFF PASS; the top's detailed route, ECO and final stage run on twelve threads, the rest of the flow on four, the top's sign-off on ten |
 | `make -f flow.mk final-LEVEL` | one level through routing, ECO and GDS (`channel_group` first, since the top reads its views) |

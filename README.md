@@ -181,6 +181,12 @@ after it:
   keys and its discard rule are checked by the solver bench only; the chip
   cases `readback_reset_last` and `latency_rate`, now in `make test-gates`,
   have not run on a final netlist, since none of the new RTL exists yet.
+- At the chip's pins, `readback_reset_last` meets a response's last slot
+  only in its second cycle and in the slot before, because the decoder serves
+  the CONTROL write only after the request's accept, so every reset lands an
+  odd number of cycles after the header. The reset at the first edge of the
+  last slot is met only in the link bench's sweep, which is the test that
+  fails on a flag decoded one cycle early.
 - The mend of the doubled read-back keeps the response flag on the TX port
   registers' clock, because in RTL simulation a TX register takes the word
   that the core edge loads while on silicon it takes the word before, so a

@@ -105,6 +105,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 71   tuberose       place    -2.589    -7.899    -0.442     n/a       n/a  8,846,199   flow_tuberose_closure
 71   tuberose       cts      +0.024    0         -4.572     n/a       n/a  n/a         flow_tuberose_closure
 71   tuberose       grt      -0.103    -0.103    -5.265     0         n/a  n/a         flow_tuberose_closure
+71   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

@@ -37,9 +37,12 @@ goal and places the top at a density of 0.65.
   commit it has been placed (placement WNS -2.589 ns on the HOST_D path into a
   copy's scan input, as in earlier placements), its clock tree built (setup
   +0.024 ns, domain skew 0.933 ns at slow on placement parasitics) and
-  globally routed with no overflow (setup -0.103 ns), and its detailed route
-  is running. No figure of its routed database exists yet
-  (`runs/flow_tuberose_closure.rst`, section Run 71).
+  globally routed with no overflow (setup -0.103 ns), and detail-routed with
+  0 router violations and 0 antenna violations after three antenna rounds.
+  Its ECO stage was running at this commit, and no figure of its routed and
+  repaired database exists yet (`runs/flow_tuberose_closure.rst`, section Run
+  71). `5_route.odb` is kept, so `make -f flow.mk final-tuberose` resumes at
+  the ECO stage.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and

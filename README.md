@@ -41,8 +41,9 @@ goal and places the top at a density of 0.65.
   0 router violations and 0 antenna violations after three antenna rounds.
   Its ECO stage was running at this commit, and no figure of its routed and
   repaired database exists yet (`runs/flow_tuberose_closure.rst`, section Run
-  71). `5_route.odb` is kept, so `make -f flow.mk final-tuberose` resumes at
-  the ECO stage.
+  71). In a build folder that still holds its `5_route.odb`, `make -f flow.mk
+  final-tuberose` resumes at the ECO stage. `make check-floorplan-tuberose`
+  passes on its placement.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
@@ -118,7 +119,7 @@ routed database is checked.
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log, run 71 |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, run 71 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze

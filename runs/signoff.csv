@@ -12,7 +12,7 @@ channel_group,excepted_endpoints,0
 channel_group,exceptions,4
 channel_group,hold_slack_ns,0.080911
 channel_group,period_ns,10
-channel_group,power_mw,14.0201
+channel_group,power_mw,14.0198
 channel_group,setup_slack_ns,0.915646
 channel_group,synth_cells,29782
 channel_group,timed_endpoints,9530

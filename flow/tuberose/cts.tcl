@@ -122,11 +122,76 @@ foreach copy $copies {
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300
 
+# Tree buffers towards their loads
+# The tree builder leaves some of its level buffers near their driver, far from the buffers that they drive: in run
+# 71 the solver tree's clkbuf_3_0_0 stood 1.36 mm east of the centre of its five leaf buffers, and that wire took
+# 0.42 ns and put 0.89 ns of slew on them at slow, which made the solver's map registers the domain's latest sinks
+# (4.92 ns before the balance, against 4.73 ns with the buffers moved).
+# Each builder buffer whose loads' centre lies more than 300 um away, and more than half way from its driver to
+# that centre, moves to the middle between its driver and the centre. Buffers are taken from the root down, so
+# that a driver has its final place when its loads are judged.
+proc tree_centre {net} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+# Depth of each builder buffer below the first cell that is not one
+proc tree_depth {inst} {
+  set depth 0
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$inst getName]]} break
+    incr depth
+  }
+  return $depth
+}
+set ordered [lsort -integer -index 0 [lmap inst $tree_buffers {list [tree_depth $inst] $inst}]]
+set moved 0
+foreach entry $ordered {
+  set inst [lindex $entry 1]
+  set centre [tree_centre [[$inst findITerm X] getNet]]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {[llength $centre] == 0 || $driver eq "NULL"} continue
+  lassign $centre centre_x centre_y
+  lassign [center $inst] x y
+  lassign [center [$driver getInst]] driver_x driver_y
+  set reach [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  set span [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  if {$reach <= 300 || $reach <= $span / 2} continue
+  set width [expr {[[$inst getMaster] getWidth] / 2000.0}]
+  set height [expr {[[$inst getMaster] getHeight] / 2000.0}]
+  place_at $inst [expr {($driver_x + $centre_x) / 2 - $width}] [expr {($driver_y + $centre_y) / 2 - $height}]
+  incr moved
+}
+puts "tree buffers moved towards their loads: $moved of [llength $tree_buffers]"
+
 # Regional gates at the root
 # All seven regional gates take their clock from the root mux beside them, ahead of any tree buffer: the copies'
 # gates for their trunks, and the solver's, the bank's and the link's for their own trees, which had started 0.8 ns
-# later behind the free branch's first buffers. The latter three move behind the late root buffer below, so that
-# the mux drives only the copies' gates and that buffer, and the copies' pins stay as early as in run 38.
+# later behind the free branch's first buffers. The bank's and the link's move behind the late root buffer below,
+# so that the mux drives only the copies' gates, the solver's and that buffer, and the copies' pins stay near their
+# run 38 arrival. The solver's gate stays on the mux: its registers are the top's latest sinks, and behind the late
+# root they came 0.2 ns later and set the domain's skew (0.933 ns at slow in run 71's clock stage, 0.533 ns with the
+# gate on the mux and the tree buffers moved, at the price of 0.023 ns on the copies' pins).
 set root_net [[$root findITerm X] getNet]
 foreach gate $gates {
   set pin [$gate findITerm CLK]
@@ -389,11 +454,11 @@ foreach net [$block getNets] {
 puts "split tree nets: $split_buffers buffers on $split_nets nets"
 
 # Late root
-# Every other load of the root, the first buffers of the top's free trees and the solver's, bank's and link's gates,
-# hangs on one buffer beside the root.
+# Every other load of the root, the first buffers of the top's free trees and the bank's and link's gates, hangs on
+# one buffer beside the root.
 set late_loads {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact [lrange $gates 0 3] [$iterm getInst]] < 0} {
+  if {[$iterm isInputSignal] && [lsearch -exact [lrange $gates 0 4] [$iterm getInst]] < 0} {
     lappend late_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }

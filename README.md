@@ -25,25 +25,24 @@ that simulation at the chip's pins found are mended (section RTL freeze).
 Commit 19f2436 is the last of them. It adds the tach edge queue, which holds
 every tach stamp for the ADC latency, and moves the release of a read-back
 response to the edge at which the TX port registers take its last word. Its
-layout is run 71, built with the flow of commit 2a66974, which also puts
-antenna diodes beside the top's SRAM clock pins, keeps the die within the area
-goal and places the top at a density of 0.65.
+layout is run 72, built from synthesis in an empty build folder with the flow
+of commit fcfc721, whose clock stage moves the tree builder's far buffers
+towards their loads and keeps the solver's gate on the root mux. Run 71, the
+first layout of that RTL, never finished its ECO stage.
 
-- The copy's RTL and flow are unchanged by these commits. Its global and
-  detailed route, rerun with the changed routing script, wrote a database
-  byte for byte equal to run 70's, so run 70's copy stands: **SIGNOFF PASS**,
-  29 checks, setup +0.916 ns, hold +0.081 ns.
-- The top of run 71 is being laid out, and is **not signed off**. At this
-  commit it has been placed (placement WNS -2.589 ns on the HOST_D path into a
-  copy's scan input, as in earlier placements), its clock tree built (setup
-  +0.024 ns, domain skew 0.933 ns at slow on placement parasitics) and
-  globally routed with no overflow (setup -0.103 ns), and detail-routed with
-  0 router violations and 0 antenna violations after three antenna rounds.
-  Its ECO stage was running at this commit, and no figure of its routed and
-  repaired database exists yet (`runs/flow_tuberose_closure.rst`, section Run
-  71). In a build folder that still holds its `5_route.odb`, `make -f flow.mk
-  final-tuberose` resumes at the ECO stage. `make check-floorplan-tuberose`
-  passes on its placement.
+- The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it
+  from synthesis to a routed database byte for byte equal to run 70's, and
+  its sign-off with `--record` gave **SIGNOFF PASS**, 29 checks, setup
+  +0.916 ns, hold +0.081 ns (run 72).
+- The top of run 72 is being laid out, and is **not signed off**. At this
+  commit it has been placed (as in run 71: WNS -2.589 ns on the HOST_D path
+  into a copy's scan input, repaired later as in earlier runs), its clock tree
+  built (setup +0.031 ns; domain skew 0.533 ns at slow on placement
+  parasitics, where run 71 read 0.933 ns) and globally routed with no
+  overflow (setup -0.027 ns). Its detailed route was running at this commit,
+  and no figure of its routed database exists yet (`runs/flow_tuberose_closure.rst`,
+  section Run 72). `make -f flow.mk final-tuberose` takes it on from the
+  last stage whose inputs are unchanged.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
@@ -57,7 +56,7 @@ goal and places the top at a density of 0.65.
   of every check but `drc` passed 26 checks, with `routing` open on its
   `tool:` row alone (setup +0.196 ns, hold +0.035 ns). `make antenna-strict`
   failed on it, on one gate inside a coefficient SRAM beside its `A_CLK` pin
-  (210.2 against 200), which the diodes of run 71 are meant to cure.
+  (210.2 against 200), which the diodes of runs 71 and 72 are meant to cure.
 
 Run 69, the last build of the RTL before the mends, gave the figures below:
 `make -j3 signoff` on commit bfe998d in a fresh clone with `build/` linked to
@@ -97,10 +96,13 @@ and the project's scripts, 4 hours 30 minutes in all
 `make ci` passed on commit df4d281 in a fresh clone with an empty HOME, again
 on commit 557b5a9, which adds the view and antenna checks and the spine
 report's signal count, on commit f391f04 (with the `residue` run), in about
-15 minutes, and on commit 4f24e30, which records run 69, in 17 minutes.
+15 minutes, and on commit 4f24e30, which records run 69, in 17 minutes. On
+commit fcfc721, the RTL of commit 19f2436, it passed in a fresh clone with an
+empty HOME in 20 minutes beside the top's flow (the top's bench runs 53 s
+together, mutants 26 of 30 and 16 of 20).
 
 In the table, a figure of run 70 is of the layout of commit bd8c700, whose RTL
-is the one before commit 19f2436. Run 71 replaces those figures once its
+is the one before commit 19f2436. Run 72 replaces those figures once its
 routed database is checked.
 
 | Target | Required | Measured | Source |
@@ -109,7 +111,7 @@ routed database is checked.
 | Chip bench, sign-off subset | every run passes, all runs under 40 s together | `bench` passes at both levels: 17 items at the top and 10 in the copy. Time not met: the top's runs took 88 s together on the RTL of commit 19f2436 beside the flow, and on free cores 98 s on commit d1e540e's and 95 s on commit bfe998d's, which took 30.9 s on free cores when run 69 was made, so the host sets the figure; the copy's took 54 s beside a sign-off | `signoff --only lock,design,bench`, commits 2a66974, d1e540e and bfe998d |
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
-| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | run 70 |
+| Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
 | Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), no verdict: the second full sign-off was killed after its drc decks ended with 0 counted errors, and an `--only` run of every check but `drc` passed 26 checks; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
@@ -119,7 +121,7 @@ routed database is checked.
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, run 71 |
+| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, runs 71 and 72 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -165,20 +167,21 @@ after it:
   functional stand-in only (seven chip cases at zero delay on the final
   netlists, five of them run on run 70's), and has a bad input for the
   read-back mend alone.
-- Run 71's top must finish its detailed route, ECO and final stage, and then
+- Run 72's top must finish its detailed route, ECO and final stage, and then
   needs one full sign-off that reaches its verdict. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
   3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
   process beside it.
-- Run 71's clock stage estimates the top's domain skew at 0.933 ns at slow
-  (0.859 ns fast), over the specification's 0.7 ns, with the solver's
-  `anchor_period` registers latest. Whether the routed views meet 0.7 ns is
-  for `make clock-trunk` to show.
+- Run 72's clock stage estimates the top's domain skew at 0.533 ns at slow
+  (0.612 ns fast) on placement parasitics; run 71's read 0.933 ns. Whether
+  the routed views meet 0.7 ns is for `make clock-trunk` to show. The copies'
+  clock pins come 0.023 ns later than in run 71's clock stage, and run 70's
+  routed views read them at most 0.090 ns inside their 3.0 ns limit.
 - `make antenna-strict` failed on run 70's top on one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
-  no diode), which `check_antennas` cannot see from the macro's LEF. Run 71
-  puts a diode beside each of the top's SRAM clock pins; the strict deck has
-  not yet run on its GDS.
+  no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71
+  and 72 put a diode beside each of the top's SRAM clock pins; the strict deck
+  has not yet run on a GDS with them.
 - The tach edge queue takes about 98,000 um2, so the top's band starts at
   55.7% under the die area goal, and the top is placed at a density of 0.65
   (0.60 spilled the output link into the north strip). The queue's 17-bit

@@ -110,6 +110,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 72   tuberose       place    -2.589    -7.899    -0.442     n/a       n/a  8,846,199   flow_tuberose_closure
 72   tuberose       cts      +0.031    0         -4.517     n/a       n/a  n/a         flow_tuberose_closure
 72   tuberose       grt      -0.027    -0.065    -5.172     0         n/a  n/a         flow_tuberose_closure
+72   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

@@ -39,8 +39,9 @@ first layout of that RTL, never finished its ECO stage.
   into a copy's scan input, repaired later as in earlier runs), its clock tree
   built (setup +0.031 ns; domain skew 0.533 ns at slow on placement
   parasitics, where run 71 read 0.933 ns) and globally routed with no
-  overflow (setup -0.027 ns). Its detailed route was running at this commit,
-  and no figure of its routed database exists yet (`runs/flow_tuberose_closure.rst`,
+  overflow (setup -0.027 ns), and detail-routed to 0 router violations and
+  0 antenna violations after two antenna rounds. Its ECO stage was running
+  at this commit, and no figure of its repaired database exists yet (`runs/flow_tuberose_closure.rst`,
   section Run 72). `make -f flow.mk final-tuberose` takes it on from the
   last stage whose inputs are unchanged.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`

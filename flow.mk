@@ -162,8 +162,19 @@ $(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl
 $(FLOW_OUT)/%/5_eco.odb: $(FLOW_OUT)/%/eco.stamp
 	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco,,route)
 
+# Domain skew of the top on extracted wires
+# The clock stage balances the top's domain on placement estimates. The routed database is measured again, and its
+# early branches are padded towards the latest sinks.
+$(FLOW_OUT)/tuberose/skew.stamp: $(FLOW_OUT)/tuberose/5_eco.odb flow/tuberose/skew.tcl flow/extract.tcl flow/constraints.tcl \
+  flow/tuberose/flow_constraints.tcl $(SETUP) $(CHANNEL_GROUP_VIEWS) FORCE
+	$(call stamp,)
+$(FLOW_OUT)/tuberose/5_skew.odb: $(FLOW_OUT)/tuberose/skew.stamp
+	$(call RUN_STAGE,tuberose,flow/tuberose/skew.tcl,5_skew,,route)
+
 # Final database, netlist and parasitics
-$(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/5_eco.odb flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
+FINAL_INPUT_channel_group = 5_eco.odb
+FINAL_INPUT_tuberose = 5_skew.odb
+$(FLOW_OUT)/%/final.stamp: $(FLOW_OUT)/%/$$(FINAL_INPUT_$$*) flow/final.tcl flow/constraints.tcl $(SETUP) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/6_final.odb: $(FLOW_OUT)/%/final.stamp
 	$(call RUN_STAGE,$*,flow/final.tcl,6_final,,route)
@@ -232,6 +243,7 @@ abstract-channel_group: $(FLOW_OUT)/channel_group/channel_group.lef $(CHANNEL_GR
 cts-%: $(FLOW_OUT)/%/5_cts.odb
 	@grep -E "^(insertion|setup|hold) " $(FLOW_OUT)/$*/logs/5_cts.log
 grt-%: $(FLOW_OUT)/%/5_grt.odb ; @true
+skew-tuberose: $(FLOW_OUT)/tuberose/5_skew.odb ; @true
 route-%: $(FLOW_OUT)/%/5_route.odb ; @true
 final-%: $(FLOW_OUT)/%/6_final.gds ; @true
 

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics of either level
 
 source flow/setup.tcl
-read_db $out/5_eco.odb
+read_db $out/[expr {$level eq "tuberose" ? "5_skew.odb" : "5_eco.odb"}]
 source $platform/setRC.tcl
 source flow/constraints.tcl
 

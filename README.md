@@ -34,16 +34,21 @@ first layout of that RTL, never finished its ECO stage.
   from synthesis to a routed database byte for byte equal to run 70's, and
   its sign-off with `--record` gave **SIGNOFF PASS**, 29 checks, setup
   +0.916 ns, hold +0.081 ns (run 72).
-- The top of run 72 is being laid out, and is **not signed off**. At this
-  commit it has been placed (as in run 71: WNS -2.589 ns on the HOST_D path
-  into a copy's scan input, repaired later as in earlier runs), its clock tree
-  built (setup +0.031 ns; domain skew 0.533 ns at slow on placement
-  parasitics, where run 71 read 0.933 ns) and globally routed with no
-  overflow (setup -0.027 ns), and detail-routed to 0 router violations and
-  0 antenna violations after two antenna rounds. Its ECO stage was running
-  at this commit, and no figure of its repaired database exists yet (`runs/flow_tuberose_closure.rst`,
-  section Run 72). `make -f flow.mk final-tuberose` takes it on from the
-  last stage whose inputs are unchanged.
+- The top of run 72 is laid out to GDS and is **not signed off**. It was
+  placed as in run 71, its clock tree built (setup +0.031 ns, domain skew
+  0.533 ns at slow on placement parasitics, where run 71 read 0.933 ns),
+  globally routed with no overflow (setup -0.027 ns), detail-routed to 0
+  router violations and 0 antenna violations, and repaired by the ECO stage
+  (setup +0.047 ns, hold +0.028 ns in the functional session). Measured on
+  extracted wires the domain then ran from 3.688 to 4.503 ns (0.814 ns), so a
+  new skew stage (commit 7998711) padded the early branches with three cells
+  and read 0.600 ns, setup +0.045 ns, hold +0.022 ns, before the final stage
+  and the GDS (`runs/flow_tuberose_closure.rst`, section Run 72).
+- The top's sign-off on run 72 fails `size`: the synthesized netlist holds
+  43,378 logic cells against the specification's 42,000 (1.5 times the
+  28,000 planned), since the tach edge queue added about 4,200 cells
+  (`signoff/pending`). The top must be made smaller and laid out again. The
+  rest of that sign-off was running at this commit.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
@@ -168,16 +173,28 @@ after it:
   functional stand-in only (seven chip cases at zero delay on the final
   netlists, five of them run on run 70's), and has a bad input for the
   read-back mend alone.
-- Run 72's top must finish its detailed route, ECO and final stage, and then
-  needs one full sign-off that reaches its verdict. A sign-off's process held
+- The top is over its cell limit (43,378 logic cells against 42,000, run 72),
+  so its RTL or its synthesis must change and the top be laid out again
+  before it can sign off. The top needs one full sign-off that reaches its
+  verdict. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
   3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
   process beside it.
-- Run 72's clock stage estimates the top's domain skew at 0.533 ns at slow
-  (0.612 ns fast) on placement parasitics; run 71's read 0.933 ns. Whether
-  the routed views meet 0.7 ns is for `make clock-trunk` to show. The copies'
-  clock pins come 0.023 ns later than in run 71's clock stage, and run 70's
-  routed views read them at most 0.090 ns inside their 3.0 ns limit.
+- The clock stage balances the domain on placement estimates, which read
+  long clock wires at Metal2's resistance, so the routed top came out 0.28 ns
+  wider than the stage's estimate (0.814 against 0.533 ns at slow, run 72).
+  The skew stage pads it back on extracted wires (0.600 ns by its own
+  measure, with the copies' sinks from the copy's slow view); whether the
+  flat views meet 0.7 ns is for `make clock-trunk` to show. The clock stage
+  also leaves a tree buffer far from its one load when the regional gates
+  that shared its net move to the root (`clkbuf_leaf_10_clk`, 1.43 mm from
+  the tach queue's entry 33), since it moves buffers before it moves the
+  gates. The skew stage repeats the ECO's procedures for the nets to route
+  again rather than sharing them, since a change to the ECO's script would
+  have run that stage again.
+- The copies' clock pins come 0.023 ns later than in run 71's clock stage,
+  and run 70's routed views read them at most 0.090 ns inside their 3.0 ns
+  limit.
 - `make antenna-strict` failed on run 70's top on one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
   no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71

@@ -49,6 +49,11 @@ first layout of that RTL, never finished its ECO stage.
   28,000 planned), since the tach edge queue added about 4,200 cells
   (`signoff/pending`). The top must be made smaller and laid out again. The
   rest of that sign-off was running at this commit.
+- On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
+  at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
+  2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.
+  `make check-final` fails on the top: the band's utilization is 63.1%, over
+  the check's 62%, since the band starts at 55.7% under the die area goal.
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
@@ -107,9 +112,9 @@ commit fcfc721, the RTL of commit 19f2436, it passed in a fresh clone with an
 empty HOME in 20 minutes beside the top's flow (the top's bench runs 53 s
 together, mutants 26 of 30 and 16 of 20).
 
-In the table, a figure of run 70 is of the layout of commit bd8c700, whose RTL
-is the one before commit 19f2436. Run 72 replaces those figures once its
-routed database is checked.
+In the table, a figure of run 72 is of the layout of the RTL of commit
+19f2436 with the flow of commit 7998711, and a figure of run 70 of the layout
+of commit bd8c700, whose RTL is the one before commit 19f2436.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -120,14 +125,14 @@ routed database is checked.
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
 | Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), no verdict: the second full sign-off was killed after its drc decks ended with 0 counted errors, and an `--only` run of every check but `drc` passed 26 checks; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.769 to 2.910 ns at slow, 1.111 to 1.195 ns at fast (run 69: 2.841 to 2.879 and 1.124 to 1.183) | `make clock-trunk`, run 70 |
-| Top clock: domain skew | at most 0.7 ns | 0.630 ns slow, 0.238 ns fast (run 69: 0.604 and 0.234; run 38: 2.721 and 1.111) | `make clock-trunk`, run 70 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.896 to 2.958 ns at slow, 1.149 to 1.218 ns at fast (run 70: 2.769 to 2.910 and 1.111 to 1.195) | `make clock-trunk`, run 72 |
+| Top clock: domain skew | at most 0.7 ns | 0.600 ns slow, 0.220 ns fast (run 70: 0.630 and 0.238; run 38: 2.721 and 1.111) | `make clock-trunk`, run 72 |
 | Flat timing | met in both modes at both corners | func slow setup +0.196 ns, func fast hold +0.019 ns, shift slow setup +0.785 ns, shift fast hold +0.019 ns; across the copies' edges setup +1.269 ns, hold +0.298 ns | `make flat-timing`, run 70 |
-| Host receiver at its pads | in the north strip | every host cell in the strip; the check fails on run 38's placement | `make check-final`, run 70 |
+| Host receiver at its pads | in the north strip | every host cell in the strip (291); the check fails on run 38's placement | `make check-final`, run 72 |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 55.7% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, runs 71 and 72 |
+| Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; not met: the band starts at 55.7% and ends at 63.1% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, runs 71 and 72 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze

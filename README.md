@@ -179,9 +179,15 @@ after it:
   netlists, five of them run on run 70's), and has a bad input for the
   read-back mend alone.
 - The top is over its cell limit (43,378 logic cells against 42,000, run 72),
-  so its RTL or its synthesis must change and the top be laid out again
-  before it can sign off. The top needs one full sign-off that reaches its
-  verdict. A sign-off's process held
+  and its band starts at 55.7% against the specification's 53% and ends at
+  63.1%, so its RTL, synthesis or scan must change and the top be laid out
+  again before it can sign off. A trial synthesis with the platform's other
+  ABC script gave 33,865 logic cells at the same area and -0.531 ns of
+  CORE_CLK setup at placement on three coefficient bank registers (run 72:
+  +0.345 ns). Leaving the edge queue's and the instant queue's 4,416 storage
+  registers out of the scan chains would save about 64,000 um2 of the band.
+  Neither is in the flow (`runs/flow_tuberose_closure.rst`, section Run 72).
+  The top then needs one full sign-off that reaches its verdict. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
   3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
   process beside it.

@@ -47,8 +47,13 @@ first layout of that RTL, never finished its ECO stage.
 - The top's sign-off on run 72 fails `size`: the synthesized netlist holds
   43,378 logic cells against the specification's 42,000 (1.5 times the
   28,000 planned), since the tach edge queue added about 4,200 cells
-  (`signoff/pending`). The top must be made smaller and laid out again. The
-  rest of that sign-off was running at this commit.
+  (`signoff/pending`), and `slack` on one hold path at the typical and fast
+  corners (-0.151 ns at fast, the datapath reset's synchronizer into the TX
+  valid port register), which the flow leaves to sign-off because it reads
+  TX_CLK's hold wrongly with both corners loaded. Of the rest, 21 checks had
+  passed and `routing` was open on its `tool:` row alone when this was
+  written. The top must be made smaller, its TX hold repaired one corner at
+  a time, and laid out again.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.

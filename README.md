@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 70 (`make route-pictures`): the four
+The picture is the routed top of run 72 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler

@@ -174,15 +174,12 @@ after it:
 
 ## What is open
 
-- The top's `rtl` check stands on two `tool:` rows. In both full sign-offs of
-  run 70 it failed on 784 of 7,914 registers and 5 SRAM address pins, after
-  reading the RTL a second, optimised way and pairing neither the packet
-  decoder's one-hot state nor the merged registers. `--only rtl` on the same
-  database passes every time, also with every other check but `drc` beside it.
-  What brings on the second read was not established. `make test-gates` is a
-  functional stand-in only (seven chip cases at zero delay on the final
-  netlists, five of them run on run 70's), and has a bad input for the
-  read-back mend alone.
+- The top's `rtl` check failed in both full sign-offs of run 70, on 784 of
+  7,914 registers and 5 SRAM address pins, while `--only rtl` on the same
+  database passed. In run 72's full sign-off it passed (7 of 7 items, 12 of
+  28,323 compare points on random cycles), so its two `tool:` rows are gone
+  from `signoff/pending`. What brought on run 70's second, optimised read of
+  the RTL was not established.
 - The top is over its cell limit (43,378 logic cells against 42,000, run 72),
   and its band starts at 55.7% against the specification's 53% and ends at
   63.1%, so its RTL, synthesis or scan must change and the top be laid out
@@ -370,16 +367,12 @@ signed off. Where the command cannot serve this design, the item stays open in
 project's own stands in: `routing:top_layer` counts the chip's ports, which
 stand on the kit's bond pads (TopMetal2 by construction), and `make
 check-top-layer` checks instead that no routed signal or clock wire of the top
-lies above TopMetal1. It passed on runs 65 to 70. The row was tried again
+lies above TopMetal1. It passed on runs 65 to 70 and 72. The row was tried again
 with signoff 1.6d on run 65, on run 66 (its sign-off and once more with
 `--only routing`), on run 67 (its sign-off and once more with `--only
 routing`), on runs 68 and 69 (their sign-offs) and on run 70 (both its
 sign-offs and once more in an `--only` run), and fails in the same way, on
-the same 47 bond-pad nets. The top's `rtl:registers` and `rtl:macros` rows
-stand for a check that gives two verdicts on one netlist: it fails in the
-command's full run and passes with `--only rtl`. `make test-gates` stands in
-for them, with the chip bench's restart and read-back runs on the final
-netlists.
+the same 47 bond-pad nets, and again in run 72's sign-off.
 
 ## Use
 

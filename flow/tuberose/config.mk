@@ -27,7 +27,9 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
   sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
   sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog
-export ABC_AREA = 1
+# The platform's speed script maps the top in 33,865 logic cells at the same area, where its area script took
+# 43,378, over the 42,000 that the specification allows.
+export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tuberose/canonicalize.tcl

@@ -12,12 +12,22 @@ set block [ord::get_db_block]
 # The band is sized from the top's own cells as they will be after the scan flops go in, without the buffers that
 # Yosys leaves and that are removed below, and from the coefficient SRAMs, at 53% utilization.
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+
+# Queue storage
+# The instant queue's and the tach edge queue's words are storage without reset, read through a multiplexer like a
+# register file, and stay out of the scan chains.
+proc storage_register {name} {
+  expr {[string match {u_instant_sequencer.g_entry\\\[*\\\].value*} $name]
+        || [string match {u_tach_timestamp.g_queue\\\[*\\\].key*} $name]}
+}
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[dict exists $scan_twins $name]} {
-    set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    if {![storage_register [$inst getName]]} {
+      set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
   } elseif {!([$master isCore] && ![string match "sg13g2_buf_*" $name]) && $name ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
     continue
   }
@@ -242,7 +252,33 @@ create_blockage -soft -region [list $core_x0 [expr {[$lower_left yMax] / 1000.0}
 
 # Scan flops
 # Every flop of the top becomes its scan twin before the power grid, as in the copy. The segments are stitched
-# after global placement.
+# after global placement. The queues' storage registers go back to plain flops, each a new instance of its name,
+# since the twins' pins differ. As scan flops they had kept the band at 55.7% under the die area goal.
 scan_replace
+set plain 0
+set storage {}
+foreach inst [$block getInsts] {
+  if {[storage_register [$inst getName]]} {
+    lappend storage $inst
+  }
+}
+foreach inst $storage {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_s(dfrbp.*)$} $master - base]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {SCD SCE} || [$iterm getNet] eq "NULL"} continue
+    lappend nets $pin [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_$base] $name]
+  foreach {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  incr plain
+}
+puts "queue storage registers left out of scan: $plain"
 
 write_db $out/2_floorplan.odb

@@ -327,7 +327,12 @@ registers shift on the fall of ``SCAN_CLK``, the rest on its rise. The
 project's shift simulation drives each new bit on ``HOST_D`` 5 ns after a fall
 of ``SCAN_CLK`` and reads ``TX_D`` 5 ns before a rise.
 
-Chain ``k`` passes one eighth of the top's flops, then enters copy ``k / 2``
+The words of the instant queue and of the tach edge queue (4,416 registers
+without reset, read through multiplexers like a register file) are not on
+the chains from run 73 on. They keep their value in shift and capture only
+through the functional path.
+
+Chain ``k`` passes one eighth of the top's scanned flops, then enters copy ``k / 2``
 on its scan input ``k mod 2``. The copy's 1,995 flops form two chains, 997
 behind scan input 0 and 998 behind scan input 1. Each top segment holds
 one lock-up latch where it passes from the host clock root to the core root.

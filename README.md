@@ -54,6 +54,11 @@ first layout of that RTL, never finished its ECO stage.
   passed and `routing` was open on its `tool:` row alone when this was
   written. The top must be made smaller, its TX hold repaired one corner at
   a time, and laid out again.
+- Run 73 lays the top out again with the platform's speed ABC script
+  (33,865 logic cells) and the two queues' 4,416 storage registers left out
+  of scan (the band starts at 53.1%), commit 4ebea2e. Its synthesis had
+  started at this commit. The chain lengths in the integration notes are
+  still run 65's.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.

@@ -193,8 +193,12 @@ after it:
   CORE_CLK setup at placement on three coefficient bank registers (run 72:
   +0.345 ns). Leaving the edge queue's and the instant queue's 4,416 storage
   registers out of the scan chains would save about 64,000 um2 of the band.
-  Neither is in the flow (`runs/flow_tuberose_closure.rst`, section Run 72).
-  The top then needs one full sign-off that reaches its verdict. A sign-off's process held
+  Both are in the flow from commit 4ebea2e, and run 73 lays the top out with
+  them (`runs/flow_tuberose_closure.rst`, sections Run 72 and Run 73). Its
+  placement trial still misses CORE_CLK setup by 0.201 ns on two coefficient
+  bank registers, for the later stages to repair. The top then needs one full
+  sign-off that reaches its verdict, and the TX valid port register's hold
+  (run 72: -0.151 ns at fast) is not yet repaired by any stage. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
   3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
   process beside it.

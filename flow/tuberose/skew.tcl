@@ -7,14 +7,15 @@
 # the clock stage. This stage measures the domain on the ECO's extracted wires and delays the early branches, each
 # at the highest cell whose whole subtree is early, until every sink lies within the skew goal below the latest.
 # The copies' clock pins are never delayed, since they stand close to their limit from the pad. The scan clock
-# takes the same tree, so a second session repairs the shift mode's hold on the padded database, as in the ECO.
+# takes the same tree, so a second session repairs the shift mode's hold on the padded database, as in the ECO. A
+# third session repairs the functional hold at the fast corner alone, where the TX port registers read true.
 set skew_mode [expr {[info exists ::env(SKEW_MODE)] ? $::env(SKEW_MODE) : "func"}]
 source flow/setup.tcl
-read_db $out/[expr {$skew_mode eq "func" ? "5_eco.odb" : "5_skew_func.odb"}]
+read_db $out/[dict get {func 5_eco.odb shift 5_skew_func.odb tx 5_skew_shift.odb} $skew_mode]
 source $platform/setRC.tcl
 source flow/constraints.tcl
 set ::clock_tree_built 1
-if {$skew_mode eq "func"} {
+if {$skew_mode ne "shift"} {
   read_constraints
   source flow/tuberose/flow_constraints.tcl
 } else {
@@ -382,6 +383,39 @@ if {$skew_mode eq "func"} {
   exec env SKEW_MODE=shift openroad -no_init -no_splash -exit -threads [thread_count] flow/tuberose/skew.tcl >@ stdout \
     2>@ stderr
   file delete $out/5_skew_func.odb
+  exit
+}
+
+# Hold into the TX port registers at the fast corner
+# Run 72's sign-off found the datapath reset's synchronizer 0.151 ns short of hold into the TX valid register at
+# the fast corner, a path that the sessions with both corners loaded leave out. This session loads the fast
+# corner alone and repairs every functional hold miss there in up to two rounds.
+for {set round 1} {$round <= 3 && $skew_mode eq "tx"} {incr round} {
+  extract 5_skew_tx
+  set hold [sta::worst_slack -min]
+  puts [format "skew: fast hold round %d, worst hold %.3f ns" $round $hold]
+  if {$hold >= 0.0} {
+    break
+  }
+  if {$round == 3} {
+    puts "skew: fast hold misses left after two rounds"
+    break
+  }
+  set snapshot [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.05 -verbose
+  detailed_placement
+  check_placement -verbose
+  route_changed $snapshot
+  filler_placement $fillers
+  check_placement -verbose
+}
+if {$skew_mode eq "shift"} {
+  write_db $out/5_skew_shift.odb
+  exec env SKEW_MODE=tx CORNERS=fast openroad -no_init -no_splash -exit -threads [thread_count] \
+    flow/tuberose/skew.tcl >@ stdout 2>@ stderr
+  file delete $out/5_skew_shift.odb
   exit
 }
 

@@ -56,9 +56,13 @@ first layout of that RTL, never finished its ECO stage.
   a time, and laid out again.
 - Run 73 lays the top out again with the platform's speed ABC script
   (33,865 logic cells) and the two queues' 4,416 storage registers left out
-  of scan (the band starts at 53.1%), commit 4ebea2e. Its synthesis had
-  started at this commit. The chain lengths in the integration notes are
-  still run 65's.
+  of scan (the band starts at 53.1%), commit 4ebea2e. It has been placed
+  and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns); its
+  first global route stopped on a held net in the antenna repair, which the
+  routing script now frees, and the skew stage now also repairs hold at the
+  fast corner alone, which mends run 72's TX hold miss on run 72's database
+  (-0.153 to +0.050 ns). The chain lengths in the integration notes are still
+  run 65's.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.
@@ -197,8 +201,7 @@ after it:
   them (`runs/flow_tuberose_closure.rst`, sections Run 72 and Run 73). Its
   placement trial still misses CORE_CLK setup by 0.201 ns on two coefficient
   bank registers, for the later stages to repair. The top then needs one full
-  sign-off that reaches its verdict, and the TX valid port register's hold
-  (run 72: -0.151 ns at fast) is not yet repaired by any stage. A sign-off's process held
+  sign-off that reaches its verdict. A sign-off's process held
   23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
   3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
   process beside it.

@@ -57,9 +57,10 @@ first layout of that RTL, never finished its ECO stage.
 - Run 73 lays the top out again with the platform's speed ABC script
   (33,865 logic cells) and the two queues' 4,416 storage registers left out
   of scan (the band starts at 53.1%), commit 4ebea2e. It has been placed
-  and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns); its
-  first global route stopped on a held net in the antenna repair, which the
-  routing script now frees, and the skew stage now also repairs hold at the
+  and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns), and
+  globally routed with no overflow (setup -0.088 ns) once the routing script
+  freed held nets for the antenna repair; its detailed route was running at
+  this commit. The skew stage now also repairs hold at the
   fast corner alone, which mends run 72's TX hold miss on run 72's database
   (-0.153 to +0.050 ns). The chain lengths in the integration notes are still
   run 65's.

@@ -21,19 +21,19 @@ tuberose,bench_cycles_per_instant,264
 tuberose,bench_idle_end_ns,503717
 tuberose,bench_idle_start_ns,453716
 tuberose,bench_lanes,4
-tuberose,bench_load_end_ns,1.5614e+06
+tuberose,bench_load_end_ns,1.56104e+06
 tuberose,bench_load_start_ns,1.21146e+06
-tuberose,cell_area_um2,988959
-tuberose,core_area_um2,1.03284e+07
+tuberose,cell_area_um2,1.11021e+06
+tuberose,core_area_um2,1.03789e+07
 tuberose,cycles_per_instant_excess,8
-tuberose,die_area_um2,1.5433e+07
-tuberose,excepted_endpoints,7404
+tuberose,die_area_um2,1.54943e+07
+tuberose,excepted_endpoints,7550
 tuberose,exceptions,17
-tuberose,hold_slack_ns,0.049316
+tuberose,hold_slack_ns,-0.151329
 tuberose,max_delays_ns,10
 tuberose,period_ns,10
-tuberose,power_mw,81.4774
-tuberose,setup_slack_ns,0.270372
-tuberose,synth_cells,48896
-tuberose,timed_endpoints,40012
-tuberose,wire_length_um,3.83955e+06
+tuberose,power_mw,84.0001
+tuberose,setup_slack_ns,0.044996
+tuberose,synth_cells,53094
+tuberose,timed_endpoints,44914
+tuberose,wire_length_um,3.97647e+06

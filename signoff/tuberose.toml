@@ -50,8 +50,8 @@ lib = { slow = "build/flow/channel_group/channel_group_slow.lib", typical = "bui
 # Supply feed points at the pads
 # Written by scripts/pad_sources.tcl from the top's database: the TopMetal2 strap nearest each supply pad.
 [power]
-sources.VDD = [["TopMetal2", 3725.98, 404.10], ["TopMetal2", 3658.46, 3404.10], ["TopMetal2", 485.00, 3478.64], ["TopMetal2", 3560.00, 3478.64], ["TopMetal2", 498.00, 331.60], ["TopMetal2", 3550.00, 331.60], ["TopMetal2", 407.46, 454.10], ["TopMetal2", 326.66, 3354.10]]
-sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], ["TopMetal2", 690.00, 3463.64], ["TopMetal2", 3355.00, 3463.64], ["TopMetal2", 716.00, 346.60], ["TopMetal2", 3332.00, 346.60], ["TopMetal2", 369.66, 679.10], ["TopMetal2", 339.66, 3129.10]]
+sources.VDD = [["TopMetal2", 3725.98, 404.10], ["TopMetal2", 3640.38, 3404.10], ["TopMetal2", 485.00, 3493.76], ["TopMetal2", 3560.00, 3493.76], ["TopMetal2", 498.00, 331.60], ["TopMetal2", 3550.00, 331.60], ["TopMetal2", 407.46, 454.10], ["TopMetal2", 326.66, 3354.10]]
+sources.VSS = [["TopMetal2", 3696.26, 479.10], ["TopMetal2", 3696.26, 3329.10], ["TopMetal2", 690.00, 3478.76], ["TopMetal2", 3355.00, 3478.76], ["TopMetal2", 716.00, 346.60], ["TopMetal2", 3332.00, 346.60], ["TopMetal2", 369.66, 679.10], ["TopMetal2", 339.66, 3129.10]]
 
 # Scan
 [[inserted]]

@@ -44,16 +44,18 @@ first layout of that RTL, never finished its ECO stage.
   new skew stage (commit 7998711) padded the early branches with three cells
   and read 0.600 ns, setup +0.045 ns, hold +0.022 ns, before the final stage
   and the GDS (`runs/flow_tuberose_closure.rst`, section Run 72).
-- The top's sign-off on run 72 fails `size`: the synthesized netlist holds
-  43,378 logic cells against the specification's 42,000 (1.5 times the
-  28,000 planned), since the tach edge queue added about 4,200 cells
-  (`signoff/pending`), and `slack` on one hold path at the typical and fast
-  corners (-0.151 ns at fast, the datapath reset's synchronizer into the TX
-  valid port register), which the flow leaves to sign-off because it reads
-  TX_CLK's hold wrongly with both corners loaded. Of the rest, 21 checks had
-  passed and `routing` was open on its `tool:` row alone when this was
-  written. The top must be made smaller, its TX hold repaired one corner at
-  a time, and laid out again.
+- The top's full sign-off on run 72 ends **SIGNOFF FAIL**, 26 checks
+  passed (`drc` in 6,810 s, `lvs`, `rtl`, `equiv`, `mutants`, `gatesim`
+  among them, setup +0.045 ns) and `routing` open on its `tool:` row. It
+  fails `size`: the synthesized netlist holds 43,378 logic cells against the
+  specification's 42,000 (1.5 times the 28,000 planned), since the tach edge
+  queue added about 4,200 cells (`signoff/pending`). It fails `slack` on one
+  hold path at the typical and fast corners (-0.151 ns at fast, the datapath
+  reset's synchronizer into the TX valid port register), which the flow left
+  to sign-off because it reads TX_CLK's hold wrongly with both corners
+  loaded. And `ir` could not run, because two supply feed points in
+  `signoff/tuberose.toml` dated from run 69's smaller die; they are written
+  again from run 72's database.
 - Run 73 lays the top out again with the platform's speed ABC script
   (33,865 logic cells) and the two queues' 4,416 storage registers left out
   of scan (the band starts at 53.1%), commit 4ebea2e. It has been placed

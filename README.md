@@ -140,7 +140,7 @@ of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
-| Top, sign-off | SIGNOFF PASS | run 70 (mended RTL), no verdict: the second full sign-off was killed after its drc decks ended with 0 counted errors, and an `--only` run of every check but `drc` passed 26 checks; open on `tool:` rows: `routing:top_layer` and `rtl:registers`, `rtl:macros` (`--only rtl` passes on the same database); slack setup +0.196 ns, hold +0.035 ns. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks pass, setup +0.270 ns, hold +0.049 ns, open only on the routing `tool:` row | runs 70 and 69 |
+| Top, sign-off | SIGNOFF PASS | run 72: SIGNOFF FAIL, 26 checks pass (drc, lvs, rtl, equiv, mutants, gatesim among them), setup +0.045 ns; fails `size` (43,378 logic cells against 42,000), `slack` (hold -0.151 ns at fast into the TX valid port register) and `ir` (feed points of the old die, since written again); open on the `routing:top_layer` `tool:` row. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 72 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.896 to 2.958 ns at slow, 1.149 to 1.218 ns at fast (run 70: 2.769 to 2.910 and 1.111 to 1.195) | `make clock-trunk`, run 72 |
 | Top clock: domain skew | at most 0.7 ns | 0.600 ns slow, 0.220 ns fast (run 70: 0.630 and 0.238; run 38: 2.721 and 1.111) | `make clock-trunk`, run 72 |

@@ -116,6 +116,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 73   tuberose       place    -1.459    -6.329    -0.458     n/a       n/a  8,776,826   flow_tuberose_closure
 73   tuberose       cts      +0.017    0         +0.045     n/a       n/a  n/a         flow_tuberose_closure
 73   tuberose       grt      -0.088    -0.166    -0.220     0         n/a  n/a         flow_tuberose_closure
+73   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

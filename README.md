@@ -54,14 +54,16 @@ first layout of that RTL, never finished its ECO stage.
   reset's synchronizer into the TX valid port register), which the flow left
   to sign-off because it reads TX_CLK's hold wrongly with both corners
   loaded. And `ir` could not run, because two supply feed points in
-  `signoff/tuberose.toml` dated from run 69's smaller die; they are written
-  again from run 72's database.
+  `signoff/tuberose.toml` dated from run 69's smaller die. Written again from
+  run 72's database, they give `ir` a pass with `--only ir` (0.706% on VDD,
+  0.500% on VSS).
 - Run 73 lays the top out again with the platform's speed ABC script
   (33,865 logic cells) and the two queues' 4,416 storage registers left out
   of scan (the band starts at 53.1%), commit 4ebea2e. It has been placed
   and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns), and
   globally routed with no overflow (setup -0.088 ns) once the routing script
-  freed held nets for the antenna repair; its detailed route was running at
+  freed held nets for the antenna repair, and detail-routed to 0 router
+  violations with 2 antenna nets left for the ECO, whose stage was running at
   this commit. The skew stage now also repairs hold at the
   fast corner alone, which mends run 72's TX hold miss on run 72's database
   (-0.153 to +0.050 ns). The chain lengths in the integration notes are still

@@ -25,10 +25,14 @@ that simulation at the chip's pins found are mended (section RTL freeze).
 Commit 19f2436 is the last of them. It adds the tach edge queue, which holds
 every tach stamp for the ADC latency, and moves the release of a read-back
 response to the edge at which the TX port registers take its last word. Its
-layout is run 72, built from synthesis in an empty build folder with the flow
-of commit fcfc721, whose clock stage moves the tree builder's far buffers
-towards their loads and keeps the solver's gate on the root mux. Run 71, the
-first layout of that RTL, never finished its ECO stage.
+first complete layout is run 72, built from synthesis in an empty build
+folder with the flow of commit 7998711, whose clock stage moves the tree
+builder's far buffers towards their loads and keeps the solver's gate on the
+root mux, and whose new skew stage pads early clock branches after the ECO.
+Run 72's top fails sign-off, so run 73 lays the top out again with fewer
+cells and a fast-corner hold repair, and was being built at this commit. No
+level of this RTL's top is signed off. Run 71, the first layout of that RTL,
+never finished its ECO stage.
 
 - The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it
   from synthesis to a routed database byte for byte equal to run 70's, and
@@ -64,10 +68,10 @@ first layout of that RTL, never finished its ECO stage.
   globally routed with no overflow (setup -0.088 ns) once the routing script
   freed held nets for the antenna repair, and detail-routed to 0 router
   violations with 2 antenna nets left for the ECO, whose stage was running at
-  this commit. The skew stage now also repairs hold at the
-  fast corner alone, which mends run 72's TX hold miss on run 72's database
-  (-0.153 to +0.050 ns). The chain lengths in the integration notes are still
-  run 65's.
+  this commit, in a build folder of its own. The skew stage now also repairs
+  hold at the fast corner alone, which mended run 72's TX hold miss when
+  tried on run 72's database (-0.153 to +0.050 ns). The chain lengths in the
+  integration notes are still run 65's.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.

@@ -30,8 +30,8 @@ folder with the flow of commit 7998711, whose clock stage moves the tree
 builder's far buffers towards their loads and keeps the solver's gate on the
 root mux, and whose new skew stage pads early clock branches after the ECO.
 Run 72's top fails sign-off, so run 73 lays the top out again with fewer
-cells and a fast-corner hold repair, and was being built at this commit. No
-level of this RTL's top is signed off. Run 71, the first layout of that RTL,
+cells and a fast-corner hold repair, and was being built at this commit. The
+top is not signed off on this RTL. Run 71, the first layout of that RTL,
 never finished its ECO stage.
 
 - The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it

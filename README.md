@@ -67,7 +67,9 @@ never finished its ECO stage.
   and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns), and
   globally routed with no overflow (setup -0.088 ns) once the routing script
   freed held nets for the antenna repair, and detail-routed to 0 router
-  violations with 2 antenna nets left for the ECO, whose stage was running at
+  violations with 2 antenna nets left for the ECO, whose functional session
+  ended its routing rounds at setup -0.121 ns with one SRAM pin and one
+  clock driver over their slew limits; its antenna rounds were running at
   this commit, in a build folder of its own. The skew stage now also repairs
   hold at the fast corner alone, which mended run 72's TX hold miss when
   tried on run 72's database (-0.153 to +0.050 ns). The chain lengths in the

@@ -183,8 +183,14 @@ fitted edge goes out first, in step order. A held step, or a ready step without
 The rule counts the strobes seen up to the decision, and the refit also
 consumes a strobe in its capture cycle, one cycle later. A second edge whose
 strobe falls in exactly that cycle can therefore still make the refit skip a
-step. Inside the supported range none of this happens, because a step goes out
-within 189 cycles of its due time, long before a third edge follows it.
+step. Inside the supported range no step is skipped this way. With a steady tach
+a step goes out (``solved_valid``) at most 466 cycles after it is due, the time
+of a refit, a second solve and the emission, or up to 888 cycles when four or
+five steps of 189 cycles and the 418 cycles of refit and second solve exceed
+the interval. With four steps in an interval of 1,056 to 1,125 cycles (about
+1,150 with a few tens of cycles of jitter on the edges) the solver can fall
+about three intervals behind and push its steps out, up to about 3.5 intervals
+(3,983 cycles) after they are due.
 
 Emitting an instant
 ~~~~~~~~~~~~~~~~~~~

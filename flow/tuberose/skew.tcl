@@ -345,8 +345,10 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   if {$hold < 0.0 || $count > 0} {
     repair_timing -hold -hold_margin 0.05 -verbose
   }
+  # Setup repair aims 0.15 ns high: in run 73's ECO each round's repair read the changed nets' estimated wires
+  # 0.13 to 0.17 ns better than the same paths read once routed and extracted.
   if {$setup < 0.0} {
-    repair_timing -setup -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 0.15 -skip_last_gasp -verbose
   }
   detailed_placement
   check_placement -verbose

@@ -297,6 +297,36 @@ proc route_changed {snapshot} {
   detailed_route -output_drc $::out/5_skew_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Macro input pins over their slew limit
+# Run 73's ECO left one coefficient SRAM data pin 0.014 ns over its slew limit, so the functional rounds give each
+# such pin a buffer of its own beside it, as the ECO does.
+proc macro_slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 4
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_buffers 0
+proc buffer_macro_pins {pins} {
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+      -buffer_name skew_slew_$::slew_buffers -net_name skew_slew_$::slew_buffers
+    incr ::slew_buffers
+  }
+  puts "skew: [llength $pins] buffers at macro pins over their slew limit: [lmap pin $pins {get_full_name $pin}]"
+}
+
 # Rounds
 # Each round measures the domain on extracted wires, pads the early branches, repairs any hold miss that the pads
 # bring, and routes the changed nets again.
@@ -321,9 +351,10 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   }
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
-  puts [format "skew: round %d, domain at slow from %.3f to %.3f ns, skew %.3f ns; worst setup %.3f ns, worst hold %.3f ns" \
-    $round $low $high [expr {$high - $low}] $setup $hold]
-  if {$low >= $bound - $pad_step / 2 && $hold >= 0.0 && $setup >= 0.0} {
+  set pins [macro_slew_violators]
+  puts [format "skew: round %d, domain at slow from %.3f to %.3f ns, skew %.3f ns; worst setup %.3f ns, worst hold %.3f ns; %d macro pins over their slew limit" \
+    $round $low $high [expr {$high - $low}] $setup $hold [llength $pins]]
+  if {$low >= $bound - $pad_step / 2 && $hold >= 0.0 && $setup >= 0.0 && [llength $pins] == 0} {
     break
   }
   if {$round == 4} {
@@ -336,7 +367,7 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   global_route -start_incremental
   set count [balance $root_net]
   puts "skew: round $round, $count delay cells"
-  if {$count == 0 && $hold >= 0.0 && $setup >= 0.0} {
+  if {$count == 0 && $hold >= 0.0 && $setup >= 0.0 && [llength $pins] == 0} {
     puts "skew: no branch can take another delay cell"
     global_route -end_incremental
     filler_placement $fillers
@@ -350,6 +381,7 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.15 -skip_last_gasp -verbose
   }
+  buffer_macro_pins $pins
   detailed_placement
   check_placement -verbose
   route_changed $snapshot

@@ -365,6 +365,14 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   set snapshot [snapshot]
   remove_fillers
   global_route -start_incremental
+
+  # With extracted parasitics alone, the resizer takes a net that it changes as having no wire (EST-0027), so run
+  # 73's repairs met setup on paper and missed by 0.12 to 0.25 ns once routed. Placement estimates under the
+  # extracted wires give each changed net a wire again.
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/5_skew_$corner.spef
+  }
   set count [balance $root_net]
   puts "skew: round $round, $count delay cells"
   if {$count == 0 && $hold >= 0.0 && $setup >= 0.0 && [llength $pins] == 0} {
@@ -376,10 +384,8 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   if {$hold < 0.0 || $count > 0} {
     repair_timing -hold -hold_margin 0.05 -verbose
   }
-  # Setup repair aims 0.15 ns high: in run 73's ECO each round's repair read the changed nets' estimated wires
-  # 0.13 to 0.17 ns better than the same paths read once routed and extracted.
   if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.15 -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
   }
   buffer_macro_pins $pins
   detailed_placement

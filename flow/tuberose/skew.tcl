@@ -327,6 +327,31 @@ proc buffer_macro_pins {pins} {
   puts "skew: [llength $pins] buffers at macro pins over their slew limit: [lmap pin $pins {get_full_name $pin}]"
 }
 
+# Weak drivers of long wires on failing paths
+# In run 73 a sg13g2_nand3_1 in the coefficient bank drove 475 um of wire to the buffer of a product's carry
+# (1.5 ns slew, 1.25 ns of delay), and the resizer's rebuffering gave up on that net (RSZ-0075, RSZ-0074). A
+# driver on a failing path whose output slew is over 0.6 ns gets a sg13g2_buf_8 beside it that takes its loads.
+set drive_buffers 0
+proc buffer_slow_drivers {} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
+        dict set drivers [get_full_name $pin] $pin
+      }
+    }
+  }
+  dict for {name pin} $drivers {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 4}]] \
+      -buffer_name skew_drive_$::drive_buffers -net_name skew_drive_$::drive_buffers
+    incr ::drive_buffers
+  }
+  puts "skew: [dict size $drivers] buffers beside slow drivers on failing paths: [dict keys $drivers]"
+}
+
 # Rounds
 # Each round measures the domain on extracted wires, pads the early branches, repairs any hold miss that the pads
 # bring, and routes the changed nets again.
@@ -384,8 +409,16 @@ for {set round 1} {$round <= 4 && $skew_mode eq "func"} {incr round} {
   if {$hold < 0.0 || $count > 0} {
     repair_timing -hold -hold_margin 0.05 -verbose
   }
+  # The resizer's buffering stopped run 73's second round with RSZ-0074 on a net without complete global routes,
+  # so a stopped repair is taken again without buffering.
   if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
+    buffer_slow_drivers
+    if {[catch {repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose} message]} {
+      puts "skew: setup repair stopped ($message), repeated without buffering"
+      if {[catch {repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering -verbose} message]} {
+        puts "skew: setup repair stopped again ($message)"
+      }
+    }
   }
   buffer_macro_pins $pins
   detailed_placement

@@ -134,7 +134,7 @@ $(FLOW_OUT)/tuberose/cts.stamp: $(CHANNEL_GROUP_VIEWS)
 # Clock trees
 CTS_SCRIPT_channel_group = flow/cts.tcl
 CTS_SCRIPT_tuberose = flow/tuberose/cts.tcl
-CTS_EXTRA_tuberose = flow/tuberose/clock_roots.tcl flow/net_walk.tcl flow/tuberose/cts_shift.tcl flow/tuberose/flow_constraints.tcl constraints/tuberose_shift.sdc
+CTS_EXTRA_tuberose = flow/tuberose/clock_roots.tcl flow/tuberose/mux_clones.tcl flow/net_walk.tcl flow/tuberose/cts_shift.tcl flow/tuberose/flow_constraints.tcl constraints/tuberose_shift.sdc
 $(FLOW_OUT)/%/cts.stamp: $(FLOW_OUT)/%/4_place.odb $$(CTS_SCRIPT_$$*) $$(CTS_EXTRA_$$*) flow/constraints.tcl $(SETUP) \
   constraints/%_func.sdc FORCE
 	$(call stamp,)

@@ -119,8 +119,19 @@ foreach copy $copies {
 # built as shallow as its registers' spread allows and balanced afterwards by delay, since level balancing put the
 # solver's registers behind its load gates 20 to 24 cells from the root (5.82 ns at slow in run 38). A buffer every
 # 300 um rather than 200 took the latest of them from 4.89 to 4.45 ns on this placement.
+# The tree builder clones a cell that drives a clock net over a long wire unless the cell is fixed. In run 73 it
+# cloned the TX_CLK root mux, and the clone clocked the TX port registers without the SDC's generated clock, so
+# sign-off found them unclocked. The four clock muxes stay fixed while the trees are built.
+set clock_muxes [lmap mux {u_core_mux u_adc_mux u_host_mux u_tx_mux} {instance u_clock_reset.$mux.u_cell}]
+foreach cell $clock_muxes {
+  $cell setPlacementStatus FIRM
+}
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300
+foreach cell $clock_muxes {
+  $cell setPlacementStatus PLACED
+}
+source flow/tuberose/mux_clones.tcl
 
 # Tree buffers towards their loads
 # The tree builder leaves some of its level buffers near their driver, far from the buffers that they drive: in run

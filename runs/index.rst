@@ -117,6 +117,8 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 73   tuberose       cts      +0.017    0         +0.045     n/a       n/a  n/a         flow_tuberose_closure
 73   tuberose       grt      -0.088    -0.166    -0.220     0         n/a  n/a         flow_tuberose_closure
 73   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
+73   tuberose       eco      -0.121    n/a       +0.050     0         0    n/a         flow_tuberose_closure
+73   tuberose       skew     +0.023    0         +0.040     0         0    8,879,425   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -265,3 +267,10 @@ the six mends of the third RTL change, from an empty build folder. Its rows
 give the top's placement with ideal clocks, the global route after its repair,
 the ECO's last functional round and the copy's sign-off. The top's sign-off of
 run 70 has no row, since neither of its full runs reached a verdict.
+Run 73 is the top built again from synthesis with the speed ABC script and
+the queues' storage out of scan (commit 4ebea2e), with the copy of run 72.
+Its eco row is the ECO's last functional round, and its skew row the skew
+stage's last functional measurement on extracted wires (flow of commit
+92f6bac), with the final stage's area. Its sign-off has no row: the full run
+was stopped once ``crossings`` and ``constrained`` had failed on the TX port
+registers that a cloned clock mux left without a clock.

@@ -29,10 +29,13 @@ first complete layout is run 72, built from synthesis in an empty build
 folder with the flow of commit 7998711, whose clock stage moves the tree
 builder's far buffers towards their loads and keeps the solver's gate on the
 root mux, and whose new skew stage pads early clock branches after the ECO.
-Run 72's top fails sign-off, so run 73 lays the top out again with fewer
-cells and a fast-corner hold repair, and was being built at this commit. The
-top is not signed off on this RTL. Run 71, the first layout of that RTL,
-never finished its ECO stage.
+Run 72's top fails sign-off, so run 73 laid the top out again with fewer
+cells (commit 4ebea2e). Run 73 reached its GDS, and its sign-off found the TX
+port registers without a clock, because the tree builder had cloned the
+TX_CLK root mux. Run 74 builds the top again from run 73's placement with the
+clock stage of commit a930ca9, and was being built at this commit. The top
+is not signed off on this RTL. Run 71, the first layout of that RTL, never
+finished its ECO stage.
 
 - The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it
   from synthesis to a routed database byte for byte equal to run 70's, and
@@ -63,17 +66,28 @@ never finished its ECO stage.
   0.500% on VSS).
 - Run 73 lays the top out again with the platform's speed ABC script
   (33,865 logic cells) and the two queues' 4,416 storage registers left out
-  of scan (the band starts at 53.1%), commit 4ebea2e. It has been placed
-  and its clock tree built (setup +0.017 ns, domain estimate 0.585 ns), and
-  globally routed with no overflow (setup -0.088 ns) once the routing script
-  freed held nets for the antenna repair, and detail-routed to 0 router
-  violations with 2 antenna nets left for the ECO, whose functional session
-  ended its routing rounds at setup -0.121 ns with one SRAM pin and one
-  clock driver over their slew limits; its antenna rounds were running at
-  this commit, in a build folder of its own. The skew stage now also repairs
-  hold at the fast corner alone, which mended run 72's TX hold miss when
-  tried on run 72's database (-0.153 to +0.050 ns). The chain lengths in the
-  integration notes are still run 65's.
+  of scan, commit 4ebea2e, on the copy of run 72. Its ECO ended its
+  functional rounds at setup -0.121 ns, because the resizer takes every net
+  that it changes as having no wire once extracted parasitics are loaded
+  (EST-0027). The skew stage now lays placement estimates under the
+  extraction, buffers weak drivers of long wires on failing paths and macro
+  pins over their slew limit, and ended at setup +0.023 ns and hold
+  +0.040 ns with a domain skew of 0.596 ns on its own measure (commit
+  92f6bac). On its final database `make check-top-layer` passes, and the
+  floorplan check passes on the top at 60.3% utilization of the band (run 72:
+  63.1%). Its full sign-off was stopped after twenty checks: `size` (2 of 2),
+  `slack` (33 of 33), `electrical`, `equiv` and fifteen more passed, and
+  `crossings` and `constrained` failed on 18 TX port registers without a
+  clock and 9 unconstrained TX outputs. The tree builder had cloned the TX_CLK
+  root mux, and the clone, which carries none of the SDC's clocks, clocks those
+  registers. `make clock-trunk` fails on it for the same reason (`region
+  TX_CLK has no sinks`), and `signoff run --only routing` gave the same 47
+  bond pad nets on its `tool:` row (`runs/flow_tuberose_closure.rst`, section
+  Run 73).
+- Run 74 (commit a930ca9) keeps the clock muxes fixed while the trees are
+  built and stops the clock stage on a cloned clock mux. It builds the top
+  from run 73's placement in the main build folder, and was at its clock
+  stage at this commit, with run 73's folder kept beside it.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.
@@ -148,7 +162,7 @@ of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
-| Top, sign-off | SIGNOFF PASS | run 72: SIGNOFF FAIL, 26 checks pass (drc, lvs, rtl, equiv, mutants, gatesim among them), setup +0.045 ns; fails `size` (43,378 logic cells against 42,000), `slack` (hold -0.151 ns at fast into the TX valid port register) and `ir` (feed points of the old die, since written again); open on the `routing:top_layer` `tool:` row. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 72 and 69 |
+| Top, sign-off | SIGNOFF PASS | run 73 (stopped after twenty checks): `size`, `slack`, `electrical` and `equiv` pass, `crossings` and `constrained` fail on the TX port registers that a cloned clock mux leaves without a clock. Run 72: SIGNOFF FAIL, 26 checks pass (drc, lvs, rtl, equiv, mutants, gatesim among them), setup +0.045 ns; fails `size` (43,378 logic cells against 42,000), `slack` (hold -0.151 ns at fast into the TX valid port register) and `ir` (feed points of the old die, since written again); open on the `routing:top_layer` `tool:` row. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 72 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.896 to 2.958 ns at slow, 1.149 to 1.218 ns at fast (run 70: 2.769 to 2.910 and 1.111 to 1.195) | `make clock-trunk`, run 72 |
 | Top clock: domain skew | at most 0.7 ns | 0.600 ns slow, 0.220 ns fast (run 70: 0.630 and 0.238; run 38: 2.721 and 1.111) | `make clock-trunk`, run 72 |
@@ -157,7 +171,7 @@ of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; not met: the band starts at 55.7% and ends at 63.1% (run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and `make check-floorplan-tuberose`, runs 71 and 72 |
+| Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 53.1% and ends at 60.3% in run 73 (run 72: 55.7% and 63.1%, over the floorplan check's 62%; run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and the floorplan check on the final database, runs 72 and 73 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -200,22 +214,28 @@ after it:
   28,323 compare points on random cycles), so its two `tool:` rows are gone
   from `signoff/pending`. What brought on run 70's second, optimised read of
   the RTL was not established.
-- The top is over its cell limit (43,378 logic cells against 42,000, run 72),
-  and its band starts at 55.7% against the specification's 53% and ends at
-  63.1%, so its RTL, synthesis or scan must change and the top be laid out
-  again before it can sign off. A trial synthesis with the platform's other
-  ABC script gave 33,865 logic cells at the same area and -0.531 ns of
-  CORE_CLK setup at placement on three coefficient bank registers (run 72:
-  +0.345 ns). Leaving the edge queue's and the instant queue's 4,416 storage
-  registers out of the scan chains would save about 64,000 um2 of the band.
-  Both are in the flow from commit 4ebea2e, and run 73 lays the top out with
-  them (`runs/flow_tuberose_closure.rst`, sections Run 72 and Run 73). Its
-  placement trial still misses CORE_CLK setup by 0.201 ns on two coefficient
-  bank registers, for the later stages to repair. The top then needs one full
-  sign-off that reaches its verdict. A sign-off's process held
-  23.7 GB during `drc` on a 47 GB machine in run 70, and its `drc` took about
-  3 h 20 min (one deck 11,852 s), so it must run with no other sign-off
-  process beside it.
+- The top's layout on the mended RTL is not signed off. Run 73 meets the
+  cell limit (`size` passes) and the floorplan check, but its clock tree
+  carries a clone of the TX_CLK root mux, so run 74 builds the top again from
+  the clock stage on. It then needs the skew stage to close setup again
+  (run 73's ECO left -0.121 ns), and one full sign-off that reaches its
+  verdict. A sign-off's process held 23.7 GB during `drc` on a 47 GB machine
+  in run 70, and its `drc` took 6,810 s in run 72, so it must run with no
+  other sign-off process beside it.
+- The ECO script repairs on extracted parasitics with no estimate made, so
+  the resizer takes each net that it changes as having no wire (EST-0027),
+  and its repairs read 0.12 to 0.17 ns better than the routed result in run
+  73. The script serves both levels and was left as it is, since a change
+  would build the signed-off copy again. The skew stage, which runs on the
+  top alone, lays placement estimates under the extraction instead.
+- The integration notes' chain table is still run 65's. From run 73 on the
+  top's chains hold 590 and 591 top flops (the floorplan check on run 73's
+  final database), and `make scan` has not run on a netlist without the
+  queues' storage on the chains.
+- With the cloned mux, run 73's flow never timed the TX port registers, so
+  their hold at the fast corner (run 72's one slack miss, mended on run 72's
+  database by the skew stage's fast session) is unproven on a layout of this
+  flow until run 74 has been signed off.
 - The clock stage balances the domain on placement estimates, which read
   long clock wires at Metal2's resistance, so the routed top came out 0.28 ns
   wider than the stage's estimate (0.814 against 0.533 ns at slow, run 72).
@@ -234,10 +254,12 @@ after it:
 - `make antenna-strict` failed on run 70's top on one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
   no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71
-  and 72 put a diode beside each of the top's SRAM clock pins; the strict deck
-  has not yet run on a GDS with them.
-- The tach edge queue takes about 98,000 um2, so the top's band starts at
-  55.7% under the die area goal, and the top is placed at a density of 0.65
+  to 73 put a diode beside each of the top's SRAM clock pins; the strict deck
+  has not yet given a result on a GDS with them (on run 73's it was running
+  at this commit).
+- The tach edge queue takes about 98,000 um2, so the top's band started at
+  55.7% under the die area goal with every register scanned (53.1% with the
+  queues' storage out of scan), and the top is placed at a density of 0.65
   (0.60 spilled the output link into the north strip). The queue's 17-bit
   keys and its discard rule are checked by the solver bench only; the chip
   cases `readback_reset_last` and `latency_rate`, now in `make test-gates`,

@@ -334,21 +334,22 @@ through the functional path.
 
 Chain ``k`` passes one eighth of the top's scanned flops, then enters copy ``k / 2``
 on its scan input ``k mod 2``. The copy's 1,995 flops form two chains, 997
-behind scan input 0 and 998 behind scan input 1. Each top segment holds
-one lock-up latch where it passes from the host clock root to the core root.
-The latch is open while its clock is low, so it adds no cycle. The lengths are
-those traced on run 65's final netlists, where every chain shifted a
-pseudo-random pattern in exactly its traced length.
+behind scan input 0 and 998 behind scan input 1. The top segments of chains 4
+to 7 each hold one lock-up latch where they pass from the host clock root to
+the core root. The latch is open while its clock is low, so it adds no cycle.
+The lengths are those traced on run 73's final netlists, where every chain
+shifted a pseudo-random pattern in exactly its traced length.
 
 =============  ==============  ===============  =========  ==========  =====  ============
 Chain          In              Out              Top flops  Copy flops  Flops  Shift cycles
 =============  ==============  ===============  =========  ==========  =====  ============
-0, 2, 4, 6     ``HOST_D[k]``   ``TX_D[k]``      998        997         1,995  1,995
-1, 3, 5        ``HOST_D[k]``   ``TX_D[k]``      998        998         1,996  1,996
-7              ``HOST_D[7]``   ``TX_D[7]``      998        998         1,996  1,995
+0, 4           ``HOST_D[k]``   ``TX_D[k]``      590        997         1,587  1,587
+2, 6           ``HOST_D[k]``   ``TX_D[k]``      591        997         1,588  1,588
+1, 3, 5        ``HOST_D[k]``   ``TX_D[k]``      591        998         1,589  1,589
+7              ``HOST_D[7]``   ``TX_D[7]``      591        998         1,589  1,588
 =============  ==============  ===============  =========  ==========  =====  ============
 
-Chain 7 shifts in one cycle fewer than its flop count. The first of its 17
+Chain 7 shifts in one cycle fewer than its flop count. The first of its 18
 TX port registers follows a flop clocked on the rise, so it takes its bit on
 the fall in the same cycle.
 

@@ -168,7 +168,7 @@ of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Top clock: domain skew | at most 0.7 ns | 0.600 ns slow, 0.220 ns fast (run 70: 0.630 and 0.238; run 38: 2.721 and 1.111) | `make clock-trunk`, run 72 |
 | Flat timing | met in both modes at both corners | func slow setup +0.196 ns, func fast hold +0.019 ns, shift slow setup +0.785 ns, shift fast hold +0.019 ns; across the copies' edges setup +1.269 ns, hold +0.298 ns | `make flat-timing`, run 70 |
 | Host receiver at its pads | in the north strip | every host cell in the strip (291); the check fails on run 38's placement | `make check-final`, run 72 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,995 or 1,996 flops, each shifts its pattern in its traced length | `make scan`, run 70 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,587 to 1,589 flops (590 or 591 of the top's, the queues' storage left out), each shifts its pattern in its traced length, and the check fails on a cut chain (run 70: 1,995 or 1,996 flops) | `make scan` on run 73's final netlists |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
 | Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 53.1% and ends at 60.3% in run 73 (run 72: 55.7% and 63.1%, over the floorplan check's 62%; run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and the floorplan check on the final database, runs 72 and 73 |
@@ -228,10 +228,9 @@ after it:
   73. The script serves both levels and was left as it is, since a change
   would build the signed-off copy again. The skew stage, which runs on the
   top alone, lays placement estimates under the extraction instead.
-- The integration notes' chain table is still run 65's. From run 73 on the
-  top's chains hold 590 and 591 top flops (the floorplan check on run 73's
-  final database), and `make scan` has not run on a netlist without the
-  queues' storage on the chains.
+- The integration notes' chain table is run 73's, traced and shifted by
+  `make scan` on its final netlists. Run 74 takes over run 73's placement and
+  so its chains, but `make scan` has not run on run 74's netlists.
 - With the cloned mux, run 73's flow never timed the TX port registers, so
   their hold at the fast corner (run 72's one slack miss, mended on run 72's
   database by the skew stage's fast session) is unproven on a layout of this

@@ -119,6 +119,8 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 73   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 73   tuberose       eco      -0.121    n/a       +0.050     0         0    n/a         flow_tuberose_closure
 73   tuberose       skew     +0.023    0         +0.040     0         0    8,879,425   flow_tuberose_closure
+74   tuberose       cts      -0.711    -1.370    -6.194     n/a       n/a  n/a         flow_tuberose_closure
+74   tuberose       grt      -0.829    -1.946    -5.721     0         n/a  n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -274,3 +276,7 @@ stage's last functional measurement on extracted wires (flow of commit
 92f6bac), with the final stage's area. Its sign-off has no row: the full run
 was stopped once ``crossings`` and ``constrained`` had failed on the TX port
 registers that a cloned clock mux left without a clock.
+Run 74 is the top built again from run 73's placement with the clock muxes
+fixed while the trees are built (commit a930ca9). Its clock stage and global
+route rows read the TX port registers' hold with both corners loaded, as in
+runs 71 and 72.

@@ -253,9 +253,11 @@ after it:
 - `make antenna-strict` failed on run 70's top on one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
   no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71
-  to 73 put a diode beside each of the top's SRAM clock pins; the strict deck
-  has not yet given a result on a GDS with them (on run 73's it was running
-  at this commit).
+  to 73 put a diode beside each of the top's SRAM clock pins, and the check
+  still fails on run 73's GDS: 10 markers on one gate inside
+  `u_coefficient_bank.u_sram_b`, near its `A_CLK` pin, at a cumulative ratio
+  of 207.6 through Metal3, since the strict deck does not count the diode as
+  joined on those layers (`signoff/pending`).
 - The tach edge queue takes about 98,000 um2, so the top's band started at
   55.7% under the die area goal with every register scanned (53.1% with the
   queues' storage out of scan), and the top is placed at a density of 0.65

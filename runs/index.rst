@@ -121,6 +121,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 73   tuberose       skew     +0.023    0         +0.040     0         0    8,879,425   flow_tuberose_closure
 74   tuberose       cts      -0.711    -1.370    -6.194     n/a       n/a  n/a         flow_tuberose_closure
 74   tuberose       grt      -0.829    -1.946    -5.721     0         n/a  n/a         flow_tuberose_closure
+74   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one

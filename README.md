@@ -56,7 +56,7 @@ finished its ECO stage.
   among them, setup +0.045 ns) and `routing` open on its `tool:` row. It
   fails `size`: the synthesized netlist holds 43,378 logic cells against the
   specification's 42,000 (1.5 times the 28,000 planned), since the tach edge
-  queue added about 4,200 cells (`signoff/pending`). It fails `slack` on one
+  queue added about 4,200 cells (run 73's netlist passes `size`). It fails `slack` on one
   hold path at the typical and fast corners (-0.151 ns at fast, the datapath
   reset's synchronizer into the TX valid port register), which the flow left
   to sign-off because it reads TX_CLK's hold wrongly with both corners

@@ -33,8 +33,8 @@ Run 72's top fails sign-off, so run 73 laid the top out again with fewer
 cells (commit 4ebea2e). Run 73 reached its GDS, and its sign-off found the TX
 port registers without a clock, because the tree builder had cloned the
 TX_CLK root mux. Run 74 builds the top again from run 73's placement with the
-clock stage of commit a930ca9, and was being built at this commit. The top
-is not signed off on this RTL. Run 71, the first layout of that RTL, never
+clock stage of commit a930ca9, and was in its ECO stage at this commit. The
+top is not signed off on this RTL. Run 71, the first layout of that RTL, never
 finished its ECO stage.
 
 - The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it
@@ -86,8 +86,15 @@ finished its ECO stage.
   Run 73).
 - Run 74 (commit a930ca9) keeps the clock muxes fixed while the trees are
   built and stops the clock stage on a cloned clock mux. It builds the top
-  from run 73's placement in the main build folder, and was at its clock
-  stage at this commit, with run 73's folder kept beside it.
+  from run 73's placement in the main build folder, with run 73's folder kept
+  beside it. Its clock stage made no clone, and read the TX port registers'
+  hold with both corners loaded (-6.194 ns at fast) and one setup miss
+  through their late clock (-0.711 ns), since the fixed mux leaves the
+  registers' clock inverter 1.2 mm from their pad column. Global route ended
+  with no overflow (setup -0.829 ns), detailed route with 0 violations, and
+  the ECO's third functional round at setup -0.194 ns, hold +0.013 ns, with
+  no clock driver over its slew limit. The rest of the ECO, the skew stage,
+  the final stage, the GDS and the sign-off had not run at this commit.
 - On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
   at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
   2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.

@@ -156,11 +156,14 @@ $(FLOW_OUT)/%/5_route.odb: $(FLOW_OUT)/%/route.stamp
 # Timing ECO on the routed database
 # Hold, setup and the SRAM pins' slew are repaired once more on extracted parasitics, and the changed nets routed
 # again.
-$(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl flow/extract.tcl flow/constraints.tcl $(SETUP) \
-  $$(wildcard flow/$$*/flow_constraints.tcl) FORCE
+# The top's ECO script wraps the shared one; make lists a prerequisite once, so the copy's stamp is as before.
+ECO_SCRIPT_channel_group = flow/eco.tcl
+ECO_SCRIPT_tuberose = flow/tuberose/eco.tcl
+$(FLOW_OUT)/%/eco.stamp: $(FLOW_OUT)/%/5_route.odb flow/eco.tcl $$(ECO_SCRIPT_$$*) flow/extract.tcl flow/constraints.tcl \
+  $(SETUP) $$(wildcard flow/$$*/flow_constraints.tcl) FORCE
 	$(call stamp,)
 $(FLOW_OUT)/%/5_eco.odb: $(FLOW_OUT)/%/eco.stamp
-	$(call RUN_STAGE,$*,flow/eco.tcl,5_eco,,route)
+	$(call RUN_STAGE,$*,$(ECO_SCRIPT_$*),5_eco,,route)
 
 # Domain skew of the top on extracted wires
 # The clock stage balances the top's domain on placement estimates. The routed database is measured again, and its

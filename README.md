@@ -269,9 +269,11 @@ after it:
   55.7% under the die area goal with every register scanned (53.1% with the
   queues' storage out of scan), and the top is placed at a density of 0.65
   (0.60 spilled the output link into the north strip). The queue's 17-bit
-  keys and its discard rule are checked by the solver bench only; the chip
-  cases `readback_reset_last` and `latency_rate`, now in `make test-gates`,
-  have not run on a final netlist, since none of the new RTL exists yet.
+  keys and its discard rule are checked by the solver bench only. `make
+  test-gates` ran on run 73's top netlist with the copy's netlist of runs 70
+  and 72: all seven cases pass (`latency_rate` and `readback_reset_last`
+  among them), and `make test-gates-refused` fails `readback_reset` on the
+  broken copy, as it must. It has not run on run 74's netlists.
 - At the chip's pins, `readback_reset_last` meets a response's last slot
   only in its second cycle and in the slot before, because the decoder serves
   the CONTROL write only after the request's accept, so every reset lands an

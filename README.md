@@ -12,7 +12,7 @@ byte-wide host link carries configuration, coefficient loads and read-back.
 
 ![Routed chip top: four copies of channel_group around the spine, the south band with the coefficient SRAMs, pad ring](runs/tuberose_route.png)
 
-The picture is the routed top of run 72 (`make route-pictures`): the four
+The picture is the routed top of run 74 (`make route-pictures`): the four
 copies (light blue) around the 60 um spine and the 56.7 um channel, the top's
 own cells (red) in the south band with the two coefficient SRAMs (dark blue),
 the host receiver in the strip under the north pads, and the pad ring. Filler
@@ -24,96 +24,51 @@ Commits ce7f2c8, e3fdb43, bd8c700 and 19f2436 change the RTL: seven defects
 that simulation at the chip's pins found are mended (section RTL freeze).
 Commit 19f2436 is the last of them. It adds the tach edge queue, which holds
 every tach stamp for the ADC latency, and moves the release of a read-back
-response to the edge at which the TX port registers take its last word. Its
-first complete layout is run 72, built from synthesis in an empty build
-folder with the flow of commit 7998711, whose clock stage moves the tree
-builder's far buffers towards their loads and keeps the solver's gate on the
-root mux, and whose new skew stage pads early clock branches after the ECO.
-Run 72's top fails sign-off, so run 73 laid the top out again with fewer
-cells (commit 4ebea2e). Run 73 reached its GDS, and its sign-off found the TX
-port registers without a clock, because the tree builder had cloned the
-TX_CLK root mux. Run 74 builds the top again from run 73's placement with the
-clock stage of commit a930ca9, and was in its ECO stage at this commit. The
-top is not signed off on this RTL. Run 71, the first layout of that RTL, never
-finished its ECO stage.
+response to the edge at which the TX port registers take its last word. The
+layout of that RTL is run 74: the copy of runs 70 and 72, and the top
+synthesized and placed as in run 73 (commit 4ebea2e), with the clock stage of
+commit a930ca9, which keeps the clock muxes fixed while the trees are built,
+and the ECO stage of commit 7b6c4d9 (`runs/flow_tuberose_closure.rst`,
+sections Run 73 and Run 74). The figures below name their run.
 
 - The copy's RTL and flow are unchanged by these commits. Run 72 rebuilt it
   from synthesis to a routed database byte for byte equal to run 70's, and
   its sign-off with `--record` gave **SIGNOFF PASS**, 29 checks, setup
-  +0.916 ns, hold +0.081 ns (run 72).
-- The top of run 72 is laid out to GDS and is **not signed off**. It was
-  placed as in run 71, its clock tree built (setup +0.031 ns, domain skew
-  0.533 ns at slow on placement parasitics, where run 71 read 0.933 ns),
-  globally routed with no overflow (setup -0.027 ns), detail-routed to 0
-  router violations and 0 antenna violations, and repaired by the ECO stage
-  (setup +0.047 ns, hold +0.028 ns in the functional session). Measured on
-  extracted wires the domain then ran from 3.688 to 4.503 ns (0.814 ns), so a
-  new skew stage (commit 7998711) padded the early branches with three cells
-  and read 0.600 ns, setup +0.045 ns, hold +0.022 ns, before the final stage
-  and the GDS (`runs/flow_tuberose_closure.rst`, section Run 72).
-- The top's full sign-off on run 72 ends **SIGNOFF FAIL**, 26 checks
-  passed (`drc` in 6,810 s, `lvs`, `rtl`, `equiv`, `mutants`, `gatesim`
-  among them, setup +0.045 ns) and `routing` open on its `tool:` row. It
-  fails `size`: the synthesized netlist holds 43,378 logic cells against the
-  specification's 42,000 (1.5 times the 28,000 planned), since the tach edge
-  queue added about 4,200 cells (run 73's netlist passes `size`). It fails `slack` on one
-  hold path at the typical and fast corners (-0.151 ns at fast, the datapath
-  reset's synchronizer into the TX valid port register), which the flow left
-  to sign-off because it reads TX_CLK's hold wrongly with both corners
-  loaded. And `ir` could not run, because two supply feed points in
-  `signoff/tuberose.toml` dated from run 69's smaller die. Written again from
-  run 72's database, they give `ir` a pass with `--only ir` (0.706% on VDD,
-  0.500% on VSS).
-- Run 73 lays the top out again with the platform's speed ABC script
-  (33,865 logic cells) and the two queues' 4,416 storage registers left out
-  of scan, commit 4ebea2e, on the copy of run 72. Its ECO ended its
-  functional rounds at setup -0.121 ns, because the resizer takes every net
-  that it changes as having no wire once extracted parasitics are loaded
-  (EST-0027). The skew stage now lays placement estimates under the
-  extraction, buffers weak drivers of long wires on failing paths and macro
-  pins over their slew limit, and ended at setup +0.023 ns and hold
-  +0.040 ns with a domain skew of 0.596 ns on its own measure (commit
-  92f6bac). On its final database `make check-top-layer` passes, and the
-  floorplan check passes on the top at 60.3% utilization of the band (run 72:
-  63.1%). Its full sign-off was stopped after twenty checks: `size` (2 of 2),
-  `slack` (33 of 33), `electrical`, `equiv` and fifteen more passed, and
-  `crossings` and `constrained` failed on 18 TX port registers without a
-  clock and 9 unconstrained TX outputs. The tree builder had cloned the TX_CLK
-  root mux, and the clone, which carries none of the SDC's clocks, clocks those
-  registers. `make clock-trunk` fails on it for the same reason (`region
-  TX_CLK has no sinks`), and `signoff run --only routing` gave the same 47
-  bond pad nets on its `tool:` row (`runs/flow_tuberose_closure.rst`, section
-  Run 73).
-- Run 74 (commit a930ca9) keeps the clock muxes fixed while the trees are
-  built and stops the clock stage on a cloned clock mux. It builds the top
-  from run 73's placement in the main build folder, with run 73's folder kept
-  beside it. Its clock stage made no clone, and read the TX port registers'
-  hold with both corners loaded (-6.194 ns at fast) and one setup miss
-  through their late clock (-0.711 ns), since the fixed mux leaves the
-  registers' clock inverter 1.2 mm from their pad column. Global route ended
-  with no overflow (setup -0.829 ns), detailed route with 0 violations, and
-  the ECO's third functional round at setup -0.194 ns, hold +0.013 ns, with
-  no clock driver over its slew limit. The rest of the ECO, the skew stage,
-  the final stage, the GDS and the sign-off had not run at this commit.
-- On run 72's final databases `make clock-trunk` passes (domain skew 0.600 ns
-  at slow and 0.220 ns at fast against 0.7 ns; the copies' clock pins 2.896 to
-  2.958 ns from the pad against 3.0 ns) and so does `make check-top-layer`.
-  `make check-final` fails on the top: the band's utilization is 63.1%, over
-  the check's 62%, since the band starts at 55.7% under the die area goal.
+  +0.916 ns, hold +0.081 ns (run 72). Runs 73 and 74 use that copy.
+- The top of run 74 is laid out to GDS. Its clock stage made no clone of a
+  clock mux; global route ended with no overflow, detailed route with 0
+  violations, and the ECO's functional rounds at setup -0.183 ns, hold
+  +0.016 ns, with no pin over a slew or capacitance limit. The skew stage then
+  read setup +0.066 ns, hold +0.050 ns and a domain of 0.540 ns at slow on
+  its own measure, and its fast session took the TX port registers' hold from
+  -0.271 to +0.049 ns at the fast corner.
+- The top's full sign-off on run 74 was running at this commit. Its first 21
+  checks pass, among them `size`, `slack` (39 of 39), `crossings` and
+  `constrained`, which failed on run 73, and `routing` is open on its
+  `tool:` row alone (`routing:top_layer`, the same 47 bond pad nets).
+- The project's checks on run 74's final databases pass: `make
+  check-top-layer`, the floorplan check on the top (60.4% of the band), `make
+  clock-trunk` (domain skew 0.641 ns at slow and 0.264 ns at fast against
+  0.7 ns; the copies' clock pins 2.790 to 2.914 ns from the pad at slow
+  against 3.0 ns), `make flat-timing` (func: setup +0.066 ns at slow, hold
+  +0.050 ns at fast; shift: setup +1.277 ns, hold +0.049 ns; across the
+  copies' edges setup +0.431 ns and hold +0.293 ns) and `make scan` (8 chains
+  of 1,587 to 1,589 flops, and the cut chain fails).
+- Run 73 (the same synthesis and placement) reached its GDS, and its
+  sign-off found 18 TX port registers without a clock, because the tree
+  builder had cloned the TX_CLK root mux; it was stopped after twenty checks.
+  Run 72's top failed sign-off on `size` (43,378 logic cells against 42,000),
+  on one hold path at fast into the TX valid port register (-0.151 ns), and
+  on `ir`, whose feed points dated from an older die
+  (`runs/flow_tuberose_closure.rst`, sections Run 72 and Run 73).
 - On the RTL of commit 19f2436 and later: `make test-units`, `make xcheck`
   and all 15 runs of `make test-long` pass, and the top's `bench` (17 of 17
   items, the runs 88 s in all beside the flow), `coverage` (3 of 3) and
   `mutants` (26 of 30 and 16 of 20) pass, each run with `--only`, and so
   does early sign-off on the top's synthesized netlist (4 checks).
 - Run 70 is the layout of commit bd8c700, the RTL before commit 19f2436. Its
-  top never reached a sign-off verdict: its first full sign-off failed `rtl`
-  and was stopped in `drc`, and its second failed `rtl` again and was killed
-  by the out-of-memory killer after its `drc` decks had ended with 0 counted
-  errors (`runs/flow_tuberose_closure.rst`, section Run 70). An `--only` run
-  of every check but `drc` passed 26 checks, with `routing` open on its
-  `tool:` row alone (setup +0.196 ns, hold +0.035 ns). `make antenna-strict`
-  failed on it, on one gate inside a coefficient SRAM beside its `A_CLK` pin
-  (210.2 against 200), which the diodes of runs 71 and 72 are meant to cure.
+  top never reached a sign-off verdict (`runs/flow_tuberose_closure.rst`,
+  section Run 70).
 
 Run 69, the last build of the RTL before the mends, gave the figures below:
 `make -j3 signoff` on commit bfe998d in a fresh clone with `build/` linked to
@@ -158,9 +113,9 @@ commit fcfc721, the RTL of commit 19f2436, it passed in a fresh clone with an
 empty HOME in 20 minutes beside the top's flow (the top's bench runs 53 s
 together, mutants 26 of 30 and 16 of 20).
 
-In the table, a figure of run 72 is of the layout of the RTL of commit
-19f2436 with the flow of commit 7998711, and a figure of run 70 of the layout
-of commit bd8c700, whose RTL is the one before commit 19f2436.
+In the table, a figure of runs 72 to 74 is of a layout of the RTL of commit
+19f2436 (run 74 with the flow of commit 7b6c4d9), and a figure of run 70 of
+the layout of commit bd8c700, whose RTL is the one before commit 19f2436.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -169,16 +124,16 @@ of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
-| Top, sign-off | SIGNOFF PASS | run 73 (stopped after twenty checks): `size`, `slack`, `electrical` and `equiv` pass, `crossings` and `constrained` fail on the TX port registers that a cloned clock mux leaves without a clock. Run 72: SIGNOFF FAIL, 26 checks pass (drc, lvs, rtl, equiv, mutants, gatesim among them), setup +0.045 ns; fails `size` (43,378 logic cells against 42,000), `slack` (hold -0.151 ns at fast into the TX valid port register) and `ir` (feed points of the old die, since written again); open on the `routing:top_layer` `tool:` row. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 72 and 69 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 70); the strict antenna deck marks one gate inside a coefficient SRAM at 210.2 against 200 (run 69: no marker) | runs 70 and 69 |
-| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.896 to 2.958 ns at slow, 1.149 to 1.218 ns at fast (run 70: 2.769 to 2.910 and 1.111 to 1.195) | `make clock-trunk`, run 72 |
-| Top clock: domain skew | at most 0.7 ns | 0.600 ns slow, 0.220 ns fast (run 70: 0.630 and 0.238; run 38: 2.721 and 1.111) | `make clock-trunk`, run 72 |
-| Flat timing | met in both modes at both corners | func slow setup +0.196 ns, func fast hold +0.019 ns, shift slow setup +0.785 ns, shift fast hold +0.019 ns; across the copies' edges setup +1.269 ns, hold +0.298 ns | `make flat-timing`, run 70 |
-| Host receiver at its pads | in the north strip | every host cell in the strip (291); the check fails on run 38's placement | `make check-final`, run 72 |
-| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,587 to 1,589 flops (590 or 591 of the top's, the queues' storage left out), each shifts its pattern in its traced length, and the check fails on a cut chain (run 70: 1,995 or 1,996 flops) | `make scan` on run 73's final netlists |
+| Top, sign-off | SIGNOFF PASS | run 74: running at this commit; its first 21 checks pass (`size`, `slack` 39 of 39, `crossings`, `constrained`, `electrical`, `equiv` among them), `routing` open on its `tool:` row. Run 73 (stopped after twenty checks) failed `crossings` and `constrained` on the TX port registers that a cloned clock mux left without a clock. Run 72: SIGNOFF FAIL on `size`, `slack` (hold -0.151 ns at fast) and `ir`. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 74, 73, 72 and 69 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 74); the strict antenna deck marked one gate inside a coefficient SRAM at 207.6 against 200 on run 73's GDS (run 70: 210.2; run 69: no marker) | runs 74, 73 and 70 |
+| Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.790 to 2.914 ns at slow, 1.113 to 1.200 ns at fast (run 72: 2.896 to 2.958 and 1.149 to 1.218) | `make clock-trunk`, run 74 |
+| Top clock: domain skew | at most 0.7 ns | 0.641 ns slow, 0.264 ns fast (run 72: 0.600 and 0.220; run 38: 2.721 and 1.111) | `make clock-trunk`, run 74 |
+| Flat timing | met in both modes at both corners | func slow setup +0.066 ns, func fast hold +0.050 ns, shift slow setup +1.277 ns, shift fast hold +0.049 ns; across the copies' edges setup +0.431 ns, hold +0.293 ns (run 70: +0.196 and +0.019 ns in func) | `make flat-timing`, run 74 |
+| Host receiver at its pads | in the north strip | every host cell in the strip (291); the check fails on run 38's placement | floorplan check on the final database, run 74 |
+| Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,587 to 1,589 flops (590 or 591 of the top's, the queues' storage left out), each shifts its pattern in its traced length, and the check fails on a cut chain (run 70: 1,995 or 1,996 flops) | `make scan` on the final netlists of runs 73 and 74 |
 | Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
 | Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
-| Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 53.1% and ends at 60.3% in run 73 (run 72: 55.7% and 63.1%, over the floorplan check's 62%; run 69: 4,052.64 x 3,808.14 um at 53%) | floorplan log and the floorplan check on the final database, runs 72 and 73 |
+| Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 53.1% and ends at 60.4% in run 74 (run 73: 60.3%; run 72: 55.7% and 63.1%, over the floorplan check's 62%) | floorplan log and the floorplan check on the final database, runs 72 to 74 |
 | SRAM macros | 14 | 14 | netlists |
 
 ## RTL freeze
@@ -221,42 +176,38 @@ after it:
   28,323 compare points on random cycles), so its two `tool:` rows are gone
   from `signoff/pending`. What brought on run 70's second, optimised read of
   the RTL was not established.
-- The top's layout on the mended RTL is not signed off. Run 73 meets the
-  cell limit (`size` passes) and the floorplan check, but its clock tree
-  carries a clone of the TX_CLK root mux, so run 74 builds the top again from
-  the clock stage on. It then needs the skew stage to close setup again
-  (run 73's ECO left -0.121 ns), and one full sign-off that reaches its
-  verdict. A sign-off's process held 23.7 GB during `drc` on a 47 GB machine
-  in run 70, and its `drc` took 6,810 s in run 72, so it must run with no
+- The top's layout on the mended RTL, run 74, was in its full sign-off at
+  this commit; the first 21 checks pass and `routing` is open on its
+  `tool:` row. A sign-off's process held 23.7 GB during `drc` on a 47 GB
+  machine in run 70, and its `drc` took 6,810 s in run 72, so it runs with no
   other sign-off process beside it.
 - The ECO script repairs on extracted parasitics with no estimate made, so
   the resizer takes each net that it changes as having no wire (EST-0027),
   and its repairs read 0.12 to 0.17 ns better than the routed result in run
-  73. The script serves both levels and was left as it is, since a change
-  would build the signed-off copy again. The skew stage, which runs on the
-  top alone, lays placement estimates under the extraction instead.
+  73; in run 74 its rounds ended at -0.194, -0.195 and -0.183 ns. The
+  script serves both levels and was left as it is, since a change would
+  build the signed-off copy again; the top's ECO runs it inside a wrapper
+  (commit 7b6c4d9) that goes on after RSZ-0074. The skew stage, which runs on
+  the top alone, lays placement estimates under the extraction instead, and
+  in run 74's third round its setup repair still found no miss where the
+  extraction read -0.065 ns.
 - The integration notes' chain table is run 73's, traced and shifted by
-  `make scan` on its final netlists. Run 74 takes over run 73's placement and
-  so its chains, but `make scan` has not run on run 74's netlists.
-- With the cloned mux, run 73's flow never timed the TX port registers, so
-  their hold at the fast corner (run 72's one slack miss, mended on run 72's
-  database by the skew stage's fast session) is unproven on a layout of this
-  flow until run 74 has been signed off.
+  `make scan` on its final netlists; `make scan` on run 74's gives the same
+  chains.
 - The clock stage balances the domain on placement estimates, which read
   long clock wires at Metal2's resistance, so the routed top came out 0.28 ns
   wider than the stage's estimate (0.814 against 0.533 ns at slow, run 72).
-  The skew stage pads it back on extracted wires (0.600 ns by its own
-  measure, with the copies' sinks from the copy's slow view); whether the
-  flat views meet 0.7 ns is for `make clock-trunk` to show. The clock stage
+  The skew stage pads it back on extracted wires (0.540 ns by its own
+  measure in run 74, with the copies' sinks from the copy's slow view), and
+  `make clock-trunk` reads 0.641 ns on run 74's flat views against 0.7 ns. The clock stage
   also leaves a tree buffer far from its one load when the regional gates
   that shared its net move to the root (`clkbuf_leaf_10_clk`, 1.43 mm from
   the tach queue's entry 33), since it moves buffers before it moves the
   gates. The skew stage repeats the ECO's procedures for the nets to route
   again rather than sharing them, since a change to the ECO's script would
   have run that stage again.
-- The copies' clock pins come 0.023 ns later than in run 71's clock stage,
-  and run 70's routed views read them at most 0.090 ns inside their 3.0 ns
-  limit.
+- The copies' clock pins are at most 2.914 ns from the pad at slow in run
+  74, 0.086 ns inside their 3.0 ns limit (run 70: 0.090 ns).
 - `make antenna-strict` failed on run 70's top on one gate inside
   `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
   no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71
@@ -264,7 +215,8 @@ after it:
   still fails on run 73's GDS: 10 markers on one gate inside
   `u_coefficient_bank.u_sram_b`, near its `A_CLK` pin, at a cumulative ratio
   of 207.6 through Metal3, since the strict deck does not count the diode as
-  joined on those layers (`signoff/pending`).
+  joined on those layers (`signoff/pending`). It has not run on run 74's
+  GDS.
 - The tach edge queue takes about 98,000 um2, so the top's band started at
   55.7% under the die area goal with every register scanned (53.1% with the
   queues' storage out of scan), and the top is placed at a density of 0.65
@@ -329,19 +281,16 @@ after it:
   gate still stands in the band between its synchronizer and the host
   receiver, both in the north strip, so one reset takes two signals
   (`runs/spine_signals.rst`).
-- Hold margins are thin: sign-off reads +0.081 ns in the copy and +0.035 ns
-  at the top, and the project's flat timing +0.019 ns at the fast corner, in
-  both modes (run 70; run 69: +0.023, +0.049 and +0.008 ns).
-- Setup at the top is +0.196 ns in run 70's flat timing, on a path from the
-  core reset's synchronizer to a regional clock enable, and was +0.270 ns in
-  run 69 (run 66: +0.405 ns, run 67: +0.161 ns, run 68: +0.251 ns). In the flat timing reports of runs 67 to 69
-  (func, slow) the worst path runs from the instant sequencer's `head[2]` to
-  a `head_entry` register through a chain of `sg13g2_buf_1` and `buf_2`
-  buffers that placement's repair left on the head pointer's fan-out (13 in
-  run 67, about 5 ns of the path); run 66's worst path was the coefficient
-  bank's product logic. The chain has not been taken up.
-- The copy's clock pins are up to 2.910 ns from the pad at slow in run 70,
-  0.090 ns inside the 3.0 ns limit (run 69: 0.121 ns).
+- Hold margins are thin: the project's flat timing reads +0.050 ns in the
+  functional mode and +0.049 ns in shift at the fast corner (run 74; run 70:
+  +0.019 ns in both), and the copy's sign-off +0.081 ns (run 72).
+- Setup at the top is +0.066 ns in run 74's flat timing, on the angle
+  solver's `state[3]` into its `hold` register (run 70: +0.196 ns, from the
+  core reset's synchronizer to a regional clock enable). In the flat timing
+  reports of runs 67 to 69 the worst path ran from the instant sequencer's
+  `head[2]` through a chain of `sg13g2_buf_1` and `buf_2` buffers that
+  placement's repair left on the head pointer's fan-out; that chain has not
+  been taken up.
 - The top's own cells are well over the plan's 14,000, mostly in the angle
   solver and the instant queue's 128 x 26-bit storage. `LANES` stays 4.
 - Four of the top's 30 drawn mutants survive, and none of them changes what

@@ -122,6 +122,8 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 74   tuberose       cts      -0.711    -1.370    -6.194     n/a       n/a  n/a         flow_tuberose_closure
 74   tuberose       grt      -0.829    -1.946    -5.721     0         n/a  n/a         flow_tuberose_closure
 74   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
+74   tuberose       eco      -0.183    n/a       +0.016     0         0    n/a         flow_tuberose_closure
+74   tuberose       skew     +0.066    0         +0.049     0         0    8,882,796   flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -280,4 +282,7 @@ registers that a cloned clock mux left without a clock.
 Run 74 is the top built again from run 73's placement with the clock muxes
 fixed while the trees are built (commit a930ca9). Its clock stage and global
 route rows read the TX port registers' hold with both corners loaded, as in
-runs 71 and 72.
+runs 71 and 72. Its eco row is the ECO's fourth functional
+reading (commit 7b6c4d9), and its skew row the skew stage's fourth functional
+measurement for setup, the fast session's last reading for hold, and the
+final stage's area.

@@ -52,8 +52,11 @@ sections Run 73 and Run 74). The figures below name their run.
   0.7 ns; the copies' clock pins 2.790 to 2.914 ns from the pad at slow
   against 3.0 ns), `make flat-timing` (func: setup +0.066 ns at slow, hold
   +0.050 ns at fast; shift: setup +1.277 ns, hold +0.049 ns; across the
-  copies' edges setup +0.431 ns and hold +0.293 ns) and `make scan` (8 chains
-  of 1,587 to 1,589 flops, and the cut chain fails).
+  copies' edges setup +0.431 ns and hold +0.293 ns), `make scan` (8 chains
+  of 1,587 to 1,589 flops, and the cut chain fails), `make test-gates` (all
+  seven chip cases on the final netlists; `make test-gates-refused` fails
+  `readback_reset` on the broken copy, as it must), `make spine-report` (119
+  signals, under 120) and `make power` (idle 10.1% of full load).
 - Run 73 (the same synthesis and placement) reached its GDS, and its
   sign-off found 18 TX port registers without a clock, because the tree
   builder had cloned the TX_CLK root mux; it was stopped after twenty checks.
@@ -131,8 +134,8 @@ the layout of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Flat timing | met in both modes at both corners | func slow setup +0.066 ns, func fast hold +0.050 ns, shift slow setup +1.277 ns, shift fast hold +0.049 ns; across the copies' edges setup +0.431 ns, hold +0.293 ns (run 70: +0.196 and +0.019 ns in func) | `make flat-timing`, run 74 |
 | Host receiver at its pads | in the north strip | every host cell in the strip (291); the check fails on run 38's placement | floorplan check on the final database, run 74 |
 | Scan chains | 8 chains, each copy pin on its RTL driver | 8 chains of 1,587 to 1,589 flops (590 or 591 of the top's, the queues' storage left out), each shifts its pattern in its traced length, and the check fails on a cut chain (run 70: 1,995 or 1,996 flops) | `make scan` on the final netlists of runs 73 and 74 |
-| Idle power | at most 15% of full load | 8.7% (9.954 of 114.620 mW of standard cells, typical corner; run 69: 8.3%) | `make power`, run 70 |
-| Spine | under 120 signals through the spine's south half | at most 117 signals (146 nets at the narrowest cut), 101 at the channel's level (runs 68 and 69: 119 and 101; run 67: 125 and 108) | `make spine-report` on run 70's top |
+| Idle power | at most 15% of full load | 10.1% (11.858 of 117.209 mW of standard cells, typical corner; run 70: 8.7%, run 69: 8.3%) | `make power`, run 74 |
+| Spine | under 120 signals through the spine's south half | at most 119 signals (126 nets at the narrowest cut), 100 at the channel's level (run 70: 117 and 101; runs 68 and 69: 119 and 101) | `make spine-report` on run 74's top |
 | Die | starting utilization 53%, aspect at most 1.2, channels at most 60 um, at most 15,500,000 um2 | 4,052.64 x 3,823.26 um (15,494,296 um2, 1.06 : 1), spine 60.00 um, channel 56.70 um; the band starts at 53.1% and ends at 60.4% in run 74 (run 73: 60.3%; run 72: 55.7% and 63.1%, over the floorplan check's 62%) | floorplan log and the floorplan check on the final database, runs 72 to 74 |
 | SRAM macros | 14 | 14 | netlists |
 
@@ -223,9 +226,9 @@ after it:
   (0.60 spilled the output link into the north strip). The queue's 17-bit
   keys and its discard rule are checked by the solver bench only. `make
   test-gates` ran on run 73's top netlist with the copy's netlist of runs 70
-  and 72: all seven cases pass (`latency_rate` and `readback_reset_last`
-  among them), and `make test-gates-refused` fails `readback_reset` on the
-  broken copy, as it must. It has not run on run 74's netlists.
+  and 72, and on run 74's: all seven cases pass (`latency_rate` and
+  `readback_reset_last` among them), and `make test-gates-refused` fails
+  `readback_reset` on the broken copy, as it must.
 - At the chip's pins, `readback_reset_last` meets a response's last slot
   only in its second cycle and in the slot before, because the decoder serves
   the CONTROL write only after the request's accept, so every reset lands an
@@ -276,8 +279,8 @@ after it:
   row (`signoff/pending`), and `make check-top-layer` stands in.
 - The spine's count is under the plan's limit with one signal to spare: 119
   signals at the band's edge and between the lower copies on the routed top of
-  runs 68 and 69, 101 at the channel's level (`make spine-report`; run 67: 125
-  and 120 to 123). A change that adds a spine net must be counted again. The host reset's
+  run 74, 100 at the channel's level (`make spine-report`; runs 68 and 69:
+  119 and 101; run 67: 125 and 120 to 123). A change that adds a spine net must be counted again. The host reset's
   gate still stands in the band between its synchronizer and the host
   receiver, both in the north strip, so one reset takes two signals
   (`runs/spine_signals.rst`).

@@ -337,7 +337,7 @@ on its scan input ``k mod 2``. The copy's 1,995 flops form two chains, 997
 behind scan input 0 and 998 behind scan input 1. The top segments of chains 4
 to 7 each hold one lock-up latch where they pass from the host clock root to
 the core root. The latch is open while its clock is low, so it adds no cycle.
-The lengths are those traced on run 73's final netlists, where every chain
+The lengths are those traced on the final netlists of runs 73 and 74, where every chain
 shifted a pseudo-random pattern in exactly its traced length.
 
 =============  ==============  ===============  =========  ==========  =====  ============

@@ -94,7 +94,7 @@ unit benches under ``tests/unit``.
      - medium
      - Copies aim at 1.5 to 2.0 ns inside; the top pads with the copies' kind
        of clock buffer; skew is measured at both corners.
-     - ``make clock-trunk`` on run 69's routed views (``make signoff`` from an empty build on commit bfe998d): domain skew 0.604 ns slow and 0.234 ns fast against 0.7 ns (run 68: 0.603 and 0.234 ns; run 67: 0.628 and 0.221 ns; run 66: 0.594 and 0.212 ns; run 65: 0.596 and 0.236 ns; run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.841 to 2.879 ns slow against 3.0 ns; the regions are in "Clock regions of run 69"
+     - ``make clock-trunk`` on run 74's routed views: domain skew 0.641 ns slow and 0.264 ns fast against 0.7 ns, pad to each copy's ``clk`` 2.790 to 2.914 ns slow against 3.0 ns; the regions are in "Clock regions of run 74". On run 69's routed views (``make signoff`` from an empty build on commit bfe998d): 0.604 ns slow and 0.234 ns fast (run 68: 0.603 and 0.234 ns; run 67: 0.628 and 0.221 ns; run 66: 0.594 and 0.212 ns; run 65: 0.596 and 0.236 ns; run 38: 2.721 and 1.111 ns), pad to each copy's ``clk`` 2.841 to 2.879 ns slow against 3.0 ns
    * - R12
      - The top cannot show 53% utilization as signoff measures it.
      - medium
@@ -112,7 +112,7 @@ unit benches under ``tests/unit``.
        corner.
      - medium
      - Budget delay cells and repair hold at both corners.
-     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 69 (``make signoff`` from an empty build on commit bfe998d) both levels' sign-off passes hold at every corner and mode (copy +0.023 ns, top +0.049 ns), as on runs 65 to 67, and the top's on run 68 (+0.049 ns); the project's flat timing passes hold in both modes at both corners (+0.008 ns at worst, fast, runs 67 to 69; runs 65 and 66 +0.007 ns)
+     - the ECO stage repairs hold on extracted parasitics in every routing round, at the top also in shift; on run 69 (``make signoff`` from an empty build on commit bfe998d) both levels' sign-off passes hold at every corner and mode (copy +0.023 ns, top +0.049 ns), as on runs 65 to 67, and the top's on run 68 (+0.049 ns); the project's flat timing passes hold in both modes at both corners (+0.049 ns at worst, fast, run 74; +0.008 ns, runs 67 to 69; runs 65 and 66 +0.007 ns)
    * - R15
      - Phase 63 of the half-symmetric store had no single entry.
      - medium

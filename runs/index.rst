@@ -124,6 +124,7 @@ Run  Level          Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area 
 74   tuberose       route    n/a       n/a       n/a        0         0    n/a         flow_tuberose_closure
 74   tuberose       eco      -0.183    n/a       +0.016     0         0    n/a         flow_tuberose_closure
 74   tuberose       skew     +0.066    0         +0.049     0         0    8,882,796   flow_tuberose_closure
+74   tuberose       signoff  +0.066    0         +0.060     0         0    n/a         flow_tuberose_closure
 ===  =============  =======  ========  ========  =========  ========  ===  ==========  =======================================
 
 Runs 7 and 8 were repeated once more with the scripts as they stand, from one
@@ -285,4 +286,5 @@ route rows read the TX port registers' hold with both corners loaded, as in
 runs 71 and 72. Its eco row is the ECO's fourth functional
 reading (commit 7b6c4d9), and its skew row the skew stage's fourth functional
 measurement for setup, the fast session's last reading for hold, and the
-final stage's area.
+final stage's area. Its signoff row is the top's full sign-off, SIGNOFF OPEN
+with 29 checks passed and ``routing`` open on its ``tool:`` row alone.

@@ -23,17 +23,17 @@ tuberose,bench_idle_start_ns,453716
 tuberose,bench_lanes,4
 tuberose,bench_load_end_ns,1.56104e+06
 tuberose,bench_load_start_ns,1.21146e+06
-tuberose,cell_area_um2,1.11021e+06
+tuberose,cell_area_um2,1.03913e+06
 tuberose,core_area_um2,1.03789e+07
 tuberose,cycles_per_instant_excess,8
 tuberose,die_area_um2,1.54943e+07
-tuberose,excepted_endpoints,7550
+tuberose,excepted_endpoints,7552
 tuberose,exceptions,17
-tuberose,hold_slack_ns,-0.151329
+tuberose,hold_slack_ns,0.060442
 tuberose,max_delays_ns,10
 tuberose,period_ns,10
-tuberose,power_mw,84.0001
-tuberose,setup_slack_ns,0.044996
-tuberose,synth_cells,53094
-tuberose,timed_endpoints,44914
-tuberose,wire_length_um,3.97647e+06
+tuberose,power_mw,84.0821
+tuberose,setup_slack_ns,0.065893
+tuberose,synth_cells,44646
+tuberose,timed_endpoints,36083
+tuberose,wire_length_um,3.53778e+06

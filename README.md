@@ -42,10 +42,14 @@ sections Run 73 and Run 74). The figures below name their run.
   read setup +0.066 ns, hold +0.050 ns and a domain of 0.540 ns at slow on
   its own measure, and its fast session took the TX port registers' hold from
   -0.271 to +0.049 ns at the fast corner.
-- The top's full sign-off on run 74 was running at this commit. Its first 21
-  checks pass, among them `size`, `slack` (39 of 39), `crossings` and
-  `constrained`, which failed on run 73, and `routing` is open on its
-  `tool:` row alone (`routing:top_layer`, the same 47 bond pad nets).
+- The top's full sign-off on run 74 with `--record` gives **SIGNOFF OPEN**:
+  29 checks pass (setup +0.066 ns, hold +0.060 ns; `size`, `slack` 39 of 39,
+  `drc` in 7,431 s, `lvs`, `rtl`, `equiv`, `ir`, `gatesim`, `mutants`, and
+  `crossings` and `constrained`, which failed on run 73), and `routing` is
+  open on its `tool:` row alone (`routing:top_layer`, the same 47 bond pad
+  nets on TopMetal2, for which `make check-top-layer` stands in and passes).
+  So the top is not signed off, and nothing but that `tool:` row keeps it
+  open (`runs/flow_tuberose_closure.rst`, section Run 74's sign-off).
 - The project's checks on run 74's final databases pass: `make
   check-top-layer`, the floorplan check on the top (60.4% of the band), `make
   clock-trunk` (domain skew 0.641 ns at slow and 0.264 ns at fast against
@@ -127,7 +131,7 @@ the layout of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Coverage | 90% of lines and of branches | passes at both levels (`coverage` 3 of 3 items each), at the top also on the RTL of commit 19f2436 | run 70; `signoff --only coverage` on commit 2a66974 |
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
-| Top, sign-off | SIGNOFF PASS | run 74: running at this commit; its first 21 checks pass (`size`, `slack` 39 of 39, `crossings`, `constrained`, `electrical`, `equiv` among them), `routing` open on its `tool:` row. Run 73 (stopped after twenty checks) failed `crossings` and `constrained` on the TX port registers that a cloned clock mux left without a clock. Run 72: SIGNOFF FAIL on `size`, `slack` (hold -0.151 ns at fast) and `ir`. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks, setup +0.270 ns, hold +0.049 ns | runs 74, 73, 72 and 69 |
+| Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 74: 29 checks pass (setup +0.066 ns, hold +0.060 ns, `size`, `slack` 39 of 39, `drc`, `lvs`, `rtl`, `equiv`, `ir`, `gatesim`, `mutants`, `crossings`, `constrained`), `routing` open on its `tool:` row alone (`make check-top-layer` stands in and passes). Run 73 (stopped after twenty checks) failed `crossings` and `constrained` on the TX port registers that a cloned clock mux left without a clock. Run 72: SIGNOFF FAIL on `size`, `slack` (hold -0.151 ns at fast) and `ir`. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks | runs 74, 73, 72 and 69 |
 | Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 74); the strict antenna deck marked one gate inside a coefficient SRAM at 207.6 against 200 on run 73's GDS (run 70: 210.2; run 69: no marker) | runs 74, 73 and 70 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.790 to 2.914 ns at slow, 1.113 to 1.200 ns at fast (run 72: 2.896 to 2.958 and 1.149 to 1.218) | `make clock-trunk`, run 74 |
 | Top clock: domain skew | at most 0.7 ns | 0.641 ns slow, 0.264 ns fast (run 72: 0.600 and 0.220; run 38: 2.721 and 1.111) | `make clock-trunk`, run 74 |
@@ -179,11 +183,11 @@ after it:
   28,323 compare points on random cycles), so its two `tool:` rows are gone
   from `signoff/pending`. What brought on run 70's second, optimised read of
   the RTL was not established.
-- The top's layout on the mended RTL, run 74, was in its full sign-off at
-  this commit; the first 21 checks pass and `routing` is open on its
-  `tool:` row. A sign-off's process held 23.7 GB during `drc` on a 47 GB
-  machine in run 70, and its `drc` took 6,810 s in run 72, so it runs with no
-  other sign-off process beside it.
+- The top's layout on the mended RTL, run 74, gives SIGNOFF OPEN with only
+  the `routing:top_layer` `tool:` row open. A sign-off's process held 26 GB
+  a quarter of an hour into run 74's sign-off on a 47 GB machine (23.7 GB in
+  `drc` in run 70), and its `drc` took 7,431 s, so it runs with no other
+  sign-off process beside it.
 - The ECO script repairs on extracted parasitics with no estimate made, so
   the resizer takes each net that it changes as having no wire (EST-0027),
   and its repairs read 0.12 to 0.17 ns better than the routed result in run

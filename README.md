@@ -180,8 +180,8 @@ after it:
 - The top's `rtl` check failed in both full sign-offs of run 70, on 784 of
   7,914 registers and 5 SRAM address pins, while `--only rtl` on the same
   database passed. In run 72's full sign-off it passed (7 of 7 items, 12 of
-  28,323 compare points on random cycles), so its two `tool:` rows are gone
-  from `signoff/pending`. What brought on run 70's second, optimised read of
+  28,323 compare points on random cycles), and in run 74's (6 of 6 items),
+  so its two `tool:` rows are gone from `signoff/pending`. What brought on run 70's second, optimised read of
   the RTL was not established.
 - The top's layout on the mended RTL, run 74, gives SIGNOFF OPEN with only
   the `routing:top_layer` `tool:` row open. A sign-off's process held 26 GB

@@ -156,3 +156,16 @@ kit's deck was not run on this GDS. The ECO's antenna rounds judge nets with
 (``ANTENNAGATEAREA``) and found none of them at 0.9 of a limit. A repair is a
 diode beside the pin, in an ECO round on the routed top, with its own
 sign-off. It is open, on the ``antenna_strict`` row of ``signoff/pending``.
+
+Run 74
+------
+
+``make antenna-strict ANTENNA_THREADS=12`` on run 74's GDS (the top of the
+flow of commit 7b6c4d9, after its sign-off) ended::
+
+   31 rules in the report
+   ANTENNA PASS: no marker in build/antenna74/antenna_strict_tuberose.lyrdb
+
+The ``antenna_strict`` row is removed from ``signoff/pending``. The ECO's
+antenna rounds still judge the SRAM pins from the macro's LEF, so the check
+has to run again on each new layout.

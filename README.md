@@ -60,7 +60,8 @@ sections Run 73 and Run 74). The figures below name their run.
   of 1,587 to 1,589 flops, and the cut chain fails), `make test-gates` (all
   seven chip cases on the final netlists; `make test-gates-refused` fails
   `readback_reset` on the broken copy, as it must), `make spine-report` (119
-  signals, under 120) and `make power` (idle 10.1% of full load).
+  signals, under 120), `make power` (idle 10.1% of full load) and `make
+  antenna-strict` (no marker).
 - Run 73 (the same synthesis and placement) reached its GDS, and its
   sign-off found 18 TX port registers without a clock, because the tree
   builder had cloned the TX_CLK root mux; it was stopped after twenty checks.
@@ -132,7 +133,7 @@ the layout of commit bd8c700, whose RTL is the one before commit 19f2436.
 | Mutants, top | 26 of 30 and 14 of 20 | passes (`mutants` 2 of 2 items): 26 of 30 and 16 of 20; survivors 1, 19, 20 and 27 of the drawn set and 93, 95, 96 and 103 of the control set, the same four mutants that were numbered 92, 94, 95 and 102 before commit 19f2436 | `signoff --only mutants` on the RTL of commit a9823d1 |
 | Copy, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.916 ns, hold +0.081 ns, drc, lvs, rtl, equiv (run 69: 28 checks, +0.734 and +0.023 ns) | runs 70 and 72 |
 | Top, sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 74: 29 checks pass (setup +0.066 ns, hold +0.060 ns, `size`, `slack` 39 of 39, `drc`, `lvs`, `rtl`, `equiv`, `ir`, `gatesim`, `mutants`, `crossings`, `constrained`), `routing` open on its `tool:` row alone (`make check-top-layer` stands in and passes). Run 73 (stopped after twenty checks) failed `crossings` and `constrained` on the TX port registers that a cloned clock mux left without a clock. Run 72: SIGNOFF FAIL on `size`, `slack` (hold -0.151 ns at fast) and `ir`. Run 69 (RTL with the defects): SIGNOFF OPEN, 28 checks | runs 74, 73, 72 and 69 |
-| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO (run 74); the strict antenna deck marked one gate inside a coefficient SRAM at 207.6 against 200 on run 73's GDS (run 70: 210.2; run 69: no marker) | runs 74, 73 and 70 |
+| Top route | no overflow, no router marker | 0 overflow at global route, 0 router markers, no antenna net after the ECO, and no marker from the strict antenna deck (run 74); the strict deck marked one gate inside a coefficient SRAM at 207.6 against 200 on run 73's GDS (run 70: 210.2; run 69: no marker) | runs 74, 73 and 70 |
 | Top clock: pad to each copy's `clk` | at most 3.0 ns | 2.790 to 2.914 ns at slow, 1.113 to 1.200 ns at fast (run 72: 2.896 to 2.958 and 1.149 to 1.218) | `make clock-trunk`, run 74 |
 | Top clock: domain skew | at most 0.7 ns | 0.641 ns slow, 0.264 ns fast (run 72: 0.600 and 0.220; run 38: 2.721 and 1.111) | `make clock-trunk`, run 74 |
 | Flat timing | met in both modes at both corners | func slow setup +0.066 ns, func fast hold +0.050 ns, shift slow setup +1.277 ns, shift fast hold +0.049 ns; across the copies' edges setup +0.431 ns, hold +0.293 ns (run 70: +0.196 and +0.019 ns in func) | `make flat-timing`, run 74 |
@@ -215,15 +216,13 @@ after it:
   have run that stage again.
 - The copies' clock pins are at most 2.914 ns from the pad at slow in run
   74, 0.086 ns inside their 3.0 ns limit (run 70: 0.090 ns).
-- `make antenna-strict` failed on run 70's top on one gate inside
-  `u_coefficient_bank.u_sram_a`, next to its `A_CLK` pin (210.2 against 200,
-  no diode), which `check_antennas` cannot see from the macro's LEF. Runs 71
-  to 73 put a diode beside each of the top's SRAM clock pins, and the check
-  still fails on run 73's GDS: 10 markers on one gate inside
-  `u_coefficient_bank.u_sram_b`, near its `A_CLK` pin, at a cumulative ratio
-  of 207.6 through Metal3, since the strict deck does not count the diode as
-  joined on those layers (`signoff/pending`). It has not run on run 74's
-  GDS.
+- `make antenna-strict` failed on run 70's top (210.2 against 200, one gate
+  inside `u_coefficient_bank.u_sram_a` beside its `A_CLK` pin) and on run
+  73's (207.6, inside `u_sram_b`), gates that `check_antennas` cannot see from
+  the macro's LEF. On run 74's GDS it passes with no marker (12 threads,
+  about 47 minutes), so its pending row is gone; nothing in the flow makes
+  sure of that for the next layout, since the ECO's antenna rounds still
+  judge those pins from the LEF.
 - The tach edge queue takes about 98,000 um2, so the top's band started at
   55.7% under the die area goal with every register scanned (53.1% with the
   queues' storage out of scan), and the top is placed at a density of 0.65
